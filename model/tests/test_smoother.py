@@ -1,0 +1,165 @@
+import pytest
+
+from model import EV_CLEAR, EV_READ, EV_WRITE, JUST_NEG, JUST_NOM, JUST_POS, channel_of, store_channel_of, store_of
+from model.smoother import Smoother, State, clear, decide, filter_fill, run_model, Generator, write_vectors
+
+
+# STATE WORD
+
+def test_pack_layout():
+    assert State(active=1, sd=0xABC, avg=0x1234).pack() == 0x8ABC1234
+    assert State.unpack(0x8ABC1234) == State(active=1, sd=0xABC, avg=0x1234)
+    assert State(active=0, sd=2048, avg=0).pack() == 0x08000000
+
+
+# UPDATE RULES
+
+def test_clear():
+    assert clear(State(1, 17, 999), 1, 144) == State(1, 2048, 2304)
+    assert clear(State(1, 17, 999), 0, 16) == State(0, 2048, 256)
+    assert clear(State(), 1, 287) == State(1, 2048, 4592)
+
+
+def test_filter():
+    assert filter_fill(State(1, 5, 2304), 150) == State(1, 5, 2310)
+    assert filter_fill(State(0, 5, 2304), 144) == State(0, 5, 2304)
+    assert filter_fill(State(1, 0, 0), 287) == State(1, 0, 287)
+    assert filter_fill(State(1, 0, 4607), 287) == State(1, 0, 4607)
+    assert filter_fill(State(1, 0, 15), 0) == State(1, 0, 15)
+    assert filter_fill(State(1, 0, 16), 0) == State(1, 0, 15)
+
+
+def test_filter_settles_at_sixteen_times_fill():
+    state = State(1, 0, 0)
+    for _ in range(400):
+        state = filter_fill(state, 200)
+    assert 3200 <= state.avg <= 3215
+
+
+def test_decision_nominal_at_centre():
+    assert decide(State(1, 2048, 2304), 0) == (State(1, 2048, 2304), JUST_NOM)
+
+
+def test_decision_positive():
+    assert decide(State(1, 4095, 4592), 0) == (State(1, 2287, 4592), JUST_POS)
+    assert decide(State(1, 2048, 4352), 0) == (State(1, 0, 4352), JUST_POS)
+    assert decide(State(1, 2048, 4351), 0) == (State(1, 4095, 4351), JUST_NOM)
+
+
+def test_decision_negative():
+    assert decide(State(1, 0, 0), 0) == (State(1, 1792, 0), JUST_NEG)
+    assert decide(State(1, 2048, 256), 0) == (State(1, 0, 256), JUST_NOM)
+    assert decide(State(1, 2048, 255), 0) == (State(1, 4095, 255), JUST_NEG)
+
+
+def test_decision_inactive_or_busy():
+    assert decide(State(0, 0, 0), 0) == (State(0, 0, 0), JUST_NOM)
+    assert decide(State(1, 0, 0), 1) == (State(1, 0, 0), JUST_NOM)
+
+
+# SMOOTHER
+
+def test_events_and_counts():
+    model = Smoother()
+    model.event(EV_CLEAR, 1, 30, 272)
+    model.event(EV_WRITE, 0, 30, 288 - 16)
+    assert model.decision(30, 0b000) == JUST_POS
+    assert model.decision(30, 0b010) == JUST_NOM
+    model.event(EV_CLEAR, 1, 31, 0)
+    model.event(EV_READ, 0, 31, 0)
+    assert model.decision(31, 0b101) == JUST_NEG
+    assert model.answers == [(30, JUST_POS), (30, JUST_NOM), (31, JUST_NEG)]
+    assert model.counts == [(30, 0), (31, 1)]
+    assert len(model.writes) == 7
+    assert model.words[30] == State(1, 0, 4352).pack()
+
+
+def test_port_of_decision():
+    model = Smoother()
+    for chan in (27, 28, 55, 56, 83):
+        model.event(EV_CLEAR, 1, chan, 0)
+    justs = [model.decision(chan, 0b010) for chan in (27, 28, 55, 56, 83)]
+    assert justs == [JUST_NEG, JUST_NOM, JUST_NOM, JUST_NEG, JUST_NEG]
+
+
+def test_unknown_event_rejected():
+    with pytest.raises(ValueError):
+        Smoother().event(3, 0, 0, 0)
+
+
+@pytest.mark.parametrize("offset", [100, -37, 1, 4095, -2304])
+def test_sigma_delta_rate(offset):
+    """A constant avg gives exactly floor((2048 + n offset) / 4096) net POS after n decisions."""
+    avg = 2304 + offset
+    model = Smoother()
+    model.words[5] = State(1, 2048, avg).pack()
+    net = 0
+    for decisions in range(1, 3001):
+        just = model.decision(5, 0)
+        net += {JUST_POS: 1, JUST_NEG: -1, JUST_NOM: 0}[just]
+        assert net == (2048 + decisions * offset) // 4096
+    assert abs(net - 3000 * offset / 4096) <= 1
+
+
+def test_sigma_delta_rate_from_filtered_fill():
+    model = Smoother()
+    model.event(EV_CLEAR, 1, 40, 150)
+    net = 0
+    for decisions in range(1, 2001):
+        for _ in range(10):
+            model.event(EV_WRITE, 1, 40, 150)
+        just = model.decision(40, 0)
+        net += {JUST_POS: 1, JUST_NEG: -1, JUST_NOM: 0}[just]
+    assert model.state(40).avg == 2400
+    assert net == (2048 + 2000 * 96) // 4096
+
+
+# CHANNEL MAP
+
+def test_store_map():
+    assert [store_of(c) for c in (0, 1, 2, 3, 4, 27, 28, 31, 83)] == [0, 0, 1, 1, 0, 1, 2, 3, 5]
+    assert [store_channel_of(c) for c in (0, 1, 2, 3, 4, 5, 27)] == [0, 1, 0, 1, 2, 3, 13]
+    for chan in range(84):
+        assert channel_of(store_of(chan), store_channel_of(chan)) == chan
+
+
+# VECTORS
+
+def test_generator_respects_stores():
+    lines = Generator(7).build(2000)
+    for line in lines:
+        for store, event in enumerate(line.lanes):
+            if event is not None:
+                assert store_of(event[2]) == store
+                assert 0 <= event[3] < 288
+        if line.decision is not None:
+            assert line.barrier & 1
+            assert line.hold == 0
+
+
+def test_vector_files(tmp_path):
+    summary = write_vectors(tmp_path, 500, 3)
+    assert summary["positive"] > 0 and summary["negative"] > 0
+    sizes = [int(text, 16) for text in (tmp_path / "sizes.hex").read_text().split()]
+    assert sizes[0] == summary["lines"]
+    assert sizes[1] == summary["decisions"]
+    assert len((tmp_path / "stimulus.hex").read_text().split()) == sizes[0]
+    assert len((tmp_path / "final.hex").read_text().split()) == 256
+    offsets = [int(text, 16) for text in (tmp_path / "offsets.hex").read_text().split()]
+    assert len(offsets) == 85 and offsets[-1] == sizes[3]
+
+
+def test_corrupt_vectors_differ(tmp_path):
+    write_vectors(tmp_path / "good", 300, 4)
+    write_vectors(tmp_path / "bad", 300, 4, corrupt="final")
+    assert (tmp_path / "good" / "final.hex").read_text() != (tmp_path / "bad" / "final.hex").read_text()
+    assert (tmp_path / "good" / "answers.hex").read_text() == (tmp_path / "bad" / "answers.hex").read_text()
+
+
+def test_replay_matches_generated_order():
+    generator = Generator(11)
+    words = generator.random_state_words()
+    lines = generator.build(300)
+    first = run_model(lines, words)
+    second = run_model(lines, words)
+    assert first.words == second.words and first.answers == second.answers

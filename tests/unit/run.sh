@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+set -euo pipefail
+export PYTHONDONTWRITEBYTECODE=1
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${UNIT_BUILD:-$root/build/unit}
+seed=${SMOOTHER_SEED:-1}
+lines=${SMOOTHER_LINES:-20000}
+sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl=$root/rtl
+unit=$root/tests/unit
+
+command -v verilator >/dev/null || { echo "unit: verilator not found" >&2; exit 1; }
+for file in "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$cells/sg13g2_stdcell.v"; do
+  [ -f "$file" ] || { echo "unit: missing $file" >&2; exit 1; }
+done
+
+rm -rf "$build"
+mkdir -p "$build"
+cd "$root"
+passed=0
+
+# Runs a command that must fail, to show that a check catches a bad input.
+must_fail() {
+  local log=$1
+  shift
+  if "$@" >"$log" 2>&1; then
+    echo "unit: '$*' passed but must fail, see $log" >&2
+    exit 1
+  fi
+  grep -q "FAILED" "$log" || { echo "unit: '$*' failed without a verdict, see $log" >&2; exit 1; }
+}
+
+# Verilator, two build jobs, simulation on one thread
+compile() {
+  local top=$1
+  shift
+  verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL \
+    -Wno-fatal -Wno-SPECIFYIGN -j 2 --threads 1 \
+    --top-module "$top" -Mdir "$build/$top" "$@" >"$build/$top.build.log" 2>&1 \
+    || { tail -30 "$build/$top.build.log" >&2; exit 1; }
+}
+
+# MODEL TESTS
+PYTHONPATH=$root python3 -m pytest -q -p no:cacheprovider "$root/model/tests" 2>&1 | tee "$build/model.log"
+passed=$((passed + 1))
+
+# SMOOTHER BENCH
+compile smoother_tb \
+  "$rtl/haramosh_pkg.sv" "$rtl/smoother_queue.sv" "$rtl/smoother_update.sv" "$rtl/smoother.sv" \
+  "$rtl/sram_ph.sv" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$unit/smoother_tb.sv"
+
+python3 -m model.smoother --vectors "$lines" --seed "$seed" "$build/smoother_vectors" | tee "$build/smoother_vectors.log"
+"$build/smoother_tb/Vsmoother_tb" +vectors="$build/smoother_vectors" 2>&1 | tee "$build/smoother.log"
+grep -q "smoother_tb PASSED" "$build/smoother.log"
+
+python3 -m model.smoother --vectors 2000 --seed "$seed" --corrupt answer "$build/smoother_wrong" >/dev/null
+must_fail "$build/smoother_wrong.log" "$build/smoother_tb/Vsmoother_tb" +vectors="$build/smoother_wrong"
+passed=$((passed + 1))
+
+# MARCH BENCH
+compile march_tb \
+  "$rtl/clk_gate.sv" "$rtl/mbist_march.sv" "$unit/faulty_sram_2p.sv" "$unit/faulty_sram_1p.sv" \
+  "$unit/march_tb.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
+
+"$build/march_tb/Vmarch_tb" 2>&1 | tee "$build/march.log"
+grep -q "march_tb PASSED" "$build/march.log"
+
+must_fail "$build/march_no_inject.log" "$build/march_tb/Vmarch_tb" +no_inject
+passed=$((passed + 1))
+
+echo "unit: $passed passed, 0 failed"

@@ -1,0 +1,3 @@
+.PHONY: unit
+unit:
+	tests/unit/run.sh
