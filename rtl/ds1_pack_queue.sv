@@ -1,0 +1,73 @@
+// Eight-word write queue from the DS1 packer to one elastic store.
+module ds1_pack_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [3:0]  push_chan,
+  input  logic [15:0] push_word,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [3:0]  out_chan,
+  output logic [15:0] out_word
+);
+
+  localparam int DEPTH = 8;
+
+  logic [3:0]  entry_chan [DEPTH];
+  logic [15:0] entry_word [DEPTH];
+  logic [2:0]  write_ptr;
+  logic [2:0]  read_ptr;
+  logic [3:0]  count;
+  logic        pop;
+
+  // ENTRIES
+  // Each entry is clocked only when it is written, which saves an enable
+  // mux on every entry bit.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [3:0]  chan;
+    logic [15:0] word;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (push & (write_ptr == 3'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chan <= '0;
+        word <= '0;
+      end else begin
+        chan <= push_chan;
+        word <= push_word;
+      end
+    end
+
+    assign entry_chan[i] = chan;
+    assign entry_word[i] = word;
+  end
+
+  // POINTERS
+  assign pop       = out_valid & out_ready;
+  assign out_valid = (count != 4'd0);
+  assign out_chan  = entry_chan[read_ptr];
+  assign out_word  = entry_word[read_ptr];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (push) write_ptr <= write_ptr + 3'd1;
+      if (pop)  read_ptr  <= read_ptr + 3'd1;
+      count <= count + 4'(push) - 4'(pop);
+
+      if (push) no_overflow: assert (count != 4'(DEPTH));
+    end
+  end
+
+endmodule
