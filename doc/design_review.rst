@@ -1,0 +1,185 @@
+==========================
+Haramosh-VTM design review
+==========================
+
+Before design work started, the plan was read against the requirements by
+reviewers who had no part in writing it and had only those two documents.
+They worked concrete cases through it step by step: area and pad counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and reset plans, and the design's own hazards. They recomputed its
+budgets and reported only faults they could show with a failing case. The
+plan was then fixed. A second reading of the plan added the cases R2-1 to
+R2-3.
+
+Where the covering test does not exist yet it is marked planned. A bench run
+is a run of the top-level testbench, and a unit bench tests one unit on its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 28 27
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Back-to-back events on one channel: ``u_ph`` B_DOUT arrives at 5.6 ns,
+       and the new state also had to reach a scan flop in the same cycle,
+       leaving 0.98 ns for about 2.0 ns of mux, 3:2 row and adder.
+     - serious
+     - The bypass register takes stage 2's operands and the update is
+       redone from them in the next cycle. Event-only work moves to stage
+       1, one carry-propagate add follows the mux, and useful skew on
+       ``u_ph`` A_CLK is the fallback.
+     - unit bench of the smoother (c c c c, c d c, c d e c and random
+       channels at one event per cycle, against the model). Placed and
+       sign-off timing in func and mbist at slow_1p08V_125C, planned.
+   * - DR-2
+     - A ``spi_csn``-reset request toggle made a second access per frame or
+       lost a write when ``spi_csn`` rose 2 ns after the last edge. An SCK
+       reset synchroniser ate the first bits, and reads had no turnaround.
+     - serious
+     - ``spi_csn`` clears only the bit counter, shift and MISO registers.
+       The toggle and held fields are on ``rst_n``, there is no SCK
+       synchroniser, reads have an 8-SCK turnaround, and a cut frame issues
+       nothing.
+     - bench run spi, planned: 20 MHz frames with ``spi_csn`` rising 2 ns
+       and 25 ns after the last edge, one access per frame on registers
+       with side effects, first frame after ``rst_n``.
+   * - DR-3
+     - MBIST started in traffic accessed ``u_ph`` in the cycle next to a
+       BIST_EN edge about every second start, and left pointers and
+       smoother state inconsistent with the cleared memories.
+     - serious
+     - MBIST first asserts all port resets, the bus reset and the holds,
+       with functional MEN low two cycles before BIST_EN. It is
+       destructive and ends through the normal reset sweeps.
+     - assertions in the memory wrappers. Bench run mbist, planned: starts
+       at random points of the workload and during a sweep, all eight
+       pass, bus bytes correct afterwards.
+   * - DR-4
+     - A port soft reset stalled the in-order mapper on its first fetch
+       from that port, so the other STS-1s lost bytes after about 5 ACLK
+       cycles.
+     - serious
+     - Fetch paths sit on the bus reset. A port in reset or sweep answers
+       at the normal latency with AIS, nominal justification and nothing
+       counted.
+     - bench run portreset, planned: port 0 reset at each cycle of a
+       fetch window, STS-1s 2 and 3 bit-exact, bus_bytes_per_aclk 1.0.
+   * - DR-5
+     - A decision landing between the builds of the C1 copies sent old,
+       old, new and filled S1 by the new one, slipping a DS1 bit.
+     - serious
+     - The mapper requests the decision at V5 and latches it for all C
+       copies and S bits of the superframe. Decisions have priority, and
+       an assertion checks the answer precedes the first C byte.
+     - assertion in the mapper. Bench run workload, planned: decoder of
+       all 84 VTs checks the C copies agree and the DS1 bits match.
+   * - DR-6
+     - The die left no room for bond pads and seal ring, so it grew 32% or
+       squeezed the core to 87% utilisation.
+     - serious
+     - Die = core + 740 um, 2,230 x 2,080 um for a 1,490 x 1,340 um core.
+     - die and core size in the floorplan stage log. DRC of the merged GDS
+       with seal ring and fill, planned.
+   * - DR-7
+     - An 80 um pair channel with 20 um halos had 10 rows (17,400 um²) for
+       about 20,000 um² of registers, engines and delay cells.
+     - serious
+     - 100 um channel, 10 um pin-edge halos, 21 rows. Only pin registers,
+       capture banks and delay cells inside, engines at the mouths.
+     - CI floorplan check: channel width and density (70% at most).
+       Global route overflow at the mouths, planned.
+   * - DR-8
+     - The cell limit of 62,000 lets synthesis reach far past the planned
+       31,000 before the size check fails.
+     - serious
+     - None. The limit is a ceiling at twice the plan, because synthesis
+       settings alone move the count by half. Logic cells are reported
+       against 31,000 and ES_DEPTH is set from the first synthesis.
+     - logic cell count in each run record against 31,000, planned with
+       the first run record.
+   * - DR-9
+     - LOS looked bound to RCLK by the port budget, which no constraint can
+       meet for a synchroniser into clk.
+     - moderate
+     - None for the limits. LOS is asynchronous, synchronised into clk
+       and bounded by a maximum delay. The 10 ns budget binds
+       ``ds3_rdataN``.
+     - sign-off constraint and crossing checks in func, planned. Bench run
+       los with RCLK stopped while LOS is high, planned.
+   * - DR-10
+     - mbist mode had only clk, but SPI is needed there and the limits time
+       all six clocks and the ports in that mode.
+     - moderate
+     - mbist mode is clocked like func with the engines running.
+     - sign-off timing of mode mbist at both corners, planned.
+   * - DR-11
+     - After a port reset the clear sweep wrote ``u_ph`` port A beside
+       stage 2, losing an update or a clear.
+     - moderate
+     - Clears are events through the arbiter, and only stage 2 writes
+       ``u_ph``.
+     - unit bench of the smoother (every port A write checked against the
+       model). Bench run resets, planned: port reset released during a
+       burst, all 84 phase words against the model.
+   * - DR-12
+     - Back-to-back events on one channel read and wrote the same ``u_ph``
+       word at one edge, which the macro does not handle.
+     - moderate
+     - B_MEN is low for a read whose word is written at that edge, and the
+       bypass supplies the data.
+     - assertions in ``sram_ph`` and ``smoother``, exercised by the unit
+       bench of the smoother. Bench run workload, planned.
+   * - DR-13
+     - ``u_ph`` (703 um) did not fit the 720 um east band with its halos and
+       pushed the southern bus output flops 140 to 230 um from their pads.
+     - moderate
+     - Core 1,490 um wide, ``u_ph`` at x 767 to 1,470 um, east supply pads
+       at the south end beside it.
+     - CI floorplan check: macro spacing, core edge clearance, bus output
+       flops within 100 um of their pads.
+   * - DR-14
+     - Port B of each two-port memory was read only once, with the last
+       background, so port B address and read faults passed MBIST.
+     - moderate
+     - Each port both writes and reads in one of two passes. The overlapped
+       passes first chosen were replaced after R2-1.
+     - march unit bench with stuck port A and port B address bits and read
+       bits on faulty memory models.
+   * - DR-15
+     - The store capture budget used a 0.15 ns setup, while a scan flop
+       needs 0.34 ns.
+     - moderate
+     - Budget corrected to 1.2 ns, capture registers at the pins.
+     - placed timing of the capture paths in func and mbist at the slow
+       corner, planned.
+   * - R2-1
+     - Overlapped March C- passes miss coupling faults between
+       neighbouring addresses in the two-port memories, because each read
+       overlaps the previous address's write.
+     - moderate
+     - No overlap: March C- (10N) writing through A and reading through B,
+       then MATS++ (6N) the other way, 4,102 cycles measured on the
+       behavioural SRAM models.
+     - march unit bench with a coupling-fault model.
+   * - R2-2
+     - The output of a channel with no incoming DS1 data was undefined
+       after resets and LOS, and reading that started near empty took at
+       least 72 ms (144 bits at one justification per superframe) to reach
+       the centre.
+     - serious
+     - Refill to half with AIS and nominal justification, then start
+       reading with the smoother initialised to the fill.
+     - bench runs resets and los, planned.
+   * - R2-3
+     - Scan capture between clock domains was untimed, because the shift
+       constraints fixed ``scan_en`` to 1.
+     - serious
+     - The shift constraints leave ``scan_en`` free, so capture paths
+       between all domains are timed on the muxed 25 MHz clk and their hold
+       is repaired.
+     - sign-off timing of mode shift, planned for the routed chip.

@@ -1,0 +1,762 @@
+======================
+Haramosh-VTM interface
+======================
+
+Haramosh-VTM takes three DS3 lines, removes their DS3 and DS2 stuffing, and
+maps the 84 DS1s asynchronously into VT1.5s of three STS-1 SPEs, which it
+drives onto a byte-wide add bus. An SPI port gives access to configuration,
+status, alarms, counters and memory BIST. This note specifies what is seen at
+the pins and registers. The inside of the chip is described in *Haramosh-VTM
+plan*.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 18 54
+
+   * - port
+     - dir
+     - timed to
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan shift and capture, 0 otherwise
+   * - ``scan_en``
+     - in
+     - static, clk in shift
+     - scan shift enable, 0 in functional operation
+   * - ``ds3_rclk0`` to ``ds3_rclk2``
+     - in
+     -
+     - DS3 line clocks, 44.736 MHz
+   * - ``ds3_rdata0`` to ``ds3_rdata2``
+     - in
+     - rising ``ds3_rclkN``
+     - DS3 NRZ data
+   * - ``ds3_los0`` to ``ds3_los2``
+     - in
+     - asynchronous
+     - loss of signal, active high
+   * - ``add_aclk``
+     - in
+     -
+     - add bus clock, 19.44 MHz
+   * - ``add_mark``
+     - in
+     - rising ``add_aclk``
+     - frame marker, high at slot 0
+   * - ``add_data[7:0]``
+     - out
+     - rising ``add_aclk``
+     - bus byte
+   * - ``add_par``
+     - out
+     - rising ``add_aclk``
+     - odd parity over ``add_data``
+   * - ``add_pl``
+     - out
+     - rising ``add_aclk``
+     - high for SPE bytes
+   * - ``add_v1``
+     - out
+     - rising ``add_aclk``
+     - high for V1 bytes
+   * - ``spi_sck``
+     - in
+     -
+     - SPI clock, mode 0, 20 MHz at most
+   * - ``spi_csn``
+     - in
+     - rising ``spi_sck``
+     - frame select, active low
+   * - ``spi_mosi``
+     - in
+     - rising ``spi_sck``
+     - serial data in
+   * - ``spi_miso``
+     - out
+     - falling ``spi_sck``
+     - serial data out, 0 outside read data
+   * - ``cnt_strobe``
+     - in
+     - asynchronous
+     - rising edge swaps the counter banks
+   * - ``irq_n``
+     - out
+     - asynchronous
+     - low while any enabled alarm is set
+
+All clocks are mutually asynchronous. The scan roles of the pins are given in
+section Test modes and scan.
+
+Board timing
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ports
+     - timing
+   * - ``ds3_rdataN``
+     - changes only between 2 ns and 10 ns after a rising edge of
+       ``ds3_rclkN``
+   * - ``add_mark``
+     - changes only between 2 ns and 25 ns after a rising edge of
+       ``add_aclk``
+   * - ``spi_mosi``, ``spi_csn``
+     - change only between 2 ns and 25 ns after a rising edge of
+       ``spi_sck``. ``spi_csn`` falls at least 25 ns before the first
+       rising edge of a frame.
+   * - ``add_data[7:0]``, ``add_par``, ``add_pl``, ``add_v1``
+     - valid 12 ns after a rising edge of ``add_aclk`` into 10 pF, held
+       until the next edge
+   * - ``spi_miso``
+     - valid 12 ns after a falling edge of ``spi_sck`` into 10 pF
+   * - ``ds3_losN``, ``rst_n``, ``cnt_strobe``, ``irq_n``
+     - asynchronous
+   * - all ports in shift mode
+     - inputs change between 2 ns and 10 ns after a rising edge of ``clk``,
+       outputs are valid 12 ns after it
+
+Pads
+----
+
+The package is a 64-pad QFN with 16 pads a side, 32 signals and 8 each of
+VDD, VSS, IOVDD and IOVSS. Inputs use sg13g2_IOPadIn, outputs
+sg13g2_IOPadOut16mA, supplies sg13g2_IOPadVdd, sg13g2_IOPadVss,
+sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
+
+====  ==============  ==============  ================  ========
+pos   west, N to S    north, W to E   east, N to S      south,
+                                                        W to E
+====  ==============  ==============  ================  ========
+1     ``ds3_rclk0``   ``scan_en``     ``add_data[7]``   VDD
+2     ``ds3_rdata0``  ``test_mode``   ``add_data[6]``   VSS
+3     ``ds3_los0``    VDD             ``add_data[5]``   IOVDD
+4     IOVDD           VSS             ``add_data[4]``   IOVSS
+5     VDD             ``rst_n``       ``add_par``       VDD
+6     VSS             IOVDD           ``add_pl``        VSS
+7     IOVSS           ``clk``         ``add_aclk``      IOVDD
+8     ``ds3_rclk1``   IOVSS           ``add_mark``      IOVSS
+9     ``ds3_rdata1``  ``cnt_strobe``  ``add_v1``        VDD
+10    ``ds3_los1``    ``irq_n``       ``add_data[3]``   VSS
+11    VDD             VDD             ``add_data[2]``   IOVDD
+12    VSS             VSS             ``add_data[1]``   IOVSS
+13    IOVDD           ``spi_sck``     ``add_data[0]``   VDD
+14    ``ds3_rclk2``   ``spi_csn``     IOVSS             VSS
+15    ``ds3_rdata2``  ``spi_mosi``    IOVDD             IOVDD
+16    ``ds3_los2``    ``spi_miso``    IOVSS             IOVSS
+====  ==============  ==============  ================  ========
+
+
+Channels
+========
+
+The 84 DS1 tributaries are numbered c = 28·port + 4·(ds2 − 1) + (ds1 − 1),
+from 0 to 83, where port is 0 to 2, ds2 is 1 to 7 and ds1 is 1 to 4. DS3
+port n feeds STS-1 number n+1 of the bus (STS-1 index n below), and DS1 k of
+DS2 m is carried in VT k of VT group m. The counter of channel c is COUNT[c].
+
+
+DS3 input
+=========
+
+``ds3_rdataN`` is sampled on the rising edge of ``ds3_rclkN``. The chip only
+frames and demultiplexes. It checks no parity and forwards each DS1 bit by
+bit, so DS1 framing passes through untouched.
+
+M23 frame
+---------
+
+An M-frame has 4,760 bits in 7 subframes of 8 blocks. A block is one overhead
+bit followed by 84 payload bits. Payload bit j (0 to 83) of a block belongs to
+DS2 (j mod 7) + 1. The overhead bits of subframe s (1 to 7) are, by block:
+
+=====  =====  =====  =====  =====  =====  =====  =====
+1      2      3      4      5      6      7      8
+=====  =====  =====  =====  =====  =====  =====  =====
+Y_s    F1     C1     F2     C2     F3     C3     F4
+=====  =====  =====  =====  =====  =====  =====  =====
+
+F1 = 1, F2 = 0, F3 = 0 and F4 = 1. Y_s is X1, X2, P1, P2, M1, M2, M3 for s =
+1 to 7, with M1 M2 M3 = 0 1 0. X and P are not checked. When the majority of
+C1, C2 and C3 of subframe s is 1, payload bit j = s − 1 of block 8 of
+subframe s (the first bit of DS2 s after F4) is a stuff bit and is dropped.
+
+M12 frame
+---------
+
+A DS2 M-frame has 1,176 bits in 4 subframes of 6 blocks. A block is one
+overhead bit followed by 48 payload bits. Payload bit j (0 to 47) belongs to
+DS1 (j mod 4) + 1, and DS1s 2 and 4 are sent inverted. The overhead bits of
+subframe s (1 to 4) are, by block:
+
+=====  =====  =====  =====  =====  =====
+1      2      3      4      5      6
+=====  =====  =====  =====  =====  =====
+M_s    C1     F0     C2     C3     F1
+=====  =====  =====  =====  =====  =====
+
+F0 = 0 and F1 = 1. M1 to M4 are 0 1 1 X, and X is not checked. When the
+majority of the C bits of subframe s is 1, payload bit j = s − 1 of block 6 of
+subframe s is a stuff bit and is dropped.
+
+Framing
+-------
+
+The DS3 framer hunts for the F bits, then for the M bits:
+
+* Hunt. A candidate position gives an F candidate every 170 bits. The first
+  two candidates fix the place in the F1 F2 F3 F4 = 1 0 0 1 cycle, and each
+  later candidate must match it. A mismatch moves the candidate position by
+  one bit and restarts. Eight matching candidates in a row, the first two
+  included, find F. The framer may follow several candidate positions at
+  once, which only shortens the hunt.
+* M search. The Y bits of successive subframes are watched. When the last
+  three read 0 1 0, the next subframe is subframe 1 and the port is in
+  frame. F errors count during the M search as below.
+* Out of frame. Two F-bit errors among the last four F bits, M1 M2 M3 wrong
+  in two consecutive M-frames, or ``ds3_losN`` high send the framer back to
+  the hunt. No DS2 bits are passed while out of frame.
+
+A DS3 port is in frame within 2 ms of the start of a clean signal.
+
+Each DS2 demultiplexer frames the same way on its own stream. F candidates
+come every 147 bits and must alternate, the first candidate fixes the phase,
+and eight alternating candidates in a row find F. The M bits (block 1 of each
+subframe) are then watched, and when the last three read 0 1 1 the next
+subframe is subframe 4 and the DS2 is in frame. Two F errors among the last four F bits
+put it out of frame. A DS2 is in frame within 3 ms of the start of a clean DS2
+stream. A DS2 sees data only while its DS3 is in frame, and it keeps its
+state, its status bit included, while the DS3 is out of frame.
+
+Loss of signal
+--------------
+
+``ds3_losN`` is asynchronous, because a line interface may stop RCLK on loss
+of signal. It is synchronised into ``clk`` and takes the port out of frame
+within 4 ``clk`` cycles of rising, whether RCLK runs or not. Data arriving
+while LOS is high is ignored. STATUS shows LOS through the same synchroniser.
+A port frames again after LOS falls, within the bounds above.
+
+
+Add bus
+=======
+
+Timing
+------
+
+The bus carries one byte per ``add_aclk`` cycle, 2,430 slots per 125 us
+frame. ``add_mark`` is high during slot 0. The rising edge that samples the
+marker high is the edge of slot 0, and slot n's edge follows n edges later.
+The byte of slot n is loaded into the output registers at the fourth rising
+edge after the edge of slot n, so a byte leaves exactly 4 ACLK cycles after
+its marker position is sampled. The bus has no back-pressure.
+
+Each byte comes with ``add_pl`` (1 for an SPE byte), ``add_v1`` (1 for a V1
+byte) and ``add_par``, which makes the number of ones in ``add_data`` and
+``add_par`` odd. An idle byte has ``add_data`` = 0x00, ``add_pl`` = 0,
+``add_v1`` = 0 and ``add_par`` = 1.
+
+Slots
+-----
+
+Slot n (0 to 2,429) lies in row r = n / 270 and column n mod 270. The three
+STS-1s are byte interleaved as in an STS-3. Column mod 3 is the STS-1 index
+(the DS3 port), and column / 3 is the STS-1 column (0 to 89).
+
+* STS-1 columns 0 to 2 are transport overhead. Their bytes are 0x00 with
+  ``add_pl`` = 0 and are filled in downstream.
+* STS-1 columns 3 to 89 are the SPE, columns j = 0 to 86, all with
+  ``add_pl`` = 1. The SPE assumes a fixed STS pointer of 522, so J1 is the
+  first SPE byte of row 0.
+* SPE column 0 is the path overhead. Columns 29 and 58 are fixed stuff
+  (0x00).
+* Each other SPE column belongs to a VT1.5. Its VT number is v = j − 1 −
+  (j > 29) − (j > 58), from 0 to 83, where a comparison counts 1 when true.
+  Its group is g = v mod 7 (DS2 g+1), its
+  VT in the group is t = (v / 7) mod 4 (DS1 t+1), and its VT column is
+  v / 28 (0 to 2). The channel is c = 28·sts + 4·g + t. The VT byte index is
+  b = 3·r + VT column, from 0 to 26.
+
+The frame phase (0 to 3) and a frame count mod 16 advance at each slot 0.
+Both are 0 in the first frame after the bus is aligned.
+
+Path overhead
+-------------
+
+======  =====  ==========================================================
+row     byte   value
+======  =====  ==========================================================
+0       J1     J1_TRACE byte number (frame count mod 16)
+1       B3     even BIP-8 over the 783 bytes of the previous SPE of this
+               STS-1 as sent, rows 0 to 8, columns 0 to 86, B3 included
+2       C2     0x02
+3       G1     0x00
+4       F2     0x00
+5       H4     0xFC + frame phase
+6 to 8  Z3-Z5  0x00
+======  =====  ==========================================================
+
+The B3 accumulators start at 0, so the first SPE after a bus reset carries
+B3 = 0x00.
+
+VT1.5
+-----
+
+A VT1.5 superframe is four frames, frame phases 0 to 3, with 27 bytes per
+frame. The VT pointer is fixed at 78, so V5 follows V1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - b
+     - phase 0
+     - phase 1
+     - phase 2
+     - phase 3
+   * - 0
+     - V1 = 0x6C, ``add_v1`` = 1
+     - V2 = 0x4E
+     - V3 = 0x00
+     - V4 = 0x00
+   * - 1
+     - V5
+     - J2 = 0x00
+     - Z6 = 0x00
+     - Z7 = 0x00
+   * - 2
+     - 0 0 0 0 0 0 I 0
+     - C1 C2 0 0 0 0 I 0
+     - C1 C2 0 0 0 0 I 0
+     - C1 C2 0 0 0 S1 S2 0
+   * - 3 to 26
+     - 8 data bits
+     - 8 data bits
+     - 8 data bits
+     - 8 data bits
+
+Control bytes are shown from bit 7 to bit 0. V1 and V2 carry NDF 0110, size
+bits 11 and pointer 78. V5 is BIP-2 in bits 7:6, then REI 0, RFI 0, signal
+label 010 (asynchronous) and RDI 0. BIP-2 bit 7 is even parity over bits 7, 5,
+3 and 1, and bit 6 over bits 6, 4, 2 and 0, of each byte of the previous VT
+SPE as sent: bytes b = 1 to 26 of the four phases (104 bytes), from V5 of
+phase 0 to the last data byte of phase 3. The first V5 after a bus reset
+carries BIP-2 = 00.
+
+Data bits are taken from the channel's DS1 stream in the order received and
+placed in the order sent, the first in bit 7 of a data byte. I is a data bit.
+The justification of the superframe sets the remaining bits:
+
+=============  ===  ===  ==========  ==========  ============
+justification  C1   C2   S1          S2          data bits
+=============  ===  ===  ==========  ==========  ============
+nominal        1    0    0           data        772
+positive       0    0    data        data        773
+negative       1    1    0           0           771
+=============  ===  ===  ==========  ==========  ============
+
+In phase 3, S1 carries its bit before S2. The justification of a superframe
+is decided while its V5 is built and holds for the C bits of phases 1 to 3
+and for S1 and S2. The three copies of C1 and of C2 always agree. A channel
+that is refilling carries all ones in its data bits with nominal
+justification (DS1 AIS).
+
+Marker alignment
+----------------
+
+Before the first marker after a reset of the bus, the outputs are idle and
+nothing is requested from the core. The first marker aligns the slot
+counter. Slots 0 to 3 of that first frame go out idle, and real bytes start
+with slot 4.
+
+A marker at the slot where the counter expects slot 0 changes nothing. A
+marker anywhere else realigns the counter: that edge becomes slot 0, the
+frame phase and frame count advance as at a normal slot 0, and the bytes
+already requested for the old alignment are dropped. With the realigning
+edge at E, the outputs at edges E+1 to E+3 still carry the old slots, those
+at E+4 to E+7 (new slots 0 to 3) are idle, and from E+8 on the bytes follow
+the new alignment. A missing marker at slot 0 is bridged, and the counter
+runs on. Both a misplaced and a missing marker set ALARM bit 9.
+
+
+Elastic stores
+==============
+
+Each channel has an elastic store of 288 bits. Writing follows the DS1 bits
+arriving from the demultiplexer, reading follows the VT1.5 mapping, and the
+smoother steers the justifications so that the fill stays near 144 bits.
+In steady state the net rate of positive justifications equals the DS1 rate
+offset against the nominal 772 bits per superframe (0.077 a superframe at
++100 ppm), and across ±100 ppm the fill stays within about 20 bits of the
+centre. Positive and negative justifications are counted per channel.
+
+After a reset of its port, after loss of signal and after loss of frame, a
+channel refills. While refilling it sends all ones with nominal
+justification, and nothing is counted for it. When 144 bits have been
+written (about 93 us of DS1 data) reading starts, and the smoother starts
+from that fill, so the loop begins at the centre without an error.
+
+A slip is recorded, and counted, in two cases:
+
+* Underflow: a read asks for more bits than the store holds. The read returns
+  all ones, the unread bits are dropped and the channel refills. A port that
+  loses its signal or its frame stops writing, so each running channel of
+  that port underflows once, about 93 us later, and then refills.
+* Overflow: a word arrives while the store holds more than 272 bits. The
+  unread bits are dropped, the new word is kept and the channel refills from
+  16 bits.
+
+Two slips of one channel are at least 90 us apart, the time of a refill.
+While the bus is held in reset nothing is read, so a bus reset longer than
+about 70 us makes all running channels overflow and slip.
+
+
+SPI port
+========
+
+The SPI port is a mode 0 slave. ``spi_sck`` idles low, ``spi_mosi`` is
+sampled on rising edges and ``spi_miso`` changes on falling edges. A frame
+runs from ``spi_csn`` falling to ``spi_csn`` rising. Bits are sent MSB first,
+and bit k of a frame is the bit sampled at the k-th rising edge.
+
+============  =====================================================
+bits          content
+============  =====================================================
+1             R, 1 for a read, 0 for a write
+2 to 16       word address, 15 bits
+17 to 48      write data, 32 bits (write frames)
+============  =====================================================
+
+* A write is issued at the 48th rising edge. Later bits are ignored, and a
+  frame with fewer than 48 edges issues nothing.
+* A read is issued at the 16th rising edge. Edges 17 to 24 are the
+  turnaround, with ``spi_miso`` at 0. Data bits 31 to 0 are driven on the
+  falling edges after rising edges 24 to 55, so the master samples them at
+  rising edges 25 to 56. ``spi_miso`` is 0 everywhere else. Reads have no
+  side effects, so a read frame cut short changes nothing.
+* ``spi_csn`` must stay high for at least 100 ns between frames, and it must
+  be high while ``rst_n`` rises.
+* An access takes effect within 16 ``clk`` cycles of the edge that issues
+  it. A read returns the register as it was at that moment.
+* While ``rst_n`` is low the port accepts no frame.
+
+
+Registers
+=========
+
+Registers are 32 bits wide at 15-bit word addresses. Unlisted addresses read
+0 and ignore writes, and so do the unlisted bits of a register. Writes to
+read-only registers are ignored.
+
+==============  ================  ======  ============  ==========================
+address         name              access  reset         content
+==============  ================  ======  ============  ==========================
+0x000           ID                RO      0x56544D31    chip identity
+0x001           CONTROL           RW      0x00000000    soft resets
+0x002           STATUS            RO                    live status
+0x003           ALARM             RW1C    0x00000000    latched events
+0x004           IRQ_ENABLE        RW      0x00001800    interrupt mask
+0x005           MBIST             W, R    0x00000000    start and result of MBIST
+0x006           MBIST_CYCLES      RO      0x00000000    length of the last run
+0x010 to 0x013  J1_TRACE          RW      0x00000000    16-byte J1 trace
+0x100 to 0x153  COUNT[0 to 83]    RO      0x00000000    frozen counter bank
+==============  ================  ======  ============  ==========================
+
+CONTROL
+-------
+
+======  ==============  ==================================================
+bits    field           meaning
+======  ==============  ==================================================
+2:0     port_reset      1 holds DS3 port n (bit n) in reset
+3       bus_reset       1 holds the add bus and the mapper in reset
+======  ==============  ==================================================
+
+The effect of each reset is given in section Resets.
+
+STATUS
+------
+
+======  ==============  ==================================================
+bits    field           meaning
+======  ==============  ==================================================
+2:0     los             ``ds3_losN`` after its synchroniser
+5:3     ds3_oof         DS3 port n out of frame
+26:6    ds2_oof         bit 6 + 7·port + (ds2 − 1): that DS2 out of frame
+27      aligned         the bus has seen a marker since its last reset
+28      mbist_busy      MBIST is running
+29      mbist_done      MBIST has finished since it was last started
+======  ==============  ==================================================
+
+ALARM and IRQ_ENABLE
+--------------------
+
+Both registers share one layout. An ALARM bit is set by its event and cleared
+by writing 1 to it. IRQ_ENABLE selects the bits that drive ``irq_n``.
+
+======  ==============================================================
+bits    event
+======  ==============================================================
+2:0     ``ds3_losN`` rose
+5:3     DS3 port n went out of frame
+8:6     any of the seven DS2s of port n went out of frame
+9       marker error, a marker out of place or missing
+10      a slip was counted on any channel
+11      MBIST finished
+12      MBIST finished with at least one memory failing
+======  ==============================================================
+
+Bits 2 to 8 are set on the rising edge of their status. A status that is
+already high when ``rst_n`` is released does not set its bit until it falls
+and rises again. A port reset takes the port's framers out of frame, so it
+sets that port's DS3 and DS2 out-of-frame bits when they were in frame. ``irq_n`` is low
+while (ALARM and IRQ_ENABLE) is not 0. It comes from a register on ``clk``
+and follows an ALARM change one cycle later. After reset only the MBIST bits
+are enabled.
+
+MBIST
+-----
+
+=======  ======  ==============================================================
+bits     access  meaning
+=======  ======  ==============================================================
+0        W       1 starts MBIST. Ignored while MBIST runs.
+8        R       busy
+9        R       done, cleared when the next run starts
+23:16    R       fail of ``u_es0`` to ``u_es5`` (bits 16 to 21), ``u_ph``
+                 (22) and ``u_cnt`` (23) in the last run
+=======  ======  ==============================================================
+
+MBIST_CYCLES bits 15:0 hold the number of ``clk`` cycles from BIST_EN rising
+to done in the last run. The sequence is described in section Memory BIST.
+
+J1_TRACE
+--------
+
+The 16 trace bytes are sent in J1 of frames 0 to 15 (frame count mod 16).
+Byte 4i + k lies in word 0x010 + i, bits 31 − 8k down to 24 − 8k, so byte 0
+is bits 31:24 of word 0x010. The same trace goes to all three STS-1s.
+
+COUNT
+-----
+
+COUNT[c] at 0x100 + c is the word of channel c in the frozen counter bank:
+
+======  ==============  ==================================================
+bits    field           meaning
+======  ==============  ==================================================
+31:24   slips           underflows and overflows, saturating at 255
+23:12   negative        negative justifications, saturating at 4,095
+11:0    positive        positive justifications, saturating at 4,095
+======  ==============  ==================================================
+
+
+Counters
+========
+
+The counters have two banks. The active bank counts, while the frozen bank
+holds the counts of the previous interval and is what COUNT reads. A rising
+edge of ``cnt_strobe`` swaps the banks: the counts since the last swap become
+readable, and counting restarts from 0 for all channels. A channel with no
+event in an interval reads 0. ``cnt_strobe`` must stay high and low for at
+least 25 ns each. The swap happens within 10 ``clk`` cycles of the rising
+edge, and events in that window may land in either interval.
+
+A justification is counted when the smoother decides it, once per
+superframe at most. A slip is counted when it occurs. All COUNT
+registers read 0 after ``rst_n``, and again after MBIST, which overwrites the
+counter memory.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - reset
+     - clears
+     - minimum length
+     - outcome
+   * - ``rst_n`` low
+     - all logic: registers to their reset values, counters to 0,
+       the SPI request path
+     - 1 us, all clocks running, ``spi_csn`` high while it rises
+     - all ports hunt for frame, all channels refill, the bus is idle
+       until the first marker
+   * - CONTROL port_reset[n]
+     - DS3 input stage, framer, seven DS2 demultiplexers and packer of port
+       n, the 28 store channels of port n and their pending slips, and
+       their smoother state (cleared just after the release)
+     - 1 us
+     - port n hunts for frame and its channels refill. While the bit is
+       set and until the refill ends they carry AIS with nominal
+       justification and nothing is counted. The other ports and the bus
+       are untouched.
+   * - CONTROL bus_reset
+     - the add bus interface, its FIFOs and marker alignment, the mapper
+       with its B3 and BIP-2 accumulators and latched justifications, and
+       the read side of all six stores
+     - 1 us
+     - the outputs are idle until the first marker after the release.
+       STATUS aligned is 0. The stores keep filling, so a reset longer than
+       about 70 us makes running channels slip.
+   * - ``spi_csn`` high
+     - the SPI bit counter, shift register and MISO register
+     - 100 ns
+     - the frame ends. A write cut before its 48th edge issues nothing.
+   * - MBIST run
+     - all three port resets, the bus reset and the counters, for the
+       length of the run
+     - set by MBIST, about 29 us
+     - as port and bus resets together, then all COUNT registers read 0
+
+A soft reset is applied within 16 ``clk`` cycles of the SPI write that sets
+its bit, and is released through two-flop synchronisers in each clock domain
+it reaches. A soft reset bit is set and cleared by two SPI frames, which are
+at least 2.4 us apart at 20 MHz, so any host meets the 1 us minimum.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* bits on ``ds3_rdataN`` are dropped while port n is in reset,
+* ``add_mark`` is ignored and the bus outputs are idle while the bus is in
+  reset,
+* no SPI frame is accepted while ``rst_n`` is low,
+* a ``cnt_strobe`` edge is ignored while ``rst_n`` is low, and a swap that
+  falls in an MBIST run is made when the run ends.
+
+A soft reset ends within 16 ``clk`` cycles of the SPI write that clears its
+bit, plus three cycles of each clock it reaches. The first transfer after a
+reset ends is handled normally: an SPI frame may start as soon as ``rst_n``
+has risen, the first marker sampled after the bus reset ends aligns the bus,
+and the first bit sampled after a port reset ends starts the hunt.
+
+
+Memory BIST
+===========
+
+Writing 1 to MBIST bit 0 starts a run, which is destructive. The chip first
+puts all three ports and the bus into reset and holds the counters, so that
+no functional access reaches a memory in the cycles around the BIST_EN
+edges. The eight march engines then run together at the ``clk`` rate. When
+all are done, the resets and holds are released and the ports and the bus
+come back as after their own resets: the ports hunt for frame, the
+channels refill, and the bus waits for a marker. Traffic resumes within
+about 5.1 ms, the time to frame the DS3 and DS2 streams and refill.
+
+At the end of a run MBIST done and the fail bits are set, ALARM bit 11 is
+set, and ALARM bit 12 is set too when any memory failed. Both are enabled in
+IRQ_ENABLE after reset. MBIST_CYCLES then reads 4,102, a figure measured in
+simulation on the behavioural SRAM models, within the limit of 5,000. An
+engine that does not finish ends the run at 65,535 cycles and is reported as
+failed. SPI access and the registers keep working during a run, and COUNT
+reads 0 while it lasts.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - resource
+     - requests
+     - outcome
+   * - phase word of channel c in ``u_ph``
+     - the write of one event and the read for the next event of the same
+       channel at one edge
+     - the read is not issued and the bypass supplies the new state. The
+       result equals the two events applied in order.
+   * - smoother event arbiter
+     - decision requests and events from six stores in one cycle
+     - decisions first, then the stores round robin. Events of one store,
+       and so of one channel, keep their order. The order between a
+       decision and a store event of the same channel is free.
+   * - store channel
+     - a word write and a read in the same cycle
+     - both take effect. The read sees the fill before the write, so the
+       new word is readable from the next cycle, and the fill event of the
+       read comes before that of the write. A read never touches the word
+       being written.
+   * - slips of one store
+     - several channels slip before the counter takes them
+     - the lowest store channel goes first. Stores are served round robin.
+   * - counter memory ``u_cnt``
+     - a justification count, a slip, an SPI read of COUNT and a bank swap
+     - counts go first, then slips, then SPI reads. Updates go to the active
+       bank and reads to the frozen one, so they never meet on one word and
+       their order is free. A swap waits for an update in progress. An
+       update accepted before the swap lands in the bank that was active
+       when it was accepted.
+   * - COUNT read and bank swap
+     - a read accepted just before a swap
+     - free. The read returns the word of the bank that was frozen when the
+       read was accepted, as it stands when the memory is read.
+   * - ALARM bit
+     - its event and a write of 1 to it in the same cycle
+     - the bit stays set
+   * - soft resets
+     - CONTROL bits and an MBIST run
+     - each reset is held while either source asserts it
+   * - MBIST register
+     - a start while a run is in progress
+     - ignored
+   * - SPI requests
+     - a new frame while an access is in progress
+     - cannot occur at 20 MHz, because frames are at least 850 ns apart and
+       an access takes at most 16 ``clk`` cycles
+   * - add bus slot counter
+     - a marker at an unexpected slot
+     - the marker wins (see Marker alignment)
+
+
+Test modes and scan
+===================
+
+======  =============  ===========================  ===================================
+mode    ``test_mode``  ``scan_en``                  use
+======  =============  ===========================  ===================================
+func    0              0                            normal operation
+shift   1              1 to shift, 0 to capture     scan test at 25 MHz on ``clk``
+mbist   0              0                            memory BIST, started over SPI
+======  =============  ===========================  ===================================
+
+With ``test_mode`` = 1 all internal clocks are taken from ``clk``, the
+asynchronous resets follow ``rst_n`` directly, the CONTROL soft resets have no
+effect and the SPI frame reset follows ``rst_n``. ``test_mode`` changes only
+while ``rst_n`` is low, and ``rst_n`` stays high while shifting and
+capturing. ``scan_en`` = 1 also opens all clock gates.
+
+Every flop is on one of eight chains whose lengths are within 5% of each
+other. While ``test_mode`` and ``scan_en`` are both 1, ``add_data[i]``
+carries the output of chain i. ``spi_miso`` carries no chain and is masked.
+
+=====  ================  ===============
+chain  scan in           scan out
+=====  ================  ===============
+0      ``ds3_rdata0``    ``add_data[0]``
+1      ``ds3_rdata1``    ``add_data[1]``
+2      ``ds3_rdata2``    ``add_data[2]``
+3      ``ds3_los0``      ``add_data[3]``
+4      ``ds3_los1``      ``add_data[4]``
+5      ``ds3_los2``      ``add_data[5]``
+6      ``spi_csn``       ``add_data[6]``
+7      ``spi_mosi``      ``add_data[7]``
+=====  ================  ===============

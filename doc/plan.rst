@@ -1,0 +1,677 @@
+=================
+Haramosh-VTM plan
+=================
+
+Haramosh-VTM is a triple DS3-to-VT1.5 transmultiplexer, built on IHP SG13G2
+as one flat chip inside a 64-pad ring. Each of three DS3 lines is framed and
+demultiplexed down to its 28 DS1s, and the DS1 bits are packed into 16-bit
+words and written to elastic stores. A phase smoother follows the fill of all
+84 channels and chooses the VT1.5 justification of each tributary once per
+500 us superframe. The mapper reads the stores and builds three STS-1 SPEs of
+28 asynchronously mapped VT1.5s each, which leave on a byte-wide add bus. An
+SPI port reaches configuration, alarms, justification and slip counters and
+the memory BIST.
+
+Everything between the DS3 input flops and the add bus output flops runs on
+one clock, ``clk`` at 140 MHz. The line, bus and SPI clocks reach only small
+interface stages, so every crossing is one of a few known structures. What is
+seen at the pins and registers is specified in *Haramosh-VTM interface*. This
+note covers the inside: units, memories, rates, budgets, clocking and the
+floorplan.
+
+
+Data flow
+=========
+
+DS3 port n carries STS-1 number n+1. DS2 m (1 to 7) of a port fills VT group
+m, and DS1 k (1 to 4) of that DS2 fills VT k of the group. The global channel
+number c = 28·port + 4·(ds2 − 1) + (ds1 − 1) and its place on the bus are
+defined in *Haramosh-VTM interface*, section Channels. Inside the core each
+channel also belongs to a store and has a store channel number:
+
+.. list-table::
+   :widths: 30 70
+
+   * - store
+     - s = 2·port + (ds1 − 1) / 2. Store 2n holds DS1s 1 and 2 of every DS2
+       of port n, store 2n+1 holds DS1s 3 and 4.
+   * - store channel
+     - sc = 2·(ds2 − 1) + (ds1 − 1) mod 2, from 0 to 13
+   * - global channel from both
+     - c = 28·(s / 2) + 4·(sc / 2) + 2·(s mod 2) + (sc mod 2)
+
+Divisions are integer divisions. A port owns two stores, and each channel
+lives in one store only, which keeps the order of its events.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 36 12
+
+   * - unit
+     - module (instances)
+     - clock
+     - function
+     - cells, estimate
+   * - DS3 input stage
+     - ``ds3_rx`` (3)
+     - rclkN, clk
+     - input flop on RCLK, 8-entry dual-clock bit FIFO into clk, LOS
+       synchroniser
+     - 3 x 150
+   * - DS3 framer
+     - ``ds3_framer`` (3)
+     - clk, gated
+     - M23 frame search, C-bit destuffing, seven DS2 bit streams
+     - 3 x 900
+   * - DS2 demultiplexer
+     - ``ds2_demux`` (21)
+     - clk, gated
+     - M12 frame search, destuffing, four DS1 bit streams, DS1s 2 and 4
+       inverted back
+     - 21 x 250
+   * - DS1 packer
+     - ``ds1_pack`` (3)
+     - clk, gated
+     - 28 word registers, one 8-word write queue per store
+     - 3 x 1,300
+   * - store controller
+     - ``es_ctrl`` (6)
+     - clk
+     - write word pointer and read bit pointer of 14 channels, refill and
+       slips, bit fetch for the mapper, fill events
+     - 6 x 700
+   * - phase smoother
+     - ``smoother``
+     - clk
+     - seven event queues, arbiter, one-cycle read-modify-write of
+       ``u_ph``, justification decisions
+     - 1,500
+   * - mapper
+     - ``vt_mapper``
+     - clk
+     - slot decode, path and VT overhead, B3 and BIP-2, asynchronous DS1
+       mapping
+     - 4,500
+   * - add bus interface
+     - ``add_if``
+     - aclk, clk
+     - marker flywheel, request and byte FIFOs, output registers
+     - 900
+   * - SPI slave
+     - ``spi_slave``
+     - sck
+     - mode 0 frame decode, request toggle with held fields
+     - 300
+   * - registers
+     - ``regs``
+     - clk
+     - configuration, status, alarms, interrupt, J1 trace, soft resets
+     - 1,800
+   * - counter controller
+     - ``cnt_ctrl``
+     - clk
+     - justification and slip counts in two banks of ``u_cnt``
+     - 600
+   * - memory BIST
+     - ``mbist_ctrl``, ``mbist_march`` (8)
+     - clk
+     - sequencer and one march engine per SRAM
+     - 2,300
+   * - clocks, resets, test
+     - ``clk_rst``, ``test_ctrl``
+     -
+     - test clock muxes, reset synchronisers, scan-out muxes
+     - 300
+
+The estimates add up to about 29,000 cells before scan, against the planned
+31,000. The elastic depth ``ES_DEPTH`` (12 to 18 words, 18 planned) moves the
+size most, and it is fixed at the first synthesis. Each kit cell that is not
+inferred sits behind a wrapper: ``sram_es``, ``sram_ph``, ``sram_cnt``,
+``clk_gate``, ``clk_mux``, ``sync_2ff``, ``rst_sync`` and the pad wrappers.
+The chip top ``haramosh`` holds the pads and ``haramosh_core``.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - instance
+     - macro
+     - use
+     - contents
+   * - ``u_es0`` to ``u_es5``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - elastic stores
+     - store channel sc at words 18·sc to 18·sc + 17, 252 of 256 words
+       used. Port A writes, port B reads.
+   * - ``u_ph``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - phase memory
+     - state of channel c at word c, 84 words used. Port A writes (stage 2
+       only), port B reads.
+   * - ``u_cnt``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - counters
+     - channel c of bank b at word 128·b + c, 168 words used
+
+The wrapper instance carries the name and the macro inside it is ``u_mem``.
+Byte masks are tied high and A_DLY and B_DLY are tied to 1. All ports are
+clocked by ``clk``, the BIST ports included.
+
+The phase word of channel c:
+
+======  ======  ==========================================================
+bits    field   meaning
+======  ======  ==========================================================
+31      active  the channel is running, not refilling
+27:16   sd      sigma-delta residue, unsigned, modulus 4096
+15:0    avg     filtered fill in sixteenths of a bit
+others          0
+======  ======  ==========================================================
+
+A counter word holds slips in bits 31:24, negative justifications in 23:12
+and positive justifications in 11:0, each saturating. ``cnt_ctrl`` also keeps
+a stale bit for each word of each bank. A stale word reads as 0 and its next
+update starts from 0, which clears a bank without 84 writes.
+
+
+Pipelines and rates
+===================
+
+Event rates
+-----------
+
+The smoother sees four kinds of event: a word written (with the new fill),
+bits fetched (with the new fill), a clear (with the fill and the new active
+flag), and a decision request. Per channel and superframe (772 nominal bits)
+the store writes 772 / 16 = 48.25 words and the mapper fetches 100 times (96
+data bytes, three I bits and the S1/S2 fetch of phase 3). With one decision
+this gives 149.25 events per 500 us, or 298,500 events/s a channel. For 84
+channels that is about 25 M events/s, 0.18 events per 140 MHz cycle, against
+a capacity of one event per cycle.
+
+Bursts and queue depths
+-----------------------
+
+A port completes at most one word per DS3 bit time (3.13 clk cycles),
+because the framer passes at most one DS2 bit per DS3 bit. When the 28
+channels of all three ports complete words together, 84 write events arrive
+within 88 to 94 cycles. Fetches add one event per ACLK slot (one in 7.2
+cycles) and decisions at most one per slot, so during such a burst the
+offered load is about 1.1 events a cycle for roughly 90 cycles.
+
+* Each store has an 8-entry queue at the smoother, and decisions have their
+  own 8-entry queue. The arbiter serves decisions first and the six store
+  queues round robin.
+* A store pushes at most one event per cycle. It accepts a packer word only
+  while its queue has at least two free entries and none of its own events
+  is still on the way into the queue, so a fetch event, which is pushed
+  unconditionally, always finds room.
+* One store receives at most 14 words in a burst, over about 44 cycles.
+  Round robin gives it a grant at least every seven cycles while all queues
+  are busy, so about six of its events drain meanwhile. The remainder fits
+  in its 8 smoother entries plus the 8-word packer queue. Assertions in the
+  packer and smoother queues check that no push meets a full queue.
+* Counter updates have a 4-entry queue in ``cnt_ctrl``. Justifications come
+  at most one per decision and decisions at most one per ACLK slot, while a
+  read-modify-write takes 4 cycles, so the queue never fills.
+
+Fetch and mapper pipeline
+-------------------------
+
+A fetch names one store channel and a bit count k from 0 to 8. The store
+controller answers exactly ``FETCH_LAT`` = 5 cycles later, having read one
+word, or two when the k bits cross a word boundary. The mapper has no
+back-pressure. It counts the cycles, and its byte is ready 13 cycles after
+the request. Requests reach the mapper at least 4 cycles apart, one per ACLK
+slot on average (7.2 cycles). Consecutive slots belong to different STS-1s,
+so one store sees at most one fetch in three slots.
+
+Bus request lead
+----------------
+
+A byte leaves the output registers 4 ACLK cycles after the edge that sampled
+the marker position of its slot. The slot counter requests the slot
+``SLOT_LEAD`` = 4 ahead, one edge after it samples the marker, so a request
+has 7 ACLK periods (360 ns) to come back:
+
+================================================  ===============
+step                                              worst case
+================================================  ===============
+request FIFO, Gray pointer into clk               3 clk, 21 ns
+wait for the 4-cycle request spacing              3 clk, 21 ns
+mapper, request to byte                           14 clk, 100 ns
+byte FIFO, Gray pointer into ACLK                 3 ACLK, 154 ns
+total                                             296 ns
+================================================  ===============
+
+That leaves about 64 ns, a little more than one ACLK period. Both FIFOs are
+8 deep, which covers the lead plus three entries.
+
+Decision window
+---------------
+
+The mapper requests a channel's decision when it builds the channel's V5
+byte (phase 0, row 0) and latches the answer for the three C1/C2 copies and
+for S1/S2 of that superframe. The first C byte is built a frame and 28
+columns later, about 2,500 slots (130 us). The smoother answers within 24
+cycles, in request order, because decisions go ahead of all store events.
+
+SPI read turnaround
+-------------------
+
+A read is issued at the 16th rising SCK edge, and its data is loaded into the
+MISO register at the falling edge after the 24th, at least 400 ns later at
+20 MHz. On the clk side the request toggle crosses in 2 cycles and the access
+starts 2 cycles later. A counter read can wait behind one read-modify-write
+and then takes 4 cycles, so the data is held in ``rd_data`` within 16 cycles
+(115 ns), leaving about 285 ns. Two requests are at least 15 SCK periods plus
+the 100 ns ``spi_csn`` high time apart (850 ns), so only one request is ever
+in flight.
+
+
+Elastic store depth and refill
+==============================
+
+Each channel has ``ES_DEPTH`` = 18 words (288 bits). A channel starts in
+refill. Its fetches get all ones (AIS) and leave the pointers alone, and the
+smoother treats it as inactive. When the fill reaches half the store
+(``ES_HALF`` = 144 bits, 9 words) the channel runs, and a clear event sets its
+filter to that fill with the sigma-delta residue at mid-scale, so the
+smoother starts at the centre with no error. Refilling takes 144 bits at
+1.544 Mb/s, about 93 us. Underflow and overflow put the channel back into
+refill and record a slip.
+
+The depth must hold the fill excursions around the centre:
+
+=================================================  =====
+cause                                              bits
+=================================================  =====
+write granularity, one word                        16
+read pattern of a frame (no data in row 0)         24
+fetch granularity, one byte                        8
+loop offset at ±100 ppm (see Smoother loop)        20
+DS3 and DS2 overhead gaps, justification steps     4
+total, each side                                   72
+=================================================  =====
+
+Row 0 of a frame carries no data byte of a VT while rows 1 to 8 carry 24
+bits each, so the reads lag a steady rate by up to 24 bits. With 18 words the
+half store leaves 72 bits of margin on each side. The smallest accepted
+depth, 12 words, leaves 24 bits.
+
+
+Smoother loop
+=============
+
+Each write or fetch event updates the filter of its channel::
+
+    avg' = avg - (avg >> 4) + fill
+
+In steady state avg is 16 times the mean fill. Its time constant is 16
+events, about 54 us at 298,500 events/s. Once per superframe the decision
+computes::
+
+    s = sd + avg - 2304          2304 = 16 x 144, the centre
+    s >= 4096    positive justification, sd' = s - 4096
+    s < 0        negative justification, sd' = s + 4096
+    otherwise    nominal, sd' = s
+
+A positive justification sends one bit more (773 in the superframe) and a
+negative one sends one bit fewer (771). Over many superframes the
+justification rate is (avg − 2304) / 4096 = (fill − 144) / 256 bits per
+superframe. With an input rate offset of Δ bits per superframe the fill
+follows::
+
+    fill[n+1] - 144 = (1 - 1/256) (fill[n] - 144) + Δ
+
+This is a first-order loop with a time constant of 256 superframes (128 ms)
+and a steady-state offset of 256·Δ bits. At ±100 ppm Δ is ±0.077 bits per
+superframe, so the fill settles 19.8 bits off centre. The filter's 54 us lag
+is short against the 500 us sampling interval and does not affect stability.
+Because each decision samples the filter at the same point of the
+superframe, the periodic read pattern of a frame adds a fixed offset, not
+jitter. The largest correction is about ±0.56 bits per superframe (avg lies
+between 0 and 4,592), or about ±725 ppm.
+
+
+Memory BIST
+===========
+
+An SPI write starts MBIST. The sequencer asserts all port resets, the bus
+reset and a hold on the smoother and the counter controller, waits 4 cycles,
+raises BIST_EN on all eight memories, and after one idle cycle starts the
+eight engines together. When all are done it waits one cycle, drops BIST_EN,
+waits one more cycle and releases the resets and holds. The functional MEN
+registers are therefore low for at least two cycles on either side of each
+BIST_EN edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - memory
+     - algorithm
+     - operations
+   * - ``u_es0`` to ``u_es5``, ``u_ph``
+     - March C- (10N) writing through port A and reading through port B,
+       then MATS++ (6N) writing through port B and reading through port A
+     - 2,560 + 1,536 = 4,096
+   * - ``u_cnt``
+     - March C- (10N)
+     - 2,560
+
+March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0),
+and MATS++ is up(w0), up(r0,w1), down(r1,w0,r0). Each operation takes its own
+cycle, so a read never overlaps the write of a neighbouring address.
+Backgrounds are all-0 and all-1 words. The engines compare from capture
+registers on DOUT at the pins, one cycle after each read. The count from
+BIST_EN rising to done is the 4,096 operations plus the start handshake and
+the engine's read and compare pipeline. A simulation of the sequencer and the eight
+engines on the behavioural SRAM models measured 4,102 cycles, 898 cycles
+inside the 5,000-cycle limit. A stuck engine ends the run at 65,535 cycles and is reported as
+failed.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - clock
+     - port
+     - period
+     - reaches
+   * - clk
+     - ``clk``
+     - 7.142 ns, 40 ns in shift
+     - all core logic, all SRAM ports, MBIST
+   * - rclk0 to rclk2
+     - ``ds3_rclk0`` to ``ds3_rclk2``
+     - 22.353 ns
+     - DS3 input flop and FIFO write side of that port
+   * - aclk
+     - ``add_aclk``
+     - 51.44 ns
+     - marker flop, slot counters, FIFO ends, bus output registers
+   * - sck
+     - ``spi_sck``
+     - 50 ns or longer
+     - SPI shift register and frame decode
+
+All clocks are mutually asynchronous. The crossings are the three DS3 bit
+FIFOs and the two bus FIFOs (Gray pointers through ``sync_2ff``), the LOS
+inputs and ``cnt_strobe`` (``sync_2ff``), the SPI request toggle with its held
+command, address and data, and the marker error toggle.
+
+Clock gates (``clk_gate``, test enable on ``scan_en``) gate each framer and
+demultiplexer on its bit strobe, each packer word register on its channel's
+bit, each march engine while BIST_EN is set and each configuration register
+on its write. A gate enable is a register output or simple logic of register
+outputs. The framer's gate also opens while LOS is high, so the framer drops
+out of frame even when RCLK has stopped.
+
+
+Resets
+======
+
+``rst_n`` asserts all domains asynchronously and is released through one
+``rst_sync`` (two flops) per free-running clock. Soft resets from the CONTROL
+register and from the MBIST sequencer are combined in a flop on clk and then
+enter the same synchronisers. SCK runs only inside frames, so the SPI block
+has no synchroniser. ``spi_csn`` high clears its bit counter, shift register
+and MISO register directly, and ``rst_n`` alone clears the request toggle and
+the held fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 26 46
+
+   * - reset net
+     - clock
+     - asserted by
+     - units
+   * - ``core_rst_n``
+     - clk
+     - ``rst_n``
+     - ``regs``, ``smoother``, ``cnt_ctrl``, MBIST, clk side of the SPI
+       crossing
+   * - ``port_rst_n[n]``
+     - clk
+     - ``rst_n``, port_reset[n], MBIST
+     - framer, seven demultiplexers and packer of port n, clk side of its
+       input stage, channel state and write path of stores 2n and 2n+1
+   * - ``bus_rst_n``
+     - clk
+     - ``rst_n``, bus_reset, MBIST
+     - ``vt_mapper``, clk side of ``add_if``, fetch path of all six stores
+   * - ``rclk_rst_n[n]``
+     - rclk n
+     - as ``port_rst_n[n]``
+     - RCLK side of input stage n
+   * - ``aclk_rst_n``
+     - aclk
+     - as ``bus_rst_n``
+     - ACLK side of ``add_if``
+
+The minimum lengths follow from the slowest clock and the release:
+
+* ``rst_n`` low for at least 1 us with all clocks running. Three ACLK cycles
+  (154 ns) reach every flop, and the two-flop release adds two more.
+  ``spi_csn`` must be high while ``rst_n`` rises.
+* A soft reset bit set for at least 1 us. It is set and cleared by two SPI
+  frames, which are at least 2.4 us apart at 20 MHz, so any host meets it.
+* ``spi_csn`` high for at least 100 ns between frames.
+
+A store controller's fetch path sits on the bus reset, not the port reset, so
+a port reset never stalls the mapper. While its port is in reset, and during
+the clear sweep that follows (one clear event per store channel, 14 cycles),
+the controller answers fetches at the normal latency with all ones. Both
+sides of every crossing are reset by the same source, so no handshake is left
+half done.
+
+
+Test modes
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 30 36
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - timed
+   * - func
+     - 0
+     - 0
+     - all six at speed, gates working
+     - everything
+   * - shift
+     - 1
+     - free
+     - every domain muxed to clk, 25 MHz
+     - shift paths, scan ports, capture paths between all domains
+   * - mbist
+     - 0
+     - 0
+     - as func, march engines running at 140 MHz
+     - engines, SRAM BIST ports, SPI and all functional paths
+
+In test mode the clock muxes select ``clk`` for all domains, the reset
+synchronisers pass ``rst_n`` straight through, the soft resets are masked and
+the SPI frame reset follows ``rst_n``. The shift-mode constraints leave
+``scan_en`` free, so the capture cycle between domains is timed on the muxed
+clock and its hold is repaired too. Every flop is a scan flop, stitched by
+placement into eight chains whose lengths are within 5% of each other. The
+scan pads are listed in *Haramosh-VTM interface*, section Test modes and
+scan. No chain ends on the first stage of a synchroniser, and no test or BIST
+cell sits between an SRAM's functional pins and the registers that drive and
+capture them.
+
+
+Area and outline
+================
+
+The SRAM areas come from the LEF outlines. The standard-cell area is an
+estimate at about 20 um² a cell, scan flops included.
+
+=======================================================  ============
+item                                                     area (um²)
+=======================================================  ============
+6 x RM_IHPSG13_2P_256x16_c2_bm_bist, 419.95 x 136.97 um  345,120
+RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um      96,270
+RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um      49,490
+SRAMs                                                    490,880
+standard cells, 31,000 with scan (estimate)              620,000
+total                                                    1,110,880
+core at 56% utilisation                                  1,983,700
+=======================================================  ============
+
+We start from a core of 1,490 x 1,340 um (1,996,600 um², 55.6%), which the
+floorplan rounds to whole sites and rows (1,489.92 x 1,338.12 um). The macro
+halos take another 161,900 um², so the cells fill about 46% of the open rows.
+
+From the die edge inward come a 70 um seal ring band, the 70 um bond pads,
+the 180 um pad cells and a 50 um gap for the core ring, 370 um a side. The
+die is therefore core + 740 um, 2,230 x 2,080 um. Each side has 16 pads of
+80 um (1,280 um), and the shorter sides leave 1,440 um between their corner
+cells, so the core sets the die and the pads do not. The outline is fixed from
+the measured area at RTL freeze.
+
+
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east. Coordinates are in um
+from the south-west corner of the core.
+
+::
+
+                  north pads: test, reset, clk near the middle, SPI to the east
+     +----------------------------------------------------------------------------+
+     |                 | [ u_es0  R0, pins down ] |  [ u_cnt  R0, pins down ]      |
+     |  port 0 input,  |    channel, 100 um       |   SPI, registers, counters     |
+     |  framer, demux, | [ u_es1  MX, pins up   ] |                                |
+     |  packer         |                          |                                |
+   W |  port 1         | [ u_es2  R0            ] |   mapper                       | E
+     |                 |    channel               |                 add bus I/F ---|--> pads
+     |                 | [ u_es3  MX            ] |                                |
+     |  port 2         | [ u_es4  R0            ] |   smoother                     |
+     |                 |    channel               |                                |
+     |                 | [ u_es5  MX            ] | [ u_ph  MX, pins up, 703 um ]  |
+     +----------------------------------------------------------------------------+
+        x 0 to 280        x 300 to 720              x 740 to 1,490
+                                 south pads: supply only
+
+* The six stores form a column of three facing pairs at x 300 to 720. In
+  each pair the upper store is R0 and the lower one MX, so both pin edges
+  face a 100 um channel. With 10 um halos on the pin edges, 80 um (21 rows)
+  remain for the registers at the pins, the BIST capture banks and the hold
+  delay cells on the SRAM inputs, about 35% full. March engines may sit at
+  the channel mouths.
+* A pair is 2 x 136.97 + 100 = 374 um tall and the pairs are 40 um apart, so
+  the column is 1,202 um tall, a little more after rounding to rows. That
+  leaves about 69 um above and below it for north-south routing.
+* Each DS3 port sits in the west band beside its pair, its input flops
+  within 100 um of its pads. The mapper sits against the east side of the
+  column, so its reads from all six stores stay short.
+* ``u_ph`` lies on the south edge of the east band, MX with its pins up, at
+  x 767 to 1,470, clear of the column's halo at 740 and 20 um from the east
+  core edge. The smoother sits on the rows directly above its pin edge.
+* ``u_cnt`` lies on the north edge, R0 with its pins down, beside the SPI and
+  register block.
+* Only R0 and MX are used. Halos are 20 um, 10 um on pin edges, and no macro
+  edge is less than 20 um from the core edge.
+* The bus output and marker flops sit within 100 um of the east pads, the SPI
+  flops near the SPI pads.
+* Signals route on Metal1 to Metal5, and only Metal5 crosses an SRAM. Power
+  uses a core ring and straps on TopMetal1 (vertical) and TopMetal2
+  (horizontal), fed from 8 VDD and 8 VSS pads, with Metal5 straps across each
+  SRAM to its Metal4 VDD, VDDARRAY and VSS pins. Static IR drop is held to 3%
+  on each rail.
+
+The west side carries the three DS3 ports, north to south. The north side
+carries test, reset, clock, counter strobe, interrupt and SPI. The east side
+carries the add bus with its clock and marker, and three I/O supply pads at
+its south end beside ``u_ph``. The south side carries supplies only. The
+full pad order is in *Haramosh-VTM interface*, section Pads.
+
+
+Timing budgets at the slow corner
+=================================
+
+The figures below are pre-layout estimates at slow_1p08V_125C. SRAM values
+come from the kit's slow Liberty tables at about 0.15 ns clock slew and 10 fF
+load. A 5% late derate applies to delays, and the setup uncertainty is
+215 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - path
+     - derivation (ns)
+     - budget
+   * - ``u_ph`` B_DOUT, bypass mux, update, A_DIN (DR-1)
+     - 7.142 − 0.215 − 5.60 (B_DOUT 5.33 x 1.05) + 0.74 (A_DIN setup is
+       −0.74)
+     - 2.07 ns
+   * - ``u_ph`` B_DOUT to the bypass operand register
+     - 7.142 − 0.215 − 5.60 − 0.24 (mux) − 0.34 (scan flop setup)
+     - 0.75 ns
+   * - store DOUT to its capture register (DR-15)
+     - 7.142 − 0.215 − 5.39 (DOUT 5.13 x 1.05) − 0.34
+     - 1.20 ns
+   * - ``u_cnt`` DOUT to its capture register
+     - 7.142 − 0.215 − 5.44 (DOUT 5.18 x 1.05) − 0.34
+     - 1.15 ns
+   * - bus outputs, clock-to-out into 10 pF
+     - 0.2 ACLK pad, about 1.5 mux and tree, 0.5 flop, 0.3 wire, 4.3 output
+       pad, about 6.8 in all
+     - 12 ns
+   * - ``spi_miso`` from falling SCK into 10 pF
+     - as the bus outputs, about 6.5 in all
+     - 12 ns
+   * - DS3 data setup
+     - 22.353 − 10 − 0.215 − 0.2 (pad) − 0.3 (setup), plus the clock
+       insertion
+     - 11.6 ns
+   * - ``add_mark`` and SPI input setup
+     - 51.44 or 50, less 25 − 0.215 − 0.5
+     - 24 ns
+   * - input hold
+     - 2 ns board hold, less the flop's hold and 0.05 uncertainty, must
+       exceed the clock insertion at the input flop
+     - insertion below 1.7 ns
+
+* The read-modify-write of ``u_ph`` has 2.07 ns for a mux, a 3:2 row and a
+  16-bit prefix adder, about 2.0 ns. Everything that depends only on the
+  event (type decode, fill, the constant −2304, the busy check) is prepared
+  in stage 1, and at most one carry-propagate add follows the bypass mux. The
+  filter and the decision work on separate fields of the word. If placement
+  still shows the path short, port A's clock pin is fed from a later point of
+  the tree (useful skew up to 1 ns), with hold repaired on port A's other
+  inputs.
+* The bypass register does not take the new state, because the new state
+  arrives about 1 ns too late for a flop. It takes stage 2's operands (the
+  old word after the bypass mux and the event fields), and the next cycle
+  recomputes the update from them. The bypass select is registered in
+  stage 1.
+* Capture registers sit at the DOUT pins with no logic in front of them.
+  Every path across the core is registered at both ends.
+* The output pad delay of 4.3 ns is read from the pad's table at 10 pF, above
+  the pad's 2.1 pF Liberty limit. The pad pins are given a timing entry for
+  the board load.
+* SRAM input hold is 0.85 to 0.98 ns at the slow corner and about 0.35 ns at
+  the fast corner, against about 0.4 ns of clock-to-output, so each SRAM
+  input needs about one delay cell.
