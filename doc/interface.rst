@@ -388,9 +388,10 @@ A marker at the slot where the counter expects slot 0 changes nothing. A
 marker anywhere else realigns the counter: that edge becomes slot 0, the
 frame phase and frame count advance as at a normal slot 0, and the bytes
 already requested for the old alignment are dropped. With the realigning
-edge at E, the outputs at edges E+1 to E+3 still carry the old slots, those
-at E+4 to E+7 (new slots 0 to 3) are idle, and from E+8 on the bytes follow
-the new alignment. A missing marker at slot 0 is bridged, and the counter
+edge at E, the byte loaded at E itself still belongs to the old alignment,
+because the marker is only known once it has been sampled. The outputs at
+edges E+1 to E+7 (new slots 2427 to 2429 and 0 to 3) are idle, and from E+8
+on the bytes follow the new alignment. A missing marker at slot 0 is bridged, and the counter
 runs on. Both a misplaced and a missing marker set ALARM bit 9.
 
 

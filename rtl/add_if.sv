@@ -122,10 +122,11 @@ module add_if
   assign request_frame = frame_count_next + {3'b000, request_wrap};
 
   // Output counter. It repeats the request counter three edges later, so
-  // before an edge it holds the slot whose byte that edge loads.
+  // before an edge it holds the slot whose byte that edge loads. The epoch is
+  // not delayed: from the edge after a realigning marker every byte of the
+  // old alignment is stale, so the slots up to the first fresh byte go idle.
   logic        out_running;
   logic [11:0] out_slot_count;
-  logic        out_epoch;
   logic [11:0] out_slot_stepped;
 
   assign out_slot_stepped = step_slot(out_slot_count);
@@ -134,13 +135,9 @@ module add_if
     if (!aclk_rst_n) begin
       out_running    <= 1'b0;
       out_slot_count <= '0;
-      out_epoch      <= 1'b0;
     end else if (mark_delay[1]) begin
       out_running    <= 1'b1;
       out_slot_count <= 12'd0;
-      if (out_running && out_slot_stepped != 12'd0) begin
-        out_epoch <= ~out_epoch;
-      end
     end else if (out_running) begin
       out_slot_count <= out_slot_stepped;
     end
@@ -169,10 +166,10 @@ module add_if
   assign head_slot  = byte_head[BYTE_W-2 -: 12];
   assign next_epoch = byte_next[BYTE_W-1];
   assign next_slot  = byte_next[BYTE_W-2 -: 12];
-  assign head_stale = byte_level != 4'd0 && head_epoch != out_epoch;
-  assign next_stale = byte_level >= 4'd2 && next_epoch != out_epoch;
-  assign head_ready = byte_level != 4'd0 && head_epoch == out_epoch && head_slot == out_slot_count;
-  assign next_ready = byte_level >= 4'd2 && next_epoch == out_epoch && next_slot == out_slot_count;
+  assign head_stale = byte_level != 4'd0 && head_epoch != epoch_next;
+  assign next_stale = byte_level >= 4'd2 && next_epoch != epoch_next;
+  assign head_ready = byte_level != 4'd0 && head_epoch == epoch_next && head_slot == out_slot_count;
+  assign next_ready = byte_level >= 4'd2 && next_epoch == epoch_next && next_slot == out_slot_count;
 
   // A head from an earlier epoch is dropped, and so is the entry behind it
   // when that is stale too. An entry of the current epoch waits at the head
