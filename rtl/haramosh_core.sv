@@ -218,6 +218,7 @@ module haramosh_core
 
   sram_es u_es0 (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .bist_en     (bist_en),
     .a_men       (es_a_men[0]),
     .a_wen       (es_a_wen[0]),
@@ -242,6 +243,7 @@ module haramosh_core
 
   sram_es u_es1 (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .bist_en     (bist_en),
     .a_men       (es_a_men[1]),
     .a_wen       (es_a_wen[1]),
@@ -266,6 +268,7 @@ module haramosh_core
 
   sram_es u_es2 (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .bist_en     (bist_en),
     .a_men       (es_a_men[2]),
     .a_wen       (es_a_wen[2]),
@@ -290,6 +293,7 @@ module haramosh_core
 
   sram_es u_es3 (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .bist_en     (bist_en),
     .a_men       (es_a_men[3]),
     .a_wen       (es_a_wen[3]),
@@ -314,6 +318,7 @@ module haramosh_core
 
   sram_es u_es4 (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .bist_en     (bist_en),
     .a_men       (es_a_men[4]),
     .a_wen       (es_a_wen[4]),
@@ -338,6 +343,7 @@ module haramosh_core
 
   sram_es u_es5 (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .bist_en     (bist_en),
     .a_men       (es_a_men[5]),
     .a_wen       (es_a_wen[5]),
@@ -421,6 +427,7 @@ module haramosh_core
 
   sram_ph u_ph (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .a_men       (ph_a_men),
     .a_wen       (ph_a_wen),
     .a_addr      (ph_a_addr),
@@ -612,6 +619,7 @@ module haramosh_core
 
   sram_cnt u_cnt (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .bist_en   (bist_en),
     .men       (cnt_men),
     .wen       (cnt_wen),

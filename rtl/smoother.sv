@@ -282,11 +282,11 @@ module smoother
   // Each check fails only on a known violation (!== 1'b1), so the unknown
   // values before the first reset pass.
   for (genvar s = 0; s < STORES; s++) begin : g_check
-    known_type: assert property (@(posedge clk)
+    known_type: assert property (@(posedge clk) disable iff (!rst_n)
       (ev_valid[s] && ev_type[2*s +: 2] == 2'd3) !== 1'b1);
   end
 
-  no_conflict: assert property (@(posedge clk)
+  no_conflict: assert property (@(posedge clk) disable iff (!rst_n)
     (ph_a_men && ph_b_men && ph_a_addr == ph_b_addr) !== 1'b1);
 
 endmodule

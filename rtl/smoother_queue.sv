@@ -49,6 +49,6 @@ module smoother_queue #(
 
   // CHECKS
   // Fails only on a known overflow, not on unknown values before reset.
-  no_overflow: assert property (@(posedge clk) (push && count == 4'(DEPTH) && !pop) !== 1'b1);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (push && count == 4'(DEPTH) && !pop) !== 1'b1);
 
 endmodule

@@ -1,6 +1,7 @@
 // Counter bank memory, a 256x32 single-port macro with its BIST port.
 module sram_cnt (
   input  logic        clk,
+  input  logic        rst_n,          // assertions only
   input  logic        bist_en,
 
   // FUNCTIONAL PORT
@@ -49,10 +50,15 @@ module sram_cnt (
 
   assign any_men = men | bist_men;
 
+  // The check starts with the first reset, so a random power-up state is not judged.
+  logic armed = 1'b0;
+
+  always @(posedge clk) if (!rst_n) armed <= 1'b1;
+
   always_ff @(posedge clk) begin
     bist_en_last <= bist_en;
     any_men_last <= any_men;
-    if (bist_en_last !== 1'bx && bist_en !== bist_en_last)
+    if (armed && rst_n && bist_en_last !== 1'bx && bist_en !== bist_en_last)
       assert (!any_men && !any_men_last)
         else $error("sram_cnt: port enabled next to a BIST_EN edge");
   end

@@ -1,6 +1,7 @@
 // Phase memory of the smoother, 256 x 32 two-port macro with BIST pins.
 module sram_ph (
   input  logic        clk,
+  input  logic        rst_n,          // assertions only
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -65,6 +66,7 @@ module sram_ph (
     .B_BIST_BM   ({32{1'b1}})
   );
 
+`ifndef SYNTHESIS
   // CHECKS
   // Each check fails only on a known violation (!== 1'b1), so the unknown
   // pin values before the first reset pass.
@@ -72,17 +74,23 @@ module sram_ph (
 
   assign any_men = a_men || b_men || a_bist_men || b_bist_men;
 
+  // The checks start with the first reset, so a random power-up state is not judged.
+  logic armed = 1'b0;
+
+  always @(posedge clk) if (!rst_n) armed <= 1'b1;
+
   // Every port must be idle at the edge before and the edge after a change
   // of BIST_EN, because the macro switches its input muxes on that pin.
-  bist_switch_idle: assert property (@(posedge clk)
+  bist_switch_idle: assert property (@(posedge clk) disable iff (!armed || !rst_n)
     (bist_en != $past(bist_en) && (any_men || $past(any_men))) !== 1'b1);
 
   // The macro has no read-write conflict handling on one word.
-  no_conflict: assert property (@(posedge clk)
+  no_conflict: assert property (@(posedge clk) disable iff (!armed || !rst_n)
     (a_men && b_men && a_addr == b_addr) !== 1'b1);
 
-  no_bist_conflict: assert property (@(posedge clk)
+  no_bist_conflict: assert property (@(posedge clk) disable iff (!armed || !rst_n)
     (bist_en && a_bist_men && b_bist_men && (a_bist_wen || b_bist_wen) &&
      a_bist_addr == b_bist_addr) !== 1'b1);
+`endif
 
 endmodule

@@ -75,6 +75,7 @@ module smoother_tb;
 
   sram_ph u_ph (
     .clk,
+    .rst_n,
     .a_men       (ph_a_men),
     .a_wen       (ph_a_wen),
     .a_addr      (ph_a_addr),
