@@ -78,13 +78,23 @@
  "bench": {
   "top": "haramosh_tb",
   "files": [
+   "tb/haramosh_tb_pkg.sv",
+   "tb/ds3_source.sv",
+   "tb/bus_monitor.sv",
+   "tb/spi_host.sv",
    "tb/haramosh_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=resets",
+   "+test=reset_min +verilator+rand+reset+2",
+   "+test=los",
+   "+test=marker",
+   "+test=mbist",
+   "+test=spi"
   ]
  },
  "spec": "doc/plan.rst",
@@ -96,7 +106,7 @@
  ],
  "platform": "ihp-sg13g2",
  "flow": {
-  "config": "flow/settings.mk",
+  "config": "flow/config.tcl",
   "sdc": [
    "constraints/func.sdc"
   ]
