@@ -100,8 +100,9 @@ own.
      - None. The limit is a ceiling at twice the plan, because synthesis
        settings alone move the count by half. Logic cells are reported
        against 31,000 and ES_DEPTH is set from the first synthesis.
-     - logic cell count in each run record against 31,000, planned with
-       the first run record.
+     - logic cell count in each run record against 31,000: 43,673 at
+       the first synthesis with ES_DEPTH 12 (run record r01), 41% over the
+       plan and under the limit.
    * - DR-9
      - LOS looked bound to RCLK by the port budget, which no constraint can
        meet for a synchroniser into clk.

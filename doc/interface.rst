@@ -398,9 +398,9 @@ runs on. Both a misplaced and a missing marker set ALARM bit 9.
 Elastic stores
 ==============
 
-Each channel has an elastic store of 288 bits. Writing follows the DS1 bits
+Each channel has an elastic store of 192 bits. Writing follows the DS1 bits
 arriving from the demultiplexer, reading follows the VT1.5 mapping, and the
-smoother steers the justifications so that the fill stays near 144 bits.
+smoother steers the justifications so that the fill stays near 96 bits.
 In steady state the net rate of positive justifications equals the DS1 rate
 offset against the nominal 772 bits per superframe (0.077 a superframe at
 +100 ppm), and across ±100 ppm the fill stays within about 20 bits of the
@@ -408,8 +408,8 @@ centre. Positive and negative justifications are counted per channel.
 
 After a reset of its port, after loss of signal and after loss of frame, a
 channel refills. While refilling it sends all ones with nominal
-justification, and nothing is counted for it. When 144 bits have been
-written (about 93 us of DS1 data) reading starts, and the smoother starts
+justification, and nothing is counted for it. When 96 bits have been
+written (about 62 us of DS1 data) reading starts, and the smoother starts
 from that fill, so the loop begins at the centre without an error.
 
 A slip is recorded, and counted, in two cases:
@@ -417,8 +417,8 @@ A slip is recorded, and counted, in two cases:
 * Underflow: a read asks for more bits than the store holds. The read returns
   all ones, the unread bits are dropped and the channel refills. A port that
   loses its signal or its frame stops writing, so each running channel of
-  that port underflows once, about 93 us later, and then refills.
-* Overflow: a word arrives while the store holds more than 272 bits. The
+  that port underflows once, about 62 us later, and then refills.
+* Overflow: a word arrives while the store holds more than 176 bits. The
   unread bits are dropped, the new word is kept and the channel refills from
   16 bits.
 

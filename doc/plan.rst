@@ -127,8 +127,13 @@ Units
      - 300
 
 The estimates add up to about 29,000 cells before scan, against the planned
-31,000. The elastic depth ``ES_DEPTH`` (12 to 18 words, 18 planned) moves the
-size most, and it is fixed at the first synthesis. Each kit cell that is not
+31,000. The elastic depth ``ES_DEPTH`` (12 to 18 words, 18 planned) was
+expected to move the size most, and it is fixed at the first synthesis. That
+synthesis gave 43,869 logic cells at 18 words and 43,673 at 12 (run record
+r01). The stores are SRAMs, so the depth only changes pointer and address
+logic, and we use 12 words, the depth nearest to 31,000. The logic is about
+40% above the plan's estimate, mostly in the store controllers, the smoother
+queues and the packers. Each kit cell that is not
 inferred sits behind a wrapper: ``sram_es``, ``sram_ph``, ``sram_cnt``,
 ``clk_gate``, ``clk_mux``, ``sync_2ff``, ``rst_sync`` and the pad wrappers.
 The chip top ``haramosh`` holds the pads and ``haramosh_core``.
@@ -148,7 +153,7 @@ Memories
    * - ``u_es0`` to ``u_es5``
      - RM_IHPSG13_2P_256x16_c2_bm_bist
      - elastic stores
-     - store channel sc at words 18·sc to 18·sc + 17, 252 of 256 words
+     - store channel sc at words 12·sc to 12·sc + 11, 168 of 256 words
        used. Port A writes, port B reads.
    * - ``u_ph``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -279,13 +284,13 @@ in flight.
 Elastic store depth and refill
 ==============================
 
-Each channel has ``ES_DEPTH`` = 18 words (288 bits). A channel starts in
+Each channel has ``ES_DEPTH`` = 12 words (192 bits). A channel starts in
 refill. Its fetches get all ones (AIS) and leave the pointers alone, and the
 smoother treats it as inactive. When the fill reaches half the store
-(``ES_HALF`` = 144 bits, 9 words) the channel runs, and a clear event sets its
+(``ES_HALF`` = 96 bits, 6 words) the channel runs, and a clear event sets its
 filter to that fill with the sigma-delta residue at mid-scale, so the
-smoother starts at the centre with no error. Refilling takes 144 bits at
-1.544 Mb/s, about 93 us. Underflow and overflow put the channel back into
+smoother starts at the centre with no error. Refilling takes 96 bits at
+1.544 Mb/s, about 62 us. Underflow and overflow put the channel back into
 refill and record a slip.
 
 The depth must hold the fill excursions around the centre:
@@ -302,9 +307,9 @@ total, each side                                   72
 =================================================  =====
 
 Row 0 of a frame carries no data byte of a VT while rows 1 to 8 carry 24
-bits each, so the reads lag a steady rate by up to 24 bits. With 18 words the
-half store leaves 72 bits of margin on each side. The smallest accepted
-depth, 12 words, leaves 24 bits.
+bits each, so the reads lag a steady rate by up to 24 bits. With 12 words the
+half store leaves 24 bits of margin on each side, and 18 words would leave
+72.
 
 
 Smoother loop
@@ -318,18 +323,18 @@ In steady state avg is 16 times the mean fill. Its time constant is 16
 events, about 54 us at 298,500 events/s. Once per superframe the decision
 computes::
 
-    s = sd + avg - 2304          2304 = 16 x 144, the centre
+    s = sd + avg - 1536          1536 = 16 x 96, the centre
     s >= 4096    positive justification, sd' = s - 4096
     s < 0        negative justification, sd' = s + 4096
     otherwise    nominal, sd' = s
 
 A positive justification sends one bit more (773 in the superframe) and a
 negative one sends one bit fewer (771). Over many superframes the
-justification rate is (avg − 2304) / 4096 = (fill − 144) / 256 bits per
+justification rate is (avg − 1536) / 4096 = (fill − 96) / 256 bits per
 superframe. With an input rate offset of Δ bits per superframe the fill
 follows::
 
-    fill[n+1] - 144 = (1 - 1/256) (fill[n] - 144) + Δ
+    fill[n+1] - 96 = (1 - 1/256) (fill[n] - 96) + Δ
 
 This is a first-order loop with a time constant of 256 superframes (128 ms)
 and a steady-state offset of 256·Δ bits. At ±100 ppm Δ is ±0.077 bits per
@@ -337,8 +342,8 @@ superframe, so the fill settles 19.8 bits off centre. The filter's 54 us lag
 is short against the 500 us sampling interval and does not affect stability.
 Because each decision samples the filter at the same point of the
 superframe, the periodic read pattern of a frame adds a fixed offset, not
-jitter. The largest correction is about ±0.56 bits per superframe (avg lies
-between 0 and 4,592), or about ±725 ppm.
+jitter. The largest correction is about ±0.37 bits per superframe (avg lies
+between 0 and 3,056), or about ±480 ppm.
 
 
 Memory BIST
@@ -656,7 +661,7 @@ load. A 5% late derate applies to delays, and the setup uncertainty is
 
 * The read-modify-write of ``u_ph`` has 2.07 ns for a mux, a 3:2 row and a
   16-bit prefix adder, about 2.0 ns. Everything that depends only on the
-  event (type decode, fill, the constant −2304, the busy check) is prepared
+  event (type decode, fill, the constant −1536, the busy check) is prepared
   in stage 1, and at most one carry-propagate add follows the bypass mux. The
   filter and the decision work on separate fields of the word. If placement
   still shows the path short, port A's clock pin is fed from a later point of

@@ -197,9 +197,11 @@ class Generator:
         return lanes
 
     # DIRECTED BOUNDARIES
-    # After a clear sd is 2048 and avg is 16 fill, so s = 16 fill - 256.
+    # After a clear sd is 2048 and avg is 16 fill, so the first decision is POS
+    # from the fill pos_edge on; with shallow stores that lies beyond the store.
     def boundaries(self):
-        cases = [(272, 1), (271, 1), (16, 1), (15, 1), (0, 1), (MAX_FILL, 1), (ES_HALF, 1), (272, 0)]
+        pos_edge = min((4096 - 2048 + CENTRE) // 16, MAX_FILL)
+        cases = [(pos_edge, 1), (pos_edge - 1, 1), (16, 1), (15, 1), (0, 1), (MAX_FILL, 1), (ES_HALF, 1), (pos_edge, 0)]
         for chan, (fill, active) in zip(range(0, CHANNELS, 11), cases):
             self.line(self.lane_event(chan, self.clear_event(chan, active, fill)))
             self.line(decision=chan)

@@ -2,7 +2,7 @@
 package haramosh_pkg;
 
   // ELASTIC STORES
-  localparam int ES_DEPTH = 18;                 // words per channel, 12 to 18
+  localparam int ES_DEPTH = 12;                 // words per channel, 12 to 18
   localparam int ES_BITS  = ES_DEPTH * 16;
   localparam int ES_HALF  = ES_BITS / 2;        // refill target and centre
   localparam int FILL_W   = 9;

@@ -1,6 +1,6 @@
 import pytest
 
-from model import EV_CLEAR, EV_READ, EV_WRITE, JUST_NEG, JUST_NOM, JUST_POS, channel_of, store_channel_of, store_of
+from model import ES_BITS, EV_CLEAR, EV_READ, EV_WRITE, JUST_NEG, JUST_NOM, JUST_POS, channel_of, store_channel_of, store_of
 from model.smoother import Smoother, State, clear, decide, filter_fill, run_model, Generator, write_vectors
 
 
@@ -15,16 +15,16 @@ def test_pack_layout():
 # UPDATE RULES
 
 def test_clear():
-    assert clear(State(1, 17, 999), 1, 144) == State(1, 2048, 2304)
+    assert clear(State(1, 17, 999), 1, 96) == State(1, 2048, 1536)
     assert clear(State(1, 17, 999), 0, 16) == State(0, 2048, 256)
-    assert clear(State(), 1, 287) == State(1, 2048, 4592)
+    assert clear(State(), 1, 191) == State(1, 2048, 3056)
 
 
 def test_filter():
-    assert filter_fill(State(1, 5, 2304), 150) == State(1, 5, 2310)
-    assert filter_fill(State(0, 5, 2304), 144) == State(0, 5, 2304)
-    assert filter_fill(State(1, 0, 0), 287) == State(1, 0, 287)
-    assert filter_fill(State(1, 0, 4607), 287) == State(1, 0, 4607)
+    assert filter_fill(State(1, 5, 1536), 102) == State(1, 5, 1542)
+    assert filter_fill(State(0, 5, 1536), 96) == State(0, 5, 1536)
+    assert filter_fill(State(1, 0, 0), 191) == State(1, 0, 191)
+    assert filter_fill(State(1, 0, 3056), 191) == State(1, 0, 3056)
     assert filter_fill(State(1, 0, 15), 0) == State(1, 0, 15)
     assert filter_fill(State(1, 0, 16), 0) == State(1, 0, 15)
 
@@ -37,19 +37,19 @@ def test_filter_settles_at_sixteen_times_fill():
 
 
 def test_decision_nominal_at_centre():
-    assert decide(State(1, 2048, 2304), 0) == (State(1, 2048, 2304), JUST_NOM)
+    assert decide(State(1, 2048, 1536), 0) == (State(1, 2048, 1536), JUST_NOM)
 
 
 def test_decision_positive():
-    assert decide(State(1, 4095, 4592), 0) == (State(1, 2287, 4592), JUST_POS)
-    assert decide(State(1, 2048, 4352), 0) == (State(1, 0, 4352), JUST_POS)
-    assert decide(State(1, 2048, 4351), 0) == (State(1, 4095, 4351), JUST_NOM)
+    assert decide(State(1, 4095, 3056), 0) == (State(1, 1519, 3056), JUST_POS)
+    assert decide(State(1, 2560, 3072), 0) == (State(1, 0, 3072), JUST_POS)
+    assert decide(State(1, 2559, 3072), 0) == (State(1, 4095, 3072), JUST_NOM)
 
 
 def test_decision_negative():
-    assert decide(State(1, 0, 0), 0) == (State(1, 1792, 0), JUST_NEG)
-    assert decide(State(1, 2048, 256), 0) == (State(1, 0, 256), JUST_NOM)
-    assert decide(State(1, 2048, 255), 0) == (State(1, 4095, 255), JUST_NEG)
+    assert decide(State(1, 0, 0), 0) == (State(1, 2560, 0), JUST_NEG)
+    assert decide(State(1, 1536, 0), 0) == (State(1, 0, 0), JUST_NOM)
+    assert decide(State(1, 1535, 0), 0) == (State(1, 4095, 0), JUST_NEG)
 
 
 def test_decision_inactive_or_busy():
@@ -61,25 +61,29 @@ def test_decision_inactive_or_busy():
 
 def test_events_and_counts():
     model = Smoother()
-    model.event(EV_CLEAR, 1, 30, 272)
-    model.event(EV_WRITE, 0, 30, 288 - 16)
+    model.event(EV_CLEAR, 1, 30, 176)
+    model.event(EV_WRITE, 0, 30, 192 - 16)
+    assert model.decision(30, 0b000) == JUST_NOM
     assert model.decision(30, 0b000) == JUST_POS
     assert model.decision(30, 0b010) == JUST_NOM
     model.event(EV_CLEAR, 1, 31, 0)
     model.event(EV_READ, 0, 31, 0)
+    assert model.decision(31, 0b101) == JUST_NOM
     assert model.decision(31, 0b101) == JUST_NEG
-    assert model.answers == [(30, JUST_POS), (30, JUST_NOM), (31, JUST_NEG)]
+    assert model.answers == [(30, JUST_NOM), (30, JUST_POS), (30, JUST_NOM), (31, JUST_NOM), (31, JUST_NEG)]
     assert model.counts == [(30, 0), (31, 1)]
-    assert len(model.writes) == 7
-    assert model.words[30] == State(1, 0, 4352).pack()
+    assert len(model.writes) == 9
+    assert model.words[30] == State(1, 512, 2816).pack()
 
 
 def test_port_of_decision():
     model = Smoother()
     for chan in (27, 28, 55, 56, 83):
         model.event(EV_CLEAR, 1, chan, 0)
-    justs = [model.decision(chan, 0b010) for chan in (27, 28, 55, 56, 83)]
-    assert justs == [JUST_NEG, JUST_NOM, JUST_NOM, JUST_NEG, JUST_NEG]
+    first = [model.decision(chan, 0b010) for chan in (27, 28, 55, 56, 83)]
+    second = [model.decision(chan, 0b010) for chan in (27, 28, 55, 56, 83)]
+    assert first == [JUST_NOM] * 5
+    assert second == [JUST_NEG, JUST_NOM, JUST_NOM, JUST_NEG, JUST_NEG]
 
 
 def test_unknown_event_rejected():
@@ -87,10 +91,10 @@ def test_unknown_event_rejected():
         Smoother().event(3, 0, 0, 0)
 
 
-@pytest.mark.parametrize("offset", [100, -37, 1, 4095, -2304])
+@pytest.mark.parametrize("offset", [100, -37, 1, 1520, -1536])
 def test_sigma_delta_rate(offset):
     """A constant avg gives exactly floor((2048 + n offset) / 4096) net POS after n decisions."""
-    avg = 2304 + offset
+    avg = 1536 + offset
     model = Smoother()
     model.words[5] = State(1, 2048, avg).pack()
     net = 0
@@ -111,7 +115,7 @@ def test_sigma_delta_rate_from_filtered_fill():
         just = model.decision(40, 0)
         net += {JUST_POS: 1, JUST_NEG: -1, JUST_NOM: 0}[just]
     assert model.state(40).avg == 2400
-    assert net == (2048 + 2000 * 96) // 4096
+    assert net == (2048 + 2000 * 864) // 4096
 
 
 # CHANNEL MAP
@@ -131,7 +135,7 @@ def test_generator_respects_stores():
         for store, event in enumerate(line.lanes):
             if event is not None:
                 assert store_of(event[2]) == store
-                assert 0 <= event[3] < 288
+                assert 0 <= event[3] < ES_BITS
         if line.decision is not None:
             assert line.barrier & 1
             assert line.hold == 0
