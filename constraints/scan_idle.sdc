@@ -1,0 +1,11 @@
+# SCAN DATA
+# With scan_en at 0 no scan flop takes SCD, but the kit's timing views put no condition on it, so the chain
+# links stay timed in their own domain and bounded across domains like any crossing. The scan-in pads feed
+# the head of each chain, whatever its domain, so those paths get the board delay plus 5 ns on chip. The pins
+# exist only once the flops have been swapped.
+set scan_data [get_pins -quiet */SCD]
+if {[llength $scan_data] > 0} {
+    set_max_delay -ignore_clock_latency 15.0 -to $scan_data \
+        -from [get_ports {ds3_rdata0 ds3_rdata1 ds3_rdata2 ds3_los0 ds3_los1 ds3_los2}]
+    set_max_delay -ignore_clock_latency 30.0 -to $scan_data -from [get_ports {spi_csn spi_mosi}]
+}

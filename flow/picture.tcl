@@ -1,0 +1,20 @@
+source [file dirname [info script]]/config.tcl
+
+set stage $::env(PICTURE_STAGE)
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $flow_out/$stage/$design.def
+
+# VIEW
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
+
+# The whole die has to be named, since the offscreen view has no size of its own.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+save_image -area $area -width 1600 $flow_out/$stage/$design.png

@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+PORT_SIDES = {
+    "west": ["ds3_rclk0", "ds3_rclk1", "ds3_rclk2", "ds3_rdata0", "ds3_rdata1", "ds3_rdata2",
+             "ds3_los0", "ds3_los1", "ds3_los2"],
+    "north": ["clk", "rst_n", "test_mode", "scan_en", "cnt_strobe", "irq_n",
+              "spi_sck", "spi_csn", "spi_mosi", "spi_miso"],
+    "east": ["add_aclk", "add_mark", "add_par", "add_pl", "add_v1"] + [f"add_data[{i}]" for i in range(8)],
+}
+BUS_PADS = [f"add_data{i}" for i in range(8)] + ["add_par", "add_pl", "add_v1", "add_mark"]
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+MAX_SIGNAL_LAYER = "Metal5"
+DIE_MARGIN = 740.0          # seal ring, bond pad, pad cell and core ring gap, both sides
+DIE_GRID = 3.78             # margins are rounded up to the row grid
+
+
+class Failures(list):
+    def check(self, condition, message):
+        if not condition:
+            self.append(message)
+        return condition
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+([^\s;#]+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def lef_sizes(paths):
+    sizes, pins, name = {}, {}, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+            elif words[0] == "SIZE" and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "wires": []}
+    section = None
+    text = open(path).read()
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [int(value) for value in die.groups()]
+    design["rows"] = [(int(x), int(y), int(count), int(step))
+                      for x, y, count, step in re.findall(
+                          r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    statements, section, current = [], None, None
+    for line in text.split("\n"):
+        words = line.split()
+        if not words:
+            continue
+        if current is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and len(words) == 3:
+            section = words[0]
+            continue
+        if current is None and words[0] == "END":
+            section = None
+            continue
+        if section and current is None and words[0] == "-":
+            current = []
+        if current is not None:
+            current.append(line)
+            if line.rstrip().endswith(";"):
+                statements.append((section, " ".join(current)))
+                current = None
+    for section, statement in statements:
+        words = statement.split()
+        if section == "COMPONENTS":
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            design["components"][words[1]] = {
+                "master": words[2],
+                "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
+            }
+        elif section == "PINS":
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            design["pins"][words[1]] = {
+                "layer": layer.group(1) if layer else None,
+                "place": (int(place.group(2)), int(place.group(3))) if place else None,
+            }
+        elif section == "NETS":
+            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            design["wires"] += [(words[1], layer) for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement)]
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    for path in (args.def_file, args.chains, args.settings):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: {path} is missing")
+
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lefs = [f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef", f"{kit}/sg13g2_io/lef/sg13g2_io.lef",
+            f"{flow}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+    lefs += [os.path.join(f"{kit}/sg13g2_sram/lef", name)
+             for name in os.listdir(f"{kit}/sg13g2_sram/lef") if name.endswith(".lef")]
+    sizes = lef_sizes(lefs)
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    failures = Failures()
+    lines = []
+
+    def um(value):
+        return value / dbu
+
+    def box_of(name):
+        component = design["components"][name]
+        x, y, orient = component["place"]
+        width, height = sizes[component["master"]]
+        if orient in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        return (um(x), um(y), um(x) + width, um(y) + height)
+
+    # SETTINGS
+    needed = ["macro_halo", "pin_edge_halo", "core_edge_clearance", "max_utilisation",
+              "max_channel_density", "port_register_reach", "scan_chains", "scan_chain_tolerance",
+              "signal_layers"]
+    for key in needed:
+        failures.check(key in settings, f"settings: {key} is not set")
+    if failures:
+        return finish(failures, lines, args.report)
+    halo = float(settings["macro_halo"])
+    pin_halo = float(settings["pin_edge_halo"])
+    clearance = float(settings["core_edge_clearance"])
+
+    low, high = settings["signal_layers"].split("-")
+    failures.check(low in LAYERS and high in LAYERS, f"settings: unknown signal layers {settings['signal_layers']}")
+    if high in LAYERS:
+        failures.check(LAYERS.index(high) <= LAYERS.index(MAX_SIGNAL_LAYER),
+                       f"settings: signals reach {high}, above {MAX_SIGNAL_LAYER}")
+
+    # DIE AND CORE
+    rows = design["rows"]
+    failures.check(rows, "def: no rows")
+    if not rows:
+        return finish(failures, lines, args.report)
+    row_height = 3.78
+    core = (um(min(r[0] for r in rows)), um(min(r[1] for r in rows)),
+            um(max(r[0] + r[2] * r[3] for r in rows)), um(max(r[1] for r in rows)) + row_height)
+    die = [um(value) for value in design["die"]]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    lines.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+    for axis, grown in (("width", die_width - core_width), ("height", die_height - core_height)):
+        failures.check(DIE_MARGIN <= grown < DIE_MARGIN + DIE_GRID,
+                       f"die {axis} is core + {grown:.2f} um, not core + {DIE_MARGIN:.0f} um")
+
+    # MACROS
+    macros = {name: box_of(name) for name, component in design["components"].items()
+              if component["master"].startswith("RM_IHPSG13")}
+    failures.check(len(macros) == 8, f"{len(macros)} SRAMs placed, 8 expected")
+    for name, box in sorted(macros.items()):
+        orient = design["components"][name]["place"][2]
+        lines.append(f"macro {unescape(name)} {orient} at {box[0]:.2f} {box[1]:.2f}")
+        failures.check(orient in ("N", "FS"), f"{unescape(name)} is placed {orient}, only R0 (N) and MX (FS)")
+        edge = min(box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
+        failures.check(edge >= clearance - 1e-6, f"{unescape(name)} lies {edge:.2f} um from the core edge")
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = macros[first], macros[second]
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            failures.check(gap >= halo - 1e-6, f"{unescape(first)} and {unescape(second)} are {gap:.2f} um apart")
+
+    # KEEP-OUTS
+    # Pins face down for R0 (N) and up for MX (FS); that edge keeps 10 um, the others 20 um.
+    cell_area = 0.0
+    cells = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if not master.startswith("sg13g2_") or master.startswith("sg13g2_IOPad") \
+                or master.startswith("sg13g2_Filler") or master == "sg13g2_Corner":
+            continue
+        if component["place"] is None:
+            failures.append(f"{unescape(name)} is not placed")
+            continue
+        box = box_of(name)
+        cells.append((name, box))
+        cell_area += (box[2] - box[0]) * (box[3] - box[1])
+    for name, box in macros.items():
+        orient = design["components"][name]["place"][2]
+        keep = (box[0] - halo, box[1] - (pin_halo if orient == "N" else halo),
+                box[2] + halo, box[3] + (pin_halo if orient == "FS" else halo))
+        inside = [cell for cell, cell_box in cells
+                  if cell_box[0] < keep[2] - 1e-6 and cell_box[2] > keep[0] + 1e-6
+                  and cell_box[1] < keep[3] - 1e-6 and cell_box[3] > keep[1] + 1e-6]
+        failures.check(not inside, f"{len(inside)} cells inside the keep-out of {unescape(name)}, "
+                                   f"such as {unescape(inside[0]) if inside else ''}")
+
+    # UTILISATION
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros.values())
+    utilisation = (cell_area + macro_area) / (core_width * core_height)
+    lines.append(f"utilisation {100 * utilisation:.1f}% (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2)")
+    failures.check(utilisation <= float(settings["max_utilisation"]),
+                   f"utilisation {100 * utilisation:.1f}% is over {100 * float(settings['max_utilisation']):.0f}%")
+
+    # STORE CHANNELS
+    stores = sorted((box for name, box in macros.items()
+                     if design["components"][name]["master"] == "RM_IHPSG13_2P_256x16_c2_bm_bist"),
+                    key=lambda box: box[1])
+    channels = 0
+    for lower, upper in zip(stores, stores[1:]):
+        gap = upper[1] - lower[3]
+        if gap < 60.0:
+            continue
+        channels += 1
+        area = (lower[0], lower[3] + pin_halo, lower[2], upper[1] - pin_halo)
+        used = sum(max(0.0, min(b[2], area[2]) - max(b[0], area[0])) * max(0.0, min(b[3], area[3]) - max(b[1], area[1]))
+                   for _, b in cells)
+        density = used / ((area[2] - area[0]) * (area[3] - area[1]))
+        lines.append(f"channel at y {lower[3]:.2f} to {upper[1]:.2f}: {gap:.2f} um, density {100 * density:.1f}%")
+        failures.check(gap >= 100.0 - 1e-6, f"store channel at y {lower[3]:.2f} is {gap:.2f} um, under 100 um")
+        failures.check(density <= float(settings["max_channel_density"]),
+                       f"store channel at y {lower[3]:.2f} is {100 * density:.1f}% full")
+    failures.check(channels == 3, f"{channels} store channels found, 3 expected")
+
+    # PORT SIDES
+    for side, ports in PORT_SIDES.items():
+        for port in ports:
+            pin = design["pins"].get(port)
+            if not failures.check(pin and pin["place"], f"port {port} is missing or not placed"):
+                continue
+            x, y = um(pin["place"][0]), um(pin["place"][1])
+            outside = {"west": core[0] - x, "east": x - core[2], "south": core[1] - y, "north": y - core[3]}
+            found = max(outside, key=outside.get)
+            failures.check(found == side, f"port {port} is on the {found} side, not the {side}")
+            failures.check(LAYERS.index(pin["layer"]) <= LAYERS.index(MAX_SIGNAL_LAYER),
+                           f"port {port} is drawn on {pin['layer']}")
+
+    # SIGNAL LAYERS
+    supplies = {"VDD", "VSS", "IOVDD", "IOVSS"}
+    high_wires = {net for net, layer in design["wires"]
+                  if net not in supplies and layer in LAYERS and LAYERS.index(layer) > LAYERS.index(MAX_SIGNAL_LAYER)}
+    failures.check(not high_wires, f"{len(high_wires)} signal nets are routed above {MAX_SIGNAL_LAYER}")
+
+    # BUS REGISTERS
+    pins_of = {}
+    for net, members in design["nets"].items():
+        for instance, pin in members:
+            pins_of.setdefault((instance, pin), net)
+
+    def others(net, instance):
+        return [(i, p) for i, p in design["nets"].get(net, []) if i != instance]
+
+    reach = float(settings["port_register_reach"])
+    for pad in BUS_PADS:
+        pad_name = next((n for n in design["components"] if unescape(n) == f"u_pad_{pad}.u_io"), None)
+        if not failures.check(pad_name, f"pad u_pad_{pad} not found"):
+            continue
+        pad_box = box_of(pad_name)
+        register = None
+        if pad == "add_mark":
+            net = pins_of.get((pad_name, "p2c"))
+            register = next((i for i, p in others(net, pad_name)
+                             if p == "D" and "sdf" in design["components"][i]["master"]), None)
+        else:
+            net = pins_of.get((pad_name, "c2p"))
+            for _ in range(4):
+                driver = next(((i, p) for i, p in others(net, pad_name) if p in ("X", "Y", "Q")), None)
+                if driver is None:
+                    break
+                instance, pin = driver
+                if pin == "Q":
+                    register = instance
+                    break
+                master = design["components"][instance]["master"]
+                net = pins_of.get((instance, "A0" if "mux2" in master else "A"))
+                pad_name = instance
+        if not failures.check(register, f"no register found behind {pad}"):
+            continue
+        box = box_of(register)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = ((max(pad_box[0] - x, 0, x - pad_box[2])) ** 2 + (max(pad_box[1] - y, 0, y - pad_box[3])) ** 2) ** 0.5
+        lines.append(f"{pad}: {unescape(register)} {distance:.1f} um from its pad")
+        failures.check(distance <= reach, f"{unescape(register)} lies {distance:.1f} um from pad {pad}")
+
+    # SCAN CHAINS
+    chains, current = [], None
+    for line in open(args.chains):
+        match = re.match(r"chain (\d+) length (\d+)", line)
+        if match:
+            current = []
+            chains.append(current)
+        elif line.strip() and current is not None:
+            current.append(line.strip())
+    flops = {unescape(n) for n, c in design["components"].items() if c["master"].startswith("sg13g2_sdf")}
+    plain = [n for n, c in design["components"].items() if re.match(r"sg13g2_(df|dl[hl])", c["master"])]
+    failures.check(not plain, f"{len(plain)} registers are not scan flops")
+    failures.check(len(chains) == int(settings["scan_chains"]),
+                   f"{len(chains)} scan chains, {settings['scan_chains']} expected")
+    if chains:
+        lengths = [len(chain) for chain in chains]
+        lines.append(f"scan chains {lengths}")
+        failures.check(max(lengths) <= (1 + float(settings["scan_chain_tolerance"])) * min(lengths),
+                       f"scan chain lengths {min(lengths)} to {max(lengths)} differ by over "
+                       f"{100 * float(settings['scan_chain_tolerance']):.0f}%")
+        stitched = [unescape(name) for chain in chains for name in chain]
+        failures.check(len(stitched) == len(set(stitched)), "a flop is on two chains")
+        failures.check(set(stitched) == flops,
+                       f"{len(flops - set(stitched))} scan flops are on no chain, "
+                       f"{len(set(stitched) - flops)} chain entries are no scan flop")
+        for index, chain in enumerate(chains):
+            if chain:
+                failures.check(not re.search(r"\.meta($|[$\[])", unescape(chain[-1])),
+                               f"chain {index} ends on the synchroniser stage {unescape(chain[-1])}")
+
+    return finish(failures, lines, args.report)
+
+
+def finish(failures, lines, report):
+    text = "\n".join(lines + [f"FAIL {message}" for message in failures]
+                     + ["check_floorplan: " + ("FAIL" if failures else "PASS")]) + "\n"
+    sys.stdout.write(text)
+    if report:
+        os.makedirs(os.path.dirname(report) or ".", exist_ok=True)
+        open(report, "w").write(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
