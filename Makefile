@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan eqcheck early clean FORCE
+.PHONY: all ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
 
