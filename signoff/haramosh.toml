@@ -6,6 +6,12 @@ synth = "build/flow/synth/haramosh.v"
 def = "build/flow/final/haramosh.def"
 gds = "build/flow/final/haramosh.gds"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the scan-out muxes on add_data exist in the RTL with tied inputs"
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -41,3 +47,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# OUTPUT PADS
+# The board load of 10 pF lies beyond the output pads' Liberty capacitance limit (about 2 pF), though their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_add_data0.u_io/pad", "u_pad_add_data1.u_io/pad", "u_pad_add_data2.u_io/pad", "u_pad_add_data3.u_io/pad",
+        "u_pad_add_data4.u_io/pad", "u_pad_add_data5.u_io/pad", "u_pad_add_data6.u_io/pad", "u_pad_add_data7.u_io/pad",
+        "u_pad_add_par.u_io/pad", "u_pad_add_pl.u_io/pad", "u_pad_add_v1.u_io/pad", "u_pad_spi_miso.u_io/pad",
+        "u_pad_irq_n.u_io/pad"]
+reason = "the 10 pF board load of the specification exceeds the pad's Liberty limit of about 2 pF; the pad's tables cover it"

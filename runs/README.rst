@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner in func (mbist equal unless noted), hold is the worst hold slack, all
+before the clock tree unless noted. Area is the core area; logic cells leave
+out buffers, ties, pads and memories.
+
+=====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
+run    commit        stage reached      WNS (ns)  TNS      hold      overflow  DRC    core (mm2)  logic cells
+=====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
+r01    3f27650       synthesis          +0.07     0        n/a       n/a       n/a    n/a         43,673
+r02    20926fc       detailed place     +0.21     0        -0.68     n/a       n/a    1.994       43,869
+=====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
+
+r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
+r02 ran the RTL of 20926fc with the flow scripts later committed as d052b03.
+Overflow and DRC count are not measured before global and detailed routing.
