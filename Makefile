@@ -21,9 +21,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
+
+# The flow as CI runs it. Every stage stops on an unconstrained endpoint, a constraint that names nothing, an
+# illegal macro or a cut supply, and the checks after it on the floorplan targets and the early sign-off.
+flow-ci: dplace reports picture check-floorplan early
 
 # SYNTHESIS
 $(B)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
@@ -53,7 +57,7 @@ $(eval $(call layout_stage,dplace,$(B)/stitch/haramosh.odb,detail_place))
 # PICTURE AND REPORTS
 $(B)/dplace/haramosh.png: $(B)/dplace/haramosh.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=dplace openroad -gui -exit flow/picture.tcl > $(B)/dplace/picture.log 2>&1
-	@test -s $@
+	@test -s $@ && test -s $(B)/dplace/haramosh_small.png
 picture: $(B)/dplace/haramosh.png
 
 $(B)/reports/dplace.%.timing.rpt: $(B)/dplace/haramosh.odb flow/report.tcl $(SDC)
@@ -66,17 +70,19 @@ reports: $(foreach mode,$(MODES),$(B)/reports/dplace.$(mode).timing.rpt)
 # The bad case must fail the floorplan check, or the check itself is broken.
 check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/haramosh.def \
-	    --chains tests/cases/floorplan_bad/chains.rpt --settings tests/cases/floorplan_bad/config.tcl
+	    --start-def tests/cases/floorplan_bad/haramosh.def \
+	    --chains tests/cases/floorplan_bad/chains.rpt --settings tests/cases/floorplan_bad/config.tcl > /dev/null
+	@echo "check_floorplan: the bad case fails, as it must"
 
 check-floorplan: $(B)/dplace/haramosh.odb check-floorplan-case
-	python3 scripts/check_floorplan.py --def $(B)/dplace/haramosh.def --chains $(B)/stitch/chains.rpt \
-	    --settings $(SETTINGS) --report $(B)/reports/check_floorplan.rpt
+	python3 scripts/check_floorplan.py --def $(B)/dplace/haramosh.def --start-def $(B)/scan/haramosh.def \
+	    --chains $(B)/stitch/chains.rpt --settings $(SETTINGS) --report $(B)/reports/check_floorplan.rpt
 
 equivalence: $(B)/dplace/haramosh.odb
 	$(call run_equiv,$(B)/dplace/haramosh.v,$(B)/equiv,$(B)/synth/stages) $(RTL)
 
 early: $(B)/dplace/haramosh.odb
-	signoff run signoff/haramosh.toml --early $(B)/dplace/haramosh.def
+	signoff run signoff/haramosh.toml -j $(THREADS) --early $(B)/dplace/haramosh.def
 
 clean:
 	rm -rf $(B)

@@ -35,9 +35,8 @@ set_input_delay {*}$outside 0.0 [get_ports {rst_n cnt_strobe}]
 set_output_delay {*}$outside 0.0 [get_ports irq_n]
 
 # Loss of signal may change while its RCLK is stopped, so it is synchronised into clk. The bound is the 10 ns
-# board delay plus 5 ns on chip.
+# board delay plus 5 ns on chip. Its hold check is already cut with the rest of the rclk to clk crossing.
 set_max_delay -ignore_clock_latency 15.0 -from [get_ports {ds3_los0 ds3_los1 ds3_los2}]
-set_false_path -hold -from [get_ports {ds3_los0 ds3_los1 ds3_los2}]
 
 # The counter strobe is synchronised into clk, so only the wire to its first stage is bounded.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports cnt_strobe]

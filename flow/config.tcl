@@ -35,10 +35,18 @@ set signal_layers Metal2-Metal5
 set max_signal_layer Metal5
 
 # FLOORPLAN
-# Die margin per side: seal ring 70, bond pad 70, pad cell 180 and 50 for the core ring.
+# The core starts at 56% utilisation. After the scan stage the netlist holds 45,644 standard cells of
+# 1,015,378 um2 beside 490,878 um2 of SRAMs, so the core needs 1,506,257 / 0.56 = 2,689,744 um2. The height is
+# 397 rows, which leaves about 147 um above and below the 1,206.71 um store column for the store controllers
+# at its ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the
+# area, rounded up to whole sites, so the core is 1,792.80 x 1,500.66 um (2,690,383 um2, 55.99%). Die margin
+# per side: seal ring 70, bond pad 70, pad cell 180 and 50 for the core ring.
 set site CoreSite
-set core_sites 3104                  ;# 1,489.92 um at 0.48
-set core_rows 354                    ;# 1,338.12 um at 3.78
+set site_width 0.48
+set row_height 3.78
+set core_sites 3735                  ;# 1,792.80 um
+set core_rows 397                    ;# 1,500.66 um
+set start_utilisation 0.56
 set die_margin 370.0
 set pad_ring_offset 140.0
 set bond_pad_master bondpad_70x70
@@ -51,16 +59,19 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # MACROS
-# Positions are in core coordinates. The stores form a column of three pairs, each pair facing a channel.
+# Positions are in core coordinates. The stores form a column of three pairs, each pair facing a channel. The
+# west band in front of the column (x 0 to 380) holds the three ports, about 28% of the placed cells, at the
+# core's average row fill. The column is centred in height. The phase and counter memories keep their offsets
+# from the column's east halo.
 set macro_halo 20.0
 set pin_edge_halo 10.0
-set store_column_x 300.0
-set store_column_y 68.04
+set store_column_x 400.32
+set store_column_y 147.42
 set store_channel 100.0
 set store_pair_gap 40.0
-set phase_memory_x 767.04
+set phase_memory_x 867.36
 set phase_memory_y 22.68
-set counter_memory_x 787.2
+set counter_memory_x 887.52
 set core_edge_clearance 20.0
 
 # POWER GRID
@@ -75,10 +86,16 @@ set sram_strap_width 3.0
 set sram_strap_pitch 15.12
 
 # PLACEMENT
+# Placement and repair add about 5% to the scan netlist's cell area, which takes the core from 56% to about
+# 58%. The limit of 60% leaves room for about 5% more, and the start may lie 2 points off 56%. A netlist that
+# grows beyond that fails the floorplan check until the outline is derived again.
 set place_density 0.62
-set max_utilisation 0.70
+set start_utilisation_tolerance 0.02
+set max_utilisation 0.60
 set max_channel_density 0.70
 set port_register_reach 100.0
+set capture_register_reach 30.0
+set capture_rows 4
 
 # SCAN
 set scan_chains 8
@@ -129,6 +146,64 @@ proc check_constraints {report} {
     if {[string trim $messages] ne ""} {
         puts $messages
         error "check_setup finds unconstrained or unclocked pins, see $report"
+    }
+}
+
+# STAGE CHECKS
+# Every stage from the floorplan on ends with these, so that an illegal macro or a cut supply stops the build
+# where it arose.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site [expr {round($::site_width * $dbu)}]
+    set row [expr {round($::row_height * $dbu)}]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            error "$name is placed [$inst getOrient]; only R0 and MX are allowed"
+        }
+        lassign [$inst getLocation] x y
+        if {($x - [$core xMin]) % $site != 0 || ($y - [$core yMin]) % $row != 0} {
+            error [format "%s at %.3f %.3f is off the site and row grid" $name [expr {$x / double($dbu)}] \
+                [expr {$y / double($dbu)}]]
+        }
+        set clearance [expr {min([$box xMin] - [$core xMin], [$box yMin] - [$core yMin],
+            [$core xMax] - [$box xMax], [$core yMax] - [$box yMax]) / double($dbu)}]
+        if {$clearance < $::core_edge_clearance} {
+            error [format "%s lies %.2f um from the core edge" $name $clearance]
+        }
+        foreach other $placed {
+            lassign $other other_name x0 y0 x1 y1
+            set gap_x [expr {max($x0 - [$box xMax], [$box xMin] - $x1) / double($dbu)}]
+            set gap_y [expr {max($y0 - [$box yMax], [$box yMin] - $y1) / double($dbu)}]
+            if {max($gap_x, $gap_y) < $::macro_halo} {
+                error [format "%s and %s are %.2f um apart" $name $other_name [expr {max($gap_x, $gap_y)}]]
+            }
+        }
+        lappend placed [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $placed] != 8} {
+        error "[llength $placed] SRAMs placed, 8 expected"
+    }
+}
+
+proc check_supplies {report_dir args} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -error_file $report_dir/$net.grid.rpt {*}$args
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$pin getMTerm] getName] is not connected"
+            }
+        }
     }
 }
 

@@ -16,6 +16,8 @@ check_placement -verbose
 estimate_parasitics -placement
 set dir [stage_dir dplace]
 check_constraints $dir/check_setup.rpt
+check_macros
+check_supplies $dir
 report_worst_slack -max
 report_tns
 

@@ -13,8 +13,6 @@ source $rc_script
 set block [ord::get_db_block]
 
 # DIE AND CORE
-set site_width 0.48
-set row_height 3.78
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -197,33 +195,34 @@ foreach inst [$block getInsts] {
     create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
-# MACRO RULES
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {[$inst getOrient] ni {R0 MX}} {
-        error "$name is placed [$inst getOrient]; only R0 and MX are allowed"
-    }
-    set clearance [expr {min([$box xMin] - [$core xMin], [$box yMin] - [$core yMin],
-        [$core xMax] - [$box xMax], [$core yMax] - [$box yMax]) / double($dbu)}]
-    if {$clearance < $core_edge_clearance} {
-        error [format "%s lies %.2f um from the core edge" $name $clearance]
-    }
-    foreach other $macros {
-        lassign $other other_name x0 y0 x1 y1
-        set gap_x [expr {max($x0 - [$box xMax], [$box xMin] - $x1) / double($dbu)}]
-        set gap_y [expr {max($y0 - [$box yMax], [$box yMin] - $y1) / double($dbu)}]
-        if {max($gap_x, $gap_y) < $macro_halo} {
-            error [format "%s and %s are %.2f um apart" $name $other_name [expr {max($gap_x, $gap_y)}]]
-        }
-    }
-    lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    puts [format "%-28s %-3s %9.2f %9.2f" $name [$inst getOrient] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+# The placer fills the store channels with logic that has no business at the pins. A soft blockage over the
+# middle of each channel keeps global placement out of it, while the rows next to the pins stay open for the
+# capture registers and BIST capture banks, and repair and hold cells may still go anywhere. A partial blockage
+# (-max_density 50 or 65) emptied the middle just as well but left the store write addresses 2.2 ns short.
+set store_boxes [lsort -integer -index 1 [lmap name $stores {
+    set box [[$block findInst $name] getBBox]
+    list $box [$box yMin]
+}]]
+foreach lower [lrange $store_boxes 0 end-1] upper [lrange $store_boxes 1 end] {
+    set lower_box [lindex $lower 0]
+    set upper_box [lindex $upper 0]
+    set margin [expr {$pin_edge_halo + $capture_rows * $row_height}]
+    set y0 [expr {[$lower_box yMax] / double($dbu) + $margin}]
+    set y1 [expr {[$upper_box yMin] / double($dbu) - $margin}]
+    if {$y1 <= $y0} continue
+    create_blockage -region [list [expr {[$lower_box xMin] / double($dbu)}] $y0 \
+        [expr {[$lower_box xMax] / double($dbu)}] $y1] -soft
 }
+
+# MACRO RULES
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts [format "%-28s %-3s %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+}
+check_macros
 
 set_routing_layers -signal $signal_layers
 check_constraints [stage_dir floorplan]/check_setup.rpt

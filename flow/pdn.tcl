@@ -1,6 +1,5 @@
 source [file dirname [info script]]/config.tcl
 load_stage scan
-set block [ord::get_db_block]
 global_connect
 
 # CORE GRID
@@ -30,16 +29,9 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # CHECKS
-set report_dir [stage_dir pdn]
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning -error_file $report_dir/$net.grid.rpt
-}
-foreach inst [$block getInsts] {
-    foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
-            error "supply pin [$inst getName]/[[$pin getMTerm] getName] is not connected"
-        }
-    }
-}
+set dir [stage_dir pdn]
+check_constraints $dir/check_setup.rpt
+check_macros
+check_supplies $dir -floorplanning
 
 save_stage pdn

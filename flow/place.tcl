@@ -88,13 +88,84 @@ foreach {pad pin side} {
 }
 puts "$parked port cells set down at their pads"
 
+# CAPTURE REGISTERS
+# Every register that takes an SRAM output straight from its pin is set down in the rows in front of that pin,
+# the nearest free row first. Left to the placer, capture registers of the crowded channels ended up to 170 um
+# from their pins, behind repair buffers.
+set captured 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set facing {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+        if {[$macro getOrient] eq "R0"} {
+            set gap [expr {[$box yMin] - [$row_box yMax]}]
+        } else {
+            set gap [expr {[$row_box yMin] - [$box yMax]}]
+        }
+        if {$gap >= 0} {
+            lappend facing [list $gap $row]
+        }
+    }
+    set nearest [lrange [lsort -integer -unique [lmap entry $facing {lindex $entry 0}]] 0 $capture_rows-1]
+    set rows [lmap entry [lsort -integer -index 0 $facing] {
+        expr {[lindex $entry 0] in $nearest ? [lindex $entry 1] : [continue]}
+    }]
+    set taken [dict create]
+    foreach row $rows {
+        dict set taken $row {}
+    }
+
+    set outputs [lmap pin [$macro getITerms] {
+        if {![string match *DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        list $pin [lindex [$pin getAvgXY] 1]
+    }]
+    foreach output [lsort -integer -index 1 $outputs] {
+        lassign $output pin pin_x
+        foreach load [flop_loads [$pin getNet]] {
+            set width [[$load getMaster] getWidth]
+            set spot {}
+            foreach row $rows {
+                set row_box [$row getBBox]
+                set site [[$row getSite] getWidth]
+                set x [expr {[$row_box xMin] + ((round($pin_x - $width / 2.0) - [$row_box xMin]) / $site) * $site}]
+                if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+                set clear 1
+                foreach span [dict get $taken $row] {
+                    if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                        set clear 0
+                    }
+                }
+                if {$clear} {
+                    set spot [list $row $x]
+                    break
+                }
+            }
+            if {$spot eq ""} {
+                error "no room in front of [$macro getName]/[[$pin getMTerm] getName] for [$load getName]"
+            }
+            lassign $spot row x
+            park $load $x [[$row getBBox] yMin]
+            dict lappend taken $row [list $x [expr {$x + $width}]]
+            incr captured
+        }
+    }
+}
+puts "$captured capture registers set down at their SRAM pins"
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density
 
-# TIMING
+# CHECKS
 estimate_parasitics -placement
-check_constraints [stage_dir place]/check_setup.rpt
+set dir [stage_dir place]
+check_constraints $dir/check_setup.rpt
+check_macros
+# Cells are not yet on their rows, so only the grid itself is checked here.
+check_supplies $dir -floorplanning
 report_worst_slack -max
 report_tns
 

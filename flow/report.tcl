@@ -22,3 +22,22 @@ with_output_to_variable timing {
 set file [open $dir/$stage.$mode.timing.rpt w]
 puts -nonewline $file $timing
 close $file
+
+# PHASE MEMORY PATHS
+# The read-modify-write of the smoother starts at the phase memory's read data and ends at its write data,
+# through the bypass mux, or at the bypass operand registers.
+set phase_memory u_core.u_ph.u_mem
+set read_data [get_pins $phase_memory/B_DOUT*]
+set operands [get_pins -of_objects [get_cells u_core.u_smoother.operand_*] -filter "direction == input"]
+with_output_to_variable paths {
+    puts "read data to write data"
+    report_checks -path_delay max -through $read_data -to [get_pins $phase_memory/A_DIN*] -format end \
+        -group_path_count 5
+    puts "read data to bypass operand registers"
+    report_checks -path_delay max -through $read_data -to $operands -format end -group_path_count 5
+    report_checks -path_delay max -through $read_data -to [get_pins $phase_memory/A_DIN*]
+    report_checks -path_delay max -through $read_data -to $operands
+}
+set file [open $dir/$stage.$mode.phase_memory.rpt w]
+puts -nonewline $file $paths
+close $file

@@ -122,5 +122,8 @@ if {$longest > (1.0 + $scan_chain_tolerance) * $shortest} {
     error "scan chains differ by more than [expr {100 * $scan_chain_tolerance}]%"
 }
 
-check_constraints [stage_dir stitch]/check_setup.rpt
+set dir [stage_dir stitch]
+check_constraints $dir/check_setup.rpt
+check_macros
+check_supplies $dir -floorplanning
 save_stage stitch

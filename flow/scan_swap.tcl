@@ -51,4 +51,5 @@ if {[llength $plain] > 0} {
 puts "$swapped flops swapped for scan flops"
 
 check_constraints [stage_dir scan]/check_setup.rpt
+check_macros
 save_stage scan

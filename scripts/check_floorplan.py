@@ -18,6 +18,8 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 MAX_SIGNAL_LAYER = "Metal5"
 DIE_MARGIN = 740.0          # seal ring, bond pad, pad cell and core ring gap, both sides
 DIE_GRID = 3.78             # margins are rounded up to the row grid
+# The phase memory's read data feeds the bypass mux of its read-modify-write, not a capture register.
+PINS_WITH_LOGIC = {("RM_IHPSG13_2P_256x32_c2_bm_bist", "B_DOUT")}
 
 
 class Failures(list):
@@ -50,6 +52,37 @@ def lef_sizes(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return sizes
+
+
+def lef_pins(paths):
+    """First shape of every pin, as its centre in the macro's own frame."""
+    pins, name, pin = {}, None, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "RECT" and pin and (name, pin) not in pins:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                pins[(name, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins
+
+
+def cell_area_of(design, sizes):
+    total = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if master.startswith("sg13g2_") and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler")) \
+                and master != "sg13g2_Corner":
+            width, height = sizes[master]
+            total += width * height
+    return total
 
 
 def read_def(path):
@@ -108,12 +141,13 @@ def unescape(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start-def", required=True, help="DEF of the scan-inserted netlist, before repair")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.chains, args.settings):
+    for path in (args.def_file, args.start_def, args.chains, args.settings):
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: {path} is missing")
 
@@ -124,6 +158,7 @@ def main():
     lefs += [os.path.join(f"{kit}/sg13g2_sram/lef", name)
              for name in os.listdir(f"{kit}/sg13g2_sram/lef") if name.endswith(".lef")]
     sizes = lef_sizes(lefs)
+    pin_centres = lef_pins(lefs)
     settings = read_settings(args.settings)
     design = read_def(args.def_file)
     dbu = design["dbu"]
@@ -142,9 +177,9 @@ def main():
         return (um(x), um(y), um(x) + width, um(y) + height)
 
     # SETTINGS
-    needed = ["macro_halo", "pin_edge_halo", "core_edge_clearance", "max_utilisation",
-              "max_channel_density", "port_register_reach", "scan_chains", "scan_chain_tolerance",
-              "signal_layers"]
+    needed = ["macro_halo", "pin_edge_halo", "core_edge_clearance", "start_utilisation",
+              "start_utilisation_tolerance", "max_utilisation", "max_channel_density", "port_register_reach",
+              "capture_register_reach", "scan_chains", "scan_chain_tolerance", "signal_layers"]
     for key in needed:
         failures.check(key in settings, f"settings: {key} is not set")
     if failures:
@@ -218,9 +253,20 @@ def main():
                                    f"such as {unescape(inside[0]) if inside else ''}")
 
     # UTILISATION
+    # The outline is derived from the scan-inserted netlist, so its utilisation must still be the planned
+    # start. Placement then adds repair cells up to a ceiling.
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros.values())
-    utilisation = (cell_area + macro_area) / (core_width * core_height)
-    lines.append(f"utilisation {100 * utilisation:.1f}% (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2)")
+    core_area = core_width * core_height
+    start_cells = cell_area_of(read_def(args.start_def), sizes)
+    start = (start_cells + macro_area) / core_area
+    target = float(settings["start_utilisation"])
+    tolerance = float(settings["start_utilisation_tolerance"])
+    lines.append(f"start utilisation {100 * start:.1f}% (scan netlist {start_cells:.0f} um2, SRAMs {macro_area:.0f} um2)")
+    failures.check(abs(start - target) <= tolerance + 1e-9,
+                   f"start utilisation {100 * start:.1f}% is not within {100 * tolerance:.0f} points of "
+                   f"{100 * target:.0f}%: derive the outline again")
+    utilisation = (cell_area + macro_area) / core_area
+    lines.append(f"utilisation {100 * utilisation:.1f}% after placement (cells {cell_area:.0f} um2)")
     failures.check(utilisation <= float(settings["max_utilisation"]),
                    f"utilisation {100 * utilisation:.1f}% is over {100 * float(settings['max_utilisation']):.0f}%")
 
@@ -244,6 +290,35 @@ def main():
                        f"store channel at y {lower[3]:.2f} is {100 * density:.1f}% full")
     failures.check(channels == 3, f"{channels} store channels found, 3 expected")
 
+    # CAPTURE REGISTERS
+    # A register on an SRAM output pin must sit in front of that pin, with no logic in between.
+    pins_of = {}
+    for net, members in design["nets"].items():
+        for instance, pin in members:
+            pins_of.setdefault((instance, pin), net)
+    capture_reach = float(settings["capture_register_reach"])
+    for name, box in sorted(macros.items()):
+        master = design["components"][name]["master"]
+        orient = design["components"][name]["place"][2]
+        farthest, count = 0.0, 0
+        for (instance, pin), net in pins_of.items():
+            if instance != name or "DOUT" not in pin:
+                continue
+            pin_x, pin_y = pin_centres[(master, unescape(pin))]
+            at = (box[0] + pin_x, box[1] + pin_y if orient == "N" else box[3] - pin_y)
+            loads = [(i, p) for i, p in design["nets"][net] if i != name]
+            registers = [i for i, p in loads if p == "D" and design["components"][i]["master"].startswith("sg13g2_sdf")]
+            if (master, unescape(pin).split("[")[0]) not in PINS_WITH_LOGIC:
+                failures.check(registers, f"{unescape(name)}/{unescape(pin)} reaches no register directly")
+            for register in registers:
+                cell = box_of(register)
+                distance = abs((cell[0] + cell[2]) / 2 - at[0]) + abs((cell[1] + cell[3]) / 2 - at[1])
+                farthest = max(farthest, distance)
+                count += 1
+                failures.check(distance <= capture_reach,
+                               f"{unescape(register)} lies {distance:.1f} um from {unescape(name)}/{unescape(pin)}")
+        lines.append(f"capture registers of {unescape(name)}: {count}, farthest {farthest:.1f} um from its pin")
+
     # PORT SIDES
     for side, ports in PORT_SIDES.items():
         for port in ports:
@@ -264,11 +339,6 @@ def main():
     failures.check(not high_wires, f"{len(high_wires)} signal nets are routed above {MAX_SIGNAL_LAYER}")
 
     # BUS REGISTERS
-    pins_of = {}
-    for net, members in design["nets"].items():
-        for instance, pin in members:
-            pins_of.setdefault((instance, pin), net)
-
     def others(net, instance):
         return [(i, p) for i, p in design["nets"].get(net, []) if i != instance]
 

@@ -1,9 +1,12 @@
 set macro_halo 20.0
 set pin_edge_halo 10.0
 set core_edge_clearance 20.0
-set max_utilisation 0.70
+set start_utilisation 0.56
+set start_utilisation_tolerance 0.02
+set max_utilisation 0.60
 set max_channel_density 0.70
 set port_register_reach 100.0
+set capture_register_reach 30.0
 set scan_chains 8
 set scan_chain_tolerance 0.05
 set signal_layers Metal2-TopMetal1

@@ -17,8 +17,9 @@ PINS 1 ;
       + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 )
       + FIXED ( 1900000 1000000 ) N ;
 END PINS
-NETS 1 ;
+NETS 2 ;
     - clk ( PIN clk ) ( u_core.u_rx.in_q CLK ) + USE SIGNAL
       + ROUTED TopMetal1 ( 1000000 1000000 ) ( 1900000 * ) ;
+    - store_dout ( u_core.u_es1.u_mem B_DOUT[0] ) ( u_core.u_rx.in_q D ) + USE SIGNAL ;
 END NETS
 END DESIGN
