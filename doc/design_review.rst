@@ -82,9 +82,10 @@ own.
      - The die left no room for bond pads and seal ring, so it grew 32% or
        squeezed the core to 87% utilisation.
      - serious
-     - Die = core + 740 um, 2,230 x 2,080 um for a 1,490 x 1,340 um core.
-     - die and core size in the floorplan stage log. DRC of the merged GDS
-       with seal ring and fill, planned.
+     - Die = core + 740 um. With the core sized from the measured area
+       (1,792.80 x 1,500.66 um) the die is 2,532.96 x 2,241.54 um.
+     - CI floorplan check (die = core + 740 um, run record r03). DRC of the
+       merged GDS with seal ring and fill, planned.
    * - DR-7
      - An 80 um pair channel with 20 um halos had 10 rows (17,400 um²) for
        about 20,000 um² of registers, engines and delay cells.
@@ -139,8 +140,9 @@ own.
      - ``u_ph`` (703 um) did not fit the 720 um east band with its halos and
        pushed the southern bus output flops 140 to 230 um from their pads.
      - moderate
-     - Core 1,490 um wide, ``u_ph`` at x 767 to 1,470 um, east supply pads
-       at the south end beside it.
+     - ``u_ph`` clear of the column's halo with the east supply pads at the
+       south end beside it. In the core sized from the measured area it
+       lies at x 867 to 1,570 um.
      - CI floorplan check: macro spacing, core edge clearance, bus output
        flops within 100 um of their pads.
    * - DR-14

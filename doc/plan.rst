@@ -527,8 +527,9 @@ capture them.
 Area and outline
 ================
 
-The SRAM areas come from the LEF outlines. The standard-cell area is an
-estimate at about 20 um² a cell, scan flops included.
+The SRAM areas come from the LEF outlines. The standard-cell area is the
+measured area of the scan-inserted netlist at the first placement with the
+12-word stores (run record r03).
 
 =======================================================  ============
 item                                                     area (um²)
@@ -537,21 +538,25 @@ item                                                     area (um²)
 RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um      96,270
 RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um      49,490
 SRAMs                                                    490,880
-standard cells, 31,000 with scan (estimate)              620,000
-total                                                    1,110,880
-core at 56% utilisation                                  1,983,700
+standard cells, 45,644 after scan insertion (measured)   1,015,380
+total                                                    1,506,260
+core at 56% utilisation                                  2,689,740
 =======================================================  ============
 
-We start from a core of 1,490 x 1,340 um (1,996,600 um², 55.6%), which the
-floorplan rounds to whole sites and rows (1,489.92 x 1,338.12 um). The macro
-halos take another 161,900 um², so the cells fill about 46% of the open rows.
+The plan estimated 620,000 um² of standard cells. The measured cells need
+64% more, so the plan's starting core of 1,490 x 1,340 um would have started
+at 78% (run record r02). We size the core by the rule of this section instead:
+core area = (standard cells + SRAMs) / 0.56. The height is 397 rows
+(1,500.66 um), which centres the store column with about 147 um above and
+below it, and the width follows from the area rounded to whole sites, so the
+core is 1,792.80 x 1,500.66 um (2,690,383 um², 55.99%).
 
 From the die edge inward come a 70 um seal ring band, the 70 um bond pads,
 the 180 um pad cells and a 50 um gap for the core ring, 370 um a side. The
-die is therefore core + 740 um, 2,230 x 2,080 um. Each side has 16 pads of
-80 um (1,280 um), and the shorter sides leave 1,440 um between their corner
-cells, so the core sets the die and the pads do not. The outline is fixed from
-the measured area at RTL freeze.
+die is therefore core + 740 um, 2,532.96 x 2,241.54 um after rounding the
+margins to the site and row grid. Each side has 16 pads of 80 um (1,280 um),
+which fit with room to spare, so the core sets the die and the pads do not.
+The outline is derived again from the measured area at RTL freeze.
 
 
 Floorplan
@@ -575,24 +580,25 @@ from the south-west corner of the core.
      |                 |    channel               |                                |
      |                 | [ u_es5  MX            ] | [ u_ph  MX, pins up, 703 um ]  |
      +----------------------------------------------------------------------------+
-        x 0 to 280        x 300 to 720              x 740 to 1,490
+        x 0 to 380        x 400 to 820              x 840 to 1,793
                                  south pads: supply only
 
-* The six stores form a column of three facing pairs at x 300 to 720. In
+* The six stores form a column of three facing pairs at x 400 to 820. In
   each pair the upper store is R0 and the lower one MX, so both pin edges
   face a 100 um channel. With 10 um halos on the pin edges, 80 um (21 rows)
   remain for the registers at the pins, the BIST capture banks and the hold
   delay cells on the SRAM inputs, about 35% full. March engines may sit at
   the channel mouths.
 * A pair is 2 x 136.97 + 100 = 374 um tall and the pairs are 40 um apart, so
-  the column is 1,202 um tall, a little more after rounding to rows. That
-  leaves about 69 um above and below it for north-south routing.
+  the column is 1,202 um tall, 1,207 um after rounding to rows. That
+  leaves about 147 um above and below it for the store controllers at its
+  ends and for the routes that pass it below Metal5.
 * Each DS3 port sits in the west band beside its pair, its input flops
   within 100 um of its pads. The mapper sits against the east side of the
   column, so its reads from all six stores stay short.
 * ``u_ph`` lies on the south edge of the east band, MX with its pins up, at
-  x 767 to 1,470, clear of the column's halo at 740 and 20 um from the east
-  core edge. The smoother sits on the rows directly above its pin edge.
+  x 867 to 1,570, clear of the column's halo at 840. The smoother sits on the
+  rows directly above its pin edge.
 * ``u_cnt`` lies on the north edge, R0 with its pins down, beside the SPI and
   register block.
 * Only R0 and MX are used. Halos are 20 um, 10 um on pin edges, and no macro

@@ -11,6 +11,7 @@ run    commit        stage reached      WNS (ns)  TNS      hold      overflow  D
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 r01    3f27650       synthesis          +0.07     0        n/a       n/a       n/a    n/a         43,673
 r02    20926fc       detailed place     +0.21     0        -0.68     n/a       n/a    1.994       43,869
+r03    8c87a83       detailed place     +0.21     0        -0.67     n/a       n/a    2.690       43,673
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
