@@ -8,5 +8,8 @@ LAYOUT_TOOL ?= laypnr
 run_layout = $(LAYOUT_TOOL) -exit $(1)
 
 # EQUIVALENCE
+# The synthesis netlist is taken from beside its stages folder. The checker is pinned to four threads,
+# which keeps both steps well inside the five minutes that CI allows.
 EQUIV_TOOL ?= eqcheck
-run_equiv = tools/equiv.sh $(1) $(2) $(3)
+EQUIV_THREADS ?= 4
+run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
