@@ -98,8 +98,17 @@ module smoother
     assign after_next[s] = |(grant & STORES'((1 << s) - 1));
   end
 
-  assign pick_decision = !hold && decision_ready;
-  assign pick_store    = !hold && !decision_ready && |store_ready;
+  // The MBIST hold is taken into a register of our own first, so that no BIST
+  // register reaches the phase memory's read enable through logic.
+  logic hold_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) hold_q <= 1'b0;
+    else        hold_q <= hold;
+  end
+
+  assign pick_decision = !hold_q && decision_ready;
+  assign pick_store    = !hold_q && !decision_ready && |store_ready;
   assign store_pop     = pick_store ? grant : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
