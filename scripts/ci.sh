@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks run on every landing: model, unit benches, the sign-off groups that need only sources, the flow
-# through placement with its own checks and early sign-off, and the equivalence of the placed netlist.
+# through placement with its own checks and early sign-off, the equivalence of the placed netlist, and the
+# project's own netlist checks (scan shift, unknowns after reset, SRAM paths with their bad case).
 set -u
 cd "$(dirname "$0")/.."
 export THREADS="${THREADS:-8}"
@@ -8,6 +9,9 @@ export THREADS="${THREADS:-8}"
 bash scripts/run_steps.sh \
   "model=python3 -m pytest -q model/tests" \
   "unit=UNIT_BUILD=build/unit bash tests/unit/run.sh" \
-  "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,mutants --out build/signoff/sources" \
+  "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" \
   "flow=make flow-ci" \
-  "equivalence=make equivalence"
+  "equivalence=make equivalence" \
+  "scan_shift=python3 scripts/scan_shift_sim.py build/flow/dplace/haramosh.v build/flow/stitch/chains.rpt --work build/checks/scan" \
+  "reset_x=python3 scripts/xprop_sim.py --work build/checks/xprop_rtl && python3 scripts/xprop_sim.py --netlist build/flow/dplace/haramosh.v --work build/checks/xprop_placed" \
+  "sram_paths=python3 scripts/check_sram_paths.py build/flow/dplace/haramosh.v --report build/checks/sram_paths.rpt && ! python3 scripts/check_sram_paths.py tests/cases/sram_bist_mux/haramosh.v --memories u_core.u_es0.u_mem"
