@@ -374,7 +374,9 @@ In phase 3, S1 carries its bit before S2. The justification of a superframe
 is decided while its V5 is built and holds for the C bits of phases 1 to 3
 and for S1 and S2. The three copies of C1 and of C2 always agree. A channel
 that is refilling carries all ones in its data bits with nominal
-justification (DS1 AIS).
+justification (DS1 AIS). A channel that starts refilling during a
+superframe keeps the C bits decided at that superframe's V5, so the copies
+still agree, and is nominal from the next superframe on.
 
 Marker alignment
 ----------------
