@@ -117,7 +117,7 @@ def main():
     start = time.time()
     log = args.work / "sim.log"
     with open(log, "w") as out:
-        run = subprocess.run([str(ROOT / "tools/sim.sh"), "scan_shift_tb", str(args.work / "sources.f")],
+        run = subprocess.run([str(ROOT / "tools/sim.sh"), "scan_shift_tb", str((args.work / "sources.f").resolve())],
                              stdout=out, stderr=subprocess.STDOUT, cwd=args.work)
     seconds = time.time() - start
 

@@ -97,7 +97,7 @@ def main():
     start = time.time()
     log = work / "sim.log"
     with open(log, "w") as out:
-        run = subprocess.run([str(ROOT / "tools/sim.sh"), "xprop_tb", str(work / "sources.f")],
+        run = subprocess.run([str(ROOT / "tools/sim.sh"), "xprop_tb", str((work / "sources.f").resolve())],
                              stdout=out, stderr=subprocess.STDOUT, cwd=work)
     seconds = time.time() - start
     text = log.read_text()
