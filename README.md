@@ -1,0 +1,81 @@
+# Haramosh-VTM
+
+Haramosh-VTM is a triple DS3-to-VT1.5 transmultiplexer for access line cards,
+built as one flat IHP SG13G2 chip with a 64-pad ring, scan and memory BIST.
+Three DS3 lines are framed and demultiplexed to 84 DS1s, which pass through
+six elastic stores and are mapped asynchronously into the VT1.5s of three
+STS-1 SPEs on a byte-wide add telecom bus. A phase smoother sets each
+tributary's justification once per 500 us superframe. The core runs at
+140 MHz from one clock, with eight SRAMs.
+
+![Placed chip](doc/layout.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) (design, floorplan,
+clocking, budgets) and [doc/interface.rst](doc/interface.rst) (ports,
+formats, registers, resets). Review findings and the tests that cover them
+are in [doc/design_review.rst](doc/design_review.rst), and the runs in
+[runs/](runs/README.rst).
+
+## Targets and results
+
+Figures from the runs named; commit 8c87a83 unless noted. Timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 215 ps setup uncertainty.
+
+| target (specification) | measured | source |
+|---|---|---|
+| core clock 140 MHz (7.142 ns), func and mbist | WNS +0.21 ns after placement, ideal clocks, estimated wires | run r03 |
+| about 31,000 cells (limit 62,000) | 43,673 logic cells, 45,716 in all | run r01 |
+| eight SRAMs | six 256x16 stores, 256x32 phase memory, 256x32 counters | netlist |
+| core starts at 56% utilisation | 56.0% at the start, 57.9% after placement | run r03 |
+| die = core + 740 um | 2,532.96 x 2,241.54 um for a 1,792.80 x 1,500.66 um core | run r03 |
+| one bus byte every ACLK cycle | 1.000 (`FIGURE bus_bytes_per_aclk`, workload run) | bench |
+| bus byte 4 ACLK after its marker | exactly 4 on every byte checked | bench |
+| all eight SRAMs tested within 5,000 cycles | 4,102 cycles, all pass (behavioural SRAM models, an estimate for silicon) | bench run mbist |
+| eight scan chains within 5% | 1,373 to 1,374 flops | run r03 |
+| placed netlist equal to the RTL | proved | CI step equivalence |
+| mutants 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | sign-off mutants, commit d6c7f20 |
+| coverage 90% of lines and branches | 98.7% of lines, 97.3% of branches | sign-off coverage |
+| setup and hold in every mode and corner, extracted | not yet run (clock trees and routing in progress) | |
+| static IR drop 3% per rail | not yet run | |
+| DRC and LVS clean | not yet run | |
+
+
+## Closed and open
+
+| item | state |
+|---|---|
+| specification, interface, design review table | closed |
+| reference model and its tests | closed |
+| full-size RTL, every unit and all eight SRAMs | closed, not frozen |
+| top-level bench, seven runs under 40 s, unit benches | closed |
+| constraints by mode | closed for placement; port budgets follow the tree at the clock tree stage |
+| flow through detailed placement, outline from measured area | closed |
+| equivalence, floorplan and scan checks, early sign-off in CI | closed |
+| mutants at their bars | closed |
+| clock trees, routing, GDS, full sign-off | open |
+| IR drop, DRC, LVS, power | open |
+
+The chip is not signed off. Items that fail stand in `signoff/pending` with
+their figures.
+
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    bash scripts/ci.sh
+
+It runs the model's tests, the unit benches, the sign-off command on the
+sources (lock, design, bench, coverage, mutants), the flow from synthesis
+through detailed placement with the floorplan check and early sign-off, the
+equivalence check of the placed netlist, and the project's own checks of
+that netlist: a scan shift simulation through every chain, a four-state
+simulation in which no control output or SRAM enable is unknown after
+reset, and the check that no test or BIST cell sits between an SRAM's
+functional pins and their registers. `make flow-ci` runs the flow part
+alone; results go to `build/`, which may be a link to a cache folder.
+
+Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
+as signed off), the synthesis, layout, simulation and equivalence tools named
+in [tools/README.rst](tools/README.rst), OpenROAD for pictures, Verilator,
+Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
