@@ -7,6 +7,16 @@ run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 LAYOUT_TOOL ?= laypnr
 run_layout = $(LAYOUT_TOOL) -exit $(1)
 
+# The repair of a routed layout is the router's own command, so it stands here as a hook.
+ROUTE_REPAIR ?= tools/route_repair.tcl
+export ROUTE_REPAIR
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. It warns once for each mode
+# that has several scenes (STA-1556), which names no constraint.
+CTS_ARGS ?= -max_skew 0.2
+LAYOUT_SCENE_WARNINGS ?= STA-1556
+export CTS_ARGS LAYOUT_SCENE_WARNINGS
+
 # EQUIVALENCE
 # The synthesis netlist is taken from beside its stages folder. The checker is pinned to four threads,
 # which keeps both steps well inside the five minutes that CI allows.
