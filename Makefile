@@ -22,6 +22,7 @@ define stamp
 endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
+.PHONY: cts groute droute route final gds layout final-picture
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
 
@@ -53,6 +54,49 @@ $(eval $(call layout_stage,pdn,$(B)/scan/haramosh.odb,pdn))
 $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
 $(eval $(call layout_stage,dplace,$(B)/stitch/haramosh.odb,detail_place))
+$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb,cts))
+$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
+$(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
+$(eval $(call layout_stage,final,$(B)/droute/haramosh.odb,final))
+route: groute droute
+
+# GDS
+# The cells, pads and SRAMs are the kit's layouts, the bond pad that of the flow platform whose LEF the floorplan
+# placed. The seal ring and the fill come from the kit's scripts. Without the Activ and GatPoly fill the die
+# has too little of either layer. That fill takes about 16 minutes at this size, far more than the rest.
+KIT := $(PDK_ROOT)/ihp-sg13g2
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
+SRAMS := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+LEF_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+	$(PLATFORM)/lef/bondpad_70x70.lef $(foreach sram,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef)
+GDS_FILES := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+	$(PLATFORM)/gds/bondpad_70x70.gds $(foreach sram,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/gds/$(sram).gds)
+KLAYOUT_KIT := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
+
+# The seal ring cell takes its width along y and its height along x, so the die's sides are passed crossed.
+$(B)/final/haramosh.gds: $(B)/final/haramosh.odb flow/stream.py
+	python3 flow/stream.py --def $(B)/final/haramosh.def --top haramosh --map $(PLATFORM)/sg13g2.map \
+	    $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	    --out $(B)/final/merged.gds > $(B)/final/gds.log 2>&1 || (tail $(B)/final/gds.log; false)
+	width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(B)/final/haramosh.def); \
+	height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(B)/final/haramosh.def); \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
+	    -rd input=$(B)/final/merged.gds -rd output=$(B)/final/sealed.gds >> $(B)/final/gds.log 2>&1 \
+	    || (tail $(B)/final/gds.log; false)
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(B)/final/filled.gds \
+	    $(B)/final/sealed.gds >> $(B)/final/gds.log 2>&1 || (tail $(B)/final/gds.log; false)
+	@test -s $(B)/final/sealed.gds && test -s $(B)/final/filled.gds
+	mv $(B)/final/filled.gds $@
+	rm -f $(B)/final/merged.gds $(B)/final/sealed.gds
+gds: $(B)/final/haramosh.gds
+
+$(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/route_picture.tcl > $(B)/final/picture.log 2>&1
+	@test -s $@ && test -s $(B)/final/haramosh_small.png
+final-picture: $(B)/final/haramosh.png
+
+layout: gds final-picture
 
 # PICTURE AND REPORTS
 $(B)/dplace/haramosh.png: $(B)/dplace/haramosh.odb flow/picture.tcl

@@ -61,8 +61,10 @@ set track_pitch_y 0.42
 # MACROS
 # Positions are in core coordinates. The stores form a column of three pairs, each pair facing a channel. The
 # west band in front of the column (x 0 to 380) holds the three ports, about 28% of the placed cells, at the
-# core's average row fill. The column is centred in height. The phase and counter memories keep their offsets
-# from the column's east halo.
+# core's average row fill. The column is centred in height. The phase memory keeps its offset from the
+# column's east halo. The counter memory stands 127 um east of the column, because below Metal5 the band above
+# the column reaches the east band only through that gap, and the memory's own pins open into it. At 67 um the
+# gap overflowed in global routing.
 set macro_halo 20.0
 set pin_edge_halo 10.0
 set store_column_x 400.32
@@ -71,7 +73,7 @@ set store_channel 100.0
 set store_pair_gap 40.0
 set phase_memory_x 867.36
 set phase_memory_y 22.68
-set counter_memory_x 887.52
+set counter_memory_x 947.52
 set core_edge_clearance 20.0
 
 # POWER GRID
@@ -218,4 +220,94 @@ proc save_stage {stage} {
     set dir [stage_dir $stage]
     write_db $dir/$::design.odb
     write_def $dir/$::design.def
+}
+
+# CORNERS
+# The SRAMs ship no fast view at -40 C, so their -55 C view stands in at the fast corner.
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The tree builder
+# spaces its own buffers: a buffer distance of 160 um gave 40 levels and 5.1 ns of insertion on clk, against
+# 11 levels and 2.6 ns without one.
+set cts_cluster_size 8
+
+# USEFUL SKEW
+# Port A of the phase memory is clocked after port B, which gives the read-modify-write from B_DOUT to A_DIN
+# more of the period. Port A's inputs get their hold back from the hold repair.
+set phase_memory_skew_pin u_core.u_ph.u_mem/A_CLK
+set phase_memory_skew_cell sg13g2_buf_2
+set phase_memory_skew_stages 3
+
+# HOLD
+# The SRAM inputs need 0.1 ns of hold margin at the fast corner. It is given to every endpoint, which cost
+# about 130 hold buffers more than 0.03 ns.
+set hold_margin 0.1
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+
+# MULTI-CORNER SESSION
+# Every mode is timed at the slow and the fast corner in one session. The corners' own scenes, slow and fast,
+# belong to the first mode (func), and the other modes get a scene for each corner.
+proc load_scenes {stage} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::flow_out/$stage/$::design.odb
+
+    # The scenes must exist before the constraints are read, since the port budgets are taken in every scene.
+    set_mode func
+    foreach mode {shift mbist} {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    set_scene slow
+    read_mode_constraints
+    set_scene slow
+    source $::rc_script
+}
+
+proc read_mode_constraints {} {
+    foreach mode $::sdc_modes {
+        with_output_to_variable messages {
+            read_sdc -mode $mode constraints/$mode.sdc
+        }
+        puts -nonewline $messages
+        # The router's notes on modes of several scenes name no constraint, so they are passed over.
+        set checked $messages
+        foreach id $::env(LAYOUT_SCENE_WARNINGS) {
+            regsub -all -line "^\\\[WARNING $id\\\].*\$" $checked {} checked
+        }
+        if {[regexp {WARNING|ERROR} $checked]} {
+            error "constraints/$mode.sdc does not read cleanly"
+        }
+    }
+}
+
+proc report_scenes {} {
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        foreach delay {max min} {
+            with_output_to_variable text {
+                report_checks -scenes $scene -path_delay $delay -format slack_only
+            }
+            set slacks [regexp -all -inline -line {\S+\s+-?[0-9.]+$} $text]
+            set worst [tcl::mathfunc::min {*}[lmap line $slacks {lindex $line 1}]]
+            puts [format "scene %-12s %s slack %.3f" $scene $delay $worst]
+        }
+    }
 }

@@ -12,8 +12,12 @@ run    commit        stage reached      WNS (ns)  TNS      hold      overflow  D
 r01    3f27650       synthesis          +0.07     0        n/a       n/a       n/a    n/a         43,673
 r02    20926fc       detailed place     +0.21     0        -0.68     n/a       n/a    1.994       43,869
 r03    8c87a83       detailed place     +0.21     0        -0.67     n/a       n/a    2.690       43,673
+r04    a7b5603       sign-off (FAIL)    +0.103    0        +0.135    0         0      2.690       43,731
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
 r02 ran the RTL of 20926fc with the flow scripts later committed as d052b03.
 Overflow and DRC count are not measured before global and detailed routing.
+r04 ran the RTL of a7b5603 with the clock tree and routing scripts added after
+it. Its figures are sign-off's, on extracted wires and propagated clocks, and
+its DRC count is the router's.

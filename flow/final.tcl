@@ -1,0 +1,49 @@
+source [file dirname [info script]]/config.tcl
+set ::clock_tree_built 1
+load_scenes droute
+set dir [stage_dir final]
+
+# FINAL DATABASE
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+global_connect
+save_stage final
+write_verilog -remove_cells [concat $bond_pad_master $pad_corner_master $pad_filler_masters $fill_masters] \
+    $dir/$design.v
+
+# ROUTED TIMING
+# This extraction counts the metal of the pad and bond pad pins on every port net (about 1.6 pF), so paths
+# from and to ports read slower here than at sign-off.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $dir/$design.spef
+read_spef $dir/$design.spef
+
+# check_setup may print notes on the wire estimate, which are no findings.
+with_output_to_variable messages {
+    check_setup -verbose
+}
+regsub -all -line {^\[INFO [A-Z]+-[0-9]+\].*$} $messages {} unexpected
+set file [open $dir/check_setup.rpt w]
+puts -nonewline $file $messages
+close $file
+if {[string trim $unexpected] ne ""} {
+    error "check_setup finds unconstrained or unclocked pins, see $dir/check_setup.rpt"
+}
+with_output_to_variable report {
+    report_scenes
+    report_tns
+    report_tns -min
+    foreach scene {slow fast shift_slow shift_fast} {
+        puts "scene $scene"
+        report_clock_latency -scenes $scene
+        report_clock_skew -scenes $scene
+    }
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+    report_checks -path_delay max -scenes slow -group_path_count 1
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+    report_checks -path_delay min -scenes shift_fast -group_path_count 5 -format end
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set file [open $dir/final.rpt w]
+puts -nonewline $file $report
+close $file
+puts $report
