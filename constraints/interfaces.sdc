@@ -1,14 +1,15 @@
-source /opt/signoff/sdc.tcl
+# The board budgets count from each clock's edge at its pin, as a board designer sees them, so the port delays
+# name the clock alone and the on-chip clock tree is timed against them.
 
 # DS3 LINE INPUTS
 foreach n {0 1 2} {
-    set outside [at_mean_arrival rclk$n]
+    set outside [list -clock rclk$n]
     set_input_delay {*}$outside -max 10.0 [get_ports "ds3_rdata$n ds3_los$n"]
     set_input_delay {*}$outside -min 2.0 [get_ports "ds3_rdata$n ds3_los$n"]
 }
 
 # ADD BUS
-set outside [at_mean_arrival aclk]
+set outside [list -clock aclk]
 set_input_delay {*}$outside -max 25.0 [get_ports add_mark]
 set_input_delay {*}$outside -min 2.0 [get_ports add_mark]
 set_output_delay {*}$outside -max 39.44 [get_ports {add_data[*] add_par add_pl add_v1}]
@@ -16,7 +17,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {add_data[*] add_par add_pl add
 
 # SPI
 # spi_miso is launched by a falling-edge register, so its 13 ns counts from the rising edge that ends the half period.
-set outside [at_mean_arrival sck]
+set outside [list -clock sck]
 set_input_delay {*}$outside -max 25.0 [get_ports {spi_csn spi_mosi}]
 set_input_delay {*}$outside -min 2.0 [get_ports {spi_csn spi_mosi}]
 set_output_delay {*}$outside -max 13.0 [get_ports spi_miso]
@@ -30,7 +31,7 @@ set_multicycle_path -hold 1 -from [get_ports spi_csn] -fall_to [get_clocks sck]
 # ASYNCHRONOUS PORTS
 # These ports are not timed to a clock. Each gets a port delay of 0 against the clock of its synchroniser, so that
 # the bound below covers its on-chip path, and no hold check.
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay {*}$outside 0.0 [get_ports {rst_n cnt_strobe}]
 set_output_delay {*}$outside 0.0 [get_ports irq_n]
 

@@ -13,8 +13,8 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/electrical.sdc
 
 # SCAN PORTS
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Counted from the clk edge at its pin, as the tester applies them.
+set outside [list -clock clk]
 set scan_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 10.0 $scan_inputs
 set_input_delay {*}$outside -min 2.0 $scan_inputs
