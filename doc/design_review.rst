@@ -11,9 +11,9 @@ budgets and reported only faults they could show with a failing case. The
 plan was then fixed. A second reading of the plan added the cases R2-1 to
 R2-3.
 
-Where the covering test does not exist yet it is marked planned. A bench run
-is a run of the top-level testbench, and a unit bench tests one unit on its
-own.
+A bench run is a run of the top-level testbench, and a unit bench tests one
+unit on its own. Sign-off figures come from run record r04 on the routed
+chip, with the constraints of commit 1280b58 for slack and port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,10 @@ own.
        1, one carry-propagate add follows the mux, and useful skew on
        ``u_ph`` A_CLK is the fallback.
      - unit bench of the smoother (c c c c, c d c, c d e c and random
-       channels at one event per cycle, against the model). Placed and
-       sign-off timing in func and mbist at slow_1p08V_125C, planned.
+       channels at one event per cycle, against the model). Placed timing
+       +0.21 ns (run r03); after the clock tree port A is clocked 0.33 ns
+       late, and sign-off setup in func and mbist at slow_1p08V_125C is
+       +0.103 ns on this path (run r04).
    * - DR-2
      - A ``spi_csn``-reset request toggle made a second access per frame or
        lost a write when ``spi_csn`` rose 2 ns after the last edge. An SCK
@@ -45,9 +47,9 @@ own.
        The toggle and held fields are on ``rst_n``, there is no SCK
        synchroniser, reads have an 8-SCK turnaround, and a cut frame issues
        nothing.
-     - bench run spi, planned: 20 MHz frames with ``spi_csn`` rising 2 ns
-       and 25 ns after the last edge, one access per frame on registers
-       with side effects, first frame after ``rst_n``.
+     - bench run spi: 20 MHz frames with ``spi_csn`` rising 2 ns and
+       25 ns after the last edge, one access per frame on registers with
+       side effects, first frame after ``rst_n``, cut frames.
    * - DR-3
      - MBIST started in traffic accessed ``u_ph`` in the cycle next to a
        BIST_EN edge about every second start, and left pointers and
@@ -56,9 +58,9 @@ own.
      - MBIST first asserts all port resets, the bus reset and the holds,
        with functional MEN low two cycles before BIST_EN. It is
        destructive and ends through the normal reset sweeps.
-     - assertions in the memory wrappers. Bench run mbist, planned: starts
-       at random points of the workload and during a sweep, all eight
-       pass, bus bytes correct afterwards.
+     - assertions in the memory wrappers. Bench run mbist: a start in
+       traffic and one as the first run releases its resets, all eight
+       pass in 4,102 cycles, traffic correct afterwards.
    * - DR-4
      - A port soft reset stalled the in-order mapper on its first fetch
        from that port, so the other STS-1s lost bytes after about 5 ACLK
@@ -67,8 +69,9 @@ own.
      - Fetch paths sit on the bus reset. A port in reset or sweep answers
        at the normal latency with AIS, nominal justification and nothing
        counted.
-     - bench run portreset, planned: port 0 reset at each cycle of a
-       fetch window, STS-1s 2 and 3 bit-exact, bus_bytes_per_aclk 1.0.
+     - bench run resets: port 0 reset six times at points spread over a
+       DS1 word period, STS-1s 2 and 3 bit-exact, port 0 carries AIS and
+       then data again.
    * - DR-5
      - A decision landing between the builds of the C1 copies sent old,
        old, new and filled S1 by the new one, slipping a DS1 bit.
@@ -76,24 +79,26 @@ own.
      - The mapper requests the decision at V5 and latches it for all C
        copies and S bits of the superframe. Decisions have priority, and
        an assertion checks the answer precedes the first C byte.
-     - assertion in the mapper. Bench run workload, planned: decoder of
-       all 84 VTs checks the C copies agree and the DS1 bits match.
+     - assertion in the mapper. Bench runs workload and resets: the
+       decoder of all 84 VTs checks that the C copies agree and the DS1
+       bits match, with all word completions aligned in resets.
    * - DR-6
      - The die left no room for bond pads and seal ring, so it grew 32% or
        squeezed the core to 87% utilisation.
      - serious
      - Die = core + 740 um. With the core sized from the measured area
        (1,792.80 x 1,500.66 um) the die is 2,532.96 x 2,241.54 um.
-     - CI floorplan check (die = core + 740 um, run record r03). DRC of the
-       merged GDS with seal ring and fill, planned.
+     - CI floorplan check (die = core + 740 um, run record r03). Sign-off
+       DRC of the merged GDS with seal ring and fill (run r04): clean but
+       for metal fill density, which stays open.
    * - DR-7
      - An 80 um pair channel with 20 um halos had 10 rows (17,400 um²) for
        about 20,000 um² of registers, engines and delay cells.
      - serious
      - 100 um channel, 10 um pin-edge halos, 21 rows. Only pin registers,
        capture banks and delay cells inside, engines at the mouths.
-     - CI floorplan check: channel width and density (70% at most).
-       Global route overflow at the mouths, planned.
+     - CI floorplan check: channel width and density (70% at most, 30%
+       measured, run r03). Global route without overflow (run r04).
    * - DR-8
      - The cell limit of 62,000 lets synthesis reach far past the planned
        31,000 before the size check fails.
@@ -111,23 +116,24 @@ own.
      - None for the limits. LOS is asynchronous, synchronised into clk
        and bounded by a maximum delay. The 10 ns budget binds
        ``ds3_rdataN``.
-     - sign-off constraint and crossing checks in func, planned. Bench run
-       los with RCLK stopped while LOS is high, planned.
+     - sign-off sdc, constrained and crossings checks in func and mbist.
+       Bench run los with RCLK stopped while LOS is high.
    * - DR-10
      - mbist mode had only clk, but SPI is needed there and the limits time
        all six clocks and the ports in that mode.
      - moderate
      - mbist mode is clocked like func with the engines running.
-     - sign-off timing of mode mbist at both corners, planned.
+     - sign-off slack of mode mbist at the slow and fast corners (run
+       r04).
    * - DR-11
      - After a port reset the clear sweep wrote ``u_ph`` port A beside
        stage 2, losing an update or a clear.
      - moderate
      - Clears are events through the arbiter, and only stage 2 writes
        ``u_ph``.
-     - unit bench of the smoother (every port A write checked against the
-       model). Bench run resets, planned: port reset released during a
-       burst, all 84 phase words against the model.
+     - unit bench of the smoother (every port A write and all 84 final
+       phase words checked against the model). Bench run resets: port
+       reset released during traffic of the other ports.
    * - DR-12
      - Back-to-back events on one channel read and wrote the same ``u_ph``
        word at one edge, which the macro does not handle.
@@ -135,7 +141,7 @@ own.
      - B_MEN is low for a read whose word is written at that edge, and the
        bypass supplies the data.
      - assertions in ``sram_ph`` and ``smoother``, exercised by the unit
-       bench of the smoother. Bench run workload, planned.
+       bench of the smoother and by every bench run.
    * - DR-13
      - ``u_ph`` (703 um) did not fit the 720 um east band with its halos and
        pushed the southern bus output flops 140 to 230 um from their pads.
@@ -158,8 +164,9 @@ own.
        needs 0.34 ns.
      - moderate
      - Budget corrected to 1.2 ns, capture registers at the pins.
-     - placed timing of the capture paths in func and mbist at the slow
-       corner, planned.
+     - the SRAM path check finds no logic in front of the capture
+       registers, placed at most 25 um from their pins (run r03), and
+       sign-off slack in func and mbist is met (run r04).
    * - R2-1
      - Overlapped March C- passes miss coupling faults between
        neighbouring addresses in the two-port memories, because each read
@@ -177,7 +184,8 @@ own.
      - serious
      - Refill to half with AIS and nominal justification, then start
        reading with the smoother initialised to the fill.
-     - bench runs resets and los, planned.
+     - bench runs resets and los: AIS with nominal C bits while a channel
+       refills, data and counts after it.
    * - R2-3
      - Scan capture between clock domains was untimed, because the shift
        constraints fixed ``scan_en`` to 1.
@@ -185,4 +193,5 @@ own.
      - The shift constraints leave ``scan_en`` free, so capture paths
        between all domains are timed on the muxed 25 MHz clk and their hold
        is repaired.
-     - sign-off timing of mode shift, planned for the routed chip.
+     - sign-off slack of mode shift at both corners on the routed chip,
+       with hold repaired (run r04).
