@@ -18,27 +18,30 @@ are in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Targets and results
 
-Figures from the runs named; commit 8c87a83 unless noted. Timing is at the
-slow corner (1.08 V, 125 C) with 5% OCV and 215 ps setup uncertainty.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 215 ps setup
+uncertainty, on sign-off's extraction of the routed chip (run r04, with the
+port budgets of commit 1280b58) unless noted.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 140 MHz (7.142 ns), func and mbist | WNS +0.21 ns after placement, ideal clocks, estimated wires | run r03 |
-| about 31,000 cells (limit 62,000) | 43,673 logic cells, 45,716 in all | run r01 |
+| core clock 140 MHz (7.142 ns) in func and mbist | setup +0.103 ns, hold +0.135 ns in every mode and corner | sign-off slack, r04 |
+| scan shift at 25 MHz | setup +6.53 ns, hold +0.135 ns | sign-off slack, r04 |
+| about 31,000 cells (limit 62,000) | 43,673 logic cells at synthesis | run r01 |
 | eight SRAMs | six 256x16 stores, 256x32 phase memory, 256x32 counters | netlist |
-| core starts at 56% utilisation | 56.0% at the start, 57.9% after placement | run r03 |
+| core starts at 56% utilisation | 56.0% at the start, 57.9% placed, 60.2% routed | runs r03, r04 |
 | die = core + 740 um | 2,532.96 x 2,241.54 um for a 1,792.80 x 1,500.66 um core | run r03 |
-| one bus byte every ACLK cycle | 1.000 (`FIGURE bus_bytes_per_aclk`, workload run) | bench |
+| one bus byte every ACLK cycle | 1.000 (`FIGURE bus_bytes_per_aclk`, workload run) | bench, commit d6c7f20 |
 | bus byte 4 ACLK after its marker | exactly 4 on every byte checked | bench |
 | all eight SRAMs tested within 5,000 cycles | 4,102 cycles, all pass (behavioural SRAM models, an estimate for silicon) | bench run mbist |
-| eight scan chains within 5% | 1,373 to 1,374 flops | run r03 |
-| placed netlist equal to the RTL | proved | CI step equivalence |
-| mutants 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | sign-off mutants, commit d6c7f20 |
+| eight scan chains within 5% | 1,373 to 1,374 flops, shift simulation passes | run r03, CI |
+| static IR drop 3% per rail | 0.46% | sign-off ir, r04 |
+| signals on Metal1 to Metal5 | routed with no violation, no antenna fault | sign-off routing, antenna, r04 |
+| LVS | clean | sign-off lvs, r04 |
+| DRC | clean but for metal fill density (M2Fil.h to M5Fil.h) | sign-off drc, r04 |
+| netlist equal to the RTL | proved on the placed (CI) and routed (sign-off) netlists | CI, sign-off equiv |
+| mutants 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | sign-off mutants, d6c7f20 |
 | coverage 90% of lines and branches | 98.7% of lines, 97.3% of branches | sign-off coverage |
-| setup and hold in every mode and corner, extracted | not yet run (clock trees and routing in progress) | |
-| static IR drop 3% per rail | not yet run | |
-| DRC and LVS clean | not yet run | |
-
+| power at the workload | 48.6 mW (typical corner) | sign-off power, r04 |
 
 ## Closed and open
 
@@ -47,17 +50,14 @@ slow corner (1.08 V, 125 C) with 5% OCV and 215 ps setup uncertainty.
 | specification, interface, design review table | closed |
 | reference model and its tests | closed |
 | full-size RTL, every unit and all eight SRAMs | closed, not frozen |
-| top-level bench, seven runs under 40 s, unit benches | closed |
-| constraints by mode | closed for placement; port budgets follow the tree at the clock tree stage |
-| flow through detailed placement, outline from measured area | closed |
-| equivalence, floorplan and scan checks, early sign-off in CI | closed |
-| mutants at their bars | closed |
-| clock trees, routing, GDS, full sign-off | open |
-| IR drop, DRC, LVS, power | open |
+| top-level bench (seven runs, 29 s), unit benches, mutants, coverage | closed |
+| constraints by mode, port budgets against the clock pins | closed |
+| flow through placement, outline from measured area, CI checks | closed |
+| clock trees, routing, GDS with seal ring and fill | closed |
+| full sign-off | open: drc (metal fill density) and record; see `signoff/pending` |
+| RTL freeze, `make signoff` from a clean checkout | open |
 
-The chip is not signed off. Items that fail stand in `signoff/pending` with
-their figures.
-
+The chip is not signed off.
 
 ## Building and testing
 
