@@ -13,6 +13,7 @@ r01    3f27650       synthesis          +0.07     0        n/a       n/a       n
 r02    20926fc       detailed place     +0.21     0        -0.68     n/a       n/a    1.994       43,869
 r03    8c87a83       detailed place     +0.21     0        -0.67     n/a       n/a    2.690       43,673
 r04    a7b5603       sign-off (FAIL)    +0.103    0        +0.135    0         0      2.690       43,731
+r05    4736aac       sign-off, no deck  +0.103    0        +0.135    0         0      2.690       43,731
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
