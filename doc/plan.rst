@@ -556,7 +556,14 @@ the 180 um pad cells and a 50 um gap for the core ring, 370 um a side. The
 die is therefore core + 740 um, 2,532.96 x 2,241.54 um after rounding the
 margins to the site and row grid. Each side has 16 pads of 80 um (1,280 um),
 which fit with room to spare, so the core sets the die and the pads do not.
-The outline is derived again from the measured area at RTL freeze.
+The RTL is frozen at commit e7cae22, and the outline above is the frozen
+outline. It comes from the scan-inserted netlist of that RTL, measured in the
+floorplan check of the current flow (``start utilisation 56.0% (scan netlist
+1015378 um2, SRAMs 490878 um2)``): core area = (1,015,378 + 490,878) / 0.56
+= 2,689,744 um², shaped to 1,792.80 x 1,500.66 um, and the die 2,532.96 x
+2,241.54 um (5,677,727 um²), which the sign-off configuration holds as a goal
+on die area. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message.
 
 
 Floorplan

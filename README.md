@@ -49,15 +49,18 @@ port budgets of commit 1280b58) unless noted.
 |---|---|
 | specification, interface, design review table | closed |
 | reference model and its tests | closed |
-| full-size RTL, every unit and all eight SRAMs | closed, not frozen |
+| full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22 |
 | top-level bench (seven runs, 29 s), unit benches, mutants, coverage | closed |
 | constraints by mode, port budgets against the clock pins | closed |
 | flow through placement, outline from measured area, CI checks | closed |
 | clock trees, routing, GDS with seal ring and fill | closed |
 | full sign-off | open: drc (metal fill density) and record; see `signoff/pending` |
-| RTL freeze, `make signoff` from a clean checkout | open |
+| RTL freeze with the outline derived from it | closed (doc/plan.rst, Area and outline) |
+| `make signoff` from a clean checkout | written (`mk/signoff.mk`), not yet run from a clean checkout |
 
-The chip is not signed off.
+The chip is not signed off. The RTL is frozen at commit e7cae22: from then
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 ## Building and testing
 
