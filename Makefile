@@ -62,8 +62,10 @@ route: groute droute
 
 # GDS
 # The cells, pads and SRAMs are the kit's layouts, the bond pad that of the flow platform whose LEF the floorplan
-# placed. The seal ring and the fill come from the kit's scripts. Without the Activ and GatPoly fill the die
-# has too little of either layer. That fill takes about 16 minutes at this size, far more than the rest.
+# placed. The seal ring and the Activ, GatPoly and TopMetal fill come from the kit's scripts. Without the Activ
+# and GatPoly fill the die has too little of either layer. That fill takes about 16 minutes at this size, far
+# more than the rest. Metal1 to Metal5 get our own fill, because the kit's squares fit too rarely between the
+# wires of the logic to reach the 25% that every 800 um window needs.
 KIT := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
@@ -75,7 +77,7 @@ GDS_FILES := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.r
 KLAYOUT_KIT := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
 
 # The seal ring cell takes its width along y and its height along x, so the die's sides are passed crossed.
-$(B)/final/haramosh.gds: $(B)/final/haramosh.odb flow/stream.py
+$(B)/final/haramosh.gds: $(B)/final/haramosh.odb flow/stream.py flow/metal_fill.py
 	python3 flow/stream.py --def $(B)/final/haramosh.def --top haramosh --map $(PLATFORM)/sg13g2.map \
 	    $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	    --out $(B)/final/merged.gds > $(B)/final/gds.log 2>&1 || (tail $(B)/final/gds.log; false)
@@ -84,11 +86,13 @@ $(B)/final/haramosh.gds: $(B)/final/haramosh.odb flow/stream.py
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	    -rd input=$(B)/final/merged.gds -rd output=$(B)/final/sealed.gds >> $(B)/final/gds.log 2>&1 \
 	    || (tail $(B)/final/gds.log; false)
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(B)/final/filled.gds \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd output_file=$(B)/final/filled.gds \
 	    $(B)/final/sealed.gds >> $(B)/final/gds.log 2>&1 || (tail $(B)/final/gds.log; false)
 	@test -s $(B)/final/sealed.gds && test -s $(B)/final/filled.gds
-	mv $(B)/final/filled.gds $@
-	rm -f $(B)/final/merged.gds $(B)/final/sealed.gds
+	python3 flow/metal_fill.py --input $(B)/final/filled.gds --output $(B)/final/metal.gds --top haramosh \
+	    --threads $(THREADS) >> $(B)/final/gds.log 2>&1 || (tail $(B)/final/gds.log; false)
+	mv $(B)/final/metal.gds $@
+	rm -f $(B)/final/merged.gds $(B)/final/sealed.gds $(B)/final/filled.gds
 gds: $(B)/final/haramosh.gds
 
 $(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
@@ -130,3 +134,4 @@ early: $(B)/dplace/haramosh.odb
 
 clean:
 	rm -rf $(B)
+include mk/signoff.mk
