@@ -15,6 +15,7 @@ r03    8c87a83       detailed place     +0.21     0        -0.67     n/a       n
 r04    a7b5603       sign-off (FAIL)    +0.103    0        +0.135    0         0      2.690       43,731
 r05    4736aac       sign-off, no deck  +0.103    0        +0.135    0         0      2.690       43,731
 r06    011d9cc       own checks, routed +0.103    0        +0.135    0         0      2.690       43,731
+r07    bc848a6       sign-off PASS      +0.103    0        +0.135    0         0      2.690       43,731
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
