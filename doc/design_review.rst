@@ -89,8 +89,7 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - Die = core + 740 um. With the core sized from the measured area
        (1,792.80 x 1,500.66 um) the die is 2,532.96 x 2,241.54 um.
      - CI floorplan check (die = core + 740 um, run record r03). Sign-off
-       DRC of the merged GDS with seal ring and fill (run r04): clean but
-       for metal fill density, which stays open.
+       DRC of the merged GDS with seal ring and fill, clean (run r07).
    * - DR-7
      - An 80 um pair channel with 20 um halos had 10 rows (17,400 um²) for
        about 20,000 um² of registers, engines and delay cells.
