@@ -18,14 +18,17 @@ are in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Targets and results
 
-The sign-off command gives SIGNOFF PASS on the routed chip (run r07, commit
-bc848a6: 30 checks passed). Timing is at the slow corner (1.08 V, 125 C) with
+The sign-off command gave SIGNOFF PASS on the routed chip of run r04 (run
+r07, commit bc848a6: 30 checks passed). Rebuilt by `make signoff` from a
+clean checkout with the current constraints, the chip misses hold by 2.8 ps
+on one endpoint at the fast corner (run r08), which stands in
+`signoff/pending`. Timing is at the slow corner (1.08 V, 125 C) with
 5% OCV and 215 ps setup uncertainty, on sign-off's extraction of the routed
 chip, unless noted.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 140 MHz (7.142 ns) in func and mbist | setup +0.103 ns, hold +0.135 ns in every mode and corner | sign-off slack, r04 |
+| core clock 140 MHz (7.142 ns) in func and mbist | setup +0.103 ns, hold +0.135 ns (r04 layout); rebuilt: setup +0.370 ns, hold -0.003 ns on one endpoint | sign-off slack, r07 and r08 |
 | scan shift at 25 MHz | setup +6.53 ns, hold +0.135 ns | sign-off slack, r04 |
 | about 31,000 cells (limit 62,000) | 43,673 logic cells at synthesis | run r01 |
 | eight SRAMs | six 256x16 stores, 256x32 phase memory, 256x32 counters | netlist |
@@ -55,13 +58,13 @@ chip, unless noted.
 | constraints by mode, port budgets against the clock pins | closed |
 | flow through placement, outline from measured area, CI checks | closed |
 | clock trees, routing, GDS with seal ring and fill | closed |
-| full sign-off | closed: SIGNOFF PASS (run r07, bc848a6) |
+| full sign-off | open: PASS on the r04 layout (r07); the rebuilt layout misses hold by 2.8 ps on one endpoint (r08), see `signoff/pending` |
 | RTL freeze with the outline derived from it | closed (doc/plan.rst, Area and outline) |
-| `make signoff` from a clean checkout | written (`mk/signoff.mk`), not yet run from a clean checkout |
+| `make signoff` from a clean checkout | run, 33 minutes, SIGNOFF FAIL on that hold miss and the record (r08) |
 
-The chip signs off with the sign-off command (run r07). The kit's extra DRC
-rules are left out of that run, and `make signoff` has not yet been timed
-from a clean checkout. The RTL is frozen at commit e7cae22: from then on an
+The chip is not signed off: the layout that `make signoff` rebuilds from
+this checkout misses hold by 2.8 ps on one endpoint (run r08). The kit's
+extra DRC rules are left out of every run. The RTL is frozen at commit e7cae22: from then on an
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit message.
 
