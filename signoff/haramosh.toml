@@ -12,12 +12,6 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the scan-out muxes on add_data exist in the RTL with tied inputs"
 
-# FROZEN OUTLINE
-# Die of the outline derived at RTL freeze: 2,532.96 x 2,241.54 um.
-[[goal]]
-figure = "die_area_um2"
-max = 5677800.0
-
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
