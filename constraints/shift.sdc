@@ -3,6 +3,9 @@
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.215 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
 
 # MODE
 # test_mode high puts every domain on clk and bypasses the reset synchronisers.

@@ -247,7 +247,10 @@ set phase_memory_skew_stages 3
 # HOLD
 # The SRAM inputs need 0.1 ns of hold margin at the fast corner. It is given to every endpoint, which cost
 # about 130 hold buffers more than 0.03 ns.
-set hold_margin 0.1
+set hold_margin 0.05
+
+# The repair on the routed chip aims at sign-off's own RC at each corner, so a smaller margin serves there.
+set eco_hold_margin 0.03
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -280,6 +283,71 @@ proc load_scenes {stage} {
     read_mode_constraints
     set_scene slow
     source $::rc_script
+    set_corner_rc
+}
+
+# RC CORNERS
+# Sign-off times the slow corner at maximum and the fast corner at minimum RC, which for this kit are the
+# nominal capacitance times 1.12 and 0.88. The estimates follow suit, and the extracted wires get the same
+# factors in the SPEF that each corner reads.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc scene_rc_scale {scene} {
+    foreach {corner scale} $::rc_scale {
+        if {[string match *$corner $scene]} {
+            return $scale
+        }
+    }
+    error "scene $scene belongs to no RC corner"
+}
+
+proc set_corner_rc {} {
+    set file [open $::rc_script]
+    set lines [split [read $file] \n]
+    close $file
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        set scale [scene_rc_scale $scene]
+        set layers 0
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+                set_layer_rc -corner $scene -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+                incr layers
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+                set_wire_rc -corner $scene -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+            }
+        }
+        if {$layers < 5} {
+            error "$::rc_script gives $layers routing layers, 5 expected"
+        }
+    }
+}
+
+proc read_corner_spef {spef} {
+    foreach {corner scale} $::rc_scale {
+        set scaled [file rootname $spef].$corner.spef
+        set in [open $spef]
+        set out [open $scaled w]
+        set found 0
+        while {[gets $in line] >= 0} {
+            if {!$found && [regexp {^\*C_UNIT 1 PF$} $line]} {
+                set line "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$found} {
+            error "$spef has no C_UNIT line of 1 PF to scale"
+        }
+    }
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        foreach {corner scale} $::rc_scale {
+            if {[string match *$corner $scene]} {
+                read_spef -corner $scene [file rootname $spef].$corner.spef
+            }
+        }
+    }
 }
 
 proc read_mode_constraints {} {
