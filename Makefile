@@ -22,7 +22,7 @@ define stamp
 endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
-.PHONY: cts groute droute route final gds layout final-picture
+.PHONY: cts groute droute eco route final gds layout final-picture
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
 
@@ -57,7 +57,8 @@ $(eval $(call layout_stage,dplace,$(B)/stitch/haramosh.odb,detail_place))
 $(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb,cts))
 $(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
-$(eval $(call layout_stage,final,$(B)/droute/haramosh.odb,final))
+$(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb,hold_eco))
+$(eval $(call layout_stage,final,$(B)/eco/haramosh.odb,final))
 route: groute droute
 
 # GDS

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/config.tcl
 set ::clock_tree_built 1
-load_scenes droute
+load_scenes eco
 set dir [stage_dir final]
 
 # FINAL DATABASE
@@ -15,7 +15,7 @@ write_verilog -remove_cells [concat $bond_pad_master $pad_corner_master $pad_fil
 # from and to ports read slower here than at sign-off.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $dir/$design.spef
-read_spef $dir/$design.spef
+read_corner_spef $dir/$design.spef
 
 # check_setup may print notes on the wire estimate, which are no findings.
 with_output_to_variable messages {

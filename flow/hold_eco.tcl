@@ -1,0 +1,97 @@
+source [file dirname [info script]]/config.tcl
+set ::clock_tree_built 1
+load_scenes droute
+set_routing_layers -signal $signal_layers
+set dir [stage_dir eco]
+
+proc hold_buffer_count {} {
+    set count 0
+    set area 0.0
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            set master [$inst getMaster]
+            incr count
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    return [list $count $area]
+}
+
+proc report_hold {title file} {
+    lassign [hold_buffer_count] count area
+    with_output_to_variable text {
+        puts "$title"
+        puts [format "hold buffers %d, %.1f um2" $count $area]
+        report_scenes
+        foreach scene {fast shift_fast mbist_fast slow} {
+            report_checks -path_delay min -scenes $scene -group_path_count 10 -format end
+        }
+        report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 4
+        report_tns -min
+    }
+    puts $file $text
+    puts $text
+}
+
+# WIRES AS SIGN-OFF TIMES THEM
+# The routed wires are extracted once and each corner reads them with its own capacitance factor.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $dir/routed.spef
+read_corner_spef $dir/routed.spef
+set report [open $dir/hold_eco.rpt w]
+report_hold "before the repair" $report
+set before [hold_buffer_count]
+
+# HOLD REPAIR
+# Only the new and resized cells may move, so the routes of the rest stay as they are.
+remove_fillers
+global_route -start_incremental
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst [[$inst getMaster] getName]
+    }
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+set held {}
+foreach {inst master} $placed {
+    if {[[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# FILL AND ROUTE
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+detailed_route -output_drc $dir/route_drc.rpt -verbose 1
+check_antennas -report_file $dir/antenna.rpt
+drt::check_drc -output_file $dir/check_drc.rpt
+
+# TIMING AFTER THE REPAIR
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $dir/repaired.spef
+read_corner_spef $dir/repaired.spef
+report_hold "after the repair" $report
+lassign $before count_before area_before
+lassign [hold_buffer_count] count_after area_after
+puts $report [format "added %d hold buffers, %.1f um2" [expr {$count_after - $count_before}] \
+    [expr {$area_after - $area_before}]]
+close $report
+file delete $dir/routed.spef $dir/routed.slow.spef $dir/routed.fast.spef
+file delete $dir/repaired.spef $dir/repaired.slow.spef $dir/repaired.fast.spef
+
+# CHECKS
+check_placement -verbose
+check_macros
+check_supplies $dir
+save_stage eco
