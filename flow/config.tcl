@@ -245,11 +245,10 @@ set phase_memory_skew_cell sg13g2_buf_2
 set phase_memory_skew_stages 3
 
 # HOLD
-# The SRAM inputs need 0.1 ns of hold margin at the fast corner. It is given to every endpoint, which cost
-# about 130 hold buffers more than 0.03 ns.
+# With the clocks propagated and each corner on sign-off's RC, the flow's hold slack follows sign-off's within
+# a few ps, so 0.05 ns covers the route still to come. The routed repair then aims at 0.03 ns.
 set hold_margin 0.05
 
-# The repair on the routed chip aims at sign-off's own RC at each corner, so a smaller margin serves there.
 set eco_hold_margin 0.03
 
 # ROUTING
