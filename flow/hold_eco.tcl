@@ -82,6 +82,12 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $dir/repaired.spef
 read_corner_spef $dir/repaired.spef
 report_hold "after the repair" $report
+with_output_to_variable close_ends {
+    report_checks -path_delay min -scenes {fast shift_fast mbist_fast} -slack_max 0.1 -group_path_count 100000 \
+        -format end
+}
+puts $report "ends under 0.1 ns of hold slack at the fast corner"
+puts $report $close_ends
 lassign $before count_before area_before
 lassign [hold_buffer_count] count_after area_after
 puts $report [format "added %d hold buffers, %.1f um2" [expr {$count_after - $count_before}] \
