@@ -3,6 +3,8 @@
 # project's own checks on the routed netlist. The command's verdict decides the exit status; a failing own
 # check fails it too.
 SIGNOFF_OUT ?= build/signoff/full
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 CHECKS := build/checks
 
 # The tree builder aims at 200 ps of skew; 250 ps holds the routed tree near that aim.
@@ -20,7 +22,7 @@ checks-final: $(B)/final/haramosh.odb
 	python3 scripts/clock_check.py $(CHECKS)/clock_final.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS)
 
 signoff: layout
-	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
 	    $(MAKE) checks-final && exit $$verdict
 
 .PHONY: checks-final signoff
