@@ -17,6 +17,7 @@ r05    4736aac       sign-off, no deck  +0.103    0        +0.135    0         0
 r06    011d9cc       own checks, routed +0.103    0        +0.135    0         0      2.690       43,731
 r07    bc848a6       sign-off PASS      +0.103    0        +0.135    0         0      2.690       43,731
 r08    b007dd0       make signoff FAIL  +0.370    0        -0.003    0         0      2.690       43,731
+r10    55d42ca       slack, clocks      +0.174    0        +0.084    0         0      2.690       43,731
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
