@@ -23,8 +23,9 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute route final gds layout final-picture
+.PHONY: pad-table pad-table-case check-pad-table
 all: dplace picture reports check-floorplan
-ci: check-floorplan equivalence early
+ci: check-floorplan equivalence early check-pad-table
 
 # The flow as CI runs it. Every stage stops on an unconstrained endpoint, a constraint that names nothing, an
 # illegal macro or a cut supply, and the checks after it on the floorplan targets and the early sign-off.
@@ -101,6 +102,25 @@ $(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
 final-picture: $(B)/final/haramosh.png
 
 layout: gds final-picture
+
+# INTEGRATION NOTES
+pad-table:
+	python3 scripts/pad_table.py --out doc/pad_table.rst
+
+# Each bad case must fail for its own reason: a pin without a port delay, and a pad cell the table does not know.
+pad-table-case:
+	@mkdir -p build/checks
+	! python3 scripts/pad_table.py --mode func=tests/cases/pad_table_bad/func.sdc \
+	    --out build/checks/pad_table_bad.rst > build/checks/pad_table_delay.log
+	grep -q "has no input delay in func" build/checks/pad_table_delay.log
+	! python3 scripts/pad_table.py --floorplan tests/cases/pad_table_bad/floorplan.tcl \
+	    --top tests/cases/pad_table_bad/haramosh.sv --mode func=tests/cases/pad_table_bad/bidir.sdc \
+	    --out build/checks/pad_table_bad.rst > build/checks/pad_table_cell.log
+	grep -q "which the table does not know" build/checks/pad_table_cell.log
+	@echo "pad_table: both bad cases fail, as they must"
+
+check-pad-table: pad-table-case
+	python3 scripts/pad_table.py --check
 
 # PICTURE AND REPORTS
 $(B)/dplace/haramosh.png: $(B)/dplace/haramosh.odb flow/picture.tcl

@@ -19,8 +19,12 @@ checks-final: $(B)/final/haramosh.odb
 	    $(call run_layout,scripts/clock_report.tcl) > $(CHECKS)/clock_final.log 2>&1
 	python3 scripts/clock_check.py $(CHECKS)/clock_final.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS)
 
+# The pad table must hold exactly the port delays that sign-off timed, in every mode and corner.
+pad-table-signoff:
+	python3 scripts/pad_table.py --check --signoff $(SIGNOFF_OUT)/timing
+
 signoff: layout
 	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
-	    $(MAKE) checks-final && exit $$verdict
+	    $(MAKE) checks-final pad-table-signoff && exit $$verdict
 
-.PHONY: checks-final signoff
+.PHONY: checks-final pad-table-signoff signoff

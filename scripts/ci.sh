@@ -10,6 +10,7 @@ bash scripts/run_steps.sh \
   "model=python3 -m pytest -q model/tests" \
   "unit=UNIT_BUILD=build/unit bash tests/unit/run.sh" \
   "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" \
+  "pad_table=make check-pad-table" \
   "flow=make flow-ci" \
   "equivalence=make equivalence" \
   "scan_shift=python3 scripts/scan_shift_sim.py build/flow/dplace/haramosh.v build/flow/stitch/chains.rpt --work build/checks/scan" \

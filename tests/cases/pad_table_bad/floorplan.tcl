@@ -1,0 +1,5 @@
+set pad_sides {
+    IO_WEST {
+        data
+    }
+}
