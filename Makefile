@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute route final gds layout final-picture
-.PHONY: pad-table pad-table-case check-pad-table
+.PHONY: die-picture pad-table pad-table-case check-pad-table
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -104,6 +104,12 @@ final-picture: $(B)/final/haramosh.png
 layout: gds final-picture
 
 # INTEGRATION NOTES
+# The die picture can be drawn from the final DEF of any build, e.g. DIE_DEF=<kept run>/flow/final/haramosh.def.
+DIE_DEF ?= $(B)/final/haramosh.def
+die-picture:
+	@test -s $(DIE_DEF) || (echo "no final DEF at $(DIE_DEF)"; false)
+	python3 flow/die_picture.py --def $(DIE_DEF) $(foreach lef,$(LEF_FILES),--lef $(lef)) --out doc/die_pads.png
+
 pad-table:
 	python3 scripts/pad_table.py --out doc/pad_table.rst
 
