@@ -8,7 +8,29 @@ CHECKS := build/checks
 # The tree builder aims at 200 ps of skew; 250 ps holds the routed tree near that aim.
 CLOCK_SKEW_LIMIT_PS ?= 250
 
-checks-final: $(B)/final/haramosh.odb
+# ELECTROMIGRATION
+# The grid is solved at the workload's power from sign-off's own power step, so check-em reads sign-off's
+# output. The bad case is a strap whose 2 um TopMetal1 piece carries 30 mA, twice its derated limit.
+EM_DB ?= $(B)/final/haramosh.odb
+EM_DIR := $(CHECKS)/em
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+
+check-em-case:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_em.py tests/cases/em_excess --lef $(TECH_LEF) \
+	    --signoff-report tests/cases/em_excess/report.json > $(CHECKS)/em_excess.rpt; test $$? -eq 1
+	grep -q '^FAIL VDD TopMetal1 ' $(CHECKS)/em_excess.rpt
+	@echo "check_em: the bad case fails, as it must"
+
+check-em: $(EM_DB) check-em-case
+	rm -rf $(EM_DIR)
+	@mkdir -p $(EM_DIR)
+	EM_DB=$(EM_DB) EM_POWER=$(SIGNOFF_OUT)/power/instances.tsv EM_DIR=$(EM_DIR) \
+	    $(call run_layout,scripts/em_grid.tcl) > $(CHECKS)/em_grid.log 2>&1 || (tail -20 $(CHECKS)/em_grid.log; false)
+	python3 scripts/check_em.py $(EM_DIR) --lef $(TECH_LEF) --signoff-report $(SIGNOFF_OUT)/report.json \
+	    --report $(CHECKS)/em_final.rpt
+
+checks-final: $(B)/final/haramosh.odb check-em
 	@mkdir -p $(CHECKS)
 	python3 scripts/scan_shift_sim.py $(B)/final/haramosh.v $(B)/stitch/chains.rpt --work $(CHECKS)/scan_final
 	python3 scripts/xprop_sim.py --work $(CHECKS)/xprop_rtl
@@ -23,4 +45,4 @@ signoff: layout
 	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	    $(MAKE) checks-final && exit $$verdict
 
-.PHONY: checks-final signoff
+.PHONY: checks-final check-em check-em-case signoff
