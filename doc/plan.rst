@@ -625,6 +625,115 @@ its south end beside ``u_ph``. The south side carries supplies only. The
 full pad order is in *Haramosh-VTM interface*, section Pads.
 
 
+Power grid
+==========
+
+The grid is laid out as the floorplan describes. Besides the 3% of static
+IR drop, every wire and via of VDD and VSS must stay within the DC current
+densities of the technology LEF, and each core supply pad within its
+rating. The sign-off command does not measure electromigration, so
+``make check-em`` does, as one of the checks that ``make signoff`` runs
+after the command.
+
+Electromigration check
+----------------------
+
+The router's grid solver reads the routed database with every cell at its
+power of the workload, taken from the cell table of sign-off's power step
+(48.6 mW at the typical corner). The pads' share is drawn from VDD and VSS
+as well, which errs high. Each core supply pad is a source at 1.2 V or 0 V
+where its bond pad meets the cell. The solver writes the current of every
+piece of the grid and the grid itself as a SPICE deck, and the check
+compares:
+
+* the current of each wire with the layer's density times the wire's width,
+  which it takes from the piece's resistance in the deck
+* the current of each via per cut with the cut layer's density, read as mA
+  per cut as in the process specification, with the cuts counted from a
+  second deck whose cut layers are 1 ohm higher
+* the current that crosses each supply pad's outline with the pad's rating
+
+We take sign-off's cell table rather than the activity, because the router
+prices the same activity on the r08 layout at 34.1 mW. Its internal power
+of the flops' clock pins is half of sign-off's. Where the solver reports a
+rail as one piece across several cell taps, the check adds the taps'
+current to it, so the Metal1 figures are upper bounds. A pad's figure
+counts the current that passes along the pad ring through it twice and is
+an upper bound as well.
+
+The check fails on any ratio above 1. It also fails when a file is missing,
+a line does not parse, a net has no current, the cell table's power differs
+from sign-off's by more than 1%, or the pads of a net carry less than 98% of
+the current drawn. The bad case in ``tests/cases/em_excess`` is a strap
+whose 2 um TopMetal1 piece carries 30 mA, and it must fail the check.
+
+Limits
+------
+
+The LEF's densities are those of the *SG13G2 Process Specification*,
+section Maximum Current Densities, which hold for less than 0.01% failures
+in 11 years at 105 °C. The chip is timed up to 125 °C, so we derate them to
+125 °C by a factor of 0.5. That is what Black's equation gives with a
+current exponent of 2 and an activation energy of 0.9 eV. The kit gives no
+activation energy, and a lower one would derate less.
+
+The kit states no current rating for ``sg13g2_IOPadVdd`` or
+``sg13g2_IOPadVss``. We rate a pad by its supply port at the bond pad
+edge, which the pad LEF gives as 70 um wide on Metal2 to TopMetal2, as if
+Metal2 alone carried the current: 70 um x 2 mA/um x 0.5 = 70 mA.
+
+Results of r08
+--------------
+
+We ran ``make check-em`` on the routed layout of run r08 with sign-off's
+power output of that layout. It passed in about 11 s on 2 threads. The worst
+piece is a 0.44 um VDD rail from x 1354.9 to 1451.8 um at y 1561.1 um,
+with 0.113 mA against 0.220 mA. The worst Metal3 to Metal5 pieces lie in
+the pad ring, which is made of the pad cells' own pins. Pads are listed by
+the side and number in their names (w0 is ``u_pad_vdd_w0`` or
+``u_pad_vss_w0``).
+
+=========  ===================  ==========  ==========
+layer      derated limit        VDD ratio   VSS ratio
+=========  ===================  ==========  ==========
+Metal1     0.5 mA/um            0.51        0.47
+Via1       0.2 mA per cut       0.03        0.03
+Metal2     1 mA/um              0.03        0.01
+Via2       0.2 mA per cut       0.03        0.03
+Metal3     1 mA/um              0.09        0.06
+Via3       0.2 mA per cut       0.03        0.03
+Metal4     1 mA/um              0.08        0.07
+Via4       0.2 mA per cut       0.03        0.03
+Metal5     1 mA/um              0.08        0.07
+TopVia1    0.7 mA per cut       0.02        0.02
+TopMetal1  7.5 mA/um            0.06        0.04
+TopVia2    5 mA per cut         0.04        0.02
+TopMetal2  8 mA/um              0.06        0.03
+=========  ===================  ==========  ==========
+
+======  ========  ========
+pad     VDD (mA)  VSS (mA)
+======  ========  ========
+n0      3.00      2.35
+n1      8.38      7.11
+s0      5.11      2.66
+s1      0.02      0.01
+s2      0.04      0.03
+s3      9.85      8.78
+w0      9.16      12.09
+w1      7.81      10.28
+all     43.35     43.31
+======  ========  ========
+
+The drawn current is 40.46 mA on each net, so the pads carry at most
+12.1 mA (``u_pad_vss_w0``) of their 70 mA. The core ring is joined to the
+pad ring by straps on its west and east sides only. The north and south
+pads therefore feed the core along the pad ring, and the pads in the middle
+of the south side carry almost nothing. The figures are at the typical
+corner's 1.2 V. The fast corner's 1.32 V would raise the dynamic current by
+about 10%, which the margins above cover.
+
+
 Timing budgets at the slow corner
 =================================
 

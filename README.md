@@ -39,6 +39,7 @@ chip, unless noted.
 | all eight SRAMs tested within 5,000 cycles | 4,102 cycles, all pass (behavioural SRAM models, an estimate for silicon) | bench run mbist |
 | eight scan chains within 5% | 1,373 to 1,374 flops, shift simulation passes | run r03, CI |
 | static IR drop 3% per rail | 0.46% | sign-off ir, r04 |
+| DC electromigration within the technology limits | at most 0.51 of the limit derated to 125 C (a Metal1 rail), supply pads at most 12.1 of 70 mA | `make check-em` on the r08 layout (doc/plan.rst, Power grid) |
 | signals on Metal1 to Metal5 | routed with no violation, no antenna fault | sign-off routing, antenna, r04 |
 | LVS | clean | sign-off lvs, r07 |
 | DRC | clean, with the kit's extra rules not run | sign-off drc, r07 |
