@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute route final gds layout final-picture
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
@@ -113,6 +113,14 @@ $(B)/reports/dplace.%.timing.rpt: $(B)/dplace/haramosh.odb flow/report.tcl $(SDC
 	REPORT_STAGE=dplace REPORT_MODE=$* $(call run_layout,flow/report.tcl) > $(@D)/dplace.$*.log 2>&1 || (tail -30 $(@D)/dplace.$*.log; false)
 reports: $(foreach mode,$(MODES),$(B)/reports/dplace.$(mode).timing.rpt)
 	@for mode in $(MODES); do echo "$$mode: $$(grep -h 'worst slack max' $(B)/reports/dplace.$$mode.timing.rpt)"; done
+
+# FANOUT TREES
+# Sinks, depth and shift-mode insertion of scan_en, test_mode and the synchronised resets, for any stage.
+$(B)/reports/%.fanout.rpt: $(B)/%/haramosh.odb scripts/fanout_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	FANOUT_STAGE=$* FANOUT_REPORT=$@ $(call run_layout,scripts/fanout_report.tcl) > $(@D)/$*.fanout.log 2>&1 \
+	    || (tail -30 $(@D)/$*.fanout.log; false)
+fanout-report: $(B)/reports/dplace.fanout.rpt
 
 # CHECKS
 # The bad case must fail the floorplan check, or the check itself is broken.
