@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute route final gds layout final-picture
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
@@ -53,7 +53,8 @@ $(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb,scan_swap))
 $(eval $(call layout_stage,pdn,$(B)/scan/haramosh.odb,pdn))
 $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
-$(eval $(call layout_stage,dplace,$(B)/stitch/haramosh.odb,detail_place))
+$(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb,scan_tree))
+$(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
 $(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb,cts))
 $(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))

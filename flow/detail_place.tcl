@@ -1,5 +1,5 @@
 source [file dirname [info script]]/config.tcl
-load_stage stitch
+load_stage fanout
 set_routing_layers -signal $signal_layers
 
 # REPAIR
