@@ -522,6 +522,9 @@ scan pads are listed in *Haramosh-VTM interface*, section Test modes and
 scan. No chain ends on the first stage of a synchroniser, and no test or BIST
 cell sits between an SRAM's functional pins and the registers that drive and
 capture them.
+``scan_en``, ``test_mode`` and the nine synchronised resets are buffered
+after stitching by trees of their own, at most eight loads a cell, which the
+later repairs leave as they are.
 
 
 Area and outline

@@ -17,6 +17,7 @@ r05    4736aac       sign-off, no deck  +0.103    0        +0.135    0         0
 r06    011d9cc       own checks, routed +0.103    0        +0.135    0         0      2.690       43,731
 r07    bc848a6       sign-off PASS      +0.103    0        +0.135    0         0      2.690       43,731
 r08    b007dd0       make signoff FAIL  +0.370    0        -0.003    0         0      2.690       43,731
+r09    10fe853       global route       +0.14     0        -0.68     1         n/a    2.690       43,731
 =====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -25,3 +26,5 @@ Overflow and DRC count are not measured before global and detailed routing.
 r04 ran the RTL of a7b5603 with the clock tree and routing scripts added after
 it. Its figures are sign-off's, on extracted wires and propagated clocks, and
 its DRC count is the router's.
+r09 stopped after global routing. Its WNS and hold are from detailed
+placement and its overflow from the global route (1 track, as in r08 there).
