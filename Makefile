@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture
 .PHONY: die-picture pad-table pad-table-case check-pad-table
 all: dplace picture reports check-floorplan
@@ -54,7 +54,8 @@ $(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb,scan_swap))
 $(eval $(call layout_stage,pdn,$(B)/scan/haramosh.odb,pdn))
 $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
-$(eval $(call layout_stage,dplace,$(B)/stitch/haramosh.odb,detail_place))
+$(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb,scan_tree))
+$(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
 $(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb,cts))
 $(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
@@ -140,6 +141,14 @@ $(B)/reports/dplace.%.timing.rpt: $(B)/dplace/haramosh.odb flow/report.tcl $(SDC
 	REPORT_STAGE=dplace REPORT_MODE=$* $(call run_layout,flow/report.tcl) > $(@D)/dplace.$*.log 2>&1 || (tail -30 $(@D)/dplace.$*.log; false)
 reports: $(foreach mode,$(MODES),$(B)/reports/dplace.$(mode).timing.rpt)
 	@for mode in $(MODES); do echo "$$mode: $$(grep -h 'worst slack max' $(B)/reports/dplace.$$mode.timing.rpt)"; done
+
+# FANOUT TREES
+# Sinks, depth and shift-mode insertion of scan_en, test_mode and the synchronised resets, for any stage.
+$(B)/reports/%.fanout.rpt: $(B)/%/haramosh.odb scripts/fanout_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	FANOUT_STAGE=$* FANOUT_REPORT=$@ $(call run_layout,scripts/fanout_report.tcl) > $(@D)/$*.fanout.log 2>&1 \
+	    || (tail -30 $(@D)/$*.fanout.log; false)
+fanout-report: $(B)/reports/dplace.fanout.rpt
 
 # CHECKS
 # The bad case must fail the floorplan check, or the check itself is broken.

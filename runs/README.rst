@@ -6,19 +6,20 @@ corner in func (mbist equal unless noted), hold is the worst hold slack, all
 before the clock tree unless noted. Area is the core area; logic cells leave
 out buffers, ties, pads and memories.
 
-=====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
-run    commit        stage reached      WNS (ns)  TNS      hold      overflow  DRC    core (mm2)  logic cells
-=====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
-r01    3f27650       synthesis          +0.07     0        n/a       n/a       n/a    n/a         43,673
-r02    20926fc       detailed place     +0.21     0        -0.68     n/a       n/a    1.994       43,869
-r03    8c87a83       detailed place     +0.21     0        -0.67     n/a       n/a    2.690       43,673
-r04    a7b5603       sign-off (FAIL)    +0.103    0        +0.135    0         0      2.690       43,731
-r05    4736aac       sign-off, no deck  +0.103    0        +0.135    0         0      2.690       43,731
-r06    011d9cc       own checks, routed +0.103    0        +0.135    0         0      2.690       43,731
-r07    bc848a6       sign-off PASS      +0.103    0        +0.135    0         0      2.690       43,731
-r08    b007dd0       make signoff FAIL  +0.370    0        -0.003    0         0      2.690       43,731
-r10    55d42ca       slack, clocks      +0.174    0        +0.084    0         0      2.690       43,731
-=====  ============  =================  ========  =======  ========  ========  =====  ==========  ===========
+=====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
+run    commit        stage reached        WNS (ns)  TNS      hold      overflow  DRC    core (mm2)  logic cells
+=====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
+r01    3f27650       synthesis            +0.07     0        n/a       n/a       n/a    n/a         43,673
+r02    20926fc       detailed place       +0.21     0        -0.68     n/a       n/a    1.994       43,869
+r03    8c87a83       detailed place       +0.21     0        -0.67     n/a       n/a    2.690       43,673
+r04    a7b5603       sign-off (FAIL)      +0.103    0        +0.135    0         0      2.690       43,731
+r05    4736aac       sign-off, no deck    +0.103    0        +0.135    0         0      2.690       43,731
+r06    011d9cc       own checks, routed   +0.103    0        +0.135    0         0      2.690       43,731
+r07    bc848a6       sign-off PASS        +0.103    0        +0.135    0         0      2.690       43,731
+r08    b007dd0       make signoff FAIL    +0.370    0        -0.003    0         0      2.690       43,731
+r09    10fe853       global route         +0.14     0        -0.68     1         n/a    2.690       43,731
+r10    55d42ca       slack, clocks        +0.174    0        +0.084    0         0      2.690       43,731
+=====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
 r02 ran the RTL of 20926fc with the flow scripts later committed as d052b03.
@@ -26,3 +27,5 @@ Overflow and DRC count are not measured before global and detailed routing.
 r04 ran the RTL of a7b5603 with the clock tree and routing scripts added after
 it. Its figures are sign-off's, on extracted wires and propagated clocks, and
 its DRC count is the router's.
+r09 stopped after global routing. Its WNS and hold are from detailed
+placement and its overflow from the global route (1 track, as in r08 there).
