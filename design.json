@@ -94,7 +94,8 @@
    "+test=los",
    "+test=marker",
    "+test=mbist",
-   "+test=spi"
+   "+test=spi",
+   "+test=collide"
   ]
  },
  "spec": "doc/plan.rst",
