@@ -22,7 +22,7 @@ define stamp
 endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch dplace picture reports check-floorplan equivalence early clean FORCE
-.PHONY: cts groute droute route final gds layout final-picture
+.PHONY: cts groute droute route final gds layout final-picture check-collide-case
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early
 
@@ -101,6 +101,22 @@ $(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
 final-picture: $(B)/final/haramosh.png
 
 layout: gds final-picture
+
+# BENCH CASE
+# Bench run collide must fail on a register file in which an ALARM clear wins over an event in the same cycle.
+CASE_OUT := build/checks/collide_case
+CASE_MODELS := $(addprefix $(KIT)/libs.ref/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_io/verilog/sg13g2_io.v $(foreach sram,$(SRAMS),sg13g2_sram/verilog/$(sram).v) \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CASE_SOURCES := $(filter-out rtl/regs.sv,$(RTL)) tests/cases/collide_clear_wins/regs.sv tb/haramosh_tb_pkg.sv \
+	tb/ds3_source.sv tb/bus_monitor.sv tb/spi_host.sv tb/haramosh_tb.sv
+
+check-collide-case:
+	@mkdir -p $(CASE_OUT)
+	@printf '%s\n' +define+FUNCTIONAL $(CASE_MODELS) $(abspath $(CASE_SOURCES)) > $(CASE_OUT)/sources.f
+	cd $(CASE_OUT) && $(CURDIR)/tools/sim.sh haramosh_tb sources.f +test=collide +period_ns=7.142 > sim.log 2>&1; \
+	    grep -q "ERROR ALARM clear sweep" sim.log && grep -q "BENCH FAIL" sim.log
+	@echo "collide: the bench fails on the bad register file, as it must"
 
 # PICTURE AND REPORTS
 $(B)/dplace/haramosh.png: $(B)/dplace/haramosh.odb flow/picture.tcl

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Checks run on every landing: model, unit benches, the sign-off groups that need only sources, the flow
-# through placement with its own checks and early sign-off, the equivalence of the placed netlist, and the
-# project's own netlist checks (scan shift, unknowns after reset, SRAM paths with their bad case).
+# Checks run on every landing: model, unit benches, the sign-off groups that need only sources, the bench's
+# bad case, the flow through placement with its own checks and early sign-off, the equivalence of the placed
+# netlist, and the project's own netlist checks (scan shift, unknowns after reset, SRAM paths with their bad case).
 set -u
 cd "$(dirname "$0")/.."
 export THREADS="${THREADS:-8}"
@@ -10,6 +10,7 @@ bash scripts/run_steps.sh \
   "model=python3 -m pytest -q model/tests" \
   "unit=UNIT_BUILD=build/unit bash tests/unit/run.sh" \
   "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" \
+  "collide_case=make check-collide-case" \
   "flow=make flow-ci" \
   "equivalence=make equivalence" \
   "scan_shift=python3 scripts/scan_shift_sim.py build/flow/dplace/haramosh.v build/flow/stitch/chains.rpt --work build/checks/scan" \
