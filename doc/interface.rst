@@ -122,7 +122,8 @@ Board timing
        rising edge of a frame.
    * - ``add_data[7:0]``, ``add_par``, ``add_pl``, ``add_v1``
      - valid 12 ns after a rising edge of ``add_aclk`` into 10 pF, held
-       until the next edge
+       until the next edge, except when a bus reset starts (see Where
+       requests meet)
    * - ``spi_miso``
      - valid 12 ns after a falling edge of ``spi_sck`` into 10 pF
    * - ``ds3_losN``, ``rst_n``, ``cnt_strobe``, ``irq_n``
@@ -424,9 +425,18 @@ A slip is recorded, and counted, in two cases:
   unread bits are dropped, the new word is kept and the channel refills from
   16 bits.
 
+A full store, 192 bits, reads as empty when the read position of the channel
+lies on a word boundary, as it does right after an overflow. A word that
+arrives at 176 bits then fills the store without a slip, and the next word is
+taken as the first of an empty store. The 176 bits before it are lost,
+nothing is counted and the channel runs on from 16 bits. A read in between
+finds the store empty and underflows.
+
 Two slips of one channel are at least 90 us apart, the time of a refill.
 While the bus is held in reset nothing is read, so a bus reset longer than
-about 70 us makes all running channels overflow and slip.
+about 70 us makes the running channels overflow. Each slips once at most,
+because after the first overflow its read position lies on a word boundary,
+and a channel whose read position lay on one from the start does not slip.
 
 
 SPI port
@@ -498,7 +508,8 @@ STATUS
 ======  ==============  ==================================================
 bits    field           meaning
 ======  ==============  ==================================================
-2:0     los             ``ds3_losN`` after its synchroniser
+2:0     los             ``ds3_losN`` after its synchroniser, 0 while port n
+                        is in reset
 5:3     ds3_oof         DS3 port n out of frame
 26:6    ds2_oof         bit 6 + 7·port + (ds2 − 1): that DS2 out of frame
 27      aligned         the bus has seen a marker since its last reset
@@ -527,7 +538,9 @@ bits    event
 Bits 2 to 8 are set on the rising edge of their status. A status that is
 already high when ``rst_n`` is released does not set its bit until it falls
 and rises again. A port reset takes the port's framers out of frame, so it
-sets that port's DS3 and DS2 out-of-frame bits when they were in frame. ``irq_n`` is low
+sets that port's DS3 and DS2 out-of-frame bits when they were in frame. The
+LOS synchroniser of a port is reset with the port, so a port reset or an
+MBIST run with ``ds3_losN`` still high sets bit n again at its release. ``irq_n`` is low
 while (ALARM and IRQ_ENABLE) is not 0. It comes from a register on ``clk``
 and follows an ALARM change one cycle later. After reset only the MBIST bits
 are enabled.
@@ -578,7 +591,10 @@ edge of ``cnt_strobe`` swaps the banks: the counts since the last swap become
 readable, and counting restarts from 0 for all channels. A channel with no
 event in an interval reads 0. ``cnt_strobe`` must stay high and low for at
 least 25 ns each. The swap happens within 10 ``clk`` cycles of the rising
-edge, and events in that window may land in either interval.
+edge, and events in that window may land in either interval. Up to four
+justifications and a slip accepted before the swap are still written into the
+newly frozen bank during the 20 cycles after it, so COUNT is complete 30
+``clk`` cycles (215 ns) after the rising edge.
 
 A justification is counted when the smoother decides it, once per
 superframe at most. A slip is counted when it occurs. All COUNT
@@ -617,9 +633,11 @@ Resets
        with its B3 and BIP-2 accumulators and latched justifications, and
        the read side of all six stores
      - 1 us
-     - the outputs are idle until the first marker after the release.
+     - the outputs go idle as the reset arrives, between ``add_aclk``
+       edges, and stay idle until the first marker after the release.
        STATUS aligned is 0. The stores keep filling, so a reset longer than
-       about 70 us makes running channels slip.
+       about 70 us makes running channels slip, once at most (see Elastic
+       stores).
    * - ``spi_csn`` high
      - the SPI bit counter, shift register and MISO register
      - 100 ns
@@ -675,59 +693,169 @@ reads 0 while it lasts.
 Where requests meet
 ===================
 
+Two requests can meet on one register, memory word or interface in the same
+cycle, or close enough that their order matters. The table gives what is then
+seen at the ports and registers, or says that the order is free. An SPI
+access is timed from the edge that issues it, the 16th rising SCK edge of a
+read or the 48th of a write, and an asynchronous input from its edge at the
+pin. Bench run collide places these edges just after chosen ``clk`` and
+``add_aclk`` edges, so that each of its cases meets on one known cycle.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 15 20 43 22
 
    * - resource
      - requests
      - outcome
+     - check
    * - phase word of channel c in ``u_ph``
      - the write of one event and the read for the next event of the same
        channel at one edge
      - the read is not issued and the bypass supplies the new state. The
        result equals the two events applied in order.
+     - unit bench of the smoother, assertions in ``sram_ph`` and
+       ``smoother``
    * - smoother event arbiter
      - decision requests and events from six stores in one cycle
      - decisions first, then the stores round robin. Events of one store,
        and so of one channel, keep their order. The order between a
        decision and a store event of the same channel is free.
+     - unit bench of the smoother
    * - store channel
      - a word write and a read in the same cycle
      - both take effect. The read sees the fill before the write, so the
        new word is readable from the next cycle, and the fill event of the
        read comes before that of the write. A read never touches the word
        being written.
+     - assertion in the store controller, DS1 bit check of every run
+   * - full store
+     - a word written into the last free word while the read position of
+       the channel lies on a word boundary
+     - the store then reads as empty, so the next word is not seen as an
+       overflow, see Elastic stores. Two overflows of one channel in one
+       bus reset count as one slip at most.
+     - run collide: 200 bits into each store of ports 1 and 2 after its
+       first overflow in a bus reset, no slip counted
    * - slips of one store
      - several channels slip before the counter takes them
      - the lowest store channel goes first. Stores are served round robin.
+     - run los: slip counts of all 84 channels
+   * - one channel in one superframe
+     - a justification decided at V5 and a slip later in the superframe
+     - both are counted. The C and S bits keep the decision, and the
+       channel is nominal from the next superframe (see VT1.5).
+     - runs los and resets: C bits and AIS of all 84 VTs
+   * - smoother decision
+     - a decision while the port of its channel is in reset or in its
+       clear sweep
+     - nominal, and the residue is kept
+     - run workload: port 0 held over three decisions
    * - counter memory ``u_cnt``
      - a justification count, a slip, an SPI read of COUNT and a bank swap
      - counts go first, then slips, then SPI reads. Updates go to the active
        bank and reads to the frozen one, so they never meet on one word and
-       their order is free. A swap waits for an update in progress. An
-       update accepted before the swap lands in the bank that was active
-       when it was accepted.
+       their order is free. A read waits for one read-modify-write at most.
+       A swap waits for an update in progress. An update accepted before the
+       swap lands in the bank that was active when it was accepted.
+     - run collide: COUNT reads while the overflows of a bus reset are
+       counted, one of them held until ``irq_n`` shows the first slip. Run
+       workload: all 84 read while counting.
    * - COUNT read and bank swap
-     - a read accepted just before a swap
-     - free. The read returns the word of the bank that was frozen when the
-       read was accepted, as it stands when the memory is read.
+     - a read and a rising edge of ``cnt_strobe`` within a few cycles
+     - the read returns one bank, the one frozen when the read reaches the
+       counter controller. A read issued one ``clk`` cycle or more before
+       the rising edge gets the old bank. One issued in the same cycle gets
+       the new bank, unless a count being written delays the swap by up to
+       three cycles. Within 30 cycles of the rising edge the new bank may
+       still lack counts accepted before the swap (see Counters).
+     - run collide: reads issued with the rising edge and one cycle before
+       it, on banks that differ
+   * - COUNT
+     - a write while its channel counts
+     - ignored
+     - run collide
    * - ALARM bit
-     - its event and a write of 1 to it in the same cycle
-     - the bit stays set
+     - its event and a write of 1 to it
+     - an event taken in the cycle where the write takes effect, or later,
+       leaves the bit set. One taken a cycle earlier is cleared by the
+       write. A write of 0 clears nothing.
+     - run collide: LOS 2 rising from two ``clk`` cycles before to four
+       after the 48th SCK edge, ``irq_n`` showing each cycle. Run spi.
+   * - STATUS los and ALARM bits 2:0
+     - ``ds3_losN`` high over a reset of port n
+     - STATUS los n reads 0 during the reset, and ALARM bit n is set again
+       at the release (see ALARM and IRQ_ENABLE)
+     - run collide: CONTROL port_reset[0] and an MBIST run with LOS 0 high
    * - soft resets
      - CONTROL bits and an MBIST run
      - each reset is held while either source asserts it
+     - run collide: port_reset[0] written during a run holds port 0 after it
    * - MBIST register
      - a start while a run is in progress
-     - ignored
+     - ignored, up to the last cycle of the run, in which busy still reads
+       1. A start one cycle later begins a new run.
+     - run collide: second starts in the last cycle of a run and in the
+       next
+   * - registers during MBIST
+     - SPI accesses and ``cnt_strobe`` during a run
+     - accesses are served as usual. MBIST reads busy and COUNT reads 0. A
+       swap asked for during the run is made at its end, and both banks
+       then read 0.
+     - run collide
+   * - traffic
+     - an MBIST start while the ports and the bus carry traffic
+     - as resets of all three ports and of the bus (see Memory BIST). The
+       bus outputs go idle as for a bus reset.
+     - run mbist
    * - SPI requests
      - a new frame while an access is in progress
      - cannot occur at 20 MHz, because frames are at least 850 ns apart and
-       an access takes at most 16 ``clk`` cycles
+       an access takes at most 16 ``clk`` cycles. For the same reason an
+       MBIST start or a soft reset never meets another SPI access in the
+       core.
+     - run spi: frames back to back at 20 MHz
+   * - SPI frame
+     - ``rst_n`` low during a frame, with ``spi_csn`` low as it rises
+     - the bit counter sees only ``spi_csn``, so the frame goes on. A write
+       whose 48th edge follows the rise is issued with all 48 bits, those
+       shifted in during the reset included.
+     - run collide: a J1_TRACE write across a 1 us reset
+   * - SPI port, registers, counters
+     - frames while CONTROL resets or an MBIST run hold the ports or the bus
+     - served as usual, because only ``rst_n`` resets them. STATUS shows the
+       ports out of frame and aligned at 0.
+     - run collide: STATUS, J1_TRACE and COUNT during a bus reset of 260 us
+   * - bus outputs
+     - bus_reset set, or MBIST started, while a byte is on the bus
+     - the output registers are cleared when the reset arrives, which is not
+       aligned to ``add_aclk``. The byte on the bus is cut short, so the
+       next stage may miss it or sample it while it changes.
+     - run collide: outputs idle 18.1 ns after an ACLK edge
+   * - marker flop
+     - a marker while the bus is in reset, and at its release
+     - ignored: ALARM bit 9 stays 0 and STATUS aligned stays 0. The ACLK
+       side leaves the reset at the second rising ``add_aclk`` edge after
+       the reset ends in ``clk``, and a marker sampled at that edge is still
+       ignored. The first marker sampled after it aligns the bus.
+     - run collide: markers during a bus reset of 260 us, a marker at that
+       edge and one an edge later
    * - add bus slot counter
      - a marker at an unexpected slot
-     - the marker wins (see Marker alignment)
+     - the marker wins (see Marker alignment). A realigning marker in a
+       frame of phase 0 starts a frame of phase 1, so a channel whose V5 had
+       not been requested yet (V5 bytes lie in slots 99 to 182, requested 4
+       slots ahead) has no decision in that superframe. Its C and S bits
+       repeat the justification of the superframe before. The repeat is
+       sent, but it is not counted and the smoother does not see it.
+     - run workload: marker at slot 32 of a phase 0 frame, after a
+       superframe with justifications
+   * - J1_TRACE word
+     - an SPI write and the J1 bytes being built
+     - each J1 byte is the old or the new trace byte. A write that lands
+       between the J1 bytes of one frame gives the STS-1s different bytes in
+       that frame.
+     - run collide: a write landing between the J1 bytes of STS-1s 1 and 2
 
 
 Test modes and scan
