@@ -9,7 +9,9 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and reset plans, and the design's own hazards. They recomputed its
 budgets and reported only faults they could show with a failing case. The
 plan was then fixed. A second reading of the plan added the cases R2-1 to
-R2-3.
+R2-3. Working through every pair of requests that can meet in the frozen RTL
+added C-1 to C-5. The RTL stays as it is, and the interface describes what it
+does in each case.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -194,3 +196,49 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        is repaired.
      - sign-off slack of mode shift at both corners on the routed chip,
        with hold repaired (run r04).
+   * - C-1
+     - A store of port 1 or 2 left unread for 130 us after its first
+       overflow in a bus reset took 200 more bits and counted no slip. After
+       an overflow the read position lies on a word boundary, where a full
+       store of 192 bits has the pointers of an empty one.
+     - moderate
+     - None, the RTL is frozen. The interface states that a full store on a
+       word boundary reads as empty, so a channel slips once at most in a
+       bus reset.
+     - bench run collide: no slip on the 8 sampled channels of ports 1 and
+       2 in the last 130 us of a 260 us bus reset.
+   * - C-2
+     - A marker that realigned the bus at slot 32 of a phase 0 frame skipped
+       the V5 bytes of that superframe. 17 to 19 channels repeated the
+       justification of the superframe before, which COUNT did not count
+       and the smoother did not see.
+     - moderate
+     - None. The C and S bits still agree, so the DS1 data stays right. The
+       interface describes the repeat.
+     - bench run workload: the repeats decoded on the bus and left out of
+       the expected counts, three seeds.
+   * - C-3
+     - With LOS 0 high, a port reset or an MBIST run made STATUS los read 0,
+       and its release set ALARM bit 0 again without a new LOS edge. The LOS
+       synchroniser is reset with the port.
+     - minor
+     - None. STATUS and ALARM in the interface say so.
+     - bench run collide.
+   * - C-4
+     - A bus reset issued 29 ns after an ACLK edge cleared the bus outputs
+       18.1 ns after the next edge and cut that byte short, because the
+       output registers take the reset asynchronously.
+     - minor
+     - None. The board timing of the bus outputs excludes the start of a
+       bus reset or an MBIST run.
+     - bench run collide.
+   * - C-5
+     - Counts queued before a bank swap are written into the newly frozen
+       bank up to 20 cycles after it, so a COUNT read issued just after the
+       rising edge of ``cnt_strobe`` can return a word that grows later.
+       Found in the RTL. No bench run produces it, because the queued
+       counts cannot be timed from the pins.
+     - minor
+     - None. The interface gives COUNT as complete 30 ``clk`` cycles after
+       the rising edge.
+     - not produced. Bench run collide checks the swap itself to one cycle.
