@@ -54,7 +54,7 @@ chip, unless noted.
 | specification, interface, design review table | closed |
 | reference model and its tests | closed |
 | full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22 |
-| top-level bench (seven runs, 29 s), unit benches, mutants, coverage | closed |
+| top-level bench (eight runs, 34 s), unit benches, mutants, coverage | closed |
 | constraints by mode, port budgets against the clock pins | closed |
 | flow through placement, outline from measured area, CI checks | closed |
 | clock trees, routing, GDS with seal ring and fill | closed |
@@ -75,7 +75,8 @@ The test command, which CI runs, is
     bash scripts/ci.sh
 
 It runs the model's tests, the unit benches, the sign-off command on the
-sources (lock, design, bench, coverage, mutants), the flow from synthesis
+sources (lock, design, bench, coverage, mutants), the bench on a register file
+that must fail run collide (`make check-collide-case`), the flow from synthesis
 through detailed placement with the floorplan check and early sign-off, the
 equivalence check of the placed netlist, and the project's own checks of
 that netlist: a scan shift simulation through every chain, a four-state
