@@ -32,6 +32,18 @@ must_fail() {
   grep -q "FAILED" "$log" || { echo "unit: '$*' failed without a verdict, see $log" >&2; exit 1; }
 }
 
+# Runs a case that an assertion must stop, with the assertion's own message.
+must_fire() {
+  local log=$1
+  local message=$2
+  shift 2
+  if "$@" >"$log" 2>&1; then
+    echo "unit: '$*' passed but must fail, see $log" >&2
+    exit 1
+  fi
+  grep -q "$message" "$log" || { echo "unit: '$*' failed without '$message', see $log" >&2; exit 1; }
+}
+
 # Verilator, two build jobs, simulation on one thread
 compile() {
   local top=$1
@@ -69,6 +81,22 @@ compile march_tb \
 grep -q "march_tb PASSED" "$build/march.log"
 
 must_fail "$build/march_no_inject.log" "$build/march_tb/Vmarch_tb" +no_inject
+passed=$((passed + 1))
+
+# MAPPER READ BOUNDS
+# The bound checker of the bench on the mapper alone: every slot of four
+# frames, then each array index forced past its end once.
+compile mapper_bounds_tb \
+  "$rtl/haramosh_pkg.sv" "$rtl/vt_mapper.sv" "$root/tb/mapper_bounds.sv" \
+  "$root/tests/cases/mapper_bounds/mapper_bounds_tb.sv"
+
+"$build/mapper_bounds_tb/Vmapper_bounds_tb" 2>&1 | tee "$build/mapper_bounds.log"
+grep -q "mapper_bounds_tb PASSED" "$build/mapper_bounds.log"
+
+for read in column b3_value just_latched fetch_bits bip_acc b3_acc; do
+  message="mapper_bounds: ${read/column/COLUMN_TABLE} read at"
+  must_fire "$build/mapper_bounds_$read.log" "$message" "$build/mapper_bounds_tb/Vmapper_bounds_tb" +bad="$read"
+done
 passed=$((passed + 1))
 
 echo "unit: $passed passed, 0 failed"
