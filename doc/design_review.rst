@@ -9,7 +9,8 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and reset plans, and the design's own hazards. They recomputed its
 budgets and reported only faults they could show with a failing case. The
 plan was then fixed. A second reading of the plan added the cases R2-1 to
-R2-3.
+R2-3. Synthesis warnings on the frozen RTL and bench runs of the M12 framing
+on payload added R3-1 and R3-2.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -194,3 +195,38 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        is repaired.
      - sign-off slack of mode shift at both corners on the routed chip,
        with hold repaired (run r04).
+   * - R3-1
+     - Synthesis warns that six reads in the mapper can pass the
+       end of their array: the column table at ``column``, ``b3_value`` and
+       ``b3_acc`` at the STS-1 number, ``just_latched`` and ``bip_acc`` at
+       the channel, ``fetch_bits`` at the store. Such a read is X in
+       simulation and any value in the netlist. No input reaches one while
+       its value is used, because the slot is below 2,430 and the column
+       table gives STS-1 numbers 0 to 2, channels 0 to 83 and stores 0 to 5.
+     - minor
+     - None in the RTL. A bound checker asserts each index in range in the
+       cycle its value is loaded for use. The sign-off bench may not bind
+       into the design, so the checker runs in the four-state bench runs.
+     - every bench run in the four-state simulator (CI), and the unit bench
+       of the mapper alone over four frames, with each index forced past
+       its end once as the bad case.
+   * - R3-2
+     - A DS2 demultiplexer goes in frame on payload that passes eight F
+       candidates and reads 0 1 1 at its M positions, and passes that
+       payload to the DS1 stores, which send it as traffic and not as AIS.
+       Hunts that start one bit after an F bit, random payload: 27 of 420
+       went through a false frame, held 75 us on average and 202 us at
+       most, and all 27 put data that is not in the source on the bus. The
+       true frame came 2.69 ms after the start of the stream at most
+       (four-state run ds2_random, 20 rounds). Payload with one DS1 bit in
+       36 copying F: all 63 hunts went through false frames (945 in all,
+       670 us at most). The 60 that found the true frame took 13.6 ms on
+       average and 19.4 ms at most, and 3 had not found it after 20 ms
+       (four-state run ds2_mimic, 3 rounds, 20 ms watch).
+     - serious
+     - None, the RTL is frozen. Holding the four channels in AIS until a
+       second M-frame has confirmed the M bits, and checking them in every
+       M-frame afterwards as the DS3 framer does, would shorten false frames
+       and keep most of their payload off the bus.
+     - bench runs ds2_random and ds2_mimic, which fail on this RTL and are
+       kept out of the sign-off list.

@@ -219,29 +219,75 @@ Framing
 
 The DS3 framer hunts for the F bits, then for the M bits:
 
-* Hunt. A candidate position gives an F candidate every 170 bits. The first
-  two candidates fix the place in the F1 F2 F3 F4 = 1 0 0 1 cycle, and each
-  later candidate must match it. A mismatch moves the candidate position by
-  one bit and restarts. Eight matching candidates in a row, the first two
-  included, find F. The framer may follow several candidate positions at
-  once, which only shortens the hunt.
-* M search. The Y bits of successive subframes are watched. When the last
-  three read 0 1 0, the next subframe is subframe 1 and the port is in
-  frame. F errors count during the M search as below.
+* Hunt. An F candidate comes every 170 bits at a candidate position. The
+  first two candidates fix the place in the F1 F2 F3 F4 = 1 0 0 1 cycle, and
+  each later candidate must differ from the one two before it. Eight
+  candidates in a row, the first two included, find F. Eight adjacent
+  positions are tested together. When all eight have failed, the next eight
+  positions are tested, starting at once. When several positions pass, the
+  first in bit order is taken.
+* M search. The Y bits of the following subframes are watched. When the last
+  three read 0 1 0, the last was M3 and the port is in frame. The rest of
+  subframe 7 is the first payload passed. F errors count during the M search
+  as below.
 * Out of frame. Two F-bit errors among the last four F bits, M1 M2 M3 wrong
   in two consecutive M-frames, or ``ds3_losN`` high send the framer back to
-  the hunt. No DS2 bits are passed while out of frame.
+  the hunt from the next bit. No DS2 bits are passed while out of frame.
 
 A DS3 port is in frame within 2 ms of the start of a clean signal.
 
-Each DS2 demultiplexer frames the same way on its own stream. F candidates
-come every 147 bits and must alternate, the first candidate fixes the phase,
-and eight alternating candidates in a row find F. The M bits (block 1 of each
-subframe) are then watched, and when the last three read 0 1 1 the next
-subframe is subframe 4 and the DS2 is in frame. Two F errors among the last four F bits
-put it out of frame. A DS2 is in frame within 3 ms of the start of a clean DS2
-stream. A DS2 sees data only while its DS3 is in frame, and it keeps its
-state, its status bit included, while the DS3 is out of frame.
+M12 framing
+-----------
+
+Each DS2 demultiplexer frames on its own stream in the same way:
+
+* Hunt. F0 and F1 give an F candidate every 147 bits at a candidate
+  position. The first candidate fixes the phase, and each later candidate
+  must be the complement of the one before it. Eight alternating candidates
+  in a row, that is one M-frame, find F, and the value of the last one tells
+  F0 from F1. Sixteen adjacent positions are tested together, and when all
+  have failed the next sixteen are tested, starting at once. When several
+  positions pass, the first in bit order is taken. The C bits and the
+  payload are not looked at.
+* M search. The M bits (block 1 of each subframe, 98 bits before F0) of the
+  following subframes are watched. When the last three read 0 1 1, the last
+  was M3 and the DS2 is in frame. The rest of subframe 3 is the first
+  payload passed.
+* Out of frame. Two F-bit errors among the last four F bits, counted from
+  the moment F is found, send the demultiplexer back to the hunt from the
+  next bit. The M bits are not checked once the DS2 is in frame, and
+  nothing else takes it out of frame.
+
+A DS2 sees data only while its DS3 is in frame. While the DS3 is out of
+frame it keeps its state, its status bit included, and carries on from there
+when the DS3 is back.
+
+The F test passes on payload with some chance, so a demultiplexer can go in
+frame on payload whose M positions happen to read 0 1 1. Such a false frame
+is handled like the true one: its payload bits go to the four DS1 stores and
+leave on the bus as DS1 data. It ends only when its F positions fail twice
+among four. With random payload a few hunts in a hundred go through a false
+frame. A DS1 that carries one bit in 36 alternating like F sits still in
+the M12 frame between its stuff bits, and holds the demultiplexer on a false
+frame until a stuff bit moves it. The four DS1s of a DS2 that is not in its
+true frame should carry AIS instead, which is open as finding R3-2 of
+*Haramosh-VTM design review*.
+
+A DS2 with random payload is in its true frame within 3 ms of the start of
+a clean DS2 stream, false frames included. Payload that copies the F pattern
+can delay the true frame without bound.
+
+Out of frame
+------------
+
+A DS3 or DS2 that is out of frame passes no bits to its DS1s. The stores
+are not told. Each channel goes on sending the bits its store holds, about
+96 when the loss comes in steady state, so for about 60 us. Its store then
+runs dry, which counts a slip and sets ALARM bit 10, and the channel carries
+AIS with nominal justification while it refills. Data returns 96 bits (about
+62 us) after the frame does. Up to 15 bits that a DS1 had received towards
+its next store word when the frame was lost are sent ahead of the first bits
+after the frame returns.
 
 Loss of signal
 --------------
