@@ -94,7 +94,10 @@
    "+test=los",
    "+test=marker",
    "+test=mbist",
-   "+test=spi"
+   "+test=spi",
+   "+test=cross_bus +verilator+rand+reset+2",
+   "+test=cross_ds3 +verilator+rand+reset+2",
+   "+test=cross_spi +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/plan.rst",
