@@ -194,3 +194,63 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        is repaired.
      - sign-off slack of mode shift at both corners on the routed chip,
        with hold repaired (run r04).
+
+
+Resets at the crossings
+=======================
+
+Both sides of every crossing are reset by one source, and each side is
+released through its own synchroniser, so a reset of either side is a
+placement of that source. The runs below place each reset at its minimum
+length on every clk cycle of one transfer, from a random start
+(``+verilator+rand+reset+2``). A soft reset is set and cleared by two frames
+back to back, the shortest soft reset the SPI port can make (2.5 us between
+the issuing edges). All checks are made at the pins. The runs resets and
+reset_min still cover resets in traffic and at minimum length without this
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 36 14
+
+   * - crossing
+     - reset and placement
+     - checked
+     - covered by
+   * - DS3 input FIFOs, RCLKn to clk
+     - port_reset[n], issued 0 to 14 clk cycles after a rising RCLK edge,
+       five placements on each port
+     - The reset takes the port out of frame (ALARM bits 5:3), and the port
+       frames again on the bits after the reset, 93.6 us after the last
+       release of each round.
+     - bench run cross_ds3
+   * - add bus request FIFO, ACLK to clk, and byte FIFO, clk to ACLK
+     - ``rst_n``, falling 0 to 35 clk cycles after an ACLK edge. bus_reset
+       alone and with all port resets, issued 0 to 35 clk cycles after an
+       ACLK edge.
+     - The outputs are idle from the reset on, and a marker sent during the
+       reset is ignored (STATUS aligned stays 0, no marker error). The
+       marker at the third ACLK edge after the reset ends aligns the bus,
+       and bytes follow from the eighth edge.
+     - bench run cross_bus
+   * - SPI request toggle, SCK to clk
+     - ``rst_n``, falling 0 to 17 clk cycles after the edge that issues a
+       write. ``spi_csn``, rising 27 to 148 ns after that edge.
+     - The write never takes effect after ``rst_n`` rises, and the first
+       frame after it is taken. A write ended by ``spi_csn`` is taken.
+     - bench run cross_spi
+   * - SPI read data, clk to SCK
+     - ``rst_n``, falling 0 to 17 and 56 to 62 clk cycles after the edge
+       that issues a read, across the register read and the MISO load.
+       ``spi_csn``, ending reads after 16 to 25 edges.
+     - The data reads 0 when the load follows the fall and the register
+       otherwise. MISO is 0 outside the data, and the next read and the
+       first frame after ``rst_n`` are correct.
+     - bench run cross_spi
+
+Frames sent while ``rst_n`` is low are ignored, and a read among them
+returns 0 (cross_spi). The pins do not show bits that enter an input FIFO
+around a port reset, because such bits only come ahead of the hunt. So
+cross_ds3 shows that the bit stream is whole after each reset, but not
+where it starts. The three runs pass in Verilator, from random starts with
+seeds 1 to 6, and in the four-state simulator.

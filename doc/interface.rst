@@ -650,6 +650,14 @@ reset ends is handled normally: an SPI frame may start as soon as ``rst_n``
 has risen, the first marker sampled after the bus reset ends aligns the bus,
 and the first bit sampled after a port reset ends starts the hunt.
 
+``rst_n`` ends three cycles of each clock after it rises, so the marker
+sampled at the third ACLK edge after the rise aligns the bus. A write issued
+before ``rst_n`` falls may or may not take effect before the reset clears
+the registers, and it never takes effect after ``rst_n`` rises. A read
+whose data is loaded into the MISO register after ``rst_n`` falls returns
+0. Data loaded before the fall is still shifted out, because only
+``spi_csn`` clears that register.
+
 
 Memory BIST
 ===========
