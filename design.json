@@ -95,7 +95,10 @@
    "+test=marker",
    "+test=mbist",
    "+test=spi",
-   "+test=collide"
+   "+test=collide",
+   "+test=cross_bus +verilator+rand+reset+2",
+   "+test=cross_ds3 +verilator+rand+reset+2",
+   "+test=cross_spi +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/plan.rst",
