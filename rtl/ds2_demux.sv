@@ -29,11 +29,14 @@ module ds2_demux (
   logic                 half;
   logic [1:0]           subframe;
   logic                 hunting;
+  logic                 m_found;        // M bits read once, frame not yet confirmed
   logic                 in_frame;
   logic [HUNT_WAYS-1:0] hunt_alive;
   logic [HUNT_WAYS-1:0] hunt_last;
   logic [2:0]           hunt_pass;
   logic [1:0]           m_history;
+  logic [2:0]           m_wait;         // M bits since F was found
+  logic                 m_bad;
   logic [2:0]           f_errors;
   logic                 c_first;
   logic                 c_second;
@@ -74,12 +77,24 @@ module ds2_demux (
   assign hunt_failed = in_window & ~head_alive & ~|hunt_alive[HUNT_WAYS-1:1];
 
   // FRAME CHECKS
+  // Until the frame is confirmed, F is dropped at its first F error, or when
+  // six M bits have passed without 0 1 1, which the true M bits show by then.
+  logic m_seen;
   logic m_detect;
+  logic m_late;
+  logic m_check;
+  logic f_trip;
+  logic m_trip;
   logic restart;
   logic stuff_slot;
 
-  assign m_detect   = at_m & ~hunting & ~in_frame & ({m_history, in_data} == 3'b011);
-  assign restart    = hunt_failed | (f_error & ~hunting & (|f_errors));
+  assign m_seen     = ({m_history, in_data} == 3'b011);
+  assign m_detect   = at_m & ~hunting & ~m_found & m_seen;
+  assign m_late     = at_m & ~hunting & ~m_found & ~m_seen & (m_wait == 3'd5);
+  assign m_check    = at_m & m_found & (subframe == 2'd2);
+  assign f_trip     = f_error & ~hunting & (~in_frame | (|f_errors));
+  assign m_trip     = m_check & ~m_seen & (~in_frame | m_bad);
+  assign restart    = hunt_failed | f_trip | m_late | m_trip;
   assign stuff_slot = stuff & half & (third == 2'd2) & (bit_count != 6'd0)
                     & (bit_count <= 6'd4) & (lane == subframe);
 
@@ -91,11 +106,14 @@ module ds2_demux (
       half       <= 1'b0;
       subframe   <= '0;
       hunting    <= 1'b1;
+      m_found    <= 1'b0;
       in_frame   <= 1'b0;
       hunt_alive <= '0;
       hunt_last  <= '0;
       hunt_pass  <= '0;
       m_history  <= 2'b11;
+      m_wait     <= '0;
+      m_bad      <= 1'b0;
       f_errors   <= '0;
       c_first    <= 1'b0;
       c_second   <= 1'b0;
@@ -146,15 +164,23 @@ module ds2_demux (
       // frame state
       if (restart) begin
         hunting  <= 1'b1;
+        m_found  <= 1'b0;
         in_frame <= 1'b0;
       end else if (hunt_found) begin
         hunting <= 1'b0;
       end else if (m_detect) begin
+        m_found <= 1'b1;
+      end else if (m_check) begin
         in_frame <= 1'b1;
       end
 
       if (hunt_found) m_history <= 2'b11;
       else if (at_m)  m_history <= {m_history[0], in_data};
+
+      if (hunt_found) m_wait <= '0;
+      else if (at_m)  m_wait <= m_wait + 3'd1;
+
+      if (m_check) m_bad <= ~m_seen;
 
       if (hunt_found) f_errors <= '0;
       else if (at_f)  f_errors <= {f_errors[1:0], f_error};
