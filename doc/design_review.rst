@@ -224,9 +224,17 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        average and 19.4 ms at most, and 3 had not found it after 20 ms
        (four-state run ds2_mimic, 3 rounds, 20 ms watch).
      - serious
-     - None, the RTL is frozen. Holding the four channels in AIS until a
-       second M-frame has confirmed the M bits, and checking them in every
-       M-frame afterwards as the DS3 framer does, would shorten false frames
-       and keep most of their payload off the bus.
-     - bench runs ds2_random and ds2_mimic, which fail on this RTL and are
-       kept out of the sign-off list.
+     - Fixed in the M12 framer for payload that does not copy F. No payload
+       is passed until M1 M2 M3 read 0 1 1 in a second M-frame, a single F
+       error or six M bits without 0 1 1 drop F before that, and in frame M
+       errors in two consecutive M-frames drop it, as in the DS3 framer.
+       Random payload, 20 rounds: no false frame in 420 hunts, true frame
+       2.53 ms after the stream start at most. Payload copying F stays
+       open: 9 of 63 hunts still went in frame on payload (225 us at most)
+       and sent it on the bus, and the true frame took 4.36 ms on average
+       and 15.2 ms at most (3 rounds, 20 ms watch). Telling the four
+       F-like positions from the true one sooner needs the M bits checked
+       for every candidate during the hunt.
+     - bench run ds2_random, four-state, in CI by name (too long for the
+       sign-off bench time). ds2_mimic still fails on its 3 ms bound and
+       on payload sent as data, and is run by name only.

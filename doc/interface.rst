@@ -239,7 +239,8 @@ A DS3 port is in frame within 2 ms of the start of a clean signal.
 M12 framing
 -----------
 
-Each DS2 demultiplexer frames on its own stream in the same way:
+Each DS2 demultiplexer frames on its own stream in the same way, and
+confirms the frame on a second M-frame before it passes payload:
 
 * Hunt. F0 and F1 give an F candidate every 147 bits at a candidate
   position. The first candidate fixes the phase, and each later candidate
@@ -251,43 +252,78 @@ Each DS2 demultiplexer frames on its own stream in the same way:
   payload are not looked at.
 * M search. The M bits (block 1 of each subframe, 98 bits before F0) of the
   following subframes are watched. When the last three read 0 1 1, the last
-  was M3 and the DS2 is in frame. The rest of subframe 3 is the first
-  payload passed.
-* Out of frame. Two F-bit errors among the last four F bits, counted from
-  the moment F is found, send the demultiplexer back to the hunt from the
-  next bit. The M bits are not checked once the DS2 is in frame, and
-  nothing else takes it out of frame.
+  was M3. The true M bits show 0 1 1 within the first six M bits, so the
+  hunt restarts from the next bit when six have passed without it.
+* Confirmation. M1 M2 M3 of the next M-frame must read 0 1 1 again, or the
+  hunt restarts from the next bit. When they do, the DS2 is in frame, and
+  the rest of subframe 3 of that M-frame is the first payload passed. A
+  single F-bit error before this point also restarts the hunt.
+* Out of frame. Once in frame, two F-bit errors among the last four F bits,
+  or M1 M2 M3 wrong in two consecutive M-frames, send the demultiplexer back
+  to the hunt from the next bit. A true frame without bit errors never
+  fails either test.
+
+No payload bits are passed from the hunt until confirmation, and STATUS and
+ALARM show the confirmed state only. Confirmation adds one M-frame (about
+186 us) to the time from F to data.
 
 A DS2 sees data only while its DS3 is in frame. While the DS3 is out of
 frame it keeps its state, its status bit included, and carries on from there
 when the DS3 is back.
 
-The F test passes on payload with some chance, so a demultiplexer can go in
-frame on payload whose M positions happen to read 0 1 1. Such a false frame
-is handled like the true one: its payload bits go to the four DS1 stores and
-leave on the bus as DS1 data. It ends only when its F positions fail twice
-among four. With random payload a few hunts in a hundred go through a false
-frame. A DS1 that carries one bit in 36 alternating like F sits still in
-the M12 frame between its stuff bits, and holds the demultiplexer on a false
-frame until a stuff bit moves it. The four DS1s of a DS2 that is not in its
-true frame should carry AIS instead, which is open as finding R3-2 of
-*Haramosh-VTM design review*.
+The F test passes on payload with some chance. Random payload almost always
+breaks such a false F at one of its next F bits, before confirmation, and
+its M bits must also read 0 1 1 twice. Payload in which one DS1 bit in 36
+alternates like F is harder: the bit sits still in the M12 frame between
+stuff bits of its DS1, so each DS2 shows four F-like positions beside the
+true one, and the hunt takes them in bit order. Only their M bits tell them
+apart, and random M bits pass the M search and the confirmation in about one
+visit in 16. Such a false frame passes its payload to the DS1 stores until
+its M bits fail in two M-frames or a stuff bit moves it.
+
+We measured the hunt in the four-state simulator, with every M12 stream
+restarted one bit after an F bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ds2_random, 20 rounds
+     - ds2_mimic, 3 rounds, 20 ms watch
+   * - hunts
+     - 420
+     - 63
+   * - hunts in frame on payload
+     - 0
+     - 9
+   * - such false frames held, mean and longest
+     - none
+     - 124 us, 225 us
+   * - hunts with payload on the bus as DS1 data
+     - 0
+     - 9
+   * - true frame after the stream start, mean and longest
+     - 1.73 ms, 2.53 ms
+     - 4.36 ms, 15.2 ms
 
 A DS2 with random payload is in its true frame within 3 ms of the start of
-a clean DS2 stream, false frames included. Payload that copies the F pattern
-can delay the true frame without bound.
+a clean DS2 stream. Payload that copies the F pattern can still delay the
+true frame by many milliseconds and put some payload on the bus, which is
+open as finding R3-2 of *Haramosh-VTM design review*.
 
 Out of frame
 ------------
 
-A DS3 or DS2 that is out of frame passes no bits to its DS1s. The stores
-are not told. Each channel goes on sending the bits its store holds, about
-96 when the loss comes in steady state, so for about 60 us. Its store then
-runs dry, which counts a slip and sets ALARM bit 10, and the channel carries
-AIS with nominal justification while it refills. Data returns 96 bits (about
-62 us) after the frame does. Up to 15 bits that a DS1 had received towards
-its next store word when the frame was lost are sent ahead of the first bits
-after the frame returns.
+A DS3 that is out of frame, or a DS2 that is out of frame or not yet
+confirmed, passes no bits to its DS1s. The stores are not told. Each channel
+goes on sending the bits its store holds, about 96 when the loss comes in
+steady state, so for about 60 us. Its store then runs dry, which counts a
+slip and sets ALARM bit 10, and the channel carries AIS with nominal
+justification while it refills. Data returns 96 bits (about 62 us) after the
+frame does. Up to 15 bits that a DS1 had received towards its next store
+word when the frame was lost are sent ahead of the first bits after the
+frame returns.
 
 Loss of signal
 --------------

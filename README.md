@@ -56,7 +56,7 @@ chip, unless noted.
 | full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22 |
 | top-level bench (seven runs, 29 s), unit benches, mutants, coverage | closed |
 | mapper reads past array ends (design review R3-1) | closed: never while the value is used, asserted in the four-state bench runs |
-| DS2 false frames send payload as traffic (design review R3-2) | open: runs `ds2_random` and `ds2_mimic` fail on the frozen RTL |
+| DS2 false frames send payload as traffic (design review R3-2) | closed for random payload: the M12 framer confirms on a second M-frame, `ds2_random` passes in CI; open for payload copying F: `ds2_mimic` fails |
 | constraints by mode, port budgets against the clock pins | closed |
 | flow through placement, outline from measured area, CI checks | closed |
 | clock trees, routing, GDS with seal ring and fill | closed |
@@ -77,8 +77,8 @@ The test command, which CI runs, is
     bash scripts/ci.sh
 
 It runs the model's tests, the unit benches, the bench runs of `design.json`
-in the four-state simulator with the mapper's bound checker
-(`scripts/bench_sim.py`), the sign-off command on the
+and the DS2 framing run on random payload in the four-state simulator with
+the mapper's bound checker (`scripts/bench_sim.py`), the sign-off command on the
 sources (lock, design, bench, coverage, mutants), the flow from synthesis
 through detailed placement with the floorplan check and early sign-off, the
 equivalence check of the placed netlist, and the project's own checks of
@@ -88,10 +88,11 @@ reset, and the check that no test or BIST cell sits between an SRAM's
 functional pins and their registers. `make flow-ci` runs the flow part
 alone; results go to `build/`, which may be a link to a cache folder.
 
-Runs outside the sign-off list are run by name. The two DS2 framing runs
-end in BENCH FAIL on the frozen RTL, and take `+rounds=N` for more hunts:
+Runs outside the sign-off list are run by name, because they would take
+the sign-off bench past its time limit. CI runs `ds2_random`, and
+`ds2_mimic` still ends in BENCH FAIL. Both take `+rounds=N` for more hunts:
 
-    python3 scripts/bench_sim.py --expect-fail +test=ds2_random +rounds=20
+    python3 scripts/bench_sim.py +test=ds2_random +rounds=20
     python3 scripts/bench_sim.py --expect-fail +test=ds2_mimic
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
