@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Checks run on every landing: model, unit benches, the bench runs in four states with the bound checkers, the
-# sign-off groups that need only sources, the flow through placement with its own checks and early sign-off, the
-# equivalence of the placed netlist, and the project's own netlist checks (scan shift, unknowns after reset, SRAM
-# paths with their bad case).
+# Checks run on every landing: model, unit benches, the bench runs in four states with the bound checkers and the
+# DS2 framing run on random payload, the sign-off groups that need only sources, the flow through placement with its
+# own checks and early sign-off, the equivalence of the placed netlist, and the project's own netlist checks (scan
+# shift, unknowns after reset, SRAM paths with their bad case).
 set -u
 cd "$(dirname "$0")/.."
 export THREADS="${THREADS:-8}"
@@ -11,6 +11,7 @@ bash scripts/run_steps.sh \
   "model=python3 -m pytest -q model/tests" \
   "unit=UNIT_BUILD=build/unit bash tests/unit/run.sh" \
   "bench=python3 scripts/bench_sim.py --work build/checks/bench" \
+  "ds2_framing=python3 scripts/bench_sim.py --work build/checks/ds2 +test=ds2_random" \
   "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" \
   "flow=make flow-ci" \
   "equivalence=make equivalence" \
