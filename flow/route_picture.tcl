@@ -20,5 +20,5 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-save_image -area $area -width 2000 $flow_out/final/$design.png
-save_image -area $area -width 800 $flow_out/final/${design}_small.png
+save_image -area $area -width 1200 $flow_out/final/$design.png
+save_image -area $area -width 400 $flow_out/final/${design}_small.png
