@@ -94,7 +94,8 @@
    "+test=los",
    "+test=marker",
    "+test=mbist",
-   "+test=spi"
+   "+test=spi",
+   "+test=reframe"
   ]
  },
  "spec": "doc/plan.rst",
