@@ -693,3 +693,99 @@ load. A 5% late derate applies to delays, and the setup uncertainty is
 * SRAM input hold is 0.85 to 0.98 ns at the slow corner and about 0.35 ns at
   the fast corner, against about 0.4 ns of clock-to-output, so each SRAM
   input needs about one delay cell.
+
+
+Verification
+============
+
+The top-level testbench runs eight times, once for each entry of its run
+list. Every run must pass on the RTL in Verilator and in the four-state
+simulator, and on both netlists in the sign-off gate simulation. Unit
+benches test the smoother against the reference model and the march engines
+against faulty SRAM models. The sign-off mutant check counts only the
+top-level runs. It draws 30 mutants over all modules and 20 more in control
+logic, and a mutant is caught when a run fails or hangs.
+
+Two of the checks aim at mutants that a clean line lets through:
+
+* The workload run inverts one C bit in every DS3 and DS2 subframe from its
+  first lock on, and every DS1 bit must still arrive. This catches a
+  demultiplexer that takes its stuffing vote from the wrong bits.
+* The reframe run resets the three ports three times on a clean line whose
+  F and M bits are placed by the source. Each port must be in frame within
+  one M-frame (4,760 bits, 106.4 us). This catches a framer that loses its
+  place when the hunt finds F, which otherwise costs only one or two extra
+  M-frames, well inside the 2 ms of *Haramosh-VTM interface*.
+
+Mutants that no run can catch
+-----------------------------
+
+The mutants below survive the draw. We looked at each one and found no
+output that a run can reach within the interface's rules. They stay in the
+count, and the bars leave room for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - mutant
+     - why no run sees it
+     - what was tried
+   * - ``u_regs.toggle_seen`` stuck at 1 in the capture condition of the
+       SPI command fields (``regs.sv``)
+     - The held fields are then taken up to two cycles early, but only on
+       requests that turn the toggle from 0 to 1, and every user of them is
+       qualified by ``cmd_valid`` or by a write strobe registered from it.
+       The one exception is the gated configuration registers while
+       ``scan_en`` holds their gates open. In the netlist ``scan_en`` turns
+       every flop into a shift stage, so no run that passes there can look.
+     - analysis of every reader of ``cmd_addr`` and ``cmd_wdata``
+   * - ``u_stage.avg_filtered`` bit 15 stuck at 0 (``smoother_update.sv``)
+     - A clear sets the average to 16 times the fill, at most 8,176 for a
+       9-bit fill, and the filter keeps it at or below that bound, so bit 15
+       is never 1. Every phase word is cleared by the sweep after a port
+       reset before its first filter event, and the march leaves zeros.
+     - the bound, and the order of sweep and events in ``es_ctrl``
+   * - bit 3 of the read pointer synchronised into ACLK in the request FIFO
+       stuck at 0 (``add_if_fifo.sv``)
+     - A published pointer r of 8 or more is then read as 15 − r, so the
+       level seen by the writer is off by an odd number and only an odd
+       level can look full. The reader takes, pops and publishes a request
+       within four ``clk`` cycles (28.6 ns), less than one ACLK period, so
+       the writer sees two entries at every write after the first two. An
+       odd level needs ACLK faster than 35 MHz or test mode, where the
+       request FIFO overflows in the real design as well.
+     - analysis at the specified clocks
+   * - ``u_test_ctrl.scan_select`` stuck at 0 at the scan-out mux of chain 1
+       (``test_ctrl.sv``)
+     - The RTL chain outputs are tie cells, so the mutant shows only when
+       the functional ``add_data[1]`` is 1 in test mode. ``test_mode``
+       changes only while ``rst_n`` is low, which clears the output
+       register, and a marker in test mode (ACLK is ``clk`` there) fills the
+       request FIFO and fires its assertion 9 cycles later, long before the
+       first byte leaves, about 20 cycles after the marker.
+     - a marker in test mode with ``add_data`` watched for 60 cycles: all
+       zero, assertion at cycle 9. A shift through the pads shows only
+       zeros in RTL.
+   * - ``half`` of port 0, DS2 2 never reset (``ds2_demux.sv``)
+     - ``half`` is loaded from the F bit when the hunt finds F. Before that
+       it steers only the F error history and the M history, which the find
+       clears, the subframe count, which the M detection reloads, and the C
+       bits and stuffing flag, which are rewritten each subframe before the
+       DS2 is in frame.
+     - analysis
+   * - ``u_bypass.apply`` stuck at 1 in the residue of the bypass copy
+       (``smoother_update.sv``)
+     - A bypassed word then carries a residue advanced by the fill error
+       after a filter event. Bypasses are rare (4 in the workload run, 36 in
+       resets, against 420 and 840 decisions), and the change moves the time
+       of a justification, while the counters and the C bits on the bus
+       still agree. Catching it needs a cycle-exact smoother model in the
+       testbench.
+     - the smoother unit bench fails on it with 6,314 wrong phase words
+   * - ``u_march_ph.b_bist_ren`` stuck at 1 (``mbist_march.sv``)
+     - The engine of the phase memory then also reads port B during its own
+       port B writes (MATS++), and the SRAM model returns the written word.
+       The engine compares only the reads it issues, and the smoother uses
+       B_DOUT only in the cycle after a read of its own.
+     - analysis against the kit's behavioural model

@@ -43,7 +43,7 @@ chip, unless noted.
 | LVS | clean | sign-off lvs, r07 |
 | DRC | clean, with the kit's extra rules not run | sign-off drc, r07 |
 | netlist equal to the RTL | proved on the placed (CI) and routed (sign-off) netlists | CI, sign-off equiv |
-| mutants 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | sign-off mutants, d6c7f20 |
+| mutants 26 of 30, control 14 of 20 | 26 of 30, control 17 of 20; the survivors are explained in the plan, section Verification | sign-off mutants, 2a0e7be |
 | coverage 90% of lines and branches | 98.7% of lines, 97.3% of branches | sign-off coverage |
 | power at the workload | 48.6 mW (typical corner) | sign-off power, r04 |
 
@@ -54,7 +54,7 @@ chip, unless noted.
 | specification, interface, design review table | closed |
 | reference model and its tests | closed |
 | full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22 |
-| top-level bench (seven runs, 29 s), unit benches, mutants, coverage | closed |
+| top-level bench (eight runs, 26 s), unit benches, mutants, coverage | closed |
 | constraints by mode, port budgets against the clock pins | closed |
 | flow through placement, outline from measured area, CI checks | closed |
 | clock trees, routing, GDS with seal ring and fill | closed |
