@@ -98,7 +98,8 @@
    "+test=collide",
    "+test=cross_bus +verilator+rand+reset+2",
    "+test=cross_ds3 +verilator+rand+reset+2",
-   "+test=cross_spi +verilator+rand+reset+2"
+   "+test=cross_spi +verilator+rand+reset+2",
+   "+test=reframe"
   ]
  },
  "spec": "doc/plan.rst",

@@ -44,7 +44,7 @@ chip, unless noted.
 | LVS | clean | sign-off lvs, r07 |
 | DRC | clean, with the kit's extra rules not run | sign-off drc, r07 |
 | netlist equal to the RTL | proved on the placed (CI) and routed (sign-off) netlists | CI, sign-off equiv |
-| mutants 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 | sign-off mutants, d6c7f20 |
+| mutants 26 of 30, control 14 of 20 | 26 of 30, control 17 of 20; the survivors are explained in the plan, section Verification | sign-off mutants, 2a0e7be |
 | coverage 90% of lines and branches | 98.7% of lines, 97.3% of branches | sign-off coverage |
 | power at the workload | 48.6 mW (typical corner) | sign-off power, r04 |
 
@@ -55,7 +55,7 @@ chip, unless noted.
 | specification, interface, design review table | closed |
 | reference model and its tests | closed |
 | full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22 |
-| top-level bench (eight runs, 34 s), unit benches, mutants, coverage | closed |
+| top-level bench (twelve runs, 39 s), unit benches, mutants, coverage | closed |
 | mapper reads past array ends (design review R3-1) | closed: never while the value is used, asserted in the four-state bench runs |
 | DS2 false frames send payload as traffic (design review R3-2) | closed for random payload: the M12 framer confirms on a second M-frame, `ds2_random` passes in CI; open for payload copying F: `ds2_mimic` fails |
 | constraints by mode, port budgets against the clock pins | closed |
