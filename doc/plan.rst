@@ -568,6 +568,12 @@ floorplan check of the current flow (``start utilisation 56.0% (scan netlist
 on die area. From the freeze on, an RTL change needs a reason from a report,
 a review or a failing test, named in its commit message.
 
+One such change followed. The M12 framer now confirms its frame on a second
+M-frame before it passes payload (commit 4897cdc, for the failing bench runs
+ds2_random and ds2_mimic). It added 560 logic cells (44,291), and the start
+utilisation of the frozen outline rose to 56.4% (scan netlist 1,025,559 um²),
+within the 2 points that the floorplan check allows.
+
 
 Floorplan
 =========
@@ -806,6 +812,22 @@ load. A 5% late derate applies to delays, and the setup uncertainty is
   the fast corner, against about 0.4 ns of clock-to-output, so each SRAM
   input needs about one delay cell.
 
+Timing closure
+--------------
+
+* Once the tree is built, the constraints propagate every clock, so each
+  stage after it times the real skew and the late clock on port A of the
+  phase memory. Before that change the flow timed ideal clocks there, which
+  hid a hold miss at that memory (run r10).
+* Each scene takes sign-off's RC: the slow corner at the nominal capacitance
+  times 1.12, the fast corner at 0.88, in the estimates and in the extracted
+  wires.
+* Hold is repaired to 0.05 ns on the tree and the global routes, and to
+  0.03 ns by the eco stage on the routed wires, which then follow sign-off's
+  slack within a few ps. 39 ends stay under 0.1 ns, nearly all SRAM data
+  inputs (run r10).
+* ``scan_en``, ``test_mode`` and the synchronised resets are trees built by
+  region before detailed placement and kept from later repair (run r09).
 
 Verification
 ============
