@@ -133,5 +133,6 @@ early: $(B)/dplace/haramosh.odb
 	signoff run signoff/haramosh.toml -j $(THREADS) --early $(B)/dplace/haramosh.def
 
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(V)
 include mk/signoff.mk
+include mk/views.mk
