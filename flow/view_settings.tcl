@@ -1,7 +1,8 @@
 source [file dirname [info script]]/config.tcl
 set views $::env(VIEWS_DIR)
-set view_checks $views/check
+set view_checks [expr {[info exists ::env(VIEW_CHECK_DIR)] ? $::env(VIEW_CHECK_DIR) : "$views/check"}]
 file mkdir $view_checks
+set view_manifest [expr {[info exists ::env(VIEW_MANIFEST)] ? $::env(VIEW_MANIFEST) : "$view_checks/manifest.txt"}]
 
 # CORNERS
 # Each corner is timed with the libraries that sign-off reads there: the flow platform's standard cells, the
@@ -35,3 +36,53 @@ proc read_technology {} {
     }
 }
 
+# MANIFEST
+# The database's die, ports and cell counts, against which the read-back checks hold the views.
+proc read_manifest {path} {
+    set manifest [dict create ports {} supplies {} cells {}]
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        switch -- [lindex $line 0] {
+            die {dict set manifest die [lrange $line 1 2]}
+            port {dict set manifest ports [lindex $line 1] [lindex $line 2]}
+            supply {dict set manifest supplies [lindex $line 1] [lindex $line 2]}
+            cells {dict set manifest cells [lindex $line 1] [lindex $line 2]}
+        }
+    }
+    close $file
+    return $manifest
+}
+
+# A view that reads with any warning or error fails its check.
+proc check_messages {messages what} {
+    puts -nonewline $messages
+    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
+        error "$what does not read cleanly: $line"
+    }
+}
+
+proc compare_pins {found expected what} {
+    set faults {}
+    dict for {name direction} $expected {
+        if {![dict exists $found $name]} {
+            lappend faults "$name missing"
+        } elseif {[dict get $found $name] ne $direction} {
+            lappend faults "$name is [dict get $found $name], not $direction"
+        }
+    }
+    foreach name [dict keys $found] {
+        if {![dict exists $expected $name]} {
+            lappend faults "$name not in the database"
+        }
+    }
+    if {[llength $faults]} {
+        error "$what: [join $faults {, }]"
+    }
+}
+
+proc write_report {path lines} {
+    set file [open $path w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/view_settings.tcl
 read_db $flow_out/final/$design.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ABSTRACT
 write_abstract_lef $views/$design.lef
@@ -52,3 +54,25 @@ dict for {corner names} $view_corners {
     close $file
 }
 
+# MANIFEST
+set lines [list "design $design"]
+set die [$block getDieArea]
+lappend lines [format "die %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend lines "supply [$bterm getName] [$bterm getSigType]"
+    } else {
+        lappend lines "port [$bterm getName] [$bterm getIoType]"
+    }
+}
+set counts {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $physical_only_masters} {
+        dict incr counts $master
+    }
+}
+foreach master [lsort [dict keys $counts]] {
+    lappend lines "cells $master [dict get $counts $master]"
+}
+write_report $view_checks/manifest.txt $lines

@@ -1,0 +1,3 @@
+create_clock -name clk -period 10.0 [get_ports clk]
+set_input_delay -clock clk 1.0 [get_ports din]
+set_output_delay -clock clk 1.0 [get_ports q]
