@@ -1,7 +1,7 @@
 # SIGN-OFF
-# make signoff rebuilds the chip to its GDS from this checkout, runs the sign-off command on it, then the
-# project's own checks on the routed netlist. The command's verdict decides the exit status; a failing own
-# check fails it too.
+# make signoff rebuilds the chip to its GDS and hand-off views from this checkout, runs the sign-off command on
+# it, then the project's own checks on the routed netlist. The command's verdict decides the exit status; a
+# failing own check fails it too.
 SIGNOFF_OUT ?= build/signoff/full
 CHECKS := build/checks
 
@@ -19,7 +19,7 @@ checks-final: $(B)/final/haramosh.odb
 	    $(call run_layout,scripts/clock_report.tcl) > $(CHECKS)/clock_final.log 2>&1
 	python3 scripts/clock_check.py $(CHECKS)/clock_final.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS)
 
-signoff: layout
+signoff: layout views
 	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	    $(MAKE) checks-final && exit $$verdict
 
