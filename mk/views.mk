@@ -80,7 +80,7 @@ check-views-cases: $(B)/final/haramosh.odb
 	grep -q "signal pins of .*: q missing" $(V)/cases/lef.log
 	! VIEWS_DIR=$(CASES)/views_spef_bad VIEW_CHECK_DIR=$(V)/cases VIEW_CORNER=slow_1p08V_125C \
 	    $(call run_layout,flow/view_model.tcl) > $(V)/cases/spef.log 2>&1
-	grep -q "views_spef_bad/haramosh_rcmax.spef has no parasitics for" $(V)/cases/spef.log
+	grep -q "views_spef_bad/haramosh_rcmax.spef \(has no parasitics for\|leaves drivers partly without parasitics\)" $(V)/cases/spef.log
 	! VIEWS_DIR=$(CASES)/views_lib_bad VIEW_MANIFEST=$(CASES)/views_lib_bad/manifest.txt VIEW_CHECK_DIR=$(V)/cases \
 	    VIEW_BOARD_SDC=$(CASES)/views_lib_bad/board.sdc $(call run_timer,flow/check_liberty_views.tcl) \
 	    > $(V)/cases/liberty.log 2>&1
