@@ -132,15 +132,18 @@ check-pad-table: pad-table-case
 
 # BENCH CASE
 # Bench run collide must fail on a register file in which an ALARM clear wins over an event in the same cycle.
+# That file is made from rtl/regs.sv by the edit in tests/cases/collide_clear_wins.
 CASE_OUT := build/checks/collide_case
 CASE_MODELS := $(addprefix $(KIT)/libs.ref/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
 	sg13g2_io/verilog/sg13g2_io.v $(foreach sram,$(SRAMS),sg13g2_sram/verilog/$(sram).v) \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
-CASE_SOURCES := $(filter-out rtl/regs.sv,$(RTL)) tests/cases/collide_clear_wins/regs.sv tb/haramosh_tb_pkg.sv \
+CASE_SOURCES := $(filter-out rtl/regs.sv,$(RTL)) $(CASE_OUT)/regs.sv tb/haramosh_tb_pkg.sv \
 	tb/ds3_source.sv tb/bus_monitor.sv tb/spi_host.sv tb/haramosh_tb.sv
 
 check-collide-case:
 	@mkdir -p $(CASE_OUT)
+	sed -f tests/cases/collide_clear_wins/clear_wins.sed rtl/regs.sv > $(CASE_OUT)/regs.sv
+	! cmp -s rtl/regs.sv $(CASE_OUT)/regs.sv
 	@printf '%s\n' +define+FUNCTIONAL $(CASE_MODELS) $(abspath $(CASE_SOURCES)) > $(CASE_OUT)/sources.f
 	cd $(CASE_OUT) && $(CURDIR)/tools/sim.sh haramosh_tb sources.f +test=collide +period_ns=7.142 > sim.log 2>&1; \
 	    grep -q "ERROR ALARM clear sweep" sim.log && grep -q "BENCH FAIL" sim.log
