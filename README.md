@@ -8,68 +8,94 @@ STS-1 SPEs on a byte-wide add telecom bus. A phase smoother sets each
 tributary's justification once per 500 us superframe. The core runs at
 140 MHz from one clock, with eight SRAMs.
 
-![Placed chip](doc/layout.png)
+[![Routed chip](doc/layout_small.png)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (design, floorplan,
-clocking, budgets) and [doc/interface.rst](doc/interface.rst) (ports,
-formats, registers, resets). Review findings and the tests that cover them
-are in [doc/design_review.rst](doc/design_review.rst), and the runs in
-[runs/](runs/README.rst).
+clocking, budgets, verification) and [doc/interface.rst](doc/interface.rst)
+(ports, formats, registers, resets, collisions). The hand-off notes (pads
+with board timing, tester map, views) are in
+[doc/integration.rst](doc/integration.rst). Review findings and the tests
+that cover them are in [doc/design_review.rst](doc/design_review.rst), and
+the runs in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The sign-off command gave SIGNOFF PASS on the routed chip of run r04 (run
-r07, commit bc848a6: 30 checks passed). Rebuilt by `make signoff` from a
-clean checkout with the current constraints, the chip misses hold by 2.8 ps
-on one endpoint at the fast corner (run r08), which stands in
-`signoff/pending`. Timing is at the slow corner (1.08 V, 125 C) with
-5% OCV and 215 ps setup uncertainty, on sign-off's extraction of the routed
-chip, unless noted.
+`make signoff` from a clean checkout of commit 1c180e1 gave **SIGNOFF PASS**
+(run r13: 29 checks passed, the project's own checks on the routed chip
+passed). Release 1.0 is commit 704f595, tagged v1.0, which adds the
+hand-off views to `make signoff`; its release run is r14. The figures below
+come from r13 (layout identical to r12's, commit 20cdf2e) unless the row
+says otherwise. Timing is sign-off's, on its extraction of the routed chip
+with propagated clocks, at the slow corner (1.08 V, 125 C) for setup and the
+fast corner (1.32 V, -40 C) for hold.
 
-| target (specification) | measured | source |
+| target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 140 MHz (7.142 ns) in func and mbist | setup +0.103 ns, hold +0.135 ns (r04 layout); rebuilt: setup +0.370 ns, hold -0.003 ns on one endpoint | sign-off slack, r07 and r08 |
-| scan shift at 25 MHz | setup +6.53 ns, hold +0.135 ns | sign-off slack, r04 |
-| about 31,000 cells (limit 62,000) | 43,673 logic cells at synthesis | run r01 |
+| core clock 140 MHz (7.142 ns) in func and mbist, slow corner, 5% OCV, 215 ps setup and 50 ps hold uncertainty | setup +0.089 ns, hold +0.095 ns (fast corner) | r13, 1c180e1 |
+| scan shift at 25 MHz | setup +4.16 ns, hold +0.095 ns | r13, 1c180e1 |
+| hold at the fast corner in every mode | +0.095 ns in func, shift and mbist | r13, 1c180e1 |
+| board timing: 10 ns DS3, 25 ns marker and SPI, 2 ns hold, 12 ns clock-to-out into 10 pF | met in every mode and corner (least output margin 2.05 ns, `irq_n`) | r13, 1c180e1; pad table in doc/integration.rst |
+| about 31,000 cells (limit 62,000) | 44,291 logic cells, 46,259 at synthesis with buffers | r13, 1c180e1 |
 | eight SRAMs | six 256x16 stores, 256x32 phase memory, 256x32 counters | netlist |
-| core starts at 56% utilisation | 56.0% at the start, 57.9% placed, 60.2% routed | runs r03, r04 |
-| die = core + 740 um | 2,532.96 x 2,241.54 um for a 1,792.80 x 1,500.66 um core | run r03 |
-| one bus byte every ACLK cycle | 1.000 (`FIGURE bus_bytes_per_aclk`, workload run) | bench, commit d6c7f20 |
-| bus byte 4 ACLK after its marker | exactly 4 on every byte checked | bench |
-| all eight SRAMs tested within 5,000 cycles | 4,102 cycles, all pass (behavioural SRAM models, an estimate for silicon) | bench run mbist |
-| eight scan chains within 5% | 1,373 to 1,374 flops, shift simulation passes | run r03, CI |
-| static IR drop 3% per rail | 0.46% | sign-off ir, r04 |
-| DC electromigration within the technology limits | at most 0.51 of the limit derated to 125 C (a Metal1 rail), supply pads at most 12.1 of 70 mA | `make check-em` on the r08 layout (doc/plan.rst, Power grid) |
-| signals on Metal1 to Metal5 | routed with no violation, no antenna fault | sign-off routing, antenna, r04 |
-| LVS | clean | sign-off lvs, r07 |
-| DRC | clean, with the kit's extra rules not run | sign-off drc, r07 |
-| netlist equal to the RTL | proved on the placed (CI) and routed (sign-off) netlists | CI, sign-off equiv |
-| mutants 26 of 30, control 14 of 20 | 26 of 30, control 17 of 20; the survivors are explained in the plan, section Verification | sign-off mutants, 2a0e7be |
-| coverage 90% of lines and branches | 98.7% of lines, 97.3% of branches | sign-off coverage |
-| power at the workload | 48.6 mW (typical corner) | sign-off power, r04 |
+| core starts at 56% utilisation, outline frozen at RTL freeze | 56.4% at the start, 58.2% placed, 60.8% routed; die 5,677,731 um2 against the frozen 5,677,800 um2 | r13, 1c180e1 |
+| one bus byte every ACLK cycle | 1.000 (`bench_bus_bytes_per_aclk`, workload run) | r13, 1c180e1 |
+| bus byte at most 4 ACLK after its marker | exactly 4 on every byte checked | bench runs workload, marker |
+| all eight SRAMs tested within 5,000 cycles at 140 MHz | 4,102 cycles, all pass on the RTL and the routed netlist (behavioural SRAM models, an estimate for silicon) | bench run mbist, sign-off gatesim, r13 |
+| eight scan chains within 5% | 1,386 to 1,387 flops, shift simulation through every chain passes on the routed netlist | r13, 1c180e1 |
+| no test or BIST cell between an SRAM's functional pins and their registers | none, on the routed netlist | r13, 1c180e1 |
+| static IR drop 3% per rail | 0.45% | r13, 1c180e1 |
+| DC electromigration within the technology limits | at most 0.48 of the limit derated to 125 C (a Metal1 rail), supply pads at most 12.2 of 70 mA (an own rating, see doc/plan.rst) | `make check-em`, r13 |
+| signals on Metal1 to Metal5, power on Metal5 and TopMetal | routed with no violation and no antenna fault | r13, 1c180e1 |
+| LVS, DRC (no waiver) | clean; the kit's extra DRC rules are not run | r13, 1c180e1 |
+| netlist equal to the RTL | proved on the placed (CI) and routed (sign-off) netlists | r13, 1c180e1 |
+| mutants 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) in control | r13, 1c180e1 |
+| coverage 90% of lines and branches | 99.2% of lines, 98.5% of branches | r13, 1c180e1 |
+| power at the workload (no bar) | 48.3 mW at the typical corner | r13, 1c180e1 |
 
 ## Closed and open
 
 | item | state |
 |---|---|
-| specification, interface, design review table | closed |
+| specification, interface with collision rules, design review table | closed |
 | reference model and its tests | closed |
-| full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22 |
-| top-level bench (twelve runs, 39 s), unit benches, mutants, coverage | closed |
+| full-size RTL, every unit and all eight SRAMs | closed, frozen at e7cae22, with one change since (M12 framing, commit 4897cdc) |
+| top-level bench (twelve runs in sign-off, 40.6 s in r13), unit benches, mutants, coverage | closed |
+| resets across every crossing, collisions at the ports and registers | closed (bench runs cross_bus, cross_ds3, cross_spi, collide) |
 | mapper reads past array ends (design review R3-1) | closed: never while the value is used, asserted in the four-state bench runs |
-| DS2 false frames send payload as traffic (design review R3-2) | closed for random payload: the M12 framer confirms on a second M-frame, `ds2_random` passes in CI; open for payload copying F: `ds2_mimic` fails |
-| constraints by mode, port budgets against the clock pins | closed |
-| flow through placement, outline from measured area, CI checks | closed |
-| clock trees, routing, GDS with seal ring and fill | closed |
-| full sign-off | open: PASS on the r04 layout (r07); the rebuilt layout misses hold by 2.8 ps on one endpoint (r08), see `signoff/pending` |
-| RTL freeze with the outline derived from it | closed (doc/plan.rst, Area and outline) |
-| `make signoff` from a clean checkout | run, 33 minutes, SIGNOFF FAIL on that hold miss and the record (r08) |
+| DS2 false frames on payload (design review R3-2) | closed for random payload (`ds2_random` in CI); open for payload copying F (`ds2_mimic` fails) |
+| constraints by mode, propagated clocks after the tree, RC per corner | closed (run r10) |
+| fanout trees for scan enable, test mode and resets | closed (run r09) |
+| clock trees, routing, routed hold repair stage, GDS with seal ring and fill | closed (runs r10, r13) |
+| DC electromigration check of our own | closed (`make check-em`) |
+| hand-off views, pad list, tester map | closed: `make views`, read back by the router and the timer (doc/integration.rst) |
+| full sign-off by `make signoff` from a clean checkout | closed: SIGNOFF PASS, run r13 (1c180e1) |
 
-The chip is not signed off: the layout that `make signoff` rebuilds from
-this checkout misses hold by 2.8 ps on one endpoint (run r08). The kit's
-extra DRC rules are left out of every run. The RTL is frozen at commit e7cae22: from then on an
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit message.
+Open, and known weaknesses:
+
+- DS2 framing on payload that copies the F bits (design review R3-2): run
+  `ds2_mimic` still fails, and stands in `signoff/pending`. 9 of 63 hunts went in frame on such payload for
+  up to 225 us and sent it on the bus, and the true frame took up to 15 ms.
+- Findings C-1 to C-5 of the collision review are described, not fixed. The
+  most serious, C-1, is that a full elastic store on a word boundary reads as
+  empty, so a channel counts at most one slip in a long bus reset.
+- The kit's extra DRC rules are not run (`[decks] extra_rules = false`).
+- The electromigration check rates the supply pads by their own metal
+  (70 mA), since the kit states no rating, and derates the LEF's limits to
+  125 C by our own factor of 0.5; both are assumptions stated in
+  doc/plan.rst.
+- The router's repair on extracted wires runs without its slew and load
+  step, which stopped with an internal error (tools/README.rst).
+- About 45 reset tree nets are flagged by the router as exposed to
+  crosstalk (run r09); no sign-off check covers noise.
+- Mutants that no test can kill are listed with their reasons in
+  doc/plan.rst, Verification. The top-level bench takes about 41 s in
+  sign-off, just over the 40 s that keeps mutants and gate simulation
+  quick.
+- The timing models in the views are estimates (exceptions on internal
+  pins are not carried), and every MBIST figure rests on behavioural SRAM
+  models.
+- The RTL was frozen at e7cae22; the M12 framer changed after it (commit
+  4897cdc) for the failing runs ds2_random and ds2_mimic.
 
 ## Building and testing
 
@@ -79,16 +105,28 @@ The test command, which CI runs, is
 
 It runs the model's tests, the unit benches, the bench runs of `design.json`
 and the DS2 framing run on random payload in the four-state simulator with
-the mapper's bound checker (`scripts/bench_sim.py`), the sign-off command on the
-sources (lock, design, bench, coverage, mutants), the bench on a register file
-that must fail run collide (`make check-collide-case`), the flow from synthesis
-through detailed placement with the floorplan check and early sign-off, the
-equivalence check of the placed netlist, and the project's own checks of
-that netlist: a scan shift simulation through every chain, a four-state
-simulation in which no control output or SRAM enable is unknown after
-reset, and the check that no test or BIST cell sits between an SRAM's
-functional pins and their registers. `make flow-ci` runs the flow part
-alone; results go to `build/`, which may be a link to a cache folder.
+the mapper's bound checker (`scripts/bench_sim.py`), the sign-off command on
+the sources (lock, design, bench, coverage, mutants), the checks of the pad
+table and of the bench on a register file that must fail run collide, the
+flow from synthesis through detailed placement with the floorplan check and
+early sign-off, the equivalence check of the placed netlist, and the
+project's own checks of that netlist: a scan shift simulation through every
+chain, a four-state simulation in which no control output or SRAM enable is
+unknown after reset, and the check that no test or BIST cell sits between
+an SRAM's functional pins and their registers. CI starts from an empty
+`build/` in a fresh checkout. From empty it took 12 min 9 s with
+`THREADS=4` beside a `make signoff` run (commit 704f595, 12 of 12 steps
+passed), and 9 min 23 s with `THREADS=6` on its own (commit 20cdf2e); the
+sign-off groups on the sources, mostly mutants, take 7 of those minutes.
+
+`make signoff` rebuilds the chip from a clean checkout to the merged GDS
+with seal ring and fill, builds the hand-off views, runs the sign-off
+command and then the project's own checks on the routed chip (scan shift,
+reset unknowns, SRAM paths, clock skew and electromigration).
+`make signoff SIGNOFF_ARGS=--record` also writes the figures to
+`runs/signoff.csv`. `make views` builds the views alone into `build/views/`
+(see doc/integration.rst, Views). `make layout` stops at the GDS and the
+picture.
 
 Runs outside the sign-off list are run by name, because they would take
 the sign-off bench past its time limit. CI runs `ds2_random`, and
@@ -100,4 +138,6 @@ the sign-off bench past its time limit. CI runs `ds2_random`, and
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, layout, simulation and equivalence tools named
 in [tools/README.rst](tools/README.rst), OpenROAD for pictures, Verilator,
-Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. A working
+checkout may link `build/` to a cache folder by hand; the link is never
+committed.
