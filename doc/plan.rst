@@ -694,6 +694,12 @@ Metal2 alone carried the current: 70 um x 2 mA/um x 0.5 = 70 mA.
 Results of r08
 --------------
 
+On the signed-off layout of run r13 the check passed again (``EM PASS``):
+the worst Metal1 rail carries 0.48 (VDD) and 0.39 (VSS) of the derated
+limit, every other layer and via stays under 0.09, and the busiest supply
+pad, ``u_pad_vss_w0``, carries 12.2 mA of its 70 mA. The detail below is
+that of r08.
+
 We ran ``make check-em`` on the routed layout of run r08 with sign-off's
 power output of that layout. It passed in about 11 s on 2 threads. The worst
 piece is a 0.44 um VDD rail from x 1354.9 to 1451.8 um at y 1561.1 um,
