@@ -22,6 +22,7 @@ r10    55d42ca       slack, clocks        +0.174    0        +0.084    0        
 r11    fda736f       make signoff FAIL    +0.059    0        +0.083    0         0      2.690       43,731
 r12    20cdf2e       make signoff FAIL    +0.089    0        +0.095    0         0      2.690       44,291
 r13    1c180e1       make signoff PASS    +0.089    0        +0.095    0         0      2.690       44,291
+r14    704f595       release PASS         +0.089    0        +0.095    0         0      2.690       44,291
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).

@@ -23,7 +23,9 @@ the runs in [runs/](runs/README.rst).
 `make signoff` from a clean checkout of commit 1c180e1 gave **SIGNOFF PASS**
 (run r13: 29 checks passed, the project's own checks on the routed chip
 passed). Release 1.0 is commit 704f595, tagged v1.0, which adds the
-hand-off views to `make signoff`; its release run is r14. The figures below
+hand-off views to `make signoff`. Its release run r14 (`make signoff` with
+the release bars, from an empty clone, 54 minutes) gave **SIGNOFF PASS**
+with 30 checks, the record among them, and the project's checks passed. The figures below
 come from r13 (layout identical to r12's, commit 20cdf2e) unless the row
 says otherwise. Timing is sign-off's, on its extraction of the routed chip
 with propagated clocks, at the slow corner (1.08 V, 125 C) for setup and the
