@@ -191,3 +191,4 @@ clean:
 	rm -rf $(B) $(V)
 include mk/signoff.mk
 include mk/views.mk
+include mk/frozen.mk
