@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
-.PHONY: die-picture pad-table pad-table-case check-pad-table
+.PHONY: die-picture pad-table pad-table-case check-pad-table hold-report
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -168,6 +168,16 @@ $(B)/reports/%.fanout.rpt: $(B)/%/haramosh.odb scripts/fanout_report.tcl $(SDC)
 	FANOUT_STAGE=$* FANOUT_REPORT=$@ $(call run_layout,scripts/fanout_report.tcl) > $(@D)/$*.fanout.log 2>&1 \
 	    || (tail -30 $(@D)/$*.fanout.log; false)
 fanout-report: $(B)/reports/dplace.fanout.rpt
+
+# HOLD BUFFERS
+# The hold buffers of a routed stage by path class, scene and stage of origin.
+
+$(B)/reports/%.hold.rpt: $(B)/%/haramosh.odb scripts/hold_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	HOLD_STAGE=$* HOLD_REPORT=$@ $(call run_layout,scripts/hold_report.tcl) > $(@D)/$*.hold.log 2>&1 \
+	    || (tail -30 $(@D)/$*.hold.log; false)
+
+hold-report: $(B)/reports/final.hold.rpt
 
 # CHECKS
 # The bad case must fail the floorplan check, or the check itself is broken.
