@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
-.PHONY: die-picture pad-table pad-table-case check-pad-table hold-report
+.PHONY: die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -169,15 +169,28 @@ $(B)/reports/%.fanout.rpt: $(B)/%/haramosh.odb scripts/fanout_report.tcl $(SDC)
 	    || (tail -30 $(@D)/$*.fanout.log; false)
 fanout-report: $(B)/reports/dplace.fanout.rpt
 
-# HOLD BUFFERS
-# The hold buffers of a routed stage by path class, scene and stage of origin.
+# HOLD BUFFERS AND CLOCK TREES
+# Measurements of a routed stage: the hold buffers by path class, scene and stage of origin, each clock tree
+# by part and corner, and the clock network's share of the power at the typical corner.
+POWER_ACTIVITY ?= 0.1
 
 $(B)/reports/%.hold.rpt: $(B)/%/haramosh.odb scripts/hold_report.tcl $(SDC)
 	@mkdir -p $(@D)
 	HOLD_STAGE=$* HOLD_REPORT=$@ $(call run_layout,scripts/hold_report.tcl) > $(@D)/$*.hold.log 2>&1 \
 	    || (tail -30 $(@D)/$*.hold.log; false)
 
+$(B)/reports/%.clock_tree.rpt: $(B)/%/haramosh.odb scripts/clock_tree_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	CLOCK_TREE_STAGE=$* CLOCK_TREE_REPORT=$@ $(call run_layout,scripts/clock_tree_report.tcl) > $(@D)/$*.clock_tree.log 2>&1 \
+	    || (tail -30 $(@D)/$*.clock_tree.log; false)
+
+$(B)/reports/%.clock_power.rpt: $(B)/%/haramosh.odb scripts/clock_power.tcl $(SDC)
+	@mkdir -p $(@D)
+	POWER_STAGE=$* POWER_REPORT=$@ POWER_ACTIVITY=$(POWER_ACTIVITY) $(call run_layout,scripts/clock_power.tcl) \
+	    > $(@D)/$*.clock_power.log 2>&1 || (tail -30 $(@D)/$*.clock_power.log; false)
+
 hold-report: $(B)/reports/final.hold.rpt
+clock-tree-report: $(B)/reports/final.clock_tree.rpt $(B)/reports/final.clock_power.rpt
 
 # CHECKS
 # The bad case must fail the floorplan check, or the check itself is broken.

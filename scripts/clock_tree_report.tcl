@@ -1,0 +1,221 @@
+source [file dirname [info script]]/../flow/config.tcl
+
+# LAYOUT
+set stage $::env(CLOCK_TREE_STAGE)
+set ::clock_tree_built 1
+load_scenes $stage
+set block [ord::get_db_block]
+set spef $flow_out/$stage/$design.spef
+if {[file exists $spef]} {
+    read_corner_spef $spef
+    set parasitics "extracted ($spef), scaled per corner"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+# Insertion and skew describe the tree, so the derates are taken off in every mode, as in the clock report.
+foreach mode $sdc_modes {
+    set_mode $mode
+    unset_timing_derate
+}
+
+# CLOCK SOURCES
+set_mode func
+set sources {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        dict set sources [get_name $clock] [get_name $port]
+    }
+}
+
+# CELL KINDS
+set cell_kind {}
+proc cell_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::cell_kind $master]} {
+        set kind sink
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        if {$cell ne ""} {
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                set kind repeater
+            } elseif {[regexp {gcp} $master]} {
+                set kind gate
+            } elseif {[regexp {mux} $master]} {
+                set kind mux
+            }
+        }
+        dict set ::cell_kind $master $kind
+    }
+    dict get $::cell_kind $master
+}
+
+proc output_of {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc unit_of {name} {
+    set unit [join [lrange [split [string map {\\ {}} $name] .] 0 end-1] .]
+    regsub -all {\[\d+\]} $unit {[*]} unit
+    return $unit
+}
+
+# WALK
+proc bump {part field} {
+    global parts
+    set count [expr {[dict exists $parts $part $field] ? [dict get $parts $part $field] : 0}]
+    dict set parts $part $field [expr {$count + 1}]
+}
+
+# Each sink is filed under its part of the tree: the ungated tree of its clock, or the group of clock gates
+# in front of it, named by their unit. In func the walk enters a clock mux at its functional input only, and
+# in shift at its test input, which clk drives.
+proc walk {net part level through} {
+    global parts
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set input [[$pin getMTerm] getName]
+        switch [cell_kind $inst] {
+            repeater {
+                bump $part buffers
+                walk [[output_of $inst] getNet] $part [expr {$level + 1}] $through
+            }
+            gate {
+                if {$input ne "CLK"} continue
+                set gated "gated [unit_of [$inst getName]]"
+                bump $gated gates
+                walk [[output_of $inst] getNet] $gated [expr {$level + 1}] $through
+            }
+            mux {
+                if {$input ne $through} continue
+                bump $part muxes
+                walk [[output_of $inst] getNet] $part [expr {$level + 1}] $through
+            }
+            default {
+                set sinks [expr {[dict exists $parts $part sinks] ? [dict get $parts $part sinks] : {}}]
+                dict set parts $part sinks [lappend sinks [list [$inst getName]/$input $level]]
+            }
+        }
+    }
+}
+
+proc root_net {port} {
+    set pad [$::block findInst u_pad_$port.u_io]
+    if {$pad eq "NULL"} {
+        error "no pad for the clock port $port"
+    }
+    [$pad findITerm p2c] getNet
+}
+
+set trees {}
+dict for {clock port} $sources {
+    set parts {}
+    walk [root_net $port] "tree" 0 A0
+    dict set trees func $clock $parts
+}
+set parts {}
+walk [root_net [dict get $sources clk]] "tree" 0 A1
+dict set trees shift clk $parts
+
+# ARRIVALS
+# The late arrival of the rising edge at each sink, less the time of the source edge that gives it, as in the
+# clock report. A sink behind an inverted clock so counts from the falling edge at the port.
+proc edge_time {clock edge} {
+    set waveform [[lindex [get_clocks $clock] 0] waveform]
+    sta::time_sta_ui [lindex $waveform [expr {$edge eq "v"}]]
+}
+
+proc arrival {scene pin} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 6 [get_pins $pin]
+    }
+    set found {}
+    foreach {line clock edge late} [regexp -all -inline -line {^\((\S+) ([v^])\) r \S+:(\S+) f} $text] {
+        if {$late ne "---"} {
+            lappend found [expr {$late - [edge_time $clock $edge]}]
+        }
+    }
+    if {![llength $found]} {
+        return {}
+    }
+    tcl::mathfunc::max {*}$found
+}
+
+set arrivals {}
+set view_scenes {func {slow fast} shift {shift_slow shift_fast}}
+set lines {}
+lappend lines "CLOCK TREE REPORT" \
+    "design $design" \
+    "database $flow_out/$stage/$design.odb" \
+    "parasitics $parasitics" \
+    "arrival late, rising edge at the sink, derates removed, ns" \
+    "levels count buffers, inverters, clock gates and muxes from the clock pad" ""
+
+set columns {view clock part gates sinks buffers levels_min levels_max}
+foreach corner {slow fast} {
+    lappend columns ${corner}_min ${corner}_max ${corner}_skew
+}
+lappend lines "TREES" [join $columns]
+set untimed 0
+dict for {view clocks} $trees {
+    set_mode $view
+    dict for {clock parts} $clocks {
+        set totals [dict create gates 0 sinks {} buffers 0]
+        set rows {}
+        dict for {part counts} $parts {
+            set sinks [expr {[dict exists $counts sinks] ? [dict get $counts sinks] : {}}]
+            set buffers [expr {[dict exists $counts buffers] ? [dict get $counts buffers] : 0}]
+            set gates [expr {[dict exists $counts gates] ? [dict get $counts gates] : 0}]
+            dict incr totals buffers $buffers
+            dict incr totals gates $gates
+            dict lappend totals sinks {*}$sinks
+            lappend rows [list $part $gates $sinks $buffers]
+        }
+        set rows [linsert $rows 0 [list all [dict get $totals gates] [dict get $totals sinks] [dict get $totals buffers]]]
+        foreach row $rows {
+            lassign $row part gates sinks buffers
+            if {![llength $sinks]} continue
+            set levels [lmap sink $sinks {lindex $sink 1}]
+            set line [list $view $clock [string map {" " _} $part] $gates [llength $sinks] $buffers \
+                [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+            foreach scene [dict get $view_scenes $view] {
+                if {$part eq "all"} {
+                    set delays {}
+                    foreach sink $sinks {
+                        set late [arrival $scene [lindex $sink 0]]
+                        if {$late eq ""} {
+                            incr untimed
+                        } else {
+                            lappend delays $late
+                            dict set arrivals $view $scene [lindex $sink 0] $late
+                        }
+                    }
+                } else {
+                    set delays [lmap sink $sinks {
+                        expr {[dict exists $arrivals $view $scene [lindex $sink 0]] ?
+                            [dict get $arrivals $view $scene [lindex $sink 0]] : [continue]}
+                    }]
+                }
+                if {[llength $delays]} {
+                    set first [tcl::mathfunc::min {*}$delays]
+                    set last [tcl::mathfunc::max {*}$delays]
+                    lappend line [format %.4f $first] [format %.4f $last] [format %.4f [expr {$last - $first}]]
+                } else {
+                    lappend line - - -
+                }
+            }
+            lappend lines [join $line]
+        }
+    }
+}
+lappend lines "" "sinks without a rising clock arrival $untimed" "" "END"
+
+set file [open $::env(CLOCK_TREE_REPORT) w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
