@@ -62,12 +62,13 @@ module es_ctrl
     return base;
   endfunction
 
-  function automatic logic [FILL_W-1:0] fill_of(input logic [WPTR_W-1:0] wptr_value,
-                                               input logic [RPTR_W-1:0] rptr_value);
-    logic [RPTR_W:0] diff;
-    diff = {1'b0, wptr_value, 4'b0000} - {1'b0, rptr_value};
-    if (diff[RPTR_W]) diff = diff + (RPTR_W + 1)'(ES_BITS);
-    return FILL_W'(diff);
+  function automatic logic [WPTR_W-1:0] word_behind(input logic [WPTR_W-1:0] word,
+                                                    input logic [FILL_W-5:0] distance,
+                                                    input logic              one_more);
+    logic [WPTR_W:0] diff;
+    diff = {1'b0, word} - (WPTR_W + 1)'(distance) - (WPTR_W + 1)'(one_more);
+    if (diff[WPTR_W]) diff = diff + (WPTR_W + 1)'(ES_DEPTH);
+    return WPTR_W'(diff);
   endfunction
 
   function automatic logic [WPTR_W-1:0] next_word(input logic [WPTR_W-1:0] word);
@@ -75,41 +76,40 @@ module es_ctrl
   endfunction
 
   // CHANNEL STATE
+  // Each channel keeps its fill rather than a read pointer, because a full
+  // store and an empty one have the same read pointer whenever the read
+  // position lies on a word boundary.
 
   logic [WPTR_W-1:0] wptr [CHANNELS];
-  logic [RPTR_W-1:0] rptr [CHANNELS];
+  logic [FILL_W-1:0] fill [CHANNELS];
   logic [CHANNELS-1:0] run;                     // 1 = RUN, 0 = REFILL
 
   // FETCH DECISION
 
   logic [WPTR_W-1:0] f_wptr;
-  logic [RPTR_W-1:0] f_rptr;
+  logic [FILL_W-1:0] f_fill;
   logic              f_run;
 
   always_comb begin
     f_wptr = '0;
-    f_rptr = '0;
+    f_fill = '0;
     f_run = 1'b0;
     for (int i = 0; i < CHANNELS; i++) begin
       if (fetch_chan == 4'(i)) begin
         f_wptr = wptr[i];
-        f_rptr = rptr[i];
+        f_fill = fill[i];
         f_run = run[i];
       end
     end
   end
 
-  logic [FILL_W-1:0] f_fill;
   logic              f_live;
   logic              f_under;
   logic              f_take;
-  logic [RPTR_W:0]   f_rptr_sum;
-  logic [RPTR_W-1:0] f_rptr_next;
   logic [FILL_W-1:0] f_fill_next;
   logic              f_run_next;
   logic              f_event;
 
-  assign f_fill = fill_of(f_wptr, f_rptr);
   assign f_live = fetch_valid & ~busy & f_run;
   assign f_under = f_live & (f_fill < FILL_W'(fetch_count));
   assign f_take = f_live & ~f_under & (fetch_count != 4'd0);
@@ -117,34 +117,28 @@ module es_ctrl
   assign f_run_next = f_run & ~f_under;
 
   always_comb begin
-    f_rptr_sum = {1'b0, f_rptr} + (RPTR_W + 1)'(fetch_count);
-    if (f_rptr_sum >= (RPTR_W + 1)'(ES_BITS)) f_rptr_sum = f_rptr_sum - (RPTR_W + 1)'(ES_BITS);
-  end
-
-  always_comb begin
     if (f_under) begin
-      f_rptr_next = {f_wptr, 4'b0000};
       f_fill_next = '0;
     end else if (f_take) begin
-      f_rptr_next = RPTR_W'(f_rptr_sum);
       f_fill_next = f_fill - FILL_W'(fetch_count);
     end else begin
-      f_rptr_next = f_rptr;
       f_fill_next = f_fill;
     end
   end
 
   // Read addresses
-  logic [WPTR_W-1:0] f_word;
+  // The read position lies fill bits behind the write pointer. Both words are
+  // taken from the write pointer in parallel to keep the address paths short.
+  logic              f_partial;                 // first word partly read
   logic [3:0]        f_offset;
   logic [7:0]        f_addr_first;
   logic [7:0]        f_addr_second;
   logic              f_second;
 
-  assign f_word = f_rptr[RPTR_W-1:4];
-  assign f_offset = f_rptr[3:0];
-  assign f_addr_first = word_base(fetch_chan) + 8'(f_word);
-  assign f_addr_second = word_base(fetch_chan) + 8'(next_word(f_word));
+  assign f_partial = f_fill[3:0] != 4'd0;
+  assign f_offset = 4'd0 - f_fill[3:0];
+  assign f_addr_first = word_base(fetch_chan) + 8'(word_behind(f_wptr, f_fill[FILL_W-1:4], f_partial));
+  assign f_addr_second = word_base(fetch_chan) + 8'(word_behind(f_wptr, f_fill[FILL_W-1:4], 1'b0));
   assign f_second = f_take & (({1'b0, f_offset} + {1'b0, fetch_count}) > 5'd16);
 
   // WRITE DECISION
@@ -152,7 +146,7 @@ module es_ctrl
   logic              w_accept;
   logic              w_same;
   logic [WPTR_W-1:0] w_wptr;
-  logic [RPTR_W-1:0] w_rptr_own;
+  logic [FILL_W-1:0] w_fill_own;
   logic              w_run_own;
 
   assign w_accept = wr_valid & wr_ready;
@@ -160,34 +154,30 @@ module es_ctrl
 
   always_comb begin
     w_wptr = '0;
-    w_rptr_own = '0;
+    w_fill_own = '0;
     w_run_own = 1'b0;
     for (int i = 0; i < CHANNELS; i++) begin
       if (wr_chan == 4'(i)) begin
         w_wptr = wptr[i];
-        w_rptr_own = rptr[i];
+        w_fill_own = fill[i];
         w_run_own = run[i];
       end
     end
   end
 
   // A fetch in the same cycle on the same channel is applied first.
-  logic [RPTR_W-1:0] w_rptr_before;
   logic              w_run_before;
   logic [FILL_W-1:0] w_fill_before;
   logic              w_over;
   logic [FILL_W-1:0] w_fill_next;
-  logic [RPTR_W-1:0] w_rptr_next;
   logic              w_run_next;
   logic              w_start;
   logic [7:0]        w_addr;
 
-  assign w_rptr_before = w_same ? f_rptr_next : w_rptr_own;
   assign w_run_before = w_same ? f_run_next : w_run_own;
-  assign w_fill_before = w_same ? f_fill_next : fill_of(w_wptr, w_rptr_own);
+  assign w_fill_before = w_same ? f_fill_next : w_fill_own;
   assign w_over = w_fill_before > FILL_W'(ES_BITS - 16);
   assign w_fill_next = w_over ? FILL_W'(16) : w_fill_before + FILL_W'(16);
-  assign w_rptr_next = w_over ? {w_wptr, 4'b0000} : w_rptr_before;
   assign w_start = ~w_over & ~w_run_before & (w_fill_next >= FILL_W'(ES_HALF));
   assign w_run_next = ~w_over & (w_run_before | w_start);
   assign w_addr = word_base(wr_chan) + 8'(w_wptr);
@@ -198,17 +188,17 @@ module es_ctrl
     if (!port_rst_n) begin
       for (int i = 0; i < CHANNELS; i++) begin
         wptr[i] <= '0;
-        rptr[i] <= '0;
+        fill[i] <= '0;
       end
       run <= '0;
     end else begin
       for (int i = 0; i < CHANNELS; i++) begin
         if (w_accept && wr_chan == 4'(i)) begin
           wptr[i] <= next_word(w_wptr);
-          rptr[i] <= w_rptr_next;
+          fill[i] <= w_fill_next;
           run[i] <= w_run_next;
         end else if (f_live && fetch_chan == 4'(i)) begin
-          rptr[i] <= f_rptr_next;
+          fill[i] <= f_fill_next;
           run[i] <= f_run_next;
         end
       end
