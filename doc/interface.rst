@@ -507,18 +507,15 @@ A slip is recorded, and counted, in two cases:
   unread bits are dropped, the new word is kept and the channel refills from
   16 bits.
 
-A full store, 192 bits, reads as empty when the read position of the channel
-lies on a word boundary, as it does right after an overflow. A word that
-arrives at 176 bits then fills the store without a slip, and the next word is
-taken as the first of an empty store. The 176 bits before it are lost,
-nothing is counted and the channel runs on from 16 bits. A read in between
-finds the store empty and underflows.
+A full store and an empty one are told apart at every read position. A word
+that arrives at 176 bits fills the store to 192 bits without a slip, a read
+then returns the oldest bits, and the next word overflows.
 
 Two slips of one channel are at least 90 us apart, the time of a refill.
 While the bus is held in reset nothing is read, so a bus reset longer than
-about 70 us makes the running channels overflow. Each slips once at most,
-because after the first overflow its read position lies on a word boundary,
-and a channel whose read position lay on one from the start does not slip.
+about 70 us makes the running channels overflow. Each of them then refills
+from 16 bits and overflows again every 192 bits (about 124 us) until the
+reset ends, and every overflow counts one slip.
 
 
 SPI port
@@ -718,8 +715,8 @@ Resets
      - the outputs go idle as the reset arrives, between ``add_aclk``
        edges, and stay idle until the first marker after the release.
        STATUS aligned is 0. The stores keep filling, so a reset longer than
-       about 70 us makes running channels slip, once at most (see Elastic
-       stores).
+       about 70 us makes running channels slip, and again every 124 us
+       (see Elastic stores).
    * - ``spi_csn`` high
      - the SPI bit counter, shift register and MISO register
      - 100 ns
@@ -822,11 +819,10 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
    * - full store
      - a word written into the last free word while the read position of
        the channel lies on a word boundary
-     - the store then reads as empty, so the next word is not seen as an
-       overflow, see Elastic stores. Two overflows of one channel in one
-       bus reset count as one slip at most.
+     - the store holds 192 bits, and the next word is an overflow that
+       counts one slip, see Elastic stores
      - run collide: 200 bits into each store of ports 1 and 2 after its
-       first overflow in a bus reset, no slip counted
+       first overflow in a bus reset, one more slip counted
    * - slips of one store
      - several channels slip before the counter takes them
      - the lowest store channel goes first. Stores are served round robin.
