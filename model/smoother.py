@@ -12,7 +12,7 @@ from model import (
 SD_MODULUS = 1 << SD_BITS
 CENTRE = ES_HALF << AVG_SHIFT
 WORDS = 256
-MAX_FILL = ES_BITS - 1
+MAX_FILL = ES_BITS
 
 
 @dataclass(frozen=True)

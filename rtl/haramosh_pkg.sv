@@ -7,7 +7,6 @@ package haramosh_pkg;
   localparam int ES_HALF  = ES_BITS / 2;        // refill target and centre
   localparam int FILL_W   = 9;
   localparam int WPTR_W   = 5;
-  localparam int RPTR_W   = 9;
 
   // PIPELINES
   localparam int FETCH_LAT = 5;                 // fetch request to fetch_bits

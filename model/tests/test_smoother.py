@@ -135,7 +135,7 @@ def test_generator_respects_stores():
         for store, event in enumerate(line.lanes):
             if event is not None:
                 assert store_of(event[2]) == store
-                assert 0 <= event[3] < ES_BITS
+                assert 0 <= event[3] <= ES_BITS
         if line.decision is not None:
             assert line.barrier & 1
             assert line.hold == 0
