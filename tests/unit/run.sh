@@ -12,7 +12,7 @@ rtl=$root/rtl
 unit=$root/tests/unit
 
 command -v verilator >/dev/null || { echo "unit: verilator not found" >&2; exit 1; }
-for file in "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$cells/sg13g2_stdcell.v"; do
+for file in "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$cells/sg13g2_stdcell.v"; do
   [ -f "$file" ] || { echo "unit: missing $file" >&2; exit 1; }
 done
 
@@ -50,8 +50,8 @@ compile() {
   shift
   verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL \
     -Wno-fatal -Wno-SPECIFYIGN -j 2 --threads 1 \
-    --top-module "$top" -Mdir "$build/$top" "$@" >"$build/$top.build.log" 2>&1 \
-    || { tail -30 "$build/$top.build.log" >&2; exit 1; }
+    --top-module "$top" -Mdir "${mdir:-$build/$top}" "$@" >"${mdir:-$build/$top}.build.log" 2>&1 \
+    || { tail -30 "${mdir:-$build/$top}.build.log" >&2; exit 1; }
 }
 
 # MODEL TESTS
@@ -97,6 +97,27 @@ for read in column b3_value just_latched fetch_bits bip_acc b3_acc; do
   message="mapper_bounds: ${read/column/COLUMN_TABLE} read at"
   must_fire "$build/mapper_bounds_$read.log" "$message" "$build/mapper_bounds_tb/Vmapper_bounds_tb" +bad="$read"
 done
+passed=$((passed + 1))
+
+# STORE BENCH
+# Every start position of three channels, filled to full and drained to empty.
+# The bad case moves the overflow threshold one word down.
+store_models=("$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+compile es_ctrl_tb \
+  "$rtl/haramosh_pkg.sv" "$rtl/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+
+"$build/es_ctrl_tb/Ves_ctrl_tb" 2>&1 | tee "$build/es_ctrl.log"
+grep -q "es_ctrl_tb PASSED" "$build/es_ctrl.log"
+
+mkdir -p "$build/es_ctrl_early"
+sed -f "$unit/es_ctrl_early_overflow.sed" "$rtl/es_ctrl.sv" >"$build/es_ctrl_early/es_ctrl.sv"
+if cmp -s "$rtl/es_ctrl.sv" "$build/es_ctrl_early/es_ctrl.sv"; then
+  echo "unit: es_ctrl_early_overflow.sed no longer changes rtl/es_ctrl.sv" >&2
+  exit 1
+fi
+mdir=$build/es_ctrl_early/obj compile es_ctrl_tb \
+  "$rtl/haramosh_pkg.sv" "$build/es_ctrl_early/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+must_fail "$build/es_ctrl_early.log" "$build/es_ctrl_early/obj/Ves_ctrl_tb"
 passed=$((passed + 1))
 
 echo "unit: $passed passed, 0 failed"

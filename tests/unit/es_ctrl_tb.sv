@@ -1,0 +1,389 @@
+module es_ctrl_tb;
+
+  import haramosh_pkg::*;
+
+  localparam int PERIOD   = 10;
+  localparam int STORE    = 3;
+  localparam int CHANNELS = 14;
+  localparam int SETTLE   = 6;                  // cycles for an event and a slip to show
+  localparam int WAIT_LIMIT = 100;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  // DUT SIGNALS
+  logic              wr_valid = 1'b0;
+  logic              wr_ready;
+  logic [3:0]        wr_chan = '0;
+  logic [15:0]       wr_data = '0;
+  logic              fetch_valid = 1'b0;
+  logic [3:0]        fetch_chan = '0;
+  logic [3:0]        fetch_count = '0;
+  logic [7:0]        fetch_bits;
+  logic              ev_valid;
+  logic [1:0]        ev_type;
+  logic              ev_active;
+  logic [6:0]        ev_chan;
+  logic [FILL_W-1:0] ev_fill;
+  logic              slip_valid;
+  logic [6:0]        slip_chan;
+  logic              busy;
+  logic              a_men;
+  logic              a_wen;
+  logic [7:0]        a_addr;
+  logic [15:0]       a_din;
+  logic              b_men;
+  logic              b_ren;
+  logic [7:0]        b_addr;
+  logic [15:0]       b_dout;
+  logic [15:0]       a_dout;
+
+  es_ctrl #(.STORE(STORE)) dut (
+    .clk,
+    .port_rst_n  (rst_n),
+    .bus_rst_n   (rst_n),
+    .wr_valid,
+    .wr_ready,
+    .wr_chan,
+    .wr_data,
+    .fetch_valid,
+    .fetch_chan,
+    .fetch_count,
+    .fetch_bits,
+    .ev_valid,
+    .ev_type,
+    .ev_active,
+    .ev_chan,
+    .ev_fill,
+    .ev_room     (1'b1),
+    .slip_valid,
+    .slip_chan,
+    .slip_ready  (1'b1),
+    .busy,
+    .a_men,
+    .a_wen,
+    .a_addr,
+    .a_din,
+    .b_men,
+    .b_ren,
+    .b_addr,
+    .b_dout
+  );
+
+  sram_es u_mem (
+    .clk,
+    .rst_n,
+    .bist_en     (1'b0),
+    .a_men,
+    .a_wen,
+    .a_addr,
+    .a_din,
+    .b_men,
+    .b_ren,
+    .b_addr,
+    .b_dout,
+    .a_bist_men  (1'b0),
+    .a_bist_wen  (1'b0),
+    .a_bist_ren  (1'b0),
+    .a_bist_addr (8'd0),
+    .a_bist_din  (16'd0),
+    .b_bist_men  (1'b0),
+    .b_bist_wen  (1'b0),
+    .b_bist_ren  (1'b0),
+    .b_bist_addr (8'd0),
+    .b_bist_din  (16'd0),
+    .a_dout
+  );
+
+  // RESULT
+  int    errors = 0;
+  string first_error;                           // of the running case
+
+  task automatic check(logic condition, string text);
+    if (!condition) begin
+      errors++;
+      if (first_error == "")
+        first_error = text;
+      if (errors <= 10)
+        $display("ERROR %0t: %s", $time, text);
+    end
+  endtask
+
+  // EVENT AND SLIP MONITOR
+  // Both are registered outputs, so they are sampled at the falling edge.
+  typedef struct packed {
+    logic [1:0]        kind;
+    logic              active;
+    logic [6:0]        chan;
+    logic [FILL_W-1:0] fill;
+  } event_t;
+
+  event_t events [$];
+  int     slips [$];
+
+  always @(negedge clk) begin
+    if (rst_n && ev_valid)
+      events.push_back('{ev_type, ev_active, ev_chan, ev_fill});
+    if (rst_n && slip_valid)
+      slips.push_back(int'(slip_chan));
+  end
+
+  function automatic logic [6:0] channel_of(int sc);
+    return 7'((STORE / 2) * 28 + (sc / 2) * 4 + (STORE % 2) * 2 + sc % 2);
+  endfunction
+
+  function automatic string kind_name(logic [1:0] kind);
+    case (kind)
+      EV_WRITE: return "write";
+      EV_READ:  return "read";
+      EV_CLEAR: return "clear";
+      default:  return "unknown";
+    endcase
+  endfunction
+
+  // STORE MODEL
+  // Unread bits from the top down, the first bit of a word being bit 15.
+  logic [255:0] model_bits [CHANNELS];
+  int       model_fill [CHANNELS];
+  bit       model_run [CHANNELS];
+  int       model_word [CHANNELS];           // word the next write goes to
+  int       model_read [CHANNELS];           // read position in bits
+  int       model_slips [CHANNELS];
+  string    step;
+
+  function automatic int fill_of(int sc);
+    return model_fill[sc];
+  endfunction
+
+  // Compares the events and slips of one access with the model's.
+  task automatic expect_outcome(int sc, bit has_event, logic [1:0] kind, bit active, int fill, bit slip);
+    event_t got;
+
+    repeat (SETTLE) @(negedge clk);
+    if (has_event) begin
+      check(events.size() == 1, $sformatf("%s: %0d events, one %s event expected", step, events.size(), kind_name(kind)));
+      if (events.size() > 0) begin
+        got = events.pop_front();
+        check(got.kind == kind && got.active == active && got.chan == channel_of(sc) && int'(got.fill) == fill,
+              $sformatf("%s: %s event, active %b, channel %0d, fill %0d; expected %s, %b, %0d, %0d", step,
+                        kind_name(got.kind), got.active, got.chan, got.fill, kind_name(kind), active,
+                        channel_of(sc), fill));
+      end
+    end else begin
+      check(events.size() == 0, $sformatf("%s: %0d events, none expected", step, events.size()));
+    end
+    check(slips.size() == int'(slip), $sformatf("%s: %0d slips, %0d expected", step, slips.size(), slip));
+    foreach (slips[i])
+      check(slips[i] == int'(channel_of(sc)), $sformatf("%s: slip of channel %0d", step, slips[i]));
+    events.delete();
+    slips.delete();
+  endtask
+
+  // ACCESSES
+  task automatic write_word(int sc, logic [15:0] data);
+    int waited = 0;
+    bit over;
+    bit start;
+
+    @(negedge clk);
+    while (!wr_ready && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(wr_ready, $sformatf("%s: wr_ready low for %0d cycles", step, WAIT_LIMIT));
+    wr_valid = 1'b1;
+    wr_chan = 4'(sc);
+    wr_data = data;
+    @(negedge clk);
+    wr_valid = 1'b0;
+
+    over = fill_of(sc) > ES_BITS - 16;
+    if (over) begin
+      model_fill[sc] = 0;
+      model_run[sc] = 1'b0;
+      model_slips[sc]++;
+      model_read[sc] = 16 * model_word[sc];
+    end
+    model_word[sc] = (model_word[sc] + 1) % ES_DEPTH;
+    model_bits[sc][255 - model_fill[sc] -: 16] = data;
+    model_fill[sc] += 16;
+    start = !model_run[sc] && fill_of(sc) >= ES_HALF;
+    if (start)
+      model_run[sc] = 1'b1;
+    expect_outcome(sc, 1'b1, (over || start) ? EV_CLEAR : EV_WRITE, model_run[sc], fill_of(sc), over);
+  endtask
+
+  task automatic fetch(int sc, int count);
+    logic [7:0] want;
+    bit         under;
+
+    @(negedge clk);
+    check(!busy, $sformatf("%s: store busy", step));
+    fetch_valid = 1'b1;
+    fetch_chan = 4'(sc);
+    fetch_count = 4'(count);
+    @(negedge clk);
+    fetch_valid = 1'b0;
+
+    want = '1;
+    under = model_run[sc] && count > fill_of(sc);
+    if (under) begin
+      model_fill[sc] = 0;
+      model_run[sc] = 1'b0;
+      model_slips[sc]++;
+      model_read[sc] = 16 * model_word[sc];
+    end else if (model_run[sc]) begin
+      for (int i = 0; i < count; i++)
+        want[7 - i] = model_bits[sc][255 - i];
+      model_bits[sc] = model_bits[sc] << count;
+      model_fill[sc] -= count;
+      model_read[sc] = (model_read[sc] + count) % ES_BITS;
+    end
+    repeat (FETCH_LAT - 1) @(negedge clk);
+    check(fetch_bits === want, $sformatf("%s: fetch of %0d bits gave %08b, expected %08b", step, count, fetch_bits,
+                                         want));
+    expect_outcome(sc, model_run[sc] || under, under ? EV_CLEAR : EV_READ, model_run[sc], fill_of(sc), under);
+  endtask
+
+  // Counts that cross word boundaries in every way
+  int counts [11] = '{8, 3, 8, 5, 8, 1, 7, 8, 2, 6, 4};
+  int next_count = 0;
+  int next_word = 'h1357;
+
+  function automatic logic [15:0] new_word();
+    next_word = (next_word * 75 + 74) % 65537;
+    return 16'(next_word);
+  endfunction
+
+  task automatic drain(int sc, int bits);
+    int count;
+    while (bits > 0) begin
+      count = counts[next_count % 11] < bits ? counts[next_count % 11] : bits;
+      next_count++;
+      fetch(sc, count);
+      bits -= count;
+    end
+  endtask
+
+  // Empty and running, with the read position at the start of word k
+  task automatic empty_at(int sc, int k);
+    int word;
+
+    while (!model_run[sc])
+      write_word(sc, new_word());
+    drain(sc, fill_of(sc));
+    word = 0;
+    while (model_read[sc] != 16 * k && word < ES_DEPTH) begin
+      write_word(sc, new_word());
+      drain(sc, 16);
+      word++;
+    end
+  endtask
+
+  // RESET
+  // The clear sweep gives one clear event for each store channel.
+  task automatic reset_store();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    for (int sc = 0; sc < CHANNELS; sc++) begin
+      model_fill[sc] = 0;
+      model_run[sc] = 1'b0;
+      model_word[sc] = 0;
+      model_read[sc] = 0;
+      model_slips[sc] = 0;
+    end
+    wait (!busy);
+    repeat (SETTLE) @(negedge clk);
+    check(events.size() == CHANNELS, $sformatf("reset: %0d clear events", events.size()));
+    foreach (events[i])
+      check(events[i].kind == EV_CLEAR && events[i].chan == channel_of(i) && events[i].fill == 0 && !events[i].active,
+            $sformatf("reset: event %0d is %s for channel %0d", i, kind_name(events[i].kind), events[i].chan));
+    check(slips.size() == 0, "reset: slips");
+    events.delete();
+    slips.delete();
+  endtask
+
+  // CASES
+  // From an empty store at read position 16 k, 12 words fill it to 192 bits
+  // without a slip. Then either 192 bits drain it without a slip and one
+  // more bit underflows, or a 13th word overflows.
+  task automatic fill_from(int sc, int k, string what);
+    reset_store();
+    step = $sformatf("channel %0d from bit %0d, %s, setup", sc, 16 * k, what);
+    empty_at(sc, k);
+    check(model_read[sc] == 16 * k && fill_of(sc) == 0 && model_run[sc],
+          $sformatf("%s: not empty at bit %0d", step, 16 * k));
+    for (int w = 1; w <= ES_DEPTH; w++) begin
+      step = $sformatf("channel %0d from bit %0d, %s, word %0d", sc, 16 * k, what, w);
+      write_word(sc, new_word());
+    end
+    check(model_slips[sc] == 0 && fill_of(sc) == ES_BITS, $sformatf("%s: model not full", step));
+  endtask
+
+  task automatic drain_case(int sc, int k);
+    fill_from(sc, k, "drain");
+    step = $sformatf("channel %0d from bit %0d, drain", sc, 16 * k);
+    drain(sc, ES_BITS);
+    check(model_slips[sc] == 0 && fill_of(sc) == 0, $sformatf("%s: model not empty", step));
+    step = $sformatf("channel %0d from bit %0d, read past empty", sc, 16 * k);
+    fetch(sc, 1 + k % 8);
+    check(model_slips[sc] == 1, $sformatf("%s: model counted no underflow", step));
+  endtask
+
+  // The kept word is read first once the channel runs again.
+  task automatic overflow_case(int sc, int k);
+    fill_from(sc, k, "overflow");
+    step = $sformatf("channel %0d from bit %0d, overflowing word", sc, 16 * k);
+    write_word(sc, new_word());
+    check(model_slips[sc] == 1 && fill_of(sc) == 16, $sformatf("%s: model counted no overflow", step));
+    step = $sformatf("channel %0d from bit %0d, after the overflow", sc, 16 * k);
+    empty_at(sc, (k + 6) % ES_DEPTH);
+  endtask
+
+  // MAIN
+  int channels [3] = '{0, 6, CHANNELS - 1};
+
+  initial begin
+    #(PERIOD * 400000);
+    $fatal(1, "es_ctrl_tb FAILED, still running after 400000 cycles");
+  end
+
+  initial begin
+    int failed = 0;
+
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+    reset_store();
+
+    // A refilling channel reads all ones and keeps its bits
+    step = "refill";
+    write_word(1, 16'h0000);
+    fetch(1, 8);
+
+    foreach (channels[n])
+      for (int k = 0; k < ES_DEPTH; k++)
+        for (int overflow = 0; overflow < 2; overflow++) begin
+          first_error = "";
+          if (overflow)
+            overflow_case(channels[n], k);
+          else
+            drain_case(channels[n], k);
+          if (first_error != "") begin
+            failed++;
+            $display("es_ctrl_tb: case failed, first error: %s", first_error);
+          end
+        end
+
+    if (errors != 0)
+      $fatal(1, "es_ctrl_tb FAILED with %0d errors, %0d of %0d cases", errors, failed, 6 * ES_DEPTH);
+    $display("es_ctrl_tb PASSED, %0d cases on channels %0d, %0d and %0d", 6 * ES_DEPTH, channels[0], channels[1],
+             channels[2]);
+    $finish;
+  end
+
+endmodule
