@@ -110,9 +110,9 @@ compile es_ctrl_tb \
 grep -q "es_ctrl_tb PASSED" "$build/es_ctrl.log"
 
 mkdir -p "$build/es_ctrl_early"
-sed -f "$unit/es_ctrl_early_overflow.sed" "$rtl/es_ctrl.sv" >"$build/es_ctrl_early/es_ctrl.sv"
+sed -f "$root/tests/cases/es_ctrl_early_overflow/early_overflow.sed" "$rtl/es_ctrl.sv" >"$build/es_ctrl_early/es_ctrl.sv"
 if cmp -s "$rtl/es_ctrl.sv" "$build/es_ctrl_early/es_ctrl.sv"; then
-  echo "unit: es_ctrl_early_overflow.sed no longer changes rtl/es_ctrl.sv" >&2
+  echo "unit: tests/cases/es_ctrl_early_overflow/early_overflow.sed no longer changes rtl/es_ctrl.sv" >&2
   exit 1
 fi
 mdir=$build/es_ctrl_early/obj compile es_ctrl_tb \
