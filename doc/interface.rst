@@ -240,78 +240,172 @@ A DS3 port is in frame within 2 ms of the start of a clean signal.
 M12 framing
 -----------
 
-Each DS2 demultiplexer frames on its own stream in the same way, and
-confirms the frame on a second M-frame before it passes payload:
+Each DS2 demultiplexer frames on its own stream. An F ring looks for positions
+that carry the F pattern, and a candidate check qualifies one of them at a time
+on its M and C bits while the ring sweeps on. Only the candidate check puts the
+DS2 in frame.
 
-* Hunt. F0 and F1 give an F candidate every 147 bits at a candidate
-  position. The first candidate fixes the phase, and each later candidate
-  must be the complement of the one before it. Eight alternating candidates
-  in a row, that is one M-frame, find F, and the value of the last one tells
-  F0 from F1. Sixteen adjacent positions are tested together, and when all
-  have failed the next sixteen are tested, starting at once. When several
-  positions pass, the first in bit order is taken. The C bits and the
-  payload are not looked at.
-* M search. The M bits (block 1 of each subframe, 98 bits before F0) of the
-  following subframes are watched. When the last three read 0 1 1, the last
+* F ring. F0 and F1 give an F candidate every 147 bits at a candidate
+  position. Sixteen adjacent positions are tested together. The first
+  candidate of a position fixes its phase, and each later candidate must be
+  the complement of the one before it. A position that has alternated for
+  eight candidates in a row (one M-frame) is taken at its next candidate of
+  value 1, which then counts as F1, as soon as the candidate check is free.
+  Until then it waits in the ring and is still tested. When every position of
+  the window has failed or been taken, the next sixteen positions are tested,
+  starting at once. The ring keeps sweeping while a candidate is checked and
+  stops once the DS2 is in frame.
+* M search. The candidate check counts the frame from the taken F1 and watches
+  the M bits, 49 bits after each F1. When the last three read 0 1 1, the last
   was M3. The true M bits show 0 1 1 within the first six M bits, so the
-  hunt restarts from the next bit when six have passed without it.
-* Confirmation. M1 M2 M3 of the next M-frame must read 0 1 1 again, or the
-  hunt restarts from the next bit. When they do, the DS2 is in frame, and
-  the rest of subframe 3 of that M-frame is the first payload passed. A
-  single F-bit error before this point also restarts the hunt.
+  candidate is dropped when six have passed without it.
+* Confirmation. M1 M2 M3 of each following M-frame must read 0 1 1, or the
+  candidate is dropped. The DS2 goes in frame at the first confirmed M-frame
+  when C1, C2 and C3 of every subframe since the take were equal, and at the
+  fifth otherwise. The rest of subframe 3 of that M-frame is the first payload
+  passed.
+* Drops. A single F-bit error drops the candidate. A candidate with unequal C
+  bits in a subframe gives way to the next position that the ring takes while
+  its M3 is not yet located. The ring is not restarted by a drop.
 * Out of frame. Once in frame, two F-bit errors among the last four F bits,
   or M1 M2 M3 wrong in two consecutive M-frames, send the demultiplexer back
-  to the hunt from the next bit. A true frame without bit errors never
-  fails either test.
+  to the hunt from the next bit. A true frame without bit errors never fails
+  either test.
 
-No payload bits are passed from the hunt until confirmation, and STATUS and
-ALARM show the confirmed state only. Confirmation adds one M-frame (about
-186 us) to the time from F to data.
+No payload bits are passed before the DS2 is in frame, and STATUS and ALARM
+show the in-frame state only.
 
 A DS2 sees data only while its DS3 is in frame. While the DS3 is out of
 frame it keeps its state, its status bit included, and carries on from there
 when the DS3 is back.
 
-The F test passes on payload with some chance. Random payload almost always
-breaks such a false F at one of its next F bits, before confirmation, and
-its M bits must also read 0 1 1 twice. Payload in which one DS1 bit in 36
-alternates like F is harder: the bit sits still in the M12 frame between
-stuff bits of its DS1, so each DS2 shows four F-like positions beside the
-true one, and the hunt takes them in bit order. Only their M bits tell them
-apart, and random M bits pass the M search and the confirmation in about one
-visit in 16. Such a false frame passes its payload to the DS1 stores until
-its M bits fail in two M-frames or a stuff bit moves it.
+The C bits are not part of the framing pattern. We use them because payload
+that copies F at one position does not copy them as well. The C bits of a true
+subframe are equal, while those of a false position are three payload bits of
+one DS1. The slower confirmation lets a line with C-bit errors frame all the
+same.
 
-We measured the hunt in the four-state simulator, with every M12 stream
-restarted one bit after an F bit:
+False frames
+~~~~~~~~~~~~
+
+Payload in which one DS1 bit in 36 alternates like F passes the ring. The bit
+sits still in the M12 frame between stuff bits of its DS1, so each DS2 shows
+four F-like positions besides the true one. Only the candidate check tells
+them apart. We take its M and C bits as random and derive the chance that
+such a candidate goes in frame:
+
+* The M search passes with probability 31/64. The first 0 1 1 ends at M bit
+  n = 3, 4, 5 or 6 with probability 1/8, 1/8, 1/8 and 7/64.
+* Each confirmation passes with probability 1/8.
+* The three C bits of a subframe are equal by chance with probability 1/4. At
+  the first confirmation the C bits of n + 3 subframes have been checked.
+
+Going in frame at the first confirmation with equal C bits then has
+probability Σ P(n) · 8⁻¹ · 4⁻⁽ⁿ⁺³⁾ = 5.1·10⁻⁶, and at the fifth confirmation
+31/64 · 8⁻⁵ = 1.5·10⁻⁵. A taken candidate on such payload thus goes in frame
+with probability 2.0·10⁻⁵. The figure ignores that
+a stuff bit of the DS1 moves the F-like bit by four bits, at about every third
+M-frame, while acceptance needs at least two M-frames after the take. A
+position of random payload passes the ring with probability 2⁻⁷ (about once in
+a sweep of the 146 payload positions) and then also needs sixteen more F bits
+right, which leaves it far below this figure.
+
+Reframe time
+~~~~~~~~~~~~
+
+The time to the true frame is made up of three parts:
+
+* the sweep of the ring up to the window that holds F,
+* seven or eight candidate periods in that window up to the F1 that is taken
+  (1,029 to 1,176 bits, 163 to 186 us), and
+* the candidate check. From the take, the first M bit comes 49 bits on, M3 is
+  located at the third to sixth M bit, and the confirmation comes four
+  subframes later. That is 1,813 to 2,695 bits, or 287 to 427 us and 357 us on
+  average.
+
+A window of random payload ends when its last position fails, after about six
+candidate periods. The longest hunt is that of a stream which starts one bit
+after F, because the ring then tests all 146 payload positions first. A
+position that copies F holds its window for the full eight candidates and
+then occupies the candidate check for about 140 us, which the sweep
+overlaps. The bit-level model of the hunt (``model/m12_framer.py``) gives for
+streams started one bit after F, as in the bench:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
+
+   * - payload, 10,000 model hunts each
+     - mean
+     - 99.9 %
+     - longest
+   * - random
+     - 1.65 ms
+     - 2.01 ms
+     - 2.15 ms
+   * - one DS1 bit in 36 copies F
+     - 1.86 ms
+     - 2.31 ms
+     - 2.50 ms
+
+No model hunt went in frame on a false position, in 18,458 takes on random
+payload and 45,892 on payload that copies F. A DS2 is in its true frame within
+3 ms of the start of a clean DS2 stream with either payload.
+
+With one C bit wrong in every subframe, every candidate takes the slow
+confirmation, four M-frames longer. In 1,000 model hunts on random payload the
+true frame then came after 2.48 ms on average and 4.85 ms at the longest. The
+bench does not hunt under C-bit errors, so this case is not simulated.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+We ran the bench runs ds2_random and ds2_mimic at 20 rounds in the four-state
+simulator, on the previous rule (commit f72e083) and on this one (commit
+ae1d8b7). Every M12 stream restarts one bit after an F bit, and the watch
+lasts 4 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
 
    * - figure
-     - ds2_random, 20 rounds
-     - ds2_mimic, 3 rounds, 20 ms watch
+     - ds2_random, f72e083
+     - ds2_mimic, f72e083
+     - ds2_random, ae1d8b7
+     - ds2_mimic, ae1d8b7
    * - hunts
      - 420
-     - 63
-   * - hunts in frame on payload
+     - 420
+     - 420
+     - 420
+   * - false frames, in hunts
      - 0
-     - 9
-   * - such false frames held, mean and longest
+     - 37 in 34
+     - 0
+     - 0
+   * - false frames held, mean and longest
      - none
-     - 124 us, 225 us
-   * - hunts with payload on the bus as DS1 data
+     - 121 us, 319 us
+     - none
+     - none
+   * - hunts with payload on the bus, windows
      - 0
-     - 9
+     - 32, 844
+     - 0
+     - 0
+   * - DS2s not in their true frame at the end of the watch
+     - 0
+     - 188
+     - 0
+     - 0
    * - true frame after the stream start, mean and longest
-     - 1.73 ms, 2.53 ms
-     - 4.36 ms, 15.2 ms
+     - 1.74 ms, 2.34 ms
+     - 2.35 ms, 3.90 ms
+     - 1.66 ms, 2.04 ms
+     - 1.87 ms, 2.29 ms
 
-A DS2 with random payload is in its true frame within 3 ms of the start of
-a clean DS2 stream. Payload that copies the F pattern can still delay the
-true frame by many milliseconds and put some payload on the bus, which is
-open as finding R3-2 of *Haramosh-VTM design review*.
+The measured times agree with the model within 20 us in the mean.
 
 Out of frame
 ------------
