@@ -265,6 +265,12 @@ set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 # Every mode is timed at the slow and the fast corner in one session. The corners' own scenes, slow and fast,
 # belong to the first mode (func), and the other modes get a scene for each corner.
 proc load_scenes {stage} {
+    read_scene_libraries
+    read_db $::flow_out/$stage/$::design.odb
+    constrain_scenes
+}
+
+proc read_scene_libraries {} {
     define_corners slow fast
     foreach lib $::slow_libs {
         read_liberty -corner slow $lib
@@ -272,8 +278,9 @@ proc load_scenes {stage} {
     foreach lib $::fast_libs {
         read_liberty -corner fast $lib
     }
-    read_db $::flow_out/$stage/$::design.odb
+}
 
+proc constrain_scenes {} {
     # The scenes must exist before the constraints are read, since the port budgets are taken in every scene.
     set_mode func
     foreach mode {shift mbist} {
@@ -321,6 +328,34 @@ proc set_corner_rc {} {
         if {$layers < 5} {
             error "$::rc_script gives $layers routing layers, 5 expected"
         }
+    }
+}
+
+# VIA RESISTANCE
+# The database keeps the platform's estimate of 2 ohm a cut, and the extraction rules hold no via resistance, so
+# each cut takes the technology LEF's value again before an extraction, as at sign-off.
+proc set_cut_resistance {} {
+    set file [open $::tech_lef]
+    set lines [split [read $file] \n]
+    close $file
+    set layer ""
+    set cuts 0
+    foreach line $lines {
+        regsub {#.*} $line {} line
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr cuts
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    if {$cuts < 7} {
+        error "$::tech_lef gives $cuts cut resistances, 7 expected"
     }
 }
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/config.tcl
 set ::clock_tree_built 1
-load_scenes eco
+read_db $flow_out/eco/$design.odb
 set dir [stage_dir final]
 
 # FINAL DATABASE
@@ -10,11 +10,17 @@ save_stage final
 write_verilog -remove_cells [concat $bond_pad_master $pad_corner_master $pad_filler_masters $fill_masters] \
     $dir/$design.v
 
-# ROUTED TIMING
-# This extraction counts the metal of the pad and bond pad pins on every port net (about 1.6 pF), so paths
-# from and to ports read slower here than at sign-off.
+# ROUTED PARASITICS
+# The wires are extracted before any Liberty is read. With the libraries loaded, the extraction also counts the
+# metal of the pad and bond pad pins into each port net (1.6 pF), which sign-off leaves out, and the buf_4 board
+# driver then took 2 ns to charge it.
+set_cut_resistance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $dir/$design.spef
+
+# ROUTED TIMING
+read_scene_libraries
+constrain_scenes
 read_corner_spef $dir/$design.spef
 
 # check_setup may print notes on the wire estimate, which are no findings.
