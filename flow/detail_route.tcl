@@ -16,7 +16,6 @@ detailed_route -output_drc $dir/route_drc.rpt -verbose 1
 # REPAIR ON EXTRACTED WIRES
 # Once the clock wires are routed, the SRAM inputs fall below their hold margin again (0.064 ns at the fast
 # corner on the first route), so hold is repaired on extracted wires.
-set_cut_resistance
 source $::env(ROUTE_REPAIR)
 puts "after repair on extracted wires"
 report_scenes
