@@ -18,11 +18,8 @@ set cell_lefs [list \
     $platform_dir/lef/sg13g2_stdcell.lef \
     $platform_dir/lef/sg13g2_io.lef \
     $platform_dir/lef/bondpad_70x70.lef]
-# The standard cells are timed with the flow platform's Liberty, which sign-off reads. The kit's newer release
-# gives each input a capacitance range, and the timer loads every net with the range's top at the slow corner,
-# which made the worst path 0.12 ns slower than at sign-off.
 set slow_libs [list \
-    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach master $sram_masters {
     lappend cell_lefs $kit/sg13g2_sram/lef/$master.lef
@@ -228,7 +225,7 @@ proc save_stage {stage} {
 # CORNERS
 # The SRAMs ship no fast view at -40 C, so their -55 C view stands in at the fast corner.
 set fast_libs [list \
-    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib

@@ -19,6 +19,11 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $dir/$design.spef
 
 # ROUTED TIMING
+# The report times the standard cells with the flow platform's Liberty, which sign-off reads. The kit's newer
+# release, which the stages repair against, gives each input a capacitance range, and the timer loads late paths
+# with the range's top. That left the worst path 0.12 ns slower here than at sign-off.
+set slow_libs [lreplace $slow_libs 0 0 $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [lreplace $fast_libs 0 0 $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 read_scene_libraries
 constrain_scenes
 read_corner_spef $dir/$design.spef
