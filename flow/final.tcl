@@ -1,6 +1,6 @@
 source [file dirname [info script]]/config.tcl
 set ::clock_tree_built 1
-load_scenes eco
+read_db $flow_out/eco/$design.odb
 set dir [stage_dir final]
 
 # FINAL DATABASE
@@ -10,11 +10,22 @@ save_stage final
 write_verilog -remove_cells [concat $bond_pad_master $pad_corner_master $pad_filler_masters $fill_masters] \
     $dir/$design.v
 
-# ROUTED TIMING
-# This extraction counts the metal of the pad and bond pad pins on every port net (about 1.6 pF), so paths
-# from and to ports read slower here than at sign-off.
+# ROUTED PARASITICS
+# The wires are extracted before any Liberty is read. With the libraries loaded, the extraction also counts the
+# metal of the pad and bond pad pins into each port net (1.6 pF), which sign-off leaves out, and the buf_4 board
+# driver then took 2 ns to charge it.
+set_cut_resistance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $dir/$design.spef
+
+# ROUTED TIMING
+# The report times the standard cells with the flow platform's Liberty, which sign-off reads. The kit's newer
+# release, which the stages repair against, gives each input a capacitance range, and the timer loads late paths
+# with the range's top. That left the worst path 0.12 ns slower here than at sign-off.
+set slow_libs [lreplace $slow_libs 0 0 $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [lreplace $fast_libs 0 0 $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+read_scene_libraries
+constrain_scenes
 read_corner_spef $dir/$design.spef
 
 # check_setup may print notes on the wire estimate, which are no findings.
