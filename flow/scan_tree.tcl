@@ -12,6 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 # scan_en took 14 levels instead of 10.
 set fanout_limit 8
 set fanout_max_slew 0.5
+# Above the leaves the loads are the tree's own buffers, often grown to the largest size and spread up to a trunk
+# step from their driver. Eight of them missed the slew aim behind the largest buffer, so those levels take six.
+set fanout_upper_limit 6
 set fanout_trunk_step 600.0
 set fanout_sizes {
     buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -90,19 +93,19 @@ proc fanout_cone {net inversions} {
 # CLUSTERS
 # Loads are cut in halves across the longer side of their box until each part fits one driver, and at the
 # leaves also the trunk step. Each half gets a whole number of parts, so the parts come out nearly equal.
-proc partition {loads span} {
+proc partition {loads span limit} {
     set count [llength $loads]
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= $::fanout_limit && ($count == 1 || $width + $height <= $span)} {
+    if {$count <= $limit && ($count == 1 || $width + $height <= $span)} {
         return [list $loads]
     }
-    set parts [expr {max(2, ($count + $::fanout_limit - 1) / $::fanout_limit)}]
+    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
     set left_count [expr {$count * ($parts / 2) / $parts}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-    concat [partition [lrange $sorted 0 $left_count-1] $span] [partition [lrange $sorted $left_count end] $span]
+    concat [partition [lrange $sorted 0 $left_count-1] $span $limit] [partition [lrange $sorted $left_count end] $span $limit]
 }
 
 proc centre_of {loads} {
@@ -162,11 +165,12 @@ proc hang {net from loads label} {
 proc cluster_tree {loads label top_limit} {
     set level 0
     set span [expr {$::fanout_trunk_step * $::dbu}]
+    set limit $::fanout_limit
     while {[llength $loads] > $top_limit || ($level == 0 && [llength $loads] > 1)} {
         incr level
         set index 0
         set parents {}
-        foreach cluster [partition $loads $span] {
+        foreach cluster [partition $loads $span $limit] {
             set centre [centre_of $cluster]
             lassign [new_cell buffer ${label}_tree_${level}_$index $centre] buffer net input
             hang $net $centre $cluster $label
@@ -175,6 +179,7 @@ proc cluster_tree {loads label top_limit} {
         }
         set loads $parents
         set span Inf
+        set limit $::fanout_upper_limit
     }
     return $loads
 }
@@ -217,9 +222,9 @@ dict for {label driver} $roots {
         }
     }
 
-    set tops [cluster_tree $direct $label [expr {$fanout_limit - ([llength $inverted] > 0)}]]
+    set tops [cluster_tree $direct $label [expr {$fanout_upper_limit - ([llength $inverted] > 0)}]]
     if {[llength $inverted]} {
-        set inverted_tops [cluster_tree $inverted ${label}_inverted $fanout_limit]
+        set inverted_tops [cluster_tree $inverted ${label}_inverted $fanout_upper_limit]
         set centre [centre_of $inverted_tops]
         lassign [new_cell inverter ${label}_tree_inverter $centre] inverter net input
         hang $net $centre $inverted_tops $label
