@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks run on every landing: model, unit benches, the bench runs in four states with the bound checkers and the
-# DS2 framing run on random payload, the sign-off groups that need only sources, the bench's bad case, the flow
+# DS2 framing runs on random payload and on payload that copies F, the sign-off groups that need only sources, the bench's bad case, the flow
 # through placement with its own checks and early sign-off, the equivalence of the placed netlist, and the project's
 # own netlist checks (scan shift, unknowns after reset, SRAM paths with their bad case).
 set -u
@@ -12,6 +12,7 @@ bash scripts/run_steps.sh \
   "unit=UNIT_BUILD=build/unit bash tests/unit/run.sh" \
   "bench=python3 scripts/bench_sim.py --work build/checks/bench" \
   "ds2_framing=python3 scripts/bench_sim.py --work build/checks/ds2 +test=ds2_random" \
+  "ds2_mimic=python3 scripts/bench_sim.py --work build/checks/ds2_mimic +test=ds2_mimic" \
   "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" \
   "pad_table=make check-pad-table" \
   "collide_case=make check-collide-case" \
