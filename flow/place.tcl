@@ -26,6 +26,22 @@ proc flop_loads {net} {
     return $found
 }
 
+# Synthesis sometimes leaves an inverter pair between an SRAM output and its capture register, which the timing
+# repair of global placement then takes out. Such a register is set down with the direct ones.
+proc capture_loads {net} {
+    set found [flop_loads $net]
+    foreach pin [$net getITerms] {
+        set first [$pin getInst]
+        if {[$pin isOutputSignal] || ![string match sg13g2_inv_* [[$first getMaster] getName]]} continue
+        foreach second_pin [[[$first findITerm Y] getNet] getITerms] {
+            set second [$second_pin getInst]
+            if {[$second_pin isOutputSignal] || ![string match sg13g2_inv_* [[$second getMaster] getName]]} continue
+            lappend found {*}[flop_loads [[$second findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
 proc park {inst x y} {
     set best NULL
     foreach row [$::block getRows] {
@@ -124,7 +140,7 @@ foreach macro [$block getInsts] {
     }]
     foreach output [lsort -integer -index 1 $outputs] {
         lassign $output pin pin_x
-        foreach load [flop_loads [$pin getNet]] {
+        foreach load [capture_loads [$pin getNet]] {
             set width [[$load getMaster] getWidth]
             set spot {}
             foreach row $rows {
