@@ -10,9 +10,10 @@ clock and reset plans, and the design's own hazards. They recomputed its
 budgets and reported only faults they could show with a failing case. The
 plan was then fixed. A second reading of the plan added the cases R2-1 to
 R2-3. Working through every pair of requests that can meet in the frozen RTL
-added C-1 to C-5. The RTL stays as it is, and the interface describes what it
-does in each case. Synthesis warnings on the frozen RTL and bench runs of the
-M12 framing on payload added R3-1 and R3-2.
+added C-1 to C-5. The RTL of release 1.0 stayed as it was, and the interface
+describes what it does in each case. Synthesis warnings on the frozen RTL and
+bench runs of the M12 framing on payload added R3-1 and R3-2. Release 1.1
+fixes C-1 and R3-2 in the RTL.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -203,11 +204,16 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        an overflow the read position lies on a word boundary, where a full
        store of 192 bits has the pointers of an empty one.
      - moderate
-     - None, the RTL is frozen. The interface states that a full store on a
-       word boundary reads as empty, so a channel slips once at most in a
-       bus reset.
-     - bench run collide: no slip on the 8 sampled channels of ports 1 and
-       2 in the last 130 us of a 260 us bus reset.
+     - Fixed in release 1.1. Each channel keeps its fill, 0 to 192 bits,
+       instead of a read pointer, so full and empty differ at every read
+       position and every overflow and underflow counts one slip. A channel
+       left unread now overflows every 12 words (124 us). Failing checks on
+       the 1.0 RTL are in run record r15.
+     - bench run collide: a slip in every channel of ports 1 and 2 in the
+       last 130 us of a 260 us bus reset, ``irq_n`` again 12 words after the
+       first overflow. Store unit bench: three channels filled to full and
+       drained to empty from each of the 12 word boundaries. Sign-off
+       faults store_full_reads_empty and store_overflow_no_slip.
    * - C-2
      - A marker that realigned the bus at slot 32 of a phase 0 frame skipped
        the V5 bytes of that superframe. 17 to 19 channels repeated the
@@ -272,20 +278,24 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        average and 19.4 ms at most, and 3 had not found it after 20 ms
        (four-state run ds2_mimic, 3 rounds, 20 ms watch).
      - serious
-     - Fixed in the M12 framer for payload that does not copy F. No payload
-       is passed until M1 M2 M3 read 0 1 1 in a second M-frame, a single F
-       error or six M bits without 0 1 1 drop F before that, and in frame M
-       errors in two consecutive M-frames drop it, as in the DS3 framer.
-       Random payload, 20 rounds: no false frame in 420 hunts, true frame
-       2.53 ms after the stream start at most. Payload copying F stays
-       open: 9 of 63 hunts still went in frame on payload (225 us at most)
-       and sent it on the bus, and the true frame took 4.36 ms on average
-       and 15.2 ms at most (3 rounds, 20 ms watch). Telling the four
-       F-like positions from the true one sooner needs the M bits checked
-       for every candidate during the hunt.
-     - bench run ds2_random, four-state, in CI by name (too long for the
-       sign-off bench time). ds2_mimic still fails on its 3 ms bound and
-       on payload sent as data, and is run by name only.
+     - Fixed in release 1.1. The F ring keeps its own position and sweeps on
+       while one taken candidate is checked on its F, M and C bits, and only
+       that check puts the DS2 in frame. A candidate goes in frame at the
+       first confirmed M-frame when the C bits of every subframe since the
+       take were equal, and at the fifth otherwise. A candidate on payload
+       that copies F goes in frame with probability 2.0·10⁻⁵ (derived in the
+       interface specification, M12 framing). Failing runs on the 1.0 RTL
+       are in run record r15. On the 1.1 RTL at 20 rounds: ds2_mimic had no
+       false frame in 420 hunts and no payload on the bus, true frame 1.87 ms
+       on average and 2.29 ms at most. ds2_random had none either, with
+       1.66 ms and 2.04 ms. A line with C-bit errors in every subframe
+       frames by the slow rule, which the model puts at 4.85 ms at most in
+       1,000 hunts, beyond the 3 ms of a clean stream.
+     - bench runs ds2_random and ds2_mimic, four-state, both in CI by name
+       (too long for the sign-off bench time). Sign-off faults
+       m12_c_check_off, m12_single_confirmation, m12_payload_while_tracking
+       and m12_ring_skips_offset. Model tests of the rule
+       (model/tests/test_m12_framer.py).
 
 Resets at the crossings
 =======================

@@ -405,13 +405,15 @@ lasts 4 ms.
      - 1.66 ms, 2.04 ms
      - 1.87 ms, 2.29 ms
 
-The measured times agree with the model within 20 us in the mean.
+The measured times agree with the model within 20 us in the mean. Both runs
+gave the same figures again on the RTL of release 1.1 with the store change
+(commit 06d67a6).
 
 Out of frame
 ------------
 
-A DS3 that is out of frame, or a DS2 that is out of frame or not yet
-confirmed, passes no bits to its DS1s. The stores are not told. Each channel
+A DS3 that is out of frame, or a DS2 that is out of frame or still checking a
+candidate, passes no bits to its DS1s. The stores are not told. Each channel
 goes on sending the bits its store holds, about 96 when the loss comes in
 steady state, so for about 60 us. Its store then runs dry, which counts a
 slip and sets ALARM bit 10, and the channel carries AIS with nominal
