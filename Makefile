@@ -54,7 +54,7 @@ $(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb,scan_swap))
 $(eval $(call layout_stage,pdn,$(B)/scan/haramosh.odb,pdn))
 $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
-$(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb,scan_tree))
+$(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb flow/fanout_nets.tcl,scan_tree))
 $(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
 $(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb,cts))
 $(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
@@ -163,7 +163,7 @@ reports: $(foreach mode,$(MODES),$(B)/reports/dplace.$(mode).timing.rpt)
 
 # FANOUT TREES
 # Sinks, depth and shift-mode insertion of scan_en, test_mode and the synchronised resets, for any stage.
-$(B)/reports/%.fanout.rpt: $(B)/%/haramosh.odb scripts/fanout_report.tcl $(SDC)
+$(B)/reports/%.fanout.rpt: $(B)/%/haramosh.odb scripts/fanout_report.tcl flow/fanout_nets.tcl $(SDC)
 	@mkdir -p $(@D)
 	FANOUT_STAGE=$* FANOUT_REPORT=$@ $(call run_layout,scripts/fanout_report.tcl) > $(@D)/$*.fanout.log 2>&1 \
 	    || (tail -30 $(@D)/$*.fanout.log; false)

@@ -21,50 +21,8 @@ set fanout_sizes {
     inverter {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 }
 
-# NETS
-# scan_en and test_mode start at their pads, each synchronised reset at the test bypass mux of its synchroniser.
-set roots {}
-foreach pad {scan_en test_mode} {
-    dict set roots $pad [[$block findInst u_pad_$pad.u_io] findITerm p2c]
-}
-foreach inst [$block getInsts] {
-    if {![regexp {^u_core\.u_clk_rst\.(?:g_port\\\[(\d)\\\]\.)?u_(\w+_rst)\.u_bypass$} [$inst getName] -> port name]} {
-        continue
-    }
-    dict set roots $name$port [$inst findITerm X]
-}
+source [file dirname [info script]]/fanout_nets.tcl
 puts "fanout trees for [dict keys $roots]"
-if {[dict size $roots] != 11} {
-    error "[dict size $roots] nets found for fanout trees, 11 expected"
-}
-
-# REPEATERS
-set repeater_kind {}
-proc repeater_kind {inst} {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $::repeater_kind $master]} {
-        set kind {}
-        set cell [lindex [get_lib_cells -quiet */$master] 0]
-        if {$cell ne ""} {
-            if {[get_property $cell is_buffer]} {
-                set kind buffer
-            } elseif {[get_property $cell is_inverter]} {
-                set kind inverter
-            }
-        }
-        dict set ::repeater_kind $master $kind
-    }
-    dict get $::repeater_kind $master
-}
-
-proc output_of {inst} {
-    foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    error "[$inst getName] has no output"
-}
 
 # Walks the buffers and inverters behind a net and gives back its sinks, each with the number of inversions
 # on its way, and the repeaters passed.
