@@ -574,6 +574,21 @@ ds2_random and ds2_mimic). It added 560 logic cells (44,291), and the start
 utilisation of the frozen outline rose to 56.4% (scan netlist 1,025,559 um²),
 within the 2 points that the floorplan check allows.
 
+Release 1.1 changes two units, each for a failing run, in the same outline,
+pad ring, macro places and power grid:
+
+* The M12 framer checks one taken candidate at a time on its F, M and C bits
+  while its F ring sweeps on, so that payload copying F is not framed (bench
+  run ds2_mimic, finding R3-2). It adds 857 um² of cells to each of the 21
+  DS2 demultiplexers.
+* Each store channel keeps its fill instead of a read pointer, so that a
+  full store is not taken as empty and every overflow counts a slip (store
+  unit bench and bench run collide, finding C-1). The fill takes the width
+  of the read pointer, and the address arithmetic gets shorter.
+
+Logic cells went from 44,291 to 44,149, and the start utilisation to 56.7%
+(scan netlist 1,034,210 um², run r18), within the floorplan check's 2 points.
+
 
 Floorplan
 =========
@@ -838,7 +853,7 @@ Timing closure
 Verification
 ============
 
-The top-level testbench runs eight times, once for each entry of its run
+The top-level testbench runs twelve times, once for each entry of its run
 list. Every run must pass on the RTL in Verilator and in the four-state
 simulator, and on both netlists in the sign-off gate simulation. Unit
 benches test the smoother against the reference model and the march engines
@@ -856,6 +871,46 @@ Two of the checks aim at mutants that a clean line lets through:
   one M-frame (4,760 bits, 106.4 us). This catches a framer that loses its
   place when the hunt finds F, which otherwise costs only one or two extra
   M-frames, well inside the 2 ms of *Haramosh-VTM interface*.
+
+Faults in the changed units
+---------------------------
+
+The sign-off draw seldom falls on the few lines that release 1.1 changed, so
+the sign-off configuration plants six faults of its own there, each as a
+patch in ``tests/faults/``. The sign-off command applies each to a copy of
+the project and runs the named check, which must pass without the fault and
+fail with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - fault
+     - change
+     - caught by
+   * - m12_c_check_off
+     - the candidate check never sees a split C group
+     - bench run ds2_mimic
+   * - m12_single_confirmation
+     - a candidate with a split C group goes in frame at its first confirmed
+       M-frame
+     - bench run ds2_mimic
+   * - m12_payload_while_tracking
+     - payload passes while a candidate is still checked
+     - bench run ds2_random
+   * - m12_ring_skips_offset
+     - a failed ring window skips the first offset after it
+     - bench run ds2_random
+   * - store_full_reads_empty
+     - a full store reads as empty
+     - store unit bench
+   * - store_overflow_no_slip
+     - an overflow of a running channel counts no slip
+     - bench run collide
+
+A confirmation that ignores M1 M2 M3 was tried first and dropped from the
+list: a wrong M check drops the candidate in the same cycle, and the drop
+takes precedence over going in frame, so that change alters no output.
 
 Mutants that no run can catch
 -----------------------------
