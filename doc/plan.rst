@@ -963,11 +963,11 @@ count, and the bars leave room for them.
        zero, assertion at cycle 9. A shift through the pads shows only
        zeros in RTL.
    * - ``half`` of port 0, DS2 2 never reset (``ds2_demux.sv``)
-     - ``half`` is loaded from the F bit when the hunt finds F. Before that
-       it steers only the F error history and the M history, which the find
-       clears, the subframe count, which the M detection reloads, and the C
-       bits and stuffing flag, which are rewritten each subframe before the
-       DS2 is in frame.
+     - ``half`` is set when the ring hands a candidate to the check. Before
+       that it steers only the F error history and the M history, which the
+       take clears, the subframe count, which the M detection reloads, the C
+       check, which the take restarts, and the C bits and stuffing flag,
+       which are rewritten each subframe before the DS2 is in frame.
      - analysis
    * - ``u_bypass.apply`` stuck at 1 in the residue of the bypass copy
        (``smoother_update.sv``)
