@@ -23,8 +23,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PADS
+# The pads are timed with the view of each corner's own supplies. Listed as extra views of the corners, they
+# were read before the flow platform's 1.35 V pad view, which then set every pad delay.
 [[macro]]
 name = "sg13g2_io"
+[macro.lib]
+slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"
 
 [[macro]]
 name = "bondpad_70x70"
@@ -48,19 +54,6 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
-
-# PAD VIEWS
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # OUTPUT PADS
 # The board load of 10 pF lies beyond the output pads' Liberty capacitance limit (about 2 pF), though their tables reach it.
