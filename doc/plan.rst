@@ -962,6 +962,25 @@ count, and the bars leave room for them.
      - a marker in test mode with ``add_data`` watched for 60 cycles: all
        zero, assertion at cycle 9. A shift through the pads shows only
        zeros in RTL.
+   * - ``at_c3`` stuck at 0 in port 1, DS2 4 (``ds2_demux.sv``)
+     - No C group is then ever seen split, so every candidate takes the fast
+       confirmation. The twelve sign-off runs frame only true F, whose C
+       groups are unanimous, so they cannot tell. Payload that copies F
+       does: bench run ds2_mimic fails on it.
+     - sign-off fault m12_c_check_off (the same change in every
+       demultiplexer), bench run ds2_mimic in CI
+   * - ``searching`` inverted in ``m_late`` of port 1, DS2 1
+       (``ds2_demux.sv``)
+     - The candidate is then not dropped after six M bits without 0 1 1. It
+       is held until an F error, or a split C group when the ring takes the
+       next candidate. On every stream the bench makes, a true F shows
+       0 1 1 within six M bits and an F-copying position splits its C
+       groups, so only the time to frame could differ, and ds2_mimic (5
+       rounds) and ds2_random (3 rounds) passed with it in place. A true
+       F with M1 M2 M3 spoiled for a few M-frames and clean C bits would
+       show it, as a frame found sooner than the rule allows, a timing
+       bound we have not set.
+     - ds2_mimic and ds2_random run on it by hand; no test kills it
    * - ``half`` of port 0, DS2 2 never reset (``ds2_demux.sv``)
      - ``half`` is set when the ring hands a candidate to the check. Before
        that it steers only the F error history and the M history, which the
