@@ -217,7 +217,9 @@ under this assumption is 2.7 times sign-off's workload figure (48.3 mW for the
 1.0 layout, 49.0 mW for r11), so the assumed activity is far from the
 workload's. The share of the clock network in the workload is therefore not
 known from this run. With every gate enabled, about 27 to 29 mW is an upper
-bound for the clock network itself.
+bound for the clock network itself. Sign-off's power check reports the clock
+group on the workload itself, which r18 took for both releases: 14.16 mW of
+48.27 mW (29%) for 1.0 and 15.95 mW of 50.12 mW (32%) for 1.1.
 
 Not measured
 ------------
@@ -231,4 +233,8 @@ Not measured
   hold buffers or a chain link has no clock or scan data pin, but this was not
   seen on a bad input.
 - No figure here is sign-off's. The hold slacks in the reports are the flow's,
-  on its own extraction.
+  on its own extraction. The 1.0 and r11 layouts were measured with the
+  extraction of their own final stage, which counted the pad pin metal into
+  every port net, clock ports included (r16), so their insertion delays read
+  about 2 ns later at the slow corner than on r16's re-extraction of the
+  same 1.0 layout (r18).
