@@ -23,6 +23,10 @@ r11    fda736f       make signoff FAIL    +0.059    0        +0.083    0        
 r12    20cdf2e       make signoff FAIL    +0.089    0        +0.095    0         0      2.690       44,291
 r13    1c180e1       make signoff PASS    +0.089    0        +0.095    0         0      2.690       44,291
 r14    704f595       release PASS         +0.089    0        +0.095    0         0      2.690       44,291
+r15    f72e083       bench (FAIL)         n/a       n/a      n/a       n/a       n/a    n/a         44,291
+r16    704f595       final report         +0.049    0        +0.097    0         0      2.690       44,291
+r17    704f595       hold, clock reports  n/a       n/a      n/a       n/a       n/a    2.690       44,291
+r18    c186eb9       make signoff PASS    +0.267    0        +0.095    0         0      2.690       44,149
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -33,3 +37,7 @@ it. Its figures are sign-off's, on extracted wires and propagated clocks, and
 its DRC count is the router's.
 r09 stopped after global routing. Its WNS and hold are from detailed
 placement and its overflow from the global route (1 track, as in r08 there).
+r15 ran the failing cases of release 1.1 on the 1.0 RTL. r16 reran the final
+stage of the 1.0 layout (its figures are the flow's report, set against
+sign-off's). r17 measured the r11 and 1.0 layouts without changing them. r18
+is the release 1.1 layout; its figures are sign-off's.
