@@ -917,8 +917,10 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        the channel lies on a word boundary
      - the store holds 192 bits, and the next word is an overflow that
        counts one slip, see Elastic stores
-     - run collide: 200 bits into each store of ports 1 and 2 after its
-       first overflow in a bus reset, one more slip counted
+     - run collide: a slip in every channel of ports 1 and 2 in the last
+       130 us of a 260 us bus reset, ``irq_n`` again 12 words after the
+       first overflow. Store unit bench: full and empty from every word
+       boundary
    * - slips of one store
      - several channels slip before the counter takes them
      - the lowest store channel goes first. Stores are served round robin.
