@@ -27,6 +27,7 @@ r15    f72e083       bench (FAIL)         n/a       n/a      n/a       n/a      
 r16    704f595       final report         +0.049    0        +0.097    0         0      2.690       44,291
 r17    704f595       hold, clock reports  n/a       n/a      n/a       n/a       n/a    2.690       44,291
 r18    c186eb9       make signoff PASS    +0.267    0        +0.095    0         0      2.690       44,149
+r19    77636e0       release PASS         +0.267    0        +0.095    0         0      2.690       44,149
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -40,4 +41,5 @@ placement and its overflow from the global route (1 track, as in r08 there).
 r15 ran the failing cases of release 1.1 on the 1.0 RTL. r16 reran the final
 stage of the 1.0 layout (its figures are the flow's report, set against
 sign-off's). r17 measured the r11 and 1.0 layouts without changing them. r18
-is the release 1.1 layout; its figures are sign-off's.
+is the release 1.1 layout; its figures are sign-off's. r19 is the release
+run of 1.1 with the frozen check against the 1.0 layout.

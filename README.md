@@ -49,7 +49,9 @@ it on its own in `build/release-1.0` from that commit.
 ## Targets and results
 
 The release run r19 (`make signoff SIGNOFF_ARGS=--release` from an empty
-clone of commit 77636e0) gave **SIGNOFF PASS** @@R19@@. The figures below
+clone of commit 77636e0) gave **SIGNOFF PASS** with 31 checks, the record and the planted faults
+among them, in 52 minutes, and the project's checks passed. `make frozen`
+then passed the frozen check: 0 changes to pins, pin order and outline. The figures below
 come from run r18 on the same layout (the final DEF of both has one
 SHA-256) with the sign-off figures recorded in runs/signoff.csv. Timing is
 sign-off's, on its extraction of the routed chip with propagated clocks, at
@@ -98,7 +100,7 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | clock trees, routing, routed hold repair stage, GDS with seal ring and fill | closed (runs r10, r18) |
 | DC electromigration check of our own | closed (`make check-em`) |
 | hand-off views, pad list, tester map | closed: `make views`, read back by the router and the timer (doc/integration.rst) |
-| full sign-off by `make signoff` from a clean checkout, release bars | @@R19STATE@@ |
+| full sign-off by `make signoff` from a clean checkout, release bars | closed: SIGNOFF PASS, run r19 (77636e0), frozen check passed |
 
 Open, and known weaknesses:
 
@@ -149,7 +151,8 @@ four-state simulation in which no control output or SRAM enable is unknown
 after reset, and the check that no test or BIST cell sits between an SRAM's
 functional pins and their registers. CI starts from an empty `build/` in a
 fresh checkout. From empty it took 13 min 1 s with `THREADS=4` beside a
-`make signoff` run (commit c186eb9, 13 of 13 steps passed) @@CI2@@.
+`make signoff` run (commit c186eb9, 13 of 13 steps passed), and 11 min 56 s
+likewise on the release commit 77636e0.
 
 `make signoff` rebuilds the chip from a clean checkout to the merged GDS
 with seal ring and fill, builds the hand-off views, runs the sign-off
