@@ -47,4 +47,14 @@ signoff: layout views
 	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
 	    $(MAKE) checks-final && exit $$verdict
 
-.PHONY: checks-final check-em check-em-case signoff
+# POWER BREAKDOWN
+# Sign-off's power run split by unit and by group, with the enable duty of each clock gate and the registers
+# that no gate serves. It reads the instance powers and the workload activity of a sign-off run.
+POWER_OUT ?= $(SIGNOFF_OUT)
+
+power-breakdown: $(B)/final/haramosh.odb
+	@test -s $(POWER_OUT)/power/instances.tsv || (echo "no sign-off power run in $(POWER_OUT)"; false)
+	@mkdir -p $(B)/reports
+	python3 scripts/power_breakdown.py $(B)/final/haramosh.v $(POWER_OUT) --report $(B)/reports/power_breakdown.rpt
+
+.PHONY: checks-final check-em check-em-case signoff power-breakdown
