@@ -24,9 +24,16 @@ SLOW_CONFIRMS = 5
 # DS2 SOURCE
 
 class Ds1:
-    def __init__(self, rng, mimic):
+    def __init__(self, rng, mimic, fixed_c=False, inverted=False):
         self.prbs = rng.getrandbits(31) | 1
         self.mimic_phase = rng.randrange(MIMIC_PERIOD) if mimic else None
+        self.fixed = set()
+        if mimic and fixed_c:
+            # The mimic bit is a false F0 where it reaches the DS2 as 0. The C
+            # bits of that false subframe lie one block before it and one and
+            # two blocks after it, 12 DS1 bits a block, and are held constant.
+            f0 = self.mimic_phase + MIMIC_PERIOD * inverted
+            self.fixed = {(f0 + offset) % (2 * MIMIC_PERIOD) for offset in (-12, 12, 24)}
         self.taken = 0
         self.start = 0
         self.start_bit = 0
@@ -45,21 +52,29 @@ class Ds1:
         self.prbs = ((state << 1) | value) & 0x7FFF_FFFF
         if self.mimic_phase is not None and self.taken % MIMIC_PERIOD == self.mimic_phase:
             value = (self.taken // MIMIC_PERIOD) % 2
+        elif self.taken % (2 * MIMIC_PERIOD) in self.fixed:
+            value = 0
         self.taken += 1
         return value
 
 
 class Ds2Source:
-    """M12 multiplexer as the bench builds it, with optional faults on the overhead bits."""
+    """M12 multiplexer as the bench builds it, with optional faults on the overhead bits.
 
-    def __init__(self, rng, mimic=False):
+    With fixed_c, payload that copies F also holds the C bits of its false frame constant, so
+    that its C groups are unanimous. m1_errors inverts only M1, which leaves no 0 1 1 in
+    the M bits until the count runs out.
+    """
+
+    def __init__(self, rng, mimic=False, fixed_c=False):
         self.rng = rng
-        self.ds1 = [Ds1(rng, mimic) for _ in range(4)]
+        self.ds1 = [Ds1(rng, mimic, fixed_c, inverted=bool(lane % 2)) for lane in range(4)]
         self.position = 0
         self.stuff = False
         self.bit_index = 0
         self.c_errors = 0
         self.m_errors = 0
+        self.m1_errors = 0
         self.f_errors = 0
 
     def restart(self, position=None):
@@ -76,6 +91,9 @@ class Ds2Source:
             value = int(subframe != 0)
             if self.m_errors and subframe < 3:
                 self.m_errors -= 1
+                value ^= 1
+            if self.m1_errors and subframe == 0:
+                self.m1_errors -= 1
                 value ^= 1
             return value
         if block in (2, 5):

@@ -2,7 +2,7 @@ import itertools
 import random
 
 from model.m12_framer import (
-    BLOCK, DS2_RATE, F_AFTER, HALF, M3_POS, MFRAME, SUBFRAME, US_PER_BIT, Ds2Source, Framer,
+    BLOCK, DS2_RATE, F_AFTER, HALF, M3_POS, MFRAME, MIMIC_PERIOD, SUBFRAME, US_PER_BIT, Ds2Source, Framer,
     false_accept_probability, run_hunt, run_hunts, search_pass_probability, summary,
 )
 
@@ -51,6 +51,41 @@ def test_mimic_positions_alternate():
                    if all(bits[offset + HALF * n] != bits[offset + HALF * (n + 1)] for n in range(7))]
     assert 2 * BLOCK in alternating
     assert len(alternating) >= 3
+
+
+def test_fixed_c_groups_of_false_frames():
+    """Where no stuff slot falls between them, the C bits around every false F0 are equal."""
+    source = Ds2Source(random.Random(4), mimic=True, fixed_c=True)
+    source.restart(0)
+    bits = []
+    where = {}
+    for index in range(12 * MFRAME):
+        before = [ds1.taken for ds1 in source.ds1]
+        bits.append(source.next_bit()[0])
+        for lane, ds1 in enumerate(source.ds1):
+            if ds1.taken != before[lane]:
+                where[lane, before[lane]] = index
+    groups = 0
+    for lane, ds1 in enumerate(source.ds1):
+        for n in range(ds1.mimic_phase, ds1.taken - 100, MIMIC_PERIOD):
+            f0 = where[lane, n]
+            if bits[f0] != 0 or [where.get((lane, n + offset)) for offset in (-12, 12, 24)] != [
+                    f0 - BLOCK, f0 + BLOCK, f0 + 2 * BLOCK]:
+                continue
+            groups += 1
+            assert bits[f0 - BLOCK] == bits[f0 + BLOCK] == bits[f0 + 2 * BLOCK]
+    assert groups > 100
+
+
+def test_m1_errors_leave_no_pattern():
+    source = Ds2Source(random.Random(5))
+    source.restart(0)
+    source.m1_errors = 3
+    bits = [source.next_bit()[0] for _ in range(5 * MFRAME)]
+    m_bits = [bits[n * SUBFRAME] for n in range(20)]
+    assert m_bits[:12] == [1] * 12
+    assert m_bits[12:16] == [0, 1, 1, 1]
+    assert all(bits[n * SUBFRAME + 2 * BLOCK] == 0 for n in range(20))
 
 
 # HUNT
