@@ -120,4 +120,53 @@ mdir=$build/es_ctrl_early/obj compile es_ctrl_tb \
 must_fail "$build/es_ctrl_early.log" "$build/es_ctrl_early/obj/Ves_ctrl_tb"
 passed=$((passed + 1))
 
+# FRAMER BENCH
+# Four M12 streams, each hunt compared bit for bit with the framer model, in
+# Verilator and in four states. Every stream runs before the verdict, so that
+# a failure shows on all the streams that see it.
+framer_seed=${FRAMER_SEED:-1}
+streams=$build/ds2_streams
+framer_sources=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$rtl/clk_gate.sv")
+python3 -m model.m12_streams --seed "$framer_seed" "$streams" | tee "$build/ds2_streams.log"
+compile ds2_demux_tb "${framer_sources[@]}" "$rtl/ds2_demux.sv" "$unit/ds2_demux_tb.sv"
+printf '%s\n' +define+FUNCTIONAL "${framer_sources[@]}" "$rtl/ds2_demux.sv" "$unit/ds2_demux_tb.sv" \
+  >"$build/ds2_demux.f"
+
+failed=()
+for stream in random mimic_fixed_c m_spoiled c_errors; do
+  log=$build/ds2_demux_$stream.log
+  "$build/ds2_demux_tb/Vds2_demux_tb" +stream="$streams/$stream" 2>&1 | tee "$log" || true
+  grep -q "ds2_demux_tb PASSED" "$log" || failed+=("$stream")
+
+  log=$build/ds2_demux_${stream}_four_state.log
+  "$root/tools/sim.sh" ds2_demux_tb "$build/ds2_demux.f" +stream="$streams/$stream" >"$log" 2>&1 || true
+  grep "ds2_demux_tb PASSED\|ds2_demux_tb FAILED" "$log" | sed 's/^/four states: /' || true
+  grep -q "ds2_demux_tb PASSED" "$log" || failed+=("$stream in four states")
+done
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "unit: ds2_demux_tb failed on ${failed[*]}" >&2
+  exit 1
+fi
+
+# The kept candidate must go in frame before the model on the spoiled M bits.
+# It runs in four states only, which saves a second Verilator build.
+mkdir -p "$build/ds2_m_late"
+sed -f "$root/tests/cases/ds2_demux_m_late_kept/m_late_kept.sed" "$rtl/ds2_demux.sv" >"$build/ds2_m_late/ds2_demux.sv"
+if cmp -s "$rtl/ds2_demux.sv" "$build/ds2_m_late/ds2_demux.sv"; then
+  echo "unit: tests/cases/ds2_demux_m_late_kept/m_late_kept.sed no longer changes rtl/ds2_demux.sv" >&2
+  exit 1
+fi
+printf '%s\n' +define+FUNCTIONAL "${framer_sources[@]}" "$build/ds2_m_late/ds2_demux.sv" "$unit/ds2_demux_tb.sv" \
+  >"$build/ds2_m_late/files.f"
+must_fail "$build/ds2_m_late.log" \
+  "$root/tools/sim.sh" ds2_demux_tb "$build/ds2_m_late/files.f" +stream="$streams/m_spoiled"
+grep -q "bits before the model" "$build/ds2_m_late.log" \
+  || { echo "unit: the kept candidate failed without an early frame, see $build/ds2_m_late.log" >&2; exit 1; }
+
+# Expectations one bit late must fail, since the bench allows no latency.
+python3 -m model.m12_streams --seed "$framer_seed" --stream random --corrupt "$build/ds2_late_expect" >/dev/null
+must_fail "$build/ds2_late_expect.log" \
+  "$build/ds2_demux_tb/Vds2_demux_tb" +stream="$build/ds2_late_expect/random"
+passed=$((passed + 1))
+
 echo "unit: $passed passed, 0 failed"
