@@ -149,6 +149,11 @@ command = "python3 scripts/bench_sim.py --work build/faults/ds2_random +test=ds2
 says = "bench: 0 passed, 1 failed"
 
 [[fault]]
+patch = "tests/faults/m12_m_late_kept.patch"
+command = "bash tests/unit/run.sh"
+says = "ds2_demux_tb FAILED on m_spoiled"
+
+[[fault]]
 patch = "tests/faults/store_full_reads_empty.patch"
 command = "bash tests/unit/run.sh"
 says = "es_ctrl_tb FAILED"
