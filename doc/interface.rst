@@ -355,7 +355,9 @@ payload and 45,892 on payload that copies F. A DS2 is in its true frame within
 With one C bit wrong in every subframe, every candidate takes the slow
 confirmation, four M-frames longer. In 1,000 model hunts on random payload the
 true frame then came after 2.48 ms on average and 4.85 ms at the longest. The
-bench does not hunt under C-bit errors, so this case is not simulated.
+top-level bench does not hunt under C-bit errors. The framer unit bench does,
+and in its three hunts the framer went in frame at the model's bit
+(*Haramosh-VTM plan*, section M12 framer unit bench).
 
 Measured figures
 ~~~~~~~~~~~~~~~~

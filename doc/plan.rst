@@ -856,10 +856,11 @@ Verification
 The top-level testbench runs twelve times, once for each entry of its run
 list. Every run must pass on the RTL in Verilator and in the four-state
 simulator, and on both netlists in the sign-off gate simulation. Unit
-benches test the smoother against the reference model and the march engines
-against faulty SRAM models. The sign-off mutant check counts only the
-top-level runs. It draws 30 mutants over all modules and 20 more in control
-logic, and a mutant is caught when a run fails or hangs.
+benches test the smoother against the reference model, the march engines
+against faulty SRAM models and the M12 framer against its bit-level model.
+The sign-off mutant check counts only the top-level runs. It draws 30
+mutants over all modules and 20 more in control logic, and a mutant is
+caught when a run fails or hangs.
 
 Two of the checks aim at mutants that a clean line lets through:
 
@@ -872,11 +873,74 @@ Two of the checks aim at mutants that a clean line lets through:
   place when the hunt finds F, which otherwise costs only one or two extra
   M-frames, well inside the 2 ms of *Haramosh-VTM interface*.
 
+M12 framer unit bench
+---------------------
+
+The framer unit bench drives one DS2 demultiplexer with streams written by
+the framer model, together with the bits at which the model goes in and out
+of frame in each hunt. The demultiplexer is reset before every hunt, as the
+model starts a fresh framer, and every change of ``oof`` must fall on exactly
+the model's bit. No latency is allowed, because ``oof`` is the inverse of the
+in-frame flop, and that flop is written by the edge that takes the model's
+accepting bit. A frame whose accepting bit is not M3 of the stream is
+reported as false, and it must match a false frame of the model. Each hunt
+runs on for two M-frames after its true frame. The bench sets no time limit
+of its own, since the model's longest hunt under C-bit errors is the longest
+of a sample, not a bound.
+
+The streams are:
+
+* ``random``, random payload on a clean line,
+* ``mimic_fixed_c``, payload that copies F and holds the C bits of each
+  false frame at one value, so that a false candidate keeps unanimous C
+  groups and only its M bits tell it apart,
+* ``m_spoiled``, a clean line whose M1 reads 1 until six M bits have passed
+  after the first take of the true F, so that this candidate is dropped and
+  the ring has to come round to F again,
+* ``c_errors``, one C bit wrong in every subframe, so that every candidate
+  needs the slow confirmation.
+
+We ran ``tests/unit/run.sh`` at commit 9265cb8 (seed 1). Every hunt went in
+frame at the model's bit, in Verilator and in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - stream
+     - hunts
+     - true frame, bits (ms) from the start
+     - false frames
+   * - ``random``
+     - 4
+     - 9,603 to 11,367 (1.52 to 1.80)
+     - none
+   * - ``mimic_fixed_c``
+     - 6
+     - 11,220 to 13,866 (1.78 to 2.20)
+     - one, in frame from bit 7,045 to 7,290
+   * - ``m_spoiled``
+     - 4
+     - 17,835 to 18,717 (2.83 to 2.97)
+     - none
+   * - ``c_errors``
+     - 3
+     - 14,454 to 15,630 (2.29 to 2.48)
+     - none
+
+With ``searching`` inverted in ``m_late`` the candidate on ``m_spoiled`` is
+kept, goes in frame 5,880 bits (five M-frames) before the model in each of
+the four hunts, and fails the bench. The same mutant also fails
+``mimic_fixed_c``, where it frames one M-frame late in one hunt and misses
+the false frame in another. CI's unit step runs this mutant and a set of
+expectations one bit late as bad cases. The bench, its streams and its bad
+cases add about 20 s to that step.
+
 Faults in the changed units
 ---------------------------
 
 The sign-off draw seldom falls on the few lines that release 1.1 changed, so
-the sign-off configuration plants six faults of its own there, each as a
+the sign-off configuration plants seven faults of its own there, each as a
 patch in ``tests/faults/``. The sign-off command applies each to a copy of
 the project and runs the named check, which must pass without the fault and
 fail with it:
@@ -901,6 +965,9 @@ fail with it:
    * - m12_ring_skips_offset
      - a failed ring window skips the first offset after it
      - bench run ds2_random
+   * - m12_m_late_kept
+     - a candidate is kept when six M bits pass without 0 1 1
+     - framer unit bench, stream ``m_spoiled``
    * - store_full_reads_empty
      - a full store reads as empty
      - store unit bench
@@ -977,10 +1044,10 @@ count, and the bars leave room for them.
        0 1 1 within six M bits and an F-copying position splits its C
        groups, so only the time to frame could differ, and ds2_mimic (5
        rounds) and ds2_random (3 rounds) passed with it in place. A true
-       F with M1 M2 M3 spoiled for a few M-frames and clean C bits would
-       show it, as a frame found sooner than the rule allows, a timing
-       bound we have not set.
-     - ds2_mimic and ds2_random run on it by hand; no test kills it
+       F whose M1 is spoiled over its first six M bits, with clean C bits,
+       shows it as a frame found before the model's bit.
+     - the framer unit bench on ``m_spoiled``: in frame 5,880 bits before
+       the model in all four hunts. Sign-off fault m12_m_late_kept.
    * - ``half`` of port 0, DS2 2 never reset (``ds2_demux.sv``)
      - ``half`` is set when the ring hands a candidate to the check. Before
        that it steers only the F error history and the M history, which the

@@ -108,11 +108,13 @@ Open, and known weaknesses:
 - A line with C-bit errors in every subframe frames only by the slower
   confirmation. The framer model puts the true frame at 4.85 ms at most in
   1,000 such hunts, beyond the 3 ms of a clean stream, and no bench run
-  hunts under C-bit errors. Payload that copies F and also holds its C
-  positions constant is told apart by its M bits alone (about 6% per take).
+  hunts under C-bit errors (the framer unit bench does, in three hunts).
+  Payload that copies F and also holds its C positions constant is told
+  apart by its M bits alone (about 6% per take).
 - Two framer mutants of the sign-off draw survive its twelve runs: the C
   check stuck off, which `ds2_mimic` and a planted fault catch, and the
-  six-M-bit limit lost, which no run catches (doc/plan.rst, Verification).
+  six-M-bit limit lost, which no run catches but the framer unit bench and
+  a planted fault do (doc/plan.rst, Verification).
 - Sign-off's timer and the flow's final report differ by up to 0.2 ns on
   paths through pads and port nets, since sign-off annotates no wire on port
   nets (run r16). The flow's repairs still extract with the pad pin metal on
