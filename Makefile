@@ -50,7 +50,7 @@ $(1): $(B)/$(1)/haramosh.odb
 endef
 
 $(eval $(call layout_stage,floorplan,$(B)/synth/haramosh.v,floorplan))
-$(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb,scan_swap))
+$(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb flow/spares.tcl,scan_swap))
 $(eval $(call layout_stage,pdn,$(B)/scan/haramosh.odb,pdn))
 $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))

@@ -50,6 +50,8 @@ if {[llength $plain] > 0} {
 }
 puts "$swapped flops swapped for scan flops"
 
+source [file dirname [info script]]/spares.tcl
+
 check_constraints [stage_dir scan]/check_setup.rpt
 check_macros
 save_stage scan
