@@ -185,7 +185,11 @@ foreach inst $buffers {
 # shift scene of the fast corner, where the chains need their hold buffers. The lead of the capture clock
 # is the timer's clock skew of the hold check with its sign turned, so it holds the reconvergence credit and
 # the hold uncertainty of 50 ps.
-set chains $flow_out/stitch/chains.rpt
+# The tree stage writes its own chain report when it restitches the chains by leaf.
+set chains $flow_out/cts/chains.rpt
+if {![file exists $chains]} {
+    set chains $flow_out/stitch/chains.rpt
+}
 set links {}
 if {[file exists $chains]} {
     set file [open $chains]
@@ -262,6 +266,7 @@ lappend lines "HOLD REPORT" \
     "parasitics $parasitics" \
     "scenes [join $scenes]" \
     "origin stages read [join [lreverse $stages_read]]" \
+    "chains $chains" \
     [format "hold buffers %d, %.1f um2" [llength $buffers] $total_area] \
     "buffers without a hold path [llength $untimed]" ""
 
