@@ -19,6 +19,10 @@ estimate_parasitics -placement
 puts "port budgets on the tree"
 report_scenes
 
+# SCAN CHAINS BY LEAF
+source [file dirname [info script]]/scan_leaf.tcl
+restitch_by_leaf
+
 # PHASE MEMORY PORT A
 set load_pin $phase_memory_skew_pin
 set delay_buffers {}

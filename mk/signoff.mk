@@ -34,7 +34,7 @@ check-em: $(EM_DB) check-em-case
 
 checks-final: $(B)/final/haramosh.odb check-em
 	@mkdir -p $(CHECKS)
-	python3 scripts/scan_shift_sim.py $(B)/final/haramosh.v $(B)/stitch/chains.rpt --work $(CHECKS)/scan_final
+	python3 scripts/scan_shift_sim.py $(B)/final/haramosh.v $(B)/cts/chains.rpt --work $(CHECKS)/scan_final
 	python3 scripts/xprop_sim.py --work $(CHECKS)/xprop_rtl
 	python3 scripts/xprop_sim.py --netlist $(B)/final/haramosh.v --work $(CHECKS)/xprop_final
 	python3 scripts/check_sram_paths.py $(B)/final/haramosh.v --report $(CHECKS)/sram_paths_final.rpt
