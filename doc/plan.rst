@@ -526,6 +526,77 @@ capture them.
 after stitching by trees of their own, at most eight loads a cell, which the
 later repairs leave as they are.
 
+Scan chains by clock leaf
+-------------------------
+
+Stitched by location alone, many links of a chain join flops on different
+branches of the clock tree. In the shift hold check at the fast corner, the
+capturing flop then often sees its clock late against the launching one, and
+the hold repair pads the link. The tree stage therefore stitches the chains
+again once the tree is built, before any timing repair. A flop's leaf is the
+clock net at its clock pin, so the step does not depend on how the tree was
+built.
+
+The stitch stage's rules hold. Every chain still runs from its scan-in pad to
+the scan-out multiplexer of its ``add_data`` bit, the bands are cut from
+north to south with equal flop counts, falling-edge flops lead their chain,
+and no chain ends on the first stage of a synchroniser. Within a band the
+flops of one leaf follow each other, and the leaves are walked as a tour
+whose links are priced by distance and by the capture lead that the timer
+would see. That lead is the late clock arrival at the capturing flop less the
+early arrival at the launching one, less the credit for the clock path they
+share. A lead of up to 20 ps is free, and each ps beyond it costs 10 um of
+tour. A link between two clocks other than ``clk`` (such as ``aclk`` into
+``sck``) is kept out of the chains, because func times it on the two clocks'
+edges as if it were a real path. The chain lengths come out as before
+(1,414 for chain 0 and 1,413 for the others), and chain 7 still starts with
+the 32 falling-edge flops, so the chain table in *Haramosh-VTM integration
+notes*, section Scan, still holds.
+
+The tree stage writes the chains to its own ``chains.rpt``, in the stitch
+report's format, and the figures below to ``scan_leaf.rpt``.
+``make checks-final`` simulates the shift on the routed netlist with that
+report. CI stops at detailed placement and still uses the stitch report.
+
+We measured the step with ``make THREADS=4 final hold-report`` on the netlist
+with the spare cells of commit 890ffe7, once as stitched by location only
+(commit 890ffe7) and once stitched again by leaf (commit 3ab69fe). The lead
+figures are the tree stage's estimate from placement, before repair. The
+hold buffers and utilisation are measured on the final database.
+
+======================================  ===============  ===============
+figure                                  by location      by leaf
+======================================  ===============  ===============
+links between two leaves                7,807            1,654
+links with a capture lead over 50 ps    1,739            91
+links with a capture lead over 100 ps   430              21
+scan wire, flop to flop (Manhattan)     294,714 um       250,486 um
+scan_shift hold buffers (links padded)  631 (456)        16 (12)
+all hold buffers                        2,467            1,887
+hold buffer area                        27,205 um²       23,130 um²
+routed wire length                      3,020,841 um     3,035,027 um
+utilisation start/placed/routed         57.1/59.0/61.2%  57.1/59.0/61.2%
+======================================  ===============  ===============
+
+Release 1.1 had 168 scan_shift hold buffers (run r18), with the order by
+location that its placement gave. With the spare cells the placement moved,
+and the same rule needed 631. All twelve links that the leaf order still pads
+join leaves under different clock gates or clock multiplexers.
+
+On the layout stitched by leaf we ran the sign-off command's design, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna,
+corners, parasitics, slack, clocks, electrical, sdc, constrained and
+exceptions checks. All passed but slack, which failed setup in func and mbist
+at the slow corner by 0.245 ns (hold +0.088 ns), on the phase memory's read-
+modify-write loop from ``B_DOUT[5]`` to ``A_DIN[13]`` (5 endpoints). That loop
+holds no scan or spare cell. In the flow's final report its logic took 2.68
+ns, against 2.08 ns in the layout stitched by location, whose final report met
+it by +0.28 ns. After the detailed route stage, on the routed repair's own
+wires, the layout by leaf read -0.83 ns of setup slack and the one by location
+-1.27 ns, so the two parted only at the final extraction. The miss is open.
+DRC, LVS, power, IR, gatesim and the frozen check were not run on either
+layout.
+
 
 Area and outline
 ================
@@ -588,6 +659,75 @@ pad ring, macro places and power grid:
 
 Logic cells went from 44,291 to 44,149, and the start utilisation to 56.7%
 (scan netlist 1,034,210 um², run r18), within the floorplan check's 2 points.
+
+
+Spare cells
+===========
+
+Release 1.2 carries spare gates, so that a logic fix in a later revision can
+be made in the metals alone. The scan stage sets them down in clusters on a
+180 um grid, right after the flop swap, so that they count in the start
+utilisation and global placement works round them. A cluster takes the free
+row span nearest its grid point, at least 35 um from every SRAM (the 20 um
+halo and the four capture rows in front of the pins) and 30 um from the core
+edge, where the port registers stand. The soft blockages in the store
+channels only steer the placer, so clusters may stand there. A grid point
+with no free span within 90 um, such as one over an SRAM, gets no cluster.
+
+Every cluster holds the same 17 cells in one row, FIRM and dont_touch, so
+that placement and repair leave them. Their inputs are tied low, at most
+eight to a tie cell (Liberty's fanout limit), and their outputs are open.
+There are no spare flops, because a spare flop would have to be clocked by
+the tree and stitched into the chains like every other flop.
+
+==================  ===========  ======  ===========
+cell                per cluster  total   area (um²)
+==================  ===========  ======  ===========
+sg13g2_inv_2        2            140     1,016
+sg13g2_buf_2        1            70      635
+sg13g2_nand2_1      2            140     1,016
+sg13g2_nor2_1       2            140     1,016
+sg13g2_and2_1       1            70      635
+sg13g2_or2_1        1            70      635
+sg13g2_xor2_1       1            70      1,016
+sg13g2_mux2_1       1            70      1,270
+sg13g2_a21oi_1      1            70      635
+sg13g2_o21ai_1      1            70      635
+sg13g2_tielo        4            280     2,032
+all                 17           1,190   10,542
+==================  ===========  ======  ===========
+
+The stage lists every cluster with its place, cells and area in
+``spares.rpt`` beside the scan database, and the spare instances are named
+``spare_<cluster>_*``. The 70 clusters of the flow-ci run of commit 890ffe7
+stand at these places, given as the south-west corner of each cluster in core
+coordinates (um):
+
+=========  ========  ============================================================================
+row y      clusters  x
+=========  ========  ============================================================================
+86.94      6         70, 250, 430, 610, 790 (below the stores), 1,690
+268.38     7         70, 250, 970, 1,150, 1,330, 1,510, 1,690
+321.30     3         430, 610, 790 (lowest store channel)
+449.82     8         70, 250, 856, 970, 1,150, 1,330, 1,510, 1,690
+627.48     8         70, 250, 856, 970, 1,150, 1,330, 1,510, 1,690
+759.78     3         430, 610, 790 (middle store channel)
+808.92     7         70, 250, 970, 1,150, 1,330, 1,510, 1,690
+986.58     8         70, 250, 856, 970, 1,150, 1,330, 1,510, 1,690
+1,168.02   10        70, 250, 430, 610, 790 (top store channel), 970, 1,150, 1,330, 1,510, 1,690
+1,319.22   3         970, 1,150, 1,330 (below the counter memory)
+1,349.46   4         70, 250, 1,510, 1,690
+1,391.04   3         430, 610, 790 (above the stores)
+=========  ========  ============================================================================
+
+Every register of that run lies within 235 um (Manhattan, to a cluster's
+centre) of a cluster, and half of them within 89 um, measured on its placed
+DEF. The stage also reports the farthest row site, 358 um away in the bottom
+row under the phase memory, where no cluster may stand because that row lies
+within 30 um of the core edge. The spares add 10,542 um² to the scan netlist,
+and the start utilisation rises from 56.7% to 57.1% (scan netlist 1,044,751
+um²), within the floorplan check's 2 points. After placement the floorplan
+check reads 59.0%, under its ceiling of 60%.
 
 
 Floorplan
