@@ -587,18 +587,18 @@ On the layout stitched by leaf we ran the sign-off command's design, size,
 equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna,
 corners, parasitics, slack, clocks, electrical, sdc, constrained and
 exceptions checks. All passed but slack, which failed setup in func and mbist
-at the slow corner by 0.245 ns (hold +0.088 ns), on the phase memory's read-
-modify-write loop from ``B_DOUT[5]`` to ``A_DIN[13]`` (5 endpoints). That loop
-holds no scan or spare cell. In the flow's final report its logic took 2.68
-ns, against 2.08 ns in the layout stitched by location, whose final report met
-it by +0.28 ns. After the detailed route stage, on the routed repair's own
-wires, the layout by leaf read -0.83 ns of setup slack and the one by location
--1.27 ns, so the two parted only at the final extraction. A second run by leaf
-with 30 ps of free lead (``flow/scan_leaf.tcl`` changed by hand, not
-committed) gave 17 scan_shift hold buffers and missed the loop by 0.30 ns in
-the flow's final report, on ``A_DIN[14]``, so the miss is not one run's
-accident. Its cause is open. DRC, LVS, power, IR, gatesim and the frozen check
-were not run on either layout.
+at the slow corner by 0.245 ns (hold +0.088 ns), on the phase memory's
+read-modify-write loop from ``B_DOUT[5]`` to ``A_DIN[13]`` (5 endpoints). That
+loop holds no scan or spare cell. In the flow's final report its logic took
+2.68 ns, against 2.08 ns in the layout stitched by location, whose final
+report met it by +0.28 ns. After the detailed route stage, on the routed
+repair's own wires, the layout by leaf read -0.83 ns of setup slack and the
+one by location -1.27 ns, so the two parted only at the final extraction. A
+second run by leaf with 30 ps of free lead (``flow/scan_leaf.tcl`` changed by
+hand, not committed) gave 17 scan_shift hold buffers and missed the loop by
+0.30 ns in the flow's final report, on ``A_DIN[14]``, so the miss is not one
+run's accident. Its cause is open. DRC, LVS, power, IR, gatesim and the frozen
+check were not run on either layout.
 
 
 Area and outline
