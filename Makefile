@@ -50,13 +50,13 @@ $(1): $(B)/$(1)/haramosh.odb
 endef
 
 $(eval $(call layout_stage,floorplan,$(B)/synth/haramosh.v,floorplan))
-$(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb,scan_swap))
+$(eval $(call layout_stage,scan,$(B)/floorplan/haramosh.odb flow/spares.tcl,scan_swap))
 $(eval $(call layout_stage,pdn,$(B)/scan/haramosh.odb,pdn))
 $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
 $(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb flow/fanout_nets.tcl,scan_tree))
 $(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
-$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb,cts))
+$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/scan_leaf.tcl,cts))
 $(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
 $(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb,hold_eco))
