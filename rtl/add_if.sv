@@ -12,6 +12,7 @@ module add_if
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        req_valid,
   output logic [11:0] req_slot,
@@ -226,6 +227,7 @@ module add_if
   add_if_fifo #(
     .WIDTH (REQ_W)
   ) u_request_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (aclk),
     .wr_rst_n (aclk_rst_n),
     .wr_en    (running_next),
@@ -245,6 +247,7 @@ module add_if
   add_if_fifo #(
     .WIDTH (BYTE_W)
   ) u_byte_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (clk),
     .wr_rst_n (rst_n),
     .wr_en    (out_valid),
@@ -269,19 +272,34 @@ module add_if
     if (!rst_n) begin
       request_gap <= '0;
       req_valid   <= 1'b0;
-      req_slot    <= '0;
-      req_phase   <= '0;
-      req_frame   <= '0;
     end else begin
       req_valid <= request_pop;
       if (request_pop) begin
         request_gap <= 2'd3;
-        req_slot    <= request_head[15:4];
-        req_phase   <= request_head[1:0];
-        req_frame   <= request_head[3:0];
       end else if (request_gap != 2'd0) begin
         request_gap <= request_gap - 2'd1;
       end
+    end
+  end
+
+  logic request_clk;
+
+  clk_gate u_request_gate (
+    .clk     (clk),
+    .en      (request_pop),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_slot  <= '0;
+      req_phase <= '0;
+      req_frame <= '0;
+    end else begin
+      req_slot  <= request_head[15:4];
+      req_phase <= request_head[1:0];
+      req_frame <= request_head[3:0];
     end
   end
 

@@ -2,6 +2,8 @@
 module add_if_fifo #(
   parameter int WIDTH = 8
 ) (
+  input  logic             scan_en,
+
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_en,
@@ -27,10 +29,6 @@ module add_if_fifo #(
     return binary;
   endfunction
 
-  // STORAGE
-  // Written before the write pointer that exposes it moves, so no reset.
-  logic [WIDTH-1:0] entries [DEPTH];
-
   // WRITE SIDE
   logic [3:0] wr_binary;
   logic [3:0] wr_gray;
@@ -40,9 +38,23 @@ module add_if_fifo #(
   assign wr_binary_next = wr_binary + 4'd1;
   assign wr_full        = (wr_binary - gray_to_binary(rd_gray_sync)) == 4'(DEPTH);
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) begin
-      entries[wr_binary[2:0]] <= wr_data;
+  // STORAGE
+  // Written before the write pointer that exposes it moves, so no reset. Each
+  // entry is clocked only when it is written.
+  logic [WIDTH-1:0] entries [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clk_gate u_clk_gate (
+      .clk     (wr_clk),
+      .en      (wr_en && !wr_full && wr_binary[2:0] == 3'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= wr_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module cnt_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
 
   input  logic        cnt_valid,
@@ -99,8 +100,19 @@ module cnt_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) queue[queue_tail] <= {active_bank, cnt_neg, cnt_chan};
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clk;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (queue_push && queue_tail == 2'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[i] <= {active_bank, cnt_neg, cnt_chan};
+    end
   end
 
   // SLIP INTAKE
@@ -255,19 +267,29 @@ module cnt_ctrl (
   end
 
   // Stale bits: set for the new active bank at a swap, and for all words while
-  // held, because memory BIST overwrites the whole counter memory.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stale[0] <= '1;
-      stale[1] <= '1;
-    end else if (hold) begin
-      stale[0] <= '1;
-      stale[1] <= '1;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (state == MODIFY && op_chan == 7'(c)) stale[op_bank][c] <= 1'b0;
+  // held, because memory BIST overwrites the whole counter memory. Each bank
+  // is clocked only when one of these or a count write can change it.
+  for (genvar b = 0; b < 2; b++) begin : g_stale
+    logic bank_clk;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (hold || (state == MODIFY && op_bank == 1'(b)) || (swap && active_bank != 1'(b))),
+      .test_en (scan_en),
+      .gclk    (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale[b] <= '1;
+      end else if (hold) begin
+        stale[b] <= '1;
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (state == MODIFY && op_bank == 1'(b) && op_chan == 7'(c)) stale[b][c] <= 1'b0;
+        end
+        if (swap && active_bank != 1'(b)) stale[b] <= '1;
       end
-      if (swap) stale[~active_bank] <= '1;
     end
   end
 
@@ -298,7 +320,6 @@ module cnt_ctrl (
       read_chan <= '0;
       read_zero <= 1'b0;
       rd_ack <= 1'b0;
-      rd_data <= '0;
     end else begin
       rd_ack <= 1'b0;
       case (read_state)
@@ -314,7 +335,6 @@ module cnt_ctrl (
           if (read_zero || hold) begin
             read_state <= RD_IDLE;
             rd_ack <= 1'b1;
-            rd_data <= '0;
           end else if (read_issue) begin
             read_state <= RD_ISSUED;
           end
@@ -324,9 +344,33 @@ module cnt_ctrl (
         default: begin
           read_state <= RD_IDLE;
           rd_ack <= 1'b1;
-          rd_data <= capture;
         end
       endcase
+    end
+  end
+
+  // Read data, clocked only as the answer is given
+  logic read_zero_done;
+  logic read_data_done;
+  logic read_clk;
+
+  assign read_zero_done = read_state == RD_WAIT && (read_zero || hold);
+  assign read_data_done = !(read_state inside {RD_IDLE, RD_WAIT, RD_ISSUED, RD_CAPTURE});
+
+  clk_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_zero_done || read_data_done),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else if (read_zero_done) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= capture;
     end
   end
 

@@ -7,6 +7,7 @@ module es_ctrl
   input  logic              clk,
   input  logic              port_rst_n,
   input  logic              bus_rst_n,
+  input  logic              scan_en,
 
   input  logic              wr_valid,
   output logic              wr_ready,
@@ -183,24 +184,37 @@ module es_ctrl
   assign w_addr = word_base(wr_chan) + 8'(w_wptr);
 
   // STATE UPDATE
+  // A channel is clocked only for a write or a fetch on it. A fetch that is
+  // not live leaves the fill and the run state as they are, because its next
+  // values are then the channel's own.
 
-  always_ff @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      for (int i = 0; i < CHANNELS; i++) begin
+  for (genvar i = 0; i < CHANNELS; i++) begin : g_chan
+    logic chan_clk;
+    logic write_hit;
+    logic fetch_hit;
+
+    assign write_hit = w_accept && wr_chan == 4'(i);
+    assign fetch_hit = fetch_valid && fetch_chan == 4'(i);
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (write_hit | fetch_hit),
+      .test_en (scan_en),
+      .gclk    (chan_clk)
+    );
+
+    always_ff @(posedge chan_clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
         wptr[i] <= '0;
         fill[i] <= '0;
-      end
-      run <= '0;
-    end else begin
-      for (int i = 0; i < CHANNELS; i++) begin
-        if (w_accept && wr_chan == 4'(i)) begin
-          wptr[i] <= next_word(w_wptr);
-          fill[i] <= w_fill_next;
-          run[i] <= w_run_next;
-        end else if (f_live && fetch_chan == 4'(i)) begin
-          fill[i] <= f_fill_next;
-          run[i] <= f_run_next;
-        end
+        run[i] <= 1'b0;
+      end else if (write_hit) begin
+        wptr[i] <= next_word(w_wptr);
+        fill[i] <= w_fill_next;
+        run[i] <= w_run_next;
+      end else begin
+        fill[i] <= f_fill_next;
+        run[i] <= f_run_next;
       end
     end
   end
@@ -236,47 +250,72 @@ module es_ctrl
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       ev_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      ev_valid <= ev_valid_next;
+      held_valid <= held_valid_next;
+    end
+  end
+
+  // The event fields are clocked only with a new event, and the held write,
+  // with the late port A address and data, only with an accepted write.
+  logic event_clk;
+  logic write_clk;
+
+  clk_gate u_event_gate (
+    .clk     (clk),
+    .en      (ev_valid_next),
+    .test_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  clk_gate u_write_gate (
+    .clk     (clk),
+    .en      (w_accept),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       ev_type <= EV_WRITE;
       ev_active <= 1'b0;
       ev_chan <= '0;
       ev_fill <= '0;
-      held_valid <= 1'b0;
+    end else if (sweep_push) begin
+      ev_type <= EV_CLEAR;
+      ev_active <= 1'b0;
+      ev_chan <= global_chan(sweep_sc);
+      ev_fill <= '0;
+    end else if (f_event) begin
+      ev_type <= f_under ? EV_CLEAR : EV_READ;
+      ev_active <= f_run_next;
+      ev_chan <= global_chan(fetch_chan);
+      ev_fill <= f_fill_next;
+    end else if (held_valid) begin
+      ev_type <= held_type;
+      ev_active <= held_active;
+      ev_chan <= global_chan(held_sc);
+      ev_fill <= held_fill;
+    end else begin
+      ev_type <= w_type;
+      ev_active <= w_run_next;
+      ev_chan <= global_chan(wr_chan);
+      ev_fill <= w_fill_next;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       held_type <= EV_WRITE;
       held_active <= 1'b0;
       held_sc <= '0;
       held_fill <= '0;
     end else begin
-      ev_valid <= ev_valid_next;
-      held_valid <= held_valid_next;
-
-      if (sweep_push) begin
-        ev_type <= EV_CLEAR;
-        ev_active <= 1'b0;
-        ev_chan <= global_chan(sweep_sc);
-        ev_fill <= '0;
-      end else if (f_event) begin
-        ev_type <= f_under ? EV_CLEAR : EV_READ;
-        ev_active <= f_run_next;
-        ev_chan <= global_chan(fetch_chan);
-        ev_fill <= f_fill_next;
-      end else if (held_valid) begin
-        ev_type <= held_type;
-        ev_active <= held_active;
-        ev_chan <= global_chan(held_sc);
-        ev_fill <= held_fill;
-      end else if (w_accept) begin
-        ev_type <= w_type;
-        ev_active <= w_run_next;
-        ev_chan <= global_chan(wr_chan);
-        ev_fill <= w_fill_next;
-      end
-
-      if (w_accept) begin
-        held_type <= w_type;
-        held_active <= w_run_next;
-        held_sc <= wr_chan;
-        held_fill <= w_fill_next;
-      end
+      held_type <= w_type;
+      held_active <= w_run_next;
+      held_sc <= wr_chan;
+      held_fill <= w_fill_next;
     end
   end
 
@@ -316,21 +355,39 @@ module es_ctrl
     end
   end
 
+  logic slip_offer;
+  logic slip_clk;
+
+  assign slip_offer = !slip_valid && slip_pending != '0;
+
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       slip_pending <= '0;
       slip_valid <= 1'b0;
-      slip_sc <= '0;
-      slip_chan <= '0;
     end else begin
       slip_pending <= (slip_pending & ~slip_taken) | slip_set;
       if (slip_valid && slip_ready) begin
         slip_valid <= 1'b0;
-      end else if (!slip_valid && slip_pending != '0) begin
+      end else if (slip_offer) begin
         slip_valid <= 1'b1;
-        slip_sc <= slip_lowest;
-        slip_chan <= global_chan(slip_lowest);
       end
+    end
+  end
+
+  clk_gate u_slip_gate (
+    .clk     (clk),
+    .en      (slip_offer),
+    .test_en (scan_en),
+    .gclk    (slip_clk)
+  );
+
+  always_ff @(posedge slip_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      slip_sc <= '0;
+      slip_chan <= '0;
+    end else begin
+      slip_sc <= slip_lowest;
+      slip_chan <= global_chan(slip_lowest);
     end
   end
 
@@ -343,15 +400,25 @@ module es_ctrl
   logic [7:0]  a_late_addr;
   logic [15:0] a_late_data;
 
+  always_ff @(posedge write_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      a_late_addr <= '0;
+    end else begin
+      a_late_addr <= w_addr;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    a_late_data <= wr_data;
+  end
+
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       a_men <= 1'b0;
       a_addr <= '0;
       a_late_valid <= 1'b0;
-      a_late_addr <= '0;
     end else begin
       a_late_valid <= w_accept & fetch_valid;
-      if (w_accept) a_late_addr <= w_addr;
 
       if (w_accept && !fetch_valid) begin
         a_men <= 1'b1;
@@ -367,7 +434,6 @@ module es_ctrl
 
   // Data registers, loaded with every address that sets a_men
   always_ff @(posedge clk) begin
-    if (w_accept) a_late_data <= wr_data;
     if (w_accept && !fetch_valid) begin
       a_din <= wr_data;
     end else if (a_late_valid) begin

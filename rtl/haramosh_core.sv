@@ -172,6 +172,7 @@ module haramosh_core
       .clk         (clk),
       .port_rst_n  (port_rst_n[s/2]),
       .bus_rst_n   (bus_rst_n),
+      .scan_en     (scan_en),
       .wr_valid    (wr_valid[s]),
       .wr_ready    (wr_ready[s]),
       .wr_chan     (wr_chan[s]),
@@ -399,6 +400,7 @@ module haramosh_core
   smoother u_smoother (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .hold       (ph_hold),
     .ev_valid   (ev_valid),
     .ev_type    (ev_type),
@@ -468,6 +470,7 @@ module haramosh_core
   vt_mapper u_mapper (
     .clk         (clk),
     .rst_n       (bus_rst_n),
+    .scan_en     (scan_en),
     .req_valid   (req_valid),
     .req_slot    (req_slot),
     .req_phase   (req_phase),
@@ -499,6 +502,7 @@ module haramosh_core
     .add_v1       (add_v1),
     .clk          (clk),
     .rst_n        (bus_rst_n),
+    .scan_en      (scan_en),
     .req_valid    (req_valid),
     .req_slot     (req_slot),
     .req_phase    (req_phase),
@@ -596,6 +600,7 @@ module haramosh_core
   cnt_ctrl u_cnt_ctrl (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .hold       (cnt_hold),
     .cnt_valid  (cnt_valid),
     .cnt_chan   (cnt_chan),

@@ -63,23 +63,36 @@ module regs (
     .q     (toggle_sync)
   );
 
-  // The SCK side holds command, address and data from the toggle on, so they
-  // are stable when the synchronised toggle change enables their capture.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       cmd_valid <= 1'b0;
+    end else begin
+      toggle_seen <= toggle_sync;
+      cmd_valid <= toggle_sync ^ toggle_seen;
+    end
+  end
+
+  // The SCK side holds command, address and data from the toggle on, so they
+  // are stable when the synchronised toggle change opens their clock gate.
+  logic cmd_clk;
+
+  clk_gate u_cmd_gate (
+    .clk     (clk),
+    .en      (toggle_sync != toggle_seen),
+    .test_en (scan_en),
+    .gclk    (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cmd_read <= 1'b0;
       cmd_addr <= '0;
       cmd_wdata <= '0;
     end else begin
-      toggle_seen <= toggle_sync;
-      cmd_valid <= toggle_sync ^ toggle_seen;
-      if (toggle_sync != toggle_seen) begin
-        cmd_read <= req_read;
-        cmd_addr <= req_addr;
-        cmd_wdata <= req_wdata;
-      end
+      cmd_read <= req_read;
+      cmd_addr <= req_addr;
+      cmd_wdata <= req_wdata;
     end
   end
 
@@ -247,18 +260,33 @@ module regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_data <= '0;
       cnt_rd_req <= 1'b0;
       cnt_rd_chan <= '0;
     end else begin
       cnt_rd_req <= cmd_valid & cmd_read & count_hit;
       if (cmd_valid && cmd_read && count_hit) cnt_rd_chan <= cmd_addr[6:0];
+    end
+  end
 
-      if (cmd_valid && cmd_read && !count_hit) begin
-        rd_data <= read_value;
-      end else if (cnt_rd_ack) begin
-        rd_data <= cnt_rd_data;
-      end
+  logic register_read;
+  logic rd_clk;
+
+  assign register_read = cmd_valid && cmd_read && !count_hit;
+
+  clk_gate u_rd_gate (
+    .clk     (clk),
+    .en      (register_read || cnt_rd_ack),
+    .test_en (scan_en),
+    .gclk    (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else if (register_read) begin
+      rd_data <= read_value;
+    end else begin
+      rd_data <= cnt_rd_data;
     end
   end
 

@@ -4,6 +4,7 @@ module smoother
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                hold,
 
   input  logic [5:0]          ev_valid,
@@ -47,6 +48,7 @@ module smoother
     smoother_queue #(.WIDTH(EVENT_W)) u_queue (
       .clk,
       .rst_n,
+      .scan_en,
       .push      (ev_valid[s]),
       .push_data ({ev_type[2*s +: 2], ev_active[s], ev_chan[7*s +: 7], ev_fill[FILL_W*s +: FILL_W]}),
       .pop       (store_pop[s]),
@@ -65,6 +67,7 @@ module smoother
   smoother_queue #(.WIDTH(7)) u_decisions (
     .clk,
     .rst_n,
+    .scan_en,
     .push      (dec_valid),
     .push_data (dec_chan),
     .pop       (pick_decision),
@@ -267,23 +270,36 @@ module smoother
   // ANSWERS AND COUNTS
   // Taken from the recomputed update a cycle after the write, because the
   // decision adder in stage 2 ends too late for a flop.
+  logic answer_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       just_valid <= 1'b0;
-      just_chan  <= '0;
-      just       <= JUST_NOM;
       cnt_valid  <= 1'b0;
-      cnt_chan   <= '0;
-      cnt_neg    <= 1'b0;
     end else begin
       just_valid <= operand_valid && operand_decide;
       cnt_valid  <= operand_valid && operand_decide && operand_just != JUST_NOM;
-      if (operand_valid && operand_decide) begin
-        just_chan <= operand_chan;
-        just      <= operand_just;
-        cnt_chan  <= operand_chan;
-        cnt_neg   <= operand_just == JUST_NEG;
-      end
+    end
+  end
+
+  clk_gate u_answer_gate (
+    .clk     (clk),
+    .en      (operand_valid && operand_decide),
+    .test_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      just_chan <= '0;
+      just      <= JUST_NOM;
+      cnt_chan  <= '0;
+      cnt_neg   <= 1'b0;
+    end else begin
+      just_chan <= operand_chan;
+      just      <= operand_just;
+      cnt_chan  <= operand_chan;
+      cnt_neg   <= operand_just == JUST_NEG;
     end
   end
 

@@ -4,6 +4,7 @@ module smoother_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -40,8 +41,20 @@ module smoother_queue #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) entry[write_ptr] <= push_data;
+  // Each entry is clocked only when it is written.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (push && write_ptr == 3'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= push_data;
+    end
   end
 
   assign not_empty = count != 4'd0;

@@ -4,6 +4,7 @@ module vt_mapper
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         req_valid,
   input  logic [11:0]  req_slot,
@@ -112,30 +113,46 @@ module vt_mapper
 
   assign out_valid = stage_valid[OUT_STAGE];
 
-  // Pipeline data registers have no reset. Each is loaded by its stage
-  // valid before a later stage reads it.
+  // Pipeline data registers have no reset. Each group is clocked only when
+  // the stage valid before it loads it, and is read before it loads again.
+  // The stages while the stores fetch have no data registers.
+  localparam logic [OUT_STAGE-1:0] LOADS = 13'b1_1011_0011_1111;
+
+  logic [OUT_STAGE-1:0] stage_load;
+  logic [OUT_STAGE-1:0] stage_clk;
+
+  assign stage_load = {stage_valid[OUT_STAGE-1:1], req_valid};
+
+  for (genvar k = 0; k < OUT_STAGE; k++) begin : g_stage
+    if (LOADS[k]) begin : g_gate
+      clk_gate u_clk_gate (
+        .clk     (clk),
+        .en      (stage_load[k]),
+        .test_en (scan_en),
+        .gclk    (stage_clk[k])
+      );
+    end else begin : g_idle
+      assign stage_clk[k] = 1'b0;
+    end
+  end
 
   // STAGE 1: REQUEST
   logic [11:0] slot_in;
   logic [1:0]  phase_in;
   logic [3:0]  frame_in;
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      slot_in  <= req_slot;
-      phase_in <= req_phase;
-      frame_in <= req_frame;
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    slot_in  <= req_slot;
+    phase_in <= req_phase;
+    frame_in <= req_frame;
   end
 
   // STAGE 2: ROW THRESHOLDS
   logic [8:1] row_above;  // slot_in >= 270 * index
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      for (int index = 1; index <= 8; index++) begin
-        row_above[index] <= slot_in >= 12'(index * ROW_SLOTS);
-      end
+  always_ff @(posedge stage_clk[1]) begin
+    for (int index = 1; index <= 8; index++) begin
+      row_above[index] <= slot_in >= 12'(index * ROW_SLOTS);
     end
   end
 
@@ -168,20 +185,16 @@ module vt_mapper
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      row    <= row_next;
-      column <= 9'(slot_in - row_base);
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    row    <= row_next;
+    column <= 9'(slot_in - row_base);
   end
 
   // STAGE 4: COLUMN DECODE
   column_info_t info;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      info <= COLUMN_TABLE[column*INFO_W +: INFO_W];
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    info <= COLUMN_TABLE[column*INFO_W +: INFO_W];
   end
 
   // STAGE 5: CHANNEL AND PATH OVERHEAD
@@ -196,21 +209,19 @@ module vt_mapper
 
   assign j1_byte = j1_trace[127 - 8*frame_in -: 8];
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      chan       <= 7'(info.sts * 28) + {2'b00, info.group, info.tributary};
-      store      <= {info.sts, info.tributary[1]};
-      store_chan <= {info.group, info.tributary[0]};
-      phase      <= phase_in;
-      slot_mid   <= slot_in;
-      case (row)
-        4'd0:    poh_byte <= j1_byte;
-        4'd1:    poh_byte <= b3_value[info.sts];
-        4'd2:    poh_byte <= 8'h02;
-        4'd5:    poh_byte <= {6'b111111, phase_in};
-        default: poh_byte <= 8'h00;
-      endcase
-    end
+  always_ff @(posedge stage_clk[4]) begin
+    chan       <= 7'(info.sts * 28) + {2'b00, info.group, info.tributary};
+    store      <= {info.sts, info.tributary[1]};
+    store_chan <= {info.group, info.tributary[0]};
+    phase      <= phase_in;
+    slot_mid   <= slot_in;
+    case (row)
+      4'd0:    poh_byte <= j1_byte;
+      4'd1:    poh_byte <= b3_value[info.sts];
+      4'd2:    poh_byte <= 8'h02;
+      4'd5:    poh_byte <= {6'b111111, phase_in};
+      default: poh_byte <= 8'h00;
+    endcase
   end
 
   // STAGE 6: BYTE PLAN AND FETCH
@@ -311,20 +322,18 @@ module vt_mapper
   logic [2:0] store_plan;
   logic [1:0] sts_plan;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      chan_plan    <= chan;
-      store_plan   <= store;
-      sts_plan     <= info.sts;
-      plan_fixed   <= plan_fixed_next;
-      plan_place   <= plan_place_next;
-      plan_v5      <= plan_v5_next;
-      plan_pl      <= plan_pl_next;
-      plan_v1      <= plan_v1_next;
-      plan_spe     <= plan_spe_next;
-      plan_j1      <= plan_j1_next;
-      plan_vt      <= plan_vt_next;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    chan_plan    <= chan;
+    store_plan   <= store;
+    sts_plan     <= info.sts;
+    plan_fixed   <= plan_fixed_next;
+    plan_place   <= plan_place_next;
+    plan_v5      <= plan_v5_next;
+    plan_pl      <= plan_pl_next;
+    plan_v1      <= plan_v1_next;
+    plan_spe     <= plan_spe_next;
+    plan_j1      <= plan_j1_next;
+    plan_vt      <= plan_vt_next;
   end
 
   // Every store gets the same channel and count, and only the addressed
@@ -373,23 +382,22 @@ module vt_mapper
   logic [1:0]  late_sts;
   logic [11:0] slot_late;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[8]) begin
-      slot_late <= slot_mid;
-    end
-    if (stage_valid[9]) begin
-      late_fixed <= plan_fixed;
-      late_place <= plan_place;
-      late_v5    <= plan_v5;
-      late_pl    <= plan_pl;
-      late_v1    <= plan_v1;
-      late_spe   <= plan_spe;
-      late_j1    <= plan_j1;
-      late_vt    <= plan_vt;
-      late_chan  <= chan_plan;
-      late_store <= store_plan;
-      late_sts   <= sts_plan;
-    end
+  always_ff @(posedge stage_clk[8]) begin
+    slot_late <= slot_mid;
+  end
+
+  always_ff @(posedge stage_clk[9]) begin
+    late_fixed <= plan_fixed;
+    late_place <= plan_place;
+    late_v5    <= plan_v5;
+    late_pl    <= plan_pl;
+    late_v1    <= plan_v1;
+    late_spe   <= plan_spe;
+    late_j1    <= plan_j1;
+    late_vt    <= plan_vt;
+    late_chan  <= chan_plan;
+    late_store <= store_plan;
+    late_sts   <= sts_plan;
   end
 
   // STAGE 12: FETCHED BITS AND BIP-2
@@ -397,11 +405,9 @@ module vt_mapper
   logic [7:0] bits;
   logic [1:0] bip_value;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[BITS_STAGE-1]) begin
-      bits      <= fetch_bits[8*late_store +: 8];
-      bip_value <= bip_acc[late_chan];
-    end
+  always_ff @(posedge stage_clk[BITS_STAGE-1]) begin
+    bits      <= fetch_bits[8*late_store +: 8];
+    bip_value <= bip_acc[late_chan];
   end
 
   // STAGE 13: BYTE OUT
@@ -416,13 +422,13 @@ module vt_mapper
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[OUT_STAGE-1] or negedge rst_n) begin
     if (!rst_n) begin
       out_slot <= '0;
       out_data <= '0;
       out_pl   <= 1'b0;
       out_v1   <= 1'b0;
-    end else if (stage_valid[OUT_STAGE-1]) begin
+    end else begin
       out_slot <= slot_late;
       out_data <= late_fixed | placed | (late_v5 ? {bip_value, 6'b000000} : 8'h00);
       out_pl   <= late_pl;
@@ -431,48 +437,82 @@ module vt_mapper
   end
 
   // PARITY ACCUMULATORS
+  // The BIP-2 accumulators are clocked in groups of sixteen channels, and
+  // each still selects its own channel. The B3 accumulators have a gate for
+  // each STS-1.
+  localparam int BIP_GROUPS = (CHANNELS + 15) / 16;
+
   logic [1:0] out_bip;
   logic [7:0] b3_acc [3];
 
   assign out_bip = {^(out_data & 8'hAA), ^(out_data & 8'h55)};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < CHANNELS; index++) begin
-        bip_acc[index] <= 2'b00;
-      end
-    end else if (out_valid && late_vt) begin
-      if (late_v5) begin
-        bip_acc[late_chan] <= out_bip;
+  for (genvar g = 0; g < BIP_GROUPS; g++) begin : g_bip
+    logic bip_clk;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (out_valid && late_vt && late_chan[6:4] == 3'(g)),
+      .test_en (scan_en),
+      .gclk    (bip_clk)
+    );
+
+    always_ff @(posedge bip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int index = 16 * g; index < CHANNELS && index < 16 * g + 16; index++) begin
+          bip_acc[index] <= 2'b00;
+        end
       end else begin
-        bip_acc[late_chan] <= bip_acc[late_chan] ^ out_bip;
+        for (int index = 16 * g; index < CHANNELS && index < 16 * g + 16; index++) begin
+          if (late_chan == 7'(index)) begin
+            bip_acc[index] <= late_v5 ? out_bip : bip_acc[index] ^ out_bip;
+          end
+        end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 3; index++) begin
-        b3_acc[index]   <= 8'h00;
-        b3_value[index] <= 8'h00;
-      end
-    end else if (out_valid && late_spe) begin
-      if (late_j1) begin
-        b3_value[late_sts] <= b3_acc[late_sts];
-        b3_acc[late_sts]   <= out_data;
+  for (genvar sts = 0; sts < 3; sts++) begin : g_b3
+    logic b3_clk;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (out_valid && late_spe && late_sts == 2'(sts)),
+      .test_en (scan_en),
+      .gclk    (b3_clk)
+    );
+
+    always_ff @(posedge b3_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        b3_acc[sts]   <= 8'h00;
+        b3_value[sts] <= 8'h00;
+      end else if (late_j1) begin
+        b3_value[sts] <= b3_acc[sts];
+        b3_acc[sts]   <= out_data;
       end else begin
-        b3_acc[late_sts] <= b3_acc[late_sts] ^ out_data;
+        b3_acc[sts] <= b3_acc[sts] ^ out_data;
       end
     end
   end
 
   // JUSTIFICATION LATCH
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for all channels, since answers come once per channel and
+  // superframe.
+  logic just_clk;
+
+  clk_gate u_just_gate (
+    .clk     (clk),
+    .en      (just_valid),
+    .test_en (scan_en),
+    .gclk    (just_clk)
+  );
+
+  always_ff @(posedge just_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < CHANNELS; index++) begin
         just_latched[index] <= JUST_NOM;
       end
-    end else if (just_valid) begin
+    end else begin
       just_latched[just_chan] <= just;
     end
   end

@@ -45,6 +45,7 @@ module es_ctrl_tb;
     .clk,
     .port_rst_n  (rst_n),
     .bus_rst_n   (rst_n),
+    .scan_en     (1'b0),
     .wr_valid,
     .wr_ready,
     .wr_chan,

@@ -60,9 +60,10 @@ passed=$((passed + 1))
 
 # SMOOTHER BENCH
 compile smoother_tb \
-  "$rtl/haramosh_pkg.sv" "$rtl/smoother_queue.sv" "$rtl/smoother_update.sv" "$rtl/smoother.sv" \
+  "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/smoother_queue.sv" "$rtl/smoother_update.sv" "$rtl/smoother.sv" \
   "$rtl/sram_ph.sv" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$unit/smoother_tb.sv"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  "$unit/smoother_tb.sv"
 
 python3 -m model.smoother --vectors "$lines" --seed "$seed" "$build/smoother_vectors" | tee "$build/smoother_vectors.log"
 "$build/smoother_tb/Vsmoother_tb" +vectors="$build/smoother_vectors" 2>&1 | tee "$build/smoother.log"
@@ -87,8 +88,8 @@ passed=$((passed + 1))
 # The bound checker of the bench on the mapper alone: every slot of four
 # frames, then each array index forced past its end once.
 compile mapper_bounds_tb \
-  "$rtl/haramosh_pkg.sv" "$rtl/vt_mapper.sv" "$root/tb/mapper_bounds.sv" \
-  "$root/tests/cases/mapper_bounds/mapper_bounds_tb.sv"
+  "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/vt_mapper.sv" "$root/tb/mapper_bounds.sv" \
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$root/tests/cases/mapper_bounds/mapper_bounds_tb.sv"
 
 "$build/mapper_bounds_tb/Vmapper_bounds_tb" 2>&1 | tee "$build/mapper_bounds.log"
 grep -q "mapper_bounds_tb PASSED" "$build/mapper_bounds.log"
@@ -102,9 +103,10 @@ passed=$((passed + 1))
 # STORE BENCH
 # Every start position of three channels, filled to full and drained to empty.
 # The bad case moves the overflow threshold one word down.
-store_models=("$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+store_models=("$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 compile es_ctrl_tb \
-  "$rtl/haramosh_pkg.sv" "$rtl/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+  "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
 
 "$build/es_ctrl_tb/Ves_ctrl_tb" 2>&1 | tee "$build/es_ctrl.log"
 grep -q "es_ctrl_tb PASSED" "$build/es_ctrl.log"
@@ -116,7 +118,7 @@ if cmp -s "$rtl/es_ctrl.sv" "$build/es_ctrl_early/es_ctrl.sv"; then
   exit 1
 fi
 mdir=$build/es_ctrl_early/obj compile es_ctrl_tb \
-  "$rtl/haramosh_pkg.sv" "$build/es_ctrl_early/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+  "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$build/es_ctrl_early/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
 must_fail "$build/es_ctrl_early.log" "$build/es_ctrl_early/obj/Ves_ctrl_tb"
 passed=$((passed + 1))
 

@@ -47,6 +47,7 @@ module smoother_tb;
   smoother dut (
     .clk,
     .rst_n,
+    .scan_en (1'b0),
     .hold,
     .ev_valid,
     .ev_type,

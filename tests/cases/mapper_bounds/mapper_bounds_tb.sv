@@ -40,6 +40,7 @@ module mapper_bounds_tb;
   vt_mapper u_mapper (
     .clk,
     .rst_n,
+    .scan_en (1'b0),
     .req_valid,
     .req_slot,
     .req_phase,
