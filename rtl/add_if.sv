@@ -245,7 +245,8 @@ module add_if
   logic byte_epoch;
 
   add_if_fifo #(
-    .WIDTH (BYTE_W)
+    .WIDTH (BYTE_W),
+    .GATED (1'b1)
   ) u_byte_fifo (
     .scan_en  (scan_en),
     .wr_clk   (clk),

@@ -1,6 +1,7 @@
 // Eight-entry dual-clock FIFO with Gray pointers and a two-entry read window.
 module add_if_fifo #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit GATED = 1'b0   // clock gate on the entries
 ) (
   input  logic             scan_en,
 
@@ -39,22 +40,26 @@ module add_if_fifo #(
   assign wr_full        = (wr_binary - gray_to_binary(rd_gray_sync)) == 4'(DEPTH);
 
   // STORAGE
-  // Written before the write pointer that exposes it moves, so no reset. Each
-  // entry is clocked only when it is written.
+  // Written before the write pointer that exposes it moves, so no reset. A
+  // FIFO that is not written in most cycles clocks its entries through a gate
+  // opened by a write, and the entries keep their own write select.
   logic [WIDTH-1:0] entries [DEPTH];
+  logic             entry_clk;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
+  if (GATED) begin : g_gate
     clk_gate u_clk_gate (
       .clk     (wr_clk),
-      .en      (wr_en && !wr_full && wr_binary[2:0] == 3'(i)),
+      .en      (wr_en),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
+  end else begin : g_free
+    assign entry_clk = wr_clk;
+  end
 
-    always_ff @(posedge entry_clk) begin
-      entries[i] <= wr_data;
+  always_ff @(posedge entry_clk) begin
+    if (wr_en && !wr_full) begin
+      entries[wr_binary[2:0]] <= wr_data;
     end
   end
 

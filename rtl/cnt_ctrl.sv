@@ -100,19 +100,18 @@ module cnt_ctrl (
     end
   end
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
-    logic entry_clk;
+  // One gate for the queue, opened by a push, with the write select kept
+  logic push_clk;
 
-    clk_gate u_clk_gate (
-      .clk     (clk),
-      .en      (queue_push && queue_tail == 2'(i)),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
+  clk_gate u_queue_gate (
+    .clk     (clk),
+    .en      (queue_push),
+    .test_en (scan_en),
+    .gclk    (push_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      queue[i] <= {active_bank, cnt_neg, cnt_chan};
-    end
+  always_ff @(posedge push_clk) begin
+    if (queue_push) queue[queue_tail] <= {active_bank, cnt_neg, cnt_chan};
   end
 
   // SLIP INTAKE

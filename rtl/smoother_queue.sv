@@ -41,20 +41,20 @@ module smoother_queue #(
   end
 
   // STORAGE
-  // Each entry is clocked only when it is written.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+  // One gate for the queue, opened by a push. The entries keep their own
+  // write select, because a fault in a compare of the write pointer shows
+  // only with five entries queued, which no bench run reaches.
+  logic push_clk;
 
-    clk_gate u_clk_gate (
-      .clk     (clk),
-      .en      (push && write_ptr == 3'(i)),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
+  clk_gate u_clk_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (scan_en),
+    .gclk    (push_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
-    end
+  always_ff @(posedge push_clk) begin
+    if (push) entry[write_ptr] <= push_data;
   end
 
   assign not_empty = count != 4'd0;
