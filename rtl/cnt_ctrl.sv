@@ -267,7 +267,8 @@ module cnt_ctrl (
 
   // Stale bits: set for the new active bank at a swap, and for all words while
   // held, because memory BIST overwrites the whole counter memory. Each bank
-  // is clocked only when one of these or a count write can change it.
+  // is clocked only when one of these or a count write can change it, and
+  // keeps its 1.1 name, by which the proof against that release pairs it.
   for (genvar b = 0; b < 2; b++) begin : g_stale
     logic bank_clk;
 

@@ -186,7 +186,9 @@ module es_ctrl
   // STATE UPDATE
   // A channel is clocked only for a write or a fetch on it. A fetch that is
   // not live leaves the fill and the run state as they are, because its next
-  // values are then the channel's own.
+  // values are then the channel's own. The arrays keep their 1.1 names, by
+  // which the proof against that release pairs them, though each element now
+  // has a writer of its own and Verilator warns of several drivers.
 
   for (genvar i = 0; i < CHANNELS; i++) begin : g_chan
     logic chan_clk;

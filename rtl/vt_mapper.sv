@@ -439,7 +439,8 @@ module vt_mapper
   // PARITY ACCUMULATORS
   // The BIP-2 accumulators are clocked in groups of sixteen channels, and
   // each still selects its own channel. The B3 accumulators have a gate for
-  // each STS-1.
+  // each STS-1. Both arrays keep their 1.1 names under several writers, as
+  // the proof against that release pairs registers by name.
   localparam int BIP_GROUPS = (CHANNELS + 15) / 16;
 
   logic [1:0] out_bip;
