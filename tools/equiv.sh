@@ -13,6 +13,7 @@ for file in "$@"; do
     rtl+=("$(realpath -e "$file")")
 done
 threads=${EQUIV_THREADS:-4}
+steps=${EQUIV_STEPS:-layout rtl}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=(
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -118,6 +119,14 @@ clocks="[clk, ds3_rclk0, ds3_rclk1, ds3_rclk2, add_aclk, spi_sck]"
 
 # The RTL reads an array past its end (u_mapper.chan_just), which the reference gives as x. The checker
 # takes such an x as any value only with free registers, so this step starts from reset in mode replace.
+# Against the RTL of an earlier release (EQUIV_REFERENCE=release), clock gates of the netlist stand for
+# enables that the older RTL writes. scan_en is then held at 0, because it opens every gate.
+release=
+budget=240
+if [ "${EQUIV_REFERENCE:-}" = release ]; then
+    release=$'constants: {scan_en: 0}\n'
+    budget=600
+fi
 cat > "$work/rtl/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -130,13 +139,13 @@ golden_x: dont_care
 coarse_cells: true
 clock: $clocks
 control_rule: off
-reset: {rst_n: 0}
+${release}reset: {rst_n: 0}
 reset_cycles: 8
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'equiv.log'
 threads: $threads
-budget_wall_s: 240
+budget_wall_s: $budget
 JOB
 
 # Scan muxes, the stitched chains and the scan-out muxes are held in functional mode.
@@ -158,7 +167,7 @@ JOB
 # RUNS
 # The cheap step runs first. Only exit 0 is a proof, and no answer counts as a failure.
 status=0
-for step in layout rtl; do
+for step in $steps; do
     result=0
     (cd "$work/$step" && eqcheck --config job.yaml > run.log 2>&1) || result=$?
     grep -h 'Verdict' "$work/$step/run.log" || tail -5 "$work/$step/run.log"
