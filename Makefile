@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-release early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
 .PHONY: die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
@@ -206,6 +206,15 @@ check-floorplan: $(B)/dplace/haramosh.odb check-floorplan-case
 
 equivalence: $(B)/dplace/haramosh.odb
 	$(call run_equiv,$(B)/dplace/haramosh.v,$(B)/equiv,$(B)/synth/stages) $(RTL)
+
+# The synthesis netlist against the RTL of release 1.1 (tag v1.1), which lacks the clock gates of release 1.2
+RELEASE_1V1 := 77636e02c6fc50dd66be589beb47d58deed7517e
+
+equivalence-release: $(B)/synth/haramosh.v
+	rm -rf $(B)/release && mkdir -p $(B)/release
+	git archive $(RELEASE_1V1) rtl | tar -x -C $(B)/release
+	$(call run_equiv_release,$(B)/synth/haramosh.v,$(B)/equiv_release,$(B)/synth/stages) \
+	    $(B)/release/rtl/haramosh_pkg.sv $$(ls $(B)/release/rtl/*.sv | grep -v _pkg.sv)
 
 early: $(B)/dplace/haramosh.odb
 	signoff run signoff/haramosh.toml -j $(THREADS) --early $(B)/dplace/haramosh.def
