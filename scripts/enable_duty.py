@@ -176,7 +176,7 @@ def main():
         if not line.startswith("DUTY|"):
             continue
         _, path, group, bit, flops, cycles, high, end = line.split("|")
-        path = path.removeprefix(f"{bench['top']}.dut.").rsplit(".", 1)[0]
+        path = re.sub(r"\.u_duty_\w+(\..*)?$", "", path.removeprefix(f"{bench['top']}.dut."))
         if int(cycles) == 0:
             fail(f"no clock at {path}")
         if group == "window":
