@@ -424,6 +424,165 @@ on its write. A gate enable is a register output or simple logic of register
 outputs. The framer's gate also opens while LOS is high, so the framer drops
 out of frame even when RCLK has stopped.
 
+Release 1.2 adds 138 gates for 3,753 flops that ran on the free clock and
+hold their value under an enable in most cycles. The 1.1 synthesis netlist
+had 5,795 of its 11,305 flops on the free clock, 4,563 of them behind an
+enable, and the clk network drew 15.95 mW of the 50.12 mW that sign-off gives
+at the workload. We counted how often each enable is high over the whole
+workload run of the bench (715,407 clk cycles, 5.1 ms) with
+``scripts/enable_duty.py``. Each gate takes ``scan_en`` as its test enable,
+like the gates of 1.1. The table gives each group with the mean share of
+cycles in which its gate is open, with the highest gate of the group in
+parentheses where it differs. On the same run the gates of 1.1 are open in
+28% of cycles at the framers, 3.7% at the demultiplexers, 0.80% at the packer
+words and 0.09% at the packer queue entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 8 8 26 14
+
+   * - group
+     - unit
+     - gates
+     - flops
+     - gate enable
+     - open
+   * - event queue of each store
+     - smoother_queue
+     - 6
+     - 912
+     - push
+     - 2.1% (2.6%)
+   * - decision queue
+     - smoother_queue
+     - 1
+     - 56
+     - push
+     - 0.13%
+   * - answer and count registers
+     - smoother
+     - 1
+     - 17
+     - decision answered
+     - 0.13%
+   * - write pointer, fill and run state of each store channel
+     - es_ctrl
+     - 84
+     - 1,260
+     - write or fetch on the channel
+     - 0.19% (0.20%)
+   * - event fields
+     - es_ctrl
+     - 6
+     - 114
+     - next event valid
+     - 14.4% (38%)
+   * - held write, late port A address and data
+     - es_ctrl
+     - 6
+     - 240
+     - write accepted
+     - 0.70% (0.84%)
+   * - slip offer
+     - es_ctrl
+     - 6
+     - 66
+     - slip offered
+     - 0, no slip
+   * - byte FIFO entries
+     - add_if_fifo
+     - 1
+     - 184
+     - write
+     - 13.8%
+   * - request to the mapper
+     - add_if
+     - 1
+     - 18
+     - request taken
+     - 13.8%
+   * - pipeline stages 1 to 6, 9, 10, 12 and 13
+     - vt_mapper
+     - 10
+     - 186
+     - valid of the stage before
+     - 13.8%
+   * - BIP-2 accumulators, sixteen channels a gate
+     - vt_mapper
+     - 6
+     - 168
+     - VT byte out of these channels
+     - 2.1% (2.4%)
+   * - B3 accumulator and value of each STS-1
+     - vt_mapper
+     - 3
+     - 48
+     - SPE byte out of the STS-1
+     - 4.5%
+   * - justification latch
+     - vt_mapper
+     - 1
+     - 168
+     - answer
+     - 0.13%
+   * - count queue
+     - cnt_ctrl
+     - 1
+     - 36
+     - push
+     - 0.008%
+   * - stale bits of each bank
+     - cnt_ctrl
+     - 2
+     - 168
+     - hold, count write or swap of the bank
+     - 0.004% (0.008%)
+   * - counter read data
+     - cnt_ctrl
+     - 1
+     - 32
+     - read answered
+     - 0.024%
+   * - SPI command fields
+     - regs
+     - 1
+     - 48
+     - request toggle changed
+     - 0.027%
+   * - register read data
+     - regs
+     - 1
+     - 32
+     - read or counter answer
+     - 0.026%
+
+Most gates carry the whole enable, and the register lost its own. A register
+keeps a select of its own where one gate serves several words: the BIP-2
+accumulators and the latch entries pick their channel, the B3 value loads only
+at J1, a store channel's write pointer moves only on a write, and the stale
+bits are set or cleared bit by bit.
+
+The queues of the smoother and of the counters and the byte FIFO have one gate
+each, opened by a push, and their entries keep the write select of 1.1. With a
+gate for each entry, a fault in a compare of the write pointer shows only with
+five or more entries queued, which no bench run reaches, and such a mutant
+survived sign-off's draw. One gate also draws less, since a queue is written
+in a few percent of cycles and a gate's clock pin loads as much as 1.8 flops.
+
+The event gate of a store is open throughout a port reset, since the clear
+sweep's request is high while the store is held. The workload holds port 0 in
+reset for three superframes, which gives stores 0 and 1 the highest figure.
+The request FIFO stays ungated because ACLK writes it in every cycle.
+Synchronisers, Gray pointers, reset synchronisers, the registers at SRAM pins
+and registers loaded in every cycle have no gate.
+
+With the new gates 9,263 flops sit behind a gate and 2,042 run free.
+Synthesis gives 42,408 logic cells against 44,149 for 1.1, because a gated
+register needs no hold path, and the start utilisation of the frozen outline
+falls from 56.7% to 56.3% (scan netlist 1,022,746 um², flow through placement).
+The gated netlist is proved equal to the 1.1 RTL at the ports with ``scan_en``
+held at 0 (``make equivalence-release``).
+
 
 Resets
 ======
