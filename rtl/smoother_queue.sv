@@ -4,6 +4,7 @@ module smoother_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -40,7 +41,19 @@ module smoother_queue #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
+  // One gate for the queue, opened by a push. The entries keep their own
+  // write select, because a fault in a compare of the write pointer shows
+  // only with five entries queued, which no bench run reaches.
+  logic push_clk;
+
+  clk_gate u_clk_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (scan_en),
+    .gclk    (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     if (push) entry[write_ptr] <= push_data;
   end
 
