@@ -6,10 +6,11 @@ set dir [stage_dir cts]
 # CLOCK TREES
 # The tree is built in the first mode, where the test clock muxes pass the line, bus and SPI clocks. In shift
 # mode the same muxes hang these trees under clk.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(CTS_ARGS)
-estimate_parasitics -placement
+source [file dirname [info script]]/clock_tree.tcl
 puts "after the tree"
 report_scenes
+
+# SCAN CHAINS BY LEAF
 
 # PORT BUDGETS ON THE TREE
 # The port delays count from the mean clock arrival, which exists only once the tree is built.
@@ -19,21 +20,33 @@ estimate_parasitics -placement
 puts "port budgets on the tree"
 report_scenes
 
-# PHASE MEMORY PORT A
-set load_pin $phase_memory_skew_pin
-set delay_buffers {}
-for {set stage 0} {$stage < $phase_memory_skew_stages} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $phase_memory_skew_cell -load_pins $load_pin \
-        -buffer_name ph_a_clk_delay -net_name ph_a_clk]
-    lappend delay_buffers $buffer
-    set load_pin [$buffer getName]/A
+# SRAM HOLD AGAINST THE TAPS
+# Before any repair, each SRAM input's worst hold path at the fast corner gives the view's hold requirement and
+# the lead of the launching register's clock over the SRAM clock (the timer's clock skew of the check, so it
+# holds the reconvergence credit and the hold uncertainty). Pins are grouped by SRAM and pin name.
+set rows {}
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {[string match *CLK $pin_name] || [string match *DLY $pin_name]} continue
+        set path_ends [find_timing_paths -path_delay min -to $pin -scenes {fast mbist_fast} -group_path_count 1]
+        if {![llength $path_ends]} continue
+        set path_end [lindex [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $path_ends] 0]
+        regsub {\[\d+\]$} $pin_name {} class
+        dict lappend rows [list [get_full_name $inst] $class] [list [sta::time_sta_ui [$path_end slack]] \
+            [sta::time_sta_ui [$path_end margin]] [sta::time_sta_ui [$path_end clk_skew]]]
+    }
 }
-# Repairs would otherwise take the delay out again.
-foreach buffer $delay_buffers {
-    set_dont_touch $buffer
+set report [open $dir/sram_hold.rpt w]
+puts $report "sram pin pins worst_slack hold_max lead_min lead_max"
+dict for {key values} $rows {
+    set slacks [lmap value $values {lindex $value 0}]
+    set holds [lmap value $values {lindex $value 1}]
+    set leads [lmap value $values {lindex $value 2}]
+    puts $report [format "%s %s %d %.3f %.3f %.3f %.3f" {*}$key [llength $values] [tcl::mathfunc::min {*}$slacks] \
+        [tcl::mathfunc::max {*}$holds] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
-estimate_parasitics -placement
-report_clock_latency -clocks clk
+close $report
 
 # SETUP
 repair_design

@@ -1,0 +1,492 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# PLACES
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+proc centre {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+    }
+    list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]
+}
+
+# A point inside a macro or its halo goes to the nearest side of that halo, so that legalisation only has to
+# find a site close by. The point also stays inside the core.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round(($macro_halo + 2.0) * $dbu)}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+proc free_point {x y} {
+    set margin [expr {round(10.0 * $::dbu)}]
+    set x [expr {max([$::core xMin] + $margin, min([$::core xMax] - $margin, $x))}]
+    set y [expr {max([$::core yMin] + $margin, min([$::core yMax] - $margin, $y))}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] \
+            [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+        set best [lindex [lsort -integer -index 0 [lmap move $moves {
+            list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move
+        }]] 0]
+        set x [expr {$x + [lindex $best 1]}]
+        set y [expr {$y + [lindex $best 2]}]
+    }
+    list $x $y
+}
+
+# CELLS BY HAND
+# New cells take a place near their aim and are legalised with the rest once the tree stands.
+proc place_at {inst x y} {
+    lassign [free_point $x $y] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {name master input x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    place_at $inst $x $y
+    return $inst
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Sinks split at the median of their wider side, so that both halves hold the same count and the centre of
+# the whole lies midway between the centres of the halves. Each branch of a split is then as long as its twin.
+proc split_sinks {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+}
+
+proc split_into {sinks parts} {
+    if {$parts <= 1 || [llength $sinks] <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set left [expr {$parts / 2}]
+    set cut [expr {round([llength $sorted] * double($left) / $parts)}]
+    concat [split_into [lrange $sorted 0 $cut-1] $left] [split_into [lrange $sorted $cut end] [expr {$parts - $left}]]
+}
+
+# ROOT
+set clock_pad [$block findInst u_pad_clk.u_io]
+set root_net [[$clock_pad findITerm p2c] getNet]
+set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+
+# CLOCK GATES
+# Each gate is copied until every copy drives at most a leaf cluster, and each copy stands at the centre of
+# its own registers. A gated register is then one cell behind the trunk's leaves, as an ungated one is behind
+# its leaf buffer. A copy shares the enable and the test enable, so it switches exactly with the gate.
+set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# Every net of the scan enable tree already drives as many loads as the fanout limit allows, so the copies'
+# test enables get a buffer of their own on the nearest tree net with room. The tree's nets are dont_touch and
+# are opened only for that connection.
+set scan_enable_master sg13g2_buf_4
+proc scan_enable_net {x y} {
+    set best {}
+    foreach net [$::block getNets] {
+        if {![string match scan_en_tree* [$net getName]]} continue
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$loads >= $::cts_cluster_size} continue
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} continue
+        lassign [pin_xy $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "the scan enable tree has no net with room for another load"
+    }
+    lindex $best 0
+}
+
+proc connect_open {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+set gates {}
+foreach iterm $root_loads {
+    if {[[[$iterm getInst] getMaster] getName] in $gate_masters} {
+        lappend gates [$iterm getInst]
+    }
+}
+set gated_nets {}
+set gate_copies {}
+foreach gate $gates {
+    set out_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$out_net getITerms] {
+        expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_xy $iterm]] : [continue]}
+    }]
+    set groups [split_into $sinks [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]]
+    place_at $gate {*}[centre [lindex $groups 0]]
+    lappend gated_nets $out_net
+    set copies {}
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+        incr copy
+        set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+        foreach pin {CLK GATE} {
+            connect_open [$inst findITerm $pin] [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$out_net getName]_copy$copy"]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        move_loads [lmap sink $group {lindex $sink 0}] $net
+        place_at $inst {*}[centre $group]
+        lappend gated_nets $net
+        lappend copies [list [$inst findITerm SCE] {*}[centre $group]]
+    }
+    set part 0
+    while {[llength $copies]} {
+        set chunk [lrange $copies 0 $cts_cluster_size-1]
+        set copies [lrange $copies $cts_cluster_size end]
+        lassign [centre $chunk] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_master] \
+            "[$gate getName]_scan_en$part"]
+        connect_open [$buffer findITerm A] [scan_enable_net $x $y]
+        set net [odb::dbNet_create $block "[$out_net getName]_scan_en$part"]
+        [$buffer findITerm X] connect $net
+        foreach sink $chunk {
+            [lindex $sink 0] connect $net
+        }
+        $net setDoNotTouch 1
+        place_at $buffer $x $y
+        lappend gate_copies {*}[lmap sink $chunk {[lindex $sink 0] getInst}]
+        incr part
+    }
+}
+puts "clock gates [llength $gates], copies [llength $gate_copies]"
+
+# LEAF BUFFERS
+# The ungated registers are split into clusters of the leaf size, each with a buffer at its centre.
+set leaf_master sg13g2_buf_4
+set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set leaf_sinks {}
+foreach iterm $root_loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [$master getName] ni $gate_masters && ![string match *mux* [$master getName]]} {
+        lappend leaf_sinks [list $iterm {*}[pin_xy $iterm]]
+    }
+}
+set leaf_buffers {}
+set leaf 0
+foreach group [split_into $leaf_sinks [expr {([llength $leaf_sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]] {
+    lassign [centre $group] x y
+    set buffer [clock_buffer clk_leaf_$leaf $leaf_master $root_net $x $y]
+    move_loads [lmap sink $group {lindex $sink 0}] [[$buffer findITerm X] getNet]
+    lappend leaf_buffers $buffer
+    incr leaf
+}
+puts "leaf buffers [llength $leaf_buffers] for [llength $leaf_sinks] registers"
+
+# TRUNK
+# The trunk splits the leaf buffers, the clock gates and their copies into 2^depth regions of equal count and
+# puts a buffer at the centre of each split. The region taps at the last depth drive their regions, and the
+# tree builder grows the leaves below them.
+set trunk_depth 5
+set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8}
+set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set region_sinks {}
+set early_pins {}
+foreach iterm $root_loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *mux* [$master getName]]} {
+        lappend early_pins $iterm
+    } else {
+        lappend region_sinks [list $iterm {*}[pin_xy $iterm]]
+    }
+}
+
+set trunk_nodes {}
+set region_taps {}
+proc grow_trunk {sinks depth name input} {
+    global trunk_depth trunk_masters trunk_nodes region_taps
+    lassign [centre $sinks] x y
+    set inst [clock_buffer $name [lindex $trunk_masters $depth] $input $x $y]
+    set net [[$inst findITerm X] getNet]
+    dict set trunk_nodes $name [list $depth $x $y $inst]
+    if {$depth == $trunk_depth} {
+        move_loads [lmap sink $sinks {lindex $sink 0}] $net
+        dict set region_taps $name [lmap sink $sinks {lindex $sink 0}]
+        return
+    }
+    set branch 0
+    foreach half [split_sinks $sinks] {
+        grow_trunk $half [expr {$depth + 1}] ${name}_$branch $net
+        incr branch
+    }
+}
+
+# The root buffer stands at the pad's core-side pin, and the first trunk buffer at the centre of all sinks.
+lassign [pin_xy [$clock_pad findITerm p2c]] pad_x pad_y
+set root_buffer [clock_buffer clk_root sg13g2_buf_16 $root_net $pad_x $pad_y]
+grow_trunk $region_sinks 0 clk_trunk [[$root_buffer findITerm X] getNet]
+puts "trunk buffers [dict size $trunk_nodes], regions [dict size $region_taps],\
+    sinks per region [lsort -integer -unique [lmap {name loads} $region_taps {llength $loads}]]"
+
+# EARLY TAPS
+# The SRAM ports and the test clock muxes hang on the trunk at a named depth instead of a region, so that
+# their clocks lead the registers of the regions. An SRAM port's clock and BIST clock come from one tap. The
+# depth of each tap is chosen from the hold that the SRAM views ask and from the leaves that follow a mux.
+set sram_tap_depth 2
+set mux_tap_depth 3
+set early_taps {}
+foreach iterm $early_pins {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set path [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+        regexp {u_(\w+)\.u_mem$} $path -> unit
+        dict lappend early_taps "clk_tap_${unit}_[string tolower [string index $pin 0]]" $iterm
+    } elseif {[regexp {g_rclk\[(\d)\]} $path -> index]} {
+        dict lappend early_taps "clk_tap_rclk$index" $iterm
+    } elseif {[regexp {u_(\w+)_mux\.u_mux$} $path -> unit]} {
+        dict lappend early_taps "clk_tap_$unit" $iterm
+    } else {
+        error "no tap name for $path/$pin"
+    }
+}
+
+proc nearest_node {depth x y} {
+    set best {}
+    dict for {name node} $::trunk_nodes {
+        lassign $node node_depth node_x node_y
+        if {$node_depth != $depth} continue
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $name $distance]
+        }
+    }
+    lindex $best 0
+}
+
+set tap_cells {}
+dict for {name iterms} $early_taps {
+    set is_sram [[[[lindex $iterms 0] getInst] getMaster] isBlock]
+    set depth [expr {$is_sram ? $sram_tap_depth : $mux_tap_depth}]
+    lassign [centre [lmap iterm $iterms {list $iterm {*}[pin_xy $iterm]}]] x y
+    # The tap stands beside its trunk buffer and drives the way to the pins, so the trunk sees one input more.
+    set node [dict get $trunk_nodes [nearest_node $depth $x $y]]
+    set source [[[lindex $node 3] findITerm X] getNet]
+    set tap [clock_buffer $name sg13g2_buf_8 $source [lindex $node 1] [lindex $node 2]]
+    move_loads $iterms [[$tap findITerm X] getNet]
+    lappend tap_cells $tap
+}
+puts "early taps [dict size $early_taps] on trunk depths $sram_tap_depth (SRAM ports) and $mux_tap_depth (muxes)"
+
+# PHASE MEMORY PORT A
+# Port A of the phase memory is clocked after port B, which gives the read-modify-write from B_DOUT to A_DIN
+# more of the period. The delay stands between the port's tap and A_CLK alone, so the BIST clock leads.
+set load_pin $phase_memory_skew_pin
+set delay_buffers {}
+for {set stage 0} {$stage < $phase_memory_skew_stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $phase_memory_skew_cell -load_pins $load_pin \
+        -buffer_name ph_a_clk_delay -net_name ph_a_clk]
+    lappend delay_buffers $buffer
+    set load_pin [$buffer getName]/A
+}
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+# LEAVES
+# The tree builder grows the leaves below the region taps, the other clocks from their muxes, and the gated
+# nets that still drive more than a leaf cluster.
+set leaf_nets [lmap name [dict keys $region_taps] {[[lindex [dict get $trunk_nodes $name] 3] findITerm X] getNet}]
+foreach gated $gated_nets {
+    if {[llength [$gated getITerms]] - 1 > $cts_cluster_size} {
+        lappend leaf_nets $gated
+    }
+}
+proc clock_nets_behind {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend nets {*}[clock_nets_behind [$out getNet]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+foreach inst [$block getInsts] {
+    if {[string match *u_clk_rst.*_mux.u_mux [string map {\\ {}} [$inst getName]]]} {
+        lappend leaf_nets {*}[clock_nets_behind [[$inst findITerm X] getNet]]
+    }
+}
+set trunk_cells [concat [$root_buffer getName] [lmap buffer $leaf_buffers {$buffer getName}] [lmap {name node} $trunk_nodes {[lindex $node 3] getName}] \
+    [lmap tap $tap_cells {$tap getName}] [lmap buffer $delay_buffers {$buffer getName}]]
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -sink_clustering_size $cts_cluster_size \
+    {*}$::env(CTS_ARGS)
+estimate_parasitics -placement
+
+# BALANCE
+# Each region's mean register arrival is measured at the slow corner, and an early region gets buffers of the
+# trunk's own kind in front of its tap, so that the delay it gains scales with the corner as the trunk's does.
+# A second round corrects the first by the delay that one such buffer gave.
+set balance_master sg13g2_buf_8
+proc late_arrival {scene pin} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 6 [get_pins $pin]
+    }
+    set found {}
+    foreach {line clock edge late} [regexp -all -inline -line {^\((\S+) ([v^])\) r \S+:(\S+) f} $text] {
+        if {$late ne "---" && $edge eq "^"} {
+            lappend found $late
+        }
+    }
+    if {![llength $found]} {
+        error "no rising clock arrival at $pin in $scene"
+    }
+    tcl::mathfunc::max {*}$found
+}
+
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {buf|inv|gcp} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pins {*}[registers_below [$output getNet]]
+                }
+            }
+        } else {
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $pins
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set region_registers {}
+dict for {name loads} $region_taps {
+    dict set region_registers $name [registers_below [[[lindex [dict get $trunk_nodes $name] 3] findITerm X] getNet]]
+}
+
+proc region_latencies {} {
+    set latencies {}
+    dict for {name pins} $::region_registers {
+        foreach scene {slow fast} {
+            set arrivals [lmap pin $pins {late_arrival $scene $pin}]
+            dict set latencies $name $scene [list [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+                [tcl::mathfunc::max {*}$arrivals]]
+        }
+    }
+    return $latencies
+}
+
+proc report_regions {title latencies} {
+    puts $title
+    puts "region registers slow_mean slow_min slow_max fast_mean fast_min fast_max pads"
+    dict for {name corners} $latencies {
+        set pads [llength [lsearch -all -glob $::balance_buffers ${name}_pad*]]
+        puts [format "%s %d %.3f %.3f %.3f %.3f %.3f %.3f %d" $name [llength [dict get $::region_registers $name]] \
+            {*}[dict get $corners slow] {*}[dict get $corners fast] $pads]
+    }
+}
+
+set balance_buffers {}
+proc pad_region {name count} {
+    set tap [lindex [dict get $::trunk_nodes $name] 3]
+    for {set pad 0} {$pad < $count} {incr pad} {
+        set index [llength [lsearch -all -glob $::balance_buffers ${name}_pad*]]
+        set buffer [insert_buffer -buffer_cell $::balance_master -load_pins [$tap getName]/A \
+            -buffer_name ${name}_pad$index -net_name ${name}_pad${index}_clk]
+        lappend ::balance_buffers [$buffer getName]
+    }
+}
+
+set pad_delay 0.10
+set latencies [region_latencies]
+report_regions "regions after the leaves" $latencies
+set latest [tcl::mathfunc::max {*}[lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
+set padded {}
+dict for {name corners} $latencies {
+    set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
+    if {$count > 0} {
+        pad_region $name $count
+        dict set padded $name $count
+    }
+}
+estimate_parasitics -placement
+set before $latencies
+set latencies [region_latencies]
+set gains {}
+dict for {name count} $padded {
+    lappend gains [expr {([lindex [dict get $latencies $name slow] 0] - [lindex [dict get $before $name slow] 0]) / $count}]
+}
+if {[llength $gains]} {
+    set pad_delay [mean $gains]
+}
+puts [format "one balance buffer gives %.3f ns at the slow corner" $pad_delay]
+set latest [tcl::mathfunc::max {*}[lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
+dict for {name corners} $latencies {
+    set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
+    if {$count > 0} {
+        pad_region $name $count
+    }
+}
+detailed_placement
+# Repairs keep the designed cells as they are.
+foreach name [concat $trunk_cells $balance_buffers] {
+    set_dont_touch [get_cells $name]
+}
+estimate_parasitics -placement
+report_regions "regions after balancing" [region_latencies]
+
+# SUPPLIES
+global_connect
