@@ -83,12 +83,14 @@ proc walk {net part level through} {
         switch [cell_kind $inst] {
             repeater {
                 bump $part buffers
+                bump $part level[expr {$level + 1}]
                 walk [[output_of $inst] getNet] $part [expr {$level + 1}] $through
             }
             gate {
                 if {$input ne "CLK"} continue
                 set gated "gated [unit_of [$inst getName]]"
                 bump $gated gates
+                bump $gated level[expr {$level + 1}]
                 walk [[output_of $inst] getNet] $gated [expr {$level + 1}] $through
             }
             mux {
@@ -97,8 +99,14 @@ proc walk {net part level through} {
                 walk [[output_of $inst] getNet] $part [expr {$level + 1}] $through
             }
             default {
-                set sinks [expr {[dict exists $parts $part sinks] ? [dict get $parts $part sinks] : {}}]
-                dict set parts $part sinks [lappend sinks [list [$inst getName]/$input $level]]
+                # SRAM clocks are tapped early on purpose, so each port is filed under an offset of its own.
+                set sink_part $part
+                if {[[$inst getMaster] isBlock]} {
+                    regexp {u_(\w+)\.u_mem$} [string map {\\ {}} [$inst getName]] -> unit
+                    set sink_part "offset ${unit}_[string tolower [string index $input 0]]"
+                }
+                set sinks [expr {[dict exists $parts $sink_part sinks] ? [dict get $parts $sink_part sinks] : {}}]
+                dict set parts $sink_part sinks [lappend sinks [list [$inst getName]/$input $level]]
             }
         }
     }
@@ -176,7 +184,14 @@ dict for {view clocks} $trees {
             dict lappend totals sinks {*}$sinks
             lappend rows [list $part $gates $sinks $buffers]
         }
-        set rows [linsert $rows 0 [list all [dict get $totals gates] [dict get $totals sinks] [dict get $totals buffers]]]
+        set registers {}
+        foreach row $rows {
+            if {![string match "offset *" [lindex $row 0]]} {
+                lappend registers {*}[lindex $row 2]
+            }
+        }
+        set rows [linsert $rows 0 [list all [dict get $totals gates] [dict get $totals sinks] [dict get $totals buffers]] \
+            [list registers [dict get $totals gates] $registers [dict get $totals buffers]]]
         foreach row $rows {
             lassign $row part gates sinks buffers
             if {![llength $sinks]} continue
@@ -213,7 +228,49 @@ dict for {view clocks} $trees {
         }
     }
 }
-lappend lines "" "sinks without a rising clock arrival $untimed" "" "END"
+lappend lines "" "sinks without a rising clock arrival $untimed" ""
+
+# LEVELS
+# Buffers, inverters, gates and muxes by their level from the pad, over every part of each clock's tree.
+lappend lines "LEVELS" "view clock level cells"
+dict for {view clocks} $trees {
+    dict for {clock parts} $clocks {
+        set counts {}
+        dict for {part fields} $parts {
+            dict for {field count} $fields {
+                if {[regexp {^level(\d+)$} $field -> level]} {
+                    dict incr counts $level $count
+                }
+            }
+        }
+        foreach level [lsort -integer [dict keys $counts]] {
+            lappend lines "$view $clock $level [dict get $counts $level]"
+        }
+    }
+}
+lappend lines ""
+
+# SRAM PORTS
+# The SRAM views time DOUT from the functional clock alone, so a port's BIST clock must not lag it. The
+# difference is the functional pin's arrival less the BIST pin's.
+lappend lines "SRAM PORTS" "sram port slow_clk slow_bist_clk slow_difference fast_clk fast_bist_clk fast_difference"
+set_mode func
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach port {A B} {
+        if {![llength [get_pins -quiet [get_full_name $inst]/${port}_CLK]]} continue
+        set line [list [get_full_name $inst] $port]
+        foreach scene {slow fast} {
+            set functional [arrival $scene [get_full_name $inst]/${port}_CLK]
+            set bist [arrival $scene [get_full_name $inst]/${port}_BIST_CLK]
+            if {$functional eq "" || $bist eq ""} {
+                error "[get_full_name $inst] port $port has no clock arrival in $scene"
+            }
+            lappend line [format %.4f $functional] [format %.4f $bist] [format %.4f [expr {$functional - $bist}]]
+        }
+        lappend lines [join $line]
+    }
+}
+lappend lines "" "END"
 
 set file [open $::env(CLOCK_TREE_REPORT) w]
 puts $file [join $lines \n]

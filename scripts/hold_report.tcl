@@ -28,8 +28,23 @@ foreach inst [$block getInsts] {
         lappend buffers $inst
     }
 }
-if {![llength $buffers]} {
-    error "no hold buffers in $flow_out/$stage/$design.odb"
+
+# DESIGNED TAPS
+# The SRAM ports and the test clock muxes take their clock from taps early in the trunk, which stand in for
+# hold buffers at the SRAM inputs and at the scan links, so they count with the hold cells.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match clk_tap_* [$inst getName]]} {
+        lappend taps $inst
+    }
+}
+if {![llength $buffers] && ![llength $taps]} {
+    error "no hold buffers and no clock taps in $flow_out/$stage/$design.odb"
+}
+set tap_area 0.0
+foreach inst $taps {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
 # ORIGIN
@@ -263,6 +278,8 @@ lappend lines "HOLD REPORT" \
     "scenes [join $scenes]" \
     "origin stages read [join [lreverse $stages_read]]" \
     [format "hold buffers %d, %.1f um2" [llength $buffers] $total_area] \
+    [format "clock taps %d, %.1f um2" [llength $taps] $tap_area] \
+    [format "hold cells %d, %.1f um2" [expr {[llength $buffers] + [llength $taps]}] [expr {$total_area + $tap_area}]] \
     "buffers without a hold path [llength $untimed]" ""
 
 lappend lines "CLASSES" "class buffers area_um2 endpoints"
