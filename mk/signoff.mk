@@ -7,7 +7,8 @@ SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
 CHECKS := build/checks
 
-# The tree builder aims at 200 ps of skew; 250 ps holds the routed tree near that aim.
+# The release allows 250 ps between any two clk registers at either corner. SRAM clock pins, which are tapped
+# early on purpose, and the clock gates are no registers here.
 CLOCK_SKEW_LIMIT_PS ?= 250
 
 # ELECTROMIGRATION
@@ -32,7 +33,15 @@ check-em: $(EM_DB) check-em-case
 	python3 scripts/check_em.py $(EM_DIR) --lef $(TECH_LEF) --signoff-report $(SIGNOFF_OUT)/report.json \
 	    --report $(CHECKS)/em_final.rpt
 
-checks-final: $(B)/final/haramosh.odb check-em
+# The bad case is a report whose clk registers lie 312 ps apart at the slow corner.
+check-clock-case:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/clock_check.py tests/cases/clock_skew_bad/clock.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS) \
+	    > $(CHECKS)/clock_skew_bad.log
+	grep -q "clk register skew at slow is 312.0 ps" $(CHECKS)/clock_skew_bad.log
+	@echo "clock_check: the bad case fails, as it must"
+
+checks-final: $(B)/final/haramosh.odb check-em check-clock-case
 	@mkdir -p $(CHECKS)
 	python3 scripts/scan_shift_sim.py $(B)/final/haramosh.v $(B)/stitch/chains.rpt --work $(CHECKS)/scan_final
 	python3 scripts/xprop_sim.py --work $(CHECKS)/xprop_rtl
@@ -47,4 +56,4 @@ signoff: layout views
 	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
 	    $(MAKE) checks-final && exit $$verdict
 
-.PHONY: checks-final check-em check-em-case signoff
+.PHONY: checks-final check-em check-em-case check-clock-case signoff
