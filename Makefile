@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
-.PHONY: die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
+.PHONY: clock-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -102,6 +102,13 @@ $(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/route_picture.tcl > $(B)/final/picture.log 2>&1
 	@test -s $@ && test -s $(B)/final/haramosh_small.png
 final-picture: $(B)/final/haramosh.png
+
+# The clock structure alone, on the final layout: trunk, taps and balance buffers over the leaf nets.
+$(B)/final/clock_tree.png: $(B)/final/haramosh.odb flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/clock_picture.tcl > $(B)/final/clock_picture.log 2>&1
+	@test -s $@
+clock-picture: $(B)/final/clock_tree.png
+	cp $< doc/clock_tree.png
 
 layout: gds final-picture
 
