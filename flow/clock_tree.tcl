@@ -358,11 +358,37 @@ proc clock_nets_behind {net} {
     }
     return $nets
 }
-foreach inst [$block getInsts] {
-    if {[string match *u_clk_rst.*_mux.u_mux [string map {\\ {}} [$inst getName]]]} {
-        lappend leaf_nets {*}[clock_nets_behind [[$inst findITerm X] getNet]]
+# A clock mux whose clock also feeds an inverted branch drives only the inverter and one buffer for the rest,
+# so that both branches start from the mux and get trees of their own. Left among the registers, the inverter
+# of sck came behind four levels of the upright tree, which spread sck's registers by 1.16 ns.
+set branch_inverter sg13g2_inv_4
+set clock_muxes [lmap iterm $early_pins {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [$iterm getInst]}}]
+foreach inst $clock_muxes {
+    set net [[$inst findITerm X] getNet]
+    set inverters {}
+    set upright {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_inverter]} {
+            lappend inverters [$iterm getInst]
+        } else {
+            lappend upright [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
     }
+    if {[llength $inverters]} {
+        lassign [pin_xy [$inst findITerm X]] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $upright] \
+            -buffer_name [$net getName]_upright -net_name [$net getName]_upright]
+        place_at $buffer $x $y
+        foreach inverter $inverters {
+            $inverter swapMaster [[ord::get_db] findMaster $branch_inverter]
+            place_at $inverter $x $y
+        }
+    }
+    lappend leaf_nets {*}[clock_nets_behind $net]
 }
+detailed_placement
 set trunk_cells [concat [$root_buffer getName] [lmap buffer $leaf_buffers {$buffer getName}] [lmap {name node} $trunk_nodes {[lindex $node 3] getName}] \
     [lmap tap $tap_cells {$tap getName}] [lmap buffer $delay_buffers {$buffer getName}]]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -sink_clustering_size $cts_cluster_size \
