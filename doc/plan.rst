@@ -425,6 +425,63 @@ outputs. The framer's gate also opens while LOS is high, so the framer drops
 out of frame even when RCLK has stopped.
 
 
+Clock tree
+----------
+
+We build the top of the clk tree by script (``flow/clock_tree.tcl``) and leave
+only the leaves to the tree builder. The aim is a tree whose skew is set by
+its structure, with the SRAM clocks tapped early on purpose, so that hold at
+the SRAM inputs is met by the clock and not by delay cells.
+
+* Every clock gate is copied until each copy drives at most eight registers,
+  and each copy stands at the centre of its registers. A copy shares the
+  enable and ``scan_en``. The scan enable tree has no free fanout, so the
+  copies' test enables hang on a buffer of their own on the nearest tree net
+  with room.
+* The ungated registers are split into clusters of eight, each with a leaf
+  buffer at its centre. A gated register is then one cell from the trunk's
+  leaves, as an ungated one is.
+* The leaf buffers and gates are split at the median of the wider side, five
+  times, into 32 regions of equal count. A buffer stands at the centre of each
+  split, so the two branches of a split are equally long. The root buffer sits
+  at the pad's core-side pin.
+* Each SRAM port takes its clock and BIST clock from one tap on the trunk at
+  depth 2, and each test clock mux from a tap at depth 3. Port A of the phase
+  memory keeps its three-buffer delay in front of A_CLK alone.
+* The tree builder grows the trees below the region taps and behind the muxes.
+  Each region's mean register arrival is then measured, and early regions get
+  ``sg13g2_buf_8`` cells in front of their tap (one gave 0.099 ns at the slow
+  corner), up to the latest region.
+
+Figures of the final layout of commit 123e2fe (``make THREADS=4 final
+hold-report clock-tree-report``, extracted wires scaled per corner):
+
+=============================  =================  =================
+clk, func                      slow (ns)          fast (ns)
+=============================  =================  =================
+registers                      2.274 to 2.513     0.968 to 1.106
+register skew                  0.240              0.137
+largest skew in a gate group   0.232 (march)      0.131 (march)
+SRAM ports but u_ph A          1.282 to 1.334     0.557 to 0.579
+u_ph A_CLK after A_BIST_CLK    0.317              0.132
+=============================  =================  =================
+
+The register levels run from 8 to 15, with 1, 1, 2, 4, 23, 22, 33, 37, 44,
+109, 245, 422, 634, 445 and 127 cells at levels 1 to 15 (balance buffers
+included). Every other SRAM port's two clock pins arrive together. The SRAM
+inputs meet hold before any repair (worst +0.12 ns at the cts stage), and the
+final layout carries one hold buffer at an SRAM, 526 on scan links and 130 on
+shift captures, 663 in all (5,378 um2), plus the 20 taps (472 um2). Setup
+slack at the slow corner was +0.46 ns in func and mbist and hold +0.11 ns in
+every scene, by the flow's own timing. Sign-off was not run on this layout.
+
+Open points: the gated groups exceed 150 ps of skew at the slow corner
+(0.16 to 0.23 ns). In shift mode the muxed trees reach up to 3.43 ns against
+2.51 ns for clk, which drives the scan link buffers. sck spread over 1.145 ns
+in this layout; splitting its inverted branch at the mux brought that to
+0.489 ns in a cts-stage trial, which has not been carried through a final
+layout.
+
 Resets
 ======
 
