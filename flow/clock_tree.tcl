@@ -81,16 +81,6 @@ proc move_loads {iterms net} {
 
 # Sinks split at the median of their wider side, so that both halves hold the same count and the centre of
 # the whole lies midway between the centres of the halves. Each branch of a split is then as long as its twin.
-proc split_sinks {sinks} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
-}
-
 proc split_into {sinks parts} {
     if {$parts <= 1 || [llength $sinks] <= 1} {
         return [list $sinks]
@@ -223,11 +213,13 @@ foreach group [split_into $leaf_sinks [expr {([llength $leaf_sinks] + $cts_clust
 puts "leaf buffers [llength $leaf_buffers] for [llength $leaf_sinks] registers"
 
 # TRUNK
-# The trunk splits the leaf buffers, the clock gates and their copies into 2^depth regions of equal count and
-# puts a buffer at the centre of each split. The region taps at the last depth drive their regions, and the
+# Each trunk node splits its share of the leaf buffers, clock gates and copies twice, into four quarters of
+# equal count, with a buffer at the centre of each quarter. Four loads a node keep the trunk to half the levels
+# of a binary one within the fanout limit. The region taps at the last depth drive their regions, and the
 # tree builder grows the leaves below them.
-set trunk_depth 5
-set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8}
+set trunk_depth 3
+set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8}
+set cluster_master sg13g2_buf_8
 set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set region_sinks {}
@@ -255,8 +247,8 @@ proc grow_trunk {sinks depth name input} {
         return
     }
     set branch 0
-    foreach half [split_sinks $sinks] {
-        grow_trunk $half [expr {$depth + 1}] ${name}_$branch $net
+    foreach quarter [split_into $sinks 4] {
+        grow_trunk $quarter [expr {$depth + 1}] ${name}_$branch $net
         incr branch
     }
 }
@@ -265,6 +257,7 @@ proc grow_trunk {sinks depth name input} {
 lassign [pin_xy [$clock_pad findITerm p2c]] pad_x pad_y
 set root_buffer [clock_buffer clk_root sg13g2_buf_16 $root_net $pad_x $pad_y]
 grow_trunk $region_sinks 0 clk_trunk [[$root_buffer findITerm X] getNet]
+dict set trunk_nodes clk_root [list -1 {*}[pin_xy [$root_buffer findITerm X]] $root_buffer]
 puts "trunk buffers [dict size $trunk_nodes], regions [dict size $region_taps],\
     sinks per region [lsort -integer -unique [lmap {name loads} $region_taps {llength $loads}]]"
 
@@ -272,8 +265,8 @@ puts "trunk buffers [dict size $trunk_nodes], regions [dict size $region_taps],\
 # The SRAM ports and the test clock muxes hang on the trunk at a named depth instead of a region, so that
 # their clocks lead the registers of the regions. An SRAM port's clock and BIST clock come from one tap. The
 # depth of each tap is chosen from the hold that the SRAM views ask and from the leaves that follow a mux.
-set sram_tap_depth 2
-set mux_tap_depth 3
+set sram_tap_depth 1
+set mux_tap_depth 2
 set early_taps {}
 foreach iterm $early_pins {
     set inst [$iterm getInst]
@@ -291,6 +284,21 @@ foreach iterm $early_pins {
     }
 }
 
+# A tap goes to the nearest node of its depth, or, where that node has no room left under the fanout limit, to
+# the first of its ancestors that has. A tap at a farther node of the same depth came on a long wire, whose
+# slow edge raised the hold that the counter memory asks from 0.42 to 0.73 ns.
+proc has_room {name} {
+    set net [[[lindex [dict get $::trunk_nodes $name] 3] findITerm X] getNet]
+    expr {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < $::cts_cluster_size}
+}
+
+proc parent_node {name} {
+    if {[regsub {_\d+$} $name {} parent]} {
+        return $parent
+    }
+    return clk_root
+}
+
 proc nearest_node {depth x y} {
     set best {}
     dict for {name node} $::trunk_nodes {
@@ -301,16 +309,26 @@ proc nearest_node {depth x y} {
             set best [list $name $distance]
         }
     }
-    lindex $best 0
+    set name [lindex $best 0]
+    while {![has_room $name]} {
+        if {$name eq "clk_root"} {
+            error "no trunk node has room for another tap"
+        }
+        set name [parent_node $name]
+    }
+    return $name
 }
 
 set tap_cells {}
+set tap_nodes {}
 dict for {name iterms} $early_taps {
     set is_sram [[[[lindex $iterms 0] getInst] getMaster] isBlock]
     set depth [expr {$is_sram ? $sram_tap_depth : $mux_tap_depth}]
     lassign [centre [lmap iterm $iterms {list $iterm {*}[pin_xy $iterm]}]] x y
     # The tap stands beside its trunk buffer and drives the way to the pins, so the trunk sees one input more.
-    set node [dict get $trunk_nodes [nearest_node $depth $x $y]]
+    set node_name [nearest_node $depth $x $y]
+    dict set tap_nodes $name $node_name
+    set node [dict get $trunk_nodes $node_name]
     set source [[[lindex $node 3] findITerm X] getNet]
     set tap [clock_buffer $name sg13g2_buf_8 $source [lindex $node 1] [lindex $node 2]]
     move_loads $iterms [[$tap findITerm X] getNet]
@@ -386,13 +404,40 @@ foreach inst $clock_muxes {
             place_at $inverter $x $y
         }
     }
-    lappend leaf_nets {*}[clock_nets_behind $net]
+    set behind [clock_nets_behind $net]
+    if {[llength $inverters]} {
+        set behind [lrange $behind 1 end]
+    }
+    lappend leaf_nets {*}$behind
 }
 detailed_placement
-set trunk_cells [concat [$root_buffer getName] [lmap buffer $leaf_buffers {$buffer getName}] [lmap {name node} $trunk_nodes {[lindex $node 3] getName}] \
-    [lmap tap $tap_cells {$tap getName}] [lmap buffer $delay_buffers {$buffer getName}]]
+set trunk_cells [lmap inst [concat $root_buffer $leaf_buffers $tap_cells $delay_buffers] {$inst getName}]
+lappend trunk_cells {*}[lmap {name node} $trunk_nodes {[lindex $node 3] getName}]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -sink_clustering_size $cts_cluster_size \
     {*}$::env(CTS_ARGS)
+estimate_parasitics -placement
+
+# CLUSTERS
+# The tree builder leaves a region whose leaf cells it takes for clusters of its own as it is, driving all of
+# them, beyond the fanout limit. Such a region is split into clusters of at most the leaf size, each with a
+# buffer at its centre.
+set cluster_buffers {}
+dict for {name node} $trunk_nodes {
+    if {[lindex $node 0] != $trunk_depth} continue
+    set net [[[lindex $node 3] findITerm X] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_xy $iterm]] : [continue]}}]
+    if {[llength $sinks] <= $cts_cluster_size} continue
+    set cluster 0
+    foreach group [split_into $sinks [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]] {
+        set buffer [clock_buffer ${name}_cluster$cluster $cluster_master $net {*}[centre $group]]
+        move_loads [lmap sink $group {lindex $sink 0}] [[$buffer findITerm X] getNet]
+        lappend cluster_buffers $buffer
+        lappend trunk_cells [$buffer getName]
+        incr cluster
+    }
+}
+puts "cluster buffers [llength $cluster_buffers] in regions that the tree builder left"
+detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
@@ -400,20 +445,35 @@ estimate_parasitics -placement
 # trunk's own kind in front of its tap, so that the delay it gains scales with the corner as the trunk's does.
 # A second round corrects the first by the delay that one such buffer gave.
 set balance_master sg13g2_buf_8
+# A register behind an inverted branch rises on the clock's falling edge, whose time is taken off. Every clock
+# here has half its period high.
 proc late_arrival {scene pin} {
     with_output_to_variable text {
         report_arrival -scene $scene -digits 6 [get_pins $pin]
     }
     set found {}
     foreach {line clock edge late} [regexp -all -inline -line {^\((\S+) ([v^])\) r \S+:(\S+) f} $text] {
-        if {$late ne "---" && $edge eq "^"} {
-            lappend found $late
+        if {$late eq "---"} continue
+        if {$edge eq "v"} {
+            set late [expr {$late - [clock_period $scene $clock] / 2.0}]
         }
+        lappend found $late
     }
     if {![llength $found]} {
         error "no rising clock arrival at $pin in $scene"
     }
     tcl::mathfunc::max {*}$found
+}
+
+proc clock_period {scene clock} {
+    regexp {^(shift|mbist)_} $scene -> mode
+    if {![info exists mode]} {
+        set mode func
+    }
+    set_mode $mode
+    set period [get_property [get_clocks $clock] period]
+    set_mode func
+    return $period
 }
 
 proc registers_below {net} {
@@ -432,6 +492,15 @@ proc registers_below {net} {
         }
     }
     return $pins
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
 }
 
 proc mean {values} {
@@ -466,14 +535,17 @@ proc report_regions {title latencies} {
 }
 
 set balance_buffers {}
-proc pad_region {name count} {
-    set tap [lindex [dict get $::trunk_nodes $name] 3]
+proc pad_pin {pin base count} {
     for {set pad 0} {$pad < $count} {incr pad} {
-        set index [llength [lsearch -all -glob $::balance_buffers ${name}_pad*]]
-        set buffer [insert_buffer -buffer_cell $::balance_master -load_pins [$tap getName]/A \
-            -buffer_name ${name}_pad$index -net_name ${name}_pad${index}_clk]
+        set index [llength [lsearch -all -glob $::balance_buffers ${base}_pad*]]
+        set buffer [insert_buffer -buffer_cell $::balance_master -load_pins $pin \
+            -buffer_name ${base}_pad$index -net_name ${base}_pad${index}_clk]
         lappend ::balance_buffers [$buffer getName]
     }
+}
+
+proc pad_region {name count} {
+    pad_pin [[lindex [dict get $::trunk_nodes $name] 3] getName]/A $name $count
 }
 
 set pad_delay 0.10
@@ -481,13 +553,32 @@ set latencies [region_latencies]
 report_regions "regions after the leaves" $latencies
 set latest [tcl::mathfunc::max {*}[lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
 set padded {}
+set needs {}
 dict for {name corners} $latencies {
     set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
+    dict set needs $name $count
     if {$count > 0} {
-        pad_region $name $count
         dict set padded $name $count
     }
 }
+# The pads that every quarter of a split needs stand once, in front of the split, which saves cells and keeps
+# the levels of the quarters alike. Splits above the SRAM taps stay bare, since pads there would delay the
+# SRAM taps too.
+for {set depth [expr {$trunk_depth - 1}]} {$depth > $sram_tap_depth} {incr depth -1} {
+    dict for {name node} $trunk_nodes {
+        if {[lindex $node 0] != $depth} continue
+        set children [lsearch -all -inline -regexp [dict keys $trunk_nodes] "^${name}_\\d+\$"]
+        set common [tcl::mathfunc::min {*}[lmap child $children {dict get $needs $child}]]
+        dict set needs $name $common
+        foreach child $children {
+            dict incr needs $child [expr {-$common}]
+        }
+    }
+}
+dict for {name count} $needs {
+    pad_region $name $count
+}
+puts "balance buffers [llength $balance_buffers] for [tcl::mathop::+ 0 {*}[dict values $padded]] region pads"
 estimate_parasitics -placement
 set before $latencies
 set latencies [region_latencies]
@@ -506,6 +597,107 @@ dict for {name corners} $latencies {
         pad_region $name $count
     }
 }
+
+# TEST CLOCK MUXES
+# In shift mode every mux passes clk, so each muxed tree is padded at the mux's clk input until its registers
+# arrive with the clk registers. Left early or late, the tree costs hold buffers on every scan link and shift
+# capture that crosses into it. An inverted branch is first padded to its upright twin in shift mode.
+set latencies [region_latencies]
+set clk_mean [mean [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
+proc mux_tap {inst} {
+    dict for {name iterms} $::early_taps {
+        foreach iterm $iterms {
+            if {[$iterm getInst] eq $inst} {
+                return [list $name [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    error "no tap drives [$inst getName]"
+}
+
+foreach inst $clock_muxes {
+    lassign [mux_tap $inst] tap_name
+    set branches {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set branch [$iterm getInst]
+        set pins [registers_below [[output_of $branch] getNet]]
+        lappend branches [list [$branch getName]/[[$iterm getMTerm] getName] \
+            [mean [lmap pin $pins {late_arrival shift_slow $pin}]]]
+    }
+    if {[llength $branches] < 2} continue
+    set latest [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+    set index 0
+    foreach branch $branches {
+        set count [expr {int(floor(($latest - [lindex $branch 1]) / $pad_delay + 0.5))}]
+        puts [format "%s branch %s at %.3f ns, %d pads" $tap_name [lindex $branch 0] [lindex $branch 1] $count]
+        pad_pin [lindex $branch 0] [string map {clk_tap clk_branch} $tap_name]_$index $count
+        incr index
+    }
+}
+estimate_parasitics -placement
+
+proc mux_arrivals {} {
+    set arrivals {}
+    foreach inst $::clock_muxes {
+        set pins [registers_below [[$inst findITerm X] getNet]]
+        dict set arrivals $inst [mean [lmap pin $pins {late_arrival shift_slow $pin}]]
+    }
+    return $arrivals
+}
+# A tree that is late even without pads takes its tap from the trunk node one level up, until none is late.
+proc move_tap_up {name} {
+    set node [dict get $::tap_nodes $name]
+    if {$node eq "clk_root"} {
+        return 0
+    }
+    set parent [parent_node $node]
+    while {![has_room $parent]} {
+        if {$parent eq "clk_root"} {
+            return 0
+        }
+        set parent [parent_node $parent]
+    }
+    set tap [$::block findInst $name]
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect [[[lindex [dict get $::trunk_nodes $parent] 3] findITerm X] getNet]
+    place_at $tap {*}[lrange [dict get $::trunk_nodes $parent] 1 2]
+    dict set ::tap_nodes $name $parent
+    return 1
+}
+
+proc mux_pads {inst arrival} {
+    expr {int(floor(($::clk_mean - $arrival) / $::pad_delay + 0.5))}
+}
+
+set moved 1
+while {$moved} {
+    set moved 0
+    dict for {inst arrival} [mux_arrivals] {
+        set tap_name [lindex [mux_tap $inst] 0]
+        if {[mux_pads $inst $arrival] < 0 && [move_tap_up $tap_name]} {
+            puts [format "%s registers at %.3f ns in shift against %.3f for clk, tap moves up to %s" $tap_name \
+                $arrival $clk_mean [dict get $tap_nodes $tap_name]]
+            set moved 1
+        }
+    }
+    estimate_parasitics -placement
+}
+foreach round {1 2} {
+    dict for {inst arrival} [mux_arrivals] {
+        lassign [mux_tap $inst] tap_name pin
+        set count [mux_pads $inst $arrival]
+        puts [format "round %d: %s registers at %.3f ns in shift against %.3f for clk, %d pads" $round $tap_name \
+            $arrival $clk_mean $count]
+        pad_pin $pin $tap_name $count
+    }
+    estimate_parasitics -placement
+}
+dict for {inst arrival} [mux_arrivals] {
+    puts [format "%s registers at %.3f ns in shift after padding" [lindex [mux_tap $inst] 0] $arrival]
+}
+
 detailed_placement
 # Repairs keep the designed cells as they are.
 foreach name [concat $trunk_cells $balance_buffers] {
