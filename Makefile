@@ -103,9 +103,10 @@ $(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
 	@test -s $@ && test -s $(B)/final/haramosh_small.png
 final-picture: $(B)/final/haramosh.png
 
-# The clock structure alone, on the final layout: trunk, taps and balance buffers over the leaf nets.
-$(B)/final/clock_tree.png: $(B)/final/haramosh.odb flow/clock_picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/clock_picture.tcl > $(B)/final/clock_picture.log 2>&1
+# The clock structure alone, drawn from the final DEF: trunk, clusters, taps and pads over the leaf nets.
+$(B)/final/clock_tree.png: $(B)/final/haramosh.odb flow/clock_picture.py
+	python3 flow/clock_picture.py --def $(B)/final/haramosh.def \
+	    $(foreach sram,$(SRAMS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef) --out $@
 	@test -s $@
 clock-picture: $(B)/final/clock_tree.png
 	cp $< doc/clock_tree.png
