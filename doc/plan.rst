@@ -431,7 +431,8 @@ Clock tree
 We build the top of the clk tree by script (``flow/clock_tree.tcl``) and leave
 only the leaves to the tree builder. The aim is a tree whose skew is set by
 its structure, with the SRAM clocks tapped early on purpose, so that hold at
-the SRAM inputs is met by the clock and not by delay cells.
+the SRAM inputs is met by the clock and not by delay cells, and with the test
+clock muxes tapped so that in shift mode every domain is clocked with clk.
 
 * Every clock gate is copied until each copy drives at most eight registers,
   and each copy stands at the centre of its registers. A copy shares the
@@ -441,46 +442,99 @@ the SRAM inputs is met by the clock and not by delay cells.
 * The ungated registers are split into clusters of eight, each with a leaf
   buffer at its centre. A gated register is then one cell from the trunk's
   leaves, as an ungated one is.
-* The leaf buffers and gates are split at the median of the wider side, five
-  times, into 32 regions of equal count. A buffer stands at the centre of each
-  split, so the two branches of a split are equally long. The root buffer sits
-  at the pad's core-side pin.
-* Each SRAM port takes its clock and BIST clock from one tap on the trunk at
-  depth 2, and each test clock mux from a tap at depth 3. Port A of the phase
-  memory keeps its three-buffer delay in front of A_CLK alone.
+* The trunk splits the leaf buffers and gates at the medians of the wider
+  side into four quarters of equal count, three times, which gives 64 regions
+  of 22 or 23 leaf cells. A buffer stands at the centre of each quarter. Four
+  loads a node keep the trunk at half the levels of a binary split without
+  passing the fanout limit of eight. The root buffer sits at the pad's
+  core-side pin.
+* Each SRAM port takes its clock and BIST clock from one tap on a first-level
+  trunk node, and each test clock mux from a tap on a second-level node. A tap
+  whose nearest node is full goes to that node's parent rather than to a
+  farther node of the same level, since a long tap wire slows the SRAM clock
+  edge and raises the hold that the SRAM asks. Port A of the phase memory
+  keeps its three-buffer delay in front of A_CLK alone.
 * The tree builder grows the trees below the region taps and behind the muxes.
-  Each region's mean register arrival is then measured, and early regions get
-  ``sg13g2_buf_8`` cells in front of their tap (one gave 0.099 ns at the slow
-  corner), up to the latest region.
+  Where it leaves a region tap driving all of its leaf cells, the region is
+  split into clusters of at most eight with a buffer each.
+* Each region's mean register arrival is then measured at the slow corner,
+  and early regions get ``sg13g2_buf_8`` cells in front of their tap (one gave
+  0.097 ns). Pads that all four quarters of a split need stand once in front
+  of the split.
+* In shift mode each mux passes clk. An inverted branch behind a mux (sck's)
+  is padded to its upright twin in shift mode. Each muxed tree whose registers
+  arrive late in shift mode takes its tap from a node higher up the trunk, and
+  each early one gets pads at the mux's clk input, until its registers arrive
+  with the mean of the clk registers. At the cts stage the five muxed trees
+  lay at 2.680 to 2.758 ns against a clk mean of 2.709 ns.
 
-Figures of the final layout of commit 123e2fe (``make THREADS=4 final
-hold-report clock-tree-report``, extracted wires scaled per corner):
+Figures of the final layout of commit d5b3b54
+(``make THREADS=4 final hold-report clock-tree-report``, extracted wires
+scaled per corner):
 
 =============================  =================  =================
 clk, func                      slow (ns)          fast (ns)
 =============================  =================  =================
-registers                      2.274 to 2.513     0.968 to 1.106
-register skew                  0.240              0.137
-largest skew in a gate group   0.232 (march)      0.131 (march)
-SRAM ports but u_ph A          1.282 to 1.334     0.557 to 0.579
-u_ph A_CLK after A_BIST_CLK    0.317              0.132
+registers                      2.267 to 2.564     0.936 to 1.116
+register skew                  0.296              0.179
+largest skew in a gate group   0.277 (march)      0.167 (march)
+ungated registers              2.326 to 2.564     1.003 to 1.116
+SRAM ports but u_ph A          1.111 to 1.415     0.455 to 0.606
+u_ph A_CLK after A_BIST_CLK    0.322              0.134
 =============================  =================  =================
 
-The register levels run from 8 to 15, with 1, 1, 2, 4, 23, 22, 33, 37, 44,
-109, 245, 422, 634, 445 and 127 cells at levels 1 to 15 (balance buffers
-included). Every other SRAM port's two clock pins arrive together. The SRAM
-inputs meet hold before any repair (worst +0.12 ns at the cts stage), and the
-final layout carries one hold buffer at an SRAM, 526 on scan links and 130 on
-shift captures, 663 in all (5,378 um2), plus the 20 taps (472 um2). Setup
-slack at the slow corner was +0.46 ns in func and mbist and hold +0.11 ns in
-every scene, by the flow's own timing. Sign-off was not run on this layout.
+The registers lie at levels 7 to 14, with 1, 2, 9, 29, 25, 26, 46, 72, 131,
+266, 590, 740, 222 and 335 cells at levels 1 to 14. The tree holds 85 trunk
+buffers, 98 cluster buffers, 782 buffers of the tree builder, 670 leaf buffers,
+605 gate copies, 136 balance pads (54 in front of splits, 82 in front of
+region taps) and 6 pads on sck's upright branch. Every SRAM port's two clock
+pins arrive together except port A of the phase memory.
 
-Open points: the gated groups exceed 150 ps of skew at the slow corner
-(0.16 to 0.23 ns). In shift mode the muxed trees reach up to 3.43 ns against
-2.51 ns for clk, which drives the scan link buffers. sck spread over 1.145 ns
-in this layout; splitting its inverted branch at the mux brought that to
-0.489 ns in a cts-stage trial, which has not been carried through a final
-layout.
+The hold report counts 365 hold buffers (2,885 um2) and 30 clock taps
+(708 um2), 3,592 um2 in all: 307 on scan links, 55 on shift captures, 1 at an
+SRAM and 2 others (the tree of 123e2fe: 526, 130, 1 and 6). Setup slack at the
+slow corner is +0.40 ns in func and mbist, and hold +0.11 ns in every scene,
+by the flow's own timing.
+
+Sign-off was run on this layout for the checks that concern the tree
+(``signoff run signoff/haramosh.toml --only
+equiv,rtl,structure,clocks,slack,electrical,power -j 4``). The equiv, rtl,
+structure, slack and electrical checks pass, so the gate copies and their
+scan enable buffers are accepted. The clocks check fails on the slew at the
+registers' clock pins: 368.8 ps at the typical corner against a limit of
+150 ps, at a march register behind ``u_icg_copy10`` of
+``g_march_es[5]``, whose registers span 260 um, and 1,105 of 11,305 pins
+are over the limit in each mode. Sign-off gives a clock skew of 0.349 ns, a
+setup slack of +0.431 ns and a hold slack of +0.103 ns. On its workload the
+chip draws 60.33 mW, of which 26.27 mW in the clock network
+(``clock_power_mw``).
+
+Open points:
+
+* The gate copies drive up to eight registers through the weak
+  ``sg13g2_slgcp_1``, whose edge is too slow for sign-off where the
+  registers lie far apart. A copy's group must be bounded by span as well as
+  by count, or the copy must drive a buffer.
+* The clk register skew at the slow corner, 0.296 ns, is above the 0.25 ns
+  target and 56 ps worse than the binary trunk's. The project's clock check
+  (``scripts/clock_check.py`` on ``scripts/clock_report.tcl``, which keeps the
+  derates) reads 327.6 ps and fails. At the cts stage, with estimated wires,
+  the same tree read 0.225 ns slow and 0.157 ns fast. After routing the
+  regions' mean arrivals lie 0.11 to 0.27 ns earlier than estimated, so the
+  balance made at the cts stage is lost by about 0.08 ns either way. The
+  earliest registers are march gate copies at level 7, in regions that the
+  tree builder left unbuilt. Balancing on global-route parasitics is the
+  next step.
+* In shift mode the registers of the five muxed trees lay within the clk
+  range at the cts stage. After routing the latest of them arrives at
+  2.614 ns, 0.05 ns after the latest clk register.
+* The gate groups span up to 0.277 ns at the slow corner (target 0.15 ns).
+  A trial with the builder's skew bound at 0.08 ns gave 0.179 ns at the cts
+  stage but 0.293 ns after routing, with 840 scan link buffers, so it was not
+  kept.
+* The insertion delay (2.27 ns minimum) is still above release 1.1's 2.20 ns.
+* The trunk has no non-default rule of its own. Only the root nets of the
+  tree builder carry one (``CTS_NDR_0``).
 
 Resets
 ======
