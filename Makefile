@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-release early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
-.PHONY: die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
+.PHONY: clock-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -56,7 +56,7 @@ $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
 $(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb flow/fanout_nets.tcl,scan_tree))
 $(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
-$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/scan_leaf.tcl,cts))
+$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/clock_tree.tcl flow/scan_leaf.tcl,cts))
 $(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
 $(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb,hold_eco))
@@ -102,6 +102,14 @@ $(B)/final/haramosh.png: $(B)/final/haramosh.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/route_picture.tcl > $(B)/final/picture.log 2>&1
 	@test -s $@ && test -s $(B)/final/haramosh_small.png
 final-picture: $(B)/final/haramosh.png
+
+# The clock structure alone, drawn from the final DEF: trunk, clusters, taps and pads over the leaf nets.
+$(B)/final/clock_tree.png: $(B)/final/haramosh.odb flow/clock_picture.py
+	python3 flow/clock_picture.py --def $(B)/final/haramosh.def \
+	    $(foreach sram,$(SRAMS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef) --out $@
+	@test -s $@
+clock-picture: $(B)/final/clock_tree.png
+	cp $< doc/clock_tree.png
 
 layout: gds final-picture
 
