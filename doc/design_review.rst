@@ -13,7 +13,8 @@ R2-3. Working through every pair of requests that can meet in the frozen RTL
 added C-1 to C-5. The RTL of release 1.0 stayed as it was, and the interface
 describes what it does in each case. Synthesis warnings on the frozen RTL and
 bench runs of the M12 framing on payload added R3-1 and R3-2. Release 1.1
-fixes C-1 and R3-2 in the RTL.
+fixes C-1 and R3-2 in the RTL. A reading of the plan of release 1.2 (power
+and hold recovery) added DR-16 to DR-20.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -296,6 +297,65 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        m12_c_check_off, m12_single_confirmation, m12_payload_while_tracking
        and m12_ring_skips_offset. Model tests of the rule
        (model/tests/test_m12_framer.py).
+   * - DR-16
+     - The release run's record check compares its figures with
+       runs/signoff.csv. Recorded only after the release run, the release
+       commit would still hold the figures of 1.1 (50.12 mW, +0.267 ns),
+       and a power drop of 10% fails the record bar of 2%.
+     - serious
+     - The figures are recorded by ``make signoff SIGNOFF_ARGS=--record`` on
+       the final 1.2 layout and committed before the release commit.
+     - run r21 records the figures, and the release run r22 passes the
+       record check on a final DEF with the same SHA-256.
+   * - DR-17
+     - A target of the 1.2 power recovery (clock power, hold buffers, skew)
+       listed in signoff/pending would stop a release run, where nothing may
+       be open, although every target of the specification passes.
+     - serious
+     - A missed target of the power recovery stays in the README's targets
+       table and the run record with its best figure and what limits it.
+       Only a target of the specification, or a fault of the sign-off
+       command, goes into signoff/pending.
+     - release run r22 under the release bars, and the README's targets
+       table.
+   * - DR-18
+     - The mutant bar has no margin (26 of 30 with 26 needed). Gating a group
+       whose registers drop their own enable makes the gate's enable a
+       functional mutant site, and the locked bench cannot take a new run.
+     - serious
+     - The sign-off mutants ran on the gated RTL before layout. Per-entry
+       gates on the queues left two new survivors (25 of 30), so each queue
+       and the byte FIFO got one gate opened by its push, and the entries
+       keep their own write select. The draw then gave 27 of 30.
+     - ``signoff run --only mutants`` on the gated RTL (doc/plan.rst,
+       Clocks), then runs r21 and r22.
+   * - DR-19
+     - The SRAM views time DOUT from the functional clock pin alone, also in
+       MBIST, where the march engine reads through the BIST port. A
+       functional clock tapped early for hold would make the MBIST read
+       timing optimistic by 0.45 to 0.7 ns at the slow corner.
+     - serious
+     - Each SRAM port's functional and BIST clock pins hang on one tap of
+       the clock trunk. Only port A of the phase memory has its functional
+       pin behind a delay, so it lags its BIST pin and never leads it.
+     - the clock tree report gives the difference of the two pins of each
+       port at both corners (run r21: DR19_FIGURES), and sign-off's mbist
+       setup at the slow corner passes.
+   * - DR-20
+     - The framer model's 4.85 ms under C-bit errors is the largest of
+       1,000 sampled hunts, not a bound. A fixed limit either fails about
+       once in ten CI runs or proves nothing, and cannot catch a mutant that
+       frames too early.
+     - serious
+     - The framer unit bench runs the model on the same streams and
+       requires each change of ``oof`` on the model's bit, with no
+       tolerance, since both change on the edge that takes the same bit. A
+       frame found before the model's on the stream with spoiled M bits is
+       its bad case.
+     - framer unit bench in CI (tests/unit/run.sh): four streams, every
+       hunt at the model's bit, the mutant of the six-M-bit limit fails on
+       the spoiled stream 5,880 bits early. Sign-off fault
+       m12_m_late_kept.
 
 Resets at the crossings
 =======================
