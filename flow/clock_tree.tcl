@@ -100,11 +100,82 @@ set clock_pad [$block findInst u_pad_clk.u_io]
 set root_net [[$clock_pad findITerm p2c] getNet]
 set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
-# CLOCK GATES
-# Each gate is copied until every copy drives at most a leaf cluster, and each copy stands at the centre of
-# its own registers. A gated register is then one cell behind the trunk's leaves, as an ungated one is behind
-# its leaf buffer. A copy shares the enable and the test enable, so it switches exactly with the gate.
+# CLOCK GROUPS
+# The registers of each clock gate form a group, and so do the ungated registers. A group whose registers
+# span more than the group span (half the perimeter of their box) or fill more than eight leaf clusters is
+# halved at the median until each part fits. The first part keeps the gate, every further part
+# gets a copy of it, and a part of ungated registers gets a root buffer. Each root stands at the centre of its
+# part and drives the part through a tree of its own, so that a closed gate stops everything below it.
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set group_span 300.0
+set leaf_master sg13g2_buf_4
+set group_master sg13g2_buf_4
+set leaf_span 200.0
+set free_root_master sg13g2_buf_4
+
+proc span_of {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+
+proc leaf_clusters {sinks} {
+    set clusters {}
+    foreach cluster [split_into $sinks [expr {([llength $sinks] + $::cts_cluster_size - 1) / $::cts_cluster_size}]] {
+        if {[llength $cluster] > 1 && [span_of $cluster] > $::leaf_span} {
+            foreach half [split_into $cluster 2] {
+                lappend clusters {*}[leaf_clusters $half]
+            }
+        } else {
+            lappend clusters $cluster
+        }
+    }
+    return $clusters
+}
+
+proc split_group {sinks} {
+    if {[llength $sinks] <= 1 || ([llength [leaf_clusters $sinks]] <= $::cts_cluster_size && \
+        [span_of $sinks] <= $::group_span)} {
+        return [list $sinks]
+    }
+    concat {*}[lmap half [split_into $sinks 2] {split_group $half}]
+}
+
+proc sinks_of {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_xy $iterm]] : [continue]}}
+}
+
+# The leaves take clusters of the leaf size, each halved while it spans more than the leaf span and each with a
+# buffer at its centre. A drive buffer at the centre of the part feeds the leaves, so that every register lies
+# two buffers below its root, and the root drives a single input beside it. A part of one leaf cluster gets
+# the drive buffer too, since a gate's own output is too weak for the way to its leaf.
+set leaf_count 0
+set group_cells {}
+proc grow_group {net sinks name} {
+    set nodes {}
+    foreach cluster [leaf_clusters $sinks] {
+        set buffer [clock_buffer clk_leaf_$::leaf_count $::leaf_master $net {*}[centre $cluster]]
+        move_loads [lmap sink $cluster {lindex $sink 0}] [[$buffer findITerm X] getNet]
+        lappend nodes [list [$buffer findITerm A] {*}[centre $cluster]]
+        lappend ::group_cells [$buffer getName]
+        incr ::leaf_count
+    }
+    set level 0
+    while {[llength $nodes] > 1 || $level == 0} {
+        set upper {}
+        set index 0
+        foreach cluster [split_into $nodes [expr {([llength $nodes] + $::cts_cluster_size - 1) / $::cts_cluster_size}]] {
+            set buffer [clock_buffer ${name}_$level$index $::group_master $net {*}[centre $cluster]]
+            move_loads [lmap node $cluster {lindex $node 0}] [[$buffer findITerm X] getNet]
+            lappend upper [list [$buffer findITerm A] {*}[centre $cluster]]
+            lappend ::group_cells [$buffer getName]
+            incr index
+        }
+        set nodes $upper
+        incr level
+    }
+}
 
 # Every net of the scan enable tree already drives as many loads as the fanout limit allows, so the copies'
 # test enables get a buffer of their own on the nearest tree net with room. The tree's nets are dont_touch and
@@ -138,36 +209,45 @@ proc connect_open {iterm net} {
 }
 
 set gates {}
+set free_sinks {}
 foreach iterm $root_loads {
-    if {[[[$iterm getInst] getMaster] getName] in $gate_masters} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $gate_masters} {
         lappend gates [$iterm getInst]
+    } elseif {![$master isBlock] && ![string match *mux* [$master getName]]} {
+        lappend free_sinks [list $iterm {*}[pin_xy $iterm]]
     }
 }
-set gated_nets {}
+
+# GATED PARTS
+# A copy shares the enable and the test enable, so it switches exactly with the gate.
+set group_roots {}
 set gate_copies {}
+set part_count 0
 foreach gate $gates {
     set out_net [[$gate findITerm GCLK] getNet]
-    set sinks [lmap iterm [$out_net getITerms] {
-        expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_xy $iterm]] : [continue]}
-    }]
-    set groups [split_into $sinks [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]]
-    place_at $gate {*}[centre [lindex $groups 0]]
-    lappend gated_nets $out_net
+    set parts [split_group [sinks_of $out_net]]
     set copies {}
     set copy 0
-    foreach group [lrange $groups 1 end] {
-        incr copy
-        set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
-        foreach pin {CLK GATE} {
-            connect_open [$inst findITerm $pin] [[$gate findITerm $pin] getNet]
+    foreach part $parts {
+        if {$copy == 0} {
+            set root $gate
+            set net $out_net
+        } else {
+            set root [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+            foreach pin {CLK GATE} {
+                connect_open [$root findITerm $pin] [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$out_net getName]_copy$copy"]
+            $net setSigType CLOCK
+            [$root findITerm GCLK] connect $net
+            lappend copies [list [$root findITerm SCE] {*}[centre $part]]
         }
-        set net [odb::dbNet_create $block "[$out_net getName]_copy$copy"]
-        $net setSigType CLOCK
-        [$inst findITerm GCLK] connect $net
-        move_loads [lmap sink $group {lindex $sink 0}] $net
-        place_at $inst {*}[centre $group]
-        lappend gated_nets $net
-        lappend copies [list [$inst findITerm SCE] {*}[centre $group]]
+        place_at $root {*}[centre $part]
+        grow_group $net $part clk_group$part_count
+        dict set group_roots [$root getName] [list $net clk_group$part_count]
+        incr part_count
+        incr copy
     }
     set part 0
     while {[llength $copies]} {
@@ -188,35 +268,26 @@ foreach gate $gates {
         incr part
     }
 }
-puts "clock gates [llength $gates], copies [llength $gate_copies]"
+puts "clock gates [llength $gates], copies [llength $gate_copies], gated parts $part_count"
 
-# LEAF BUFFERS
-# The ungated registers are split into clusters of the leaf size, each with a buffer at its centre.
-set leaf_master sg13g2_buf_4
-set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set leaf_sinks {}
-foreach iterm $root_loads {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [$master getName] ni $gate_masters && ![string match *mux* [$master getName]]} {
-        lappend leaf_sinks [list $iterm {*}[pin_xy $iterm]]
-    }
+# UNGATED PARTS
+set free_roots {}
+foreach part [split_group $free_sinks] {
+    set root [clock_buffer clk_free_[llength $free_roots] $free_root_master $root_net {*}[centre $part]]
+    lappend free_roots [$root getName]
+    set net [[$root findITerm X] getNet]
+    grow_group $net $part clk_group$part_count
+    dict set group_roots [$root getName] [list $net clk_group$part_count]
+    incr part_count
 }
-set leaf_buffers {}
-set leaf 0
-foreach group [split_into $leaf_sinks [expr {([llength $leaf_sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]] {
-    lassign [centre $group] x y
-    set buffer [clock_buffer clk_leaf_$leaf $leaf_master $root_net $x $y]
-    move_loads [lmap sink $group {lindex $sink 0}] [[$buffer findITerm X] getNet]
-    lappend leaf_buffers $buffer
-    incr leaf
-}
-puts "leaf buffers [llength $leaf_buffers] for [llength $leaf_sinks] registers"
+puts "ungated parts [llength $free_roots] for [llength $free_sinks] registers, leaf buffers $leaf_count,\
+    group buffers [expr {[llength $group_cells] - $leaf_count}]"
 
 # TRUNK
-# Each trunk node splits its share of the leaf buffers, clock gates and copies twice, into four quarters of
-# equal count, with a buffer at the centre of each quarter. Four loads a node keep the trunk to half the levels
-# of a binary one within the fanout limit. The region taps at the last depth drive their regions, and the
-# tree builder grows the leaves below them.
+# Each trunk node splits its share of the group roots twice, into four quarters of equal count, with a buffer
+# at the centre of each quarter. Four loads a node keep the trunk to half the levels of a binary one within the
+# fanout limit. The last split makes as many regions as it takes to leave each region tap at most eight
+# roots, since a region of nine got a cluster level of its own and came 0.1 ns late.
 set trunk_depth 3
 set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8}
 set cluster_master sg13g2_buf_8
@@ -246,8 +317,12 @@ proc grow_trunk {sinks depth name input} {
         dict set region_taps $name [lmap sink $sinks {lindex $sink 0}]
         return
     }
+    set parts 4
+    if {$depth == $trunk_depth - 1} {
+        set parts [expr {max(4, ([llength $sinks] + $::cts_cluster_size - 1) / $::cts_cluster_size)}]
+    }
     set branch 0
-    foreach quarter [split_into $sinks 4] {
+    foreach quarter [split_into $sinks $parts] {
         grow_trunk $quarter [expr {$depth + 1}] ${name}_$branch $net
         incr branch
     }
@@ -353,14 +428,10 @@ detailed_placement
 check_placement -verbose
 
 # LEAVES
-# The tree builder grows the leaves below the region taps, the other clocks from their muxes, and the gated
-# nets that still drive more than a leaf cluster.
-set leaf_nets [lmap name [dict keys $region_taps] {[[lindex [dict get $trunk_nodes $name] 3] findITerm X] getNet}]
-foreach gated $gated_nets {
-    if {[llength [$gated getITerms]] - 1 > $cts_cluster_size} {
-        lappend leaf_nets $gated
-    }
-}
+# The tree builder grows only the other clocks from their muxes. A region tap drives its roots itself, since
+# the builder put two levels of its own under each region of seven or eight roots and left a few bare, which
+# spread the roots by 0.55 ns.
+set leaf_nets {}
 proc clock_nets_behind {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -411,20 +482,27 @@ foreach inst $clock_muxes {
     lappend leaf_nets {*}$behind
 }
 detailed_placement
-set trunk_cells [lmap inst [concat $root_buffer $leaf_buffers $tap_cells $delay_buffers] {$inst getName}]
+set trunk_cells [concat [lmap inst [concat $root_buffer $tap_cells $delay_buffers] {$inst getName}] $group_cells $free_roots]
 lappend trunk_cells {*}[lmap {name node} $trunk_nodes {[lindex $node 3] getName}]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -sink_clustering_size $cts_cluster_size \
     {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # CLUSTERS
-# The tree builder leaves a region whose leaf cells it takes for clusters of its own as it is, driving all of
-# them, beyond the fanout limit. Such a region is split into clusters of at most the leaf size, each with a
-# buffer at its centre.
+# The tree builder can leave the net it was given driving all of its top cells, beyond the fanout limit (13 on
+# sck's upright branch), and a region tap can hold more roots than the limit. Such a net is split into clusters
+# of at most the leaf size, each with a buffer at its centre.
 set cluster_buffers {}
+set crowded_nets {}
 dict for {name node} $trunk_nodes {
-    if {[lindex $node 0] != $trunk_depth} continue
-    set net [[[lindex $node 3] findITerm X] getNet]
+    if {[lindex $node 0] == $trunk_depth} {
+        dict set crowded_nets $name [[[lindex $node 3] findITerm X] getNet]
+    }
+}
+foreach net $leaf_nets {
+    dict set crowded_nets [$net getName] $net
+}
+dict for {name net} $crowded_nets {
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_xy $iterm]] : [continue]}}]
     if {[llength $sinks] <= $cts_cluster_size} continue
     set cluster 0
@@ -436,14 +514,14 @@ dict for {name node} $trunk_nodes {
         incr cluster
     }
 }
-puts "cluster buffers [llength $cluster_buffers] in regions that the tree builder left"
+puts "cluster buffers [llength $cluster_buffers] on nets beyond the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# Each region's mean register arrival is measured at the slow corner, and an early region gets buffers of the
-# trunk's own kind in front of its tap, so that the delay it gains scales with the corner as the trunk's does.
-# A second round corrects the first by the delay that one such buffer gave.
+# Each group's mean register arrival is measured at the slow corner, and an early group gets buffers of the
+# leaves' own kind behind its root, so that the delay it gains scales with the corner as the leaves' does. A
+# second round corrects the first by the delay that one such buffer gave.
 set balance_master sg13g2_buf_8
 # A register behind an inverted branch rises on the clock's falling edge, whose time is taken off. Every clock
 # here has half its period high.
@@ -507,102 +585,131 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set region_registers {}
-dict for {name loads} $region_taps {
-    dict set region_registers $name [registers_below [[[lindex [dict get $trunk_nodes $name] 3] findITerm X] getNet]]
-}
-
-proc region_latencies {} {
+proc group_latencies {} {
     set latencies {}
-    dict for {name pins} $::region_registers {
+    dict for {name group} $::group_roots {
+        set pins [registers_below [lindex $group 0]]
         foreach scene {slow fast} {
             set arrivals [lmap pin $pins {late_arrival $scene $pin}]
             dict set latencies $name $scene [list [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] \
                 [tcl::mathfunc::max {*}$arrivals]]
         }
+        dict set latencies $name registers [llength $pins]
     }
     return $latencies
 }
 
-proc report_regions {title latencies} {
+proc report_groups {title latencies} {
     puts $title
-    puts "region registers slow_mean slow_min slow_max fast_mean fast_min fast_max pads"
+    puts "group root registers slow_mean slow_min slow_max fast_mean fast_min fast_max pads"
     dict for {name corners} $latencies {
-        set pads [llength [lsearch -all -glob $::balance_buffers ${name}_pad*]]
-        puts [format "%s %d %.3f %.3f %.3f %.3f %.3f %.3f %d" $name [llength [dict get $::region_registers $name]] \
+        set base [lindex [dict get $::group_roots $name] 1]
+        set pads [llength [lsearch -all -glob $::balance_buffers ${base}_pad*]]
+        puts [format "%s %s %d %.3f %.3f %.3f %.3f %.3f %.3f %d" $base $name [dict get $corners registers] \
             {*}[dict get $corners slow] {*}[dict get $corners fast] $pads]
+    }
+    foreach scene {slow fast} {
+        set means [lmap {name corners} $latencies {lindex [dict get $corners $scene] 0}]
+        set firsts [lmap {name corners} $latencies {lindex [dict get $corners $scene] 1}]
+        set lasts [lmap {name corners} $latencies {lindex [dict get $corners $scene] 2}]
+        set spreads [lmap {name corners} $latencies {expr {[lindex [dict get $corners $scene] 2] - [lindex [dict get $corners $scene] 1]}}]
+        puts [format "%s: group means %.3f to %.3f, registers %.3f to %.3f, widest group %.3f" $scene \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [tcl::mathfunc::min {*}$firsts] \
+            [tcl::mathfunc::max {*}$lasts] [tcl::mathfunc::max {*}$spreads]]
     }
 }
 
 set balance_buffers {}
-proc pad_pin {pin base count} {
+proc pad_pin {pin base count {master {}}} {
+    if {$master eq ""} {
+        set master $::balance_master
+    }
     for {set pad 0} {$pad < $count} {incr pad} {
         set index [llength [lsearch -all -glob $::balance_buffers ${base}_pad*]]
-        set buffer [insert_buffer -buffer_cell $::balance_master -load_pins $pin \
+        set buffer [insert_buffer -buffer_cell $master -load_pins $pin \
             -buffer_name ${base}_pad$index -net_name ${base}_pad${index}_clk]
         lappend ::balance_buffers [$buffer getName]
     }
 }
 
-proc pad_region {name count} {
-    pad_pin [[lindex [dict get $::trunk_nodes $name] 3] getName]/A $name $count
+# A group's pads stand between its root and the tree below, where they switch only while a gate is open.
+proc pad_group {name count} {
+    lassign [dict get $::group_roots $name] net base
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        error "group root $name drives [llength $loads] pins, one expected"
+    }
+    set load [lindex $loads 0]
+    pad_pin [[$load getInst] getName]/[[$load getMTerm] getName] $base $count $::group_pad_master
 }
 
-set pad_delay 0.10
-set latencies [region_latencies]
-report_regions "regions after the leaves" $latencies
+# The first round takes a pad for longer than it is, so that it falls short and the second round, with the
+# measured delay of a pad, completes it towards the same aim.
+set group_pad_master sg13g2_buf_4
+set pad_delay 0.15
+set latencies [group_latencies]
+report_groups "groups after the leaves" $latencies
 set latest [tcl::mathfunc::max {*}[lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
-set padded {}
-set needs {}
-dict for {name corners} $latencies {
-    set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
-    dict set needs $name $count
-    if {$count > 0} {
-        dict set padded $name $count
-    }
-}
-# The pads that every quarter of a split needs stand once, in front of the split, which saves cells and keeps
-# the levels of the quarters alike. Splits above the SRAM taps stay bare, since pads there would delay the
-# SRAM taps too.
-for {set depth [expr {$trunk_depth - 1}]} {$depth > $sram_tap_depth} {incr depth -1} {
-    dict for {name node} $trunk_nodes {
-        if {[lindex $node 0] != $depth} continue
-        set children [lsearch -all -inline -regexp [dict keys $trunk_nodes] "^${name}_\\d+\$"]
-        set common [tcl::mathfunc::min {*}[lmap child $children {dict get $needs $child}]]
-        dict set needs $name $common
-        foreach child $children {
-            dict incr needs $child [expr {-$common}]
+foreach round {1 2} {
+    set padded {}
+    dict for {name corners} $latencies {
+        set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
+        if {$count > 0} {
+            pad_group $name $count
+            dict set padded $name $count
         }
     }
+    puts "round $round: [tcl::mathop::+ 0 {*}[dict values $padded]] pads on [dict size $padded] groups"
+    # Pads are measured where legalisation puts them: left stacked on one point, they read 0.05 ns early.
+    detailed_placement
+    estimate_parasitics -placement
+    set before $latencies
+    set latencies [group_latencies]
+    set gains {}
+    dict for {name count} $padded {
+        lappend gains [expr {([lindex [dict get $latencies $name slow] 0] - [lindex [dict get $before $name slow] 0]) / $count}]
+    }
+    if {[llength $gains]} {
+        set pad_delay [mean $gains]
+    }
+    puts [format "one group pad gives %.3f ns at the slow corner" $pad_delay]
 }
-dict for {name count} $needs {
-    pad_region $name $count
-}
-puts "balance buffers [llength $balance_buffers] for [tcl::mathop::+ 0 {*}[dict values $padded]] region pads"
-estimate_parasitics -placement
-set before $latencies
-set latencies [region_latencies]
-set gains {}
-dict for {name count} $padded {
-    lappend gains [expr {([lindex [dict get $latencies $name slow] 0] - [lindex [dict get $before $name slow] 0]) / $count}]
-}
-if {[llength $gains]} {
-    set pad_delay [mean $gains]
-}
-puts [format "one balance buffer gives %.3f ns at the slow corner" $pad_delay]
-set latest [tcl::mathfunc::max {*}[lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
+
+# TRIM
+# A pad moves a group by 0.11 to 0.13 ns and leaves up to half of that. A group still early by more than a
+# quarter pad takes a smaller drive buffer, which slows its leaves a little, and keeps it only where that
+# brings the group nearer the aim.
+set trim_master sg13g2_buf_2
+set trimmed {}
 dict for {name corners} $latencies {
-    set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
-    if {$count > 0} {
-        pad_region $name $count
+    set early [expr {$latest - [lindex [dict get $corners slow] 0]}]
+    if {$early > $pad_delay / 4} {
+        set drive [$block findInst [lindex [dict get $group_roots $name] 1]_00]
+        dict set trimmed $name [list $drive [[$drive getMaster] getName] $early]
+        $drive swapMaster [[ord::get_db] findMaster $trim_master]
     }
 }
+estimate_parasitics -placement
+set latencies [group_latencies]
+set kept 0
+dict for {name trim} $trimmed {
+    lassign $trim drive master early
+    if {abs($latest - [lindex [dict get $latencies $name slow] 0]) >= $early} {
+        $drive swapMaster [[ord::get_db] findMaster $master]
+    } else {
+        incr kept
+    }
+}
+puts "trim: $kept of [dict size $trimmed] groups keep a smaller drive buffer"
+detailed_placement
+estimate_parasitics -placement
+set latencies [group_latencies]
+report_groups "groups after balancing" $latencies
 
 # TEST CLOCK MUXES
 # In shift mode every mux passes clk, so each muxed tree is padded at the mux's clk input until its registers
 # arrive with the clk registers. Left early or late, the tree costs hold buffers on every scan link and shift
 # capture that crosses into it. An inverted branch is first padded to its upright twin in shift mode.
-set latencies [region_latencies]
 set clk_mean [mean [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
 proc mux_tap {inst} {
     dict for {name iterms} $::early_taps {
@@ -704,7 +811,7 @@ foreach name [concat $trunk_cells $balance_buffers] {
     set_dont_touch [get_cells $name]
 }
 estimate_parasitics -placement
-report_regions "regions after balancing" [region_latencies]
+report_groups "groups after balancing" [group_latencies]
 
 # SUPPLIES
 global_connect
