@@ -13,13 +13,13 @@ args = parser.parse_args()
 
 # PARTS OF THE TREE
 # Each net of the designed part takes the colour of its driver. The nets that the tree builder made and the
-# nets from the leaf buffers and gate copies to the registers are drawn alike, in light grey.
+# nets from the group roots and leaf buffers onwards are drawn alike, in light grey.
 PARTS = [
     ("trunk", "trunk and region taps", 0xD62728),
-    ("cluster", "region clusters", 0xFF7F0E),
+    ("cluster", "group drive buffers", 0xFF7F0E),
     ("pad", "balance pads", 0xE8C31A),
     ("tap", "SRAM and mux taps", 0x1F77B4),
-    ("gate", "clock gates and copies", 0x2CA02C),
+    ("gate", "clock gates, copies and ungated roots", 0x2CA02C),
     ("leaf", "leaf buffers", 0x9467BD),
     ("wire", "leaf nets", 0xC8C8C8),
     ("macro", "SRAMs", 0x505050),
@@ -29,12 +29,14 @@ PARTS = [
 def part_of(name):
     if name.startswith("clk_tap_") or name.startswith("ph_a_clk_delay"):
         return "pad" if "_pad" in name else "tap"
-    if name.startswith("clk_trunk") or name.startswith("clk_root") or name.startswith("clk_branch"):
+    if name.startswith(("clk_trunk", "clk_root", "clk_branch", "clk_group")):
         if "_pad" in name:
             return "pad"
-        return "cluster" if "_cluster" in name else "trunk"
+        return "cluster" if "_cluster" in name or name.startswith("clk_group") else "trunk"
     if name.startswith("clk_leaf_"):
         return "leaf"
+    if name.startswith("clk_free_"):
+        return "gate"
     return None
 
 
@@ -77,7 +79,7 @@ point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
 for name, pins, block in clock_nets:
     driver = driver_of(pins)
     part = part_of(driver) if driver in components else None
-    if part in (None, "leaf"):
+    if part in (None, "leaf", "gate"):
         part = "wire"
     routed = block.split("+ ROUTED", 1)
     if len(routed) < 2:
