@@ -587,113 +587,124 @@ held at 0 (``make equivalence-release``).
 Clock tree
 ----------
 
-We build the top of the clk tree by script (``flow/clock_tree.tcl``) and leave
-only the leaves to the tree builder. The aim is a tree whose skew is set by
-its structure, with the SRAM clocks tapped early on purpose, so that hold at
-the SRAM inputs is met by the clock and not by delay cells, and with the test
-clock muxes tapped so that in shift mode every domain is clocked with clk.
+We build the clk tree by script (``flow/clock_tree.tcl``) and leave the tree
+builder only the trees of the other clocks behind their muxes. The tree is
+laid out for power: each clock gate stands at the root of its own registers,
+so that a closed gate stops every buffer and wire below it. Only the trunk,
+the gates' clock pins and the trees of the ungated registers switch on every
+cycle. The SRAM clocks are tapped early on purpose, so that hold at the SRAM
+inputs is met by the clock and not by delay cells, and the test clock muxes
+are tapped so that in shift mode every domain is clocked with clk.
 
-* Every clock gate is copied until each copy drives at most eight registers,
-  and each copy stands at the centre of its registers. A copy shares the
-  enable and ``scan_en``. The scan enable tree has no free fanout, so the
-  copies' test enables hang on a buffer of their own on the nearest tree net
-  with room.
-* The ungated registers are split into clusters of eight, each with a leaf
-  buffer at its centre. A gated register is then one cell from the trunk's
-  leaves, as an ungated one is.
-* The trunk splits the leaf buffers and gates at the medians of the wider
-  side into four quarters of equal count, three times, which gives 64 regions
-  of 22 or 23 leaf cells. A buffer stands at the centre of each quarter. Four
-  loads a node keep the trunk at half the levels of a binary split without
-  passing the fanout limit of eight. The root buffer sits at the pad's
-  core-side pin.
+* The registers of each gate form a group, and the ungated clk registers
+  another. A group is halved at the median of its wider side until each part
+  spans at most 300 um (half the perimeter of its box) and fills at most
+  eight leaf clusters. The first part keeps the gate, each further part gets
+  a copy that shares the enable and ``scan_en``, and each part of the ungated
+  registers gets a root buffer. The copies' test enables hang on buffers of
+  their own on the scan enable tree, which has no free fanout.
+* Inside a part the registers are split into clusters of at most eight, each
+  halved again while it spans more than 200 um, with an ``sg13g2_buf_4`` leaf
+  buffer at its centre. One ``sg13g2_buf_4`` drive buffer at the centre of
+  the part feeds the leaves, and the root stands beside it, so every register
+  lies two buffers below its root. A gate's own output is too weak for more
+  than its drive buffer: in the earlier tree a gate copy driving eight
+  registers over 260 um gave 369 ps of clock slew. We build these small
+  trees ourselves rather than hand the gated nets to the tree builder, because
+  their depth then no longer depends on the group.
+* The trunk splits the group roots at the medians of the wider side into
+  four quarters of equal count, twice, with a buffer at the centre of each
+  quarter. The third split makes as many regions as it takes to leave each
+  region tap at most eight roots. A region tap drives its roots itself: the
+  tree builder put two levels of its own under each region of seven or eight
+  roots and left a few bare, which spread the roots by 0.55 ns. The root
+  buffer sits at the pad's core-side pin.
 * Each SRAM port takes its clock and BIST clock from one tap on a first-level
-  trunk node, and each test clock mux from a tap on a second-level node. A tap
-  whose nearest node is full goes to that node's parent rather than to a
-  farther node of the same level, since a long tap wire slows the SRAM clock
-  edge and raises the hold that the SRAM asks. Port A of the phase memory
-  keeps its three-buffer delay in front of A_CLK alone.
-* The tree builder grows the trees below the region taps and behind the muxes.
-  Where it leaves a region tap driving all of its leaf cells, the region is
-  split into clusters of at most eight with a buffer each.
-* Each region's mean register arrival is then measured at the slow corner,
-  and early regions get ``sg13g2_buf_8`` cells in front of their tap (one gave
-  0.097 ns). Pads that all four quarters of a split need stand once in front
-  of the split.
-* In shift mode each mux passes clk. An inverted branch behind a mux (sck's)
-  is padded to its upright twin in shift mode. Each muxed tree whose registers
-  arrive late in shift mode takes its tap from a node higher up the trunk, and
-  each early one gets pads at the mux's clk input, until its registers arrive
-  with the mean of the clk registers. At the cts stage the five muxed trees
-  lay at 2.680 to 2.758 ns against a clk mean of 2.709 ns.
+  trunk node, and each test clock mux from a tap on a second-level node or
+  higher. Port A of the phase memory keeps its three-buffer delay in front of
+  A_CLK alone.
+* Each part's mean register arrival is measured at the slow corner, and early
+  parts get ``sg13g2_buf_4`` pads between the root and the drive buffer, in
+  two rounds towards the latest part. Behind a gate the pads switch only while
+  the gate is open. A pad of the drive buffer's own kind leaves the root's
+  load as it was, so that every pad adds the same delay (0.13 ns). A part
+  still early by more than a quarter pad then takes an ``sg13g2_buf_2`` drive
+  buffer where that brings it nearer the aim.
+* In shift mode each mux passes clk. Muxed trees that arrive late in shift
+  mode take their tap higher up the trunk, and early ones get pads at the
+  mux's clk input, until their registers arrive with the clk registers.
 
-Figures of the final layout of commit d5b3b54
-(``make THREADS=4 final hold-report clock-tree-report``, extracted wires
+Balance is judged on the estimated wires of the cts stage. After routing,
+every root arrives 0.07 to 0.15 ns earlier at the slow corner (0.03 to
+0.08 ns at the fast corner), while the trees below the roots keep their
+delay within 0.06 ns. The estimate therefore prices the trunk's long wires too
+high, but not by one factor, so no single scale of the clock wire RC would
+restore the balance. The spread of the parts' mean arrivals grows from
+0.141 to 0.206 ns at the slow corner and from 0.079 to 0.100 ns at the fast
+corner.
+
+Figures of the final layout of commit 7718e30
+(``make THREADS=8 final hold-report clock-tree-report``, extracted wires
 scaled per corner):
 
 =============================  =================  =================
 clk, func                      slow (ns)          fast (ns)
 =============================  =================  =================
-registers                      2.267 to 2.564     0.936 to 1.116
-register skew                  0.296              0.179
-largest skew in a gate group   0.277 (march)      0.167 (march)
-ungated registers              2.326 to 2.564     1.003 to 1.116
-SRAM ports but u_ph A          1.111 to 1.415     0.455 to 0.606
-u_ph A_CLK after A_BIST_CLK    0.322              0.134
+registers                      2.156 to 2.376     0.932 to 1.037
+register skew                  0.220              0.105
+largest skew in a gate group   0.162 (pack word)  0.078 (pack word)
+ungated registers              2.156 to 2.371     0.932 to 1.029
+SRAM ports but u_ph A          1.083 to 1.384     0.449 to 0.608
+u_ph A_CLK after A_BIST_CLK    0.315              0.131
 =============================  =================  =================
 
-The registers lie at levels 7 to 14, with 1, 2, 9, 29, 25, 26, 46, 72, 131,
-266, 590, 740, 222 and 335 cells at levels 1 to 14. The tree holds 85 trunk
-buffers, 98 cluster buffers, 782 buffers of the tree builder, 670 leaf buffers,
-605 gate copies, 136 balance pads (54 in front of splits, 82 in front of
-region taps) and 6 pads on sck's upright branch. Every SRAM port's two clock
-pins arrive together except port A of the phase memory.
+Two gate groups exceed 0.15 ns at the slow corner, the word registers of the
+packers (0.162 ns) and their queue entries (0.154 ns); every other group
+lies within 0.145 ns. The registers lie at levels 8 to 11 from the pad, with
+1, 3, 10, 29, 85, 593, 591, 597, 1,126, 919 and 22 cells at levels 1 to 11.
+The tree holds 102 trunk buffers (80 regions), 308 gates and 164 copies with
+67 scan enable buffers, 118 ungated roots, 590 drive buffers (97 of them
+``sg13g2_buf_2``), 1,666 leaf buffers and 998 balance pads, beside 82 cells
+of the tree builder and 12 pads on the muxed trees.
 
-The hold report counts 365 hold buffers (2,885 um2) and 30 clock taps
-(708 um2), 3,592 um2 in all: 307 on scan links, 55 on shift captures, 1 at an
-SRAM and 2 others (the tree of 123e2fe: 526, 130, 1 and 6). Setup slack at the
-slow corner is +0.40 ns in func and mbist, and hold +0.11 ns in every scene,
-by the flow's own timing.
+The hold report counts 110 hold buffers (1,034 um2) and 27 clock taps
+(637 um2), 1,671 um2 in all: 30 at SRAMs, 10 on scan links and 70 on shift
+captures. Setup slack at the slow corner is +0.44 ns in func and mbist, and
+hold +0.10 ns in every scene, by the flow's own timing.
 
 Sign-off was run on this layout for the checks that concern the tree
 (``signoff run signoff/haramosh.toml --only
-equiv,rtl,structure,clocks,slack,electrical,power -j 4``). The equiv, rtl,
-structure, slack and electrical checks pass, so the gate copies and their
-scan enable buffers are accepted. The clocks check fails on the slew at the
-registers' clock pins: 368.8 ps at the typical corner against a limit of
-150 ps, at a march register behind ``u_icg_copy10`` of
-``g_march_es[5]``, whose registers span 260 um, and 1,105 of 11,305 pins
-are over the limit in each mode. Sign-off gives a clock skew of 0.349 ns, a
-setup slack of +0.431 ns and a hold slack of +0.103 ns. On its workload the
-chip draws 60.33 mW, of which 26.27 mW in the clock network
-(``clock_power_mw``).
+equiv,rtl,structure,crossings,clocks,slack,electrical,power -j 6``), and all
+eight pass. The register clock pins see at most 75.5 ps of slew at the
+typical corner (limit 150 ps). Sign-off gives a setup slack of +0.474 ns and a
+hold slack of +0.098 ns. On its workload the chip draws 27.40 mW, of which
+11.75 mW in the clock network (``clock_power_mw``), against 60.33 and
+26.27 mW for the copies of eight on the 1.1 RTL. By ``make power-breakdown``
+and the cell names, the trees of the ungated registers take 6.13 mW of the
+clock network (leaf buffers 3.11, pads 1.24, drive buffers 1.06 and roots
+0.72 mW), the trunk 3.18 mW, the gates' clock pins 1.09 mW, the trees behind
+the gates 0.55 mW and the SRAM and mux taps 0.49 mW.
+
+The first layout of this structure, with ``sg13g2_buf_8`` drive buffers,
+parts of at most 250 um and leaf clusters of at most 100 um, drew 14.48 mW in the clock network
+(30.16 mW in all), because the 145 ungated parts carried 417 leaf buffers
+for 1,606 registers and a strong drive buffer each.
 
 Open points:
 
-* The gate copies drive up to eight registers through the weak
-  ``sg13g2_slgcp_1``, whose edge is too slow for sign-off where the
-  registers lie far apart. A copy's group must be bounded by span as well as
-  by count, or the copy must drive a buffer.
-* The clk register skew at the slow corner, 0.296 ns, is above the 0.25 ns
-  target and 56 ps worse than the binary trunk's. The project's clock check
-  (``scripts/clock_check.py`` on ``scripts/clock_report.tcl``, which keeps the
-  derates) reads 327.6 ps and fails. At the cts stage, with estimated wires,
-  the same tree read 0.225 ns slow and 0.157 ns fast. After routing the
-  regions' mean arrivals lie 0.11 to 0.27 ns earlier than estimated, so the
-  balance made at the cts stage is lost by about 0.08 ns either way. The
-  earliest registers are march gate copies at level 7, in regions that the
-  tree builder left unbuilt. Balancing on global-route parasitics is the
-  next step.
-* In shift mode the registers of the five muxed trees lay within the clk
-  range at the cts stage. After routing the latest of them arrives at
-  2.614 ns, 0.05 ns after the latest clk register.
-* The gate groups span up to 0.277 ns at the slow corner (target 0.15 ns).
-  A trial with the builder's skew bound at 0.08 ns gave 0.179 ns at the cts
-  stage but 0.293 ns after routing, with 840 scan link buffers, so it was not
-  kept.
-* The insertion delay (2.27 ns minimum) is still above release 1.1's 2.20 ns.
-* The trunk has no non-default rule of its own. Only the root nets of the
-  tree builder carry one (``CTS_NDR_0``).
+* After routing the clk register skew is 0.220 ns at the slow corner, of
+  which about 0.06 ns comes from the uneven shift of the trunk between the
+  estimate and the extraction. Balancing on global-route parasitics would
+  take that back.
+* The word and queue groups of the packers spread 0.162 and 0.154 ns at the
+  slow corner, just above the 0.15 ns target.
+* In shift mode the muxed trees reach 2.503 ns after routing, 0.13 ns after
+  the latest clk register, and the shift captures between them take 70 hold
+  buffers.
+* The trunk has no non-default rule of its own.
+* Sign-off's ``clock_skew_ns`` figure reads 0.449 ns on both layouts of this
+  structure. Its source was not traced. The flow's report gives 0.473 ns for
+  the clk registers in shift mode, where the muxed trees arrive late.
 
 Resets
 ======
