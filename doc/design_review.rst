@@ -339,8 +339,9 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        the clock trunk. Only port A of the phase memory has its functional
        pin behind a delay, so it lags its BIST pin and never leads it.
      - the clock tree report gives the difference of the two pins of each
-       port at both corners (run r21: DR19_FIGURES), and sign-off's mbist
-       setup at the slow corner passes.
+       port at both corners (run r21: 0 ps at every port but port A of the
+       phase memory, whose functional pin lags by 315 ps slow and 131 ps
+       fast), and sign-off's mbist setup at the slow corner passes.
    * - DR-20
      - The framer model's 4.85 ms under C-bit errors is the largest of
        1,000 sampled hunts, not a bound. A fixed limit either fails about
