@@ -830,9 +830,10 @@ share. A lead of up to 20 ps is free, and each ps beyond it costs 10 um of
 tour. A link between two clocks other than ``clk`` (such as ``aclk`` into
 ``sck``) is kept out of the chains, because func times it on the two clocks'
 edges as if it were a real path. The chain lengths come out as before
-(1,414 for chain 0 and 1,413 for the others), and chain 7 still starts with
-the 32 falling-edge flops, so the chain table in *Haramosh-VTM integration
-notes*, section Scan, still holds.
+(1,414 for chain 0 and 1,413 for the others). On the gated netlist of
+release 1.2 the 32 falling-edge flops of the SPI MISO register fall into the
+band of chain 6 and lead it, where 1.1 had them in chain 7 (*Haramosh-VTM
+integration notes*, section Scan, gives the table).
 
 The tree stage writes the chains to its own ``chains.rpt``, in the stitch
 report's format, and the figures below to ``scan_leaf.rpt``.
@@ -878,8 +879,12 @@ one by location -1.27 ns, so the two parted only at the final extraction. A
 second run by leaf with 30 ps of free lead (``flow/scan_leaf.tcl`` changed by
 hand, not committed) gave 17 scan_shift hold buffers and missed the loop by
 0.30 ns in the flow's final report, on ``A_DIN[14]``, so the miss is not one
-run's accident. Its cause is open. DRC, LVS, power, IR, gatesim and the frozen
-check were not run on either layout.
+run's accident. DRC, LVS, power, IR, gatesim and the frozen check were not
+run on either layout. Both layouts had the tree builder's own tree of 1.1
+with hold buffers on the SRAM inputs. On the release 1.2 layout, with the
+SRAM clocks tapped from the trunk and the chains by leaf, the loop meets
+setup by +0.47 ns at the slow corner (run r21), and its cause on the earlier
+tree was not traced further.
 
 
 Area and outline
