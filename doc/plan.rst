@@ -1413,7 +1413,9 @@ Mutants that no run can catch
 
 The mutants below survive the draw. We looked at each one and found no
 output that a run can reach within the interface's rules. They stay in the
-count, and the bars leave room for them.
+count, and the bars leave room for them. The draw follows the RTL: on the
+gated RTL of release 1.2 (run r21) ``u_regs.toggle_seen`` is no longer drawn
+and 27 of 30 are caught, while the others below survive as before.
 
 .. list-table::
    :header-rows: 1
