@@ -30,6 +30,7 @@ r18    c186eb9       make signoff PASS    +0.267    0        +0.095    0        
 r19    77636e0       release PASS         +0.267    0        +0.095    0         0      2.690       44,149
 r20    1ac22f0       power breakdown      n/a       n/a      n/a       n/a       n/a    2.690       44,149
 r21    49db2e8       make signoff PASS    +0.474    0        +0.098    0         0      2.690       42,408
+r22    c4ac77f       release PASS         +0.474    0        +0.098    0         0      2.690       42,408
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -47,4 +48,5 @@ is the release 1.1 layout; its figures are sign-off's. r19 is the release
 run of 1.1 with the frozen check against the 1.0 layout. r20 split the
 workload power of the 1.1 layout by unit and group (sign-off's power run). r21 is the
 release 1.2 layout (clock gates, designed clock structure, spare cells,
-chains by clock leaf); its figures are sign-off's.
+chains by clock leaf); its figures are sign-off's. r22 is the release
+run of 1.2 from an empty clone of its release commit.
