@@ -232,3 +232,4 @@ clean:
 include mk/signoff.mk
 include mk/views.mk
 include mk/frozen.mk
+include mk/eco.mk
