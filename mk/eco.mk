@@ -21,7 +21,15 @@ $(ECO)/src.sha: $(ECO_TREE_FILES) $(ECO_RTL_PATCHES) $(ECO_TEST_PATCHES) FORCE
 	$(stamp)
 $(ECO_SRC)/design.json: $(ECO)/src.sha
 	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCHES) $(ECO_TEST_PATCHES))
-eco-src: $(ECO_SRC)/design.json
+eco-src: $(ECO_SRC)/design.json $(ECO)/design.json
+
+# The copy's own design.json names its files from its folder, as the bench script wants. Sign-off reads paths
+# from the project's root, so its description of the 1.3 design names them through the copy.
+$(ECO)/design.json: $(ECO_SRC)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=1)' $< $(ECO_SRC) $@
 
 # The test patches alone, on the 1.2 RTL. Their new checks must fail here.
 ECO_OLD := $(ECO)/tests_on_1v2
@@ -49,3 +57,51 @@ eco-bench: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/scripts/bench_sim.py --work $(CURDIR)/$(ECO)/bench
 
 .PHONY: eco-src eco-tests-old eco-synth eco-unit eco-bench
+
+# EQUIVALENCE AGAINST 1.2
+# The routed 1.3 netlist against the 1.2 RTL must differ, and only at the registers that the ECO rewired. The
+# step is that of equivalence-release, with the routed netlist in place of a synthesis netlist.
+ECO_EQUIV_1V2 := $(ECO)/equiv_1v2
+eco-equivalence-1v2: $(ECO)/final/haramosh.def
+	rm -rf $(ECO_EQUIV_1V2)_in && mkdir -p $(ECO_EQUIV_1V2)_in
+	cp $(ECO)/final/haramosh.v $(ECO_EQUIV_1V2)_in/haramosh.v
+	cp -r $(B)/synth/stages $(ECO_EQUIV_1V2)_in/stages
+	$(call run_equiv_release,$(ECO)/final/haramosh.v,$(ECO_EQUIV_1V2),$(ECO_EQUIV_1V2)_in/stages) \
+	    $(RTL) > $(ECO)/equiv_1v2.log 2>&1; echo "exit $$?" >> $(ECO)/equiv_1v2.log
+	cat $(ECO)/equiv_1v2.log
+
+# OWN CHECKS OF THE 1.3 LAYOUT
+# As checks-final on the 1.2 layout. The chains are those of 1.2, since the ECO touches no scan connection.
+ECO_CHECKS := $(ECO)/checks
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+
+eco-checks: $(ECO)/final/haramosh.def check-clock-case
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/scan_shift_sim.py $(ECO)/final/haramosh.v $(B)/cts/chains.rpt --work $(ECO_CHECKS)/scan_final
+	python3 scripts/xprop_sim.py --design $(ECO_SRC)/design.json --work $(ECO_CHECKS)/xprop_rtl
+	python3 scripts/xprop_sim.py --design $(ECO_SRC)/design.json --netlist $(ECO)/final/haramosh.v \
+	    --work $(ECO_CHECKS)/xprop_final
+	python3 scripts/check_sram_paths.py $(ECO)/final/haramosh.v --report $(ECO_CHECKS)/sram_paths_final.rpt
+	CLOCK_DB=$(ECO)/final/haramosh.odb CLOCK_SPEF=$(ECO)/final/haramosh.spef CLOCK_REPORT=$(ECO_CHECKS)/clock_final.rpt \
+	    $(call run_layout,scripts/clock_report.tcl) > $(ECO_CHECKS)/clock_final.log 2>&1
+	python3 scripts/clock_check.py $(ECO_CHECKS)/clock_final.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS)
+	$(MAKE) check-em EM_DB=$(ECO)/final/haramosh.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS=$(ECO_CHECKS)
+	$(MAKE) check-gds-xor
+
+# VIEWS OF 1.3
+# The views are written as for 1.2, from the ECO's database, and compared with those of 1.2.
+ECO_VIEWS := $(ECO)/views
+eco-views: $(ECO)/final/haramosh.def $(ECO)/final/haramosh.gds
+	$(MAKE) FLOW_OUT=$(ECO) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO)/final/haramosh.odb -o $(ECO)/final/haramosh.gds views
+
+eco-views-compare: eco-views views
+	@for view in $$(cd $(V) && ls haramosh*.* | grep -v '\.gds$$'); do \
+	    if cmp -s $(V)/$$view $(ECO_VIEWS)/$$view; then echo "equal    $$view"; \
+	    else echo "differs  $$view  $$(diff $(V)/$$view $(ECO_VIEWS)/$$view | grep -c '^[<>]') lines"; fi; \
+	done | tee $(ECO)/views_compare.rpt
+
+.PHONY: eco-equivalence-1v2 eco-checks eco-views eco-views-compare
+
+# Everything that the ECO's sign-off reads
+eco-build: eco-src eco-synth eco-layout eco-gds eco-views
+.PHONY: eco-build

@@ -1,0 +1,38 @@
+# Release 1.3, a metal-only ECO on the final layout of release 1.2, with the same limits
+include = ["signoff/haramosh.limits.toml", "signoff/haramosh_chip.toml"]
+name = "haramosh-eco"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/haramosh.v"
+def = "build/eco/final/haramosh.def"
+gds = "build/eco/final/haramosh.gds"
+
+# FROZEN BASE LAYERS
+# The ECO rewires spare cells on Metal1 to Metal3 and their vias. Every cell keeps its place, so the masks of the
+# base layers are used again, and the power grid and the routes over the SRAMs on the upper layers stay as
+# they are.
+[frozen]
+start = "build/flow/final/haramosh.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# CROSSINGS
+# The bus output registers are cleared by the core reset.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.u_core_rst.sync_n"]
+to = ["u_core.u_add_if.add_data", "u_core.u_add_if.add_par", "u_core.u_add_if.add_pl", "u_core.u_add_if.add_v1"]
+reason = "the core reset is released in clk and reaches the ACLK output registers without a synchroniser; their inputs are idle and equal the cleared values from rst_n until a marker after the ACLK reset's release, so the release cannot change them"
