@@ -105,3 +105,10 @@ eco-views-compare: eco-views views
 # Everything that the ECO's sign-off reads
 eco-build: eco-src eco-synth eco-layout eco-gds eco-views
 .PHONY: eco-build
+
+# TRIAGE
+# The spare clusters within reach of the registers that a fix touches, e.g.
+# make spare-reach REACH_INSTANCES='u_core.u_add_if.add_data*' REACH_SOURCES='core_rst_tree_2_*'
+spare-reach: $(B)/final/haramosh.odb
+	REACH_INSTANCES='$(REACH_INSTANCES)' REACH_SOURCES='$(REACH_SOURCES)' $(call run_layout,scripts/spare_reach.tcl)
+.PHONY: spare-reach
