@@ -1,0 +1,492 @@
+source [file dirname [info script]]/config.tcl
+set eco_out $::env(ECO_OUT)
+set dir $eco_out/rewire
+file mkdir $dir
+read_db $flow_out/final/$design.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    format %.2f [expr {$value / double($::dbu)}]
+}
+
+# NAMES
+# Patterns are matched against the netlist names with their escapes taken out. Brackets stand for themselves.
+proc name_matches {pattern name} {
+    set glob [string map [list "\\" "\\\\" "\[" "\\\[" "\]" "\\\]"] $pattern]
+    string match $glob [string map [list "\\" ""] $name]
+}
+
+proc plain {name} {
+    string map [list "\\" ""] $name
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follows a net up through buffers to the first cell that is none.
+proc root_cell {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set iterm [driver $net]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc layers_of {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set layers {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set name [$via getName]
+        } else {
+            set name [[$shape getTechLayer] getName]
+        }
+        dict set layers $name 1
+    }
+    lsort [dict keys $layers]
+}
+
+# Reset trees, spare cells and their tie nets are dont_touch, so that no repair takes them apart. The marks are
+# lifted only while a pin moves.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set marks [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
+    if {$old ne "NULL"} {
+        lappend marks $old [$old isDoNotTouch]
+    }
+    foreach {object mark} $marks {
+        $object setDoNotTouch 0
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    foreach {object mark} $marks {
+        $object setDoNotTouch $mark
+    }
+}
+
+# CHANGE LIST
+set changes {}
+proc eco_change {name args} {
+    set change [dict create name $name input tie max_loads 8 root ""]
+    foreach {option value} $args {
+        if {$option ni {-fix -spare -input -count -max_loads -root -pins}} {
+            error "change $name: unknown option $option"
+        }
+        dict set change [string range $option 1 end] $value
+    }
+    foreach key {fix spare count pins} {
+        if {![dict exists $change $key]} {
+            error "change $name gives no -$key"
+        }
+    }
+    lappend ::changes $change
+}
+source eco/changes.tcl
+
+# START CELLS
+# The ECO adds, removes and moves no cell. Every later step is held to this list.
+proc cell_list {} {
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [$inst getLocation] x y
+        lappend lines [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+    lsort -index 0 $lines
+}
+set start_cells [cell_list]
+set file [open $dir/cells.txt w]
+puts $file [join $start_cells \n]
+close $file
+
+# SPARES
+# Each spare cell by its cluster, from its name spare_NN_<master>_<index>.
+set spares {}
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(.+)_\d+$} [$inst getName] -> cluster kind]} continue
+    set master [[$inst getMaster] getName]
+    if {"sg13g2_$kind" ne $master} {
+        error "[$inst getName] is a $master"
+    }
+    lappend spares $inst
+    dict lappend clusters $cluster [centre $inst]
+}
+if {![llength $spares]} {
+    error "the database holds no spare cells"
+}
+set cluster_centres {}
+dict for {cluster points} $clusters {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    dict set cluster_centres $cluster [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# PIN ACCESS
+# The other nets keep their wiring, so a spare's output is reachable only if no wire of another net lies over it on
+# Metal1 or Metal2, or on a via that lands on either. In 1.2 the router was free to cross the open outputs: a
+# clock leaf on Metal2 over the output of spare_23_buf_2_2 left the router no way into it.
+set wire_boxes {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        lappend wire_boxes $net [$wire getBBox]
+    }
+}
+
+proc overlaps {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+proc blocking_nets {iterm} {
+    set pin [$iterm getBBox]
+    set own [$iterm getNet]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set found {}
+    foreach {net box} $::wire_boxes {
+        if {$net eq $own || ![overlaps $pin $box]} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level <= 2 && [overlaps $pin [$shape getBox]]} {
+                dict set found [$net getName] 1
+                break
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc free_count {} {
+    set counts {}
+    foreach inst $::spares {
+        if {[is_free $inst]} {
+            dict incr counts [[$inst getMaster] getName]
+        }
+    }
+    return $counts
+}
+
+# PINS OF EACH CHANGE
+set taken {}
+set resolved {}
+foreach change $changes {
+    set pins {}
+    foreach {pattern pin} [dict get $change pins] {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![name_matches $pattern [$inst getName]]} continue
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "[dict get $change name]: [$inst getName] has no pin $pin"
+            }
+            if {[$iterm getNet] eq "NULL"} {
+                error "[dict get $change name]: [$inst getName]/$pin is not connected"
+            }
+            if {[dict exists $taken $iterm]} {
+                error "[$inst getName]/$pin is named by two changes"
+            }
+            dict set taken $iterm 1
+            lappend pins $iterm
+            incr found
+        }
+        if {!$found} {
+            error "[dict get $change name]: no instance matches $pattern"
+        }
+    }
+    if {[llength $pins] != [dict get $change count]} {
+        error "[dict get $change name]: [llength $pins] pins found, [dict get $change count] expected"
+    }
+    dict set change iterms $pins
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [centre $iterm] px py
+        incr x $px
+        incr y $py
+    }
+    dict set change centroid [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    lappend resolved $change
+}
+set changes $resolved
+
+# TRIAGE
+# Clusters within 300 um (Manhattan, centre to the nearest pin) of each change, with their free cells, before the
+# ECO takes any.
+set triage_reach [expr {round(300.0 * $dbu)}]
+set triage {}
+foreach change $changes {
+    set near {}
+    dict for {cluster point} $cluster_centres {
+        set nearest Inf
+        foreach iterm [dict get $change iterms] {
+            set nearest [expr {min($nearest, [distance $point [centre $iterm]])}]
+        }
+        if {$nearest <= $triage_reach} {
+            lappend near [list $cluster $nearest]
+        }
+    }
+    set lines {}
+    foreach entry [lsort -integer -index 1 $near] {
+        lassign $entry cluster reach
+        set kinds {}
+        foreach inst $spares {
+            if {[string match spare_${cluster}_* [$inst getName]] && ![string match *_tie* [$inst getName]] \
+                && [is_free $inst]} {
+                dict incr kinds [string range [[$inst getMaster] getName] 7 end]
+            }
+        }
+        set free [join [lmap {kind count} $kinds {expr {"$count $kind"}}] ", "]
+        lappend lines [format "  cluster %s  %8s um  %s" $cluster [um $reach] $free]
+    }
+    if {![llength $lines]} {
+        lappend lines "  no cluster"
+    }
+    lappend triage "[dict get $change name] ([dict get $change fix]):" {*}$lines
+}
+set free_before [free_count]
+
+# REWIRING
+set changed {}
+set report {}
+foreach change $changes {
+    set name [dict get $change name]
+    set master [dict get $change spare]
+
+    # Nearest free spare of the master to the pins' centroid whose output can be reached
+    set candidates {}
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ne $master || ![is_free $inst]} continue
+        lappend candidates [list $inst [distance [centre $inst] [dict get $change centroid]]]
+    }
+    set spare ""
+    foreach candidate [lsort -integer -index 1 $candidates] {
+        lassign $candidate inst reach
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set blocking [blocking_nets $output]
+        if {![llength $blocking]} {
+            set spare $inst
+            break
+        }
+        lappend report "$name: [$inst getName] is passed over, [um $reach] um away, its output lies under\
+            [join $blocking ", "]"
+    }
+    if {$spare eq ""} {
+        error "$name: no free $master with a reachable output is left"
+    }
+    regexp {^spare_(\d+)_} [$spare getName] -> cluster
+    lappend report "$name ([dict get $change fix]): [$spare getName] ($master, cluster $cluster) at\
+        ([um [lindex [centre $spare] 0]] [um [lindex [centre $spare] 1]]), [um $reach] um from the pins' centroid"
+
+    # New net from the spare's output
+    set net_name eco_$name
+    if {[$block findNet $net_name] ne "NULL"} {
+        error "net $net_name exists already"
+    }
+    set new_net [odb::dbNet_create $block $net_name]
+    move_pin $output $new_net
+    dict set changed $net_name 1
+    foreach iterm [dict get $change iterms] {
+        set old [$iterm getNet]
+        dict set changed [$old getName] 1
+        lassign [centre $iterm] x y
+        lappend report [format "  %s/%s at (%s %s): %s -> %s" [plain [[$iterm getInst] getName]] \
+            [[$iterm getMTerm] getName] [um $x] [um $y] [$old getName] $net_name]
+        move_pin $iterm $new_net
+    }
+
+    # Spare input: left on its tie, or moved to the nearest source net with room
+    if {[dict get $change input] eq "tie"} {
+        foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend report "  [[$iterm getMTerm] getName] stays on [[$iterm getNet] getName]"
+            }
+        }
+    } else {
+        lassign [dict get $change input] pin pattern
+        set input [$spare findITerm $pin]
+        if {$input eq "NULL" || ![$input isInputSignal]} {
+            error "$name: $master has no input $pin"
+        }
+        set max_loads [dict get $change max_loads]
+        set origin [centre $input]
+        set best {}
+        foreach net [$block getNets] {
+            if {![string match $pattern [$net getName]] || [loads $net] >= $max_loads} continue
+            set reach Inf
+            foreach iterm [$net getITerms] {
+                set reach [expr {min($reach, [distance [centre $iterm] $origin])}]
+            }
+            if {$best eq "" || $reach < [lindex $best 1]} {
+                set best [list $net $reach]
+            }
+        }
+        if {$best eq ""} {
+            error "$name: no net matching $pattern has room for a load"
+        }
+        lassign $best source reach
+        set root [root_cell $source]
+        if {[dict get $change root] ne "" && ![name_matches [dict get $change root] $root]} {
+            error "$name: [$source getName] is driven from $root, not from [dict get $change root]"
+        }
+        set tie [$input getNet]
+        set before [loads $source]
+        move_pin $input $source
+        dict set changed [$source getName] 1
+        dict set changed [$tie getName] 1
+        lappend report "  $pin leaves [$tie getName] for [$source getName], root [plain $root],\
+            [um $reach] um away; loads $before -> [loads $source]"
+        set driver_cell [[driver $source] getInst]
+        lassign [centre $driver_cell] x y
+        lappend report "  [$source getName] is driven by [$driver_cell getName] at ([um $x] [um $y]); its loads:"
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [centre $iterm] x y
+            lappend report "    [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] at ([um $x] [um $y])"
+        }
+    }
+}
+
+set file [open $dir/pins.txt w]
+foreach change $changes {
+    foreach iterm [dict get $change iterms] {
+        puts $file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+close $file
+
+# CHECKS
+if {[cell_list] ne $start_cells} {
+    error "the rewiring changed the cells"
+}
+foreach net_name [dict keys $changed] {
+    set net [$block findNet $net_name]
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET}} {
+        error "changed net $net_name is special or of type [$net getSigType]"
+    }
+    if {[driver $net] eq "NULL"} {
+        error "changed net $net_name has no driver"
+    }
+    if {[loads $net] > 8} {
+        error "changed net $net_name has [loads $net] loads"
+    }
+}
+
+# CHANGED NETS
+# Each loses its wiring here, together with the length it had, for the report of added wire.
+set file [open $dir/changed_nets.txt w]
+set nets_report {}
+foreach net_name [lsort [dict keys $changed]] {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    set length 0
+    set layers {}
+    if {$wire ne "NULL"} {
+        set length [$wire getLength]
+        set layers [layers_of $net]
+        odb::dbWire_destroy $wire
+    }
+    puts $file "$net_name $length"
+    lappend nets_report [format "  %-32s %2d loads  %9s um  %s" $net_name [loads $net] [um $length] \
+        [expr {[llength $layers] ? [join $layers " "] : "new"}]]
+}
+close $file
+
+# SPARES LEFT
+set free_after [free_count]
+set spare_lines {}
+foreach master [lsort [dict keys $free_before]] {
+    set after [expr {[dict exists $free_after $master] ? [dict get $free_after $master] : 0}]
+    lappend spare_lines [format "  %-16s %4d free before, %4d used, %4d left" $master [dict get $free_before $master] \
+        [expr {[dict get $free_before $master] - $after}] $after]
+}
+
+set file [open $dir/rewire.rpt w]
+puts $file "CHANGES (um, die coordinates)"
+puts $file [join $report \n]
+puts $file ""
+puts $file "SPARE CELLS ([dict size $cluster_centres] clusters, ties not counted)"
+puts $file [join $spare_lines \n]
+puts $file ""
+puts $file "CHANGED NETS ([dict size $changed]; loads after the change, length and layers in 1.2)"
+puts $file [join $nets_report \n]
+puts $file ""
+puts $file "TRIAGE (clusters within 300 um of a change's pins, free cells before the ECO)"
+puts $file [join $triage \n]
+close $file
+puts [join $report \n]
+
+write_db $dir/$design.odb
+write_def $dir/$design.def
