@@ -1,0 +1,70 @@
+# RELEASE 1.3 LAYOUT
+# The 1.3 layout is the signed-off 1.2 database with spare cells rewired and only the changed nets routed again.
+# Each step saves its result, so that a step can be run again from the one before.
+ECO_START_DEF_SHA := 532bcb7e8ed37f8dec92ac30f826b9a58e7a54140973040d4ffae55e8b3826ba
+ECO_STEPS := flow/eco_rewire.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/eco_final.tcl
+export ECO_OUT := $(ECO)
+
+# REWIRING
+# The ECO starts only from the release 1.2 database, whose DEF has this hash.
+$(ECO)/rewire/inputs.sha: $(B)/final/haramosh.odb $(B)/final/haramosh.def eco/changes.tcl flow/eco_rewire.tcl \
+		$(SETTINGS) FORCE
+	$(stamp)
+$(ECO)/rewire/haramosh.odb: $(ECO)/rewire/inputs.sha
+	@echo "$(ECO_START_DEF_SHA)  $(B)/final/haramosh.def" | sha256sum --check --quiet \
+	    || (echo "$(B)/final/haramosh.def is not the release 1.2 layout"; false)
+	$(call run_layout,flow/eco_rewire.tcl) > $(@D)/rewire.log 2>&1 || (tail -30 $(@D)/rewire.log; false)
+
+# SCRATCH ROUTE AND SPLICE
+$(ECO)/route/inputs.sha: $(ECO)/rewire/haramosh.odb eco/changes.tcl flow/eco_route.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(ECO)/route/scratch.def: $(ECO)/route/inputs.sha
+	$(call run_layout,flow/eco_route.tcl) > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; false)
+
+$(ECO)/splice/haramosh.def: $(ECO)/route/scratch.def flow/eco_def.py
+	@mkdir -p $(@D)
+	python3 flow/eco_def.py splice --start $(B)/final/haramosh.def --patched $(ECO)/rewire/haramosh.def \
+	    --scratch $< --nets $(ECO)/rewire/changed_nets.txt --out $@.new
+	mv $@.new $@
+
+# FINAL DATABASE AND REPORT
+# The 1.2 database is timed through the same nets and pins, on its own parasitics, for the comparison.
+$(ECO)/start/timing.txt: $(ECO)/rewire/haramosh.odb flow/eco_timing.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/eco_timing.tcl) > $(@D)/timing.log 2>&1 || (tail -30 $(@D)/timing.log; false)
+
+$(ECO)/final/inputs.sha: $(ECO)/splice/haramosh.def flow/eco_final.tcl flow/eco_timing.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(ECO)/final/haramosh.def: $(ECO)/final/inputs.sha
+	$(call run_layout,flow/eco_final.tcl) > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; false)
+
+$(ECO)/final/eco.rpt: $(ECO)/final/haramosh.def $(ECO)/start/timing.txt flow/eco_def.py
+	python3 flow/eco_def.py compare --start $(B)/final/haramosh.def --final $(ECO)/final/haramosh.def \
+	    --tech-lef $(TECH_LEF) --nets $(ECO)/rewire/changed_nets.txt --changes eco/changes.tcl \
+	    --report $(ECO)/final/layers.rpt
+	python3 flow/eco_def.py report --eco $(ECO) --out $@
+
+eco-layout: $(ECO)/final/eco.rpt eco-layout-case
+	@cat $<
+
+# BAD CASES
+# The splice must refuse a patched DEF in which a net outside the change list has moved, and the comparison a
+# final DEF with a new shape on Metal5.
+ECO_CASE := $(ECO)/cases
+eco-layout-case: $(ECO)/final/eco.rpt
+	@mkdir -p $(ECO_CASE)
+	awk '/^NETS / {nets = 1} nets && !done && /^      NEW Metal2 \( / {sub(/\( /, "( 1"); done = 1} {print}' \
+	    $(ECO)/rewire/haramosh.def > $(ECO_CASE)/moved.def
+	! python3 flow/eco_def.py splice --start $(B)/final/haramosh.def --patched $(ECO_CASE)/moved.def \
+	    --scratch $(ECO)/route/scratch.def --nets $(ECO)/rewire/changed_nets.txt --out $(ECO_CASE)/spliced.def \
+	    > $(ECO_CASE)/splice.log 2>&1
+	grep -q "is not in the change list but differs from the start DEF" $(ECO_CASE)/splice.log
+	awk '/^NETS / {nets = 1} nets && !done && /^      NEW Metal2 / {sub(/NEW Metal2/, "NEW Metal5"); done = 1} {print}' \
+	    $(ECO)/final/haramosh.def > $(ECO_CASE)/metal5.def
+	! python3 flow/eco_def.py compare --start $(B)/final/haramosh.def --final $(ECO_CASE)/metal5.def \
+	    --tech-lef $(TECH_LEF) --nets $(ECO)/rewire/changed_nets.txt --changes eco/changes.tcl \
+	    --report $(ECO_CASE)/layers.rpt > $(ECO_CASE)/compare.log 2>&1
+	grep -q "^Metal5 gains" $(ECO_CASE)/compare.log
+	@echo "eco_def: both bad cases fail, as they must"
+
+.PHONY: eco-layout eco-layout-case
