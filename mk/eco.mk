@@ -112,3 +112,4 @@ eco-build: eco-src eco-synth eco-layout eco-gds eco-views
 spare-reach: $(B)/final/haramosh.odb
 	REACH_INSTANCES='$(REACH_INSTANCES)' REACH_SOURCES='$(REACH_SOURCES)' $(call run_layout,scripts/spare_reach.tcl)
 .PHONY: spare-reach
+include mk/eco_layout.mk
