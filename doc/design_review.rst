@@ -14,7 +14,9 @@ added C-1 to C-5. The RTL of release 1.0 stayed as it was, and the interface
 describes what it does in each case. Synthesis warnings on the frozen RTL and
 bench runs of the M12 framing on payload added R3-1 and R3-2. Release 1.1
 fixes C-1 and R3-2 in the RTL. A reading of the plan of release 1.2 (power
-and hold recovery) added DR-16 to DR-20.
+and hold recovery) added DR-16 to DR-20. Reading the 1.2 RTL for release
+1.3, a metal-only ECO, widened C-3 by the ``rst_n`` case C-6, and a reading
+of the ECO's plan added DR-21 to DR-25. Release 1.3 fixes C-3 to C-6.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -222,7 +224,11 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        and the smoother did not see.
      - moderate
      - None. The C and S bits still agree, so the DS1 data stays right. The
-       interface describes the repeat.
+       interface describes the repeat. A fix that covers every slot needs
+       a flop for each channel or for the cut slot, and the spare cells hold
+       no flops. A gate-only fix covers cuts at slots 0 to 94 only and
+       repeats J1, so it is left for the next full-layer revision (run
+       r23).
      - bench run workload: the repeats decoded on the bus and left out of
        the expected counts, three seeds.
    * - C-3
@@ -230,16 +236,22 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        and its release set ALARM bit 0 again without a new LOS edge. The LOS
        synchroniser is reset with the port.
      - minor
-     - None. STATUS and ALARM in the interface say so.
-     - bench run collide.
+     - Fixed in release 1.3. The LOS synchroniser is cleared by no reset
+       and follows the pin through every reset. Its clear pins are held
+       high by a spare inverter for each port (run r24).
+     - COVER_C3
    * - C-4
      - A bus reset issued 29 ns after an ACLK edge cleared the bus outputs
        18.1 ns after the next edge and cut that byte short, because the
        output registers take the reset asynchronously.
      - minor
-     - None. The board timing of the bus outputs excludes the start of a
-       bus reset or an MBIST run.
-     - bench run collide.
+     - Fixed in release 1.3. The output registers are cleared by the core
+       reset, which a bus reset does not assert, so their inputs go idle
+       through ``out_running`` and each output changes only at an ACLK
+       edge. The core reset reaches them through spare buffers and crosses
+       into ACLK without a synchroniser, because their inputs already equal
+       the cleared values when it is released (run r24).
+     - COVER_C4
    * - C-5
      - Counts queued before a bank swap are written into the newly frozen
        bank up to 20 cycles after it, so a COUNT read issued just after the
@@ -247,9 +259,22 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        Found in the RTL. No bench run produces it, because the queued
        counts cannot be timed from the pins.
      - minor
-     - None. The interface gives COUNT as complete 30 ``clk`` cycles after
-       the rising edge.
-     - not produced. Bench run collide checks the swap itself to one cycle.
+     - Fixed in release 1.3. A swap waits until the count queue and the
+       slip register are empty and the engine is idle, and every count goes
+       to the active bank, so no count reaches a frozen bank. Two spare
+       gates and one rewired net (run r24).
+     - COVER_C5
+   * - C-6
+     - With ``ds3_losN`` high through ``rst_n``, ``los_last`` (reset to 1)
+       takes 0 at the first ``clk`` edge after the release, the LOS
+       synchroniser rises at the second, and ALARM bit n is set at the
+       third. The interface says that a status already high when ``rst_n``
+       is released sets no bit. No bench run held LOS high across
+       ``rst_n``.
+     - minor
+     - Fixed in release 1.3 with C-3. The synchroniser is not cleared by
+       ``rst_n`` either, so it already reads the pin at the release.
+     - COVER_C6
    * - R3-1
      - Synthesis warns that six reads in the mapper can pass the
        end of their array: the column table at ``column``, ``b3_value`` and
@@ -357,6 +382,66 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        hunt at the model's bit, the mutant of the six-M-bit limit fails on
        the spoiled stream 5,880 bits early. Sign-off fault
        m12_m_late_kept.
+   * - DR-21
+     - An incremental route of the changed nets on the routed 1.2 database
+       also moves neighbouring nets and the clock trunks, whatever their
+       wire type. Wires then change on Metal4 and Metal5, the frozen layers
+       and the GDS comparison fail, and clock arrivals move on paths that no
+       changed net touches, where hold has only +0.098 ns and the ECO may
+       add no buffer.
+     - serious
+     - Every net that the change list does not name is held as fixed
+       wiring while the changed nets are routed in a scratch session, and
+       only their new wiring is spliced into the 1.2 DEF. A changed net
+       keeps its 1.2 wiring less the branches to pins it lost, so no shape
+       on Metal4 and above changes.
+     - sign-off's frozen check with Metal4 and above listed and a goal on
+       nets_rerouted, the GDS comparison by layer, and the slack of paths
+       that no changed net touches against 1.2 (run r24).
+   * - DR-22
+     - A plan that edits rtl/ and the bench in place, and rebuilds 1.2
+       from its commit elsewhere, leaves this checkout unable to build the
+       database that the ECO starts from, and a clone without history
+       unable to build 1.3.
+     - serious
+     - rtl/, tb/ and the flow stay at 1.2. make checks the SHA-256 of the
+       final 1.2 DEF before the ECO starts. The 1.3 changes are patches in
+       eco/ applied to a copy, and 1.3 has its own sign-off configuration
+       with the same limits, a frozen table and its own goals.
+     - ``make signoff`` from an empty clone runs both configurations (run
+       r25).
+   * - DR-23
+     - The C-3 fix as first planned rewired only the port reset. The LOS
+       synchroniser also clears on ``rst_n``, so case C-6 still failed on
+       1.3.
+     - serious
+     - The synchroniser is cleared by no reset and tracks LOS through
+       every one. The interface and this table carry the ``rst_n`` case.
+     - LOS high across a port reset, an MBIST run and ``rst_n``, failing on
+       1.2 and passing on 1.3 (runs r23, r24), and sign-off fault
+       los_sync_cleared.
+   * - DR-24
+     - The kit's maximal DRC deck was planned on the 1.3 GDS only, with
+       every marker on a changed layer to be fixed. The 951 Pad.fR markers
+       of 1.2 lie in the pad ring, inside kit cells and frozen pins that no
+       metal-only change can mend, and the deck had not ended in 1.5 hours.
+     - serious
+     - The deck runs first on the rebuilt 1.2 GDS, then on the 1.3 GDS.
+       The two marker sets are compared, markers on shapes that the GDS
+       comparison shows as changed are fixed, and the inherited ones are
+       listed by layer.
+     - two extra DRC runs with their own configuration and folder, with
+       their times and marker lists (run r24).
+   * - DR-25
+     - Sixteen bus resets and sixteen MBIST starts in mid-traffic at the top
+       level cost about 630,000 ``clk`` cycles, close to the workload run,
+       on a bench that already takes 135 s for twelve runs in sign-off and
+       is repeated by gate simulation and every mutant.
+     - serious
+     - The phase sweeps go into a unit bench of the add bus interface with
+       its reset block. One phase of each stays at the top level, and CI
+       keeps its aim of 20 minutes.
+     - COVER_DR25
 
 Resets at the crossings
 =======================

@@ -122,8 +122,9 @@ Board timing
        rising edge of a frame.
    * - ``add_data[7:0]``, ``add_par``, ``add_pl``, ``add_v1``
      - valid 12 ns after a rising edge of ``add_aclk`` into 10 pF, held
-       until the next edge, except when a bus reset starts (see Where
-       requests meet)
+       until the next edge. At the one edge that meets the start of a bus
+       reset or an MBIST run, each output takes its byte's value or its
+       idle value (see Where requests meet)
    * - ``spi_miso``
      - valid 12 ns after a falling edge of ``spi_sck`` into 10 pF
    * - ``ds3_losN``, ``rst_n``, ``cnt_strobe``, ``irq_n``
@@ -431,7 +432,9 @@ Loss of signal
 of signal. It is synchronised into ``clk`` and takes the port out of frame
 within 4 ``clk`` cycles of rising, whether RCLK runs or not. Data arriving
 while LOS is high is ignored. STATUS shows LOS through the same synchroniser.
-A port frames again after LOS falls, within the bounds above.
+No reset clears the synchroniser, so it follows the pin through ``rst_n``, a
+port reset and an MBIST run, as long as ``clk`` runs. A port frames again
+after LOS falls, within the bounds above.
 
 
 Add bus
@@ -685,8 +688,8 @@ STATUS
 ======  ==============  ==================================================
 bits    field           meaning
 ======  ==============  ==================================================
-2:0     los             ``ds3_losN`` after its synchroniser, 0 while port n
-                        is in reset
+2:0     los             ``ds3_losN`` after its synchroniser, also while
+                        port n or the chip is in reset
 5:3     ds3_oof         DS3 port n out of frame
 26:6    ds2_oof         bit 6 + 7·port + (ds2 − 1): that DS2 out of frame
 27      aligned         the bus has seen a marker since its last reset
@@ -715,9 +718,10 @@ bits    event
 Bits 2 to 8 are set on the rising edge of their status. A status that is
 already high when ``rst_n`` is released does not set its bit until it falls
 and rises again. A port reset takes the port's framers out of frame, so it
-sets that port's DS3 and DS2 out-of-frame bits when they were in frame. The
-LOS synchroniser of a port is reset with the port, so a port reset or an
-MBIST run with ``ds3_losN`` still high sets bit n again at its release. ``irq_n`` is low
+sets that port's DS3 and DS2 out-of-frame bits when they were in frame. LOS
+is not reset with the port, so a LOS that is high when any reset ends sets
+no bit, and a LOS that rises during a port reset or an MBIST run sets bit n
+when it rises. ``irq_n`` is low
 while (ALARM and IRQ_ENABLE) is not 0. It comes from a register on ``clk``
 and follows an ALARM change one cycle later. After reset only the MBIST bits
 are enabled.
@@ -792,13 +796,13 @@ Resets
      - outcome
    * - ``rst_n`` low
      - all logic: registers to their reset values, counters to 0,
-       the SPI request path
+       the SPI request path. The LOS synchronisers are not reset.
      - 1 us, all clocks running, ``spi_csn`` high while it rises
      - all ports hunt for frame, all channels refill, the bus is idle
        until the first marker
    * - CONTROL port_reset[n]
-     - DS3 input stage, framer, seven DS2 demultiplexers and packer of port
-       n, the 28 store channels of port n and their pending slips, and
+     - DS3 input stage but its LOS synchroniser, framer, seven DS2
+       demultiplexers and packer of port n, the 28 store channels of port n and their pending slips, and
        their smoother state (cleared just after the release)
      - 1 us
      - port n hunts for frame and its channels refill. While the bit is
@@ -810,8 +814,9 @@ Resets
        with its B3 and BIP-2 accumulators and latched justifications, and
        the read side of all six stores
      - 1 us
-     - the outputs go idle as the reset arrives, between ``add_aclk``
-       edges, and stay idle until the first marker after the release.
+     - each output holds its value until the next ``add_aclk`` edge, goes
+       idle at that edge and stays idle until the first marker after the
+       release (see Where requests meet for the edge that meets the reset).
        STATUS aligned is 0. The stores keep filling, so a reset longer than
        about 70 us makes running channels slip, and again every 124 us
        (see Elastic stores).
@@ -833,8 +838,8 @@ at least 2.4 us apart at 20 MHz, so any host meets the 1 us minimum.
 No port accepts a transfer while the logic behind it is in reset:
 
 * bits on ``ds3_rdataN`` are dropped while port n is in reset,
-* ``add_mark`` is ignored and the bus outputs are idle while the bus is in
-  reset,
+* ``add_mark`` is ignored while the bus is in reset, and the bus outputs go
+  idle at the first ``add_aclk`` edge of the reset,
 * no SPI frame is accepted while ``rst_n`` is low,
 * a ``cnt_strobe`` edge is ignored while ``rst_n`` is low, and a swap that
   falls in an MBIST run is made when the run ends.
@@ -969,10 +974,12 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
      - run collide: LOS 2 rising from two ``clk`` cycles before to four
        after the 48th SCK edge, ``irq_n`` showing each cycle. Run spi.
    * - STATUS los and ALARM bits 2:0
-     - ``ds3_losN`` high over a reset of port n
-     - STATUS los n reads 0 during the reset, and ALARM bit n is set again
-       at the release (see ALARM and IRQ_ENABLE)
-     - run collide: CONTROL port_reset[0] and an MBIST run with LOS 0 high
+     - ``ds3_losN`` high over ``rst_n``, a reset of port n or an MBIST run
+     - STATUS los n reads 1 during and after the reset, and no ALARM bit is
+       set at the release. A LOS edge during the reset shows in STATUS, and a
+       rising one sets bit n unless ``rst_n`` is low (see ALARM and
+       IRQ_ENABLE)
+     - RUNS_LOS
    * - soft resets
      - CONTROL bits and an MBIST run
      - each reset is held while either source asserts it
@@ -1014,10 +1021,14 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
      - run collide: STATUS, J1_TRACE and COUNT during a bus reset of 260 us
    * - bus outputs
      - bus_reset set, or MBIST started, while a byte is on the bus
-     - the output registers are cleared when the reset arrives, which is not
-       aligned to ``add_aclk``. The byte on the bus is cut short, so the
-       next stage may miss it or sample it while it changes.
-     - run collide: outputs idle 18.1 ns after an ACLK edge
+     - the reset arrives from ``clk`` at any phase of ``add_aclk``. No output
+       changes between edges. The byte on the bus is held until the next
+       edge, where the outputs go idle. Where the reset arrives within the
+       setup and hold window of that edge, each output takes either the
+       next byte's value or its idle value there, and may settle late, so
+       that byte must be taken as invalid. The first byte after
+       the reset ends is right.
+     - RUNS_BUS
    * - marker flop
      - a marker while the bus is in reset, and at its release
      - ignored: ALARM bit 9 stays 0 and STATUS aligned stays 0. The ACLK

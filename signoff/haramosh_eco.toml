@@ -36,3 +36,47 @@ scheme = "other"
 from = ["u_core.u_clk_rst.u_core_rst.sync_n"]
 to = ["u_core.u_add_if.add_data", "u_core.u_add_if.add_par", "u_core.u_add_if.add_pl", "u_core.u_add_if.add_v1"]
 reason = "the core reset is released in clk and reaches the ACLK output registers without a synchroniser; their inputs are idle and equal the cleared values from rst_n until a marker after the ACLK reset's release, so the release cannot change them"
+
+# FAULTS
+# The faults of the framer and the store controller, planted in rtl/ and carried into the 1.3 copy by make.
+[[fault]]
+patch = "tests/faults/m12_c_check_off.patch"
+build = "make eco-src"
+command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/ds2_mimic +test=ds2_mimic"
+says = "bench: 0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/faults/m12_single_confirmation.patch"
+build = "make eco-src"
+command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/ds2_mimic +test=ds2_mimic"
+says = "bench: 0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/faults/m12_payload_while_tracking.patch"
+build = "make eco-src"
+command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/ds2_random +test=ds2_random"
+says = "bench: 0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/faults/m12_ring_skips_offset.patch"
+build = "make eco-src"
+command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/ds2_random +test=ds2_random"
+says = "bench: 0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/faults/m12_m_late_kept.patch"
+build = "make eco-src"
+command = "UNIT_BUILD=$PWD/build/faults/eco/unit bash build/eco/src/tests/unit/run.sh"
+says = "ds2_demux_tb FAILED on m_spoiled"
+
+[[fault]]
+patch = "tests/faults/store_full_reads_empty.patch"
+build = "make eco-src"
+command = "UNIT_BUILD=$PWD/build/faults/eco/unit bash build/eco/src/tests/unit/run.sh"
+says = "es_ctrl_tb FAILED"
+
+[[fault]]
+patch = "tests/faults/store_overflow_no_slip.patch"
+build = "make eco-src"
+command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/collide +test=collide"
+says = "bench: 0 passed, 1 failed"
