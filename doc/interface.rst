@@ -771,11 +771,16 @@ holds the counts of the previous interval and is what COUNT reads. A rising
 edge of ``cnt_strobe`` swaps the banks: the counts since the last swap become
 readable, and counting restarts from 0 for all channels. A channel with no
 event in an interval reads 0. ``cnt_strobe`` must stay high and low for at
-least 25 ns each. The swap happens within 10 ``clk`` cycles of the rising
-edge, and events in that window may land in either interval. Up to four
-justifications and a slip accepted before the swap are still written into the
-newly frozen bank during the 20 cycles after it, so COUNT is complete 30
-``clk`` cycles (215 ns) after the rising edge.
+least 25 ns each. The swap is made once every count accepted before it has
+been written, that is when the count queue and the pending slip are empty,
+and no count is written into a bank after it is frozen. A word read after the
+swap is complete and does not change until the next swap. A count accepted
+in the cycle of the swap goes to the new interval. With nothing queued the
+swap comes within 10 ``clk`` cycles of the rising edge. Under the heaviest
+traffic, a V5 row of 84 justifications with a slip pending on every channel,
+it comes within 676 cycles (4.83 us), so COUNT is to be read at least 4.83 us
+after the rising edge. A rising edge that comes before the swap of the last
+one is merged into it, so the edges must be at least 5 us apart.
 
 A justification is counted when the smoother decides it, once per
 superframe at most. A slip is counted when it occurs. All COUNT
@@ -947,21 +952,23 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
      - counts go first, then slips, then SPI reads. Updates go to the active
        bank and reads to the frozen one, so they never meet on one word and
        their order is free. A read waits for one read-modify-write at most.
-       A swap waits for an update in progress. An update accepted before the
-       swap lands in the bank that was active when it was accepted.
+       A swap waits until no update is queued or in progress, and every
+       update lands in the bank that is active when it starts.
      - run collide: COUNT reads while the overflows of a bus reset are
        counted, one of them held until ``irq_n`` shows the first slip. Run
        workload: all 84 read while counting.
    * - COUNT read and bank swap
      - a read and a rising edge of ``cnt_strobe`` within a few cycles
      - the read returns one bank, the one frozen when the read reaches the
-       counter controller. A read issued one ``clk`` cycle or more before
-       the rising edge gets the old bank. One issued in the same cycle gets
-       the new bank, unless a count being written delays the swap by up to
-       three cycles. Within 30 cycles of the rising edge the new bank may
-       still lack counts accepted before the swap (see Counters).
+       counter controller, and that word is complete. A read issued one
+       ``clk`` cycle or more before the rising edge gets the old bank. One
+       issued in the same cycle gets the new bank when nothing is queued,
+       and the old one while queued counts delay the swap (see Counters).
      - run collide: reads issued with the rising edge and one cycle before
-       it, on banks that differ
+       it, on banks that differ. Counter unit bench: 76 strobe phases
+       around queued counts and a full V5 row with a slip pending on every
+       channel, reads in every free cycle, no write into a frozen bank, the
+       swap within its bound.
    * - COUNT
      - a write while its channel counts
      - ignored

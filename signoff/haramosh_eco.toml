@@ -80,3 +80,9 @@ patch = "tests/faults/store_overflow_no_slip.patch"
 build = "make eco-src"
 command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/collide +test=collide"
 says = "bench: 0 passed, 1 failed"
+
+# Faults of the 1.3 fixes, each planted in the copy and restoring the 1.2 behaviour
+[[fault]]
+patch = "eco/faults/c5_swap_unguarded.patch"
+command = "bash build/eco/src/tests/unit/run.sh"
+says = "cnt_swap_tb FAILED"
