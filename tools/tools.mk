@@ -11,6 +11,11 @@ run_layout = $(LAYOUT_TOOL) -exit $(1)
 ROUTE_REPAIR ?= tools/route_repair.tcl
 export ROUTE_REPAIR
 
+# The ECO's detailed route and wiring check use the router's own options and command.
+ECO_DETAILED_ROUTE ?= tools/eco_route.tcl
+WIRING_CHECK ?= tools/wiring_check.tcl
+export ECO_DETAILED_ROUTE WIRING_CHECK
+
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. It warns once for each mode
 # that has several scenes (STA-1556), which names no constraint.
 CTS_ARGS ?= -max_skew 0.2
