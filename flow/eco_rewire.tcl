@@ -113,14 +113,32 @@ proc move_pin {iterm net} {
 # CHANGE LIST
 set changes {}
 proc eco_change {name args} {
-    set change [dict create name $name input tie max_loads 8 root ""]
+    set change [dict create name $name kind spare input tie max_loads 8 root "" cluster ""]
     foreach {option value} $args {
-        if {$option ni {-fix -spare -input -count -max_loads -root -pins}} {
+        if {$option ni {-fix -spare -input -count -max_loads -root -cluster -pins}} {
             error "change $name: unknown option $option"
         }
         dict set change [string range $option 1 end] $value
     }
     foreach key {fix spare count pins} {
+        if {![dict exists $change $key]} {
+            error "change $name gives no -$key"
+        }
+    }
+    if {![llength [dict get $change pins]] && [dict get $change cluster] eq ""} {
+        error "change $name names no pins, so it must give -cluster"
+    }
+    lappend ::changes $change
+}
+proc eco_move {name args} {
+    set change [dict create name $name kind move max_loads 8]
+    foreach {option value} $args {
+        if {$option ni {-fix -net -count -max_loads -pins}} {
+            error "change $name: unknown option $option"
+        }
+        dict set change [string range $option 1 end] $value
+    }
+    foreach key {fix net count pins} {
         if {![dict exists $change $key]} {
             error "change $name gives no -$key"
         }
@@ -173,9 +191,10 @@ dict for {cluster points} $clusters {
 }
 
 # PIN ACCESS
-# The other nets keep their wiring, so a spare's output is reachable only if no wire of another net lies over it on
-# Metal1 or Metal2, or on a via that lands on either. In 1.2 the router was free to cross the open outputs: a
-# clock leaf on Metal2 over the output of spare_23_buf_2_2 left the router no way into it.
+# The other nets keep their wiring, so a spare's output or freed input is reachable only if no wire of another
+# net lies over it on Metal1 or Metal2, or on a via that lands on either. In 1.2 the router was free to cross the
+# open outputs: a clock leaf on Metal2 over the output of spare_23_buf_2_2 left the router no way into it. The
+# tie nets of the spare's own inputs do not count, since the trim takes their branches to freed inputs off.
 set wire_boxes {}
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -190,12 +209,12 @@ proc overlaps {a b} {
 
 proc blocking_nets {iterm} {
     set pin [$iterm getBBox]
-    set own [$iterm getNet]
+    set own [lmap other [[$iterm getInst] getITerms] {$other getNet}]
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     set found {}
     foreach {net box} $::wire_boxes {
-        if {$net eq $own || ![overlaps $pin $box]} continue
+        if {$net in $own || ![overlaps $pin $box]} continue
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
             if {[$shape isVia]} {
@@ -266,14 +285,18 @@ foreach change $changes {
         error "[dict get $change name]: [llength $pins] pins found, [dict get $change count] expected"
     }
     dict set change iterms $pins
-    set x 0
-    set y 0
-    foreach iterm $pins {
-        lassign [centre $iterm] px py
-        incr x $px
-        incr y $py
+    if {[llength $pins]} {
+        set x 0
+        set y 0
+        foreach iterm $pins {
+            lassign [centre $iterm] px py
+            incr x $px
+            incr y $py
+        }
+        dict set change centroid [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    } else {
+        dict set change centroid [dict get $cluster_centres [dict get $change cluster]]
     }
-    dict set change centroid [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
     lappend resolved $change
 }
 set changes $resolved
@@ -284,6 +307,7 @@ set changes $resolved
 set triage_reach [expr {round(300.0 * $dbu)}]
 set triage {}
 foreach change $changes {
+    if {[dict get $change kind] ne "spare" || ![llength [dict get $change iterms]]} continue
     set near {}
     dict for {cluster point} $cluster_centres {
         set nearest Inf
@@ -315,36 +339,100 @@ foreach change $changes {
 set free_before [free_count]
 
 # REWIRING
+# Besides the new nets, the step records the pins that each existing net gains, which get a new branch in the
+# route, and the pin shapes of every changed net, which the trim keeps connected.
 set changed {}
+set new_nets {}
+set gained {}
 set report {}
+
+proc source_net {change pin pattern origin} {
+    set best {}
+    foreach net [$::block getNets] {
+        if {![name_matches $pattern [$net getName]] || [loads $net] >= [dict get $change max_loads]} continue
+        set reach Inf
+        foreach iterm [$net getITerms] {
+            set reach [expr {min($reach, [distance [centre $iterm] $origin])}]
+        }
+        if {$best eq "" || $reach < [lindex $best 1]} {
+            set best [list $net $reach]
+        }
+    }
+    if {$best eq ""} {
+        error "[dict get $change name]: no net matching $pattern has room for a load on $pin"
+    }
+    return $best
+}
+
+proc move_pins {change net} {
+    foreach iterm [dict get $change iterms] {
+        set old [$iterm getNet]
+        dict set ::changed [$old getName] 1
+        lassign [centre $iterm] x y
+        lappend ::report [format "  %s/%s at (%s %s): %s -> %s" [plain [[$iterm getInst] getName]] \
+            [[$iterm getMTerm] getName] [um $x] [um $y] [$old getName] [$net getName]]
+        move_pin $iterm $net
+    }
+}
+
 foreach change $changes {
     set name [dict get $change name]
-    set master [dict get $change spare]
 
-    # Nearest free spare of the master to the pins' centroid whose output can be reached
+    # Pins moved to an existing net
+    if {[dict get $change kind] eq "move"} {
+        set net [$block findNet [dict get $change net]]
+        if {$net eq "NULL"} {
+            error "$name: no net [dict get $change net]"
+        }
+        set driver_cell [[driver $net] getInst]
+        lappend report "$name ([dict get $change fix]): to [$net getName], driven by\
+            [plain [$driver_cell getName]] ([[$driver_cell getMaster] getName]); loads [loads $net] ->\
+            [expr {[loads $net] + [llength [dict get $change iterms]]}]"
+        move_pins $change $net
+        dict set changed [$net getName] 1
+        foreach iterm [dict get $change iterms] {
+            lappend gained [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        if {[loads $net] > [dict get $change max_loads]} {
+            error "$name: [$net getName] has [loads $net] loads"
+        }
+        continue
+    }
+
+    # Nearest free spare of the master to the pins' centroid whose pins can be reached
+    set master [dict get $change spare]
     set candidates {}
     foreach inst $spares {
         if {[[$inst getMaster] getName] ne $master || ![is_free $inst]} continue
+        if {[dict get $change cluster] ne "" && ![string match spare_[dict get $change cluster]_* [$inst getName]]} {
+            continue
+        }
         lappend candidates [list $inst [distance [centre $inst] [dict get $change centroid]]]
     }
+    set freed [expr {[dict get $change input] eq "tie" ? {} : [dict keys [dict get $change input]]}]
     set spare ""
     foreach candidate [lsort -integer -index 1 $candidates] {
         lassign $candidate inst reach
+        set blocking {}
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output $iterm
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] in $freed} {
+                lappend blocking {*}[blocking_nets $iterm]
             }
         }
-        set blocking [blocking_nets $output]
         if {![llength $blocking]} {
             set spare $inst
             break
         }
-        lappend report "$name: [$inst getName] is passed over, [um $reach] um away, its output lies under\
-            [join $blocking ", "]"
+        lappend report "$name: [$inst getName] is passed over, [um $reach] um away, its pins lie under\
+            [join [lsort -unique $blocking] ", "]"
     }
     if {$spare eq ""} {
-        error "$name: no free $master with a reachable output is left"
+        error "$name: no free $master with reachable pins is left\n[join [lsearch -all -inline $report "$name:*"] \n]"
+    }
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
     }
     regexp {^spare_(\d+)_} [$spare getName] -> cluster
     lappend report "$name ([dict get $change fix]): [$spare getName] ($master, cluster $cluster) at\
@@ -358,45 +446,24 @@ foreach change $changes {
     set new_net [odb::dbNet_create $block $net_name]
     move_pin $output $new_net
     dict set changed $net_name 1
-    foreach iterm [dict get $change iterms] {
-        set old [$iterm getNet]
-        dict set changed [$old getName] 1
-        lassign [centre $iterm] x y
-        lappend report [format "  %s/%s at (%s %s): %s -> %s" [plain [[$iterm getInst] getName]] \
-            [[$iterm getMTerm] getName] [um $x] [um $y] [$old getName] $net_name]
-        move_pin $iterm $new_net
-    }
+    dict set new_nets $net_name 1
+    move_pins $change $new_net
 
-    # Spare input: left on its tie, or moved to the nearest source net with room
+    # Spare inputs: left on their tie, or each moved to the nearest source net with room
     if {[dict get $change input] eq "tie"} {
         foreach iterm [$spare getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend report "  [[$iterm getMTerm] getName] stays on [[$iterm getNet] getName]"
             }
         }
-    } else {
-        lassign [dict get $change input] pin pattern
+        continue
+    }
+    foreach {pin pattern} [dict get $change input] {
         set input [$spare findITerm $pin]
         if {$input eq "NULL" || ![$input isInputSignal]} {
             error "$name: $master has no input $pin"
         }
-        set max_loads [dict get $change max_loads]
-        set origin [centre $input]
-        set best {}
-        foreach net [$block getNets] {
-            if {![string match $pattern [$net getName]] || [loads $net] >= $max_loads} continue
-            set reach Inf
-            foreach iterm [$net getITerms] {
-                set reach [expr {min($reach, [distance [centre $iterm] $origin])}]
-            }
-            if {$best eq "" || $reach < [lindex $best 1]} {
-                set best [list $net $reach]
-            }
-        }
-        if {$best eq ""} {
-            error "$name: no net matching $pattern has room for a load"
-        }
-        lassign $best source reach
+        lassign [source_net $change $pin $pattern [centre $input]] source reach
         set root [root_cell $source]
         if {[dict get $change root] ne "" && ![name_matches [dict get $change root] $root]} {
             error "$name: [$source getName] is driven from $root, not from [dict get $change root]"
@@ -406,11 +473,14 @@ foreach change $changes {
         move_pin $input $source
         dict set changed [$source getName] 1
         dict set changed [$tie getName] 1
+        if {![dict exists $new_nets [$source getName]]} {
+            lappend gained [list [$source getName] [$spare getName] $pin]
+        }
         lappend report "  $pin leaves [$tie getName] for [$source getName], root [plain $root],\
             [um $reach] um away; loads $before -> [loads $source]"
         set driver_cell [[driver $source] getInst]
         lassign [centre $driver_cell] x y
-        lappend report "  [$source getName] is driven by [$driver_cell getName] at ([um $x] [um $y]); its loads:"
+        lappend report "  [$source getName] is driven by [plain [$driver_cell getName]] at ([um $x] [um $y]); its loads:"
         foreach iterm [$source getITerms] {
             if {[$iterm isOutputSignal]} continue
             lassign [centre $iterm] x y
@@ -419,10 +489,12 @@ foreach change $changes {
     }
 }
 
+# The timing table ends its paths at a moved register pin and runs them through any other.
 set file [open $dir/pins.txt w]
 foreach change $changes {
     foreach iterm [dict get $change iterms] {
-        puts $file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set end [expr {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] ? "to" : "through"}]
+        puts $file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $end"
     }
 }
 close $file
@@ -445,8 +517,9 @@ foreach net_name [dict keys $changed] {
 }
 
 # CHANGED NETS
-# Each loses its wiring here, together with the length it had, for the report of added wire.
+# Each with the length it had in 1.2, for the report of added wire, and the shapes of the pins it has now.
 set file [open $dir/changed_nets.txt w]
+set shapes_file [open $dir/pin_shapes.txt w]
 set nets_report {}
 foreach net_name [lsort [dict keys $changed]] {
     set net [$block findNet $net_name]
@@ -456,11 +529,23 @@ foreach net_name [lsort [dict keys $changed]] {
     if {$wire ne "NULL"} {
         set length [$wire getLength]
         set layers [layers_of $net]
-        odb::dbWire_destroy $wire
     }
     puts $file "$net_name $length"
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            puts $shapes_file "$net_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$layer getName]\
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
     lappend nets_report [format "  %-32s %2d loads  %9s um  %s" $net_name [loads $net] [um $length] \
         [expr {[llength $layers] ? [join $layers " "] : "new"}]]
+}
+close $file
+close $shapes_file
+set file [open $dir/gained_pins.txt w]
+foreach entry $gained {
+    puts $file [join $entry " "]
 }
 close $file
 
