@@ -35,10 +35,464 @@ def read_net_list(path):
         return [line.split()[0] for line in handle if line.strip()]
 
 
-def splice(args):
+# WIRING GEOMETRY
+# A net's wiring is read into elements: wire segments, vias and patches, each with its rectangles per layer.
+STACK = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+         "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+METALS = [layer for layer in STACK if "Via" not in layer]
+
+
+def read_tech(lef_path):
+    """Wire widths and via rectangles (dbu, 1000 a micron) of the technology LEF."""
+    widths, vias = {}, {}
+    layer = via = via_layer = None
+    with open(lef_path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and via is None:
+                layer = words[1]
+            elif words[0] == "WIDTH" and len(words) == 2 and layer in METALS and layer not in widths:
+                widths[layer] = round(float(words[1]) * 1000)
+            elif words[0].upper() == "VIA" and len(words) >= 2:
+                via = words[1]
+                vias[via] = []
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT":
+                vias[via].append((via_layer, tuple(round(float(value) * 1000) for value in words[1:5])))
+            elif via and words[:2] == ["END", via]:
+                via = None
+            elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+                layer = None
+    return widths, vias
+
+
+def split_entry(entry):
+    """The connections of a net entry and its wiring statements, each as text."""
+    text = "".join(entry)
+    if "+ ROUTED" not in text:
+        return text.rstrip().rstrip(";").rstrip(), []
+    header, routing = text.split("+ ROUTED", 1)
+    routing = routing.rstrip().rstrip(";")
+    if "+" in routing:
+        raise ValueError("attributes after the wiring")
+    statements = [statement.strip() for statement in re.split(r"\bNEW\b", routing)]
+    return header.rstrip(), statements
+
+
+def join_entry(header, statements):
+    if not statements:
+        return [header + " ;\n"]
+    lines = [header + "\n", f"      + ROUTED {statements[0]}\n"]
+    lines += [f"      NEW {statement}\n" for statement in statements[1:]]
+    lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+    return lines
+
+
+def elements_of(statement, tech):
+    """Elements of one statement: ("wire", layer, a, b), ("via", name, point, bottom, top, cut) or
+    ("patch", layer, point, rect)."""
+    widths, vias = tech
+    tokens = re.findall(r"\([^)]*\)|\S+", statement)
+    layer = tokens[0]
+    last = None
+    found = []
+    index = 1
+    while index < len(tokens):
+        token = tokens[index]
+        if token.startswith("("):
+            values = token.strip("()").split()
+            if last is None:
+                point = (int(values[0]), int(values[1]))
+            else:
+                point = (last[0] if values[0] == "*" else int(values[0]),
+                         last[1] if values[1] == "*" else int(values[1]))
+                if point != last:
+                    found.append(("wire", layer, last, point))
+            last = point
+        elif token == "RECT":
+            values = tuple(int(value) for value in tokens[index + 1].strip("()").split())
+            found.append(("patch", layer, last, values))
+            index += 1
+        elif token in vias:
+            metals = sorted({item for item, _ in vias[token] if item in METALS}, key=STACK.index)
+            cut = [item for item, _ in vias[token] if item not in METALS][0]
+            found.append(("via", token, last, metals[0], metals[1], cut))
+            if layer in metals:
+                layer = metals[1] if metals[0] == layer else metals[0]
+        else:
+            raise ValueError(f"cannot read '{token}'")
+        index += 1
+    return found
+
+
+def rects_of(element, tech):
+    widths, vias = tech
+    if element[0] == "wire":
+        _, layer, a, b = element
+        half = widths[layer] // 2
+        return [(layer, (min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half,
+                         max(a[1], b[1]) + half))]
+    if element[0] == "patch":
+        _, layer, point, rect = element
+        return [(layer, (point[0] + rect[0], point[1] + rect[1], point[0] + rect[2], point[1] + rect[3]))]
+    _, name, point, _, _, _ = element
+    return [(layer, (point[0] + rect[0], point[1] + rect[1], point[0] + rect[2], point[1] + rect[3]))
+            for layer, rect in vias[name]]
+
+
+def layer_of(element):
+    return element[5] if element[0] == "via" else element[1]
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def render(element):
+    if element[0] == "wire":
+        _, layer, a, b = element
+        return f"{layer} ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )"
+    if element[0] == "patch":
+        _, layer, point, rect = element
+        return f"{layer} ( {point[0]} {point[1]} ) RECT ( {rect[0]} {rect[1]} {rect[2]} {rect[3]} )"
+    _, name, point, bottom, _, _ = element
+    return f"{bottom} ( {point[0]} {point[1]} ) {name}"
+
+
+def read_pin_shapes(path):
+    pins = collections.defaultdict(lambda: collections.defaultdict(list))
+    with open(path) as handle:
+        for line in handle:
+            net, pin, layer, *box = line.split()
+            pins[net][pin].append((layer, tuple(int(value) for value in box)))
+    return pins
+
+
+def connected_pins(statements, pins, tech):
+    """Groups of pins that the wiring joins, by metal overlap alone."""
+    shapes = [rects_of(element, tech) for statement in statements for element in elements_of(statement, tech)]
+    shapes += list(pins.values())
+    names = [None] * (len(shapes) - len(pins)) + list(pins)
+    parent = list(range(len(shapes)))
+
+    def root(item):
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    for first in range(len(shapes)):
+        for second in range(first + 1, len(shapes)):
+            if any(la == lb and touches(ra, rb) for la, ra in shapes[first] for lb, rb in shapes[second]):
+                parent[root(first)] = root(second)
+    groups = collections.defaultdict(list)
+    for index, name in enumerate(names):
+        if name:
+            groups[root(index)].append(name)
+    return list(groups.values())
+
+
+# TRIM
+# A net that lost pins keeps the part of its wiring that joins the pins left. Segments are split where another
+# element of the net lands on them, and leaves that touch no remaining pin are taken off until none is left.
+# Only Metal1 to the top layer of the change list and the vias between them are taken: a dead branch that comes
+# down from above is cut under its lowest via, whose landing gets a patch of the minimum area, and the rest
+# stays on the net as a stub.
+def trim_net(statements, pins, tech, allowed, prune_dead=True):
+    widths, _ = tech
+    parsed = [elements_of(statement, tech) for statement in statements]
+    points = collections.defaultdict(set)
+    for elements in parsed:
+        for element in elements:
+            if element[0] == "wire":
+                points[element[1]].update((element[2], element[3]))
+            elif element[0] == "via":
+                points[element[3]].add(element[2])
+                points[element[4]].add(element[2])
+            else:
+                points[element[1]].add(element[2])
+
+    # Edges: pieces of segments between nodes, and vias
+    edges = []
+    for index, elements in enumerate(parsed):
+        for position, element in enumerate(elements):
+            if element[0] == "wire":
+                _, layer, a, b = element
+                axis = 0 if a[1] == b[1] else 1
+                if a[axis ^ 1] != b[axis ^ 1]:
+                    raise ValueError(f"diagonal segment {element}")
+                low, high = sorted((a[axis], b[axis]))
+                stops = sorted({point[axis] for point in points[layer]
+                                if point[axis ^ 1] == a[axis ^ 1] and low <= point[axis] <= high})
+                for start, end in zip(stops, stops[1:]):
+                    first = (start, a[1]) if axis == 0 else (a[0], start)
+                    second = (end, a[1]) if axis == 0 else (a[0], end)
+                    edges.append({"owner": (index, position), "element": ("wire", layer, first, second),
+                                  "nodes": ((layer, first), (layer, second)), "layer": layer})
+            elif element[0] == "via":
+                edges.append({"owner": (index, position), "element": element,
+                              "nodes": ((element[3], element[2]), (element[4], element[2])), "layer": element[5]})
+    live_rects = [shape for shapes in pins.values() for shape in shapes]
+    if len(pins) < 2:
+        live_rects = []
+    for edge in edges:
+        edge["live"] = any(layer == pin_layer and touches(rect, pin_rect)
+                           for layer, rect in rects_of(edge["element"], tech) for pin_layer, pin_rect in live_rects)
+        edge["kept"] = True
+
+    def prune(respect_layers):
+        degree = collections.Counter()
+        for edge in edges:
+            if edge["kept"]:
+                for node in edge["nodes"]:
+                    degree[node] += 1
+        taken = []
+        changed = True
+        while changed:
+            changed = False
+            for edge in edges:
+                if not edge["kept"] or edge["live"]:
+                    continue
+                if respect_layers and edge["layer"] not in allowed:
+                    continue
+                if min(degree[node] for node in edge["nodes"]) <= 1:
+                    edge["kept"] = False
+                    taken.append(edge)
+                    for node in edge["nodes"]:
+                        degree[node] -= 1
+                    changed = True
+        return taken
+
+    if not prune_dead:
+        return statements, 0, [], [], edges, []
+    removed = prune(True)
+
+    # Cuts: a kept via from above whose landing lost its segments gets a patch along the removed one
+    degree = collections.Counter()
+    for edge in edges:
+        if edge["kept"]:
+            for node in edge["nodes"]:
+                degree[node] += 1
+    cuts = []
+    top_allowed = [layer for layer in allowed if layer in METALS][-1]
+    for edge in edges:
+        element = edge["element"]
+        if not edge["kept"] or element[0] != "via" or element[5] in allowed:
+            continue
+        node = (element[3], element[2])
+        if element[3] != top_allowed or degree[node] != 1:
+            continue
+        gone = [other["element"] for other in removed if other["element"][0] == "wire" and node in other["nodes"]]
+        if not gone and not any(node in other["nodes"] for other in removed):
+            continue
+        half = widths[top_allowed] // 2
+        reach = 760 - half
+        if gone:
+            _, _, a, b = gone[0]
+            far = b if a == element[2] else a
+            dx = (far[0] > element[2][0]) - (far[0] < element[2][0])
+            dy = (far[1] > element[2][1]) - (far[1] < element[2][1])
+            rect = (min(-half, dx * reach), min(-half, dy * reach), max(half, dx * reach), max(half, dy * reach))
+        else:
+            rect = (-reach // 2 - half, -half, reach // 2 + half, half)
+        cuts.append(("patch", top_allowed, element[2], rect))
+
+    # Stubs: what a prune that ignored the layers would still take
+    stubs = prune(False)
+    for edge in stubs:
+        edge["kept"] = True
+        edge["stub"] = True
+    stub_groups = []
+    for edge in stubs:
+        for group in stub_groups:
+            if set(edge["nodes"]) & group["nodes"]:
+                group["nodes"].update(edge["nodes"])
+                group["edges"].append(edge)
+                break
+        else:
+            stub_groups.append({"nodes": set(edge["nodes"]), "edges": [edge]})
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(stub_groups)):
+            for second in range(first + 1, len(stub_groups)):
+                if stub_groups[first]["nodes"] & stub_groups[second]["nodes"]:
+                    stub_groups[first]["nodes"] |= stub_groups[second]["nodes"]
+                    stub_groups[first]["edges"] += stub_groups.pop(second)["edges"]
+                    merged = True
+                    break
+            if merged:
+                break
+
+    # Statements: whole where nothing was taken, else the kept pieces, one a statement
+    removed_owners = {edge["owner"] for edge in removed}
+    kept_nodes = {node for edge in edges if edge["kept"] for node in edge["nodes"]}
+    result = []
+    for index, (statement, elements) in enumerate(zip(statements, parsed)):
+        touched = any((index, position) in removed_owners for position in range(len(elements)))
+        patches_dead = any(element[0] == "patch" and (element[1], element[2]) not in kept_nodes
+                           for element in elements)
+        if not touched and not patches_dead:
+            result.append(statement)
+            continue
+        for position, element in enumerate(elements):
+            if element[0] == "patch":
+                if (element[1], element[2]) in kept_nodes:
+                    result.append(render(element))
+                continue
+            pieces = [edge for edge in edges if edge["owner"] == (index, position) and edge["kept"]]
+            if element[0] == "via":
+                result.extend(render(edge["element"]) for edge in pieces)
+                continue
+            runs = []
+            for edge in pieces:
+                first, second = edge["element"][2], edge["element"][3]
+                if runs and runs[-1][1] == first:
+                    runs[-1][1] = second
+                else:
+                    runs.append([first, second])
+            result.extend(render(("wire", element[1], first, second)) for first, second in runs)
+    result.extend(render(cut) for cut in cuts)
+    stub_list = []
+    for group in stub_groups:
+        length = sum(abs(edge["element"][2][0] - edge["element"][3][0]) + abs(edge["element"][2][1] -
+                     edge["element"][3][1]) for edge in group["edges"] if edge["element"][0] == "wire")
+        layers = sorted({edge["layer"] for edge in group["edges"]}, key=STACK.index)
+        stub_list.append((length, layers))
+    stub_rects = [shape for edge in stubs for shape in rects_of(edge["element"], tech)]
+    stub_rects += [shape for cut in cuts for shape in rects_of(cut, tech)]
+    return result, len(removed), cuts, stub_list, [edge for edge in edges if edge["kept"]], stub_rects
+
+
+def allowed_layers(changes):
+    with open(changes) as handle:
+        match = re.search(r"^set eco_top_layer (\S+)", handle.read(), re.MULTILINE)
+    if not match or match.group(1) not in STACK:
+        sys.exit(f"{changes} gives no top layer of the stack")
+    return STACK[:STACK.index(match.group(1)) + 1]
+
+
+def read_gained(path):
+    gained = collections.defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                net, inst, pin = line.split()
+                gained[net].append(f"{inst}/{pin}")
+    return gained
+
+
+def attach_box(kept, pin_rects, allowed):
+    """A piece of the kept wiring on the top two allowed metals nearest to the new pins, for the branch to
+    start from."""
+    metals = [layer for layer in allowed if layer in METALS][-2:]
+    centre = [sum((rect[0] + rect[2]) // 2 for _, rect in pin_rects) // len(pin_rects),
+              sum((rect[1] + rect[3]) // 2 for _, rect in pin_rects) // len(pin_rects)]
+    best = None
+    for edge in kept:
+        element = edge["element"]
+        if element[0] != "wire" or element[1] not in metals:
+            continue
+        _, layer, a, b = element
+        point = (min(max(centre[0], min(a[0], b[0])), max(a[0], b[0])),
+                 min(max(centre[1], min(a[1], b[1])), max(a[1], b[1])))
+        reach = abs(point[0] - centre[0]) + abs(point[1] - centre[1])
+        if best is None or reach < best[0]:
+            best = (reach, layer, a, b, point)
+    if best is None:
+        return None
+    reach, layer, a, b, point = best
+    half = 100
+    span = 1000
+    box = (max(min(a[0], b[0]), point[0] - span) - half, max(min(a[1], b[1]), point[1] - span) - half,
+           min(max(a[0], b[0]), point[0] + span) + half, min(max(a[1], b[1]), point[1] + span) + half)
+    return layer, box, reach
+
+
+def trim(args):
+    tech = read_tech(args.tech_lef)
+    allowed = allowed_layers(args.changes)
     changed = read_net_list(args.nets)
+    pins = read_pin_shapes(args.pins)
+    gained = read_gained(args.gained)
+    head, count_line, nets, tail = read_sections(args.patched)
+    start_nets = read_sections(args.start)[2]
+    lines = []
+    attach = []
+    stub_lines = []
+    totals = collections.Counter()
+    for name in changed:
+        header, statements = split_entry(nets[name])
+        net_pins = pins.get(name, {})
+        if not statements:
+            continue
+        start_pins = set(connections(start_nets[name])) if name in start_nets else set()
+        now_pins = set(connections(nets[name]))
+        lost = bool(start_pins - now_pins)
+        if lost:
+            try:
+                statements, removed, cuts, stubs, kept, stub_rects = trim_net(statements, net_pins, tech, allowed)
+            except ValueError as error:
+                sys.exit(f"net {name}: {error}")
+            nets[name] = join_entry(header, statements)
+            stub_lines += [f"{name} {layer} {' '.join(str(value) for value in rect)}" for layer, rect in stub_rects]
+            totals["nets"] += 1
+            totals["pieces"] += removed
+            totals["cuts"] += len(cuts)
+            totals["stubs"] += len(stubs)
+            totals["stub_length"] += sum(length for length, _ in stubs)
+            stub_text = "; ".join(f"{length / 1000:.2f} um on {' '.join(layers)}" for length, layers in stubs)
+            lines.append(f"  {name:32s} {removed:4d} pieces taken, {len(cuts)} cut patches, "
+                         f"{len(stubs)} stubs{': ' + stub_text if stubs else ''}")
+        else:
+            kept = trim_net(statements, net_pins, tech, allowed, prune_dead=False)[4]
+        if name in gained:
+            rects = [shape for pin in gained[name] for shape in net_pins[pin]]
+            found = attach_box(kept, rects, allowed)
+            if found:
+                layer, box, reach = found
+                attach.append(f"{name} {layer} {' '.join(str(value) for value in box)}")
+                lines.append(f"  {name:32s} new branch to {', '.join(gained[name])} from {layer}, "
+                             f"{reach / 1000:.2f} um away")
+                continue
+
+            # Without a wire on those layers the branch starts at a pin that the kept wiring reaches
+            reached = [pin for pin, shapes in net_pins.items() if pin not in gained[name] and any(
+                layer == pin_layer and touches(rect, pin_rect) for edge in kept if not edge.get("stub")
+                for layer, rect in rects_of(edge["element"], tech) for pin_layer, pin_rect in shapes)]
+            if not reached:
+                sys.exit(f"net {name} keeps neither wiring on {' or '.join(allowed[-3::2])} nor a reached pin "
+                         f"for its new pins")
+            attach.append(f"{name} PIN {reached[0].replace('/', ' ')}")
+            lines.append(f"  {name:32s} new branch to {', '.join(gained[name])} from its pin {reached[0]}")
+    with open(args.out, "w") as handle:
+        handle.writelines(head)
+        handle.write(count_line)
+        for entry in nets.values():
+            handle.writelines(entry)
+        handle.writelines(tail)
+    with open(args.attach, "w") as handle:
+        handle.write("".join(line + "\n" for line in attach))
+    with open(args.stubs, "w") as handle:
+        handle.write("".join(line + "\n" for line in stub_lines))
+    summary = (f"trimmed {totals['nets']} nets: {totals['pieces']} pieces taken on {' '.join(allowed)}, "
+               f"{totals['cuts']} cuts under a kept via, {totals['stubs']} stubs left on the upper layers, "
+               f"{totals['stub_length'] / 1000:.2f} um in all")
+    with open(args.report, "w") as handle:
+        handle.write(summary + "\n" + "\n".join(lines) + "\n")
+    print(summary)
+
+
+def splice(args):
+    tech = read_tech(args.tech_lef)
+    changed = read_net_list(args.nets)
+    pins = read_pin_shapes(args.pins)
     start_head, _, start_nets, start_tail = read_sections(args.start)
     head, count_line, nets, tail = read_sections(args.patched)
+    trimmed = read_sections(args.trimmed)[2]
     _, _, scratch_nets, _ = read_sections(args.scratch)
     faults = []
 
@@ -54,18 +508,17 @@ def splice(args):
         if name not in nets:
             faults.append(f"net {name} of the start DEF is missing")
 
-    # Each changed net takes its entry from the scratch route, whose pins must be those of the patched DEF.
-    spliced = 0
+    # Each changed net keeps its trimmed wiring and takes the new branches of the scratch route.
     for name in changed:
-        if name not in nets or name not in scratch_nets:
-            faults.append(f"changed net {name} is missing from the patched or the scratch DEF")
+        if name not in nets or name not in scratch_nets or name not in trimmed:
+            faults.append(f"changed net {name} is missing from the patched, trimmed or scratch DEF")
             continue
-        if "+ ROUTED" in "".join(nets[name]):
-            faults.append(f"changed net {name} still has wiring in the patched DEF")
-        if connections(nets[name]) != connections(scratch_nets[name]):
-            faults.append(f"changed net {name} has other pins in the scratch DEF")
-        nets[name] = scratch_nets[name]
-        spliced += 1
+        header, kept = split_entry(trimmed[name])
+        branch = split_entry(scratch_nets[name])[1]
+        nets[name] = join_entry(header, kept + branch)
+        groups = connected_pins(kept + branch, pins.get(name, {}), tech)
+        if len(groups) > 1:
+            faults.append(f"changed net {name} falls apart into " + " | ".join(" ".join(group) for group in groups))
     if faults:
         sys.exit("\n".join(faults))
 
@@ -75,8 +528,8 @@ def splice(args):
         for entry in nets.values():
             handle.writelines(entry)
         handle.writelines(tail)
-    kept = len(nets) - spliced
-    print(f"spliced {spliced} changed nets; {kept} nets kept their 1.2 entries byte for byte")
+    print(f"spliced {len(changed)} changed nets, each with its pins joined by metal; "
+          f"{len(nets) - len(changed)} nets kept their 1.2 entries byte for byte")
 
 
 # LAYER COMPARISON
@@ -166,18 +619,6 @@ def shapes(def_path, vias):
     return found
 
 
-STACK = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-         "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-
-def allowed_layers(changes):
-    with open(changes) as handle:
-        match = re.search(r"^set eco_top_layer (\S+)", handle.read(), re.MULTILINE)
-    if not match or match.group(1) not in STACK:
-        sys.exit(f"{changes} gives no top layer of the stack")
-    return STACK[:STACK.index(match.group(1)) + 1]
-
-
 def compare(args):
     args.allow = allowed_layers(args.changes)
     vias = via_layers(args.start, args.tech_lef)
@@ -185,22 +626,28 @@ def compare(args):
     after = shapes(args.final, vias)
     removed = before - after
     added = after - before
-    layers = sorted({key[0] for key in removed} | {key[0] for key in added})
-    lines = [f"  {'layer':10s} {'removed':>8s} {'added':>8s}  {'nets':>4s}  nets that lose shapes here"]
+    layers = sorted({key[0] for key in removed} | {key[0] for key in added}, key=STACK.index)
+    lines = [f"  {'layer':10s} {'removed':>8s} {'added':>8s}  {'nets':>4s}"]
     offending = []
     for layer in layers:
         gone = sum(count for key, count in removed.items() if key[0] == layer)
         new = sum(count for key, count in added.items() if key[0] == layer)
         touched = sorted({key[2] for key in removed if key[0] == layer} | {key[2] for key in added if key[0] == layer})
-        losing = sorted({key[2] for key in removed if key[0] == layer})
-        note = ", ".join(losing) if layer not in args.allow else ""
-        lines.append(f"  {layer:10s} {gone:8d} {new:8d}  {len(touched):4d}  {note}".rstrip())
-        if new and layer not in args.allow:
-            offending.append(f"{layer} gains {new} shapes on {', '.join(touched)}")
+        lines.append(f"  {layer:10s} {gone:8d} {new:8d}  {len(touched):4d}")
+        if layer not in args.allow:
+            if new:
+                offending.append(f"{layer} gains {new} shapes on {', '.join(touched)}")
+            if gone:
+                offending.append(f"{layer} loses {gone} shapes on {', '.join(touched)}")
     if not layers:
         lines.append("  no layer changes")
+    kept = [layer for layer in STACK if layer not in layers]
+    rerouted = sorted({key[2] for key in list(removed) + list(added)})
+    lines.append(f"  layers that carry a change: {' '.join(layers) if layers else 'none'}")
+    lines.append(f"  layers without a change: {' '.join(kept)}")
+    lines.append(f"  nets_rerouted: {len(rerouted)} (nets whose wiring differs from 1.2)")
     changed = set(read_net_list(args.nets))
-    strays = sorted({key[2] for key in list(removed) + list(added)} - changed)
+    strays = sorted(set(rerouted) - changed)
     text = "\n".join(lines)
     with open(args.report, "w") as handle:
         handle.write(text + "\n")
@@ -215,12 +662,13 @@ def compare(args):
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
+trim_parser = commands.add_parser("trim")
+for option in ("--start", "--patched", "--tech-lef", "--nets", "--pins", "--gained", "--changes", "--out",
+               "--attach", "--stubs", "--report"):
+    trim_parser.add_argument(option, required=True)
 splice_parser = commands.add_parser("splice")
-splice_parser.add_argument("--start", required=True)
-splice_parser.add_argument("--patched", required=True)
-splice_parser.add_argument("--scratch", required=True)
-splice_parser.add_argument("--nets", required=True)
-splice_parser.add_argument("--out", required=True)
+for option in ("--start", "--patched", "--trimmed", "--scratch", "--tech-lef", "--nets", "--pins", "--out"):
+    splice_parser.add_argument(option, required=True)
 compare_parser = commands.add_parser("compare")
 compare_parser.add_argument("--start", required=True)
 compare_parser.add_argument("--final", required=True)
@@ -260,6 +708,10 @@ def report(args):
     for title, body in parts.items():
         if not title.startswith("TRIAGE"):
             text += section(title, body)
+    with open(f"{eco}/trim/trim.rpt") as handle:
+        summary, body = handle.read().split("\n", 1)
+    text += section("TRIM AND NEW BRANCHES (pieces of segments split at joints; stub lengths are wire on all its "
+                    "layers)", f"  {summary}\n{body}")
     with open(f"{eco}/route/route.rpt") as handle:
         text += section("SCRATCH ROUTE", "".join("  " + line for line in handle))
     with open(f"{eco}/final/checks.rpt") as handle:
@@ -283,7 +735,8 @@ def report(args):
 
     for kind, title in (("net", "WORST SLACK THROUGH EACH CHANGED NET (ns, setup at slow, hold at fast corners; "
                                 "absent: no such net in 1.2, none: no timed path)"),
-                        ("pin", "WORST SLACK AT EACH MOVED PIN (ns, recovery and removal)")):
+                        ("pin", "WORST SLACK AT EACH MOVED PIN (ns; recovery and removal at a register, paths through it "
+                                "elsewhere)")):
         names = []
         for key in final:
             if key[0] == kind and key[1] not in names:
@@ -305,7 +758,9 @@ def report(args):
 
 
 args = parser.parse_args()
-if args.command == "splice":
+if args.command == "trim":
+    trim(args)
+elif args.command == "splice":
     splice(args)
 elif args.command == "compare":
     compare(args)

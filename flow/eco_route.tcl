@@ -2,7 +2,11 @@ source [file dirname [info script]]/config.tcl
 set eco_out $::env(ECO_OUT)
 set dir $eco_out/route
 file mkdir $dir
-read_db $eco_out/rewire/$design.odb
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $eco_out/trim/$design.def
 set block [ord::get_db_block]
 
 set changed {}
@@ -15,16 +19,32 @@ foreach line [split [read $file] \n] {
 close $file
 
 # HELD WIRING
-# The router moves routed neighbours to make way for an ECO net, fixed wires included, and fixed wires stall it.
-# Every net outside the change list therefore turns into special wiring, which it neither routes nor moves, and
-# only the changed nets stay regular. Nets without wiring are marked special too, so that none is routed here.
+# The router moves routed neighbours to make way for an ECO net, fixed wires included, and fixed wires stall it
+# (finding DR-21). Every net therefore turns its wiring into special wiring, which the router neither routes
+# nor moves, the changed nets with the wiring that the trim kept. Nets that are not routed here are marked
+# special too.
+set attach {}
+set file [open $eco_out/trim/attach.txt]
+foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line]} {
+        dict set attach [lindex $line 0] [lrange $line 1 end]
+    }
+}
+close $file
+set new_nets {}
+foreach net_name [dict keys $changed] {
+    if {[string match eco_* $net_name]} {
+        dict set new_nets $net_name 1
+    }
+}
+
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held 0
 set held_shapes 0
 set held_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $new_nets [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set special [odb::dbSWire_create $net ROUTED]
@@ -45,43 +65,155 @@ foreach net [$block getNets] {
         }
         odb::dbWire_destroy $wire
     }
-    $net setSpecial
+    if {![dict exists $attach [$net getName]]} {
+        $net setSpecial
+    }
     lappend held_nets $net
     incr held
 }
 puts "held $held nets with $held_shapes shapes as special wiring"
-foreach net_name [dict keys $changed] {
-    if {[[$block findNet $net_name] getWire] ne "NULL"} {
-        error "changed net $net_name still has wiring"
+
+# NEW BRANCHES
+# A net that gains pins is routed from a terminal on its kept wiring to those pins alone. The terminal is a
+# block pin on the piece of Metal2 or Metal3 that the trim found nearest to them, or else a pin that the kept
+# wiring reaches. The net's other pins are let go for the route, since its held wiring joins them already.
+set gained {}
+set file [open $eco_out/rewire/gained_pins.txt]
+foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line]} {
+        dict lappend gained [lindex $line 0] [lrange $line 1 2]
     }
 }
+close $file
+set released {}
+set terminals {}
+set index 0
+dict for {net_name box} $attach {
+    set net [$block findNet $net_name]
+    set new_pins [lmap pin [dict get $gained $net_name] {
+        [$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]
+    }]
+    if {[lindex $box 0] eq "PIN"} {
+        lappend new_pins [[$block findInst [lindex $box 1]] findITerm [lindex $box 2]]
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $new_pins} {
+            lappend released $iterm $net
+            $iterm disconnect
+        }
+    }
+    if {[lindex $box 0] eq "PIN"} continue
+    set terminal [odb::dbBTerm_create $net eco_branch_[incr index]]
+    $terminal setIoType INPUT
+    set pin [odb::dbBPin_create $terminal]
+    lassign $box layer x1 y1 x2 y2
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus FIRM
+    lappend terminals $terminal
+}
+puts "[dict size $new_nets] new nets and [dict size $attach] new branches to route"
 
 # LAYERS
 # The change list gives the top layer of the new wiring.
 proc eco_change {args} {}
+proc eco_move {args} {}
 source eco/changes.tcl
 set top_layer $eco_top_layer
 set_routing_layers -signal Metal2-$top_layer
 
 # ROUTE
 global_route -congestion_report_file $dir/congestion.rpt -verbose
-detailed_route -output_drc $dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_layer \
-    -bridge_antennas -no_timing -verbose 1
-if {[file size $dir/route_drc.rpt] != 0} {
-    error "the route leaves violations, see $dir/route_drc.rpt"
+source $::env(ECO_DETAILED_ROUTE)
+
+# The held wiring still lands on the released pins, which belong to no net during the route, so the router
+# reports shorts, spacing and minimum area there. Such a violation is let pass when it touches a released pin
+# and names nothing but that pin and its own net; the check of the spliced chip sees these pins connected.
+proc released_only {sources box} {
+    set nets {}
+    set pins {}
+    foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend nets $name
+        } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst pin]} {
+            lappend pins [list $inst $pin]
+        } else {
+            return 0
+        }
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] > 1} {
+        return 0
+    }
+    set own {}
+    set touched 0
+    foreach {iterm net} $::released {
+        if {[llength $nets] && [$net getName] ne [lindex $nets 0]} continue
+        lappend own [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {[overlaps_box [$iterm getBBox] $box]} {
+            set touched 1
+        }
+    }
+    foreach pin $pins {
+        if {$pin ni $own} {
+            return 0
+        }
+    }
+    return $touched
 }
-if {[set antennas [check_antennas -report_file $dir/antenna.rpt]] != 0} {
-    error "$antennas antenna violations on the changed nets, see $dir/antenna.rpt"
+proc overlaps_box {rect box} {
+    lassign $box x1 y1 x2 y2
+    expr {[$rect xMin] <= $x2 && $x1 <= [$rect xMax] && [$rect yMin] <= $y2 && $y1 <= [$rect yMax]}
+}
+set dbu [$block getDbUnitsPerMicron]
+set file [open $dir/route_drc.rpt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set tolerated 0
+set faults {}
+for {set line 0} {$line < [llength $lines]} {incr line 3} {
+    lassign [lrange $lines $line [expr {$line + 2}]] type sources bounds
+    if {![regexp {^violation type: (.+)$} $type -> kind] || ![regexp {^\s*srcs: (.*)$} $sources -> names] ||
+        ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $bounds -> \
+              x1 y1 x2 y2 layer]} {
+        error "cannot read the route's rule report at line [expr {$line + 1}]: $type"
+    }
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    if {[released_only [split [string trim $names]] $box]} {
+        incr tolerated
+    } else {
+        lappend faults "$kind on $layer at ($x1 $y1): $names"
+    }
+}
+if {[llength $faults]} {
+    error "the route leaves [llength $faults] violations, see $dir/route_drc.rpt:\n[join $faults \n]"
+}
+puts "$tolerated violations on released pins let pass"
+
+# Antennas of the new nets only: a branch net here holds one gate against its whole wiring, so the nets that
+# gain pins are checked whole on the spliced chip.
+set antennas 0
+foreach net_name [dict keys $new_nets] {
+    incr antennas [check_antennas -net $net_name]
+}
+if {$antennas} {
+    error "$antennas antenna violations on the new nets"
 }
 set file [open $dir/route.rpt w]
 puts $file "held $held nets with $held_shapes shapes as special wiring"
-puts $file "routed [dict size $changed] changed nets on Metal2 to $top_layer: 0 violations, 0 antenna violations"
+puts $file "routed [dict size $new_nets] new nets and [dict size $attach] new branches on Metal2 to $top_layer:\
+    0 violations, 0 antenna violations ($tolerated at released pins let pass)"
 close $file
 
 # SCRATCH DEF
-# The DEF carries the changed nets' new wiring for the splice. The held nets go back to regular nets without
+# The DEF carries the new nets and branches for the splice. The held nets go back to regular nets without
 # wiring, since some of their patches are too small for special wiring in a DEF or a database, and the splice
-# takes their wiring from the patched DEF.
+# takes their wiring from the trimmed DEF. The terminals go and the released pins come back.
+foreach terminal $terminals {
+    odb::dbBTerm_destroy $terminal
+}
+foreach {iterm net} $released {
+    $iterm connect $net
+}
 foreach net $held_nets {
     foreach special [$net getSWires] {
         odb::dbSWire_destroy $special

@@ -1,6 +1,6 @@
 # ECO TIMING TABLE
-# The worst setup and hold slack of every scene, through every changed net and at every pin that the ECO moved,
-# one figure a line. The same table is written for the 1.2 database, so that the report can set them side by side.
+# The worst setup and hold slack of every scene, through every changed net and at or through every pin that the
+# ECO moved, one figure a line. The same table is written for the 1.2 database, so that the report can set them side by side.
 proc eco_timing_table {path nets_file pins_file} {
     set nets {}
     set file [open $nets_file]
@@ -11,7 +11,13 @@ proc eco_timing_table {path nets_file pins_file} {
     }
     close $file
     set file [open $pins_file]
-    set pins [lmap line [split [string trim [read $file]] \n] {string trim $line}]
+    set pins {}
+    foreach line [split [string trim [read $file]] \n] {
+        if {![regexp {^(\S+) (to|through)$} [string trim $line] -> pin end]} {
+            error "cannot read '$line' in $pins_file"
+        }
+        lappend pins $pin $end
+    }
     close $file
 
     set out [open $path w]
@@ -26,12 +32,12 @@ proc eco_timing_table {path nets_file pins_file} {
                 }
                 puts $out "net $net $scene $delay $slack"
             }
-            foreach pin $pins {
+            foreach {pin end} $pins {
                 set objects [get_pins -quiet $pin]
                 if {![llength $objects]} {
                     error "pin $pin is not in the design"
                 }
-                puts $out "pin [string map [list "\\" ""] $pin] $scene $delay [worst_slack_of $scene $delay [list -to $objects]]"
+                puts $out "pin [string map [list "\\" ""] $pin] $scene $delay [worst_slack_of $scene $delay [list -$end $objects]]"
             }
         }
     }

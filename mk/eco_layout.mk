@@ -15,8 +15,17 @@ $(ECO)/rewire/haramosh.odb: $(ECO)/rewire/inputs.sha
 	    || (echo "$(B)/final/haramosh.def is not the release 1.2 layout"; false)
 	$(call run_layout,flow/eco_rewire.tcl) > $(@D)/rewire.log 2>&1 || (tail -30 $(@D)/rewire.log; false)
 
-# SCRATCH ROUTE AND SPLICE
-$(ECO)/route/inputs.sha: $(ECO)/rewire/haramosh.odb eco/changes.tcl flow/eco_route.tcl $(SETTINGS) FORCE
+# TRIM, SCRATCH ROUTE AND SPLICE
+# The trim takes the dead branches off the nets that lost pins and finds where each new branch starts.
+ECO_NETS := --nets $(ECO)/rewire/changed_nets.txt --pins $(ECO)/rewire/pin_shapes.txt
+$(ECO)/trim/haramosh.def: $(ECO)/rewire/haramosh.odb flow/eco_def.py eco/changes.tcl
+	@mkdir -p $(@D)
+	python3 flow/eco_def.py trim --start $(B)/final/haramosh.def --patched $(ECO)/rewire/haramosh.def \
+	    --tech-lef $(TECH_LEF) $(ECO_NETS) --gained $(ECO)/rewire/gained_pins.txt --changes eco/changes.tcl \
+	    --attach $(@D)/attach.txt --stubs $(@D)/stubs.txt --report $(@D)/trim.rpt --out $@.new
+	mv $@.new $@
+
+$(ECO)/route/inputs.sha: $(ECO)/trim/haramosh.def eco/changes.tcl flow/eco_route.tcl $(SETTINGS) FORCE
 	$(stamp)
 $(ECO)/route/scratch.def: $(ECO)/route/inputs.sha
 	$(call run_layout,flow/eco_route.tcl) > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; false)
@@ -24,7 +33,7 @@ $(ECO)/route/scratch.def: $(ECO)/route/inputs.sha
 $(ECO)/splice/haramosh.def: $(ECO)/route/scratch.def flow/eco_def.py
 	@mkdir -p $(@D)
 	python3 flow/eco_def.py splice --start $(B)/final/haramosh.def --patched $(ECO)/rewire/haramosh.def \
-	    --scratch $< --nets $(ECO)/rewire/changed_nets.txt --out $@.new
+	    --trimmed $(ECO)/trim/haramosh.def --scratch $< --tech-lef $(TECH_LEF) $(ECO_NETS) --out $@.new
 	mv $@.new $@
 
 # FINAL DATABASE AND REPORT
@@ -48,16 +57,17 @@ eco-layout: $(ECO)/final/eco.rpt eco-layout-case
 	@cat $<
 
 # BAD CASES
-# The splice must refuse a patched DEF in which a net outside the change list has moved, and the comparison a
-# final DEF with a new shape on Metal5.
+# The splice must refuse a patched DEF in which a net outside the change list has moved, and a trimmed DEF that
+# leaves a changed net in two parts. The comparison must refuse a final DEF with a new shape on Metal5, and one
+# that lacks a Metal4 shape.
 ECO_CASE := $(ECO)/cases
 eco-layout-case: $(ECO)/final/eco.rpt
 	@mkdir -p $(ECO_CASE)
 	awk '/^NETS / {nets = 1} nets && !done && /^      NEW Metal2 \( / {sub(/\( /, "( 1"); done = 1} {print}' \
 	    $(ECO)/rewire/haramosh.def > $(ECO_CASE)/moved.def
 	! python3 flow/eco_def.py splice --start $(B)/final/haramosh.def --patched $(ECO_CASE)/moved.def \
-	    --scratch $(ECO)/route/scratch.def --nets $(ECO)/rewire/changed_nets.txt --out $(ECO_CASE)/spliced.def \
-	    > $(ECO_CASE)/splice.log 2>&1
+	    --trimmed $(ECO)/trim/haramosh.def --scratch $(ECO)/route/scratch.def --tech-lef $(TECH_LEF) $(ECO_NETS) \
+	    --out $(ECO_CASE)/spliced.def > $(ECO_CASE)/splice.log 2>&1
 	grep -q "is not in the change list but differs from the start DEF" $(ECO_CASE)/splice.log
 	awk '/^NETS / {nets = 1} nets && !done && /^      NEW Metal2 / {sub(/NEW Metal2/, "NEW Metal5"); done = 1} {print}' \
 	    $(ECO)/final/haramosh.def > $(ECO_CASE)/metal5.def
@@ -65,6 +75,19 @@ eco-layout-case: $(ECO)/final/eco.rpt
 	    --tech-lef $(TECH_LEF) --nets $(ECO)/rewire/changed_nets.txt --changes eco/changes.tcl \
 	    --report $(ECO_CASE)/layers.rpt > $(ECO_CASE)/compare.log 2>&1
 	grep -q "^Metal5 gains" $(ECO_CASE)/compare.log
-	@echo "eco_def: both bad cases fail, as they must"
+	awk 'FNR == NR {changed[$$1] = 1; next} /^NETS / {nets = 1} nets && /^    - / {name = $$2} \
+	    nets && !done && changed[name] && /^      NEW Metal1 \( [0-9]+ [0-9]+ \) Via1_[A-Z]+ *$$/ {done = 1; next} \
+	    {print}' $(ECO)/rewire/changed_nets.txt $(ECO)/trim/haramosh.def > $(ECO_CASE)/open.def
+	! python3 flow/eco_def.py splice --start $(B)/final/haramosh.def --patched $(ECO)/rewire/haramosh.def \
+	    --trimmed $(ECO_CASE)/open.def --scratch $(ECO)/route/scratch.def --tech-lef $(TECH_LEF) $(ECO_NETS) \
+	    --out $(ECO_CASE)/spliced.def > $(ECO_CASE)/open.log 2>&1
+	grep -q "falls apart into" $(ECO_CASE)/open.log
+	awk '/^NETS / {nets = 1} nets && !done && /^      NEW Metal4 \( / {done = 1; next} {print}' \
+	    $(ECO)/final/haramosh.def > $(ECO_CASE)/metal4.def
+	! python3 flow/eco_def.py compare --start $(B)/final/haramosh.def --final $(ECO_CASE)/metal4.def \
+	    --tech-lef $(TECH_LEF) --nets $(ECO)/rewire/changed_nets.txt --changes eco/changes.tcl \
+	    --report $(ECO_CASE)/layers4.rpt > $(ECO_CASE)/compare4.log 2>&1
+	grep -q "^Metal4 loses" $(ECO_CASE)/compare4.log
+	@echo "eco_def: all four bad cases fail, as they must"
 
 .PHONY: eco-layout eco-layout-case
