@@ -532,6 +532,51 @@ def splice(args):
           f"{len(nets) - len(changed)} nets kept their 1.2 entries byte for byte")
 
 
+# ROUTE CHECK
+# The held wiring still lands on the pins that the branch route released, which belong to no net during the
+# route, so the router reports shorts, spacing and minimum area there. Such a violation is let pass when it
+# touches a released pin and names nothing but released pins and their own net. The spliced chip is checked
+# with these pins connected.
+def route_check(args):
+    released = collections.defaultdict(dict)
+    with open(args.released) as handle:
+        for line in handle:
+            net, pin, *box = line.split()
+            released[net][pin] = tuple(int(value) for value in box)
+    with open(args.drc) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if len(lines) % 3:
+        sys.exit(f"{args.drc}: {len(lines)} lines, not three a violation")
+    passed = 0
+    faults = []
+    for index in range(0, len(lines), 3):
+        kind = re.match(r"violation type: (.+)$", lines[index])
+        sources = re.match(r"\s*srcs: (.*)$", lines[index + 1])
+        bounds = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)",
+                           lines[index + 2])
+        if not (kind and sources and bounds):
+            sys.exit(f"{args.drc}: cannot read the violation at line {index + 1}")
+        box = tuple(round(float(value) * 1000) for value in bounds.groups()[:4])
+        names = sources.group(1).split()
+        nets = {name[4:] for name in names if name.startswith("net:")}
+        pins = {name[6:] for name in names if name.startswith("iterm:")}
+        own = released.get(next(iter(nets)), {}) if len(nets) == 1 else {}
+        if not nets and len(pins) == 1:
+            own = next((pins_of for pins_of in released.values() if next(iter(pins)) in pins_of), {})
+        known = len(nets) + len(pins) == len(names) and len(nets) <= 1
+        if known and pins <= set(own) and any(touches(box, rect) for rect in own.values()):
+            passed += 1
+        else:
+            faults.append(f"{kind.group(1)} on {bounds.group(5)} at ({bounds.group(1)} {bounds.group(2)}): "
+                          f"{' '.join(names)}")
+    if faults:
+        sys.exit(f"the route leaves {len(faults)} violations:\n" + "\n".join(faults))
+    text = f"router rule report: 0 violations but {passed} at pins released for the route"
+    with open(args.out, "w") as handle:
+        handle.write(text + "\n")
+    print(text)
+
+
 # LAYER COMPARISON
 # Each net's wiring is taken apart into segments, vias and patches, each on its layer, so that a shape counts as
 # changed when it is not found at the same place on the same layer in the other DEF.
@@ -669,6 +714,9 @@ for option in ("--start", "--patched", "--tech-lef", "--nets", "--pins", "--gain
 splice_parser = commands.add_parser("splice")
 for option in ("--start", "--patched", "--trimmed", "--scratch", "--tech-lef", "--nets", "--pins", "--out"):
     splice_parser.add_argument(option, required=True)
+route_check_parser = commands.add_parser("route-check")
+for option in ("--drc", "--released", "--out"):
+    route_check_parser.add_argument(option, required=True)
 compare_parser = commands.add_parser("compare")
 compare_parser.add_argument("--start", required=True)
 compare_parser.add_argument("--final", required=True)
@@ -712,8 +760,8 @@ def report(args):
         summary, body = handle.read().split("\n", 1)
     text += section("TRIM AND NEW BRANCHES (pieces of segments split at joints; stub lengths are wire on all its "
                     "layers)", f"  {summary}\n{body}")
-    with open(f"{eco}/route/route.rpt") as handle:
-        text += section("SCRATCH ROUTE", "".join("  " + line for line in handle))
+    text += section("SCRATCH ROUTE", "".join("  " + line for name in ("route.rpt", "route_check.rpt")
+                                             for line in open(f"{eco}/route/{name}")))
     with open(f"{eco}/final/checks.rpt") as handle:
         checks, wire = handle.read().split("\n\n", 1)
     text += section("CHECKS OF THE FINAL DATABASE", "".join(f"  {line}\n" for line in checks.splitlines()))
@@ -762,6 +810,8 @@ if args.command == "trim":
     trim(args)
 elif args.command == "splice":
     splice(args)
+elif args.command == "route-check":
+    route_check(args)
 elif args.command == "compare":
     compare(args)
 else:

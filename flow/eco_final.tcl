@@ -44,44 +44,8 @@ if {$cell_faults || [dict size $start] != [llength [$block getInsts]]} {
 lappend checks "cells: [llength [$block getInsts]], none added, removed or moved"
 
 # OPENS, SHORTS AND RULES
-# Every net of the chip is checked, not only the changed ones, since the 1.2 wiring was clean too. The only
-# faults let pass are dead ends on the stubs that the trim left on the upper layers, each inside a stub shape
-# of its own net.
-set stubs {}
-set file [open $eco_out/trim/stubs.txt]
-foreach line [split [string trim [read $file]] \n] {
-    if {[llength $line]} {
-        dict lappend stubs [lindex $line 0] [lrange $line 1 end]
-    }
-}
-close $file
-proc on_stub {net layer x y} {
-    if {![dict exists $::stubs $net]} {
-        return 0
-    }
-    foreach shape [dict get $::stubs $net] {
-        lassign $shape stub_layer x1 y1 x2 y2
-        if {$stub_layer eq $layer && $x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
-            return 1
-        }
-    }
-    return 0
-}
-source $::env(WIRING_CHECK)
-set stub_ends 0
-set other_faults {}
-foreach fault $wiring_lines {
-    lassign $fault kind net layer x y
-    if {$kind eq "DeadEnd" && [on_stub $net $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
-        incr stub_ends
-    } else {
-        lappend other_faults [join $fault " "]
-    }
-}
-if {[llength $other_faults]} {
-    puts [join $other_faults \n]
-    error "$wiring_faults wiring faults (opens, dead ends or rings), $stub_ends of them dead ends on stubs"
-}
+# Every net of the chip is checked, not only the changed ones, since the 1.2 wiring was clean too.
+source [file dirname [info script]]/eco_wiring.tcl
 lappend checks "wiring: 0 faults (opens, dead ends, rings) on all nets but $stub_ends dead ends on stubs"
 drt::check_drc -output_file $dir/check_drc.rpt
 if {[file size $dir/check_drc.rpt] != 0} {

@@ -125,69 +125,15 @@ set_routing_layers -signal Metal2-$top_layer
 global_route -congestion_report_file $dir/congestion.rpt -verbose
 source $::env(ECO_DETAILED_ROUTE)
 
-# The held wiring still lands on the released pins, which belong to no net during the route, so the router
-# reports shorts, spacing and minimum area there. Such a violation is let pass when it touches a released pin
-# and names nothing but that pin and its own net; the check of the spliced chip sees these pins connected.
-proc released_only {sources box} {
-    set nets {}
-    set pins {}
-    foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-            lappend nets $name
-        } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst pin]} {
-            lappend pins [list $inst $pin]
-        } else {
-            return 0
-        }
-    }
-    set nets [lsort -unique $nets]
-    if {[llength $nets] > 1} {
-        return 0
-    }
-    set own {}
-    set touched 0
-    foreach {iterm net} $::released {
-        if {[llength $nets] && [$net getName] ne [lindex $nets 0]} continue
-        lappend own [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        if {[overlaps_box [$iterm getBBox] $box]} {
-            set touched 1
-        }
-    }
-    foreach pin $pins {
-        if {$pin ni $own} {
-            return 0
-        }
-    }
-    return $touched
+# RELEASED PINS
+# For the check of the route's rule report, which the splice step runs.
+set file [open $dir/released.txt w]
+foreach {iterm net} $released {
+    set box [$iterm getBBox]
+    puts $file "[$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin]\
+        [$box xMax] [$box yMax]"
 }
-proc overlaps_box {rect box} {
-    lassign $box x1 y1 x2 y2
-    expr {[$rect xMin] <= $x2 && $x1 <= [$rect xMax] && [$rect yMin] <= $y2 && $y1 <= [$rect yMax]}
-}
-set dbu [$block getDbUnitsPerMicron]
-set file [open $dir/route_drc.rpt]
-set lines [split [string trim [read $file]] \n]
 close $file
-set tolerated 0
-set faults {}
-for {set line 0} {$line < [llength $lines]} {incr line 3} {
-    lassign [lrange $lines $line [expr {$line + 2}]] type sources bounds
-    if {![regexp {^violation type: (.+)$} $type -> kind] || ![regexp {^\s*srcs: (.*)$} $sources -> names] ||
-        ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $bounds -> \
-              x1 y1 x2 y2 layer]} {
-        error "cannot read the route's rule report at line [expr {$line + 1}]: $type"
-    }
-    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-    if {[released_only [split [string trim $names]] $box]} {
-        incr tolerated
-    } else {
-        lappend faults "$kind on $layer at ($x1 $y1): $names"
-    }
-}
-if {[llength $faults]} {
-    error "the route leaves [llength $faults] violations, see $dir/route_drc.rpt:\n[join $faults \n]"
-}
-puts "$tolerated violations on released pins let pass"
 
 # Antennas of the new nets only: a branch net here holds one gate against its whole wiring, so the nets that
 # gain pins are checked whole on the spliced chip.
@@ -200,8 +146,8 @@ if {$antennas} {
 }
 set file [open $dir/route.rpt w]
 puts $file "held $held nets with $held_shapes shapes as special wiring"
-puts $file "routed [dict size $new_nets] new nets and [dict size $attach] new branches on Metal2 to $top_layer:\
-    0 violations, 0 antenna violations ($tolerated at released pins let pass)"
+puts $file "routed [dict size $new_nets] new nets and [dict size $attach] new branches on Metal2 to $top_layer,\
+    0 antenna violations on the new nets"
 close $file
 
 # SCRATCH DEF

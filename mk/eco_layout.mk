@@ -30,7 +30,10 @@ $(ECO)/route/inputs.sha: $(ECO)/trim/haramosh.def eco/changes.tcl flow/eco_route
 $(ECO)/route/scratch.def: $(ECO)/route/inputs.sha
 	$(call run_layout,flow/eco_route.tcl) > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; false)
 
-$(ECO)/splice/haramosh.def: $(ECO)/route/scratch.def flow/eco_def.py
+$(ECO)/route/route_check.rpt: $(ECO)/route/scratch.def flow/eco_def.py
+	python3 flow/eco_def.py route-check --drc $(@D)/route_drc.rpt --released $(@D)/released.txt --out $@
+
+$(ECO)/splice/haramosh.def: $(ECO)/route/scratch.def $(ECO)/route/route_check.rpt flow/eco_def.py
 	@mkdir -p $(@D)
 	python3 flow/eco_def.py splice --start $(B)/final/haramosh.def --patched $(ECO)/rewire/haramosh.def \
 	    --trimmed $(ECO)/trim/haramosh.def --scratch $< --tech-lef $(TECH_LEF) $(ECO_NETS) --out $@.new
@@ -42,7 +45,8 @@ $(ECO)/start/timing.txt: $(ECO)/rewire/haramosh.odb flow/eco_timing.tcl $(SDC)
 	@mkdir -p $(@D)
 	$(call run_layout,flow/eco_timing.tcl) > $(@D)/timing.log 2>&1 || (tail -30 $(@D)/timing.log; false)
 
-$(ECO)/final/inputs.sha: $(ECO)/splice/haramosh.def flow/eco_final.tcl flow/eco_timing.tcl $(SETTINGS) $(SDC) FORCE
+$(ECO)/final/inputs.sha: $(ECO)/splice/haramosh.def flow/eco_final.tcl flow/eco_wiring.tcl flow/eco_timing.tcl \
+		$(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(ECO)/final/haramosh.def: $(ECO)/final/inputs.sha
 	$(call run_layout,flow/eco_final.tcl) > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; false)
@@ -59,7 +63,8 @@ eco-layout: $(ECO)/final/eco.rpt eco-layout-case
 # BAD CASES
 # The splice must refuse a patched DEF in which a net outside the change list has moved, and a trimmed DEF that
 # leaves a changed net in two parts. The comparison must refuse a final DEF with a new shape on Metal5, and one
-# that lacks a Metal4 shape.
+# that lacks a Metal4 shape. The route check must refuse a short between two nets, and the wiring check of the
+# final DEF a changed net that has lost a via.
 ECO_CASE := $(ECO)/cases
 eco-layout-case: $(ECO)/final/eco.rpt
 	@mkdir -p $(ECO_CASE)
@@ -88,6 +93,17 @@ eco-layout-case: $(ECO)/final/eco.rpt
 	    --tech-lef $(TECH_LEF) --nets $(ECO)/rewire/changed_nets.txt --changes eco/changes.tcl \
 	    --report $(ECO_CASE)/layers4.rpt > $(ECO_CASE)/compare4.log 2>&1
 	grep -q "^Metal4 loses" $(ECO_CASE)/compare4.log
-	@echo "eco_def: all four bad cases fail, as they must"
+	cp $(ECO)/route/route_drc.rpt $(ECO_CASE)/route_drc.rpt
+	printf 'violation type: Short\n\tsrcs: net:%s net:%s\n\tbbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2\n' \
+	    eco_los_sync0 eco_los_sync1 >> $(ECO_CASE)/route_drc.rpt
+	! python3 flow/eco_def.py route-check --drc $(ECO_CASE)/route_drc.rpt --released $(ECO)/route/released.txt \
+	    --out $(ECO_CASE)/route_check.rpt > $(ECO_CASE)/route_check.log 2>&1
+	grep -q "^Short on Metal2 at (1.0 1.0): net:eco_los_sync0 net:eco_los_sync1" $(ECO_CASE)/route_check.log
+	awk 'FNR == NR {changed[$$1] = 1; next} /^NETS / {nets = 1} nets && /^    - / {name = $$2} \
+	    nets && !done && changed[name] && /^      NEW Metal1 \( [0-9]+ [0-9]+ \) Via1_[A-Z]+ *$$/ {done = 1; next} \
+	    {print}' $(ECO)/rewire/changed_nets.txt $(ECO)/final/haramosh.def > $(ECO_CASE)/open_final.def
+	! ECO_WIRING_DEF=$(ECO_CASE)/open_final.def $(call run_layout,flow/eco_wiring.tcl) > $(ECO_CASE)/wiring.log 2>&1
+	grep -q "wiring faults (opens, dead ends or rings)" $(ECO_CASE)/wiring.log
+	@echo "ECO layout checks: all six bad cases fail, as they must"
 
 .PHONY: eco-layout eco-layout-case
