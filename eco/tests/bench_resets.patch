@@ -10,7 +10,7 @@
  
      // second run started as the first releases its resets, in the sweeps
      fork
-@@ -1077,6 +1076,58 @@
+@@ -1077,6 +1076,63 @@
      irq_fall_edge = clk_count;
    end
  
@@ -25,15 +25,17 @@
 +    end
 +  end
 +
-+  // A write that resets the bus, its 48th SCK edge 29 ns after the ACLK
-+  // edge of slot 1000, an SPE byte. The outputs must hold until an ACLK
-+  // edge, be idle from that edge on, and get there within 16 CLK cycles
-+  // and three ACLK cycles of the SCK edge.
++  // A write that resets the bus, its 48th SCK edge 29 ns after an ACLK
++  // edge in the SPE, where the bytes loaded at that edge and the next three
++  // are SPE bytes. The outputs must hold until an ACLK edge, be idle from
++  // that edge on, and get there within 16 CLK cycles and three ACLK cycles
++  // of the SCK edge.
 +  task automatic reset_bus_in_byte(logic [14:0] address, logic [31:0] data, string what);
 +    real    issued;
 +    real    off_before = off_edge_ns;
 +    longint idle_edge = -1;
 +    longint first_edge;
++    int     target;
 +    fork
 +      begin
 +        u_spi.hold_edge = 1'b1;
@@ -41,7 +43,10 @@
 +      end
 +      begin
 +        wait (u_spi.holding);
-+        aclk_at_slot(1000);
++        target = u_bus.slot + 2;
++        while ((target - 4) % 270 < 9 || (target - 1) % 270 < 9)
++          target++;
++        aclk_at_slot(target % SLOTS);
 +        u_bus.bus_reset();
 +        #28.0;
 +        if (add_pl !== 1'b1)
@@ -69,7 +74,7 @@
    // Returns 1 ns after the ACLK edge at which the monitor's slot became the
    // given one. The wait comes before the test, so the outcome does not depend
    // on which of the two processes at that edge runs first.
-@@ -1119,9 +1170,11 @@
+@@ -1119,9 +1175,11 @@
    endtask
  
    // A frame that spans the release of rst_n. Its bit counter sees only
@@ -82,7 +87,7 @@
      u_spi.write(J1_TRACE + 15'd1, 32'h1111_1111);
      u_bus.bus_reset();
      fork
-@@ -1138,6 +1191,9 @@
+@@ -1138,6 +1196,9 @@
      mark_in(3);
      u_spi.check(IRQ_ENABLE, 32'h1800, '1, "rst_n in a frame: IRQ_ENABLE");
      u_spi.check(J1_TRACE + 15'd1, 32'h2222_2222, '1, "rst_n in a frame: J1 trace written after the release");
@@ -92,7 +97,7 @@
    endtask
  
    // LOS of port 2 rises d CLK cycles after the edge that issues the clear
-@@ -1198,24 +1254,70 @@
+@@ -1198,24 +1259,70 @@
      u_spi.write(ALARM, 32'h1FFF);
    endtask
  
@@ -129,8 +134,8 @@
 +  // LOS 1 rises and LOS 2 falls k CLK cycles after the SCK edge that ends
 +  // the resets of ports 1 and 2. The ports leave the reset 8 cycles after
 +  // that edge, so the sweep spans the release. Only the rise sets an alarm.
-+  localparam int LOS_FIRST = 6;
-+  localparam int LOS_LAST = 11;
++  localparam int LOS_FIRST = 7;
++  localparam int LOS_LAST = 10;
 +
 +  task automatic collide_los_release();
 +    for (int k = LOS_FIRST; k <= LOS_LAST; k++) begin
@@ -169,7 +174,7 @@
    task automatic collide_mbist();
      longint start_edge;
      longint length;
-@@ -1237,12 +1339,11 @@
+@@ -1237,12 +1344,11 @@
      wait_us(3.0);
      u_spi.check(MBIST, 32'h200, 32'h00FF_0300, "MBIST after a start during the run");
      u_spi.check(COUNT + 15'd5, 32'h0, '1, "COUNT after a strobe during MBIST");
@@ -184,7 +189,7 @@
  
      for (int late = 0; late < 2; late++) begin
        u_spi.write(ALARM, 32'h1FFF);
-@@ -1267,6 +1368,9 @@
+@@ -1267,6 +1373,9 @@
      wait_irq(1'b0, 60.0, "MBIST run started at the end of the last");
      wait_us(1.0);
      u_spi.check(MBIST, 32'h200, 32'h00FF_0300, "MBIST after the last run");
@@ -194,7 +199,7 @@
      u_spi.write(ALARM, 32'h1FFF);
      u_bus.bus_release();
    endtask
-@@ -1305,11 +1409,11 @@
+@@ -1305,11 +1414,11 @@
    endtask
  
    // Port 0 loses its signal, so each of its channels underflows once. The
@@ -211,7 +216,7 @@
    task automatic collide_bus_reset();
      int          sample [12] = '{0, 3, 9, 14, 29, 30, 40, 47, 56, 58, 69, 83};
      logic [31:0] frozen [12];
-@@ -1318,8 +1422,8 @@
+@@ -1318,8 +1427,8 @@
      logic [31:0] new_value;
      logic [31:0] trace;
      real         start;
@@ -221,7 +226,7 @@
      longint      reads = 0;
      longint      sync_edge;
      real         first_slip;
-@@ -1340,32 +1444,9 @@
+@@ -1340,32 +1449,9 @@
        u_spi.read(COUNT + 15'(sample[i]), frozen[i]);
      u_spi.write(ALARM, 32'h1FFF);
  
@@ -256,7 +261,7 @@
  
      // SPI IN THE RESET
      marks = u_bus.marks_sent;
-@@ -1466,6 +1547,7 @@
+@@ -1466,6 +1552,7 @@
      u_bus.marker_on = 1'b0;
      u_bus.mark_by_hand = 1'b1;
      u_bus.add_mark = 1'b0;
@@ -264,7 +269,7 @@
      for (int trial = 0; trial < 2; trial++) begin
        if (trial == 1) begin
          u_spi.write(CONTROL, 32'h8);
-@@ -1497,6 +1579,8 @@
+@@ -1497,6 +1584,8 @@
        if (value[27] != trial)
          fail($sformatf("marker %s the release: STATUS 0x%08h", trial ? "one edge after" : "at", value));
      end
