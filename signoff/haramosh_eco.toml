@@ -29,6 +29,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change list's rewired nets, those that lose or gain a pin (eco/changes.tcl, build/eco/final/eco.rpt)
+[[goal]]
+figure = "nets_rerouted"
+max = 29
+
 # CROSSINGS
 # The bus output registers are cleared by the core reset.
 [[crossing]]
@@ -86,3 +91,13 @@ says = "bench: 0 passed, 1 failed"
 patch = "eco/faults/c5_swap_unguarded.patch"
 command = "bash build/eco/src/tests/unit/run.sh"
 says = "cnt_swap_tb FAILED"
+
+[[fault]]
+patch = "eco/faults/c3_los_sync_port_reset.patch"
+command = "UNIT_BUILD=$PWD/build/faults/eco/los bash build/eco/src/tests/unit/run.sh"
+says = "los_reset_tb from start 0"
+
+[[fault]]
+patch = "eco/faults/c4_outputs_bus_reset.patch"
+command = "python3 build/eco/src/scripts/bench_sim.py --work $PWD/build/faults/eco/bus_reset +test=collide"
+says = "bench: 0 passed, 1 failed"
