@@ -239,7 +239,11 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - Fixed in release 1.3. The LOS synchroniser is cleared by no reset
        and follows the pin through every reset. Its clear pins are held
        high by a spare inverter for each port (run r24).
-     - COVER_C3
+     - bench runs collide and mbist: LOS held high across a port reset,
+       three MBIST runs and ``rst_n``, LOS edges inside a port reset and
+       around its release. LOS unit bench: every reset, an edge in each
+       cycle around each release, overlaps, three start states. Sign-off
+       fault c3_los_sync_port_reset. Failing on 1.2 in run r23.
    * - C-4
      - A bus reset issued 29 ns after an ACLK edge cleared the bus outputs
        18.1 ns after the next edge and cut that byte short, because the
@@ -251,7 +255,11 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        edge. The core reset reaches them through spare buffers and crosses
        into ACLK without a synchroniser, because their inputs already equal
        the cleared values when it is released (run r24).
-     - COVER_C4
+     - bench runs collide and mbist: a bus reset and an MBIST start 29 ns
+       after an ACLK edge in traffic. Add bus reset unit bench: bus and
+       MBIST resets at 21 phases of ACLK and at 36 ``clk`` cycles, with
+       ``rst_n``, overlaps and three start states. Sign-off fault
+       c4_outputs_bus_reset. Failing on 1.2 in run r23.
    * - C-5
      - Counts queued before a bank swap are written into the newly frozen
        bank up to 20 cycles after it, so a COUNT read issued just after the
@@ -263,7 +271,10 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        slip register are empty and the engine is idle, and every count goes
        to the active bank, so no count reaches a frozen bank. Two spare
        gates and one rewired net (run r24).
-     - COVER_C5
+     - counter unit bench: 76 strobe phases around queued counts and a
+       full V5 row with a slip pending on every channel, a read in every
+       free cycle. Sign-off fault c5_swap_unguarded. Failing on 1.2 in run
+       r23. Bench run collide checks the swap itself.
    * - C-6
      - With ``ds3_losN`` high through ``rst_n``, ``los_last`` (reset to 1)
        takes 0 at the first ``clk`` edge after the release, the LOS
@@ -274,7 +285,8 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - minor
      - Fixed in release 1.3 with C-3. The synchroniser is not cleared by
        ``rst_n`` either, so it already reads the pin at the release.
-     - COVER_C6
+     - bench run collide (LOS 1 high across ``rst_n``) and the LOS unit
+       bench. Failing on 1.2 in run r23.
    * - R3-1
      - Synthesis warns that six reads in the mapper can pass the
        end of their array: the column table at ``column``, ``b3_value`` and
@@ -419,7 +431,7 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        every one. The interface and this table carry the ``rst_n`` case.
      - LOS high across a port reset, an MBIST run and ``rst_n``, failing on
        1.2 and passing on 1.3 (runs r23, r24), and sign-off fault
-       los_sync_cleared.
+       c3_los_sync_port_reset.
    * - DR-24
      - The kit's maximal DRC deck was planned on the 1.3 GDS only, with
        every marker on a changed layer to be fixed. The 951 Pad.fR markers
@@ -441,7 +453,8 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - The phase sweeps go into a unit bench of the add bus interface with
        its reset block. One phase of each stays at the top level, and CI
        keeps its aim of 20 minutes.
-     - COVER_DR25
+     - add bus reset unit bench in CI, with the 1.2 RTL as its failing
+       case (run r23). Bench time in run r24 and CI time in the README.
 
 Resets at the crossings
 =======================
@@ -475,8 +488,9 @@ placement.
      - ``rst_n``, falling 0 to 35 clk cycles after an ACLK edge. bus_reset
        alone and with all port resets, issued 0 to 35 clk cycles after an
        ACLK edge.
-     - The outputs are idle from the reset on, and a marker sent during the
-       reset is ignored (STATUS aligned stays 0, no marker error). The
+     - The outputs are idle from the reset on (from the first ACLK edge of
+       a bus reset in release 1.3), and a marker sent during the reset is
+       ignored (STATUS aligned stays 0, no marker error). The
        marker at the third ACLK edge after the reset ends aligns the bus,
        and bytes follow from the eighth edge.
      - bench run cross_bus
@@ -494,6 +508,12 @@ placement.
        otherwise. MISO is 0 outside the data, and the next read and the
        first frame after ``rst_n`` are correct.
      - bench run cross_spi
+
+In release 1.3 the core reset also crosses into ACLK at the bus output
+registers, which it clears without a synchroniser. The add bus reset unit
+bench places ``rst_n``, the bus reset and the MBIST reset at each of 36
+``clk`` cycles after an ACLK edge, from zeros and two random starts, and
+checks every output at every edge.
 
 Frames sent while ``rst_n`` is low are ignored, and a read among them
 returns 0 (cross_spi). The pins do not show bits that enter an input FIFO

@@ -986,7 +986,10 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        set at the release. A LOS edge during the reset shows in STATUS, and a
        rising one sets bit n unless ``rst_n`` is low (see ALARM and
        IRQ_ENABLE)
-     - RUNS_LOS
+     - runs collide and mbist: LOS held high across ``rst_n``, a port reset
+       and three MBIST runs, LOS edges inside a port reset and around its
+       release. LOS unit bench: every reset, an edge in each cycle around
+       each release
    * - soft resets
      - CONTROL bits and an MBIST run
      - each reset is held while either source asserts it
@@ -1035,7 +1038,9 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        next byte's value or its idle value there, and may settle late, so
        that byte must be taken as invalid. The first byte after
        the reset ends is right.
-     - RUNS_BUS
+     - runs collide and mbist: a bus reset and an MBIST start 29 ns after an
+       ACLK edge. Add bus reset unit bench: bus and MBIST resets at 21 phases
+       of ACLK and at 36 ``clk`` cycles, first byte and the 30 after it
    * - marker flop
      - a marker while the bus is in reset, and at its release
      - ignored: ALARM bit 9 stays 0 and STATUS aligned stays 0. The ACLK
