@@ -75,3 +75,9 @@ eco_change c5_swap -fix C-5 -spare sg13g2_and2_1 -count 4 -cluster 68 \
 # inverter rebuffer3477 on active_bank, so that _002917_ carries active_bank to the three rebuffered copies of
 # start_bank and keeps its wiring, which reaches Metal5. The a221oi _035652_ is left without a load.
 eco_move c5_start_bank -fix C-5 -net net3477 -count 1 -pins {_035657_ A}
+
+# The pending swap is held by a second copy of the swap condition, the nand2b _066633_ of swap_pending and
+# _004188_, which synthesis built apart from _007180_. Its A_N input moves to eco_c5_swap, so that the pending
+# swap is cleared by the gated swap alone. The equivalence check of the first 1.3 layout found it: without the
+# move, swap_pending cleared while counts were queued and the swap was lost.
+eco_move c5_pending -fix C-5 -net eco_c5_swap -count 1 -pins {_066633_ A_N}

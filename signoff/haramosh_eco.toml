@@ -32,7 +32,7 @@ max = 0
 # The change list's rewired nets, those that lose or gain a pin (eco/changes.tcl, build/eco/final/eco.rpt)
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 30
 
 # CROSSINGS
 # The bus output registers are cleared by the core reset.
