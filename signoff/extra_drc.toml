@@ -3,10 +3,14 @@
 include = "signoff/haramosh.limits.toml"
 design = "design.json"
 
+# -D layout=build/eco/final runs it on the 1.3 layout.
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/haramosh.v"
-def = "build/flow/final/haramosh.def"
-gds = "build/flow/final/haramosh.gds"
+def = "$layout/haramosh.def"
+gds = "$layout/haramosh.gds"
 
 # MACROS
 # The layout is read with the same macros as in the main configuration.
