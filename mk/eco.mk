@@ -49,3 +49,4 @@ eco-bench: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/scripts/bench_sim.py --work $(CURDIR)/$(ECO)/bench
 
 .PHONY: eco-src eco-tests-old eco-synth eco-unit eco-bench
+include mk/eco_gds.mk
