@@ -113,3 +113,4 @@ spare-reach: $(B)/final/haramosh.odb
 	REACH_INSTANCES='$(REACH_INSTANCES)' REACH_SOURCES='$(REACH_SOURCES)' $(call run_layout,scripts/spare_reach.tcl)
 .PHONY: spare-reach
 include mk/eco_layout.mk
+include mk/eco_gds.mk
