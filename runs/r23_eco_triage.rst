@@ -88,10 +88,33 @@ that copy) they fail:
 
 ::
 
-    @FAILLINES@
+    unit benches (the counter bench alone, then the reset benches without it)
+        cnt_swap_tb FAILED with 242 errors, 58 of 76 cases
+        queued, strobe at 0: COUNT[10] read 10 cycles after the swap is 0x00000001, 0x00000000 expected
+        add_if_reset_tb FAILED with 219 errors   (from each of three start states)
+        bus reset reaching the bus 0.00 to 1.50 ns after an ACLK edge: bus outputs changed to 0x00 par 1 pl 0 v1 0 0.91 ns after an ACLK edge
+        edge 63: data 0x00 par 1 pl 0 v1 0, expected 0x03 1 1 1 (byte of slot 37 loaded before the reset)
+        los_reset_tb FAILED with 236 errors   (from each of three start states)
+        LOS held high across a port reset of 1000 ns: STATUS los 000 during the reset, pins 011
+        LOS held high across a port reset of 1000 ns: ALARM bit 0 set after the release without a LOS rise since the last clear
 
-The same patches pass on the 1.3 copy (``make eco-unit``: 9 of 9;
-``make eco-bench``: 12 of 12).
+    bench run collide: BENCH FAIL 11 errors
+        ERROR LOS 1 high across rst_n: ALARM: register 0x003 reads 0x00000002, expected 0x00000000 under mask 0x00000002
+        ERROR LOS 0 in the port reset: STATUS: register 0x002 reads 0x0ffffff8, expected 0x00000001 under mask 0x00000001
+        ERROR LOS 1 rising and falling in a reset of port 1: ALARM: register 0x003 reads 0x00000001, expected 0x00000002 under mask 0x00000002
+        ERROR LOS 0 high across three MBIST runs: ALARM: register 0x003 reads 0x00000801, expected 0x00000000 under mask 0x00000001
+        ERROR bus reset: bus outputs changed 20.3 ns after an ACLK edge, 42.7 ns after the SCK edge
+
+    bench run mbist: BENCH FAIL 1 errors
+        ERROR MBIST start: bus outputs changed 16.3 ns after an ACLK edge, 38.8 ns after the SCK edge
+
+    bench run resets: passes on 1.2 (its checks did not change)
+
+The unit bench script stops at the first bench that fails, so the reset
+benches were run once more without the counter bench's patch. The same
+patches pass on the 1.3 copy (``make eco-unit``: 9 of 9; ``make eco-bench``:
+12 of 12). In simulated time the collide run grows by 3.4% (1.879 to 1.942
+ms) and mbist stays at 1.635 ms.
 
 Lock check of the earlier releases
 ----------------------------------
