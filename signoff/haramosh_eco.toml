@@ -65,7 +65,7 @@ says = "bench: 0 passed, 1 failed"
 [[fault]]
 patch = "tests/faults/m12_ring_skips_offset.patch"
 build = "make eco-src"
-# In the 1.3 bench, run ds2_random's longest hunt with this fault is 2.76 ms, under its 3 ms bound, so the
+# On the 1.3 copy the longest hunt of run ds2_random with this fault is 2.76 ms, under its 3 ms bound, so the
 # framer unit bench, which requires every frame at the model's bit, catches it here.
 command = "UNIT_BUILD=$PWD/build/faults/eco/ring bash build/eco/src/tests/unit/run.sh"
 says = "ds2_demux_tb FAILED on random"
