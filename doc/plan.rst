@@ -702,9 +702,14 @@ Open points:
   the latest clk register, and the shift captures between them take 70 hold
   buffers.
 * The trunk has no non-default rule of its own.
-* Sign-off's ``clock_skew_ns`` figure reads 0.449 ns on both layouts of this
-  structure. Its source was not traced. The flow's report gives 0.473 ns for
-  the clk registers in shift mode, where the muxed trees arrive late.
+* Sign-off's ``clock_skew_ns`` figure of 0.449 ns is the spread of the
+  clock arrivals over all 11,305 clock pins in shift mode at the slow
+  corner, where clk drives every domain through the test clock muxes. The
+  latest pin is ``u_spi.miso_shift[14]`` behind the SCK mux (2.407 ns) and
+  the earliest ``g_port[2].u_rx.rdata_q`` behind the RCLK2 mux (1.958 ns).
+  The two are not a timed pair, their neighbours on the chains meet hold
+  with +0.56 and +0.39 ns, and no limit applies to the figure, so nothing
+  needs a fix (run r24).
 
 Resets
 ======
@@ -1017,6 +1022,37 @@ within 30 um of the core edge. The spares add 10,542 um² to the scan netlist,
 and the start utilisation rises from 56.7% to 57.1% (scan netlist 1,044,751
 um²), within the floorplan check's 2 points. After placement the floorplan
 check reads 59.0%, under its ceiling of 60%.
+
+Metal-only ECO
+--------------
+
+Release 1.3 uses seven of the spares (3 inv_2, 2 buf_2, a nor2_1 and an
+and2_1) to fix C-3 to C-6 in the metals. rtl/, the tests and the flow stay
+those of 1.2, so that make still builds the 1.2 database, and ``make
+eco-layout`` starts from it only when its final DEF has the release's
+SHA-256. The 1.3 sources are the tree with the patches in eco/ applied
+(``make eco-src``), and the change list ``eco/changes.tcl`` names each
+rewired pin, the kind of spare and the nets it may take an input from. The
+script picks the nearest free spare whose pins the 1.2 wiring does not cover,
+and then:
+
+* takes from each net that loses pins only the branches that served those
+  pins, on Metal1 to Metal3, and leaves a branch that climbs to Metal4 as a
+  stub on its net, cut below the via so that Metal4 and above keep every
+  shape,
+* routes the new nets and a new branch to each pin that a net gains in a
+  scratch session in which every other wire of the chip is held as fixed
+  wiring, on Metal2 and Metal3 only,
+* splices those wires into the 1.2 DEF, in which every other net stays byte
+  for byte, and fails when a net outside the change list differs, a changed
+  net is open, or a shape on Metal4 or above is added or taken.
+
+No cell is added, removed or moved, and antennas are checked without diodes.
+The GDS takes every base layer, the seal ring, the kit's fill and the fill of
+the unchanged metals from the 1.2 GDS (``make eco-gds``), and the metal fill
+is redone on Metal1 to Metal3 only. ``make check-gds-xor`` compares the two
+GDS layer by layer, and the 1.3 masks are Metal2, Via1, Via2 and Metal3 (run
+r24).
 
 
 Floorplan
