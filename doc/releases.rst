@@ -4,11 +4,58 @@ Releases
 
 Every release keeps the pad ring, pin order, outline, macro places and power
 grid of release 1.0, and the sign-off command's frozen check compares each
-with the one before it. A release is built from its tag in a clean clone with
-``make signoff``. The top-level bench is that of release 1.1 from then on,
-and the sign-off command compares it with its locked copy on every run. A
-full ``make signoff`` of the 1.0 tag therefore fails the lock check on its
-older bench, while ``make layout`` of that tag still builds its layout.
+with the one before it. The tags are not in every clone, so a release is
+named and built by its commit: ``git checkout COMMIT`` in a clean clone, then
+``make signoff``. The sign-off command's lock check compares the limits
+alone, and ``signoff lock`` passes on clean clones of the commits of 1.0, 1.1
+and 1.2 (run r23).
+
+==========  =======  ==========  ==========================================
+release     commit   signed off  change
+==========  =======  ==========  ==========================================
+1.3         @REL13@  r25         metal-only ECO of 1.2: C-3 to C-6 fixed
+1.2         c4ac77f  r22         power and hold recovery, spare cells
+1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
+1.0         704f595  r14         first tape-out candidate
+==========  =======  ==========  ==========================================
+
+Release 1.3
+===========
+
+Release 1.3 is a metal-only ECO of release 1.2. Every base layer (wells,
+active, poly, implants, contacts, the cells and their places, fill and tap
+cells) is that of 1.2, so their masks are used again. Seven spare cells are
+rewired on Metal1 to Metal3, and the masks that change are Metal2, Via1, Via2
+and Metal3 (run r24). Its sources are those of 1.2 with the patches in eco/
+applied, and ``make signoff`` builds 1.2 first and then the ECO on it.
+
+What changes for the line card:
+
+- LOS (C-3, C-6). The LOS synchroniser is cleared by no reset. STATUS los
+  follows the pin during and after every reset, and a LOS that is high when
+  ``rst_n``, a port reset or an MBIST run ends sets no ALARM bit. 1.2 read
+  STATUS los as 0 during a port reset and set ALARM bit n at the release.
+- Bus outputs (C-4). A bus reset or an MBIST start no longer cuts the byte
+  on the bus. Each output holds until the next ACLK edge and goes idle
+  there. At the one edge that meets the reset inside its setup window, the
+  byte is to be taken as invalid.
+- COUNT (C-5). No count reaches a bank after it is frozen, so a word read
+  after the swap is complete and stays. The swap waits for queued counts:
+  within 10 ``clk`` cycles of the strobe when nothing is queued and within
+  4.83 us under the heaviest traffic, so COUNT is read at least 4.83 us after
+  the rising edge and strobes are at least 5 us apart (1.2: 215 ns, no
+  spacing).
+- C-2 stays as in 1.2. Its fix needs flops, which the spares do not hold.
+
+What the integrator takes again: the GDS with the mask list above, the
+netlists and the SPEF. The Liberty views change by at most a few tenths of a
+picosecond, and the LEF abstract keeps its size and pins but its routing
+obstructions on Metal2 and Metal3 follow the new wires, so both are given
+again. The SDC of each mode, the pad list, the board timing (except the bus
+outputs at the start of a bus reset, which improve), the scan chains with
+their order and the tester map stand: the ECO touches no scan connection,
+the shift simulation through every chain of 1.2 passes on the 1.3 netlist,
+and MBIST takes 4,102 cycles as before.
 
 Release 1.2
 ===========
@@ -37,6 +84,57 @@ from its release commit (run r21).
 On the workload at the typical corner the chip takes 27.4 mW (1.1: 50.1 mW),
 of which the clock network 11.75 mW (15.95 mW). Hold buffers fell from 1,609
 to 110. The figures and their runs are in the README and in run record r21.
+
+The power recovery of 1.2 had its own targets, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 38 16
+
+   * - target
+     - 1.1 (r18, r20)
+     - 1.2
+     - run, commit
+   * - clock network power at most 12.0 mW
+     - 15.95 mW
+     - 11.75 mW, met
+     - r21, 49db2e8
+   * - workload power at most 45.0 mW
+     - 50.12 mW
+     - 27.40 mW, met
+     - r21, 49db2e8
+   * - at most 800 hold buffers, at most 10,000 um2 of hold cells with SRAM clock taps
+     - 1,609, 20,831 um2
+     - 110 buffers and 27 taps, 1,671 um2, met (the 998 balance pads of the tree, 14,490 um2, are tree cells and not counted)
+     - r21 (``make hold-report``)
+   * - clk register skew at most 250 ps over the whole tree, slow and fast
+     - 437 ps, 182 ps
+     - 220 ps, 105 ps, met (SRAM taps and phase memory port A set apart)
+     - r21 (``make clock-tree-report``)
+   * - clk register skew at most 150 ps within each gated group, slow and fast
+     - 137 ps, 60 ps (largest group)
+     - missed at slow: 162 ps (packer words) and 154 ps (packer queue entries), every other group at most 145 ps; at most 78 ps fast. Best of three structures; limited by the trunk's uneven shift between the placement estimate that sets the balance and the routed wires
+     - r21 (``make clock-tree-report``)
+   * - levels and insertion below 1.1's
+     - 10-14 levels, 2.20-2.64 ns slow
+     - 8-11 levels, 2.16-2.38 ns slow, met
+     - r21
+   * - setup in func and mbist at least +0.20 ns (slow)
+     - +0.267 ns
+     - +0.474 ns, met
+     - r21, 49db2e8
+   * - logic cells grow only by gates and spares
+     - 44,149
+     - 42,408 (spares 910 gates and 280 ties added in layout), met
+     - r21
+   * - start utilisation within 2 points of 56%
+     - 56.7%
+     - 56.7%, met
+     - r21
+   * - frozen pins, pin order and outline equal to 1.1's
+     -  
+     - 0 changes, met
+     - r21 (``make frozen``)
 
 The integrator must take again the GDS, the netlists, the SPEF and the
 Liberty, LEF and SDC views of ``make views``, and the tester map's chain
@@ -75,3 +173,55 @@ Release 1.0
 Release 1.0 is commit 704f595, tagged v1.0, signed off in run r14. It is
 the first tape-out candidate: the full RTL with eight SRAMs, the pad ring of
 64 pads, eight scan chains and MBIST, on a die of 5,677,800 um2.
+
+Known weaknesses
+================
+
+Of release 1.3:
+
+- C-2 is not fixed (doc/design_review.rst): a realigning marker at slot 32
+  of a phase 0 frame still repeats the justification of 17 to 19 channels.
+- The ECO leaves six stubs of 1,018 um on their nets (reset tree branches
+  cut below Metal4, so that Metal4 and Metal5 keep their shapes) and the
+  a221oi that computed the old ``start_bank`` without a load. The queue's
+  bank bits and ``slip_bank`` are still written and no longer read.
+- The bus output registers are released by the core reset in clk, without a
+  synchroniser in ACLK. Their inputs equal the cleared values at the release,
+  and the crossing is listed with that reason and not simulated at the gate
+  level. The "either value" edge of a bus reset is stated, since no
+  zero-delay run can put a reset inside a setup window.
+- The unit benches of the 1.3 fixes run in Verilator only, the add bus reset
+  bench drives the MBIST reset directly, and its byte source stands in for
+  the mapper.
+
+Carried from 1.2:
+
+- The skew within two gated groups (packer words 162 ps, queue entries
+  154 ps) is above the 150 ps aim of the power recovery at the slow corner.
+- In shift mode the muxed trees of rclk0-2, aclk and sck arrive up to 0.13 ns
+  after the latest clk register, and the shift captures between them take 70
+  of the 110 hold buffers.
+- The worst electromigration share is 0.70 of the derated limit on one
+  Metal1 rail. The check rates the supply pads by their own metal (70 mA)
+  and derates the LEF's limits to 125 C by our own factor of 0.5.
+- 998 balance pads (14,490 um2) stand in the clock tree, and the trunk has
+  no non-default routing rule.
+- Of the sign-off mutants, the request FIFO's synchronised pointer bit, the
+  smoother's average bit 15, the scan-out select and the framer's ``half``
+  survive with reasons in doc/plan.rst. The framer's C check stuck off and
+  its lost six-M-bit limit survive the sign-off runs and are caught by
+  ``ds2_mimic`` and the framer unit bench.
+- Sign-off's timer and the flow's final report differ by up to 0.2 ns on
+  paths through pads and port nets, since sign-off annotates no wire on port
+  nets (run r16).
+- The router's repair on extracted wires runs without its slew and load
+  step, which stopped with an internal error (tools/README.rst).
+- About 45 reset tree nets are flagged by the router as exposed to
+  crosstalk (run r09). No sign-off check covers noise.
+- The top-level bench takes about 171 s for its twelve runs in sign-off,
+  beyond the command's 40 s guidance.
+- The timing models in the views are estimates, and every MBIST figure rests
+  on behavioural SRAM models.
+- The 951 Pad.fR markers of the kit's recommended rules lie where each kit
+  bond pad meets its kit I/O cell in the frozen pad ring (runs r21, r24).
+
