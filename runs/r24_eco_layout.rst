@@ -136,7 +136,12 @@ command notes and does not count: Pad.fR_M2 583, Pad.fR_TM2 112 and 64 each
 on M3, M4, M5 and TM1, all where a kit bond pad meets its kit I/O cell in
 the frozen pad ring. No metal-only change can reach them.
 
-@MAXDRC13@
+The same configuration on the 1.3 GDS (``-D layout=build/eco/final``, its own
+folder) passed in 5,490 s (1 h 31 min). Its markers equal those of 1.2 in
+every part: none in the maximal and front-end parts, in wells and density,
+and the same 951 Pad.fR markers at the same places in the back-end part. No
+marker lies on a shape that the GDS comparison shows as changed, so none
+needed a fix.
 
 Not run
 -------
