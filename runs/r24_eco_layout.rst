@@ -8,7 +8,7 @@ eco/tests/*.patch. ``make eco-layout`` starts from this checkout's final 1.2
 database after checking that its DEF has SHA-256 532bcb7e8ed37f8d..., and
 rewires it by the change list ``eco/changes.tcl`` (doc/plan.rst,
 Metal-only ECO). The figures below come from ``make signoff
-SIGNOFF_ARGS=--record`` at commit @RECCOMMIT@, which built both layouts and
+SIGNOFF_ARGS=--record`` at commit a1414e1 (later commits change documents only), which built both layouts and
 ran the sign-off command on both configurations side by side.
 
 Before layout
@@ -108,7 +108,89 @@ Metal1 differs in the DEF only where new vias land on pin metal, so its
 mask is equal. The bad case, the 1.2 GDS with one inverter moved by a site,
 fails on Activ, GatPoly, Cont and pSD as it must.
 
-@SIGNOFF@
+Sign-off of both layouts
+------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran the command on both configurations
+side by side (-j 7 each), then the project's checks on both layouts::
+
+    SIGNOFF PASS haramosh: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS haramosh-eco: 31 passed; not applicable: rebuilt, levels, record
+    PASS  frozen       11 of 11 items passed, 557 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 570 s
+    PASS  mutants      2 of 2 items passed, 3444 s
+
+The ECO's equiv check proves the routed 1.3 netlist equal to the synthesis of
+the 1.3 RTL, and its rtl check equal to the 1.3 RTL itself. The 15 figures of
+each configuration went to runs/signoff.csv. The project's checks passed on
+both layouts: scan shift through every chain of 1.2 on the 1.3 netlist (the
+ECO touches no scan connection, so the chains and their order are those of
+1.2), reset unknowns on the 1.3 RTL and netlist, SRAM paths, clock skew,
+electromigration and the GDS comparison. The bench run mbist takes 4,102
+cycles on the 1.3 RTL as on 1.2, and gate simulation runs it on the routed
+1.3 netlist.
+
+=====================================  ===========  ===========
+figure (sign-off)                      1.2          1.3
+=====================================  ===========  ===========
+setup, func and mbist, slow            +0.474 ns    +0.474 ns
+setup, func, typical / fast            +3.017 / +4.149  same
+setup, shift, slow / typ / fast        +3.814 / +6.875 / +8.428  same
+hold, func and mbist, slow / typ       +0.247 / +0.163 ns  same
+hold, every mode, fast                 +0.098 ns    +0.098 ns
+hold, shift, slow / typ                +0.247 / +0.163 ns  same
+power, workload, typical               27.400 mW    27.401 mW
+clock network power                    11.749 mW    11.750 mW
+wire length                            3,049,215 um  3,051,999 um
+vias                                   460,850      460,933
+IR drop, worst rail                    0.26%        0.26%
+electromigration, worst share          0.70 (VSS Metal1)  0.70 (same rail)
+clock_skew_ns (shift, slow)            0.449 ns     0.449 ns
+logic cells of the synthesis netlist   42,408       41,297
+=====================================  ===========  ===========
+
+The 1.3 configuration's synthesis netlist is the synthesis of the 1.3 RTL,
+which gives 41,297 logic cells (2,590 buffers) where the 1.2 RTL gives 42,408
+(1,940 buffers). The placed chip has the same 56,522 cells in both.
+
+Every clock pin's arrival moves by at most 1.45 ps between the two layouts
+in any mode and corner (the ``sink`` lines of sign-off's timing output), and
+the nets outside the change list keep their wiring byte for byte, so a path
+that no changed net touches moves by at most that much. The paths through
+the changed nets, from ``build/eco/final/eco.rpt`` (the flow's timer on
+extracted wires, slow setup and fast hold, ns):
+
+============================  =============  =============
+net                           1.2 setup/hold  1.3 setup/hold
+============================  =============  =============
+swap (``_007180_``)           2.196 / 0.295  1.639 / 0.431
+``_002848_`` (queue not empty)  1.274 / 0.429  1.298 / 0.484
+``core_rst_tree_2_16_net``    3.640 / 0.908  3.469 / 0.957
+``core_rst_tree_2_26_net``    3.725 / 0.891  3.636 / 0.918
+``aclk_rst_tree_*`` (8 nets)  49.27 to 49.38  49.30 to 49.41
+============================  =============  =============
+
+The moved reset pins of the bus output registers are now timed from clk to
+ACLK under the 7.142 ns bound of the crossing constraints, with 3.69 to
+3.94 ns of slack at the slow corner, and their removal check is a false path
+between the clocks. The three LOS nets are constant and have no timed path.
+
+Equivalence against 1.2
+-----------------------
+
+@EQ12@
+
+Views
+-----
+
+``make eco-views-compare`` compares each 1.3 view with 1.2's. The SDC of
+every mode is equal. The LEF abstract keeps its size and its 36 pins, and
+its routing obstructions on Metal2 and Metal3 follow the new wires (862
+lines differ, none in a pin). The Liberty views differ by a few tenths of a
+picosecond in some tables (7.20130 against 7.20154 ns on one arc). The
+netlists and the SPEF differ, as they must.
+
 
 Clock skew figure of 1.2
 ------------------------

@@ -14,3 +14,18 @@ haramosh,setup_slack_ns,0.474212
 haramosh,synth_cells,44390
 haramosh,timed_endpoints,110521
 haramosh,wire_length_um,3.04921e+06
+haramosh-eco,bench_bus_bytes_per_aclk,1
+haramosh-eco,cell_area_um2,1.14987e+06
+haramosh-eco,core_area_um2,2.69038e+06
+haramosh-eco,die_area_um2,5.67773e+06
+haramosh-eco,excepted_endpoints,1579
+haramosh-eco,exceptions,32
+haramosh-eco,hold_slack_ns,0.098171
+haramosh-eco,max_delays_ns,64.142
+haramosh-eco,multicycles,3
+haramosh-eco,period_ns,7.142
+haramosh-eco,power_mw,27.4007
+haramosh-eco,setup_slack_ns,0.474212
+haramosh-eco,synth_cells,43904
+haramosh-eco,timed_endpoints,110503
+haramosh-eco,wire_length_um,3.052e+06
