@@ -31,6 +31,8 @@ r19    77636e0       release PASS         +0.267    0        +0.095    0        
 r20    1ac22f0       power breakdown      n/a       n/a      n/a       n/a       n/a    2.690       44,149
 r21    49db2e8       make signoff PASS    +0.474    0        +0.098    0         0      2.690       42,408
 r22    c4ac77f       release PASS         +0.474    0        +0.098    0         0      2.690       42,408
+r23    e9b557f       triage, bench FAIL   n/a       n/a      n/a       n/a       n/a    2.690       42,408
+r24    a1414e1       make signoff PASS    +0.474    0        +0.098    0         0      2.690       41,297
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -49,4 +51,8 @@ run of 1.1 with the frozen check against the 1.0 layout. r20 split the
 workload power of the 1.1 layout by unit and group (sign-off's power run). r21 is the
 release 1.2 layout (clock gates, designed clock structure, spare cells,
 chains by clock leaf); its figures are sign-off's. r22 is the release
-run of 1.2 from an empty clone of its release commit.
+run of 1.2 from an empty clone of its release commit. r23 is the triage of
+the 1.3 ECO on the 1.2 layout, with the 1.3 tests failing on the 1.2 RTL.
+r24 is the 1.3 ECO layout with make signoff of both configurations; its
+logic cells are those of the 1.3 synthesis netlist, while the placed chip
+keeps the cells of 1.2.

@@ -179,7 +179,18 @@ between the clocks. The three LOS nets are constant and have no timed path.
 Equivalence against 1.2
 -----------------------
 
-@EQ12@
+``make eco-equivalence-1v2`` ran the equivalence checker on the routed 1.3
+netlist against the 1.2 RTL (the step of ``equivalence-release``, scan
+enable held at 0, 600 s budget). It ended without an answer::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget
+    budget-exhausted: 47555 compare points are not decided: add_data[0], add_data[1], ... add_data[7]
+
+So it neither found the expected differences nor located them. The undecided
+points start at the bus outputs, whose clear the ECO moved. The proof that
+matters for the release, the routed 1.3 netlist against the 1.3 RTL and its
+synthesis, passed in sign-off. A longer budget or a per-unit run against 1.2
+was not tried, and this stays open.
 
 Views
 -----
