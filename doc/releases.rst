@@ -13,7 +13,7 @@ and 1.2 (run r23).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
-1.3         v1.3     r25         metal-only ECO of 1.2: C-3 to C-6 fixed
+1.3         54a4b12  r25         metal-only ECO of 1.2: C-3 to C-6 fixed
 1.2         c4ac77f  r22         power and hold recovery, spare cells
 1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
 1.0         704f595  r14         first tape-out candidate

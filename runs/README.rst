@@ -33,6 +33,7 @@ r21    49db2e8       make signoff PASS    +0.474    0        +0.098    0        
 r22    c4ac77f       release PASS         +0.474    0        +0.098    0         0      2.690       42,408
 r23    e9b557f       triage, bench FAIL   n/a       n/a      n/a       n/a       n/a    2.690       42,408
 r24    a1414e1       make signoff PASS    +0.474    0        +0.098    0         0      2.690       41,297
+r25    54a4b12       release PASS         +0.474    0        +0.098    0         0      2.690       41,297
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -55,4 +56,4 @@ run of 1.2 from an empty clone of its release commit. r23 is the triage of
 the 1.3 ECO on the 1.2 layout, with the 1.3 tests failing on the 1.2 RTL.
 r24 is the 1.3 ECO layout with make signoff of both configurations; its
 logic cells are those of the 1.3 synthesis netlist, while the placed chip
-keeps the cells of 1.2.
+keeps the cells of 1.2. r25 is the release run of 1.3.

@@ -18,7 +18,7 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.3 (tag v1.3), a metal-only ECO of release 1.2
+The current release is 1.3 (commit 54a4b12, tag v1.3), a metal-only ECO of release 1.2
 (commit c4ac77f) that fixes the collision findings C-3 to C-6 in spare
 cells, with every base layer of 1.2 kept.
 
@@ -26,8 +26,8 @@ cells, with every base layer of 1.2 kept.
 
 Figures from run r24, `make signoff SIGNOFF_ARGS=--record` at commit
 a1414e1, which gave **SIGNOFF PASS** on both configurations with the
-project's checks passing, and the release run r25 repeats it from an empty
-clone of the release commit under the release bars. Timing is sign-off's on
+project's checks passing, and the release run r25 (54a4b12) gave SIGNOFF PASS on both
+under the release bars, record included. Timing is sign-off's on
 its own extraction, setup at the slow and hold at the fast corner, power at
 the typical corner on the workload. 1.2's figures (r21) are beside them.
 
