@@ -270,7 +270,101 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
         lappend lines [join $line]
     }
 }
-lappend lines "" "END"
+lappend lines ""
+
+# SRAM LEADS
+# The lead of the launching registers' clock over each SRAM port's clock, as the tree stage measures it before
+# any repair: the timer's clock skew of each input's worst hold check at the fast corner, in func and mbist.
+lappend lines "SRAM LEADS" "sram port pins worst_slack lead_min lead_max"
+set leads {}
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {[string match *CLK $pin_name] || [string match *DLY $pin_name]} continue
+        set_mode func
+        set path_ends [find_timing_paths -path_delay min -to $pin -scenes {fast mbist_fast} -group_path_count 1]
+        if {![llength $path_ends]} continue
+        set path_end [lindex [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $path_ends] 0]
+        dict lappend leads [list [get_full_name $inst] [string index $pin_name 0]] \
+            [list [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end clk_skew]]]
+    }
+}
+foreach key [lsort [dict keys $leads]] {
+    set values [dict get $leads $key]
+    set slacks [lmap value $values {lindex $value 0}]
+    set skews [lmap value $values {lindex $value 1}]
+    lappend lines [format "%s %s %d %.4f %.4f %.4f" {*}$key [llength $values] [tcl::mathfunc::min {*}$slacks] \
+        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+}
+lappend lines ""
+
+# CELLS BY KIND
+# Every buffer, inverter, gate and mux that some clock reaches in func or shift, filed by the name that the
+# tree stage gave it. Cells of the netlist that sit on a clock, such as the branch inverters, count as netlist.
+set kinds {
+    {trunk {^clk_root$|^clk_trunk}}
+    {region_cluster {_cluster\d+$}}
+    {sram_mux_tap {^clk_tap_[a-z0-9]+_[ab]$|^clk_tap_(rclk\d|aclk|sck)$}}
+    {balance_pad {^clk_group\d+_pad\d+$}}
+    {mux_pad {^clk_tap_\w+_pad\d+$|^clk_branch_}}
+    {ungated_root {^clk_free_\d+$}}
+    {drive {^clk_group\d+_\d+$}}
+    {leaf {^clk_leaf_\d+$}}
+    {phase_delay {^ph_a_clk_delay}}
+    {tree_builder {^clkbuf_}}
+}
+set clock_cells {}
+proc collect {net} {
+    global clock_cells
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[dict exists $clock_cells [$inst getName]]} continue
+        set kind [cell_kind $inst]
+        if {$kind eq "sink" || ($kind eq "gate" && [[$pin getMTerm] getName] ne "CLK")} continue
+        dict set clock_cells [$inst getName] $kind
+        collect [[output_of $inst] getNet]
+    }
+}
+dict for {clock port} $sources {
+    collect [root_net $port]
+}
+set kind_area {}
+set kind_count {}
+dict for {name kind} $clock_cells {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ([$block getDbUnitsPerMicron] ** 2)}]
+    set label netlist
+    if {$kind eq "gate"} {
+        set label gate
+    } elseif {$kind eq "mux"} {
+        set label mux
+    } else {
+        foreach pair $kinds {
+            if {[regexp [lindex $pair 1] $name]} {
+                set label [lindex $pair 0]
+                break
+            }
+        }
+    }
+    dict incr kind_count $label
+    dict set kind_area $label [expr {([dict exists $kind_area $label] ? [dict get $kind_area $label] : 0.0) + $area}]
+}
+lappend lines "CELLS BY KIND" "kind cells area_um2"
+set total_count 0
+set total_area 0.0
+foreach label [concat [lmap pair $kinds {lindex $pair 0}] gate netlist mux] {
+    set count [expr {[dict exists $kind_count $label] ? [dict get $kind_count $label] : 0}]
+    set area [expr {[dict exists $kind_area $label] ? [dict get $kind_area $label] : 0.0}]
+    lappend lines [format "%s %d %.1f" $label $count $area]
+    if {$label ne "mux"} {
+        incr total_count $count
+        set total_area [expr {$total_area + $area}]
+    }
+}
+lappend lines [format "clock_cells %d %.1f" $total_count $total_area] \
+    "clock cells count every kind but the muxes, which are the netlist's own" "" "END"
 
 set file [open $::env(CLOCK_TREE_REPORT) w]
 puts $file [join $lines \n]

@@ -122,7 +122,9 @@ proc is_sram {inst} {
 
 # CLASSES
 # In order: SRAM inputs, scan shift from a register into the scan data pin of the next flop, capture in
-# shift mode, crossings between clocks in func or mbist, and the rest.
+# shift mode between registers of two functional domains, other capture in shift mode, crossings between
+# clocks in func or mbist, and the rest. In shift mode clk drives every domain through its mux, so a capture
+# between two domains needs hold buffers only where the muxed trees miss clk's arrival.
 proc classify {path_end scene} {
     set end_pin [$path_end pin]
     set start_pin [$path_end startpoint]
@@ -142,6 +144,8 @@ proc classify {path_end scene} {
         set class sram
     } elseif {$end_kind eq "SCD" && $start_kind eq "register"} {
         set class scan_shift
+    } elseif {[scene_mode $scene] eq "shift" && $start_kind eq "register" && $start_domain ne $end_domain} {
+        set class shift_cross
     } elseif {[scene_mode $scene] eq "shift"} {
         set class shift_capture
     } elseif {$launch ne $capture} {
@@ -243,7 +247,7 @@ foreach link $links {
 }
 
 # TABLES
-set classes {sram scan_shift shift_capture crossing other}
+set classes {sram scan_shift shift_cross shift_capture crossing other}
 proc count_by {rows key {filter {}}} {
     set counts {}
     foreach row $rows {
