@@ -11,6 +11,10 @@ run_layout = $(LAYOUT_TOOL) -exit $(1)
 ROUTE_REPAIR ?= tools/route_repair.tcl
 export ROUTE_REPAIR
 
+# The tree stage extracts the trunk while nothing else is routed, which takes the router's own option.
+TRUNK_EXTRACT ?= tools/trunk_extract.tcl
+export TRUNK_EXTRACT
+
 # The ECO's detailed route and wiring check use the router's own options and command.
 ECO_DETAILED_ROUTE ?= tools/eco_route.tcl
 WIRING_CHECK ?= tools/wiring_check.tcl
