@@ -284,12 +284,16 @@ puts "ungated parts [llength $free_roots] for [llength $free_sinks] registers, l
     group buffers [expr {[llength $group_cells] - $leaf_count}]"
 
 # TRUNK
-# Each trunk node splits its share of the group roots twice, into four quarters of equal count, with a buffer
-# at the centre of each quarter. Four loads a node keep the trunk to half the levels of a binary one within the
-# fanout limit. The last split makes as many regions as it takes to leave each region tap at most eight
-# roots, since a region of nine got a cluster level of its own and came 0.1 ns late.
+# The trunk is an H-tree of two levels below a centre node, so that every branch of a level is as long as its
+# twins and every region tap lies four buffers below the pad. The centre stands at the medians of the group
+# roots. Its four quarter nodes lie symmetric about it, and each quarter node's four cell nodes symmetric about
+# that, at the mean offsets of the roots' quarters and cells, so that the arms fit the floorplan around the
+# store column. A node that falls on an SRAM or its halo moves to the nearest side of the halo. Each root then
+# takes the nearest cell node with room, and a cell node splits its roots into regions of at most eight, each
+# with a region tap at its centre.
 set trunk_depth 3
 set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8}
+set cell_regions 7                    ;# region taps a cell node may drive, one place kept for a mux tap
 set cluster_master sg13g2_buf_8
 set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -304,37 +308,147 @@ foreach iterm $root_loads {
     }
 }
 
+proc median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc quarters {sinks x y} {
+    set parts [dict create 0 {} 1 {} 2 {} 3 {}]
+    foreach sink $sinks {
+        dict lappend parts [expr {([lindex $sink 1] >= $x) + 2 * ([lindex $sink 2] >= $y)}] $sink
+    }
+    return $parts
+}
+
+# The offset of a level is the mean distance of its parts' centres from their parent, over all parts.
+proc arm_offsets {parents} {
+    set dx {}
+    set dy {}
+    foreach {x y sinks} $parents {
+        dict for {quarter part} [quarters $sinks $x $y] {
+            if {![llength $part]} continue
+            lassign [centre $part] part_x part_y
+            lappend dx [expr {abs($part_x - $x)}]
+            lappend dy [expr {abs($part_y - $y)}]
+        }
+    }
+    list [expr {round([mean $dx])}] [expr {round([mean $dy])}]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc arm_points {x y dx dy} {
+    list [list [expr {$x - $dx}] [expr {$y - $dy}]] [list [expr {$x + $dx}] [expr {$y - $dy}]] \
+        [list [expr {$x - $dx}] [expr {$y + $dy}]] [list [expr {$x + $dx}] [expr {$y + $dy}]]
+}
+
 set trunk_nodes {}
 set region_taps {}
-proc grow_trunk {sinks depth name input} {
-    global trunk_depth trunk_masters trunk_nodes region_taps
-    lassign [centre $sinks] x y
-    set inst [clock_buffer $name [lindex $trunk_masters $depth] $input $x $y]
-    set net [[$inst findITerm X] getNet]
-    dict set trunk_nodes $name [list $depth $x $y $inst]
-    if {$depth == $trunk_depth} {
-        move_loads [lmap sink $sinks {lindex $sink 0}] $net
-        dict set region_taps $name [lmap sink $sinks {lindex $sink 0}]
-        return
-    }
-    set parts 4
-    if {$depth == $trunk_depth - 1} {
-        set parts [expr {max(4, ([llength $sinks] + $::cts_cluster_size - 1) / $::cts_cluster_size)}]
-    }
-    set branch 0
-    foreach quarter [split_into $sinks $parts] {
-        grow_trunk $quarter [expr {$depth + 1}] ${name}_$branch $net
-        incr branch
+lassign [pin_xy [$clock_pad findITerm p2c]] pad_x pad_y
+set root_buffer [clock_buffer clk_root sg13g2_buf_16 $root_net $pad_x $pad_y]
+dict set trunk_nodes clk_root [list -1 {*}[pin_xy [$root_buffer findITerm X]] $root_buffer]
+
+lassign [free_point [median [lmap sink $region_sinks {lindex $sink 1}]] \
+    [median [lmap sink $region_sinks {lindex $sink 2}]]] centre_x centre_y
+lassign [arm_offsets [list $centre_x $centre_y $region_sinks]] quarter_dx quarter_dy
+set cell_parents {}
+set quarter_parts [quarters $region_sinks $centre_x $centre_y]
+foreach point [arm_points $centre_x $centre_y $quarter_dx $quarter_dy] quarter {0 1 2 3} {
+    lappend cell_parents {*}$point [dict get $quarter_parts $quarter]
+}
+lassign [arm_offsets $cell_parents] cell_dx cell_dy
+puts [format "trunk centre %.1f %.1f, quarter arms %.1f %.1f, cell arms %.1f %.1f um" \
+    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [expr {$quarter_dx / double($dbu)}] \
+    [expr {$quarter_dy / double($dbu)}] [expr {$cell_dx / double($dbu)}] [expr {$cell_dy / double($dbu)}]]
+
+set centre [clock_buffer clk_trunk [lindex $trunk_masters 0] [[$root_buffer findITerm X] getNet] $centre_x $centre_y]
+dict set trunk_nodes clk_trunk [list 0 $centre_x $centre_y $centre]
+set cell_nodes {}
+foreach point [arm_points $centre_x $centre_y $quarter_dx $quarter_dy] quarter {0 1 2 3} {
+    lassign [free_point {*}$point] x y
+    set name clk_trunk_$quarter
+    set node [clock_buffer $name [lindex $trunk_masters 1] [[$centre findITerm X] getNet] $x $y]
+    dict set trunk_nodes $name [list 1 $x $y $node]
+    foreach cell_point [arm_points {*}$point $cell_dx $cell_dy] cell {0 1 2 3} {
+        lassign [free_point {*}$cell_point] cell_x cell_y
+        lappend cell_nodes [list ${name}_$cell $cell_x $cell_y $node]
     }
 }
 
-# The root buffer stands at the pad's core-side pin, and the first trunk buffer at the centre of all sinks.
-lassign [pin_xy [$clock_pad findITerm p2c]] pad_x pad_y
-set root_buffer [clock_buffer clk_root sg13g2_buf_16 $root_net $pad_x $pad_y]
-grow_trunk $region_sinks 0 clk_trunk [[$root_buffer findITerm X] getNet]
-dict set trunk_nodes clk_root [list -1 {*}[pin_xy [$root_buffer findITerm X]] $root_buffer]
+# Roots go out in the order of their distance to the nearest cell node, each to the nearest node with room.
+proc distance {x0 y0 x1 y1} {
+    expr {abs($x0 - $x1) + abs($y0 - $y1)}
+}
+set cell_roots {}
+set ordered {}
+foreach sink $region_sinks {
+    set nearest [tcl::mathfunc::min {*}[lmap node $cell_nodes {distance {*}[lrange $node 1 2] {*}[lrange $sink 1 2]}]]
+    lappend ordered [list $nearest $sink]
+}
+foreach item [lsort -integer -index 0 $ordered] {
+    set sink [lindex $item 1]
+    set choices [lsort -integer -index 0 [lmap node $cell_nodes {
+        list [distance {*}[lrange $node 1 2] {*}[lrange $sink 1 2]] [lindex $node 0]
+    }]]
+    set placed 0
+    foreach choice $choices {
+        set name [lindex $choice 1]
+        set count [expr {[dict exists $cell_roots $name] ? [llength [dict get $cell_roots $name]] : 0}]
+        if {$count < $cell_regions * $cts_cluster_size} {
+            dict lappend cell_roots $name $sink
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        error "no cell node of the trunk has room for another root"
+    }
+}
+
+foreach node $cell_nodes {
+    lassign $node name x y parent
+    if {![dict exists $cell_roots $name]} {
+        puts "cell node $name has no roots and is left out"
+        continue
+    }
+    set inst [clock_buffer $name [lindex $trunk_masters 2] [[$parent findITerm X] getNet] $x $y]
+    dict set trunk_nodes $name [list 2 $x $y $inst]
+    set sinks [dict get $cell_roots $name]
+    set region 0
+    foreach part [split_into $sinks [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]] {
+        lassign [centre $part] part_x part_y
+        set tap [clock_buffer ${name}_$region [lindex $trunk_masters 3] [[$inst findITerm X] getNet] $part_x $part_y]
+        move_loads [lmap sink $part {lindex $sink 0}] [[$tap findITerm X] getNet]
+        dict set trunk_nodes ${name}_$region [list 3 $part_x $part_y $tap]
+        dict set region_taps ${name}_$region [lmap sink $part {lindex $sink 0}]
+        incr region
+    }
+}
 puts "trunk buffers [dict size $trunk_nodes], regions [dict size $region_taps],\
     sinks per region [lsort -integer -unique [lmap {name loads} $region_taps {llength $loads}]]"
+
+# The way of each region tap from the pad, through the centre, its quarter and its cell node.
+set trunk_lines {}
+dict for {name node} $trunk_nodes {
+    if {[lindex $node 0] != 3} continue
+    set length 0
+    set child $name
+    set x [lindex $node 1]
+    set y [lindex $node 2]
+    while {$child ne "clk_root"} {
+        set parent [expr {[regsub {_\d+$} $child {} up] ? $up : "clk_root"}]
+        lassign [dict get $trunk_nodes $parent] depth parent_x parent_y
+        incr length [distance $x $y $parent_x $parent_y]
+        set x $parent_x
+        set y $parent_y
+        set child $parent
+    }
+    lappend trunk_lines [format "%s %d %.1f %.1f %.1f" $name [llength [dict get $region_taps $name]] \
+        [expr {[lindex $node 1] / double($dbu)}] [expr {[lindex $node 2] / double($dbu)}] [expr {$length / double($dbu)}]]
+}
 
 # EARLY TAPS
 # The SRAM ports and the test clock muxes hang on the trunk at a named depth instead of a region, so that
@@ -518,10 +632,7 @@ puts "cluster buffers [llength $cluster_buffers] on nets beyond the fanout limit
 detailed_placement
 estimate_parasitics -placement
 
-# BALANCE
-# Each group's mean register arrival is measured at the slow corner, and an early group gets buffers of the
-# leaves' own kind behind its root, so that the delay it gains scales with the corner as the leaves' does. A
-# second round corrects the first by the delay that one such buffer gave.
+# GROUP ARRIVALS
 set balance_master sg13g2_buf_8
 # A register behind an inverted branch rises on the clock's falling edge, whose time is taken off. Every clock
 # here has half its period high.
@@ -581,9 +692,6 @@ proc output_of {inst} {
     error "[$inst getName] has no output"
 }
 
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 proc group_latencies {} {
     set latencies {}
@@ -643,73 +751,16 @@ proc pad_group {name count} {
     pad_pin [[$load getInst] getName]/[[$load getMTerm] getName] $base $count $::group_pad_master
 }
 
-# The first round takes a pad for longer than it is, so that it falls short and the second round, with the
-# measured delay of a pad, completes it towards the same aim.
+# TEST CLOCK MUX TAPS
+# In shift mode every mux passes clk. A muxed tree that arrives late in shift mode takes its tap from the trunk
+# node one level up, until none is late, and an inverted branch is padded to its upright twin. This is settled
+# on the estimate before the trunk is routed, since a tap's input lies on a trunk net. Early trees get their pads
+# at the mux's clk input once the groups are balanced.
+set pad_delay 0.13
 set group_pad_master sg13g2_buf_4
-set pad_delay 0.15
+set balance_buffers {}
 set latencies [group_latencies]
 report_groups "groups after the leaves" $latencies
-set latest [tcl::mathfunc::max {*}[lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
-foreach round {1 2} {
-    set padded {}
-    dict for {name corners} $latencies {
-        set count [expr {int(floor(($latest - [lindex [dict get $corners slow] 0]) / $pad_delay + 0.5))}]
-        if {$count > 0} {
-            pad_group $name $count
-            dict set padded $name $count
-        }
-    }
-    puts "round $round: [tcl::mathop::+ 0 {*}[dict values $padded]] pads on [dict size $padded] groups"
-    # Pads are measured where legalisation puts them: left stacked on one point, they read 0.05 ns early.
-    detailed_placement
-    estimate_parasitics -placement
-    set before $latencies
-    set latencies [group_latencies]
-    set gains {}
-    dict for {name count} $padded {
-        lappend gains [expr {([lindex [dict get $latencies $name slow] 0] - [lindex [dict get $before $name slow] 0]) / $count}]
-    }
-    if {[llength $gains]} {
-        set pad_delay [mean $gains]
-    }
-    puts [format "one group pad gives %.3f ns at the slow corner" $pad_delay]
-}
-
-# TRIM
-# A pad moves a group by 0.11 to 0.13 ns and leaves up to half of that. A group still early by more than a
-# quarter pad takes a smaller drive buffer, which slows its leaves a little, and keeps it only where that
-# brings the group nearer the aim.
-set trim_master sg13g2_buf_2
-set trimmed {}
-dict for {name corners} $latencies {
-    set early [expr {$latest - [lindex [dict get $corners slow] 0]}]
-    if {$early > $pad_delay / 4} {
-        set drive [$block findInst [lindex [dict get $group_roots $name] 1]_00]
-        dict set trimmed $name [list $drive [[$drive getMaster] getName] $early]
-        $drive swapMaster [[ord::get_db] findMaster $trim_master]
-    }
-}
-estimate_parasitics -placement
-set latencies [group_latencies]
-set kept 0
-dict for {name trim} $trimmed {
-    lassign $trim drive master early
-    if {abs($latest - [lindex [dict get $latencies $name slow] 0]) >= $early} {
-        $drive swapMaster [[ord::get_db] findMaster $master]
-    } else {
-        incr kept
-    }
-}
-puts "trim: $kept of [dict size $trimmed] groups keep a smaller drive buffer"
-detailed_placement
-estimate_parasitics -placement
-set latencies [group_latencies]
-report_groups "groups after balancing" $latencies
-
-# TEST CLOCK MUXES
-# In shift mode every mux passes clk, so each muxed tree is padded at the mux's clk input until its registers
-# arrive with the clk registers. Left early or late, the tree costs hold buffers on every scan link and shift
-# capture that crosses into it. An inverted branch is first padded to its upright twin in shift mode.
 set clk_mean [mean [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
 proc mux_tap {inst} {
     dict for {name iterms} $::early_taps {
@@ -752,7 +803,7 @@ proc mux_arrivals {} {
     }
     return $arrivals
 }
-# A tree that is late even without pads takes its tap from the trunk node one level up, until none is late.
+
 proc move_tap_up {name} {
     set node [dict get $::tap_nodes $name]
     if {$node eq "clk_root"} {
@@ -791,7 +842,226 @@ while {$moved} {
     }
     estimate_parasitics -placement
 }
+detailed_placement
+
+# TRUNK ROUTE
+# The trunk's cells are fixed before its route, since the placer would otherwise move them off their wires.
+source [file dirname [info script]]/clock_trunk.tcl
+set cts_dir [stage_dir cts]
+set fixed_cells [concat [lmap {name node} $trunk_nodes {lindex $node 3}] $tap_cells]
+foreach inst $fixed_cells {
+    $inst setPlacementStatus FIRM
+}
+set trunk [trunk_nets]
+write_trunk_nets $trunk $cts_dir/trunk_nets.txt
+route_trunk $trunk $cts_dir
+write_trunk_shapes $trunk $cts_dir/trunk_shapes.txt
+hold_trunk $trunk
+set file [open $cts_dir/trunk.rpt w]
+puts $file "tap roots x_um y_um way_from_pad_um"
+puts $file [join $trunk_lines \n]
+close $file
+
+# BALANCE PARASITICS
+# The groups are balanced on the trunk's extraction and on the global route below the region taps. Each edit
+# below is routed again incrementally before it is measured.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $cts_dir/balance_congestion.rpt
+proc balance_parasitics {} {
+    estimate_parasitics -global_routing
+    read_corner_spef $::cts_dir/trunk.spef
+}
+estimate_parasitics -global_routing
+puts "on the global route: [late_arrival slow clk_trunk_0/A] at the first quarter node"
+read_trunk_parasitics $trunk $cts_dir/trunk.spef
+puts "with the trunk extracted: [late_arrival slow clk_trunk_0/A] at the first quarter node"
+
+proc edit_begin {} {
+    global_route -start_incremental
+}
+
+proc edit_end {} {
+    detailed_placement
+    global_route -end_incremental
+    balance_parasitics
+}
+
+# BALANCE
+# Each group's mean register arrival at the slow corner is held against an aim at the 60th percentile of the
+# groups. A group early or late by more than the tolerance first takes another drive buffer, then another region
+# tap, and only then pads of the drive buffer's own kind behind its root. Each step is kept only for the groups
+# that it brings nearer the aim.
+set balance_tolerance 0.04
+set pad_limit 90
+set drive_masters {early sg13g2_buf_2 late sg13g2_buf_8}
+set latencies [group_latencies]
+report_groups "groups on the routed trunk" $latencies
+set means [lsort -real [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
+set aim [lindex $means [expr {int(0.6 * [llength $means])}]]
+puts [format "aim %.3f ns at the slow corner" $aim]
+
+proc group_error {latencies name} {
+    expr {[lindex [dict get $latencies $name slow] 0] - $::aim}
+}
+
+proc keep_better {before after edits undo} {
+    set kept 0
+    dict for {name edit} $edits {
+        if {abs([group_error $after $name]) < abs([group_error $before $name]) - 0.005} {
+            incr kept
+        } else {
+            apply $undo $name $edit
+        }
+    }
+    return $kept
+}
+
+# Drive buffers
+edit_begin
+set edits {}
+dict for {name corners} $latencies {
+    set error [group_error $latencies $name]
+    if {abs($error) <= $balance_tolerance} continue
+    set drive [$block findInst [lindex [dict get $group_roots $name] 1]_00]
+    set master [dict get $drive_masters [expr {$error < 0 ? "early" : "late"}]]
+    dict set edits $name [list $drive [[$drive getMaster] getName]]
+    $drive swapMaster [[ord::get_db] findMaster $master]
+}
+edit_end
+set before $latencies
+set latencies [group_latencies]
+edit_begin
+set kept [keep_better $before $latencies $edits {{name edit} {
+    lassign $edit drive master
+    $drive swapMaster [[ord::get_db] findMaster $master]
+}}]
+edit_end
+puts "drive buffers: $kept of [dict size $edits] groups keep another drive buffer"
+set latencies [group_latencies]
+
+# Region taps
+# A root may move to a region tap within the tap reach that has room, where the tap's arrival and the wire
+# bring its own arrival nearer the aim. The wire is priced by the mean delay per micron of the roots' present
+# wires.
+set tap_reach 400.0
+proc root_input {name} {
+    set root [$::block findInst $name]
+    set pin [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    $root findITerm $pin
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc region_loads {tap} {
+    llength [lmap iterm [[[$tap findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+}
+
 foreach round {1 2} {
+    set tap_arrivals {}
+    dict for {tap_name node} $trunk_nodes {
+        if {[lindex $node 0] == $trunk_depth} {
+            dict set tap_arrivals $tap_name [late_arrival slow $tap_name/X]
+        }
+    }
+    set file [open $cts_dir/tap_arrivals.txt w]
+    dict for {tap_name arrival} $tap_arrivals {
+        puts $file [format "%s %.4f %.4f" $tap_name $arrival [late_arrival fast $tap_name/X]]
+    }
+    close $file
+    set rates {}
+    dict for {name corners} $latencies {
+        set input [root_input $name]
+        set tap [net_driver [$input getNet]]
+        if {$tap eq "NULL" || ![dict exists $tap_arrivals [$tap getName]]} continue
+        lassign [pin_xy $input] x y
+        set length [distance $x $y {*}[pin_xy [$tap findITerm X]]]
+        if {$length > 20 * $dbu} {
+            lappend rates [expr {([late_arrival slow $name/[[$input getMTerm] getName]] - \
+                [dict get $tap_arrivals [$tap getName]]) / ($length / double($dbu))}]
+        }
+    }
+    set wire_rate [mean $rates]
+    puts [format "region wire %.5f ns per um over %d roots" $wire_rate [llength $rates]]
+
+    edit_begin
+    set edits {}
+    dict for {name corners} $latencies {
+        set error [group_error $latencies $name]
+        if {abs($error) <= $balance_tolerance} continue
+        set input [root_input $name]
+        set tap [net_driver [$input getNet]]
+        if {$tap eq "NULL" || ![dict exists $tap_arrivals [$tap getName]]} continue
+        lassign [pin_xy $input] x y
+        set now [late_arrival slow $name/[[$input getMTerm] getName]]
+        set best {}
+        dict for {tap_name arrival} $tap_arrivals {
+            set candidate [$block findInst $tap_name]
+            if {$candidate eq $tap || [region_loads $candidate] >= $cts_cluster_size} continue
+            set length [expr {[distance $x $y {*}[pin_xy [$candidate findITerm X]]] / double($dbu)}]
+            if {$length > $tap_reach} continue
+            set change [expr {$arrival + $wire_rate * $length - $now}]
+            set left [expr {abs($error + $change)}]
+            if {$left < abs($error) - 0.01 && ($best eq "" || $left < [lindex $best 1])} {
+                set best [list $candidate $left]
+            }
+        }
+        if {$best eq ""} continue
+        set candidate [lindex $best 0]
+        dict set edits $name [list $input [$input getNet]]
+        $input disconnect
+        $input connect [[$candidate findITerm X] getNet]
+    }
+    edit_end
+    set before $latencies
+    set latencies [group_latencies]
+    edit_begin
+    set kept [keep_better $before $latencies $edits {{name edit} {
+        lassign $edit input net
+        $input disconnect
+        $input connect $net
+    }}]
+    edit_end
+    puts "region taps, round $round: $kept of [dict size $edits] groups keep another region tap"
+    set latencies [group_latencies]
+}
+
+# Pads
+# Groups still early by more than half a pad take pads, the earliest first, up to the pad limit.
+edit_begin
+set early {}
+dict for {name corners} $latencies {
+    set count [expr {int(floor(-[group_error $latencies $name] / $pad_delay + 0.5))}]
+    if {$count > 0} {
+        lappend early [list $name $count [group_error $latencies $name]]
+    }
+}
+set padded 0
+foreach item [lsort -real -index 2 $early] {
+    lassign $item name count
+    set count [expr {min($count, $pad_limit - $padded)}]
+    if {$count <= 0} break
+    pad_group $name $count
+    incr padded $count
+}
+edit_end
+puts "pads: $padded on [llength $early] early groups"
+set latencies [group_latencies]
+report_groups "groups after balancing" $latencies
+
+# MUX PADS
+# Each early muxed tree gets pads at its mux's clk input, which lies below the trunk, in two rounds.
+set clk_mean [mean [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
+foreach round {1 2} {
+    edit_begin
     dict for {inst arrival} [mux_arrivals] {
         lassign [mux_tap $inst] tap_name pin
         set count [mux_pads $inst $arrival]
@@ -799,19 +1069,28 @@ foreach round {1 2} {
             $arrival $clk_mean $count]
         pad_pin $pin $tap_name $count
     }
-    estimate_parasitics -placement
+    edit_end
 }
 dict for {inst arrival} [mux_arrivals] {
     puts [format "%s registers at %.3f ns in shift after padding" [lindex [mux_tap $inst] 0] $arrival]
 }
 
-detailed_placement
+# ROOT ARRIVALS
+# The arrival at each group root as balanced, against which the final extraction is held.
+set file [open $cts_dir/root_arrivals.txt w]
+dict for {name group} $group_roots {
+    set input [root_input $name]
+    set pin $name/[[$input getMTerm] getName]
+    puts $file [format "%s %.4f %.4f" [string map {\\ {}} $pin] [late_arrival slow $pin] [late_arrival fast $pin]]
+}
+close $file
+
 # Repairs keep the designed cells as they are.
 foreach name [concat $trunk_cells $balance_buffers] {
     set_dont_touch [get_cells $name]
 }
-estimate_parasitics -placement
-report_groups "groups after balancing" [group_latencies]
+
+release_trunk
 
 # SUPPLIES
 global_connect

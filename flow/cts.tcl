@@ -14,7 +14,11 @@ report_scenes
 # The port delays count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_mode_constraints
-estimate_parasitics -placement
+proc tree_parasitics {} {
+    estimate_parasitics -placement
+    read_corner_spef $::flow_out/cts/trunk.spef
+}
+tree_parasitics
 puts "port budgets on the tree"
 report_scenes
 
@@ -51,6 +55,8 @@ dict for {key values} $rows {
 close $report
 
 # SETUP
+# The trunk keeps its wiring, and its rule is taken off while the repairs run.
+trunk_rule_off $trunk
 repair_design
 repair_timing -setup
 puts "after setup repair"
@@ -58,6 +64,7 @@ report_scenes
 
 # HOLD
 repair_timing -hold -hold_margin $hold_margin
+trunk_rule_on $trunk
 puts "after hold repair"
 report_scenes
 
@@ -66,6 +73,7 @@ detailed_placement
 check_placement -verbose
 
 # CHECKS
+# The check counts nets without parasitics, which a partial SPEF leaves, so the checks run on the estimate alone.
 estimate_parasitics -placement
 check_constraints $dir/check_setup.rpt
 check_macros

@@ -298,6 +298,49 @@ foreach key [lsort [dict keys $leads]] {
 }
 lappend lines ""
 
+# REGION TAPS AND ROOTS
+# The arrival at each region tap's output, and at each group root against the figure that the tree stage
+# balanced it on, which the final extraction must meet within 20 ps.
+set_mode func
+lappend lines "REGION TAPS" "tap slow fast"
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_trunk_\d+_\d+_\d+$} [$inst getName]]} {
+        set slow [arrival slow [$inst getName]/X]
+        set fast [arrival fast [$inst getName]/X]
+        if {$slow eq "" || $fast eq ""} {
+            error "region tap [$inst getName] has no clock arrival"
+        }
+        lappend lines [format "%s %.4f %.4f" [$inst getName] $slow $fast]
+    }
+}
+lappend lines ""
+set balanced $flow_out/cts/root_arrivals.txt
+if {[file exists $balanced]} {
+    set file [open $balanced]
+    set rows [split [string trim [read $file]] \n]
+    close $file
+    set worst {0.0 -}
+    set over 0
+    foreach row $rows {
+        lassign $row pin slow fast
+        foreach scene {slow fast} figure [list $slow $fast] {
+            set now [arrival $scene $pin]
+            if {$now eq ""} {
+                error "group root $pin has no clock arrival in $scene"
+            }
+            set difference [expr {$now - $figure}]
+            if {abs($difference) > 0.020} {
+                incr over
+            }
+            if {abs($difference) > abs([lindex $worst 0])} {
+                set worst [list $difference "$pin $scene"]
+            }
+        }
+    }
+    lappend lines "ROOT ARRIVALS" "balanced $balanced" "roots [llength $rows]" \
+        [format "largest difference %.4f ns at %s" {*}$worst] "differences over 0.020 ns $over" ""
+}
+
 # CELLS BY KIND
 # Every buffer, inverter, gate and mux that some clock reaches in func or shift, filed by the name that the
 # tree stage gave it. Cells of the netlist that sit on a clock, such as the branch inverters, count as netlist.
