@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-release early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
-.PHONY: clock-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
+.PHONY: clock-picture trunk-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -56,11 +56,11 @@ $(eval $(call layout_stage,place,$(B)/pdn/haramosh.odb,place))
 $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
 $(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb flow/fanout_nets.tcl,scan_tree))
 $(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
-$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/clock_tree.tcl flow/scan_leaf.tcl,cts))
-$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
-$(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
-$(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb,hold_eco))
-$(eval $(call layout_stage,final,$(B)/eco/haramosh.odb,final))
+$(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/clock_tree.tcl flow/clock_trunk.tcl flow/scan_leaf.tcl $(TRUNK_EXTRACT),cts))
+$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb flow/clock_trunk.tcl,global_route))
+$(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb flow/clock_trunk.tcl $(ROUTE_REPAIR),detail_route))
+$(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb flow/clock_trunk.tcl,hold_eco))
+$(eval $(call layout_stage,final,$(B)/eco/haramosh.odb flow/clock_trunk.tcl,final))
 route: groute droute
 
 # GDS
@@ -110,6 +110,17 @@ $(B)/final/clock_tree.png: $(B)/final/haramosh.odb flow/clock_picture.py
 	@test -s $@
 clock-picture: $(B)/final/clock_tree.png
 	cp $< doc/clock_tree.png
+
+# The trunk alone, each region tap labelled with its arrival at the slow corner by the final clock tree report.
+$(B)/final/clock_trunk.png: $(B)/reports/final.clock_tree.rpt flow/clock_picture.py
+	awk '/^REGION TAPS/ {found = 1; next} found && NF == 0 {exit} found && $$1 != "tap" {print}' $< \
+	    > $(B)/final/tap_arrivals.txt
+	@test -s $(B)/final/tap_arrivals.txt
+	python3 flow/clock_picture.py --def $(B)/final/haramosh.def \
+	    $(foreach sram,$(SRAMS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef) \
+	    --trunk $(B)/cts/trunk_nets.txt --arrivals $(B)/final/tap_arrivals.txt --out $@
+	@test -s $@
+trunk-picture: $(B)/final/clock_trunk.png
 
 layout: gds final-picture
 

@@ -9,6 +9,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--trunk", help="draw the trunk nets of this list alone, with the region taps")
+parser.add_argument("--arrivals", help="tap arrivals to write beside the region taps (tap slow_ns fast_ns)")
 args = parser.parse_args()
 
 # PARTS OF THE TREE
@@ -51,9 +53,10 @@ for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (
     components[name] = (master, int(x), int(y))
 
 nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
+trunk = set(open(args.trunk).read().split()) if args.trunk else None
 clock_nets = []
 for block in re.split(r"\n\s*- ", nets)[1:]:
-    if "+ USE CLOCK" not in block:
+    if "+ USE CLOCK" not in block or (trunk is not None and block.split()[0] not in trunk):
         continue
     header = block.split("+", 1)[0]
     pins = re.findall(r"\( (\S+) (\S+) \)", header)
@@ -99,7 +102,7 @@ for name, (master, x, y) in components.items():
     part = part_of(name)
     if part is None and "gcp" in master:
         part = "gate"
-    if part is None:
+    if part is None or (trunk is not None and part not in ("trunk", "tap")):
         continue
     half = cell_size[part] // 2
     top.shapes(layers[part]).insert(db.Box(x - half, y - half, x + half, y + half))
@@ -114,13 +117,23 @@ for name, (master, x, y) in components.items():
         width, height = sizes[master]
         top.shapes(layers["macro"]).insert(db.Box(x, y, x + round(width * dbu), y + round(height * dbu)))
 
+# TAP ARRIVALS
+# With the trunk alone, each region tap is labelled with its arrival at the slow corner in ps.
+if args.arrivals:
+    for line in open(args.arrivals):
+        words = line.split()
+        if len(words) >= 2 and words[0] in components and re.match(r"-?[\d.]+$", words[1]):
+            _, x, y = components[words[0]]
+            top.shapes(layers["trunk"]).insert(db.Text(f"{float(words[1]) * 1000:.0f}", db.Trans(x + 9000, y + 9000)))
+
 # LEGEND
 extent = db.Box()
 for key in layers:
     extent += top.bbox_per_layer(layers[key])
 legend_x = extent.right + 60 * dbu
 label_room = 450
-for index, (key, label, _) in enumerate(PARTS):
+shown = PARTS if trunk is None else [part for part in PARTS if part[0] in ("trunk", "tap", "macro")]
+for index, (key, label, _) in enumerate(shown):
     y = extent.top - (index + 1) * 90 * dbu
     top.shapes(layers[key]).insert(db.Box(legend_x, y, legend_x + 50 * dbu, y + 50 * dbu))
     top.shapes(layers[key]).insert(db.Text(label, db.Trans(legend_x + 70 * dbu, y + 10 * dbu)))

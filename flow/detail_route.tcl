@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 load_scenes groute
 set_routing_layers -signal $signal_layers
 set dir [stage_dir droute]
+source [file dirname [info script]]/clock_trunk.tcl
+set trunk [read_trunk_nets $flow_out/cts/trunk_nets.txt]
+hold_trunk $trunk
 
 # GUIDES
 foreach {layer adjustment} $route_adjustments {
@@ -16,7 +19,11 @@ detailed_route -output_drc $dir/route_drc.rpt -verbose 1
 # REPAIR ON EXTRACTED WIRES
 # Once the clock wires are routed, the SRAM inputs fall below their hold margin again (0.064 ns at the fast
 # corner on the first route), so hold is repaired on extracted wires.
+# The repair checks placement inside its rounds and takes back any round that fails the check, which held
+# wiring over the trunk's pins does, so the trunk is released for it and its wiring is checked after.
+release_trunk
 source $::env(ROUTE_REPAIR)
+check_trunk_shapes $trunk $flow_out/cts/trunk_shapes.txt
 puts "after repair on extracted wires"
 report_scenes
 check_antennas -report_file $dir/antenna.rpt

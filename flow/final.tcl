@@ -7,6 +7,11 @@ set dir [stage_dir final]
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 global_connect
 save_stage final
+
+# TRUNK WIRING
+# The trunk's wiring must still be that of its own route, on which the tree was balanced.
+source [file dirname [info script]]/clock_trunk.tcl
+check_trunk_shapes [read_trunk_nets $flow_out/cts/trunk_nets.txt] $flow_out/cts/trunk_shapes.txt
 write_verilog -remove_cells [concat $bond_pad_master $pad_corner_master $pad_filler_masters $fill_masters] \
     $dir/$design.v
 

@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 load_scenes cts
 set_routing_layers -signal $signal_layers
 set dir [stage_dir groute]
+source [file dirname [info script]]/clock_trunk.tcl
+set trunk [read_trunk_nets $flow_out/cts/trunk_nets.txt]
+hold_trunk $trunk
 
 # CAPACITY
 # Metal2 and Metal3 are kept light, since crowding them slows the detailed router most.
@@ -12,7 +15,7 @@ foreach {layer adjustment} $route_adjustments {
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
+trunk_estimate -global_routing
 puts "after global route"
 report_scenes
 
@@ -20,24 +23,25 @@ report_scenes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement -verbose
+check_trunk_placement $trunk
 global_route -congestion_report_file $dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
+trunk_estimate -global_routing
 puts "after repair"
 report_scenes
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-check_placement -verbose
+check_trunk_placement $trunk
 check_antennas -report_file $dir/antenna.rpt
 
 # FILL
 # Plain fill cells only, since the decap cells break M1.b.
 filler_placement $fill_masters
 global_connect
-check_placement -verbose
+check_trunk_placement $trunk
 
 # CHECKS
+release_trunk
 estimate_parasitics -global_routing
 check_constraints $dir/check_setup.rpt
 check_macros

@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 load_scenes droute
 set_routing_layers -signal $signal_layers
 set dir [stage_dir eco]
+source [file dirname [info script]]/clock_trunk.tcl
+set trunk [read_trunk_nets $flow_out/cts/trunk_nets.txt]
+hold_trunk $trunk
 
 proc hold_buffer_count {} {
     set count 0
@@ -66,13 +69,13 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+check_trunk_placement $trunk
 global_route -end_incremental
 
 # FILL AND ROUTE
 filler_placement $fill_masters
 global_connect
-check_placement -verbose
+check_trunk_placement $trunk
 detailed_route -output_drc $dir/route_drc.rpt -verbose 1
 check_antennas -report_file $dir/antenna.rpt
 drt::check_drc -output_file $dir/check_drc.rpt
@@ -97,6 +100,7 @@ file delete $dir/routed.spef $dir/routed.slow.spef $dir/routed.fast.spef
 file delete $dir/repaired.spef $dir/repaired.slow.spef $dir/repaired.fast.spef
 
 # CHECKS
+release_trunk
 check_placement -verbose
 check_macros
 check_supplies $dir
