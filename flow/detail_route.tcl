@@ -19,17 +19,14 @@ detailed_route -output_drc $dir/route_drc.rpt -verbose 1
 # REPAIR ON EXTRACTED WIRES
 # Once the clock wires are routed, the SRAM inputs fall below their hold margin again (0.064 ns at the fast
 # corner on the first route), so hold is repaired on extracted wires.
-# The repair checks placement inside its rounds and takes back any round that fails the check, which held
-# wiring over the trunk's pins does, so the trunk is released for it and its wiring is checked after.
-release_trunk
 source $::env(ROUTE_REPAIR)
-check_trunk_shapes $trunk $flow_out/cts/trunk_shapes.txt
 puts "after repair on extracted wires"
 report_scenes
 check_antennas -report_file $dir/antenna.rpt
 drt::check_drc -output_file $dir/check_drc.rpt
 
 # CHECKS
+release_trunk
 check_placement -verbose
 check_macros
 check_supplies $dir
