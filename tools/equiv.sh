@@ -119,14 +119,6 @@ clocks="[clk, ds3_rclk0, ds3_rclk1, ds3_rclk2, add_aclk, spi_sck]"
 
 # The RTL reads an array past its end (u_mapper.chan_just), which the reference gives as x. The checker
 # takes such an x as any value only with free registers, so this step starts from reset in mode replace.
-# Against the RTL of an earlier release (EQUIV_REFERENCE=release), clock gates of the netlist stand for
-# enables that the older RTL writes. scan_en is then held at 0, because it opens every gate.
-release=
-budget=240
-if [ "${EQUIV_REFERENCE:-}" = release ]; then
-    release=$'constants: {scan_en: 0}\n'
-    budget=600
-fi
 cat > "$work/rtl/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -139,13 +131,13 @@ golden_x: dont_care
 coarse_cells: true
 clock: $clocks
 control_rule: off
-${release}reset: {rst_n: 0}
+reset: {rst_n: 0}
 reset_cycles: 8
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'equiv.log'
 threads: $threads
-budget_wall_s: $budget
+budget_wall_s: 240
 JOB
 
 # Scan muxes, the stitched chains and the scan-out muxes are held in functional mode.

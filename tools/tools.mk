@@ -29,6 +29,6 @@ EQUIV_TOOL ?= eqcheck
 EQUIV_THREADS ?= 4
 run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
 
-# The synthesis netlist against the RTL of an earlier release, whose registers have enables where the netlist has
-# clock gates. Only the rtl step runs, so the synthesis netlist is also passed where a layout netlist would go.
-run_equiv_release = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_STEPS=rtl EQUIV_REFERENCE=release tools/equiv.sh $(1) $(2) $(3)
+# The synthesis netlist against the RTL of an earlier release. Only the rtl step runs, so the synthesis netlist
+# is also passed where a layout netlist would go.
+run_equiv_rtl = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_STEPS=rtl tools/equiv.sh $(1) $(2) $(3)
