@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-release early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-release equivalence-release-case early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
 .PHONY: clock-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
@@ -215,14 +215,30 @@ check-floorplan: $(B)/dplace/haramosh.odb check-floorplan-case
 equivalence: $(B)/dplace/haramosh.odb
 	$(call run_equiv,$(B)/dplace/haramosh.v,$(B)/equiv,$(B)/synth/stages) $(RTL)
 
-# The synthesis netlist against the RTL of release 1.1 (tag v1.1), which lacks the clock gates of release 1.2
-RELEASE_1V1 := 77636e02c6fc50dd66be589beb47d58deed7517e
+# The synthesis netlist against the RTL of release 1.3 (tag v1.3), which is the RTL of that commit with the
+# patches of its metal-only change applied. The registers that 1.3 left without a load have no partner here.
+RELEASE_1V3 := 54a4b1215fdb436bdfb8c249388aa56d829d7cdc
+RELEASE_1V3_RTL := $(B)/release-1.3
 
-equivalence-release: $(B)/synth/haramosh.v
-	rm -rf $(B)/release && mkdir -p $(B)/release
-	git archive $(RELEASE_1V1) rtl | tar -x -C $(B)/release
-	$(call run_equiv_release,$(B)/synth/haramosh.v,$(B)/equiv_release,$(B)/synth/stages) \
-	    $(B)/release/rtl/haramosh_pkg.sv $$(ls $(B)/release/rtl/*.sv | grep -v _pkg.sv)
+$(RELEASE_1V3_RTL)/rtl/haramosh.sv:
+	rm -rf $(RELEASE_1V3_RTL) && mkdir -p $(RELEASE_1V3_RTL)
+	git archive $(RELEASE_1V3) rtl eco/rtl | tar -x -C $(RELEASE_1V3_RTL)
+	for patch in $(RELEASE_1V3_RTL)/eco/rtl/*.patch; do patch -p1 -s -d $(RELEASE_1V3_RTL) < $$patch || exit 1; done
+
+equivalence-release: $(B)/synth/haramosh.v $(RELEASE_1V3_RTL)/rtl/haramosh.sv
+	$(call run_equiv_rtl,$(B)/synth/haramosh.v,$(B)/equiv_release,$(B)/synth/stages) \
+	    $(RELEASE_1V3_RTL)/rtl/haramosh_pkg.sv $$(ls $(RELEASE_1V3_RTL)/rtl/*.sv | grep -v _pkg.sv)
+
+# The bad case is the synthesis netlist with one gate of the counter controller changed, which must fail.
+equivalence-release-case: $(B)/synth/haramosh.v $(RELEASE_1V3_RTL)/rtl/haramosh.sv
+	@mkdir -p $(B)/equiv_release_case_in
+	python3 tests/cases/equiv_one_gate/change_gate.py $(B)/synth/haramosh.v $(B)/equiv_release_case_in/haramosh.v
+	rm -rf $(B)/equiv_release_case_in/stages && cp -r $(B)/synth/stages $(B)/equiv_release_case_in/stages
+	! $(call run_equiv_rtl,$(B)/equiv_release_case_in/haramosh.v,$(B)/equiv_release_case, \
+	    $(B)/equiv_release_case_in/stages) $(RELEASE_1V3_RTL)/rtl/haramosh_pkg.sv \
+	    $$(ls $(RELEASE_1V3_RTL)/rtl/*.sv | grep -v _pkg.sv) > $(B)/equiv_release_case.log 2>&1
+	grep -q "^rtl: exit 1$$" $(B)/equiv_release_case.log
+	@echo "equivalence: the netlist with one gate changed fails, as it must"
 
 early: $(B)/dplace/haramosh.odb
 	signoff run signoff/haramosh.toml -j $(THREADS) --early $(B)/dplace/haramosh.def
@@ -232,4 +248,4 @@ clean:
 include mk/signoff.mk
 include mk/views.mk
 include mk/frozen.mk
-include mk/eco.mk
+include mk/metal_only.mk

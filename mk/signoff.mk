@@ -52,19 +52,9 @@ checks-final: $(B)/final/haramosh.odb check-em check-clock-case
 	    $(call run_layout,scripts/clock_report.tcl) > $(CHECKS)/clock_final.log 2>&1
 	python3 scripts/clock_check.py $(CHECKS)/clock_final.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS)
 
-# Release 1.3 is the ECO of mk/eco.mk on this layout. Both layouts are built first, then the command runs on
-# both side by side, each with its own configuration and folder, and the own checks of each follow.
-signoff: layout views eco-build
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
-	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & \
-	    first=$$!; \
-	    signoff run signoff/haramosh_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	    > $(ECO_SIGNOFF_OUT).log 2>&1 & \
-	    second=$$!; \
-	    wait $$first; verdict=$$?; wait $$second; eco_verdict=$$?; \
-	    cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
-	    $(MAKE) checks-final && $(MAKE) eco-checks eco-views-compare eco-equivalence-1v2 \
-	    && exit $$((verdict | eco_verdict))
+signoff: layout views
+	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
+	    $(MAKE) checks-final check-gds-xor-case equivalence-release equivalence-release-case && exit $$verdict
 
 # POWER BREAKDOWN
 # Sign-off's power run split by unit and by group, with the enable duty of each clock gate and the registers

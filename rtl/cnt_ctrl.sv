@@ -53,8 +53,6 @@ module cnt_ctrl (
   logic                swap;
   engine_state_t       state;
 
-  assign swap = swap_pending & (state == IDLE) & ~hold;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_last <= 1'b0;
@@ -73,13 +71,13 @@ module cnt_ctrl (
 
   // COUNT QUEUE
 
-  logic [8:0]  queue [QUEUE_DEPTH];             // {bank, neg, chan}
+  logic [7:0]  queue [QUEUE_DEPTH];             // {neg, chan}
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
-  logic [8:0]  queue_entry;
+  logic [7:0]  queue_entry;
 
   assign queue_push = cnt_valid & ~hold & (queue_count != 3'(QUEUE_DEPTH));
   assign queue_entry = queue[queue_head];
@@ -111,7 +109,7 @@ module cnt_ctrl (
   );
 
   always_ff @(posedge push_clk) begin
-    if (queue_push) queue[queue_tail] <= {active_bank, cnt_neg, cnt_chan};
+    if (queue_push) queue[queue_tail] <= {cnt_neg, cnt_chan};
   end
 
   // SLIP INTAKE
@@ -119,7 +117,6 @@ module cnt_ctrl (
   // Ready is a register, one cycle after the store offers a slip; the store
   // holds its offer until ready, then drops it for at least one cycle.
   logic       slip_full;
-  logic       slip_bank;
   logic [6:0] slip_held_chan;
   logic [2:0] slip_last;                        // last store served
   logic [5:0] slip_grant;
@@ -156,7 +153,6 @@ module cnt_ctrl (
       slip_ready <= '0;
       slip_last <= '0;
       slip_full <= 1'b0;
-      slip_bank <= 1'b0;
       slip_held_chan <= '0;
       slip_seen <= 1'b0;
     end else begin
@@ -172,7 +168,6 @@ module cnt_ctrl (
 
       if (slip_taken && !hold) begin
         slip_full <= 1'b1;
-        slip_bank <= active_bank;
         slip_held_chan <= slip_taken_chan;
       end else if (slip_use || hold) begin
         slip_full <= 1'b0;
@@ -187,7 +182,6 @@ module cnt_ctrl (
   logic [6:0] op_chan;
   logic [1:0] op_kind;
   logic       op_stale;
-  logic       start_bank;
   logic [6:0] start_chan;
   logic [1:0] start_kind;
 
@@ -195,13 +189,15 @@ module cnt_ctrl (
   assign queue_pop = start & (queue_count != '0);
   assign slip_use = start & (queue_count == '0);
 
+  // Every count goes into the active bank. A swap waits until the queue and the slip register are empty, so no
+  // count taken before it can reach the bank that it freezes.
+  assign swap = swap_pending & (state == IDLE) & ~hold & (queue_count == '0) & ~slip_full;
+
   always_comb begin
     if (queue_count != '0) begin
-      start_bank = queue_entry[8];
       start_kind = queue_entry[7] ? KIND_NEG : KIND_POS;
       start_chan = queue_entry[6:0];
     end else begin
-      start_bank = slip_bank;
       start_kind = KIND_SLIP;
       start_chan = slip_held_chan;
     end
@@ -214,7 +210,7 @@ module cnt_ctrl (
     start_stale = 1'b1;
     request_stale = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (start_chan == 7'(c)) start_stale = stale[start_bank][c];
+      if (start_chan == 7'(c)) start_stale = stale[active_bank][c];
       if (rd_chan == 7'(c)) request_stale = stale[~active_bank][c];
     end
   end
@@ -252,7 +248,7 @@ module cnt_ctrl (
         IDLE: begin
           if (start) begin
             state <= READ;
-            op_bank <= start_bank;
+            op_bank <= active_bank;
             op_chan <= start_chan;
             op_kind <= start_kind;
             op_stale <= start_stale;
@@ -395,7 +391,7 @@ module cnt_ctrl (
       men <= ~start_stale;
       wen <= 1'b0;
       ren <= 1'b1;
-      addr <= {start_bank, start_chan};
+      addr <= {active_bank, start_chan};
     end else if (read_issue) begin
       men <= 1'b1;
       wen <= 1'b0;

@@ -62,9 +62,11 @@ module ds3_rx (
     );
   end
 
+  // No reset clears the LOS synchroniser, so a loss already present when a reset ends reads in STATUS at once
+  // and sets no ALARM bit.
   sync_2ff u_los_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (los),
     .q     (los_sync)
   );

@@ -495,6 +495,7 @@ module haramosh_core
   add_if u_add_if (
     .aclk         (aclk_m),
     .aclk_rst_n   (aclk_rst_n),
+    .out_rst_n    (core_rst_n),
     .add_mark     (add_mark),
     .add_data     (add_data_func),
     .add_par      (add_par),

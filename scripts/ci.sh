@@ -1,20 +1,16 @@
 #!/usr/bin/env bash
 # Checks run on every landing, in two lists side by side. The first holds the sign-off groups that need only
-# sources, for 1.2 and for the 1.3 ECO. The second holds the model, unit benches, the bench runs in four states
-# with the bound checkers and the DS2 framing runs, the bench's bad case, the flow through placement with its
-# own checks and early sign-off, the equivalence of the placed netlist, the project's own netlist checks (scan
-# shift, unknowns after reset, SRAM paths with their bad case), and the unit benches and bench runs of the 1.3
-# sources. The ECO's layout, its sign-off and the GDS comparison run in make signoff only.
+# sources. The second holds the model, unit benches, the bench runs in four states with the bound checkers and
+# the DS2 framing runs, the bench's bad case, the flow through placement with its own checks and early sign-off,
+# the equivalence of the placed netlist, and the project's own netlist checks (scan shift, unknowns after reset,
+# SRAM paths with their bad case). The equivalence against an earlier commit needs the history, so it runs in
+# make signoff only.
 set -u
 cd "$(dirname "$0")/.."
 export THREADS="${THREADS:-8}"
 
-# The 1.3 sources are copied first, because both lists read them and only one make may write them.
-bash scripts/run_steps.sh "eco_src=make eco-src" || exit 1
-
 bash scripts/run_steps.sh \
-  "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" \
-  "eco_signoff_sources=test -s build/eco/design.json && signoff run signoff/haramosh_eco.toml --only lock,design,bench --out build/signoff/eco_sources" &
+  "signoff_sources=signoff run signoff/haramosh.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources" &
 sources=$!
 
 bash scripts/run_steps.sh \
@@ -29,9 +25,7 @@ bash scripts/run_steps.sh \
   "equivalence=make equivalence" \
   "scan_shift=python3 scripts/scan_shift_sim.py build/flow/dplace/haramosh.v build/flow/stitch/chains.rpt --work build/checks/scan" \
   "reset_x=python3 scripts/xprop_sim.py --work build/checks/xprop_rtl && python3 scripts/xprop_sim.py --netlist build/flow/dplace/haramosh.v --work build/checks/xprop_placed" \
-  "sram_paths=python3 scripts/check_sram_paths.py build/flow/dplace/haramosh.v --report build/checks/sram_paths.rpt && ! python3 scripts/check_sram_paths.py tests/cases/sram_bist_mux/haramosh.v --memories u_core.u_es0.u_mem" \
-  "eco_unit=make eco-unit" \
-  "eco_bench=make eco-bench"
+  "sram_paths=python3 scripts/check_sram_paths.py build/flow/dplace/haramosh.v --report build/checks/sram_paths.rpt && ! python3 scripts/check_sram_paths.py tests/cases/sram_bist_mux/haramosh.v --memories u_core.u_es0.u_mem"
 steps=$?
 
 wait $sources

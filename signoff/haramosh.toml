@@ -7,7 +7,8 @@ def = "build/flow/final/haramosh.def"
 gds = "build/flow/final/haramosh.gds"
 
 # FAULTS
-# Faults of the M12 framer and the store controller, each caught by the run named with it.
+# Faults of the M12 framer, the store controller and the reset and counter fixes, each caught by the run named
+# with it
 [[fault]]
 patch = "tests/faults/m12_c_check_off.patch"
 command = "python3 scripts/bench_sim.py --work build/faults/ds2_mimic +test=ds2_mimic"
@@ -25,20 +26,45 @@ says = "bench: 0 passed, 1 failed"
 
 [[fault]]
 patch = "tests/faults/m12_ring_skips_offset.patch"
-command = "python3 scripts/bench_sim.py --work build/faults/ds2_random +test=ds2_random"
-says = "bench: 0 passed, 1 failed"
+# With the fixes of release 1.3 the longest hunt of run ds2_random with this fault is 2.76 ms, under its 3 ms
+# bound, so the framer unit bench, which wants every frame at the model's bit, catches it.
+command = "UNIT_BUILD=$PWD/build/faults/ring bash tests/unit/run.sh"
+says = "ds2_demux_tb FAILED on random"
 
 [[fault]]
 patch = "tests/faults/m12_m_late_kept.patch"
-command = "bash tests/unit/run.sh"
+command = "UNIT_BUILD=$PWD/build/faults/m_late bash tests/unit/run.sh"
 says = "ds2_demux_tb FAILED on m_spoiled"
 
 [[fault]]
 patch = "tests/faults/store_full_reads_empty.patch"
-command = "bash tests/unit/run.sh"
+command = "UNIT_BUILD=$PWD/build/faults/store bash tests/unit/run.sh"
 says = "es_ctrl_tb FAILED"
 
 [[fault]]
 patch = "tests/faults/store_overflow_no_slip.patch"
 command = "python3 scripts/bench_sim.py --work build/faults/collide +test=collide"
 says = "bench: 0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/faults/c3_los_sync_port_reset.patch"
+command = "UNIT_BUILD=$PWD/build/faults/los bash tests/unit/run.sh"
+says = "los_reset_tb from start 0"
+
+[[fault]]
+patch = "tests/faults/c4_outputs_bus_reset.patch"
+command = "python3 scripts/bench_sim.py --work build/faults/bus_reset +test=collide"
+says = "bench: 0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/faults/c5_swap_unguarded.patch"
+command = "UNIT_BUILD=$PWD/build/faults/swap bash tests/unit/run.sh"
+says = "cnt_swap_tb FAILED"
+
+# CROSSINGS
+# The bus output registers are cleared by the core reset.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.u_core_rst.sync_n"]
+to = ["u_core.u_add_if.add_data", "u_core.u_add_if.add_par", "u_core.u_add_if.add_pl", "u_core.u_add_if.add_v1"]
+reason = "the core reset is released in clk and reaches the ACLK output registers without a synchroniser; their inputs are idle and equal the cleared values from rst_n until a marker after the ACLK reset's release, so the release cannot change them"

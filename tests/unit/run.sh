@@ -122,6 +122,20 @@ mdir=$build/es_ctrl_early/obj compile es_ctrl_tb \
 must_fail "$build/es_ctrl_early.log" "$build/es_ctrl_early/obj/Ves_ctrl_tb"
 passed=$((passed + 1))
 
+# COUNTER BANK SWAP
+# Strobes in every cycle around queued counts and slips, and across a V5 row
+# of justifications with a slip on every channel. The bad case adds a slip
+# that no channel can make, which pushes the swap past its limit.
+compile cnt_swap_tb \
+  "$rtl/clk_gate.sv" "$rtl/cnt_ctrl.sv" "$rtl/sram_cnt.sv" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$unit/cnt_swap_tb.sv"
+
+"$build/cnt_swap_tb/Vcnt_swap_tb" 2>&1 | tee "$build/cnt_swap.log"
+grep -q "cnt_swap_tb PASSED" "$build/cnt_swap.log"
+
+must_fire "$build/cnt_swap_extra_slip.log" "after the strobe, limit" "$build/cnt_swap_tb/Vcnt_swap_tb" +extra_slip
+passed=$((passed + 1))
+
 # FRAMER BENCH
 # Four M12 streams, each hunt compared bit for bit with the framer model, in
 # Verilator and in four states. Every stream runs before the verdict, so that
@@ -170,5 +184,53 @@ python3 -m model.m12_streams --seed "$framer_seed" --stream random --corrupt "$b
 must_fail "$build/ds2_late_expect.log" \
   "$build/ds2_demux_tb/Vds2_demux_tb" +stream="$build/ds2_late_expect/random"
 passed=$((passed + 1))
+
+# RESET BENCHES
+# The add bus outputs and the LOS status and alarm across every reset, each
+# bench from zeros and from two random starts. Every run goes before the
+# verdict, so that a failure shows on all the starts that see it.
+reset_sources=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv"
+  "$rtl/clk_mux.sv" "$rtl/rst_sync.sv" "$rtl/sync_2ff.sv" "$rtl/clk_rst.sv")
+compile add_if_reset_tb "${reset_sources[@]}" "$rtl/add_if_fifo.sv" "$rtl/add_if.sv" "$unit/add_if_reset_tb.sv"
+compile los_reset_tb "${reset_sources[@]}" "$rtl/ds3_rx.sv" "$rtl/regs.sv" "$unit/los_reset_tb.sv"
+
+failed=()
+for bench in add_if_reset_tb los_reset_tb; do
+  for start in 0 1 2; do
+    log=$build/${bench}_$start.log
+    random=()
+    [ "$start" -eq 0 ] || random=(+verilator+rand+reset+2 +verilator+seed+"$start")
+    "$build/$bench/V$bench" "${random[@]}" 2>&1 | tee "$log" | grep -v '^-' || true
+    grep -q "$bench PASSED" "$log" || failed+=("$bench from start $start")
+  done
+done
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "unit: reset benches failed: ${failed[*]}" >&2
+  exit 1
+fi
+
+# Outputs cleared by the CLK side of the bus reset must fail the bus bench,
+# and a LOS already high at the release of rst_n taken as a rise the LOS bench.
+mkdir -p "$build/add_if_clk_side_clear"
+sed -f "$root/tests/cases/add_if_clk_side_clear/clk_side_clear.sed" "$rtl/add_if.sv" \
+  >"$build/add_if_clk_side_clear/add_if.sv"
+if cmp -s "$rtl/add_if.sv" "$build/add_if_clk_side_clear/add_if.sv"; then
+  echo "unit: tests/cases/add_if_clk_side_clear/clk_side_clear.sed no longer changes rtl/add_if.sv" >&2
+  exit 1
+fi
+mdir=$build/add_if_clk_side_clear/obj compile add_if_reset_tb "${reset_sources[@]}" "$rtl/add_if_fifo.sv" \
+  "$build/add_if_clk_side_clear/add_if.sv" "$unit/add_if_reset_tb.sv"
+must_fail "$build/add_if_clk_side_clear.log" "$build/add_if_clk_side_clear/obj/Vadd_if_reset_tb"
+
+mkdir -p "$build/los_high_at_release"
+sed -f "$root/tests/cases/los_high_at_release/high_at_release.sed" "$rtl/regs.sv" >"$build/los_high_at_release/regs.sv"
+if cmp -s "$rtl/regs.sv" "$build/los_high_at_release/regs.sv"; then
+  echo "unit: tests/cases/los_high_at_release/high_at_release.sed no longer changes rtl/regs.sv" >&2
+  exit 1
+fi
+mdir=$build/los_high_at_release/obj compile los_reset_tb "${reset_sources[@]}" "$rtl/ds3_rx.sv" \
+  "$build/los_high_at_release/regs.sv" "$unit/los_reset_tb.sv"
+must_fail "$build/los_high_at_release.log" "$build/los_high_at_release/obj/Vlos_reset_tb"
+passed=$((passed + 2))
 
 echo "unit: $passed passed, 0 failed"

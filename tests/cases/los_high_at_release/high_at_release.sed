@@ -1,0 +1,1 @@
+s/los_last <= '1;/los_last <= '0;/
