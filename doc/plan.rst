@@ -751,7 +751,12 @@ the held fields.
    * - ``aclk_rst_n``
      - aclk
      - as ``bus_rst_n``
-     - ACLK side of ``add_if``
+     - ACLK side of ``add_if`` but its output registers
+   * - ``aclk_out_rst_n``
+     - aclk
+     - ``rst_n``, through ``core_rst_n``
+     - output registers of ``add_if``, so that a bus reset or MBIST leaves
+       each output to go idle at the next ACLK edge
 
 The minimum lengths follow from the slowest clock and the release:
 

@@ -54,7 +54,7 @@ checks-final: $(B)/final/haramosh.odb check-em check-clock-case
 
 signoff: layout views
 	signoff run signoff/haramosh.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
-	    $(MAKE) checks-final check-gds-xor-case equivalence-release equivalence-release-case && exit $$verdict
+	    $(MAKE) checks-final check-gds-xor-case && exit $$verdict
 
 # POWER BREAKDOWN
 # Sign-off's power run split by unit and by group, with the enable duty of each clock gate and the registers

@@ -4,7 +4,7 @@ module add_if
 (
   input  logic        aclk,
   input  logic        aclk_rst_n,
-  input  logic        out_rst_n,       // core reset, which no bus reset asserts
+  input  logic        out_rst_n,       // core reset in ACLK, which no bus reset asserts
   input  logic        add_mark,
   output logic [7:0]  add_data,
   output logic        add_par,
@@ -204,8 +204,7 @@ module add_if
 
   // Output registers, placed at the pads
   // Only the core reset clears them. A bus reset idles their inputs instead, so each output holds until the next
-  // ACLK edge and goes idle there. The core reset is released in clk, which is safe here because out_running
-  // stays low from rst_n until a marker after the ACLK reset, so the inputs equal the cleared values.
+  // ACLK edge and goes idle there.
   always_ff @(posedge aclk or negedge out_rst_n) begin
     if (!out_rst_n) begin
       add_data <= 8'h00;

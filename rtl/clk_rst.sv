@@ -20,6 +20,7 @@ module clk_rst (
   output logic       bus_rst_n,
   output logic [2:0] rclk_rst_n,
   output logic       aclk_rst_n,
+  output logic       aclk_out_rst_n,
   output logic       cnt_strobe_sync,
   output logic       spi_csn_m
 );
@@ -109,6 +110,14 @@ module clk_rst (
     .arst_n    (bus_arst_n),
     .test_mode (test_mode),
     .srst_n    (aclk_rst_n)
+  );
+
+  // The bus output registers are cleared by the core reset alone, never by a bus reset, and released in ACLK
+  rst_sync u_aclk_out_rst (
+    .clk       (aclk_m),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .srst_n    (aclk_out_rst_n)
   );
 
   // SPI FRAME RESET

@@ -38,6 +38,7 @@ module haramosh_core
   logic       bus_rst_n;
   logic [2:0] rclk_rst_n;
   logic       aclk_rst_n;
+  logic       aclk_out_rst_n;
   logic       cnt_strobe_sync;
   logic [2:0] port_reset;
   logic       bus_reset;
@@ -64,6 +65,7 @@ module haramosh_core
     .bus_rst_n       (bus_rst_n),
     .rclk_rst_n      (rclk_rst_n),
     .aclk_rst_n      (aclk_rst_n),
+    .aclk_out_rst_n  (aclk_out_rst_n),
     .cnt_strobe_sync (cnt_strobe_sync),
     .spi_csn_m       (spi_csn_m)
   );
@@ -495,7 +497,7 @@ module haramosh_core
   add_if u_add_if (
     .aclk         (aclk_m),
     .aclk_rst_n   (aclk_rst_n),
-    .out_rst_n    (core_rst_n),
+    .out_rst_n    (aclk_out_rst_n),
     .add_mark     (add_mark),
     .add_data     (add_data_func),
     .add_par      (add_par),

@@ -62,9 +62,9 @@ command = "UNIT_BUILD=$PWD/build/faults/swap bash tests/unit/run.sh"
 says = "cnt_swap_tb FAILED"
 
 # CROSSINGS
-# The bus output registers are cleared by the core reset.
+# The bus output registers are cleared by the core reset through a reset synchroniser in ACLK.
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["u_core.u_clk_rst.u_core_rst.sync_n"]
-to = ["u_core.u_add_if.add_data", "u_core.u_add_if.add_par", "u_core.u_add_if.add_pl", "u_core.u_add_if.add_v1"]
-reason = "the core reset is released in clk and reaches the ACLK output registers without a synchroniser; their inputs are idle and equal the cleared values from rst_n until a marker after the ACLK reset's release, so the release cannot change them"
+to = ["u_core.u_clk_rst.u_aclk_out_rst.meta", "u_core.u_clk_rst.u_aclk_out_rst.sync_n"]
+reason = "the core reset asserts the ACLK reset of the bus output registers at once and is released there through a reset synchroniser"

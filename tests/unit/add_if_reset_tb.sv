@@ -43,6 +43,7 @@ module add_if_reset_tb;
   logic        core_rst_n;
   logic        bus_rst_n;
   logic        aclk_rst_n;
+  logic        out_rst_n;
   logic [7:0]  add_data;
   logic        add_par;
   logic        add_pl;
@@ -78,14 +79,10 @@ module add_if_reset_tb;
     .bus_rst_n       (bus_rst_n),
     .rclk_rst_n      (),
     .aclk_rst_n      (aclk_rst_n),
+    .aclk_out_rst_n  (out_rst_n),
     .cnt_strobe_sync (),
     .spi_csn_m       ()
   );
-
-  // The output registers are cleared by the core reset, as in the core
-  logic out_rst_n;
-
-  assign out_rst_n = core_rst_n;
 
   add_if u_add_if (
     .aclk         (aclk_m),

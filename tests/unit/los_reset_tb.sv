@@ -76,6 +76,7 @@ module los_reset_tb;
     .bus_rst_n       (),
     .rclk_rst_n      (rclk_rst_n),
     .aclk_rst_n      (),
+    .aclk_out_rst_n  (),
     .cnt_strobe_sync (),
     .spi_csn_m       ()
   );
