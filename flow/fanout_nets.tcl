@@ -10,8 +10,8 @@ foreach inst [$block getInsts] {
     }
     dict set roots $name$port [$inst findITerm X]
 }
-if {[dict size $roots] != 11} {
-    error "[dict size $roots] nets found for fanout trees, 11 expected"
+if {[dict size $roots] != 12} {
+    error "[dict size $roots] nets found for fanout trees, 12 expected"
 }
 
 # REPEATERS
