@@ -32,3 +32,7 @@ run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
 # The synthesis netlist against the RTL of an earlier release, whose registers have enables where the netlist has
 # clock gates. Only the rtl step runs, so the synthesis netlist is also passed where a layout netlist would go.
 run_equiv_release = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_STEPS=rtl EQUIV_REFERENCE=release tools/equiv.sh $(1) $(2) $(3)
+
+# The repair's count of nets that switching neighbours could flip is read from its own messages.
+RESET_NOISE ?= tools/reset_noise.tcl
+export RESET_NOISE
