@@ -233,3 +233,4 @@ include mk/signoff.mk
 include mk/views.mk
 include mk/frozen.mk
 include mk/eco.mk
+include mk/reset.mk
