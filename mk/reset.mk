@@ -3,7 +3,7 @@
 # a stage is read from $(B)/<stage> unless RESET_LAYOUT_<stage> names another folder, e.g. the 1.3 layout:
 # make reset-report RESET_LAYOUT_final=build/eco/final RESET_REPORTS=build/reports/rel13
 RESET_STAGES := dplace cts groute droute final
-RESET_REPORTS ?= $(B)/reports
+RESET_REPORTS ?= build/reports
 reset_layout = $(or $(RESET_LAYOUT_$(1)),$(B)/$(1))
 
 $(RESET_REPORTS)/%.reset_nets.rpt: FORCE
@@ -36,3 +36,17 @@ check-reset-case:
 	@echo "reset_nets: both bad cases fail, as they must"
 
 .PHONY: reset-report check-reset-case
+
+# The depth of a dip on RESET_B that clears a flop at the fast corner, by width, from which the risk share of
+# scripts/reset_nets.tcl is taken. A flop that holds shows q_end at the supply, one that clears at 0.
+RESET_GLITCH := build/checks/reset_glitch
+reset-glitch:
+	@mkdir -p $(RESET_GLITCH)
+	cp $(KIT)/libs.tech/ngspice/.spiceinit $(RESET_GLITCH)/
+	cp scripts/reset_nets.sp $(RESET_GLITCH)/
+	cd $(RESET_GLITCH) && PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 ngspice -b reset_nets.sp > reset_nets.log 2>&1
+	@grep '^dip width' $(RESET_GLITCH)/reset_nets.log | awk '{ print $$3, $$5, ($$7 > 0.66 ? "held" : "cleared") }' \
+	    | tee $(RESET_GLITCH)/dips.rpt
+	@test $$(wc -l < $(RESET_GLITCH)/dips.rpt) -eq 44
+
+.PHONY: reset-glitch

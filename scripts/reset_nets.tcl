@@ -55,9 +55,9 @@ foreach name [dict keys $reset_nets] {
 
 # EXTRACTED COUPLING
 # A reset net rests high, held by its driver. When its neighbours switch together faster than the driver can
-# answer, it moves by its coupling share of the supply (charge sharing, coupling over wire and pin capacitance),
-# and less with a strong driver or a slow edge. The clear inputs switch at about half the supply, so a share of
-# 0.5 or more can clear registers in that worst case, and such a net counts as at risk.
+# answer, it dips by its coupling share of the supply (coupling over wire and pin capacitance), and by less
+# behind a strong driver or a slow edge. At the fast corner a dip on RESET_B clears the flop from 0.55 of the
+# supply when it lasts 10 ns and from 0.7 at 1 ns (make reset-glitch), so a share from 0.5 counts as at risk.
 set risk_share 0.5
 
 proc spef_name {name} {
