@@ -4,6 +4,9 @@ load_scenes cts
 set_routing_layers -signal $signal_layers
 set dir [stage_dir groute]
 
+# RESET NETS
+source [file dirname [info script]]/reset_rule.tcl
+
 # CAPACITY
 # Metal2 and Metal3 are kept light, since crowding them slows the detailed router most.
 foreach {layer adjustment} $route_adjustments {

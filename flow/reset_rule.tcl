@@ -80,12 +80,14 @@ proc reset_tree_nets {} {
 
 # SPACING RULE
 # The reset nets keep twice the layer's spacing on the signal layers. Shields would bring supply wires onto
-# Metal2 to Metal4, which the specification keeps for signals.
+# Metal2 to Metal4, which the specification keeps for signals. The repairs after global routing run with the
+# rule in place, since they stopped on neither ODB-0445 nor GRT-0183 with it, and the nets behind their new
+# buffers take it over.
 set reset_rule reset_spacing
 
 proc assign_reset_rule {} {
     if {[[ord::get_db_block] findNonDefaultRule $::reset_rule] eq "NULL"} {
-        create_ndr -name $::reset_rule -spacing [list Metal2:$::max_signal_layer *2]
+        create_ndr -name $::reset_rule -spacing [list Metal2:$::max_signal_layer *2] -width *1
     }
     set nets [dict keys [reset_tree_nets]]
     foreach name $nets {
