@@ -34,7 +34,9 @@ if {$stage in $routed_stages} {
     read_scene_libraries
     constrain_scenes
 } else {
-    load_scenes $stage
+    read_scene_libraries
+    read_db $layout/$design.odb
+    constrain_scenes
 }
 set_routing_layers -signal $signal_layers
 
