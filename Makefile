@@ -57,7 +57,7 @@ $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
 $(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb flow/fanout_nets.tcl,scan_tree))
 $(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
 $(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/clock_tree.tcl flow/scan_leaf.tcl,cts))
-$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb,global_route))
+$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb flow/reset_rule.tcl flow/fanout_nets.tcl,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb $(ROUTE_REPAIR),detail_route))
 $(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb,hold_eco))
 $(eval $(call layout_stage,final,$(B)/eco/haramosh.odb,final))
@@ -241,3 +241,4 @@ include mk/signoff.mk
 include mk/views.mk
 include mk/frozen.mk
 include mk/metal_only.mk
+include mk/reset.mk
