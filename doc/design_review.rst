@@ -16,7 +16,9 @@ bench runs of the M12 framing on payload added R3-1 and R3-2. Release 1.1
 fixes C-1 and R3-2 in the RTL. A reading of the plan of release 1.2 (power
 and hold recovery) added DR-16 to DR-20. Reading the 1.2 RTL for release
 1.3, a metal-only ECO, widened C-3 by the ``rst_n`` case C-6, and a reading
-of the ECO's plan added DR-21 to DR-25. Release 1.3 fixes C-3 to C-6.
+of the ECO's plan added DR-21 to DR-25. Release 1.3 fixes C-3 to C-6. A
+reading of the plan of release 1.4, a full-layer revision with the 1.3 fixes
+in the RTL and a new clk tree, added DR-26 to DR-29.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -455,6 +457,68 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        keeps its aim of 20 minutes.
      - add bus reset unit bench in CI, with the 1.2 RTL as its failing
        case (run r23). Bench time in run r24 and CI time in the README.
+   * - DR-26
+     - The plan rewrote the 1.3 RTL and moved the bus output clear to a new
+       ACLK synchroniser in one step, then proved 1.4 equal to 1.3. The
+       equivalence checker pairs registers by name and passes only on exit 0.
+       After renamed registers it found no relation (the 1.1 proof), and
+       after the last move of that clear it gave no answer at
+       ``add_data[0..7]`` (r24). A run unit by unit does not help, since the
+       change sits inside add_if.
+     - serious
+     - The rewrite keeps every 1.3 register name and untouched expression
+       and the 1.3 clear, and is proved on its own. The synchroniser lands
+       in a commit of its own, whose run against the rewrite may name only
+       the four output registers.
+     - ``make equivalence-release`` at commit 94958a5: exit 0 against the
+       1.3 RTL, and exit 1 on a copy with one gate changed. ``make
+       equivalence-rewrite`` on the synchroniser commit: the two
+       synchroniser flops are the only registers without a partner, and the
+       11 points that rest on them are the clear pins of ``add_data``,
+       ``add_par``, ``add_pl`` and ``add_v1`` (run r26).
+   * - DR-27
+     - The plan routed the trunk first and held it while the rest routed.
+       The router moves clock trunks whatever their wire type, and repair
+       has stopped on clock nets with a non-default rule. A rerouted trunk
+       brings back the cause found in r21, roots shifting 0.07 to 0.15 ns
+       between the balanced and the final wiring, so the 150 ps group aim
+       and the rule on every trunk wire fail.
+     - serious
+     - The trunk is held as special wiring in the main route and spliced
+       back, as 1.3 held its untouched nets, with the rule off the tree's
+       nets during repair. Otherwise the balance is redone on the detailed
+       route's extraction by a scripted round on the routed database.
+     - the trunk wiring in the final DEF equal to the wiring that the
+       balance used, root arrivals on sign-off's extraction within 20 ps of
+       the balance figures, and group skew from ``make clock-tree-report``
+       on the final layout. Not yet run.
+   * - DR-28
+     - The plan asked for at most 40 hold buffers. Release 1.3 has 30 at
+       SRAMs, 10 on scan links and 70 on shift captures, of which only 37
+       lie between the late muxed domains, so at least 73 remain. An earlier
+       clk tree also shrinks the SRAM taps' lead over the registers that
+       launch into them, which is what holds the SRAM inputs (worst hold
+       +0.098 ns at ``u_ph`` B_BIST_DIN[21], fast corner).
+     - serious
+     - Targets by class: none between muxed domains, every other class at
+       most its 1.3 count, at most 1,671 um2. Each SRAM tap keeps at least
+       its 1.3 lead at the fast corner.
+     - ``make hold-report`` by class on 1.3 and 1.4, the SRAM lead at the
+       fast corner for each SRAM, and hold at the fast corner in sign-off.
+       Not yet run on a 1.4 layout.
+   * - DR-29
+     - The plan gave 45 (r09) as the count of reset nets at risk after
+       detailed routing and aimed at none. r09 stopped after global routing
+       (r08 had 5 after detailed routing), and after detailed routing the
+       repair runs with its design step skipped, so an empty list there may
+       only mean that the listing round never ran.
+     - serious
+     - 1.3 is measured first by one script at detailed placement, clock
+       tree, global and detailed route. After detailed routing the reset
+       nets are judged on extracted wires. The routed 1.3 layout must show a
+       count above zero.
+     - one table from the same script for 1.3 and 1.4 at the four stages,
+       count and worst figure. Not yet run.
 
 Resets at the crossings
 =======================

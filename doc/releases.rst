@@ -6,9 +6,16 @@ Every release keeps the pad ring, pin order, outline, macro places and power
 grid of release 1.0, and the sign-off command's frozen check compares each
 with the one before it. The tags are not in every clone, so a release is
 named and built by its commit: ``git checkout COMMIT`` in a clean clone, then
-``make signoff``. The sign-off command's lock check compares the limits
-alone, and ``signoff lock`` passes on clean clones of the commits of 1.0, 1.1
-and 1.2 (run r23).
+``make signoff``.
+
+From release 1.4 on, the sign-off command's lock check also holds the
+top-level bench equal to that of release 1.3 with its reset checks. The
+commits of 1.0 to 1.3 carry older benches, so ``signoff lock`` fails on each
+of them (``tb/haramosh_tb.sv`` changed, run r26), and ``make signoff`` there
+ends in SIGNOFF FAIL with the lock check as its only failing check. An older
+release is therefore built and checked by ``make signoff`` in a clean clone
+of its commit, and judged by the sign-off report (``report.json`` of
+``build/signoff/full``), where every check but the lock must pass.
 
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
@@ -19,6 +26,20 @@ release     commit   signed off  change
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
 
+Release 1.4, in progress
+========================
+
+Release 1.4 is a full-layer revision of 1.3. Its RTL holds the fixes of 1.3
+as plain code (commit 94958a5, proved equal to the 1.3 RTL), with the logic
+that 1.3 left without a load taken out: the bank bit of each count queue
+entry, ``slip_bank`` and the old bank selection at the start of a count. The
+bus output registers are then released through their own reset synchroniser
+in ACLK, which the core reset asserts and no bus reset touches (commit
+0d9542b). The clk tree is being rebuilt on a routed, matched trunk, and the
+reset tree nets get a spacing rule. The pad ring, pin order, outline, macro
+places and power grid stay those of 1.3. Until it is signed off, 1.3 is the
+release.
+
 Release 1.3
 ===========
 
@@ -26,8 +47,15 @@ Release 1.3 is a metal-only ECO of release 1.2. Every base layer (wells,
 active, poly, implants, contacts, the cells and their places, fill and tap
 cells) is that of 1.2, so their masks are used again. Seven spare cells are
 rewired on Metal1 to Metal3, and the masks that change are Metal2, Via1, Via2
-and Metal3 (run r24). Its sources are those of 1.2 with the patches in eco/
-applied, and ``make signoff`` builds 1.2 first and then the ECO on it.
+and Metal3 (run r24). At its commit, its sources are those of 1.2 with the
+patches in eco/ applied, and ``make signoff`` builds 1.2 first and then the
+ECO on it. Its synthesis netlist, which its sign-off configuration compared
+with the RTL, was made without the clock constraints, whose SDC files the
+copy did not find. That netlist has 41,297 logic cells and no timing. The
+same RTL synthesised with its constraints gives 42,269 logic cells, a netlist
+equal byte for byte to that of the 1.4 rewrite (run r26). The 1.3 layout
+itself is the 1.2 netlist with spares rewired, so no figure of its sign-off
+rests on that netlist but the equivalence of the routed netlist with it.
 
 What changes for the line card:
 

@@ -20,7 +20,10 @@ the releases, their changes and the known weaknesses in
 
 The current release is 1.3 (commit 54a4b12, tag v1.3), a metal-only ECO of release 1.2
 (commit c4ac77f) that fixes the collision findings C-3 to C-6 in spare
-cells, with every base layer of 1.2 kept.
+cells, with every base layer of 1.2 kept. This branch holds release 1.4 in
+progress, a full-layer revision: the 1.3 fixes in the RTL itself, a clk tree
+on a routed, matched trunk, and reset nets spaced from their neighbours, in
+the pad ring and outline of 1.3.
 
 ## Targets and results
 
@@ -54,13 +57,14 @@ the typical corner on the workload. 1.2's figures (r21) are beside them.
 |---|---|
 | RTL, bench, unit benches, collisions, resets across crossings | closed |
 | C-1, R3-2 (1.1), power and hold recovery, spares (1.2) | closed |
-| C-3, C-4, C-5, C-6 | closed in 1.3 by a metal-only ECO (runs r23, r24) |
-| C-2 (a realigning marker repeats a justification) | open: its fix needs flops, which the spares lack |
-| hand-off views, pad list, tester map | closed; 1.3 rebuilt and compared with 1.2 |
-| the kit's maximal DRC deck | PASS on 1.2 (1 h 29 min) and 1.3 (1 h 31 min), same markers (r24) |
-| `make signoff` of 1.2 and 1.3 | SIGNOFF PASS on both (r24); release run r25 |
-| equivalence of the routed 1.3 netlist against the 1.2 RTL | open: no answer within 600 s (r24) |
-| CI within 20 minutes | open: 24 min 44 s on a loaded machine |
+| C-3, C-4, C-5, C-6 | closed in 1.3 by a metal-only ECO (r23, r24), and in the 1.4 RTL (r26) |
+| 1.4 RTL equal to 1.3, bus output clear synchronised in ACLK | closed (r26) |
+| C-2 (a realigning marker repeats a justification) | open |
+| hand-off views, pad list, tester map | closed for 1.3 |
+| 1.4 clk trunk, balance on routed wires, reset net spacing | open, in work |
+| the kit's maximal DRC deck | PASS on 1.2 and 1.3, same markers (r24) |
+| `make signoff` of 1.3 | SIGNOFF PASS (r24, release run r25) |
+| CI within 20 minutes | open: 24 min 44 s on a loaded machine (1.3) |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -70,39 +74,29 @@ The test command, which CI runs from an empty `build/` in a fresh checkout, is
 
     bash scripts/ci.sh
 
-CI runs two lists side by side. One holds the sign-off command on the 1.2
-sources (lock, design, bench, coverage, mutants) and on the 1.3 sources
-(lock, design, bench). The other runs the model's tests, the unit benches,
-the bench runs and the DS2 framing runs in the four-state simulator, the
-pad table and bench bad cases, the flow through detailed placement with the
-floorplan check and early sign-off, the equivalence of the placed netlist,
-the project's netlist checks (scan shift, reset unknowns, SRAM paths), and
-the 1.3 unit benches and bench runs on the patched copy. On commit e3cf733
-CI passed 17 of 17 steps in 24 min 44 s with `THREADS=4`, beside a full
-`make signoff` and a release build, over its aim of 20 minutes.
+CI runs two lists side by side. One holds the sign-off command on the
+sources (lock, design, bench, coverage, mutants). The other runs the model's
+tests, the unit benches, the bench runs and the DS2 framing runs in the
+four-state simulator, the pad table and bench bad cases, the flow through
+detailed placement with the floorplan check and early sign-off, the
+equivalence of the placed netlist, and the project's netlist checks (scan
+shift, reset unknowns, SRAM paths).
 
-`make signoff` rebuilds release 1.2 from this checkout to its GDS and views,
-checks that the final 1.2 DEF has the release's SHA-256, applies the ECO,
-builds the 1.3 GDS and views, runs the sign-off command on both
-configurations side by side (`signoff/haramosh.toml`,
-`signoff/haramosh_eco.toml`), and then the project's own checks on both
-layouts: scan shift, reset unknowns, SRAM paths, clock skew, electromigration,
-the GDS comparison by layer, the comparison of the views, and the
-equivalence of the routed 1.3 netlist against the 1.2 RTL. Only `make
-signoff` runs the ECO's layout, its coverage, mutants, planted faults and
-sign-off. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`,
-and `SIGNOFF_ARGS=--release` applies the release bars.
+`make signoff` rebuilds the chip from this checkout to its GDS and views,
+runs the sign-off command on it (`signoff/haramosh.toml`), and then the
+project's own checks on the routed netlist: scan shift, reset unknowns, SRAM
+paths, clock skew, electromigration and the GDS comparison's bad case.
+`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, and
+`SIGNOFF_ARGS=--release` applies the release bars. `make frozen` checks the
+pins and outline against the layout of release 1.2, which 1.3 kept.
 
-The 1.3 sources are `rtl/` and the tests with the patches in `eco/` applied
-(`make eco-src` writes them to `build/eco/src`). The ECO is `make
-eco-layout` on the 1.2 database, driven by the change list
-`eco/changes.tcl`. `make eco-tests-old` applies the 1.3 tests to the 1.2 RTL,
-where their new checks fail.
-
-An older release is built from its commit in a clean clone, since the tags
-are not in every clone: `git checkout c4ac77f` (1.2), `77636e0` (1.1) or
-`704f595` (1.0), then `make signoff`. The sign-off command's lock check
-compares the limits alone, and passes on all three.
+A release is built from its commit in a clean clone, since the tags are
+not in every clone: `git checkout 54a4b12` (1.3), `c4ac77f` (1.2),
+`77636e0` (1.1) or `704f595` (1.0), then `make signoff`. The sign-off
+command's lock check now holds the top-level bench equal to that of 1.3 with
+its reset checks, so it fails on these four commits, and their `make
+signoff` ends in SIGNOFF FAIL with the lock as its only failing check
+(doc/releases.rst).
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, layout, simulation and equivalence tools named
