@@ -34,7 +34,8 @@ r22    c4ac77f       release PASS         +0.474    0        +0.098    0        
 r23    e9b557f       triage, bench FAIL   n/a       n/a      n/a       n/a       n/a    2.690       42,408
 r24    a1414e1       make signoff PASS    +0.474    0        +0.098    0         0      2.690       41,297
 r25    54a4b12       release PASS         +0.474    0        +0.098    0         0      2.690       41,297
-r26    0d9542b       RTL, mutants, faults n/a       n/a      n/a       n/a       n/a    n/a         42,231
+r26    0d9542b       RTL and mutants      n/a       n/a      n/a       n/a       n/a    n/a         42,231
+r27    ae44c0e       final, reset nets    +0.43     0        +0.12     n/a       0      2.690       42,231
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -60,4 +61,6 @@ logic cells are those of the 1.3 synthesis netlist, while the placed chip
 keeps the cells of 1.2, and that netlist was made without the clock
 constraints (see r26). r25 is the release run of 1.3. r26 writes the 1.3
 fixes into the RTL for release 1.4 (commit 94958a5, 42,269 logic cells,
-proved equal to 1.3) and adds the ACLK output reset (0d9542b).
+proved equal to 1.3) and adds the ACLK output reset (0d9542b). r27 measures
+the reset nets at risk from their neighbours on 1.3 and on 1.4 with the
+spacing rule; its timing is the flow's final report.
