@@ -517,8 +517,10 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        tree, global and detailed route. After detailed routing the reset
        nets are judged on extracted wires. The routed 1.3 layout must show a
        count above zero.
-     - one table from the same script for 1.3 and 1.4 at the four stages,
-       count and worst figure. Not yet run.
+     - one table from the same script (``make reset-report``) for 1.3 and
+       1.4 at the four stages and final, count and worst figure: 14 nets
+       at risk on the routed 1.3 layout, 1 on 1.4 with the spacing rule
+       (run r27).
 
 Resets at the crossings
 =======================
