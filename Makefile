@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-release early clean FORCE
+.PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-rewrite early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
 .PHONY: clock-picture trunk-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
 all: dplace picture reports check-floorplan
@@ -57,7 +57,7 @@ $(eval $(call layout_stage,stitch,$(B)/place/haramosh.odb,scan_stitch))
 $(eval $(call layout_stage,fanout,$(B)/stitch/haramosh.odb flow/fanout_nets.tcl,scan_tree))
 $(eval $(call layout_stage,dplace,$(B)/fanout/haramosh.odb,detail_place))
 $(eval $(call layout_stage,cts,$(B)/dplace/haramosh.odb flow/clock_tree.tcl flow/clock_trunk.tcl flow/scan_leaf.tcl $(TRUNK_EXTRACT),cts))
-$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb flow/clock_trunk.tcl,global_route))
+$(eval $(call layout_stage,groute,$(B)/cts/haramosh.odb flow/clock_trunk.tcl flow/reset_rule.tcl flow/fanout_nets.tcl,global_route))
 $(eval $(call layout_stage,droute,$(B)/groute/haramosh.odb flow/clock_trunk.tcl $(ROUTE_REPAIR),detail_route))
 $(eval $(call layout_stage,eco,$(B)/droute/haramosh.odb flow/clock_trunk.tcl,hold_eco))
 $(eval $(call layout_stage,final,$(B)/eco/haramosh.odb flow/clock_trunk.tcl,final))
@@ -226,14 +226,22 @@ check-floorplan: $(B)/dplace/haramosh.odb check-floorplan-case
 equivalence: $(B)/dplace/haramosh.odb
 	$(call run_equiv,$(B)/dplace/haramosh.v,$(B)/equiv,$(B)/synth/stages) $(RTL)
 
-# The synthesis netlist against the RTL of release 1.1 (tag v1.1), which lacks the clock gates of release 1.2
-RELEASE_1V1 := 77636e02c6fc50dd66be589beb47d58deed7517e
+# The synthesis netlist against the RTL of commit 94958a5, which holds the fixes of release 1.3 and is proved equal
+# to it. The two differ by design at the bus output registers, whose clear now comes through a synchroniser in
+# ACLK, so the checker's verdict and the registers that it finds without a partner are printed, not judged.
+REWRITE := 94958a561694f57187e84200d3d7cbf038c35be4
+REWRITE_RTL := $(B)/rewrite
 
-equivalence-release: $(B)/synth/haramosh.v
-	rm -rf $(B)/release && mkdir -p $(B)/release
-	git archive $(RELEASE_1V1) rtl | tar -x -C $(B)/release
-	$(call run_equiv_release,$(B)/synth/haramosh.v,$(B)/equiv_release,$(B)/synth/stages) \
-	    $(B)/release/rtl/haramosh_pkg.sv $$(ls $(B)/release/rtl/*.sv | grep -v _pkg.sv)
+equivalence-rewrite: $(B)/synth/haramosh.v
+	rm -rf $(REWRITE_RTL) && mkdir -p $(REWRITE_RTL)
+	git archive $(REWRITE) rtl | tar -x -C $(REWRITE_RTL)
+	$(call run_equiv_rtl,$(B)/synth/haramosh.v,$(B)/equiv_rewrite,$(B)/synth/stages) \
+	    $(REWRITE_RTL)/rtl/haramosh_pkg.sv $$(ls $(REWRITE_RTL)/rtl/*.sv | grep -v _pkg.sv) \
+	    > $(B)/equiv_rewrite.log 2>&1; echo "exit $$?" >> $(B)/equiv_rewrite.log
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["diagnosis"]; \
+	    [print("without partner:", u["design"], u["register"]) for u in d["unmatched"]]; \
+	    [print(note) for note in d["notes"]]' $(B)/equiv_rewrite/rtl/report.json >> $(B)/equiv_rewrite.log
+	cat $(B)/equiv_rewrite.log
 
 early: $(B)/dplace/haramosh.odb
 	signoff run signoff/haramosh.toml -j $(THREADS) --early $(B)/dplace/haramosh.def
@@ -243,4 +251,5 @@ clean:
 include mk/signoff.mk
 include mk/views.mk
 include mk/frozen.mk
-include mk/eco.mk
+include mk/metal_only.mk
+include mk/reset.mk

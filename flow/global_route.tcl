@@ -7,6 +7,9 @@ source [file dirname [info script]]/clock_trunk.tcl
 set trunk [read_trunk_nets $flow_out/cts/trunk_nets.txt]
 hold_trunk $trunk
 
+# RESET NETS
+source [file dirname [info script]]/reset_rule.tcl
+
 # CAPACITY
 # Metal2 and Metal3 are kept light, since crowding them slows the detailed router most.
 foreach {layer adjustment} $route_adjustments {
