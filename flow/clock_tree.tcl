@@ -175,6 +175,16 @@ proc grow_group {net sinks name} {
         set nodes $upper
         incr level
     }
+    return $buffer
+}
+
+# A root stands beside the drive buffer at the top of its tree, so that the weak output of a clock gate drives
+# only a short wire. Placed at the centre of its part, a root whose part straddles an SRAM went to one side of
+# the halo while its drive buffer went to the other: the gate of march engine 5 then drove 192 um, and its
+# registers came 0.53 ns after the rest of their group.
+proc place_beside {root top} {
+    lassign [pin_xy [$top findITerm A]] x y
+    place_at $root $x $y
 }
 
 # Every net of the scan enable tree already drives as many loads as the fanout limit allows, so the copies'
@@ -243,8 +253,7 @@ foreach gate $gates {
             [$root findITerm GCLK] connect $net
             lappend copies [list [$root findITerm SCE] {*}[centre $part]]
         }
-        place_at $root {*}[centre $part]
-        grow_group $net $part clk_group$part_count
+        place_beside $root [grow_group $net $part clk_group$part_count]
         dict set group_roots [$root getName] [list $net clk_group$part_count]
         incr part_count
         incr copy
@@ -276,7 +285,7 @@ foreach part [split_group $free_sinks] {
     set root [clock_buffer clk_free_[llength $free_roots] $free_root_master $root_net {*}[centre $part]]
     lappend free_roots [$root getName]
     set net [[$root findITerm X] getNet]
-    grow_group $net $part clk_group$part_count
+    place_beside $root [grow_group $net $part clk_group$part_count]
     dict set group_roots [$root getName] [list $net clk_group$part_count]
     incr part_count
 }
