@@ -460,11 +460,34 @@ dict for {name node} $trunk_nodes {
 }
 
 # EARLY TAPS
-# The SRAM ports and the test clock muxes hang on the trunk at a named depth instead of a region, so that
-# their clocks lead the registers of the regions. An SRAM port's clock and BIST clock come from one tap. The
-# depth of each tap is chosen from the hold that the SRAM views ask and from the leaves that follow a mux.
-set sram_tap_depth 1
+# The SRAM ports and the test clock muxes hang on taps of their own instead of a region, so that their clocks
+# lead the registers of the regions. An SRAM port's clock and BIST clock come from one tap. A mux's tap hangs on
+# the trunk at a named depth, chosen from the leaves that follow the mux.
 set mux_tap_depth 2
+# The SRAM ports take their clock from two SRAM nodes beside the root buffer, both on the pad's net, instead of
+# the quarter nodes. On the quarter nodes their taps led the registers that launch into them by as little as
+# 0.02 ns at the fast corner, against an SRAM hold time of 0.37 ns, and their inputs took 259 hold buffers;
+# only the ports whose taps found no room there and climbed to the root kept their 1.3 lead. Each node drives
+# one side of the SRAM column, and each tap stands at its port's clock pins, so the node's strong output drives
+# the long wire and the tap's edge at the pins stays sharp.
+set sram_node_master sg13g2_buf_16
+set sram_nodes {
+    clk_trunk_sram_0 {clk_tap_cnt_a clk_tap_es0_a clk_tap_es0_b clk_tap_es1_a clk_tap_es1_b clk_tap_es2_a clk_tap_es2_b}
+    clk_trunk_sram_1 {clk_tap_es3_a clk_tap_es3_b clk_tap_es4_a clk_tap_es4_b clk_tap_es5_a clk_tap_es5_b clk_tap_ph_a
+        clk_tap_ph_b}
+}
+dict for {node taps} $sram_nodes {
+    set inst [clock_buffer $node $sram_node_master $root_net $pad_x $pad_y]
+    dict set trunk_nodes $node [list -2 {*}[pin_xy [$inst findITerm X]] $inst]
+}
+proc sram_node_of {tap} {
+    dict for {node taps} $::sram_nodes {
+        if {$tap in $taps} {
+            return $node
+        }
+    }
+    error "no SRAM node names the tap $tap"
+}
 set early_taps {}
 foreach iterm $early_pins {
     set inst [$iterm getInst]
@@ -521,8 +544,17 @@ set tap_cells {}
 set tap_nodes {}
 dict for {name iterms} $early_taps {
     set is_sram [[[[lindex $iterms 0] getInst] getMaster] isBlock]
-    set depth [expr {$is_sram ? $sram_tap_depth : $mux_tap_depth}]
+    set depth $mux_tap_depth
     lassign [centre [lmap iterm $iterms {list $iterm {*}[pin_xy $iterm]}]] x y
+    if {$is_sram} {
+        set node_name [sram_node_of $name]
+        dict set tap_nodes $name $node_name
+        set source [[[lindex [dict get $trunk_nodes $node_name] 3] findITerm X] getNet]
+        set tap [clock_buffer $name sg13g2_buf_8 $source $x $y]
+        move_loads $iterms [[$tap findITerm X] getNet]
+        lappend tap_cells $tap
+        continue
+    }
     # The tap stands beside its trunk buffer and drives the way to the pins, so the trunk sees one input more.
     set node_name [nearest_node $depth $x $y]
     dict set tap_nodes $name $node_name
@@ -532,7 +564,8 @@ dict for {name iterms} $early_taps {
     move_loads $iterms [[$tap findITerm X] getNet]
     lappend tap_cells $tap
 }
-puts "early taps [dict size $early_taps] on trunk depths $sram_tap_depth (SRAM ports) and $mux_tap_depth (muxes)"
+puts "early taps [dict size $early_taps]: SRAM ports on [dict size $sram_nodes] SRAM nodes, muxes on trunk depth\
+    $mux_tap_depth"
 
 # PHASE MEMORY PORT A
 # Port A of the phase memory is clocked after port B, which gives the read-modify-write from B_DOUT to A_DIN

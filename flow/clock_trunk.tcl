@@ -1,11 +1,11 @@
 # TRUNK NETS
 # The trunk runs from the clock pad to the inputs of the region taps: the pad's net into the root buffer and the
-# output nets of the root, centre, quarter and cell nodes. These nets are routed ahead of all others, on a rule
-# of their own, and are held as special wiring in every later route, since the router moves routed clock wires
-# to make way for others whatever their wire type.
+# output nets of the root, centre, quarter and cell nodes, and of the SRAM nodes to the SRAM taps. These nets
+# are routed ahead of all others, on a rule of their own, and are held as special wiring in every later route,
+# since the router moves routed clock wires to make way for others whatever their wire type.
 set trunk_rule clk_trunk_rule
 set trunk_layers Metal4-Metal5
-set trunk_driver_pattern {^clk_root$|^clk_trunk(_\d+){0,2}$}
+set trunk_driver_pattern {^clk_root$|^clk_trunk(_\d+){0,2}$|^clk_trunk_sram_\d+$}
 
 proc trunk_nets {} {
     set block [ord::get_db_block]
