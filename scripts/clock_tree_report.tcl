@@ -321,6 +321,7 @@ if {[file exists $balanced]} {
     close $file
     set worst {0.0 -}
     set over 0
+    set differences {slow {} fast {}}
     foreach row $rows {
         lassign $row pin slow fast
         foreach scene {slow fast} figure [list $slow $fast] {
@@ -329,6 +330,7 @@ if {[file exists $balanced]} {
                 error "group root $pin has no clock arrival in $scene"
             }
             set difference [expr {$now - $figure}]
+            dict lappend differences $scene $difference
             if {abs($difference) > 0.020} {
                 incr over
             }
@@ -338,7 +340,17 @@ if {[file exists $balanced]} {
         }
     }
     lappend lines "ROOT ARRIVALS" "balanced $balanced" "roots [llength $rows]" \
-        [format "largest difference %.4f ns at %s" {*}$worst] "differences over 0.020 ns $over" ""
+        [format "largest difference %.4f ns at %s" {*}$worst] "differences over 0.020 ns $over"
+    # A shift common to every root moves the whole tree and leaves the skew as balanced; the spread of the
+    # differences about their mean is what the balance lost.
+    lappend lines "scene mean_difference spread_about_mean"
+    foreach scene {slow fast} {
+        set values [dict get $differences $scene]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set spread [expr {max(abs([tcl::mathfunc::max {*}$values] - $mean), abs([tcl::mathfunc::min {*}$values] - $mean))}]
+        lappend lines [format "%s %.4f %.4f" $scene $mean $spread]
+    }
+    lappend lines ""
 }
 
 # CELLS BY KIND
