@@ -47,7 +47,7 @@ set report [open $dir/hold_eco.rpt w]
 report_hold "before the repair" $report
 set before [hold_buffer_count]
 
-# HOLD REPAIR
+# HOLD, SLEW AND LOAD REPAIR
 # Only the new and resized cells may move, so the routes of the rest stay as they are.
 remove_fillers
 global_route -start_incremental
@@ -57,6 +57,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend placed $inst [[$inst getMaster] getName]
     }
 }
+# Slew and load are repaired here too, on the routed wires. A repair buffer that the detailed route left
+# driving 0.15 pF gave the BIST data pins of es5 0.66 ns of slew at the slow corner, above the SRAM view's
+# limit of 0.595 ns, in the first layout with the clk trunk.
+with_output_to_variable slew_before {
+    report_check_types -max_slew -max_capacitance -violators
+}
+puts $report "slew and load violators before the repair"
+puts $report $slew_before
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 set held {}
 foreach {inst master} $placed {
@@ -91,6 +100,11 @@ with_output_to_variable close_ends {
 }
 puts $report "ends under 0.1 ns of hold slack at the fast corner"
 puts $report $close_ends
+with_output_to_variable slew_after {
+    report_check_types -max_slew -max_capacitance -violators
+}
+puts $report "slew and load violators after the repair"
+puts $report $slew_after
 lassign $before count_before area_before
 lassign [hold_buffer_count] count_after area_after
 puts $report [format "added %d hold buffers, %.1f um2" [expr {$count_after - $count_before}] \
