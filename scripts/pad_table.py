@@ -103,7 +103,7 @@ class Constraints:
             "set_clock_uncertainty": self.ignore, "set_timing_derate": self.ignore,
             "set_driving_cell": self.ignore, "get_ports": self.get_ports, "get_clocks": self.get_clocks,
             "get_pins": self.get_pins, "all_inputs": self.all_inputs, "all_outputs": self.all_outputs,
-            "all_clocks": self.all_clocks,
+            "all_clocks": self.all_clocks, "all_registers": self.get_pins, "get_fanin": self.get_pins,
         }
         for name, handler in handlers.items():
             tcl.createcommand(name, handler)
@@ -142,7 +142,7 @@ class Constraints:
                 fail(f"get_clocks {name} finds no clock")
         return " ".join(f"clock:{name}" for name in names)
 
-    # Only ports are tabled, and no netlist is read, so pins are never found.
+    # Only ports are tabled, and no netlist is read, so pins, registers and fan-in are never found.
     def get_pins(self, *args):
         return ""
 
