@@ -108,8 +108,6 @@ $(B)/final/clock_tree.png: $(B)/final/haramosh.odb flow/clock_picture.py
 	python3 flow/clock_picture.py --def $(B)/final/haramosh.def \
 	    $(foreach sram,$(SRAMS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef) --out $@
 	@test -s $@
-clock-picture: $(B)/final/clock_tree.png
-	cp $< doc/clock_tree.png
 
 # The trunk alone, each region tap labelled with its arrival at the slow corner by the final clock tree report.
 $(B)/final/clock_trunk.png: $(B)/reports/final.clock_tree.rpt flow/clock_picture.py
@@ -121,6 +119,10 @@ $(B)/final/clock_trunk.png: $(B)/reports/final.clock_tree.rpt flow/clock_picture
 	    --trunk $(B)/cts/trunk_nets.txt --arrivals $(B)/final/tap_arrivals.txt --out $@
 	@test -s $@
 trunk-picture: $(B)/final/clock_trunk.png
+
+# The picture of the clock structure in doc/ is the trunk alone, with its taps' arrivals.
+clock-picture: $(B)/final/clock_trunk.png
+	cp $< doc/clock_tree.png
 
 layout: gds final-picture
 
