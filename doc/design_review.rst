@@ -484,14 +484,18 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        between the balanced and the final wiring, so the 150 ps group aim
        and the rule on every trunk wire fail.
      - serious
-     - The trunk is held as special wiring in the main route and spliced
-       back, as 1.3 held its untouched nets, with the rule off the tree's
-       nets during repair. Otherwise the balance is redone on the detailed
-       route's extraction by a scripted round on the routed database.
-     - the trunk wiring in the final DEF equal to the wiring that the
-       balance used, root arrivals on sign-off's extraction within 20 ps of
-       the balance figures, and group skew from ``make clock-tree-report``
-       on the final layout. Not yet run.
+     - The trunk is held as special wiring in every route after its own
+       and given back its own wiring for the placement checks and the DEF,
+       as 1.3 held its untouched nets. The rule is taken off during the tree
+       stage's repair; the later repairs ran with it and did not stop.
+     - run r28, on the flow's final extraction: the final stage found the
+       25 trunk nets' 1,443 shapes equal to the routed trunk that the
+       balance used, and all 25 carry the rule. Every root arrives 0.078 ns
+       later than balanced at the slow corner (0.025 ns fast) and within
+       24 ps (12 ps) of that common shift, so the 20 ps aim holds about the
+       shift at the fast corner and is missed by 4 ps at the slow one.
+       Largest group skew 0.151 ns at the slow corner (march engines, aim
+       0.150), every other gate group within 0.136 ns.
    * - DR-28
      - The plan asked for at most 40 hold buffers. Release 1.3 has 30 at
        SRAMs, 10 on scan links and 70 on shift captures, of which only 37

@@ -594,7 +594,8 @@ so that a closed gate stops every buffer and wire below it. Only the trunk,
 the gates' clock pins and the trees of the ungated registers switch on every
 cycle. The SRAM clocks are tapped early on purpose, so that hold at the SRAM
 inputs is met by the clock and not by delay cells, and the test clock muxes
-are tapped so that in shift mode every domain is clocked with clk.
+are tapped so that in shift mode every domain is clocked with clk. Release
+1.4 rebuilt the trunk and its balance (run r28).
 
 * The registers of each gate form a group, and the ungated clk registers
   another. A group is halved at the median of its wider side until each part
@@ -605,111 +606,71 @@ are tapped so that in shift mode every domain is clocked with clk.
   their own on the scan enable tree, which has no free fanout.
 * Inside a part the registers are split into clusters of at most eight, each
   halved again while it spans more than 200 um, with an ``sg13g2_buf_4`` leaf
-  buffer at its centre. One ``sg13g2_buf_4`` drive buffer at the centre of
-  the part feeds the leaves, and the root stands beside it, so every register
-  lies two buffers below its root. A gate's own output is too weak for more
-  than its drive buffer: in the earlier tree a gate copy driving eight
-  registers over 260 um gave 369 ps of clock slew. We build these small
-  trees ourselves rather than hand the gated nets to the tree builder, because
-  their depth then no longer depends on the group.
-* The trunk splits the group roots at the medians of the wider side into
-  four quarters of equal count, twice, with a buffer at the centre of each
-  quarter. The third split makes as many regions as it takes to leave each
-  region tap at most eight roots. A region tap drives its roots itself: the
-  tree builder put two levels of its own under each region of seven or eight
-  roots and left a few bare, which spread the roots by 0.55 ns. The root
-  buffer sits at the pad's core-side pin.
-* Each SRAM port takes its clock and BIST clock from one tap on a first-level
-  trunk node, and each test clock mux from a tap on a second-level node or
-  higher. Port A of the phase memory keeps its three-buffer delay in front of
-  A_CLK alone.
-* Each part's mean register arrival is measured at the slow corner, and early
-  parts get ``sg13g2_buf_4`` pads between the root and the drive buffer, in
-  two rounds towards the latest part. Behind a gate the pads switch only while
-  the gate is open. A pad of the drive buffer's own kind leaves the root's
-  load as it was, so that every pad adds the same delay (0.13 ns). A part
-  still early by more than a quarter pad then takes an ``sg13g2_buf_2`` drive
-  buffer where that brings it nearer the aim.
-* In shift mode each mux passes clk. Muxed trees that arrive late in shift
-  mode take their tap higher up the trunk, and early ones get pads at the
-  mux's clk input, until their registers arrive with the clk registers.
+  buffer at its centre. One drive buffer at the centre of the part feeds the
+  leaves, and the root stands beside it, so every register lies two buffers
+  below its root and a gate's weak output drives only a short wire.
+* The trunk is an H-tree from the CLK pad: a root buffer at the pad's
+  core-side pin, a centre node at the medians of the group roots, four
+  quarter nodes and sixteen cell nodes symmetric about it at the mean offsets
+  of their parts, and region taps of at most eight roots below the cell
+  nodes (99 buffers, 77 regions). Its 25 nets carry ``clk_trunk_rule``
+  (double width and spacing) on Metal4 and Metal5, are routed before any
+  other net, and are held as special wiring in every later route. The final
+  stage proves their wiring equal to the wiring that the balance used.
+* The SRAM ports hang on two ``sg13g2_buf_16`` SRAM nodes beside the root
+  buffer, one for each side of the SRAM column, with each port's tap at its
+  clock pins, so that the ports lead the registers that launch into them by
+  0.36 to 0.44 ns at the fast corner. Port A of the phase memory keeps its
+  three-buffer delay in front of A_CLK alone (0.30 ns at the slow corner
+  after A_BIST_CLK), which the read-modify-write loop needs. Each test clock
+  mux takes a tap on a cell node or higher.
+* The groups are balanced on the trunk's own extraction, taken in the tree
+  stage while nothing else is routed, and on the global route below the
+  region taps. A group off the aim by more than 40 ps takes another drive
+  buffer, then another region tap within 400 um, and only then pads behind
+  its root, at most 90. In shift mode a muxed tree that arrives late takes
+  its tap higher up the trunk, and an early one gets pads at the mux.
 
-Balance is judged on the estimated wires of the cts stage. After routing,
-every root arrives 0.07 to 0.15 ns earlier at the slow corner (0.03 to
-0.08 ns at the fast corner), while the trees below the roots keep their
-delay within 0.06 ns. The estimate therefore prices the trunk's long wires too
-high, but not by one factor, so no single scale of the clock wire RC would
-restore the balance. The spread of the parts' mean arrivals grows from
-0.141 to 0.206 ns at the slow corner and from 0.079 to 0.100 ns at the fast
-corner.
-
-Figures of the final layout of commit 7718e30
-(``make THREADS=8 final hold-report clock-tree-report``, extracted wires
-scaled per corner):
+Figures of the 1.4 layout (r28, commit 21f9326, ``make final
+clock-tree-report hold-report``, extracted wires scaled per corner, derates
+off), against those of 1.3 from the same scripts:
 
 =============================  =================  =================
-clk, func                      slow (ns)          fast (ns)
+clk, func                      1.4                1.3
 =============================  =================  =================
-registers                      2.156 to 2.376     0.932 to 1.037
-register skew                  0.220              0.105
-largest skew in a gate group   0.162 (pack word)  0.078 (pack word)
-ungated registers              2.156 to 2.371     0.932 to 1.029
-SRAM ports but u_ph A          1.083 to 1.384     0.449 to 0.608
-u_ph A_CLK after A_BIST_CLK    0.315              0.131
+registers, slow                2.128 to 2.331 ns  2.156 to 2.376 ns
+registers, fast                0.901 to 1.001 ns  0.932 to 1.037 ns
+register skew, slow and fast   0.203, 0.100 ns    0.220, 0.105 ns
+largest skew in a gate group   0.151 ns (march    0.162 ns (packer
+                               engines)           words)
+SRAM ports but u_ph A, fast    0.403 to 0.482 ns  0.449 to 0.608 ns
+levels to the registers        8 to 10            8 to 11
+clock cells                    3,125, 56,060 um2  4,067, 69,000 um2
+balance pads                   90, 1,306 um2      998, 14,486 um2
+hold cells                     186, 1,838 um2     137, 1,671 um2
 =============================  =================  =================
 
-Two gate groups exceed 0.15 ns at the slow corner, the word registers of the
-packers (0.162 ns) and their queue entries (0.154 ns); every other group
-lies within 0.145 ns. The registers lie at levels 8 to 11 from the pad, with
-1, 3, 10, 29, 85, 593, 591, 597, 1,126, 919 and 22 cells at levels 1 to 11.
-The tree holds 102 trunk buffers (80 regions), 308 gates and 164 copies with
-67 scan enable buffers, 118 ungated roots, 590 drive buffers (97 of them
-``sg13g2_buf_2``), 1,666 leaf buffers and 998 balance pads, beside 82 cells
-of the tree builder and 12 pads on the muxed trees.
-
-The hold report counts 110 hold buffers (1,034 um2) and 27 clock taps
-(637 um2), 1,671 um2 in all: 30 at SRAMs, 10 on scan links and 70 on shift
-captures. Setup slack at the slow corner is +0.44 ns in func and mbist, and
-hold +0.10 ns in every scene, by the flow's own timing.
-
-Sign-off was run on this layout for the checks that concern the tree
-(``signoff run signoff/haramosh.toml --only
-equiv,rtl,structure,crossings,clocks,slack,electrical,power -j 6``), and all
-eight pass. The register clock pins see at most 75.5 ps of slew at the
-typical corner (limit 150 ps). Sign-off gives a setup slack of +0.474 ns and a
-hold slack of +0.098 ns. On its workload the chip draws 27.40 mW, of which
-11.75 mW in the clock network (``clock_power_mw``), against 60.33 and
-26.27 mW for the copies of eight on the 1.1 RTL. By ``make power-breakdown``
-and the cell names, the trees of the ungated registers take 6.13 mW of the
-clock network (leaf buffers 3.11, pads 1.24, drive buffers 1.06 and roots
-0.72 mW), the trunk 3.18 mW, the gates' clock pins 1.09 mW, the trees behind
-the gates 0.55 mW and the SRAM and mux taps 0.49 mW.
-
-The first layout of this structure, with ``sg13g2_buf_8`` drive buffers,
-parts of at most 250 um and leaf clusters of at most 100 um, drew 14.48 mW in the clock network
-(30.16 mW in all), because the 145 ungated parts carried 417 leaf buffers
-for 1,606 registers and a strong drive buffer each.
+Between the balance and the final extraction every root moves 0.078 ns
+later at the slow corner, within 24 ps of that common shift, so the balance
+holds where the 1.3 tree lost up to 0.06 ns of its skew. In shift mode the
+muxed trees arrive within the clk registers' spread; in 1.3 they came up to
+0.13 ns after the latest clk register.
 
 Open points:
 
-* After routing the clk register skew is 0.220 ns at the slow corner, of
-  which about 0.06 ns comes from the uneven shift of the trunk between the
-  estimate and the extraction. Balancing on global-route parasitics would
-  take that back.
-* The word and queue groups of the packers spread 0.162 and 0.154 ns at the
-  slow corner, just above the 0.15 ns target.
-* In shift mode the muxed trees reach 2.503 ns after routing, 0.13 ns after
-  the latest clk register, and the shift captures between them take 70 hold
-  buffers.
-* The trunk has no non-default rule of its own.
-* Sign-off's ``clock_skew_ns`` figure of 0.449 ns is the spread of the
-  clock arrivals over all 11,305 clock pins in shift mode at the slow
-  corner, where clk drives every domain through the test clock muxes. The
-  latest pin is ``u_spi.miso_shift[14]`` behind the SCK mux (2.407 ns) and
-  the earliest ``g_port[2].u_rx.rdata_q`` behind the RCLK2 mux (1.958 ns).
-  The two are not a timed pair, their neighbours on the chains meet hold
-  with +0.56 and +0.39 ns, and no limit applies to the figure, so nothing
-  needs a fix (run r24).
+* The latest clk register arrives at 2.331 ns at the slow corner, against an
+  aim of 2.0 ns. The pad takes 0.44 ns and the five trunk buffers 1.22 ns to
+  the region tap.
+* The march engine gates spread their registers by 0.151 ns at the slow
+  corner, just above the 0.15 ns aim, since their parts straddle the SRAMs.
+* Hold cells take 1,838 um2, above 1.3's 1,671 um2: 35 buffers at SRAM
+  inputs, 15 on scan links, 75 on captures between two domains in shift and
+  39 on other shift captures. The SRAM ports of es2 and es3 lead their
+  launching registers by 0.38 to 0.42 ns, up to 68 ps less than in 1.3.
+* Sign-off's ``clock_skew_ns`` figure is the spread of the clock arrivals
+  over all clock pins in shift mode at the slow corner, where clk drives
+  every domain through the test clock muxes, SRAM ports included. No limit
+  applies to it.
 
 Resets
 ======

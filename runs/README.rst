@@ -36,6 +36,7 @@ r24    a1414e1       make signoff PASS    +0.474    0        +0.098    0        
 r25    54a4b12       release PASS         +0.474    0        +0.098    0         0      2.690       41,297
 r26    0d9542b       RTL and mutants      n/a       n/a      n/a       n/a       n/a    n/a         42,231
 r27    ae44c0e       final, reset nets    +0.43     0        +0.12     n/a       0      2.690       42,231
+r28    21f9326       final, clk trunk     +0.50     0        +0.11     161       0      2.690       42,231
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -63,4 +64,7 @@ constraints (see r26). r25 is the release run of 1.3. r26 writes the 1.3
 fixes into the RTL for release 1.4 (commit 94958a5, 42,269 logic cells,
 proved equal to 1.3) and adds the ACLK output reset (0d9542b). r27 measures
 the reset nets at risk from their neighbours on 1.3 and on 1.4 with the
-spacing rule; its timing is the flow's final report.
+spacing rule; its timing is the flow's final report. r28 builds the clk
+trunk of 1.4 and balances it on routed wires, in four layouts; its figures
+are the flow's final report on the last, whose overflow is the global
+route's.
