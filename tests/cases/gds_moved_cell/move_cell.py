@@ -9,7 +9,9 @@ SITE = 0.48
 parser = argparse.ArgumentParser()
 parser.add_argument("--input", required=True)
 parser.add_argument("--output", required=True)
-parser.add_argument("--instance", default="_034030_")
+# A spare inverter: the flow's spare stage names it, so the name does not follow the synthesis. The inverter of
+# the 1.3 layout that this case moved before, _034030_, is gone from the 1.4 netlist.
+parser.add_argument("--instance", default="spare_00_inv_2_0")
 parser.add_argument("--sites", type=int, default=1)
 args = parser.parse_args()
 
