@@ -98,3 +98,20 @@ views: $(VIEW_FILES) $(VIEW_CHECKS) check-views-cases
 
 .SECONDARY: $(foreach mode,$(MODES),$(V)/check/sdc_$(mode).view.rpt $(V)/check/sdc_$(mode).own.rpt)
 .PHONY: views check-views-cases
+
+# COMPARISON WITH AN EARLIER RELEASE
+# make views-compare OLD_VIEWS=DIR lists each view of this build as equal to the view of the same name in DIR,
+# or with the count of lines that differ (the GDS only as equal or not), so that the releases page can say which
+# views the integrator takes again. A view missing on either side stops it.
+views-compare:
+	@test -d "$(OLD_VIEWS)" || (echo "views-compare: OLD_VIEWS='$(OLD_VIEWS)' is not a folder of views"; false)
+	@for view in $(patsubst $(V)/%,%,$(VIEW_FILES)); do \
+	    for side in $(V) $(OLD_VIEWS); do \
+	        test -s $$side/$$view || { echo "views-compare: $$side/$$view is missing"; exit 1; }; \
+	    done; \
+	    if cmp -s $(V)/$$view $(OLD_VIEWS)/$$view; then echo "equal    $$view"; \
+	    elif [ $${view##*.} = gds ]; then echo "differs  $$view"; \
+	    else echo "differs  $$view  $$(diff $(V)/$$view $(OLD_VIEWS)/$$view | grep -c '^[<>]') lines"; fi; \
+	done
+
+.PHONY: views-compare
