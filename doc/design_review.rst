@@ -507,9 +507,14 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - Targets by class: none between muxed domains, every other class at
        most its 1.3 count, at most 1,671 um2. Each SRAM tap keeps at least
        its 1.3 lead at the fast corner.
-     - ``make hold-report`` by class on 1.3 and 1.4, the SRAM lead at the
-       fast corner for each SRAM, and hold at the fast corner in sign-off.
-       Not yet run on a 1.4 layout.
+     - run r28, ``make hold-report`` and ``make clock-tree-report`` on the
+       rebuilt 1.3 layout and on 1.4: 1.3 has 30, 10, 37 and 33 hold buffers
+       in the SRAM, scan link, between-domain and other shift capture
+       classes (1,671.1 um2), 1.4 has 35, 15, 75 and 39 (1,838.0 um2), so
+       the targets are missed. Twelve of fifteen SRAM ports keep their 1.3
+       lead at the fast corner; es2 and es3 fall short by 3 to 68 ps. Hold
+       in sign-off (r29): +0.085 ns in func and mbist and +0.079 ns in
+       shift at the fast corner.
    * - DR-29
      - The plan gave 45 (r09) as the count of reset nets at risk after
        detailed routing and aimed at none. r09 stopped after global routing

@@ -631,7 +631,7 @@ are tapped so that in shift mode every domain is clocked with clk. Release
   its root, at most 90. In shift mode a muxed tree that arrives late takes
   its tap higher up the trunk, and an early one gets pads at the mux.
 
-Figures of the 1.4 layout (r28, commit 21f9326, ``make final
+Figures of the 1.4 layout (r28, commit a0a6966, ``make final
 clock-tree-report hold-report``, extracted wires scaled per corner, derates
 off), against those of 1.3 from the same scripts:
 

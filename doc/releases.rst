@@ -26,19 +26,118 @@ release     commit   signed off  change
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
 
-Release 1.4, in progress
-========================
+Release 1.4, signed off, not yet released
+=========================================
 
-Release 1.4 is a full-layer revision of 1.3. Its RTL holds the fixes of 1.3
-as plain code (commit 94958a5, proved equal to the 1.3 RTL), with the logic
-that 1.3 left without a load taken out: the bank bit of each count queue
-entry, ``slip_bank`` and the old bank selection at the start of a count. The
-bus output registers are then released through their own reset synchroniser
-in ACLK, which the core reset asserts and no bus reset touches (commit
-0d9542b). The clk tree is being rebuilt on a routed, matched trunk, and the
-reset tree nets get a spacing rule. The pad ring, pin order, outline, macro
-places and power grid stay those of 1.3. Until it is signed off, 1.3 is the
-release.
+Release 1.4 is a full-layer revision of 1.3. Its layout at commit 8978e6a
+gave SIGNOFF PASS in ``make signoff SIGNOFF_ARGS=--record`` (run r29). The
+release run from an empty clone of the release commit and the tag v1.4 are
+still to come, so 1.3 stays the release until then.
+
+- The RTL holds the fixes of 1.3 as plain code (commit 94958a5, proved equal
+  to the 1.3 RTL), with the logic that 1.3 left without a load taken out:
+  the bank bit of each count queue entry, ``slip_bank`` and the old bank
+  selection at the start of a count (run r26).
+- The bus output registers are released through a reset synchroniser of
+  their own in ACLK, which the core reset asserts at once and no bus or
+  MBIST reset touches (commit 0d9542b, finding C-4). At the ports the add bus
+  reset unit bench shows no change.
+- The clk tree stands on an H-tree trunk from the CLK pad, routed first on a
+  rule of double width and spacing and held through every later route, and
+  the groups below it are balanced on its extraction (run r28). The SRAM
+  ports take their clocks from two SRAM nodes beside the root buffer. Balance
+  pads fell from 998 to 90 and clock cells from 68,999.8 to 56,059.5 um2.
+- Every reset tree net has twice the spacing on Metal2 to Metal5 (run r27):
+  two reset nets remain at the risk threshold after routing (share 0.501),
+  against 14 on 1.3 (worst 0.724).
+- The pad ring, pin order, outline, macro places and power grid are those
+  of 1.3. The frozen check found the pins, pin order and outline equal to
+  those of the 1.2 final layout, which 1.3 kept (``make frozen``, r29).
+
+What changes for the line card: nothing in function beyond 1.3. The bus
+outputs at the start of a bus reset behave as in 1.3. Every mask changes.
+
+The targets of the revision, against 1.3 measured by the same scripts on its
+rebuilt layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 36 16
+
+   * - target
+     - 1.3
+     - 1.4
+     - run
+   * - balance pads in the clk tree at most 100, 1,500 um2
+     - 998, 14,486.2 um2
+     - 90, 1,306.4 um2, met
+     - r28
+   * - clock cell area at least 10,000 um2 less
+     - 68,999.8 um2
+     - 56,059.5 um2 (12,940.3 less), met
+     - r28
+   * - skew within each gated group at most 150 ps, slow and fast
+     - 162, 78 ps
+     - missed at slow: 151 ps (march engines), every other group at most
+       136 ps; 80 ps fast. Two of four layouts aimed at it; the engines'
+       registers lie on both sides of their SRAMs
+     - r28
+   * - clk register skew at most 220, 105 ps
+     - 220, 105 ps
+     - 203, 100 ps, met
+     - r28
+   * - latest clk register arrival at most 2.0 ns, slow
+     - 2.376 ns
+     - missed: 2.331 ns. The pad takes 0.44 ns and the five trunk buffers
+       1.22 ns; no layout changed the trunk's depth
+     - r28
+   * - trunk wire on its rule
+     - none
+     - all 25 trunk nets, wiring equal to the routed trunk, met
+     - r28
+   * - reset nets at risk after detailed routing: none, or each with its
+       figure
+     - 14, worst 0.724
+     - 2, each 0.501 (r28), met
+     - r27, r28
+   * - clock network power at most 12.0 mW, workload power at most 27.60 mW
+     - 11.75, 27.40 mW
+     - 11.07, 26.72 mW, met
+     - r29
+   * - hold buffers: none between muxed domains, every other class at most
+       its 1.3 count
+     - 30 SRAM, 10 scan shift, 37 between domains, 33 other shift captures
+     - missed: 35, 15, 75, 39. Three layouts aimed at it
+     - r28
+   * - hold cells with clock taps at most 1,671 um2
+     - 1,671.1 um2
+     - missed: 1,838.0 um2
+     - r28
+   * - SRAM tap lead over the launching registers at least 1.3's, fast
+     - 0.190 to 0.449 ns
+     - missed at es2 and es3 (by 3 to 68 ps), met at the twelve other ports
+     - r28
+   * - setup in func and mbist at least +0.30 ns, slow, with the phase
+       memory loop's slack
+     - +0.474 ns
+     - +0.527 ns, met; the phase memory loop +0.412 ns by the flow's timing
+     - r29
+   * - logic cells of the synthesis no more than 41,297
+     - 41,297 (made without clock constraints); 42,269 with them
+     - 42,231. The target is misstated: it rests on the netlist made without
+       constraints (r26), and 1.4 has fewer cells than the 1.3 RTL with them
+     - r26
+
+Targets missed after attempts stay open with the figures above (run r28).
+
+What the integrator takes again: every view of ``make views`` (GDS, the two
+netlists, the three SPEF corners, the LEF abstract, the SDC of each mode and
+the Liberty models), since every layer changes (``make views-compare``, run r29: every view differs from 1.3's but the SDC of shift mode). The pad list and
+the board timing stand. The tester map changes in its chain contents: the
+chains are restitched by clock leaf with 1,412 or 1,413 flops (11,302 in
+all, 1.3: 11,305), and the SPI MISO flops, which take the falling edge, now
+lead chain 7 instead of chain 6 (doc/integration.rst). MBIST takes
+4,102 cycles.
 
 Release 1.3
 ===========
@@ -205,10 +304,27 @@ the first tape-out candidate: the full RTL with eight SRAMs, the pad ring of
 Known weaknesses
 ================
 
-Of release 1.3:
+Of release 1.4 (runs r28, r29):
+
+- The latest clk register arrives at 2.331 ns at the slow corner, against
+  the revision's aim of 2.0 ns; the trunk's five buffer stages take 1.22 ns.
+- The march engine gates spread their registers by 151 ps at the slow corner,
+  just above the 150 ps aim.
+- Hold cells take 1,838 um2 (1.3: 1,671 um2): 75 hold buffers lie on
+  captures between two domains in shift mode and 15 on scan links, against
+  37 and 10 in 1.3. The SRAM ports of es2 and es3 lead their launching
+  registers by up to 68 ps less than in 1.3; their inputs still meet hold.
+- Two reset nets lie at the risk threshold after routing (share 0.501).
+- The root arrivals were compared with the balance figures on the flow's own
+  extraction, not on sign-off's.
+- The release run from an empty clone of the release commit has not been
+  made, and the tag v1.4 is not set.
+
+Of release 1.3, fixed in 1.4 unless stated:
 
 - C-2 is not fixed (doc/design_review.rst): a realigning marker at slot 32
   of a phase 0 frame still repeats the justification of 17 to 19 channels.
+  Still so in 1.4.
 - The ECO leaves six stubs of 1,018 um on their nets (reset tree branches
   cut below Metal4, so that Metal4 and Metal5 keep their shapes) and the
   a221oi that computed the old ``start_bank`` without a load. The queue's
@@ -220,20 +336,22 @@ Of release 1.3:
   zero-delay run can put a reset inside a setup window.
 - The unit benches of the 1.3 fixes run in Verilator only, the add bus reset
   bench drives the MBIST reset directly, and its byte source stands in for
-  the mapper.
+  the mapper. Still so in 1.4.
 
-Carried from 1.2:
+Carried from 1.2, and still in 1.4 unless stated:
 
-- The skew within two gated groups (packer words 162 ps, queue entries
-  154 ps) is above the 150 ps aim of the power recovery at the slow corner.
 - In shift mode the muxed trees of rclk0-2, aclk and sck arrive up to 0.13 ns
   after the latest clk register, and the shift captures between them take 70
-  of the 110 hold buffers.
+  of the 110 hold buffers. (1.4: the muxed trees lie within the clk spread,
+  and 75 hold buffers remain between domains.)
+- The skew within two gated groups (packer words 162 ps, queue entries
+  154 ps) is above the 150 ps aim (1.4: 84 and 82 ps).
 - The worst electromigration share is 0.70 of the derated limit on one
-  Metal1 rail. The check rates the supply pads by their own metal (70 mA)
+  Metal1 rail (1.4: 0.83, on the rail under the root buffer and the two SRAM
+  nodes at the CLK pad). The check rates the supply pads by their own metal (70 mA)
   and derates the LEF's limits to 125 C by our own factor of 0.5.
 - 998 balance pads (14,490 um2) stand in the clock tree, and the trunk has
-  no non-default routing rule.
+  no non-default routing rule (1.4: 90 pads, trunk on its rule).
 - Of the sign-off mutants, the request FIFO's synchronised pointer bit, the
   smoother's average bit 15, the scan-out select and the framer's ``half``
   survive with reasons in doc/plan.rst. The framer's C check stuck off and
@@ -245,9 +363,10 @@ Carried from 1.2:
 - The router's repair on extracted wires runs without its slew and load
   step, which stopped with an internal error (tools/README.rst).
 - About 45 reset tree nets are flagged by the router as exposed to
-  crosstalk (run r09). No sign-off check covers noise.
+  crosstalk (run r09). No sign-off check covers noise. (1.4: spacing rule,
+  2 nets at the threshold by the project's own measure, r27, r28.)
 - The top-level bench takes about 171 s for its twelve runs in sign-off,
-  beyond the command's 40 s guidance.
+  beyond the command's 40 s guidance (1.4: 68 s).
 - The timing models in the views are estimates, and every MBIST figure rests
   on behavioural SRAM models.
 - The 951 Pad.fR markers of the kit's recommended rules lie where each kit

@@ -37,6 +37,7 @@ r25    54a4b12       release PASS         +0.474    0        +0.098    0        
 r26    0d9542b       RTL and mutants      n/a       n/a      n/a       n/a       n/a    n/a         42,231
 r27    ae44c0e       final, reset nets    +0.43     0        +0.12     n/a       0      2.690       42,231
 r28    21f9326       final, clk trunk     +0.50     0        +0.11     161       0      2.690       42,231
+r29    8978e6a       make signoff PASS    +0.527    0        +0.079    n/a       0      2.690       42,231
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -67,4 +68,6 @@ the reset nets at risk from their neighbours on 1.3 and on 1.4 with the
 spacing rule; its timing is the flow's final report. r28 builds the clk
 trunk of 1.4 and balances it on routed wires, in four layouts; its figures
 are the flow's final report on the last, whose overflow is the global
-route's.
+route's. r29 is make signoff of the 1.4 layout with the record, the
+frozen check against 1.2 and the comparison of the views with 1.3's; its
+figures are sign-off's.

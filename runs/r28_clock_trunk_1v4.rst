@@ -8,7 +8,11 @@ designed from the floorplan, routed before anything else on a rule of its
 own, held while the rest is routed, and the groups below it are balanced on
 its extraction. Four layouts were made on the 1.4 RTL (commit 0d9542b and
 the scan link bounds of 105814c), each with ``make THREADS=8 final
-clock-tree-report hold-report``; the last one is the 1.4 layout. Figures are
+clock-tree-report hold-report``. The 1.4 layout is the fourth with slew and
+load repaired in the routed repair stage as well (commit a0a6966), after
+sign-off found two SRAM pins over their slew limit (r29); that repair
+resized one cell and added three buffers, and every figure of the clock
+tree, hold and reset reports below is the same on both. Figures are
 the flow's own, on the final extraction scaled per corner, with the derates
 taken off for clock arrivals. The 1.3 figures come from the same scripts on
 the 1.3 layout, rebuilt from commit 54a4b12 (1.2 stages, then the ECO), and

@@ -18,38 +18,43 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.3 (commit 54a4b12, tag v1.3), a metal-only ECO of release 1.2
-(commit c4ac77f) that fixes the collision findings C-3 to C-6 in spare
-cells, with every base layer of 1.2 kept. This branch holds release 1.4 in
-progress, a full-layer revision: the 1.3 fixes in the RTL itself, a clk tree
-on a routed, matched trunk, and reset nets spaced from their neighbours, in
-the pad ring and outline of 1.3.
+The current release is 1.3 (commit 54a4b12, tag v1.3), a metal-only ECO of
+release 1.2 (commit c4ac77f) that fixes the collision findings C-3 to C-6 in
+spare cells. This branch holds release 1.4, a full-layer revision: the 1.3
+fixes in the RTL itself, a clk tree on a routed, held H-tree trunk balanced
+on its extraction, and reset nets spaced from their neighbours, in the pad
+ring and outline of 1.3. Its layout is signed off; its release run from an
+empty clone and its tag are still to come.
 
 ## Targets and results
 
-Figures from run r24, `make signoff SIGNOFF_ARGS=--record` at commit
-a1414e1, which gave **SIGNOFF PASS** on both configurations with the
-project's checks passing, and the release run r25 (54a4b12) gave SIGNOFF PASS on both
-under the release bars, record included. Timing is sign-off's on
-its own extraction, setup at the slow and hold at the fast corner, power at
-the typical corner on the workload. 1.2's figures (r21) are beside them.
+Figures of 1.4 from run r29, `make signoff SIGNOFF_ARGS=--record` at commit
+8978e6a, which gave **SIGNOFF PASS** with the project's checks passing.
+1.3's are from runs r24 and r25 (54a4b12, SIGNOFF PASS under the release
+bars). Timing is sign-off's on its own extraction, setup at the slow and
+hold at the fast corner, power at the typical corner on the workload.
 
-| target (specification) | 1.3 | 1.2 |
+| target (specification) | 1.4 | 1.3 |
 |---|---|---|
-| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.474, hold +0.098 ns | +0.474, +0.098 |
-| scan shift at 25 MHz | setup +3.81 ns | +3.81 |
+| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.527, hold +0.079 ns | +0.474, +0.098 |
+| scan shift at 25 MHz | setup +3.24 ns | +3.81 |
 | board timing (10 ns DS3, 25 ns marker and SPI, 12 ns out into 10 pF) | met in every mode and corner | met |
-| about 31,000 cells (limit 62,000) | 42,408 logic cells, 7 spares rewired, none added | 42,408 |
+| about 31,000 cells (limit 62,000) | 42,231 logic cells | 42,408 (1.2 netlist) |
 | eight SRAMs, MBIST within 5,000 cycles | 4,102 cycles (behavioural models, an estimate) | 4,102 |
-| eight chains within 5% | 1,413 to 1,414, as 1.2 | same |
-| static IR drop 3% per rail | 0.26% | 0.26% |
-| DC electromigration | 0.70 of the derated limit | 0.70 |
-| DRC (no waiver), LVS | clean; maximal deck: PASS, the same 951 Pad.fR markers as 1.2 in the kit pad ring | clean |
-| netlist equal to the RTL | routed 1.3 = 1.3 RTL and its synthesis | proved |
-| mutants 26/30, 14/20 control; coverage 90% | 27/30, 17/20; 98.98% lines, 97.90% branches | 27/30, 17/20 |
-| power (no bar) | 27.40 mW | 27.40 mW |
-| ECO: base layers, pins, outline, Metal4 and up frozen | 0 changes; masks Metal2, Via1, Via2, Metal3; 30 nets rerouted | |
+| eight chains within 5% | 1,412 to 1,413 | 1,413 to 1,414 |
+| static IR drop 3% per rail | 0.25% | 0.26% |
+| DC electromigration | 0.83 of the derated limit | 0.70 |
+| DRC (no waiver), LVS | clean | clean |
+| netlist equal to the RTL | routed 1.4 = 1.4 RTL and its synthesis | proved |
+| mutants 26/30, 14/20 control; coverage 90% | 27/30, 17/20; 98.98% lines, 97.90% branches | 27/30, 17/20; 98.98%, 97.90% |
+| power (no bar) | 26.72 mW, clock network 11.07 mW | 27.40, 11.75 mW |
+| pins, pin order, outline of 1.3 | 0 changes (frozen check against 1.2, which 1.3 kept) | |
 
+The clock targets of 1.4 are in doc/releases.rst and run r28: balance pads
+998 to 90, clock cells 12,940 um2 less, register skew 203/100 ps, the trunk
+held on its rule; the latest register arrival (2.331 ns, aim 2.0), one gate
+group's skew (151 ps, aim 150) and the hold cells (1,838 um2, aim 1,671) are
+missed.
 
 ## Closed and open
 
@@ -57,14 +62,17 @@ the typical corner on the workload. 1.2's figures (r21) are beside them.
 |---|---|
 | RTL, bench, unit benches, collisions, resets across crossings | closed |
 | C-1, R3-2 (1.1), power and hold recovery, spares (1.2) | closed |
-| C-3, C-4, C-5, C-6 | closed in 1.3 by a metal-only ECO (r23, r24), and in the 1.4 RTL (r26) |
+| C-3, C-4, C-5, C-6 | closed in 1.3 (r23, r24) and in the 1.4 RTL (r26) |
 | 1.4 RTL equal to 1.3, bus output clear synchronised in ACLK | closed (r26) |
+| 1.4 clk trunk held on its rule, balance on routed wires | closed (r28) |
+| reset nets spaced, 2 at the risk threshold after routing | closed (r27, r28) |
+| 1.4 latest clk arrival 2.0 ns, march engine group skew, hold cells, SRAM lead at es2 and es3 | open (r28) |
+| logic cell target of 1.4 (41,297) | pending: misstated, from a netlist made without constraints (r26) |
 | C-2 (a realigning marker repeats a justification) | open |
-| hand-off views, pad list, tester map | closed for 1.3 |
-| 1.4 clk trunk, balance on routed wires, reset net spacing | open, in work |
-| the kit's maximal DRC deck | PASS on 1.2 and 1.3, same markers (r24) |
-| `make signoff` of 1.3 | SIGNOFF PASS (r24, release run r25) |
-| CI within 20 minutes | open: 24 min 44 s on a loaded machine (1.3) |
+| hand-off views, pad list, tester map | rebuilt for 1.4 (r29) |
+| `make signoff` of 1.4 | SIGNOFF PASS (r29, 8978e6a) |
+| release run of 1.4 from an empty clone, tag v1.4 | open |
+| CI within 20 minutes | closed: 10 min 21 s on this machine, 12 of 12 passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -88,7 +96,9 @@ project's own checks on the routed netlist: scan shift, reset unknowns, SRAM
 paths, clock skew, electromigration and the GDS comparison's bad case.
 `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars. `make frozen` checks the
-pins and outline against the layout of release 1.2, which 1.3 kept.
+pins and outline against the layout of release 1.2, which 1.3 kept, and
+`make views-compare OLD_VIEWS=DIR` sets the views against an earlier
+release's.
 
 A release is built from its commit in a clean clone, since the tags are
 not in every clone: `git checkout 54a4b12` (1.3), `c4ac77f` (1.2),
