@@ -72,7 +72,7 @@ missed.
 | hand-off views, pad list, tester map | rebuilt for 1.4 (r29) |
 | `make signoff` of 1.4 | SIGNOFF PASS (r29, 8978e6a) |
 | release run of 1.4 from an empty clone, tag v1.4 | open |
-| CI within 20 minutes | closed: 10 min 21 s on this machine, 12 of 12 passed |
+| CI within 20 minutes | closed: 8 min 28 s at commit ea74de3, 12 of 12 passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
