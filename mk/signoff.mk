@@ -66,4 +66,19 @@ power-breakdown: $(B)/final/haramosh.odb
 	@mkdir -p $(B)/reports
 	python3 scripts/power_breakdown.py $(B)/final/haramosh.v $(POWER_OUT) --report $(B)/reports/power_breakdown.rpt
 
-.PHONY: checks-final check-em check-em-case check-clock-case signoff power-breakdown
+# CLOCK TREE ON SIGN-OFF'S EXTRACTION
+# The clock tree report timed on the sign-off command's own extraction of each corner, from its last run, so
+# that the root arrivals are held against the balance on the wires that sign-off judges.
+SIGNOFF_SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_FAST := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+$(B)/reports/final.clock_tree_signoff.rpt: $(B)/final/haramosh.odb scripts/clock_tree_report.tcl $(SDC) \
+	    $(SIGNOFF_SPEF_SLOW) $(SIGNOFF_SPEF_FAST)
+	@mkdir -p $(@D)
+	CLOCK_TREE_STAGE=final CLOCK_TREE_REPORT=$@ CLOCK_TREE_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) \
+	    CLOCK_TREE_SPEF_FAST=$(SIGNOFF_SPEF_FAST) $(call run_layout,scripts/clock_tree_report.tcl) \
+	    > $(@D)/final.clock_tree_signoff.log 2>&1 || (tail -30 $(@D)/final.clock_tree_signoff.log; false)
+
+clock-tree-report-signoff: $(B)/reports/final.clock_tree_signoff.rpt
+
+.PHONY: checks-final check-em check-em-case check-clock-case signoff power-breakdown clock-tree-report-signoff

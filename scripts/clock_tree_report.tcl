@@ -6,7 +6,22 @@ set ::clock_tree_built 1
 load_scenes $stage
 set block [ord::get_db_block]
 set spef $flow_out/$stage/$design.spef
-if {[file exists $spef]} {
+# Another extraction may be given for each corner, such as the sign-off command's own, which then times every
+# scene of that corner in place of the flow's scaled one.
+if {[info exists ::env(CLOCK_TREE_SPEF_SLOW)] && [info exists ::env(CLOCK_TREE_SPEF_FAST)]} {
+    foreach corner {slow fast} {
+        set file $::env(CLOCK_TREE_SPEF_[string toupper $corner])
+        if {![file exists $file]} {
+            error "no extraction $file for the $corner corner"
+        }
+        foreach scene [lmap scene [sta::scenes] {$scene name}] {
+            if {[string match *$corner $scene]} {
+                read_spef -corner $scene $file
+            }
+        }
+    }
+    set parasitics "extracted per corner ($::env(CLOCK_TREE_SPEF_SLOW), $::env(CLOCK_TREE_SPEF_FAST))"
+} elseif {[file exists $spef]} {
     read_corner_spef $spef
     set parasitics "extracted ($spef), scaled per corner"
 } else {
