@@ -320,8 +320,9 @@ set_mode func
 lappend lines "REGION TAPS" "tap slow fast"
 foreach inst [$block getInsts] {
     if {[regexp {^clk_trunk_\d+_\d+_\d+$} [$inst getName]]} {
-        set slow [arrival slow [$inst getName]/X]
-        set fast [arrival fast [$inst getName]/X]
+        set output [$inst getName]/[[[output_of $inst] getMTerm] getName]
+        set slow [arrival slow $output]
+        set fast [arrival fast $output]
         if {$slow eq "" || $fast eq ""} {
             error "region tap [$inst getName] has no clock arrival"
         }
