@@ -121,19 +121,9 @@ set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ?
 # part and drives the part through a tree of its own, so that a closed gate stops everything below it.
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set group_span 300.0
-set leaf_master sg13g2_inv_4
+set leaf_master sg13g2_buf_4
 set group_master sg13g2_buf_4
-set small_leaf_master sg13g2_inv_4
-# An inverter's delay follows its load more than a buffer's, so the drive at the top of a group is sized by the
-# leaves that it drives, and a leaf of half the cluster size or less takes the smaller inverter.
-proc drive_master {children} {
-    if {$children <= 2} {
-        return sg13g2_inv_2
-    } elseif {$children <= 5} {
-        return sg13g2_inv_4
-    }
-    return sg13g2_inv_8
-}
+set drive_master sg13g2_buf_4
 set leaf_span 200.0
 set free_root_master sg13g2_buf_4
 
@@ -179,8 +169,7 @@ set group_cells {}
 proc grow_group {net sinks name} {
     set nodes {}
     foreach cluster [leaf_clusters $sinks] {
-        set master [expr {[llength $cluster] <= $::cts_cluster_size / 2 ? $::small_leaf_master : $::leaf_master}]
-        set buffer [clock_buffer clk_leaf_$::leaf_count $master $net {*}[centre $cluster]]
+        set buffer [clock_buffer clk_leaf_$::leaf_count $::leaf_master $net {*}[centre $cluster]]
         move_loads [lmap sink $cluster {lindex $sink 0}] [[output_of $buffer] getNet]
         lappend nodes [list [$buffer findITerm A] {*}[centre $cluster]]
         lappend ::group_cells [$buffer getName]
@@ -191,10 +180,7 @@ proc grow_group {net sinks name} {
         set upper {}
         set index 0
         set clusters [split_into $nodes [expr {([llength $nodes] + $::cts_cluster_size - 1) / $::cts_cluster_size}]]
-        set master $::group_master
-        if {[llength $clusters] == 1} {
-            set master [drive_master [llength $nodes]]
-        }
+        set master [expr {[llength $clusters] == 1 ? $::drive_master : $::group_master}]
         foreach cluster $clusters {
             set buffer [clock_buffer ${name}_$level$index $master $net {*}[centre $cluster]]
             move_loads [lmap node $cluster {lindex $node 0}] [[output_of $buffer] getNet]
