@@ -13,19 +13,6 @@ proc pin_xy {iterm} {
     list $x $y
 }
 
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "[$inst getName] has no output"
-}
-
-proc output_name {inst} {
-    return "[$inst getName]/[[[output_of $inst] getMTerm] getName]"
-}
-
 proc centre {points} {
     set sx 0.0
     set sy 0.0
@@ -80,7 +67,7 @@ proc clock_buffer {name master input x y} {
     set net [odb::dbNet_create $::block ${name}_clk]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
-    [output_of $inst] connect $net
+    [$inst findITerm X] connect $net
     place_at $inst $x $y
     return $inst
 }
@@ -123,7 +110,6 @@ set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set group_span 300.0
 set leaf_master sg13g2_buf_4
 set group_master sg13g2_buf_4
-set drive_master sg13g2_buf_4
 set leaf_span 200.0
 set free_root_master sg13g2_buf_4
 
@@ -170,7 +156,7 @@ proc grow_group {net sinks name} {
     set nodes {}
     foreach cluster [leaf_clusters $sinks] {
         set buffer [clock_buffer clk_leaf_$::leaf_count $::leaf_master $net {*}[centre $cluster]]
-        move_loads [lmap sink $cluster {lindex $sink 0}] [[output_of $buffer] getNet]
+        move_loads [lmap sink $cluster {lindex $sink 0}] [[$buffer findITerm X] getNet]
         lappend nodes [list [$buffer findITerm A] {*}[centre $cluster]]
         lappend ::group_cells [$buffer getName]
         incr ::leaf_count
@@ -179,11 +165,9 @@ proc grow_group {net sinks name} {
     while {[llength $nodes] > 1 || $level == 0} {
         set upper {}
         set index 0
-        set clusters [split_into $nodes [expr {([llength $nodes] + $::cts_cluster_size - 1) / $::cts_cluster_size}]]
-        set master [expr {[llength $clusters] == 1 ? $::drive_master : $::group_master}]
-        foreach cluster $clusters {
-            set buffer [clock_buffer ${name}_$level$index $master $net {*}[centre $cluster]]
-            move_loads [lmap node $cluster {lindex $node 0}] [[output_of $buffer] getNet]
+        foreach cluster [split_into $nodes [expr {([llength $nodes] + $::cts_cluster_size - 1) / $::cts_cluster_size}]] {
+            set buffer [clock_buffer ${name}_$level$index $::group_master $net {*}[centre $cluster]]
+            move_loads [lmap node $cluster {lindex $node 0}] [[$buffer findITerm X] getNet]
             lappend upper [list [$buffer findITerm A] {*}[centre $cluster]]
             lappend ::group_cells [$buffer getName]
             incr index
@@ -283,7 +267,7 @@ foreach gate $gates {
             "[$gate getName]_scan_en$part"]
         connect_open [$buffer findITerm A] [scan_enable_net $x $y]
         set net [odb::dbNet_create $block "[$out_net getName]_scan_en$part"]
-        [output_of $buffer] connect $net
+        [$buffer findITerm X] connect $net
         foreach sink $chunk {
             [lindex $sink 0] connect $net
         }
@@ -300,7 +284,7 @@ set free_roots {}
 foreach part [split_group $free_sinks] {
     set root [clock_buffer clk_free_[llength $free_roots] $free_root_master $root_net {*}[centre $part]]
     lappend free_roots [$root getName]
-    set net [[output_of $root] getNet]
+    set net [[$root findITerm X] getNet]
     place_beside $root [grow_group $net $part clk_group$part_count]
     dict set group_roots [$root getName] [list $net clk_group$part_count]
     incr part_count
@@ -317,7 +301,7 @@ puts "ungated parts [llength $free_roots] for [llength $free_sinks] registers, l
 # takes the nearest cell node with room, and a cell node splits its roots into regions of at most eight, each
 # with a region tap at its centre.
 set trunk_depth 3
-set trunk_masters {sg13g2_inv_16 sg13g2_inv_16 sg13g2_inv_16 sg13g2_inv_8}
+set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8}
 set cell_regions 7                    ;# region taps a cell node may drive, one place kept for a mux tap
 set cluster_master sg13g2_buf_8
 set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
@@ -374,7 +358,7 @@ set trunk_nodes {}
 set region_taps {}
 lassign [pin_xy [$clock_pad findITerm p2c]] pad_x pad_y
 set root_buffer [clock_buffer clk_root sg13g2_buf_16 $root_net $pad_x $pad_y]
-dict set trunk_nodes clk_root [list -1 {*}[pin_xy [output_of $root_buffer]] $root_buffer]
+dict set trunk_nodes clk_root [list -1 {*}[pin_xy [$root_buffer findITerm X]] $root_buffer]
 
 lassign [free_point [median [lmap sink $region_sinks {lindex $sink 1}]] \
     [median [lmap sink $region_sinks {lindex $sink 2}]]] centre_x centre_y
@@ -389,13 +373,13 @@ puts [format "trunk centre %.1f %.1f, quarter arms %.1f %.1f, cell arms %.1f %.1
     [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [expr {$quarter_dx / double($dbu)}] \
     [expr {$quarter_dy / double($dbu)}] [expr {$cell_dx / double($dbu)}] [expr {$cell_dy / double($dbu)}]]
 
-set centre [clock_buffer clk_trunk [lindex $trunk_masters 0] [[output_of $root_buffer] getNet] $centre_x $centre_y]
+set centre [clock_buffer clk_trunk [lindex $trunk_masters 0] [[$root_buffer findITerm X] getNet] $centre_x $centre_y]
 dict set trunk_nodes clk_trunk [list 0 $centre_x $centre_y $centre]
 set cell_nodes {}
 foreach point [arm_points $centre_x $centre_y $quarter_dx $quarter_dy] quarter {0 1 2 3} {
     lassign [free_point {*}$point] x y
     set name clk_trunk_$quarter
-    set node [clock_buffer $name [lindex $trunk_masters 1] [[output_of $centre] getNet] $x $y]
+    set node [clock_buffer $name [lindex $trunk_masters 1] [[$centre findITerm X] getNet] $x $y]
     dict set trunk_nodes $name [list 1 $x $y $node]
     foreach cell_point [arm_points {*}$point $cell_dx $cell_dy] cell {0 1 2 3} {
         lassign [free_point {*}$cell_point] cell_x cell_y
@@ -439,14 +423,14 @@ foreach node $cell_nodes {
         puts "cell node $name has no roots and is left out"
         continue
     }
-    set inst [clock_buffer $name [lindex $trunk_masters 2] [[output_of $parent] getNet] $x $y]
+    set inst [clock_buffer $name [lindex $trunk_masters 2] [[$parent findITerm X] getNet] $x $y]
     dict set trunk_nodes $name [list 2 $x $y $inst]
     set sinks [dict get $cell_roots $name]
     set region 0
     foreach part [split_into $sinks [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]] {
         lassign [centre $part] part_x part_y
-        set tap [clock_buffer ${name}_$region [lindex $trunk_masters 3] [[output_of $inst] getNet] $part_x $part_y]
-        move_loads [lmap sink $part {lindex $sink 0}] [[output_of $tap] getNet]
+        set tap [clock_buffer ${name}_$region [lindex $trunk_masters 3] [[$inst findITerm X] getNet] $part_x $part_y]
+        move_loads [lmap sink $part {lindex $sink 0}] [[$tap findITerm X] getNet]
         dict set trunk_nodes ${name}_$region [list 3 $part_x $part_y $tap]
         dict set region_taps ${name}_$region [lmap sink $part {lindex $sink 0}]
         incr region
@@ -494,7 +478,7 @@ set sram_nodes {
 }
 dict for {node taps} $sram_nodes {
     set inst [clock_buffer $node $sram_node_master $root_net $pad_x $pad_y]
-    dict set trunk_nodes $node [list -2 {*}[pin_xy [output_of $inst]] $inst]
+    dict set trunk_nodes $node [list -2 {*}[pin_xy [$inst findITerm X]] $inst]
 }
 proc sram_node_of {tap} {
     dict for {node taps} $::sram_nodes {
@@ -525,7 +509,7 @@ foreach iterm $early_pins {
 # the first of its ancestors that has. A tap at a farther node of the same depth came on a long wire, whose
 # slow edge raised the hold that the counter memory asks from 0.42 to 0.73 ns.
 proc has_room {name} {
-    set net [[output_of [lindex [dict get $::trunk_nodes $name] 3]] getNet]
+    set net [[[lindex [dict get $::trunk_nodes $name] 3] findITerm X] getNet]
     expr {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < $::cts_cluster_size}
 }
 
@@ -534,24 +518,6 @@ proc parent_node {name} {
         return $parent
     }
     return clk_root
-}
-
-proc node_inverted {name} {
-    set inverted 0
-    while {1} {
-        set cell [lindex [get_lib_cells -quiet */[[[lindex [dict get $::trunk_nodes $name] 3] getMaster] getName]] 0]
-        if {[get_property $cell is_inverter]} {
-            set inverted [expr {!$inverted}]
-        }
-        if {$name eq "clk_root" || [lindex [dict get $::trunk_nodes $name] 0] == -2} {
-            return $inverted
-        }
-        set name [parent_node $name]
-    }
-}
-
-proc tap_master {node_name} {
-    expr {[node_inverted $node_name] ? "sg13g2_inv_8" : "sg13g2_buf_8"}
 }
 
 proc nearest_node {depth x y} {
@@ -583,9 +549,9 @@ dict for {name iterms} $early_taps {
     if {$is_sram} {
         set node_name [sram_node_of $name]
         dict set tap_nodes $name $node_name
-        set source [[output_of [lindex [dict get $trunk_nodes $node_name] 3]] getNet]
+        set source [[[lindex [dict get $trunk_nodes $node_name] 3] findITerm X] getNet]
         set tap [clock_buffer $name sg13g2_buf_8 $source $x $y]
-        move_loads $iterms [[output_of $tap] getNet]
+        move_loads $iterms [[$tap findITerm X] getNet]
         lappend tap_cells $tap
         continue
     }
@@ -593,9 +559,9 @@ dict for {name iterms} $early_taps {
     set node_name [nearest_node $depth $x $y]
     dict set tap_nodes $name $node_name
     set node [dict get $trunk_nodes $node_name]
-    set source [[output_of [lindex $node 3]] getNet]
-    set tap [clock_buffer $name [tap_master $node_name] $source [lindex $node 1] [lindex $node 2]]
-    move_loads $iterms [[output_of $tap] getNet]
+    set source [[[lindex $node 3] findITerm X] getNet]
+    set tap [clock_buffer $name sg13g2_buf_8 $source [lindex $node 1] [lindex $node 2]]
+    move_loads $iterms [[$tap findITerm X] getNet]
     lappend tap_cells $tap
 }
 puts "early taps [dict size $early_taps]: SRAM ports on [dict size $sram_nodes] SRAM nodes, muxes on trunk depth\
@@ -643,7 +609,7 @@ proc clock_nets_behind {net} {
 set branch_inverter sg13g2_inv_4
 set clock_muxes [lmap iterm $early_pins {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [$iterm getInst]}}]
 foreach inst $clock_muxes {
-    set net [[output_of $inst] getNet]
+    set net [[$inst findITerm X] getNet]
     set inverters {}
     set upright {}
     foreach iterm [$net getITerms] {
@@ -656,7 +622,7 @@ foreach inst $clock_muxes {
         }
     }
     if {[llength $inverters]} {
-        lassign [pin_xy [output_of $inst]] x y
+        lassign [pin_xy [$inst findITerm X]] x y
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $upright] \
             -buffer_name [$net getName]_upright -net_name [$net getName]_upright]
         place_at $buffer $x $y
@@ -686,7 +652,7 @@ set cluster_buffers {}
 set crowded_nets {}
 dict for {name node} $trunk_nodes {
     if {[lindex $node 0] == $trunk_depth} {
-        dict set crowded_nets $name [[output_of [lindex $node 3]] getNet]
+        dict set crowded_nets $name [[[lindex $node 3] findITerm X] getNet]
     }
 }
 foreach net $leaf_nets {
@@ -698,7 +664,7 @@ dict for {name net} $crowded_nets {
     set cluster 0
     foreach group [split_into $sinks [expr {([llength $sinks] + $cts_cluster_size - 1) / $cts_cluster_size}]] {
         set buffer [clock_buffer ${name}_cluster$cluster $cluster_master $net {*}[centre $group]]
-        move_loads [lmap sink $group {lindex $sink 0}] [[output_of $buffer] getNet]
+        move_loads [lmap sink $group {lindex $sink 0}] [[$buffer findITerm X] getNet]
         lappend cluster_buffers $buffer
         lappend trunk_cells [$buffer getName]
         incr cluster
@@ -759,6 +725,14 @@ proc registers_below {net} {
     return $pins
 }
 
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
 
 
 proc group_latencies {} {
@@ -844,7 +818,7 @@ proc mux_tap {inst} {
 foreach inst $clock_muxes {
     lassign [mux_tap $inst] tap_name
     set branches {}
-    foreach iterm [[[output_of $inst] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set branch [$iterm getInst]
         set pins [registers_below [[output_of $branch] getNet]]
@@ -866,7 +840,7 @@ estimate_parasitics -placement
 proc mux_arrivals {} {
     set arrivals {}
     foreach inst $::clock_muxes {
-        set pins [registers_below [[output_of $inst] getNet]]
+        set pins [registers_below [[$inst findITerm X] getNet]]
         dict set arrivals $inst [mean [lmap pin $pins {late_arrival shift_slow $pin}]]
     }
     return $arrivals
@@ -885,18 +859,9 @@ proc move_tap_up {name} {
         set parent [parent_node $parent]
     }
     set tap [$::block findInst $name]
-    set master [tap_master $parent]
-    if {[[$tap getMaster] getName] ne $master} {
-        set output [[output_of $tap] getNet]
-        set index [lsearch -exact $::tap_cells $tap]
-        odb::dbInst_destroy $tap
-        set tap [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-        [output_of $tap] connect $output
-        set ::tap_cells [lreplace $::tap_cells $index $index $tap]
-    }
     set input [$tap findITerm A]
     $input disconnect
-    $input connect [[output_of [lindex [dict get $::trunk_nodes $parent] 3]] getNet]
+    $input connect [[[lindex [dict get $::trunk_nodes $parent] 3] findITerm X] getNet]
     place_at $tap {*}[lrange [dict get $::trunk_nodes $parent] 1 2]
     dict set ::tap_nodes $name $parent
     return 1
@@ -973,7 +938,6 @@ proc edit_end {} {
 set balance_tolerance 0.04
 set pad_limit 90
 set drive_masters {early sg13g2_buf_2 late sg13g2_buf_8}
-set drive_inverters {early sg13g2_inv_2 late sg13g2_inv_8}
 set latencies [group_latencies]
 report_groups "groups on the routed trunk" $latencies
 set means [lsort -real [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
@@ -1003,8 +967,7 @@ dict for {name corners} $latencies {
     set error [group_error $latencies $name]
     if {abs($error) <= $balance_tolerance} continue
     set drive [$block findInst [lindex [dict get $group_roots $name] 1]_00]
-    set kinds [expr {[string match *inv* [[$drive getMaster] getName]] ? $drive_inverters : $drive_masters}]
-    set master [dict get $kinds [expr {$error < 0 ? "early" : "late"}]]
+    set master [dict get $drive_masters [expr {$error < 0 ? "early" : "late"}]]
     dict set edits $name [list $drive [[$drive getMaster] getName]]
     $drive swapMaster [[ord::get_db] findMaster $master]
 }
@@ -1041,19 +1004,19 @@ proc net_driver {net} {
 }
 
 proc region_loads {tap} {
-    llength [lmap iterm [[[output_of $tap] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+    llength [lmap iterm [[[$tap findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
 }
 
 foreach round {1 2} {
     set tap_arrivals {}
     dict for {tap_name node} $trunk_nodes {
         if {[lindex $node 0] == $trunk_depth} {
-            dict set tap_arrivals $tap_name [late_arrival slow [output_name [$block findInst $tap_name]]]
+            dict set tap_arrivals $tap_name [late_arrival slow $tap_name/X]
         }
     }
     set file [open $cts_dir/tap_arrivals.txt w]
     dict for {tap_name arrival} $tap_arrivals {
-        puts $file [format "%s %.4f %.4f" $tap_name $arrival [late_arrival fast [output_name [$block findInst $tap_name]]]]
+        puts $file [format "%s %.4f %.4f" $tap_name $arrival [late_arrival fast $tap_name/X]]
     }
     close $file
     set rates {}
@@ -1062,7 +1025,7 @@ foreach round {1 2} {
         set tap [net_driver [$input getNet]]
         if {$tap eq "NULL" || ![dict exists $tap_arrivals [$tap getName]]} continue
         lassign [pin_xy $input] x y
-        set length [distance $x $y {*}[pin_xy [output_of $tap]]]
+        set length [distance $x $y {*}[pin_xy [$tap findITerm X]]]
         if {$length > 20 * $dbu} {
             lappend rates [expr {([late_arrival slow $name/[[$input getMTerm] getName]] - \
                 [dict get $tap_arrivals [$tap getName]]) / ($length / double($dbu))}]
@@ -1085,7 +1048,7 @@ foreach round {1 2} {
         dict for {tap_name arrival} $tap_arrivals {
             set candidate [$block findInst $tap_name]
             if {$candidate eq $tap || [region_loads $candidate] >= $cts_cluster_size} continue
-            set length [expr {[distance $x $y {*}[pin_xy [output_of $candidate]]] / double($dbu)}]
+            set length [expr {[distance $x $y {*}[pin_xy [$candidate findITerm X]]] / double($dbu)}]
             if {$length > $tap_reach} continue
             set change [expr {$arrival + $wire_rate * $length - $now}]
             set left [expr {abs($error + $change)}]
@@ -1097,7 +1060,7 @@ foreach round {1 2} {
         set candidate [lindex $best 0]
         dict set edits $name [list $input [$input getNet]]
         $input disconnect
-        $input connect [[output_of $candidate] getNet]
+        $input connect [[$candidate findITerm X] getNet]
     }
     edit_end
     set before $latencies
