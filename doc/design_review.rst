@@ -495,7 +495,12 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        24 ps (12 ps) of that common shift, so the 20 ps aim holds about the
        shift at the fast corner and is missed by 4 ps at the slow one.
        Largest group skew 0.151 ns at the slow corner (march engines, aim
-       0.150), every other gate group within 0.136 ns.
+       0.150), every other gate group within 0.136 ns. Run r30, on
+       sign-off's own extraction of the released layout (``make
+       clock-tree-report-signoff``): every root arrives 0.028 ns later than
+       balanced at the slow corner (0.030 ns fast) and within 25.5 ps
+       (13.0 ps) of that shift, so the 20 ps aim holds at the fast corner
+       and is missed by 5.5 ps at the slow one; march engines 0.154 ns.
    * - DR-28
      - The plan asked for at most 40 hold buffers. Release 1.3 has 30 at
        SRAMs, 10 on scan links and 70 on shift captures, of which only 37
@@ -514,7 +519,10 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        the targets are missed. Twelve of fifteen SRAM ports keep their 1.3
        lead at the fast corner; es2 and es3 fall short by 3 to 68 ps. Hold
        in sign-off (r29): +0.085 ns in func and mbist and +0.079 ns in
-       shift at the fast corner.
+       shift at the fast corner. Run r31 measured the finding's second
+       case: inverter trees that brought the registers earlier took 0.04 to
+       0.11 ns of lead from every SRAM port, and the SRAM inputs then took
+       154 and 202 hold buffers against 35.
    * - DR-29
      - The plan gave 45 (r09) as the count of reset nets at risk after
        detailed routing and aimed at none. r09 stopped after global routing

@@ -659,8 +659,11 @@ muxed trees arrive within the clk registers' spread; in 1.3 they came up to
 Open points:
 
 * The latest clk register arrives at 2.331 ns at the slow corner, against an
-  aim of 2.0 ns. The pad takes 0.44 ns and the five trunk buffers 1.22 ns to
-  the region tap.
+  aim of 2.0 ns. The CLK port and pad take 0.49 ns and the five trunk buffers
+  1.20 ns to the region tap (run r31). Five trunk stages are the fewest for the 574 group roots
+  under the fanout limit of 8. Inverter trees (run r31) came 0.06 to 0.10 ns
+  earlier but took lead from the SRAM taps, which then needed 154 to 202
+  hold buffers, and broke the register skew, so the buffer tree stays.
 * The march engine gates spread their registers by 0.151 ns at the slow
   corner, just above the 0.15 ns aim, since their parts straddle the SRAMs.
 * Hold cells take 1,838 um2, above 1.3's 1,671 um2: 35 buffers at SRAM

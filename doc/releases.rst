@@ -20,19 +20,23 @@ of its commit, and judged by the sign-off report (``report.json`` of
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
+1.4         787a550  r30         full-layer revision: 1.3 fixes in the RTL,
+                                 clk trunk on routed wires, reset spacing
 1.3         54a4b12  r25         metal-only ECO of 1.2: C-3 to C-6 fixed
 1.2         c4ac77f  r22         power and hold recovery, spare cells
 1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
 
-Release 1.4, signed off, not yet released
-=========================================
+Release 1.4
+===========
 
-Release 1.4 is a full-layer revision of 1.3. Its layout at commit 8978e6a
-gave SIGNOFF PASS in ``make signoff SIGNOFF_ARGS=--record`` (run r29). The
-release run from an empty clone of the release commit and the tag v1.4 are
-still to come, so 1.3 stays the release until then.
+Release 1.4 is commit 787a550, tagged v1.4, a full-layer revision of 1.3.
+Its layout at commit 8978e6a gave SIGNOFF PASS in ``make signoff
+SIGNOFF_ARGS=--record`` (run r29). The release run r30 built it again from
+an empty clone of 787a550, with the same DEF and GDS, and ``make signoff
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the project's checks
+passing.
 
 - The RTL holds the fixes of 1.3 as plain code (commit 94958a5, proved equal
   to the 1.3 RTL), with the logic that 1.3 left without a load taken out:
@@ -79,18 +83,23 @@ rebuilt layout:
    * - skew within each gated group at most 150 ps, slow and fast
      - 162, 78 ps
      - missed at slow: 151 ps (march engines), every other group at most
-       136 ps; 80 ps fast. Two of four layouts aimed at it; the engines'
+       136 ps; 80 ps fast; 154 ps on sign-off's extraction (r30). Three
+       layouts aimed at it: two of r28, and a 30 ps balance tolerance (r31),
+       which reached 150 ps but took 118 um2 more hold cells. The engines'
        registers lie on both sides of their SRAMs
-     - r28
+     - r28, r31
    * - clk register skew at most 220, 105 ps
      - 220, 105 ps
      - 203, 100 ps, met
      - r28
    * - latest clk register arrival at most 2.0 ns, slow
      - 2.376 ns
-     - missed: 2.331 ns. The pad takes 0.44 ns and the five trunk buffers
-       1.22 ns; no layout changed the trunk's depth
-     - r28
+     - missed: 2.331 ns. Three inverter trees (r31) came to 2.227 to
+       2.276 ns, broke the register skew and raised the hold cells by 80% or
+       more. The CLK port and pad take 0.49 ns, five trunk stages are the
+       fewest for 574 roots under the fanout limit of 8, and an earlier tree
+       takes lead from the SRAM taps
+     - r28, r31
    * - trunk wire on its rule
      - none
      - all 25 trunk nets, wiring equal to the routed trunk, met
@@ -111,11 +120,12 @@ rebuilt layout:
      - r28
    * - hold cells with clock taps at most 1,671 um2
      - 1,671.1 um2
-     - missed: 1,838.0 um2
+     - missed: 1,838.0 um2. Three layouts aimed at it (r28)
      - r28
    * - SRAM tap lead over the launching registers at least 1.3's, fast
      - 0.190 to 0.449 ns
-     - missed at es2 and es3 (by 3 to 68 ps), met at the twelve other ports
+     - missed at es2 and es3 (by 3 to 68 ps), met at the twelve other ports.
+       Two layouts aimed at it (r28)
      - r28
    * - setup in func and mbist at least +0.30 ns, slow, with the phase
        memory loop's slack
@@ -128,7 +138,8 @@ rebuilt layout:
        constraints (r26), and 1.4 has fewer cells than the 1.3 RTL with them
      - r26
 
-Targets missed after attempts stay open with the figures above (run r28).
+Targets missed after attempts stay open with the figures above (runs r28,
+r31).
 
 What the integrator takes again: every view of ``make views`` (GDS, the two
 netlists, the three SPEF corners, the LEF abstract, the SDC of each mode and
@@ -304,10 +315,12 @@ the first tape-out candidate: the full RTL with eight SRAMs, the pad ring of
 Known weaknesses
 ================
 
-Of release 1.4 (runs r28, r29):
+Of release 1.4 (runs r28 to r31):
 
 - The latest clk register arrives at 2.331 ns at the slow corner, against
-  the revision's aim of 2.0 ns; the trunk's five buffer stages take 1.22 ns.
+  the revision's aim of 2.0 ns; the trunk's five buffer stages take 1.20 ns.
+  Inverter trees came 0.06 to 0.10 ns earlier and cost register skew and
+  SRAM hold (r31).
 - The march engine gates spread their registers by 151 ps at the slow corner,
   just above the 150 ps aim.
 - Hold cells take 1,838 um2 (1.3: 1,671 um2): 75 hold buffers lie on
@@ -315,10 +328,10 @@ Of release 1.4 (runs r28, r29):
   37 and 10 in 1.3. The SRAM ports of es2 and es3 lead their launching
   registers by up to 68 ps less than in 1.3; their inputs still meet hold.
 - Two reset nets lie at the risk threshold after routing (share 0.501).
-- The root arrivals were compared with the balance figures on the flow's own
-  extraction, not on sign-off's.
-- The release run from an empty clone of the release commit has not been
-  made, and the tag v1.4 is not set.
+- On sign-off's extraction every group root arrives 0.028 ns later than
+  balanced at the slow corner and 0.030 ns at the fast one, and within
+  25.5 ps (13.0 ps) of that common shift, above the 20 ps aim of finding
+  DR-27 at the slow corner (r30).
 
 Of release 1.3, fixed in 1.4 unless stated:
 

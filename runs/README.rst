@@ -38,6 +38,8 @@ r26    0d9542b       RTL and mutants      n/a       n/a      n/a       n/a      
 r27    ae44c0e       final, reset nets    +0.43     0        +0.12     n/a       0      2.690       42,231
 r28    21f9326       final, clk trunk     +0.50     0        +0.11     161       0      2.690       42,231
 r29    8978e6a       make signoff PASS    +0.527    0        +0.079    n/a       0      2.690       42,231
+r30    787a550       release PASS         +0.527    0        +0.079    n/a       0      2.690       42,231
+r31    cecf719       final, clk trees     +0.38     0        +0.11     n/a       0      2.690       42,231
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -70,4 +72,8 @@ trunk of 1.4 and balances it on routed wires, in four layouts; its figures
 are the flow's final report on the last, whose overflow is the global
 route's. r29 is make signoff of the 1.4 layout with the record, the
 frozen check against 1.2 and the comparison of the views with 1.3's; its
-figures are sign-off's.
+figures are sign-off's. r30 is the release run of 1.4 from an empty clone
+of its release commit, with the clock tree report on sign-off's extraction.
+r31 tried three inverter clk trees against the latest arrival and a tighter
+balance against the group skew on the 1.4 sources; its figures are the
+flow's final report, and none of its layouts was kept.

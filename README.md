@@ -18,18 +18,19 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.3 (commit 54a4b12, tag v1.3), a metal-only ECO of
-release 1.2 (commit c4ac77f) that fixes the collision findings C-3 to C-6 in
-spare cells. This branch holds release 1.4, a full-layer revision: the 1.3
-fixes in the RTL itself, a clk tree on a routed, held H-tree trunk balanced
-on its extraction, and reset nets spaced from their neighbours, in the pad
-ring and outline of 1.3. Its layout is signed off; its release run from an
-empty clone and its tag are still to come.
+The current release is 1.4 (commit 787a550, tag v1.4), a full-layer
+revision of release 1.3 (commit 54a4b12): the 1.3 fixes of the collision
+findings C-3 to C-6 in the RTL itself, a clk tree on a routed, held H-tree
+trunk balanced on its extraction, and reset nets spaced from their
+neighbours, in the pad ring and outline of 1.3. It was released by run r30,
+`make signoff SIGNOFF_ARGS=--release` from an empty clone of that commit.
 
 ## Targets and results
 
 Figures of 1.4 from run r29, `make signoff SIGNOFF_ARGS=--record` at commit
-8978e6a, which gave **SIGNOFF PASS** with the project's checks passing.
+8978e6a, which gave **SIGNOFF PASS** with the project's checks passing; the
+release run r30 at 787a550 built the same layout (equal DEF and GDS) and
+passed under the release bars.
 1.3's are from runs r24 and r25 (54a4b12, SIGNOFF PASS under the release
 bars). Timing is sign-off's on its own extraction, setup at the slow and
 hold at the fast corner, power at the typical corner on the workload.
@@ -50,11 +51,11 @@ hold at the fast corner, power at the typical corner on the workload.
 | power (no bar) | 26.72 mW, clock network 11.07 mW | 27.40, 11.75 mW |
 | pins, pin order, outline of 1.3 | 0 changes (frozen check against 1.2, which 1.3 kept) | |
 
-The clock targets of 1.4 are in doc/releases.rst and run r28: balance pads
-998 to 90, clock cells 12,940 um2 less, register skew 203/100 ps, the trunk
-held on its rule; the latest register arrival (2.331 ns, aim 2.0), one gate
-group's skew (151 ps, aim 150) and the hold cells (1,838 um2, aim 1,671) are
-missed.
+The clock targets of 1.4 are in doc/releases.rst and runs r28 and r31:
+balance pads 998 to 90, clock cells 12,940 um2 less, register skew 203/100
+ps, the trunk held on its rule; the latest register arrival (2.331 ns, aim
+2.0), one gate group's skew (151 ps, aim 150) and the hold cells (1,838 um2,
+aim 1,671) are missed after three attempts each.
 
 ## Closed and open
 
@@ -66,12 +67,14 @@ missed.
 | 1.4 RTL equal to 1.3, bus output clear synchronised in ACLK | closed (r26) |
 | 1.4 clk trunk held on its rule, balance on routed wires | closed (r28) |
 | reset nets spaced, 2 at the risk threshold after routing | closed (r27, r28) |
-| 1.4 latest clk arrival 2.0 ns, march engine group skew, hold cells, SRAM lead at es2 and es3 | open (r28) |
+| 1.4 latest clk arrival 2.0 ns, march engine group skew, hold cells | open: missed after three attempts each (r28, r31) |
+| 1.4 SRAM lead at es2 and es3 | open: missed after two attempts (r28) |
+| root arrivals within 20 ps of the balance on sign-off's extraction (DR-27) | open: spread 25.5 ps slow, 13.0 ps fast (r30) |
 | logic cell target of 1.4 (41,297) | pending: misstated, from a netlist made without constraints (r26) |
 | C-2 (a realigning marker repeats a justification) | open |
 | hand-off views, pad list, tester map | rebuilt for 1.4 (r29) |
 | `make signoff` of 1.4 | SIGNOFF PASS (r29, 8978e6a) |
-| release run of 1.4 from an empty clone, tag v1.4 | open |
+| release run of 1.4 from an empty clone, tag v1.4 | closed: SIGNOFF PASS under the release bars (r30, 787a550) |
 | CI within 20 minutes | closed: 8 min 28 s at commit ea74de3, 12 of 12 passed |
 
 The known weaknesses are listed in doc/releases.rst.
@@ -98,13 +101,14 @@ paths, clock skew, electromigration and the GDS comparison's bad case.
 `SIGNOFF_ARGS=--release` applies the release bars. `make frozen` checks the
 pins and outline against the layout of release 1.2, which 1.3 kept, and
 `make views-compare OLD_VIEWS=DIR` sets the views against an earlier
-release's.
+release's. After `make signoff`, `make clock-tree-report-signoff` times the
+clock tree on sign-off's own extraction.
 
 A release is built from its commit in a clean clone, since the tags are
-not in every clone: `git checkout 54a4b12` (1.3), `c4ac77f` (1.2),
-`77636e0` (1.1) or `704f595` (1.0), then `make signoff`. The sign-off
+not in every clone: `git checkout 787a550` (1.4), `54a4b12` (1.3),
+`c4ac77f` (1.2), `77636e0` (1.1) or `704f595` (1.0), then `make signoff`. The sign-off
 command's lock check now holds the top-level bench equal to that of 1.3 with
-its reset checks, so it fails on these four commits, and their `make
+its reset checks, so it fails on the commits of 1.0 to 1.3, and their `make
 signoff` ends in SIGNOFF FAIL with the lock as its only failing check
 (doc/releases.rst).
 
