@@ -85,7 +85,8 @@ rebuilt layout:
      - missed at slow: 151 ps (march engines), every other group at most
        136 ps; 80 ps fast; 154 ps on sign-off's extraction (r30). Three
        layouts aimed at it: two of r28, and a 30 ps balance tolerance (r31),
-       which reached 150 ps but took 118 um2 more hold cells. The engines'
+       which reached 150 ps but took 118 um2 more hold cells; the third
+       SRAM node of r31 reached 140 ps, with 138 um2 more. The engines'
        registers lie on both sides of their SRAMs
      - r28, r31
    * - clk register skew at most 220, 105 ps
@@ -125,8 +126,10 @@ rebuilt layout:
    * - SRAM tap lead over the launching registers at least 1.3's, fast
      - 0.190 to 0.449 ns
      - missed at es2 and es3 (by 3 to 68 ps), met at the twelve other ports.
-       Two layouts aimed at it (r28)
-     - r28
+       Three layouts aimed at it: two of r28, and a third SRAM node for es2
+       and es3 (r31), which met es2, left es3 11 ps short and raised the hold
+       cells by 138 um2
+     - r28, r31
    * - setup in func and mbist at least +0.30 ns, slow, with the phase
        memory loop's slack
      - +0.474 ns

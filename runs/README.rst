@@ -74,6 +74,7 @@ route's. r29 is make signoff of the 1.4 layout with the record, the
 frozen check against 1.2 and the comparison of the views with 1.3's; its
 figures are sign-off's. r30 is the release run of 1.4 from an empty clone
 of its release commit, with the clock tree report on sign-off's extraction.
-r31 tried three inverter clk trees against the latest arrival and a tighter
-balance against the group skew on the 1.4 sources; its figures are the
-flow's final report, and none of its layouts was kept.
+r31 tried three inverter clk trees against the latest arrival, a tighter
+balance against the group skew and a third SRAM node against the SRAM lead,
+on the 1.4 sources; its figures are the flow's final report, and none of
+its layouts was kept.

@@ -1,5 +1,5 @@
-r31: three clk trees against the latest arrival, a tighter balance
-==================================================================
+r31: clk tree attempts on the 1.4 sources
+=========================================
 
 The 1.4 layout misses the revision's aim for the latest clk register arrival:
 2.331 ns at the slow corner against 2.0 ns (r28). Its clock path to that
@@ -128,3 +128,52 @@ clock-tree-report-signoff``). The hold cells rose by 118 um2, and the hold
 buffers between domains in shift, whose aim is none, from 75 to 100. The
 layout was not kept, and 1.4 is released with the march engines at
 0.151 ns.
+
+A third SRAM node against the SRAM lead
+---------------------------------------
+
+In 1.4 the ports of es2 and es3 lead the registers that launch into them by
+3 to 68 ps less than in 1.3 at the fast corner (r28); their least leads are
+at the BIST data inputs, launched by the march engines of those stores. Two
+layouts of r28 aimed at the SRAM leads (the memory taps on the centre node,
+then the two SRAM nodes at the pad). A third gave the taps of es2 and es3 an
+SRAM node of their own, a third ``sg13g2_buf_16`` on the pad's net beside
+the other two (``sram_nodes`` in ``flow/clock_tree.tcl``: es2 and es3 moved
+from the two nodes to ``clk_trunk_sram_2``, the only change from 787a550),
+so that each node drives fewer and shorter wires. ``make THREADS=4 final
+clock-tree-report hold-report``:
+
+===================================  =================  =================
+figure (flow's final extraction)     1.4                third SRAM node
+===================================  =================  =================
+least lead, es2 A / B (1.3: 0.420,   0.417 / 0.416 ns   0.432 / 0.445 ns
+0.438)
+least lead, es3 A / B (1.3: 0.446,   0.378 / 0.384 ns   0.435 / 0.439 ns
+0.449)
+ports at or above their 1.3 lead     12 of 15           13 of 15
+worst gated group, slow / fast       0.151 / 0.080 ns   0.140 / 0.073 ns
+register skew, slow / fast           0.203 / 0.100 ns   0.189 / 0.094 ns
+latest clk register, slow            2.331 ns           2.360 ns
+hold cells                           1,838.0 um2        1,975.9 um2
+hold buffers: SRAM, scan shift,      35, 15, 75, 39     24, 19, 89, 43
+between domains, other shift
+setup, hold (flow)                   +0.50, +0.11 ns    +0.42, +0.11 ns
+clock cells, clock power (flow,      56,059.5 um2,      56,059.5 um2,
+activity 0.1)                        33.30 mW           33.30 mW
+===================================  =================  =================
+
+The es2 ports regained their 1.3 lead and es3 came within 11 ps of it. The
+fourth buffer on the pad's net slowed the pad, so every register came about
+0.03 ns later, which adds to the SRAM leads and to the latest arrival alike.
+The march engines' spread fell to 0.139 ns and the worst gated group is now
+the elastic store write gates at 0.140 ns, under the 0.150 ns aim. But the
+hold cells rose by 138 um2, and the hold buffers between domains in shift
+(aim none) from 75 to 89, on scan links (aim 10) from 15 to 19 and on other
+shift captures (aim 33) from 39 to 43; the SRAM class fell from 35 to 24.
+The layout also puts a fourth 16x buffer on the Metal1 rails at the CLK pad
+that carry 1.4's worst electromigration share (0.83, r29), which no run has
+judged. It meets two more targets than 1.4 (the gated group skew and the
+SRAM hold class) and is further than 1.4 from five that both miss (the
+latest arrival, the hold cells and three hold classes). It was not taken
+into the release, which r30 had made on the 1.4 layout, and stands as the
+starting point for the next revision's clock work.

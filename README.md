@@ -67,15 +67,14 @@ aim 1,671) are missed after three attempts each.
 | 1.4 RTL equal to 1.3, bus output clear synchronised in ACLK | closed (r26) |
 | 1.4 clk trunk held on its rule, balance on routed wires | closed (r28) |
 | reset nets spaced, 2 at the risk threshold after routing | closed (r27, r28) |
-| 1.4 latest clk arrival 2.0 ns, march engine group skew, hold cells | open: missed after three attempts each (r28, r31) |
-| 1.4 SRAM lead at es2 and es3 | open: missed after two attempts (r28) |
+| 1.4 latest clk arrival 2.0 ns, march engine group skew, hold cells, SRAM lead at es2 and es3 | open: missed after three attempts each (r28, r31) |
 | root arrivals within 20 ps of the balance on sign-off's extraction (DR-27) | open: spread 25.5 ps slow, 13.0 ps fast (r30) |
 | logic cell target of 1.4 (41,297) | pending: misstated, from a netlist made without constraints (r26) |
 | C-2 (a realigning marker repeats a justification) | open |
 | hand-off views, pad list, tester map | rebuilt for 1.4 (r29) |
 | `make signoff` of 1.4 | SIGNOFF PASS (r29, 8978e6a) |
 | release run of 1.4 from an empty clone, tag v1.4 | closed: SIGNOFF PASS under the release bars (r30, 787a550) |
-| CI within 20 minutes | closed: 8 min 28 s at commit ea74de3, 12 of 12 passed |
+| CI within 20 minutes | closed: 8 min 5 s at commit d6729f2, 12 of 12 passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
