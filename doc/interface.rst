@@ -556,7 +556,8 @@ negative       1    1    0           0           771
 
 In phase 3, S1 carries its bit before S2. The justification of a superframe
 is decided while its V5 is built and holds for the C bits of phases 1 to 3
-and for S1 and S2. The three copies of C1 and of C2 always agree. A channel
+and for S1 and S2 of that superframe only (see Justifications across a
+realignment). The three copies of C1 and of C2 always agree. A channel
 that is refilling carries all ones in its data bits with nominal
 justification (DS1 AIS). A channel that starts refilling during a
 superframe keeps the C bits decided at that superframe's V5, so the copies
@@ -579,6 +580,81 @@ because the marker is only known once it has been sampled. The outputs at
 edges E+1 to E+7 (new slots 2427 to 2429 and 0 to 3) are idle, and from E+8
 on the bytes follow the new alignment. A missing marker at slot 0 is bridged, and the counter
 runs on. Both a misplaced and a missing marker set ALARM bit 9.
+
+Justifications across a realignment
+-----------------------------------
+
+Every marker sampled while the bus runs that is not at the expected slot 0
+starts a new frame and advances the frame phase, markers at the idle edges
+E+1 to E+7 of an earlier realignment included. Each frame of phase 0 starts a
+superframe, whether a normal slot 0 or a marker began it. Bytes are requested
+from the core 4 slots before they go out, so with the realigning marker
+sampled at the edge of old slot s, the old alignment's requests reach slot
+s + 4. Those requests stand, although their bytes are dropped: a V5 byte
+requested among them is decided by the smoother and counted.
+
+A channel's justification is decided when its V5 byte of the superframe's
+phase 0 frame is requested (V5 bytes lie in slots 99 to 182), and it holds
+only for that superframe: for the channel's C bits in phases 1 to 3 and its
+S bits in phase 3. The first request of each phase 0 frame sets every
+channel back to nominal. A channel whose V5 byte was not requested in the
+current superframe, because a marker ended its phase 0 frame first, has no
+decision there and sends nominal C and S bits (C1 1, C2 0, S1 0, S2 data,
+772 data bits). A nominal superframe counts as no justification, so COUNT
+and the smoother's fill see nothing for it, and every justification on the
+bus is one that the smoother decided, COUNT counted and the fill loop saw.
+From the next phase 0 frame on, every channel decides at its V5 again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - realigning marker
+     - cut superframe
+     - superframe after
+   * - phase 0, old slot s of 0 to 94 (before the first V5 request)
+     - no channel decides and no V5 byte is sent. Every channel sends
+       nominal C and S bits in the phases that follow
+     - every channel decides at its V5
+   * - phase 0, s of 95 to 177 (inside the V5 requests)
+     - channels whose V5 lies in slots 99 to s + 4 decide and send that
+       justification (their V5 bytes after slot s are dropped); the others
+       send nominal C and S bits
+     - every channel decides at its V5
+   * - phase 0, s of 178 to 2429 (after the last V5 request)
+     - every channel has decided and sends its justification in the
+       phases that follow
+     - every channel decides at its V5
+   * - phase 1 or 2, any slot
+     - the superframe's decisions stand. C and S bits of the dropped and
+       idle slots are not sent; the later ones carry the decision
+     - every channel decides at its V5
+   * - phase 3, any slot
+     - the new frame is phase 0 and starts the next superframe. S bits of
+       the dropped and idle slots are not sent
+     - the new phase 0 frame is that superframe: every channel decides at
+       its V5
+   * - two or three markers in one superframe, one of them inside E+1 to
+       E+7 of the one before
+     - each marker advances the phase. The outcome follows from the last
+       phase 0 frame: channels whose V5 was requested in it send their
+       decision, the others nominal bits. Markers that reach phase 0 again
+       start a new superframe there
+     - every channel decides at its V5
+   * - a second realignment in the next frame, before or inside the V5
+       requests
+     - the first cut superframe as above. If the second marker cuts a
+       phase 0 frame, its superframe is as the first three rows say
+     - every channel decides at its V5
+   * - a bus reset that starts at any of E+1 to E+8
+     - the outputs go idle and every channel returns to nominal; nothing
+       of the cut superframe is sent again
+     - the first marker after the reset aligns the bus at phase 0, and
+       every channel decides at its V5
+   * - a realignment while a channel refills
+     - the refilling channel sends all ones with nominal justification;
+       the other channels as the rows above say
+     - nominal while it refills
 
 
 Elastic stores
@@ -1051,14 +1127,17 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        edge and one an edge later
    * - add bus slot counter
      - a marker at an unexpected slot
-     - the marker wins (see Marker alignment). A realigning marker in a
-       frame of phase 0 starts a frame of phase 1, so a channel whose V5 had
-       not been requested yet (V5 bytes lie in slots 99 to 182, requested 4
-       slots ahead) has no decision in that superframe. Its C and S bits
-       repeat the justification of the superframe before. The repeat is
-       sent, but it is not counted and the smoother does not see it.
-     - run workload: marker at slot 32 of a phase 0 frame, after a
-       superframe with justifications
+     - the marker wins (see Marker alignment). A channel whose V5 was not
+       requested in the superframe that a marker cut sends nominal C and S
+       bits, and no justification of an earlier superframe is sent again
+       (see Justifications across a realignment). Release 1.4 repeated the
+       previous superframe's justification there, uncounted (C-2).
+     - realign unit bench: markers at each slot class in each frame phase,
+       two and three markers in a superframe, a second realignment in the
+       next frame, bus resets at E+1 to E+8 and a realignment while a
+       channel refills. Runs workload, realign and realign_twice: markers
+       at slot 32 of a phase 0 frame, at one slot of each other class and
+       twice in one superframe, three seeds
    * - J1_TRACE word
      - an SPI write and the J1 bytes being built
      - each J1 byte is the old or the new trace byte. A write that lands
