@@ -29,6 +29,7 @@
   "rtl/smoother.sv",
   "rtl/smoother_queue.sv",
   "rtl/smoother_update.sv",
+  "rtl/spare_flops.sv",
   "rtl/spi_slave.sv",
   "rtl/sram_cnt.sv",
   "rtl/sram_es.sv",

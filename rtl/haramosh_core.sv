@@ -733,4 +733,12 @@ module haramosh_core
     .b_dout      ('0)
   );
 
+  // SPARE REGISTERS
+  spare_flops #(
+    .COUNT (SPARE_FLOPS)
+  ) u_spares (
+    .clk   (clk),
+    .rst_n (core_rst_n)
+  );
+
 endmodule

@@ -29,4 +29,7 @@ package haramosh_pkg;
   // ADD BUS FRAME
   localparam int SLOTS_PER_FRAME = 2430;
 
+  // SPARES
+  localparam int SPARE_FLOPS = 70;              // one per spare cell cluster of the floorplan
+
 endpackage
