@@ -577,7 +577,7 @@ frame phase and frame count advance as at a normal slot 0, and the bytes
 already requested for the old alignment are dropped. With the realigning
 edge at E, the byte loaded at E itself still belongs to the old alignment,
 because the marker is only known once it has been sampled. The outputs at
-edges E+1 to E+7 (new slots 2427 to 2429 and 0 to 3) are idle, and from E+8
+edges E+1 to E+7 (the bytes of new slots 2427 to 2429 and 0 to 3) are idle, and from E+8
 on the bytes follow the new alignment. A missing marker at slot 0 is bridged, and the counter
 runs on. Both a misplaced and a missing marker set ALARM bit 9.
 
@@ -587,11 +587,13 @@ Justifications across a realignment
 Every marker sampled while the bus runs that is not at the expected slot 0
 starts a new frame and advances the frame phase, markers at the idle edges
 E+1 to E+7 of an earlier realignment included. Each frame of phase 0 starts a
-superframe, whether a normal slot 0 or a marker began it. Bytes are requested
-from the core 4 slots before they go out, so with the realigning marker
-sampled at the edge of old slot s, the old alignment's requests reach slot
-s + 4. Those requests stand, although their bytes are dropped: a V5 byte
-requested among them is decided by the smoother and counted.
+superframe, whether a normal slot 0 or a marker began it. The request for
+slot n is made at the edge of slot n − 3, and the byte of slot n goes out at
+the edge of slot n + 4. With the realigning marker sampled at the edge of old
+slot s (1 to 2429), the old alignment's requests therefore reach slot s + 3,
+and its bytes of slots s − 3 to s + 3 are dropped. Those requests stand
+although their bytes are dropped: a V5 byte requested among them is decided
+by the smoother and counted. The new alignment's requests start at slot 4.
 
 A channel's justification is decided when its V5 byte of the superframe's
 phase 0 frame is requested (V5 bytes lie in slots 99 to 182), and it holds
@@ -612,16 +614,16 @@ From the next phase 0 frame on, every channel decides at its V5 again.
    * - realigning marker
      - cut superframe
      - superframe after
-   * - phase 0, old slot s of 0 to 94 (before the first V5 request)
+   * - phase 0, old slot s of 1 to 95 (before the first V5 request)
      - no channel decides and no V5 byte is sent. Every channel sends
        nominal C and S bits in the phases that follow
      - every channel decides at its V5
-   * - phase 0, s of 95 to 177 (inside the V5 requests)
-     - channels whose V5 lies in slots 99 to s + 4 decide and send that
-       justification (their V5 bytes after slot s are dropped); the others
-       send nominal C and S bits
+   * - phase 0, s of 96 to 178 (inside the V5 requests)
+     - channels whose V5 lies in slots 99 to s + 3 decide and send that
+       justification in the phases that follow (their V5 bytes from slot
+       s − 3 on are dropped). The others send nominal C and S bits
      - every channel decides at its V5
-   * - phase 0, s of 178 to 2429 (after the last V5 request)
+   * - phase 0, s of 179 to 2429 (after the last V5 request)
      - every channel has decided and sends its justification in the
        phases that follow
      - every channel decides at its V5
@@ -646,7 +648,8 @@ From the next phase 0 frame on, every channel decides at its V5 again.
      - the first cut superframe as above. If the second marker cuts a
        phase 0 frame, its superframe is as the first three rows say
      - every channel decides at its V5
-   * - a bus reset that starts at any of E+1 to E+8
+   * - a bus reset asserted in ``clk`` just before any of the edges E+1 to
+       E+8
      - the outputs go idle and every channel returns to nominal; nothing
        of the cut superframe is sent again
      - the first marker after the reset aligns the bus at phase 0, and
