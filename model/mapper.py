@@ -1,4 +1,5 @@
 from dataclasses import dataclass
+from functools import lru_cache
 
 from model import JUST_NEG, JUST_NOM, JUST_POS, SLOTS_PER_FRAME
 
@@ -38,6 +39,7 @@ class Slot:
         return int(self.kind != "toh")
 
 
+@lru_cache(maxsize=None)
 def decode_slot(slot):
     if not 0 <= slot < SLOTS_PER_FRAME:
         raise ValueError(f"slot {slot} outside the frame")
@@ -221,20 +223,34 @@ class Mapper:
 
     fetch(chan, store, store_chan, k) returns k bits, first bit first.
     decide(chan) returns the justification for the superframe of that channel.
+    The first request of each phase 0 frame sets every channel to nominal, so
+    a channel whose V5 a realignment skipped sends nominal C and S bits.
+    keep_decisions models release 1.4 instead, where such a channel repeats
+    its decision of the superframe before (C-2).
     """
 
-    def __init__(self, fetch, decide, j1_trace=None):
+    def __init__(self, fetch, decide, j1_trace=None, keep_decisions=False):
         self.fetch = fetch
         self.decide = decide
         self.j1_trace = list(j1_trace) if j1_trace is not None else [0] * 16
+        self.keep_decisions = keep_decisions
+        self.fetch_log = []
+        self.reset()
+
+    def reset(self):
         self.b3_sum = [0, 0, 0]
         self.b3_value = [0, 0, 0]
         self.bip_sum = [0] * 84
         self.bip_value = [0] * 84
         self.just = [JUST_NOM] * 84
-        self.fetch_log = []
+        self.last_frame = None
 
     def byte(self, slot, phase, frame):
+        if frame != self.last_frame:
+            self.last_frame = frame
+            if phase == 0 and not self.keep_decisions:
+                self.just = [JUST_NOM] * 84
+
         decoded = decode_slot(slot)
         if decoded.kind == "toh":
             return BusByte(slot, 0, 0, 0)

@@ -341,3 +341,17 @@ def test_bip2_hand_worked():
     # V5 0x04 folds to 01, each of the three C bytes 0x80 to 10
     assert frames[0][3 * 33].data == 0x04
     assert frames[4][3 * 33].data == 0xC4
+
+
+@pytest.mark.parametrize("keep_decisions, c_bits", [(False, 0b10), (True, 0b11)])
+def test_skipped_v5_sends_nominal(keep_decisions, c_bits):
+    mapper = Mapper(lambda chan, store, store_chan, count: [1] * count, lambda chan: JUST_NEG,
+                    keep_decisions=keep_decisions)
+    for number in range(4):
+        mapper.frame(number, number)
+    for slot in range(50):
+        mapper.byte(slot, 0, 4)
+    frame = mapper.frame(1, 5)
+    control = next(slot for slot in range(SLOTS_PER_FRAME)
+                   if decode_slot(slot).chan == 0 and decode_slot(slot).byte == 2)
+    assert frame[control].data >> 6 == c_bits
