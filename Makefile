@@ -255,3 +255,4 @@ include mk/views.mk
 include mk/frozen.mk
 include mk/metal_only.mk
 include mk/reset.mk
+include mk/unit_equiv.mk
