@@ -3,7 +3,8 @@ from dataclasses import dataclass
 from model import SLOTS_PER_FRAME
 from model.mapper import PHASES, BusByte
 
-SLOT_LEAD = 4
+REQUEST_LEAD = 3           # slot n is requested at the edge of slot n - 3
+BYTE_LAG = 4               # and loaded into the outputs at the edge of slot n + 4
 IDLE = BusByte(None, 0, 0, 0)
 
 
@@ -71,21 +72,23 @@ class AddBus:
             return
         self.in_reset = False
 
+        # Output register and request
+        # The marker sampled at this edge is not yet known, so a realigning
+        # edge still loads and requests for the old alignment, up to slot s + 3.
+        load = None
         if self.running:
             self.slot += 1
             if self.slot == SLOTS_PER_FRAME:
                 self.slot = 0
                 self.number += 1
 
-        # Output register
-        load = self.pending.pop(shifted(self.number, self.slot, -SLOT_LEAD), None) if self.running else None
-        if load is not None:
-            self.requests[load].fate = "sent"
+            load = self.pending.pop(shifted(self.number, self.slot, -BYTE_LAG), None)
+            if load is not None:
+                self.requests[load].fate = "sent"
+            self.request(edge)
         self.loads.append(load)
 
         # Marker
-        # A realigning marker is known only once sampled, so the old alignment
-        # still requests slot s + 4 at this edge before its bytes are dropped.
         if edge in self.markers:
             if not self.running:
                 self.running = True
@@ -94,21 +97,16 @@ class AddBus:
                 self.start_alignment()
             elif self.slot != 0:
                 self.realigns.append((edge, self.slot))
-                self.request(edge)
                 self.drop_pending()
                 self.number += 1
                 self.start_alignment()
-
-        # Request
-        if self.running:
-            self.request(edge)
 
     def start_alignment(self):
         self.alignment += 1
         self.slot = 0
 
     def request(self, edge):
-        number, slot = shifted(self.number, self.slot, SLOT_LEAD)
+        number, slot = shifted(self.number, self.slot, REQUEST_LEAD)
         frame = (number - self.base) % 16
         self.pending[number, slot] = len(self.requests)
         self.requests.append(Request(edge, self.alignment, slot, number, frame))

@@ -4,7 +4,7 @@ from dataclasses import replace
 import pytest
 
 from model import JUST_NEG, JUST_NOM, JUST_POS, SLOTS_PER_FRAME
-from model.add_bus import IDLE, SLOT_LEAD, AddBus
+from model.add_bus import IDLE, AddBus
 from model.mapper import Mapper, decode_slot
 
 FRAME = SLOTS_PER_FRAME
@@ -12,6 +12,14 @@ ROW = 270
 CHANNELS = frozenset(range(84))
 V5_SLOT = {decode_slot(slot).chan: slot for slot in range(FRAME)
            if decode_slot(slot).kind == "vt" and decode_slot(slot).byte == 1}
+FIRST_V5 = 99
+LAST_V5 = 182
+
+# Bus timing
+LEAD = 3                   # slot n requested at the edge of slot n - 3
+LAG = 4                    # byte of slot n out at the edge of slot n + 4
+IDLE_EDGES = LEAD + LAG    # E+1 to E+7 after a realigning edge E
+FIRST_SLOT = LEAD + 1      # first slot requested after a marker
 
 JUST_OF_C = {(1, 0): JUST_NOM, (0, 0): JUST_POS, (1, 1): JUST_NEG}
 S_BITS = {JUST_NOM: (0, 1), JUST_POS: (1, 1), JUST_NEG: (0, 0)}    # data bits are all ones
@@ -19,7 +27,7 @@ S_BITS = {JUST_NOM: (0, 1), JUST_POS: (1, 1), JUST_NEG: (0, 0)}    # data bits a
 
 def deciders(cut):
     """Channels that decide in a phase 0 frame that a marker cuts at old slot cut."""
-    return frozenset(chan for chan, slot in V5_SLOT.items() if slot <= cut + SLOT_LEAD)
+    return frozenset(chan for chan, slot in V5_SLOT.items() if slot <= cut + LEAD)
 
 
 def edge_of(frame, slot):
@@ -58,7 +66,7 @@ def run_through(bus, superframe):
     while not bus.requests or bus.requests[-1].superframe <= superframe:
         assert len(bus.loads) < 40 * FRAME, "the bus never reached the superframe"
         bus.run(len(bus.loads) + ROW)
-    bus.run(len(bus.loads) + 2 * SLOT_LEAD)
+    bus.run(len(bus.loads) + IDLE_EDGES + 1)
     return bus
 
 
@@ -162,13 +170,18 @@ def repeats_in_1_4(bus, expected, refill=()):
     """
     partial = [superframe for superframe, chans in expected.items() if chans != CHANNELS]
     last_partial = max(partial, default=min(expected))
-    edges = next(request.edge for request in bus.requests if request.superframe > last_partial) + 2 * SLOT_LEAD
+    edges = next(request.edge for request in bus.requests if request.superframe > last_partial) + IDLE_EDGES + 1
     data, channels = drive(bus, refill=refill, keep_decisions=True, edges=edges)
     made = decisions(bus, channels, edges)
     wrong = wrong_justifications(bus, data, channels, set(expected))
     for (superframe, chan), just in wrong.items():
         assert (superframe, chan) not in made
         assert just == last_decision(made, superframe, chan) != JUST_NOM
+
+    sent, _, _ = sent_justifications(bus, data)
+    skipped = {(superframe, chan) for superframe, chans in expected.items() for chan in CHANNELS - chans
+               if (superframe, chan) in sent and last_decision(made, superframe, chan) != JUST_NOM}
+    assert set(wrong) == skipped, "release 1.4 repeats in other cases than the skipped V5 requests"
     return wrong
 
 
@@ -190,24 +203,28 @@ def partial(expected):
 # BUS ORDER
 
 def test_nothing_before_the_first_marker():
-    bus = AddBus(markers=[100]).run(100 + 3 * FRAME)
-    assert bus.requests[0].edge == 100
-    assert bus.loads[:100 + 2 * SLOT_LEAD] == [None] * (100 + 2 * SLOT_LEAD)
-    first = bus.requests[bus.loads[100 + 2 * SLOT_LEAD]]
-    assert (first.slot, first.phase, first.frame) == (SLOT_LEAD, 0, 0)
+    marker = 100
+    bus = AddBus(markers=[marker]).run(marker + 3 * FRAME)
+    assert bus.requests[0].edge == marker + 1
+    first_byte = marker + FIRST_SLOT + LAG
+    assert bus.loads[:first_byte] == [None] * first_byte
+    first = bus.requests[bus.loads[first_byte]]
+    assert first is bus.requests[0]
+    assert (first.slot, first.phase, first.frame) == (FIRST_SLOT, 0, 0)
 
 
 def test_requests_in_bus_order():
     bus = AddBus(markers=[0]).run(17 * FRAME + 50)
     slots = [(request.frame, request.phase, request.slot) for request in bus.requests]
-    expected = [((n // FRAME) % 16, (n // FRAME) % 4, n % FRAME) for n in range(SLOT_LEAD, SLOT_LEAD + len(slots))]
+    expected = [((n // FRAME) % 16, (n // FRAME) % 4, n % FRAME) for n in range(FIRST_SLOT, FIRST_SLOT + len(slots))]
     assert slots == expected
-    assert [request.edge for request in bus.requests] == list(range(len(slots)))
+    assert [request.edge for request in bus.requests] == list(range(1, len(slots) + 1))
+
     for edge, index in enumerate(bus.loads):
-        if edge < 2 * SLOT_LEAD:
+        if edge < FIRST_SLOT + LAG:
             assert index is None
         else:
-            assert bus.requests[index].slot == (edge - SLOT_LEAD) % FRAME
+            assert bus.requests[index].slot == (edge - LAG) % FRAME
 
 
 def test_marker_at_slot_0_changes_nothing():
@@ -218,64 +235,92 @@ def test_marker_at_slot_0_changes_nothing():
     assert every_frame.realigns == []
 
 
-@pytest.mark.parametrize("slot", [1, 3, 4, 5, 32, 1000, FRAME - 5, FRAME - 4, FRAME - 1])
+@pytest.mark.parametrize("slot", [1, 2, 3, 4, 5, 32, 1000, FRAME - 4, FRAME - 3, FRAME - 2, FRAME - 1])
 def test_realign_drops_the_old_requests(slot):
     realign = edge_of(2, slot)
     bus = AddBus(markers=[0, realign]).run(realign + 3 * FRAME)
     assert bus.realigns == [(realign, slot)]
+    position = 2 * FRAME + slot
 
     at_marker = [request for request in bus.requests if request.edge == realign]
-    old, new = at_marker
-    assert (old.alignment, new.alignment) == (1, 2)
-    assert old.number * FRAME + old.slot == 2 * FRAME + slot + SLOT_LEAD
-    assert (new.slot, new.number, new.phase) == (SLOT_LEAD, 3, 3)
+    assert len(at_marker) == 1
+    old = at_marker[0]
+    assert old.alignment == 1
+    assert old.number * FRAME + old.slot == position + 3
+
+    new = next(request for request in bus.requests if request.alignment == 2)
+    assert new.edge == realign + 1
+    assert (new.slot, new.number, new.phase) == (4, 3, 3)
 
     dropped = [request for request in bus.requests if request.fate == "dropped"]
-    assert [request.number * FRAME + request.slot for request in dropped] == \
-        [2 * FRAME + slot + offset for offset in range(-SLOT_LEAD + 1, SLOT_LEAD + 1)]
+    assert [request.number * FRAME + request.slot for request in dropped] == list(range(position - 3, position + 4))
     assert all(request.fate == "sent" for request in bus.requests if request.edge < realign + 2 * FRAME
                and request not in dropped)
 
     loaded = bus.requests[bus.loads[realign]]
-    assert loaded.alignment == 1 and loaded.number * FRAME + loaded.slot == 2 * FRAME + slot - SLOT_LEAD
-    assert bus.loads[realign + 1:realign + 2 * SLOT_LEAD] == [None] * (2 * SLOT_LEAD - 1)
-    assert bus.requests[bus.loads[realign + 2 * SLOT_LEAD]] is new
+    assert loaded.alignment == 1 and loaded.number * FRAME + loaded.slot == position - 4
+    assert bus.loads[realign + 1:realign + 8] == [None] * 7
+    assert bus.requests[bus.loads[realign + 8]] is new
 
     data, _ = drive(bus)
-    assert data[realign + 1:realign + 2 * SLOT_LEAD] == [IDLE] * (2 * SLOT_LEAD - 1)
+    assert data[realign + 1:realign + 8] == [IDLE] * 7
+    assert data[realign + 8] != IDLE
 
 
-@pytest.mark.parametrize("offset", range(1, 2 * SLOT_LEAD))
+@pytest.mark.parametrize("offset", range(1, IDLE_EDGES + 1))
 def test_marker_in_the_idle_edges_realigns_again(offset):
     realign = edge_of(1, 500)
     bus = AddBus(markers=[0, realign, realign + offset]).run(realign + 2 * FRAME)
     assert bus.realigns == [(realign, 500), (realign + offset, offset)]
     second = [request for request in bus.requests if request.alignment == 2]
-    assert [request.slot for request in second] == list(range(SLOT_LEAD, offset + SLOT_LEAD + 1))
+    assert [request.edge for request in second] == list(range(realign + 1, realign + offset + 1))
+    assert [request.slot for request in second] == list(range(FIRST_SLOT, offset + LEAD + 1))
     assert all(request.fate == "dropped" for request in second)
     third = [request for request in bus.requests if request.alignment == 3]
-    assert third[0].phase == 3
-    assert bus.loads[realign + 1:realign + offset + 2 * SLOT_LEAD] == [None] * (offset + 2 * SLOT_LEAD - 1)
+    assert third[0].phase == 3 and third[0].edge == realign + offset + 1
+    last_idle = realign + offset + IDLE_EDGES
+    assert bus.loads[realign + 1:last_idle + 1] == [None] * (last_idle - realign)
+    assert bus.requests[bus.loads[last_idle + 1]] is third[0]
 
 
 def test_bus_reset_idles_and_restarts_at_phase_0():
     start = edge_of(5, 1200)
-    bus = AddBus(markers=[0, start + 10, start + 60], resets=[(start, 40)]).run(start + 3 * FRAME)
-    assert bus.alignments == [0, start + 60]
-    assert all(load is None for load in bus.loads[start:start + 60 + 2 * SLOT_LEAD])
+    aligned = start + 60
+    bus = AddBus(markers=[0, start + 10, aligned], resets=[(start, 40)]).run(start + 3 * FRAME)
+    assert bus.alignments == [0, aligned]
+    assert all(load is None for load in bus.loads[start:aligned + FIRST_SLOT + LAG])
+    assert bus.loads[aligned + FIRST_SLOT + LAG] is not None
     assert not any(request.fate == "pending" for request in bus.requests if request.edge < start)
     after = [request for request in bus.requests if request.edge >= start]
-    assert after[0].edge == start + 60
-    assert (after[0].slot, after[0].phase, after[0].frame, after[0].superframe) == (SLOT_LEAD, 0, 0, 2)
+    assert after[0].edge == aligned + 1
+    assert (after[0].slot, after[0].phase, after[0].frame, after[0].superframe) == (FIRST_SLOT, 0, 0, 2)
 
     data, _ = drive(bus)
-    v5 = start + 60 + V5_SLOT[0] + SLOT_LEAD
-    assert data[v5].data == 0x04
+    assert data[aligned + V5_SLOT[0] + LAG].data == 0x04
 
 
 # JUSTIFICATIONS ACROSS A REALIGNMENT
 
-CUT_SLOTS = [0, 1, 32, 94, 95, 96, 140, 177, 178, 183, 1000, 2428, 2429]
+def slot_class(slot):
+    if slot == 0:
+        return "expected"
+    if slot <= 95:
+        return "before"
+    if slot <= 178:
+        return "inside"
+    return "after"
+
+
+def test_decider_table():
+    assert sorted(V5_SLOT.values()) == list(range(FIRST_V5, LAST_V5 + 1))
+    for slot in range(1, FRAME):
+        chans = deciders(slot)
+        assert chans == {chan for chan, v5 in V5_SLOT.items() if FIRST_V5 <= v5 <= slot + 3}
+        assert {"before": not chans, "inside": chans and chans != CHANNELS,
+                "after": chans == CHANNELS}[slot_class(slot)], f"slot {slot}"
+
+
+CUT_SLOTS = [0, 1, 32, 95, 96, 97, 140, 178, 179, 183, 1000, 2428, 2429]
 
 
 @pytest.mark.parametrize("phase", range(4))
@@ -286,7 +331,10 @@ def test_one_marker(phase, slot):
         expected[1] = deciders(slot)
     bus, _, repeats = check_realign([0, edge_of(4 + phase, slot)], expected)
     assert len(bus.realigns) == int(slot != 0)
-    assert bool(repeats) == partial(expected)
+    assert len(repeats) == len(CHANNELS - expected[1])
+    if phase == 0:
+        skipped = {"expected": 0, "before": 84, "inside": LAST_V5 - slot - LEAD, "after": 0}
+        assert len(repeats) == skipped[slot_class(slot)]
 
 
 def several_markers():
@@ -309,9 +357,13 @@ def several_markers():
     first = edge_of(4, 60)
     cases["phase 0 at 60, E+2, E+8"] = [0, first, first + 2, first + 8], {1: frozenset(), 2: CHANNELS, 3: CHANNELS}
 
+    first = edge_of(4, 96)
+    cases["phase 0 at 96, E+7"] = [0, first, first + 7], {1: deciders(96), 2: CHANNELS, 3: CHANNELS}
+
     first = edge_of(6, 700)
-    cases["phase 2 at 700, E+7, slot 150"] = (
-        [0, first, first + 7, first + 157], {1: CHANNELS, 2: deciders(150), 3: CHANNELS, 4: CHANNELS})
+    for slot in (95, 96, 150, 178, 179):
+        cases[f"phase 2 at 700, E+7, slot {slot}"] = (
+            [0, first, first + 7, first + 7 + slot], {1: CHANNELS, 2: deciders(slot), 3: CHANNELS, 4: CHANNELS})
     return cases
 
 
@@ -325,7 +377,7 @@ def test_several_markers_in_a_superframe(name):
     assert bool(repeats) == partial(expected)
 
 
-@pytest.mark.parametrize("second", [50, 130])
+@pytest.mark.parametrize("second", [50, 96, 130, 178])
 @pytest.mark.parametrize("phase", range(4))
 def test_second_realign_in_the_next_frame(phase, second):
     first = edge_of(4 + phase, 130)
@@ -336,7 +388,7 @@ def test_second_realign_in_the_next_frame(phase, second):
     assert bool(repeats) == partial(expected)
 
 
-RESET_CASES = [(0, 32, offset) for offset in range(1, 2 * SLOT_LEAD + 1)] + [(2, 1000, 1), (2, 1000, 2 * SLOT_LEAD)]
+RESET_CASES = [(0, 32, offset) for offset in range(1, 9)] + [(0, 140, 1), (0, 140, 8), (2, 1000, 1), (2, 1000, 8)]
 
 
 @pytest.mark.parametrize("phase, slot, offset", RESET_CASES)
@@ -350,11 +402,12 @@ def test_bus_reset_after_realign(phase, slot, offset):
     assert repeats == {}
 
     assert bus.alignments == [0, aligned]
-    assert bus.loads[realign + 1:aligned + 2 * SLOT_LEAD] == [None] * (aligned + 2 * SLOT_LEAD - realign - 1)
-    first = bus.requests[bus.loads[aligned + 2 * SLOT_LEAD]]
-    assert (first.slot, first.phase, first.frame, first.superframe) == (SLOT_LEAD, 0, 0, 2)
+    first_byte = aligned + FIRST_SLOT + LAG
+    assert bus.loads[realign + 1:first_byte] == [None] * (first_byte - realign - 1)
+    first = bus.requests[bus.loads[first_byte]]
+    assert (first.slot, first.phase, first.frame, first.superframe) == (FIRST_SLOT, 0, 0, 2)
     for chan in CHANNELS:
-        assert data[aligned + V5_SLOT[chan] + SLOT_LEAD].data == 0x04
+        assert data[aligned + V5_SLOT[chan] + LAG].data == 0x04
 
 
 @pytest.mark.parametrize("phase, slot", [(0, 120), (2, 1000)])
@@ -381,12 +434,20 @@ def test_table_check_fails_on_release_1_4():
         check_table(bus, data, channels, {1: frozenset(), 2: CHANNELS, 3: CHANNELS})
 
 
-def test_table_check_fails_on_a_class_edge_one_slot_off():
-    bus = run_through(AddBus([0, edge_of(4, 95)]), 3)
+@pytest.mark.parametrize("slot, wrong", [(96, 95), (96, 97), (178, 177), (178, 179), (179, 178)])
+def test_table_check_fails_on_a_class_edge_one_slot_off(slot, wrong):
+    bus = run_through(AddBus([0, edge_of(4, slot)]), 3)
     data, channels = drive(bus)
-    check_table(bus, data, channels, {1: deciders(95), 2: CHANNELS, 3: CHANNELS})
+    check_table(bus, data, channels, {1: deciders(slot), 2: CHANNELS, 3: CHANNELS})
     with pytest.raises(AssertionError, match="deciders of superframe 1"):
-        check_table(bus, data, channels, {1: deciders(94), 2: CHANNELS, 3: CHANNELS})
+        check_table(bus, data, channels, {1: deciders(wrong), 2: CHANNELS, 3: CHANNELS})
+
+
+def test_repeat_check_fails_on_a_class_edge_one_slot_off():
+    bus = run_through(AddBus([0, edge_of(4, 140)]), 3)
+    repeats_in_1_4(bus, {1: deciders(140), 2: CHANNELS, 3: CHANNELS})
+    with pytest.raises(AssertionError, match="release 1.4 repeats in other cases"):
+        repeats_in_1_4(bus, {1: deciders(141), 2: CHANNELS, 3: CHANNELS})
 
 
 def test_decoder_finds_copies_that_differ():
