@@ -74,8 +74,7 @@ proc clock_buffer {name master input x y} {
 
 proc move_loads {iterms net} {
     foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
+        reconnect_pin $iterm $net
     }
 }
 

@@ -151,6 +151,20 @@ proc check_constraints {report} {
     }
 }
 
+# NETLIST EDITS
+# The spare registers are dont_touch, so that no repair takes them apart, and the database refuses to move a pin of
+# such a cell. Stitching and the clock tree lift the mark only while the pin moves.
+proc reconnect_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
 # STAGE CHECKS
 # Every stage from the floorplan on ends with these, so that an illegal macro or a cut supply stops the build
 # where it arose.

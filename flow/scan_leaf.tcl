@@ -453,9 +453,7 @@ proc restitch_by_leaf {} {
     foreach chain $chains pad $::scan_in_pads {
         set net [[[$block findInst $pad.u_io] findITerm p2c] getNet]
         foreach flop $chain {
-            set pin [$flop findITerm SCD]
-            $pin disconnect
-            $pin connect $net
+            reconnect_pin [$flop findITerm SCD] $net
             set net [[$flop findITerm Q] getNet]
         }
         set end [scan_leaf_mux $block $index]

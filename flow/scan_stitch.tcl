@@ -78,9 +78,7 @@ set lengths {}
 foreach chain $chains scan_in $scan_in_pads index {0 1 2 3 4 5 6 7} {
     set net [[[$block findInst $scan_in.u_io] findITerm p2c] getNet]
     foreach flop $chain {
-        set pin [$flop findITerm SCD]
-        $pin disconnect
-        $pin connect $net
+        reconnect_pin [$flop findITerm SCD] $net
         set net [[$flop findITerm Q] getNet]
     }
 

@@ -163,6 +163,17 @@ set wire_index 0
 dict for {label driver} $roots {
     set root [$driver getNet]
     lassign [fanout_cone $root 0] sinks repeaters
+
+    # The spare registers are dont_touch, and taking a repeater out moves their pins too. Their marks are
+    # lifted until the new tree holds them.
+    set held [lsort -unique [lmap sink $sinks {
+        set inst [[lindex $sink 0] getInst]
+        expr {[$inst isDoNotTouch] ? $inst : [continue]}
+    }]]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+
     foreach repeater $repeaters {
         set net [[output_of $repeater] getNet]
         odb::dbInst_destroy $repeater
@@ -195,6 +206,9 @@ dict for {label driver} $roots {
     lassign [new_cell buffer ${label}_tree_drive $at] buffer net input
     hang $net $at [list $root_input] $label
     [lindex $input 2] connect $root
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
 
     lappend tree_nets $root
     puts [format "%-10s %5d sinks (%d inverted), %4d repeaters removed, depth %d" $label [llength $sinks] \
