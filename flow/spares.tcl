@@ -1,7 +1,8 @@
 # SPARE CELLS
-# Each cluster holds the gates that a metal-only fix is likely to need. Their inputs are tied low and their
-# outputs stay open. The clusters hold no flops, which would have to join the clock tree and the scan chains
-# like every other flop.
+# Each cluster holds the gates that a metal-only fix is likely to need and one spare register. The gate
+# inputs are tied low and their outputs stay open. The register keeps its clock and reset from synthesis, so
+# that the clock tree, the reset trees and the scan chains take it like every other register. Only its data
+# input moves to the cluster's tie.
 set spare_masters {
     sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
     sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
@@ -80,6 +81,42 @@ foreach master $spare_masters {
         }
     }
 }
+
+# SPARE REGISTERS
+set spare_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core\.u_spares\.spare_q\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+        dict set spare_flops $index $inst
+    }
+}
+if {![dict size $spare_flops]} {
+    error "the netlist holds no spare registers u_core.u_spares.spare_q"
+}
+set flop_masters [lsort -unique [lmap inst [dict values $spare_flops] {[$inst getMaster] getName}]]
+if {[llength $flop_masters] != 1 || ![string match sg13g2_sdf* [lindex $flop_masters 0]]} {
+    error "the spare registers are $flop_masters, not one scan flop type"
+}
+set flop_master [$db findMaster [lindex $flop_masters 0]]
+for {set index 0} {$index < [dict size $spare_flops]} {incr index} {
+    if {![dict exists $spare_flops $index]} {
+        error "spare register spare_q\[$index\] is missing"
+    }
+}
+# A register held in reset would shift a constant 0 and break its chain.
+dict for {index inst} $spare_flops {
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$reset eq "NULL"} {
+        error "spare register spare_q\[$index\] has no reset"
+    }
+    foreach pin [$reset getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+            error "spare register spare_q\[$index\] has its reset on a tie cell"
+        }
+    }
+}
+incr width [$flop_master getWidth]
+incr inputs
+
 set tie_master [$db findMaster $spare_tie]
 set tie_count [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 incr width [expr {$tie_count * [$tie_master getWidth]}]
@@ -125,8 +162,8 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
         }
     }
 }
-if {![llength $spots]} {
-    error "no room for any spare cluster"
+if {[llength $spots] != [dict size $spare_flops]} {
+    error "[llength $spots] spare clusters for [dict size $spare_flops] spare registers: the two counts must agree"
 }
 
 # CLUSTERS
@@ -138,7 +175,8 @@ proc set_down {inst row x} {
 }
 
 set report [open [stage_dir scan]/spares.rpt w]
-puts $report "cluster x_um y_um cells area_um2"
+puts $report "cluster x_um y_um cells area_um2 register"
+set old_ties {}
 set spare_count 0
 set spare_area 0.0
 set centres {}
@@ -173,16 +211,46 @@ foreach spot $spots {
         incr cells
         incr index
     }
+
+    set flop [dict get $spare_flops $cluster]
+    set data [$flop findITerm D]
+    set old [$data getNet]
+    if {$old ne "NULL"} {
+        lappend old_ties $old
+        $data disconnect
+    }
+    $data connect [lindex $ties [expr {$loads / $spare_tie_fanout}]]
+    incr loads
+    set_down $flop $row $x
+    incr x [$flop_master getWidth]
+    set area [expr {$area + [$flop_master getWidth] * double([$flop_master getHeight])}]
+    incr cells
+
     foreach net $ties {
         $net setDoNotTouch 1
     }
     set area [expr {$area / ($dbu * $dbu)}]
-    puts $report [format "%02d %.2f %.2f %d %.1f" $cluster [expr {([lindex $spot 1] - [$core xMin]) / double($dbu)}] \
-        [expr {($y - [$core yMin]) / double($dbu)}] $cells $area]
+    puts $report [format "%02d %.2f %.2f %d %.1f %s" $cluster [expr {([lindex $spot 1] - [$core xMin]) / double($dbu)}] \
+        [expr {($y - [$core yMin]) / double($dbu)}] $cells $area [string map {\\ {}} [$flop getName]]]
     lappend centres [list [expr {[lindex $spot 1] + $width / 2}] [expr {$y + [$tie_master getHeight] / 2}]]
     incr spare_count $cells
     set spare_area [expr {$spare_area + $area}]
     incr cluster
+}
+
+# A synthesis tie cell that served only spare registers is left without a load.
+set removed 0
+foreach net [lsort -unique $old_ties] {
+    set drivers [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}]
+    if {[llength [$net getITerms]] != [llength $drivers] || [llength [$net getBTerms]]} continue
+    foreach inst $drivers {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            error "spare register data net [$net getName] is driven by [$inst getName], not a tie cell"
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    odb::dbNet_destroy $net
 }
 global_connect
 
@@ -213,4 +281,5 @@ puts $report [format "clusters %d, spare cells %d, %.1f um2, reach %.1f um (at %
     [expr {($y - [$core yMin]) / double($dbu)}]]
 close $report
 puts [format "spare cells: %d clusters of %d cells, %d cells of %.1f um2, every row site within %.1f um of a cluster" \
-    $cluster [expr {$tie_count + [llength $spare_masters]}] $spare_count $spare_area [expr {$reach / double($dbu)}]]
+    $cluster [expr {$tie_count + [llength $spare_masters] + 1}] $spare_count $spare_area [expr {$reach / double($dbu)}]]
+puts "spare registers: $removed synthesis tie cells left without a load removed"
