@@ -120,11 +120,16 @@ proc is_sram {inst} {
     expr {[get_property $inst ref_name] in $::sram_masters}
 }
 
+proc is_spare {inst} {
+    expr {$inst ne "" && [regexp {^u_core\.u_spares\.spare_q\\?\[} [get_full_name $inst]]}
+}
+
 # CLASSES
-# In order: SRAM inputs, scan shift from a register into the scan data pin of the next flop, capture in
-# shift mode between registers of two functional domains, other capture in shift mode, crossings between
-# clocks in func or mbist, and the rest. In shift mode clk drives every domain through its mux, so a capture
-# between two domains needs hold buffers only where the muxed trees miss clk's arrival.
+# In order: SRAM inputs, scan shift from a register into the scan data pin of the next flop, the same into or
+# out of a spare register, capture in shift mode between registers of two functional domains, other capture
+# in shift mode, crossings between clocks in func or mbist, and the rest. In shift mode clk drives every
+# domain through its mux, so a capture between two domains needs hold buffers only where the muxed trees miss
+# clk's arrival. The spare registers' links are counted apart, since they stand in fixed clusters.
 proc classify {path_end scene} {
     set end_pin [$path_end pin]
     set start_pin [$path_end startpoint]
@@ -143,7 +148,7 @@ proc classify {path_end scene} {
     if {[string match "sram *" $end_kind]} {
         set class sram
     } elseif {$end_kind eq "SCD" && $start_kind eq "register"} {
-        set class scan_shift
+        set class [expr {[is_spare $start_inst] || [is_spare $end_inst] ? "spare_scan" : "scan_shift"}]
     } elseif {[scene_mode $scene] eq "shift" && $start_kind eq "register" && $start_domain ne $end_domain} {
         set class shift_cross
     } elseif {[scene_mode $scene] eq "shift"} {
@@ -227,8 +232,18 @@ if {[file exists $chains]} {
     }
     close $file
 }
+
+# Every spare register of the layout must sit on a chain.
+set spares [llength [lmap inst [get_cells -hierarchical *] {expr {[is_spare $inst] ? 1 : [continue]}}]]
+set chained [llength [lsort -unique [lmap flop [concat {*}$links] {
+    expr {[regexp {^u_core\.u_spares\.spare_q\\?\[} $flop] ? $flop : [continue]}
+}]]]
+if {$chained != $spares} {
+    error "$spares spare registers in the layout, $chained of them in $chains"
+}
+
 set padded_ends [lsort -unique [lmap row $rows {
-    expr {[dict get $row class] eq "scan_shift" ? [dict get $row endpoint] : [continue]}
+    expr {[dict get $row class] in {scan_shift spare_scan} ? [dict get $row endpoint] : [continue]}
 }]]
 set link_skews {}
 foreach link $links {
@@ -247,7 +262,7 @@ foreach link $links {
 }
 
 # TABLES
-set classes {sram scan_shift shift_cross shift_capture crossing other}
+set classes {sram scan_shift spare_scan shift_cross shift_capture crossing other}
 proc count_by {rows key {filter {}}} {
     set counts {}
     foreach row $rows {
@@ -278,6 +293,8 @@ proc class_rows {rows classes column values} {
 }
 
 set total_area [tcl::mathop::+ 0.0 {*}[lmap row $rows {dict get $row area}]]
+set spare_rows [lmap row $rows {expr {[dict get $row class] eq "spare_scan" ? $row : [continue]}}]
+set spare_area [tcl::mathop::+ 0.0 {*}[lmap row $spare_rows {dict get $row area}]]
 set lines {}
 lappend lines "HOLD REPORT" \
     "design $design" \
@@ -289,6 +306,11 @@ lappend lines "HOLD REPORT" \
     [format "hold buffers %d, %.1f um2" [llength $buffers] $total_area] \
     [format "clock taps %d, %.1f um2" [llength $taps] $tap_area] \
     [format "hold cells %d, %.1f um2" [expr {[llength $buffers] + [llength $taps]}] [expr {$total_area + $tap_area}]] \
+    [format "spare registers %d, on the chains %d" $spares $chained] \
+    [format "spare scan link buffers %d, %.1f um2" [llength $spare_rows] $spare_area] \
+    [format "hold cells without the spare scan links %d, %.1f um2" \
+        [expr {[llength $buffers] + [llength $taps] - [llength $spare_rows]}] \
+        [expr {$total_area + $tap_area - $spare_area}]] \
     "buffers without a hold path [llength $untimed]" ""
 
 lappend lines "CLASSES" "class buffers area_um2 endpoints"
