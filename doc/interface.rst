@@ -1141,6 +1141,16 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        channel refills. Runs workload, realign and realign_twice: markers
        at slot 32 of a phase 0 frame, at one slot of each other class and
        twice in one superframe, three seeds
+   * - add bus byte FIFO
+     - a realigning marker while bytes of an earlier alignment are still in
+       flight, at any of E+1 to E+7 or later
+     - each marker starts a new epoch, and every byte of an earlier epoch
+       is dropped. The epoch counts to 16, more than the markers that can
+       come while a byte is in flight (about ten edges). Release 1.4 kept a
+       one-bit epoch, so a second marker within ten edges made the bytes of
+       the first alignment look current. They waited at the head of the
+       byte FIFO, which filled (C-7).
+     - realign unit bench: markers at E+3 and E+6. Run realign_twice
    * - J1_TRACE word
      - an SPI write and the J1 bytes being built
      - each J1 byte is the old or the new trace byte. A write that lands
