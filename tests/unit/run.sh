@@ -233,4 +233,27 @@ mdir=$build/los_high_at_release/obj compile los_reset_tb "${reset_sources[@]}" "
 must_fail "$build/los_high_at_release.log" "$build/los_high_at_release/obj/Vlos_reset_tb"
 passed=$((passed + 2))
 
+# REALIGNMENT BENCH
+# The add bus and the mapper with stand-ins for the smoother and the stores:
+# a realigning marker at each slot class in each frame phase, two and three
+# markers in a superframe, a second realignment in the next frame, bus resets
+# after a realignment and refilling channels. Release 1.4 fails every case
+# that cuts a phase 0 frame before some V5 request (C-2). The error limit lets
+# every case run past a failed assertion, and any assertion fails the block.
+compile realign_tb "${reset_sources[@]}" "$rtl/add_if_fifo.sv" "$rtl/add_if.sv" "$rtl/vt_mapper.sv" \
+  "$unit/realign_tb.sv" -O3 -MAKEFLAGS OPT_FAST=-O2
+
+"$build/realign_tb/Vrealign_tb" +verilator+error+limit+1000000 >"$build/realign.log" 2>&1 || true
+grep "^realign_tb" "$build/realign.log" | grep -v "^realign_tb: case .*, passed$" || true
+if ! grep -q "realign_tb PASSED" "$build/realign.log" || grep -q "%Error" "$build/realign.log"; then
+  echo "unit: realign_tb failed, see $build/realign.log" >&2
+  exit 1
+fi
+
+# One decided justification counted with the wrong sign
+must_fail "$build/realign_bad_count.log" "$build/realign_tb/Vrealign_tb" +case=p1_s1000 +bad_count
+grep -q "sends positive, counted as negative\|sends negative, counted as positive" "$build/realign_bad_count.log" \
+  || { echo "unit: the wrong count failed without a count error, see $build/realign_bad_count.log" >&2; exit 1; }
+passed=$((passed + 1))
+
 echo "unit: $passed passed, 0 failed"
