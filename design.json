@@ -93,7 +93,7 @@
    "+test=resets",
    "+test=reset_min +verilator+rand+reset+2",
    "+test=los",
-   "+test=marker",
+   "+test=marker,realign_twice",
    "+test=mbist",
    "+test=spi",
    "+test=collide",
