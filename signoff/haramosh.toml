@@ -61,6 +61,11 @@ patch = "tests/faults/c5_swap_unguarded.patch"
 command = "UNIT_BUILD=$PWD/build/faults/swap bash tests/unit/run.sh"
 says = "cnt_swap_tb FAILED"
 
+[[fault]]
+patch = "tests/faults/c2_repeat.patch"
+command = "python3 scripts/bench_sim.py --work build/faults/c2_repeat +test=workload"
+says = "bench: 0 passed, 1 failed"
+
 # CROSSINGS
 # The bus output registers are cleared by the core reset through a reset synchroniser in ACLK.
 [[crossing]]
