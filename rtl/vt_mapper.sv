@@ -498,18 +498,32 @@ module vt_mapper
 
   // JUSTIFICATION LATCH
   // One gate for all channels, since answers come once per channel and
-  // superframe.
+  // superframe. A justification holds only in the superframe whose V5
+  // decided it. Every request of a phase 0 frame before its first V5 byte
+  // sets all channels back to nominal, in request order, so a channel whose
+  // V5 a realigning marker cut off sends the nominal C and S bits, which
+  // count as no justification. Requests that come later in the frame read
+  // the decisions of this superframe only.
+  localparam logic [11:0] FIRST_V5_SLOT = 12'd99;
+
+  logic just_clear;
   logic just_clk;
+
+  assign just_clear = stage_valid[FETCH_STAGE-1] && phase == 2'd0 && slot_mid < FIRST_V5_SLOT;
 
   clk_gate u_just_gate (
     .clk     (clk),
-    .en      (just_valid),
+    .en      (just_valid || just_clear),
     .test_en (scan_en),
     .gclk    (just_clk)
   );
 
   always_ff @(posedge just_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        just_latched[index] <= JUST_NOM;
+      end
+    end else if (just_clear) begin
       for (int index = 0; index < CHANNELS; index++) begin
         just_latched[index] <= JUST_NOM;
       end
@@ -548,6 +562,13 @@ module vt_mapper
       end
     end
   end
+
+  // The answers of a superframe come within a few cycles of their
+  // requests, long before the next phase 0 frame can start, so no answer is
+  // outstanding when the latch is cleared.
+  no_answer_at_clear: assert property (@(posedge clk) disable iff (!rst_n)
+    just_clear |-> decision_pending == '0 && !dec_valid && !just_valid)
+    else $error("vt_mapper: a decision is outstanding at the start of a superframe");
 
   decision_in_time: assert property (@(posedge clk) disable iff (!rst_n)
     stage_valid[FETCH_STAGE-1] && info.kind == KIND_VT && row == 4'd0
