@@ -31,8 +31,12 @@ module add_if
 );
 
   localparam int LAST_SLOT = SLOTS_PER_FRAME - 1;
-  localparam int REQ_W     = 1 + 12 + 4;          // {epoch, slot, frame}
-  localparam int BYTE_W    = 1 + 12 + 8 + 1 + 1;  // {epoch, slot, data, pl, v1}
+  // A realignment starts a new epoch. Markers may come at every edge and a
+  // byte is in flight for about ten edges, so the epoch counts to 16 and
+  // cannot come round to a byte that is still in flight.
+  localparam int EPOCH_W   = 4;
+  localparam int REQ_W     = EPOCH_W + 12 + 4;          // {epoch, slot, frame}
+  localparam int BYTE_W    = EPOCH_W + 12 + 8 + 1 + 1;  // {epoch, slot, data, pl, v1}
 
   function automatic logic [11:0] step_slot(input logic [11:0] slot);
     return (slot == 12'(LAST_SLOT)) ? 12'd0 : slot + 12'd1;
@@ -59,14 +63,14 @@ module add_if
   logic        running;
   logic [11:0] slot_count;
   logic [3:0]  frame_count;
-  logic        epoch;
+  logic [EPOCH_W-1:0] epoch;
   logic        mark_err_toggle;
 
   logic        running_next;
   logic [11:0] slot_stepped;
   logic [11:0] slot_count_next;
   logic [3:0]  frame_count_next;
-  logic        epoch_next;
+  logic [EPOCH_W-1:0] epoch_next;
   logic        mark_error;
 
   assign slot_stepped = step_slot(slot_count);
@@ -82,7 +86,7 @@ module add_if
       if (running) begin
         frame_count_next = frame_count + 4'd1;
         if (slot_stepped != 12'd0) begin
-          epoch_next = ~epoch;
+          epoch_next = epoch + EPOCH_W'(1);
           mark_error = 1'b1;
         end
       end
@@ -100,7 +104,7 @@ module add_if
       running         <= 1'b0;
       slot_count      <= '0;
       frame_count     <= '0;
-      epoch           <= 1'b0;
+      epoch           <= '0;
       mark_err_toggle <= 1'b0;
     end else begin
       running         <= running_next;
@@ -151,9 +155,9 @@ module add_if
   logic [BYTE_W-1:0] byte_next;
   logic [1:0]        byte_pop;
 
-  logic              head_epoch;
+  logic [EPOCH_W-1:0] head_epoch;
   logic [11:0]       head_slot;
-  logic              next_epoch;
+  logic [EPOCH_W-1:0] next_epoch;
   logic [11:0]       next_slot;   // slot of the entry behind the head
   logic              head_stale;
   logic              next_stale;
@@ -164,10 +168,10 @@ module add_if
   logic              send_pl;
   logic              send_v1;
 
-  assign head_epoch = byte_head[BYTE_W-1];
-  assign head_slot  = byte_head[BYTE_W-2 -: 12];
-  assign next_epoch = byte_next[BYTE_W-1];
-  assign next_slot  = byte_next[BYTE_W-2 -: 12];
+  assign head_epoch = byte_head[BYTE_W-1 -: EPOCH_W];
+  assign head_slot  = byte_head[BYTE_W-EPOCH_W-1 -: 12];
+  assign next_epoch = byte_next[BYTE_W-1 -: EPOCH_W];
+  assign next_slot  = byte_next[BYTE_W-EPOCH_W-1 -: 12];
   assign head_stale = byte_level != 4'd0 && head_epoch != epoch_next;
   assign next_stale = byte_level >= 4'd2 && next_epoch != epoch_next;
   assign head_ready = byte_level != 4'd0 && head_epoch == epoch_next && head_slot == out_slot_count;
@@ -245,7 +249,7 @@ module add_if
   );
 
   logic byte_full;
-  logic byte_epoch;
+  logic [EPOCH_W-1:0] byte_epoch;
 
   add_if_fifo #(
     .WIDTH (BYTE_W),
@@ -308,7 +312,7 @@ module add_if
   end
 
   // Epochs of the requests inside the mapper, in request order
-  logic [7:0] flight_epoch;
+  logic [EPOCH_W-1:0] flight_epoch [8];
   logic [2:0] flight_write;
   logic [2:0] flight_read;
 
@@ -316,12 +320,14 @@ module add_if
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flight_epoch <= '0;
+      for (int index = 0; index < 8; index++) begin
+        flight_epoch[index] <= '0;
+      end
       flight_write <= '0;
       flight_read  <= '0;
     end else begin
       if (request_pop) begin
-        flight_epoch[flight_write] <= request_head[REQ_W-1];
+        flight_epoch[flight_write] <= request_head[REQ_W-1 -: EPOCH_W];
         flight_write               <= flight_write + 3'd1;
       end
       if (out_valid) begin
