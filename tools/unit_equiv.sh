@@ -164,11 +164,13 @@ FIGURES
 }
 
 # Units under the core are proved one by one, at each set of parameters that the core gives them. Units under
-# an unchanged unit are proved inside it. The core's proof takes the units of the functional change as boxes.
+# an unchanged unit are proved inside it. The core's proof takes the units of the functional change as boxes,
+# and the FIFOs of add_if, whose text is unchanged, are proved at the widths that the changed add_if gives them.
 units="
 haramosh        haramosh       new   -                     haramosh_core  clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
 haramosh_core   haramosh_core  core  -                     $boxed      clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
-add_if          add_if         new   -                     -              clk,aclk
+add_if_fifo.20  add_if_fifo    new   WIDTH=20,GATED=0      -              wr_clk,rd_clk
+add_if_fifo.29  add_if_fifo    new   WIDTH=29,GATED=1      -              wr_clk,rd_clk
 clk_rst         clk_rst        new   -                     -              clk,rclk[0],rclk[1],rclk[2],aclk,sck
 cnt_ctrl        cnt_ctrl       new   -                     -              clk
 ds1_pack        ds1_pack       new   -                     -              clk
