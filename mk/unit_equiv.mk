@@ -4,7 +4,7 @@
 # registers, which 1.4 lacks. RTL_PATCH can name a patch that is applied to a copy of rtl/ first. The target fails
 # if any proof does not pass or the bad case is not found.
 RELEASE_1V4 := 787a550bac72d78ea9499be11d3d812f8e911d3e
-UNIT_CHANGES ?= vt_mapper
+UNIT_CHANGES ?= vt_mapper,add_if
 RTL_PATCH ?=
 
 unit-equivalence:
