@@ -260,8 +260,10 @@ set phase_memory_skew_stages 3
 
 # HOLD
 # With the clocks propagated and each corner on sign-off's RC, the flow's hold slack follows sign-off's within
-# a few ps, so 0.05 ns covers the route still to come. The routed repair then aims at 0.03 ns.
-set hold_margin 0.05
+# a few ps. Before routing, hold is repaired only where it fails, since the wires still to come add delay to
+# most short paths. With a margin of 0.05 ns there the 1.5 layout had 233 hold cells (2,219 um2), with the
+# margin left to the routed repair 148 (1,597 um2). The routed repair aims at 0.03 ns.
+set hold_margin 0.0
 
 set eco_hold_margin 0.03
 
