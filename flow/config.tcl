@@ -253,10 +253,12 @@ set cts_cluster_size 8
 
 # USEFUL SKEW
 # Port A of the phase memory is clocked after port B, which gives the read-modify-write from B_DOUT to A_DIN
-# more of the period. Port A's inputs get their hold back from the hold repair.
+# more of the period. Port A's inputs get their hold back from the hold repair. With three stages the loop
+# ended at +0.15 ns at the slow corner in the first 1.5 layouts, where a delay cell of the hold repair sat on
+# A_DIN[27]; the fourth stage gives it about 0.1 ns more.
 set phase_memory_skew_pin u_core.u_ph.u_mem/A_CLK
 set phase_memory_skew_cell sg13g2_buf_2
-set phase_memory_skew_stages 3
+set phase_memory_skew_stages 4
 
 # HOLD
 # With the clocks propagated and each corner on sign-off's RC, the flow's hold slack follows sign-off's within
