@@ -1033,8 +1033,11 @@ foreach round {1 2} {
     set wire_rate [mean $rates]
     puts [format "region wire %.5f ns per um over %d roots" $wire_rate [llength $rates]]
 
+    # A tap that gives up a root takes none in the same round, so that a move taken back never leaves its first
+    # tap above the fanout limit. Without this one region tap of the 1.5 layout ended with 9 roots.
     edit_begin
     set edits {}
+    set vacated {}
     dict for {name corners} $latencies {
         set error [group_error $latencies $name]
         if {abs($error) <= $balance_tolerance} continue
@@ -1047,6 +1050,7 @@ foreach round {1 2} {
         dict for {tap_name arrival} $tap_arrivals {
             set candidate [$block findInst $tap_name]
             if {$candidate eq $tap || [region_loads $candidate] >= $cts_cluster_size} continue
+            if {[dict exists $vacated $tap_name]} continue
             set length [expr {[distance $x $y {*}[pin_xy [$candidate findITerm X]]] / double($dbu)}]
             if {$length > $tap_reach} continue
             set change [expr {$arrival + $wire_rate * $length - $now}]
@@ -1058,6 +1062,7 @@ foreach round {1 2} {
         if {$best eq ""} continue
         set candidate [lindex $best 0]
         dict set edits $name [list $input [$input getNet]]
+        dict set vacated [$tap getName] 1
         $input disconnect
         $input connect [[$candidate findITerm X] getNet]
     }
@@ -1073,6 +1078,11 @@ foreach round {1 2} {
     edit_end
     puts "region taps, round $round: $kept of [dict size $edits] groups keep another region tap"
     set latencies [group_latencies]
+}
+dict for {tap_name node} $trunk_nodes {
+    if {[lindex $node 0] == $trunk_depth && [region_loads [lindex $node 3]] > $cts_cluster_size} {
+        error "region tap $tap_name drives [region_loads [lindex $node 3]] roots, above the fanout limit"
+    }
 }
 
 # Pads
