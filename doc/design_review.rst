@@ -18,7 +18,10 @@ and hold recovery) added DR-16 to DR-20. Reading the 1.2 RTL for release
 1.3, a metal-only ECO, widened C-3 by the ``rst_n`` case C-6, and a reading
 of the ECO's plan added DR-21 to DR-25. Release 1.3 fixes C-3 to C-6. A
 reading of the plan of release 1.4, a full-layer revision with the 1.3 fixes
-in the RTL and a new clk tree, added DR-26 to DR-29.
+in the RTL and a new clk tree, added DR-26 to DR-29. A reading of the plan
+of release 1.5, a full-layer revision that fixes C-2 and adds spare
+registers, added DR-30 to DR-37, and the realignment unit bench of 1.5
+found C-7.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -225,14 +228,28 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        justification of the superframe before, which COUNT did not count
        and the smoother did not see.
      - moderate
-     - None. The C and S bits still agree, so the DS1 data stays right. The
-       interface describes the repeat. A fix that covers every slot needs
-       a flop for each channel or for the cut slot, and the spare cells hold
-       no flops. A gate-only fix covers cuts at slots 0 to 94 only and
-       repeats J1, so it is left for the next full-layer revision (run
-       r23).
-     - bench run workload: the repeats decoded on the bus and left out of
-       the expected counts, three seeds.
+     - Fixed in release 1.5. Every request of a phase 0 frame before slot
+       99 clears the mapper's justification latch to nominal, so a channel
+       without a decision in a cut superframe sends nominal C and S bits. A
+       metal-only fix could not do this (run r23), but the full-layer
+       revision needs no new register.
+     - realign unit bench: a marker at 13 slots in each frame phase and the
+       cases of DR-30; on 1.4 every phase 0 cut at slots 1 to 178 repeats
+       (84 to 1 channels). Bench runs workload (55 channels justified
+       before the cut, none repeats) and three realign runs, seeds 1 to 3.
+       Sign-off fault c2_repeat (run r32).
+   * - C-7
+     - A second realigning marker within about ten ACLK edges of the first
+       (E+1 to E+4 in the unit bench) flipped the one-bit add bus epoch
+       back. Bytes of the first alignment still in flight looked current,
+       waited at the head of the byte FIFO and filled it (``add_if: byte
+       FIFO full``), in release 1.4 too.
+     - serious
+     - Fixed in release 1.5. The epoch counts to 16, more than the markers
+       that can come while a byte is in flight.
+     - realign unit bench: second marker at E+1 to E+7 and markers at E+3
+       and E+6. Bench runs realign_twice at E+3, E+3 and E+6, and E+7 (run
+       r32).
    * - C-3
      - With LOS 0 high, a port reset or an MBIST run made STATUS los read 0,
        and its release set ALARM bit 0 again without a new LOS edge. The LOS
@@ -538,6 +555,91 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        1.4 at the four stages and final, count and worst figure: 14 nets
        at risk on the routed 1.3 layout, 1 on 1.4 with the spacing rule
        (run r27).
+   * - DR-30
+     - Every sampled marker while the bus runs advances the frame phase,
+       markers in the idle edges E+1 to E+7 included. A realign at slot 32
+       of a phase 0 frame followed by markers at E+3 and E+6 reaches phase 3
+       before any V5 slot, and a fix that keeps one cut slot is overwritten
+       by the second marker.
+     - serious
+     - The fix keeps no cut slot. Every request of a phase 0 frame before
+       slot 99 sets all channels to nominal, whatever came before. The
+       specification gives the outcome of two and three markers, a second
+       realignment in the next frame, bus resets at E+1 to E+8 and a
+       realignment while a channel refills.
+     - realign unit bench and model tests for each of those cases, failing
+       on 1.4 where it repeats and passing on 1.5. Bench runs realign_twice
+       with the second marker at E+3, at E+3 and E+6, and at E+7. Fault
+       c2_repeat. The E+3 cases also found C-7 (run r32).
+   * - DR-31
+     - A spare flop whose clear is tied low is held in reset, shifts a
+       constant 0 and breaks its chain; tied high it has no reset.
+     - serious
+     - The spare registers are RTL registers on the core reset
+       (``core_rst_n``), so the reset fanout trees take them. Their data
+       input goes to the cluster's tie. The scan stage stops if a spare
+       register's reset is on a tie.
+     - scan shift simulation through all eight chains of the placed (CI)
+       and routed netlists; reset unknowns simulation; ``make
+       reset-report`` (runs r33, r35).
+   * - DR-32
+     - The ECO rewire step counts a spare as free only while no output has
+       a net, so a spare flop on a chain is never free, and moving its Q
+       leaves the next scan input undriven.
+     - serious
+     - The rewire step takes a spare register while its data input is on
+       its tie, keeps its output on the chain net, joins the change's loads
+       to it within the load limit and lists the free registers first.
+     - trial change on the 1.5 database (run r34).
+   * - DR-33
+     - Spare flops set down by the flow reach the placed netlist with no
+       partner in the synthesis netlist, so the register-paired
+       equivalence ends undecided and CI fails.
+     - serious
+     - The spare registers are in the RTL (``u_core.u_spares``) and kept
+       through synthesis, so every equivalence pairs them by name. No
+       allowance is needed.
+     - ``make equivalence`` at exit 0 on the placed netlist in CI, all
+       11,680 registers paired; sign-off equiv, rtl and structure (runs
+       r33, r35).
+   * - DR-34
+     - Seventy ungated spare flops add about 0.34 mW of clock pin power
+       before their leaves, so a fixed power cap can be missed by a correct
+       design.
+     - moderate
+     - doc/plan.rst (Clock power of the spare registers) derives the cost
+       from the power breakdown of 1.4: 0.06 mW of clock network and
+       0.48 mW of workload power, targets 11.13 and 27.20 mW.
+     - sign-off power on the workload against those figures (run r33).
+   * - DR-35
+     - Spare cells are dont_touch, while the stitch, leaf, clock tree and
+       fanout steps move a flop's scan, clock and reset pins.
+     - moderate
+     - Those steps lift the mark only while they move a spare register's
+       pin and set it back.
+     - CI flow run and the routed layout: all 70 spare registers on the
+       chains in both chain reports, dont_touch and FIRM in the final
+       database (run r33).
+   * - DR-36
+     - The new state has no partner in 1.4, so a whole-chip equivalence
+       against 787a550 ends undecided and names no output.
+     - moderate
+     - Every unit that the fixes leave alone is proved against 787a550
+       with registers paired; vt_mapper and add_if are boxes and are judged
+       by the benches. The fixes add no register besides the wider epoch of
+       C-7.
+     - ``make unit-equivalence``: 27 proofs at exit 0 and the bad case at
+       exit 1 (run r32).
+   * - DR-37
+     - 1.4 repeats a justification only where a phase 0 realign comes
+       before a channel's V5 request, so "each check fails on 1.4" cannot
+       hold.
+     - moderate
+     - Failure on 1.4 is required only where 1.4 repeats, every other case
+       passes on both, and the run record tabulates the outcome by slot
+       class and frame phase.
+     - the table of run r32: on 1.4 the phase 0 cuts at slots 1 to 178
+       fail and every other single cut passes; on 1.5 all pass.
 
 Resets at the crossings
 =======================

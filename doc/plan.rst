@@ -937,11 +937,29 @@ edge, where the port registers stand. The soft blockages in the store
 channels only steer the placer, so clusters may stand there. A grid point
 with no free span within 90 um, such as one over an SRAM, gets no cluster.
 
-Every cluster holds the same 17 cells in one row, FIRM and dont_touch, so
-that placement and repair leave them. Their inputs are tied low, at most
-eight to a tie cell (Liberty's fanout limit), and their outputs are open.
-There are no spare flops, because a spare flop would have to be clocked by
-the tree and stitched into the chains like every other flop.
+Every cluster holds the same 18 cells in one row, FIRM and dont_touch, so
+that placement and repair leave them. The gates' inputs are tied low, at
+most eight to a tie cell (Liberty's fanout limit), and their outputs are
+open.
+
+From release 1.5 each cluster also holds a spare register, so that a later
+metal-only change can add state. The RTL keeps 70 registers
+(``u_core.u_spares.spare_q[0..69]``, data input 0, output unread) that
+synthesis keeps by their attribute, so every equivalence step still pairs
+each register by name. The scan stage sets ``spare_q[k]`` down in cluster k
+after the flop swap, as the same scan flop as the design's registers
+(sg13g2_sdfrbpq_1), and moves its data input to the cluster's tie. Its
+clear stays on the core reset and its clock on clk, so the reset fanout
+trees and the clock tree take it like any other register, and scan
+stitching puts it on the chain that its place gives. The stitch, fanout and
+clock tree steps lift the dont_touch mark only while they move one of its
+pins. A clear tied low would hold the flop in reset, so it would shift a
+constant 0 and break its chain. A taken spare register gets the core reset
+that the reset rules ask of new state.
+
+A change takes a spare register by moving its data input from the tie to
+the new logic and joining the new loads to its output net, which keeps its
+chain link (the scan input of the next register on the chain).
 
 ==================  ===========  ======  ===========
 cell                per cluster  total   area (um²)
@@ -957,40 +975,74 @@ sg13g2_mux2_1       1            70      1,270
 sg13g2_a21oi_1      1            70      635
 sg13g2_o21ai_1      1            70      635
 sg13g2_tielo        4            280     2,032
-all                 17           1,190   10,542
+sg13g2_sdfrbpq_1    1            70      4,445
+all                 18           1,260   14,987
 ==================  ===========  ======  ===========
 
 The stage lists every cluster with its place, cells and area in
 ``spares.rpt`` beside the scan database, and the spare instances are named
-``spare_<cluster>_*``. The 70 clusters of the flow-ci run of commit 890ffe7
-stand at these places, given as the south-west corner of each cluster in core
-coordinates (um):
+``spare_<cluster>_*``, while the spare register keeps its RTL name. The 70
+clusters of the 1.5 layout (run r33), each 16.8 um wider than in release 1.4
+for its register and centred on the same grid point, stand at these places,
+given as the south-west corner of each cluster in core coordinates (um):
 
 =========  ========  ============================================================================
 row y      clusters  x
 =========  ========  ============================================================================
-86.94      6         70, 250, 430, 610, 790 (below the stores), 1,690
-268.38     7         70, 250, 970, 1,150, 1,330, 1,510, 1,690
-321.30     3         430, 610, 790 (lowest store channel)
-449.82     8         70, 250, 856, 970, 1,150, 1,330, 1,510, 1,690
-627.48     8         70, 250, 856, 970, 1,150, 1,330, 1,510, 1,690
-759.78     3         430, 610, 790 (middle store channel)
-808.92     7         70, 250, 970, 1,150, 1,330, 1,510, 1,690
-986.58     8         70, 250, 856, 970, 1,150, 1,330, 1,510, 1,690
-1,168.02   10        70, 250, 430, 610, 790 (top store channel), 970, 1,150, 1,330, 1,510, 1,690
-1,319.22   3         970, 1,150, 1,330 (below the counter memory)
-1,349.46   4         70, 250, 1,510, 1,690
-1,391.04   3         430, 610, 790 (above the stores)
+86.94      6         61.4, 241.4, 421.4, 601.4, 775.2 (below the stores), 1,681.4
+268.38     7         61.4, 241.4, 961.4, 1,141.4, 1,321.4, 1,501.4, 1,681.4
+321.30     3         421.4, 601.4, 781.4 (lowest store channel)
+449.82     8         61.4, 241.4, 855.8, 961.4, 1,141.4, 1,321.4, 1,501.4, 1,681.4
+627.48     8         61.4, 241.4, 855.8, 961.4, 1,141.4, 1,321.4, 1,501.4, 1,681.4
+759.78     3         421.4, 601.4, 781.4 (middle store channel)
+808.92     7         61.4, 241.4, 961.4, 1,141.4, 1,321.4, 1,501.4, 1,681.4
+986.58     8         61.4, 241.4, 855.8, 961.4, 1,141.4, 1,321.4, 1,501.4, 1,681.4
+1,168.02   10        61.4, 241.4, 421.4, 601.4, 781.4 (top store channel), 961.4, 1,141.4, 1,321.4, 1,501.4, 1,681.4
+1,319.22   3         961.4, 1,141.4, 1,321.4 (below the counter memory)
+1,349.46   4         61.4, 241.4, 1,501.4, 1,681.4
+1,391.04   3         421.4, 601.4, 781.4 (above the stores)
 =========  ========  ============================================================================
 
-Every register of that run lies within 235 um (Manhattan, to a cluster's
-centre) of a cluster, and half of them within 89 um, measured on its placed
-DEF. The stage also reports the farthest row site, 358 um away in the bottom
+In the flow-ci run of commit 890ffe7 (release 1.2) every register lay within
+235 um (Manhattan, to a cluster's centre) of a cluster, and half of them
+within 89 um, measured on its placed DEF. The stage also reports the farthest row site, 358 um away in the bottom
 row under the phase memory, where no cluster may stand because that row lies
-within 30 um of the core edge. The spares add 10,542 um² to the scan netlist,
-and the start utilisation rises from 56.7% to 57.1% (scan netlist 1,044,751
-um²), within the floorplan check's 2 points. After placement the floorplan
-check reads 59.0%, under its ceiling of 60%.
+within 30 um of the core edge (358.1 um in the 1.5 layout as well). The
+spares add 14,987 um² to the scan netlist of 1.5, whose start utilisation is
+57.1% (scan netlist 1,045,563 um²), within the floorplan check's 2 points.
+After placement the floorplan check reads 58.9%, under its ceiling of 60%
+(CI at commit 7cad378).
+
+Clock power of the spare registers
+----------------------------------
+
+The spare registers take ungated leaves, since a gated part would need an
+enable that a later change must turn on and a tie of its own. They switch
+nothing but their clock, so their cost is the clock pin power of a flop at
+the full rate. The power breakdown of release 1.4 (``make
+power-breakdown`` on the sign-off power run of run r29) gives the estimate:
+the median internal power of the 263 sg13g2_sdfrbpq_1 whose clock runs at
+the full rate while their output never toggles is 6.01 uW at the typical
+corner on the workload.
+
+=====================================================  ==========
+item                                                   mW
+=====================================================  ==========
+internal power, 70 × 6.01 uW (sequential)              0.42
+ungated leaf buffers, 70 / 8, so 9 × 5.91 uW           0.05
+input load of those buffers on the tree, about         0.01
+all, workload power                                    0.48
+clock network (the last two rows)                      0.06
+=====================================================  ==========
+
+A leaf buffer's figure is the mean power of the 124 ungated leaf buffers of
+the same run (``clk_free_*``), which includes the switching of the clock
+pins and wire that each drives. The targets of release 1.5 are therefore
+11.07 + 0.06 = 11.13 mW for the clock network and 26.72 + 0.48 = 27.20 mW
+on the workload, both below release 1.3's 11.75 and 27.40 mW. The fix of
+C-2 adds no register. It clears the 168 justification latches of the mapper
+at the requests of slots 0 to 98 of each phase 0 frame, 99 of about 70,000
+clk cycles a superframe, which adds no measurable clock power.
 
 Metal-only ECO
 --------------
