@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 set checks {}
 
 # CELLS
-# Names, masters, places and orientations against the 1.2 database, as the rewiring step listed them.
+# Names, masters, places and orientations against the start database, as the rewiring step listed them.
 set file [open $eco_out/rewire/cells.txt]
 set start {}
 foreach line [split [string trim [read $file]] \n] {
@@ -44,7 +44,7 @@ if {$cell_faults || [dict size $start] != [llength [$block getInsts]]} {
 lappend checks "cells: [llength [$block getInsts]], none added, removed or moved"
 
 # OPENS, SHORTS AND RULES
-# Every net of the chip is checked, not only the changed ones, since the 1.2 wiring was clean too.
+# Every net of the chip is checked, not only the changed ones, since the start wiring was clean too.
 source [file dirname [info script]]/eco_wiring.tcl
 lappend checks "wiring: 0 faults (opens, dead ends, rings) on all nets but $stub_ends dead ends on stubs"
 drt::check_drc -output_file $dir/check_drc.rpt
@@ -56,7 +56,8 @@ lappend checks "router rule check: 0 violations, shorts included, on the whole c
 set changed {}
 set file [open $eco_out/rewire/changed_nets.txt]
 foreach line [split [string trim [read $file]] \n] {
-    dict set changed [lindex $line 0] [lindex $line 1]
+    lassign [split $line " "] net_name length
+    dict set changed $net_name $length
 }
 close $file
 set antennas 0
@@ -83,7 +84,7 @@ lappend lengths [format "  %-32s %29s %+9.2f" total "" [expr {$total / double($d
 set file [open $dir/checks.rpt w]
 puts $file [join $checks \n]
 puts $file ""
-puts $file "WIRE PER CHANGED NET (um: 1.2, 1.3, added)"
+puts $file "WIRE PER CHANGED NET (um: start, ECO, added)"
 puts $file [join $lengths \n]
 close $file
 

@@ -9,12 +9,12 @@ foreach lef $cell_lefs {
 read_def $eco_out/trim/$design.def
 set block [ord::get_db_block]
 
+# The lists name nets and pins as the database does, escapes and all, so their lines are split on spaces and
+# never read as Tcl lists.
 set changed {}
 set file [open $eco_out/rewire/changed_nets.txt]
-foreach line [split [read $file] \n] {
-    if {[llength $line]} {
-        dict set changed [lindex $line 0] 1
-    }
+foreach line [split [string trim [read $file]] \n] {
+    dict set changed [lindex [split $line " "] 0] 1
 }
 close $file
 
@@ -26,8 +26,9 @@ close $file
 set attach {}
 set file [open $eco_out/trim/attach.txt]
 foreach line [split [string trim [read $file]] \n] {
-    if {[llength $line]} {
-        dict set attach [lindex $line 0] [lrange $line 1 end]
+    if {$line ne ""} {
+        set words [split $line " "]
+        dict set attach [lindex $words 0] [lrange $words 1 end]
     }
 }
 close $file
@@ -80,8 +81,9 @@ puts "held $held nets with $held_shapes shapes as special wiring"
 set gained {}
 set file [open $eco_out/rewire/gained_pins.txt]
 foreach line [split [string trim [read $file]] \n] {
-    if {[llength $line]} {
-        dict lappend gained [lindex $line 0] [lrange $line 1 2]
+    if {$line ne ""} {
+        set words [split $line " "]
+        dict lappend gained [lindex $words 0] [lrange $words 1 2]
     }
 }
 close $file
@@ -117,7 +119,8 @@ puts "[dict size $new_nets] new nets and [dict size $attach] new branches to rou
 # The change list gives the top layer of the new wiring.
 proc eco_change {args} {}
 proc eco_move {args} {}
-source eco/changes.tcl
+proc eco_flop {args} {}
+source $::env(ECO_CHANGES)
 set top_layer $eco_top_layer
 set_routing_layers -signal Metal2-$top_layer
 

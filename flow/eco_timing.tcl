@@ -1,12 +1,12 @@
 # ECO TIMING TABLE
 # The worst setup and hold slack of every scene, through every changed net and at or through every pin that the
-# ECO moved, one figure a line. The same table is written for the 1.2 database, so that the report can set them side by side.
+# ECO moved, one figure a line. The same table is written for the start database, so that the report can set them side by side.
 proc eco_timing_table {path nets_file pins_file} {
     set nets {}
     set file [open $nets_file]
     foreach line [split [read $file] \n] {
-        if {[llength $line]} {
-            lappend nets [lindex $line 0]
+        if {$line ne ""} {
+            lappend nets [lindex [split $line " "] 0]
         }
     }
     close $file
@@ -62,7 +62,7 @@ proc worst_slack_of {scene delay options} {
 }
 
 # START DATABASE
-# Run on its own, the script times the 1.2 database on its own sign-off parasitics.
+# Run on its own, the script times the start database on its own sign-off parasitics.
 if {![info exists ::eco_final]} {
     source [file dirname [info script]]/config.tcl
     set ::clock_tree_built 1

@@ -15,13 +15,15 @@ if {![info exists ::eco_final]} {
 set stubs {}
 set file [open $eco_out/trim/stubs.txt]
 foreach line [split [string trim [read $file]] \n] {
-    if {[llength $line]} {
-        dict lappend stubs [lindex $line 0] [lrange $line 1 end]
+    if {$line ne ""} {
+        set words [split $line " "]
+        dict lappend stubs [string map {\\ {}} [lindex $words 0]] [lrange $words 1 end]
     }
 }
 close $file
 
 proc on_stub {net layer x y} {
+    set net [string map {\\ {}} $net]
     if {![dict exists $::stubs $net]} {
         return 0
     }
