@@ -486,6 +486,19 @@ def trim(args):
     print(summary)
 
 
+def read_held(path):
+    held = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 3:
+                sys.exit(f"{path}: cannot read '{line.strip()}'")
+            held.append(tuple(words))
+    return held
+
+
 def splice(args):
     tech = read_tech(args.tech_lef)
     changed = read_net_list(args.nets)
@@ -495,6 +508,13 @@ def splice(args):
     trimmed = read_sections(args.trimmed)[2]
     _, _, scratch_nets, _ = read_sections(args.scratch)
     faults = []
+
+    # A taken spare register drives its chain link as before, so its output pin stays on the net it had.
+    for inst, pin, net in read_held(args.held):
+        for label, entries in (("start", start_nets), ("patched", nets)):
+            words = connections(entries[net]) if net in entries else []
+            if not any(words[index:index + 4] == ["(", inst, pin, ")"] for index in range(len(words))):
+                faults.append(f"{inst}/{pin} is not on its chain net {net} in the {label} DEF")
 
     # Only the NETS section of the patched DEF may differ from the start: cells, pins and supplies stay.
     if head[:-1] != start_head[:-1] or tail != start_tail:
@@ -529,7 +549,7 @@ def splice(args):
             handle.writelines(entry)
         handle.writelines(tail)
     print(f"spliced {len(changed)} changed nets, each with its pins joined by metal; "
-          f"{len(nets) - len(changed)} nets kept their 1.2 entries byte for byte")
+          f"{len(nets) - len(changed)} nets kept their start entries byte for byte")
 
 
 # ROUTE CHECK
@@ -690,7 +710,7 @@ def compare(args):
     rerouted = sorted({key[2] for key in list(removed) + list(added)})
     lines.append(f"  layers that carry a change: {' '.join(layers) if layers else 'none'}")
     lines.append(f"  layers without a change: {' '.join(kept)}")
-    lines.append(f"  nets_rerouted: {len(rerouted)} (nets whose wiring differs from 1.2)")
+    lines.append(f"  nets_rerouted: {len(rerouted)} (nets whose wiring differs from the start)")
     changed = set(read_net_list(args.nets))
     strays = sorted(set(rerouted) - changed)
     text = "\n".join(lines)
@@ -712,7 +732,7 @@ for option in ("--start", "--patched", "--tech-lef", "--nets", "--pins", "--gain
                "--attach", "--stubs", "--report"):
     trim_parser.add_argument(option, required=True)
 splice_parser = commands.add_parser("splice")
-for option in ("--start", "--patched", "--trimmed", "--scratch", "--tech-lef", "--nets", "--pins", "--out"):
+for option in ("--start", "--patched", "--trimmed", "--scratch", "--tech-lef", "--nets", "--pins", "--held", "--out"):
     splice_parser.add_argument(option, required=True)
 route_check_parser = commands.add_parser("route-check")
 for option in ("--drc", "--released", "--out"):
@@ -724,6 +744,9 @@ compare_parser.add_argument("--tech-lef", required=True)
 compare_parser.add_argument("--nets", required=True)
 compare_parser.add_argument("--changes", required=True)
 compare_parser.add_argument("--report", required=True)
+timing_parser = commands.add_parser("timing-check")
+timing_parser.add_argument("--timing", required=True)
+timing_parser.add_argument("--out", required=True)
 report_parser = commands.add_parser("report")
 report_parser.add_argument("--eco", required=True)
 report_parser.add_argument("--out", required=True)
@@ -734,11 +757,48 @@ def read_timing(path):
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if words[0] == "scene":
+            if len(words) == 4 and words[0] == "scene":
                 table[("scene", words[1], words[2])] = words[3]
-            else:
+            elif len(words) == 5 and words[0] in ("net", "pin"):
                 table[(words[0], words[1], words[2], words[3])] = words[4]
+            else:
+                sys.exit(f"{path}: cannot read '{line.strip()}'")
     return table
+
+
+# TIMING CHECK
+# Every mode at both corners must meet setup and hold on the changed chip. A scene without a timed path or
+# with a figure that is no number fails as well.
+SCENES = ["slow", "fast", "shift_slow", "shift_fast", "mbist_slow", "mbist_fast"]
+
+
+def timing_check(args):
+    table = read_timing(args.timing)
+    lines = [f"  {'scene':12s} {'setup':>8s} {'hold':>8s}"]
+    faults = []
+    for scene in SCENES:
+        figures = []
+        for delay, check in (("max", "setup"), ("min", "hold")):
+            value = table.get(("scene", scene, delay), "missing")
+            figures.append(value)
+            try:
+                met = float(value) >= 0
+            except ValueError:
+                met = False
+            if not met:
+                faults.append(f"{scene} {check}: {value}")
+        lines.append(f"  {scene:12s} {figures[0]:>8s} {figures[1]:>8s}")
+    extra = sorted({key[1] for key in table if key[0] == "scene"} - set(SCENES))
+    if extra:
+        faults.append(f"scenes outside the list: {' '.join(extra)}")
+    text = "\n".join(lines)
+    with open(args.out, "w") as handle:
+        handle.write(text + "\n")
+        handle.writelines(f"  FAIL {fault}\n" for fault in faults)
+    print(text)
+    if faults:
+        sys.exit("timing not met: " + "; ".join(faults))
+    print("timing met in every mode at both corners")
 
 
 def section(title, body):
@@ -775,21 +835,21 @@ def report(args):
     for key in final:
         if key[0] == "scene" and key[1] not in scenes:
             scenes.append(key[1])
-    lines = [f"  {'scene':12s} {'setup 1.2':>10s} {'setup 1.3':>10s} {'hold 1.2':>10s} {'hold 1.3':>10s}"]
+    lines = [f"  {'scene':12s} {'setup start':>11s} {'setup ECO':>10s} {'hold start':>11s} {'hold ECO':>10s}"]
     for scene in scenes:
-        lines.append(f"  {scene:12s} {start[('scene', scene, 'max')]:>10s} {final[('scene', scene, 'max')]:>10s} "
-                     f"{start[('scene', scene, 'min')]:>10s} {final[('scene', scene, 'min')]:>10s}")
+        lines.append(f"  {scene:12s} {start[('scene', scene, 'max')]:>11s} {final[('scene', scene, 'max')]:>10s} "
+                     f"{start[('scene', scene, 'min')]:>11s} {final[('scene', scene, 'min')]:>10s}")
     text += section("WORST SLACK BY MODE AND CORNER (ns)", "\n".join(lines))
 
     for kind, title in (("net", "WORST SLACK THROUGH EACH CHANGED NET (ns, setup at slow, hold at fast corners; "
-                                "absent: no such net in 1.2, none: no timed path)"),
-                        ("pin", "WORST SLACK AT EACH MOVED PIN (ns; recovery and removal at a register, paths through it "
+                                "absent: no such net at the start, none: no timed path)"),
+                        ("pin", "WORST SLACK AT EACH MOVED PIN (ns; checks at a register pin, paths through it "
                                 "elsewhere)")):
         names = []
         for key in final:
             if key[0] == kind and key[1] not in names:
                 names.append(key[1])
-        lines = [f"  {kind:48s} {'scene':16s} {'1.2':>8s} {'1.3':>8s}"]
+        lines = [f"  {kind:48s} {'scene':16s} {'start':>8s} {'ECO':>8s}"]
         for name in names:
             for scene, delay in (("slow", "max"), ("shift_slow", "max"), ("mbist_slow", "max"), ("fast", "min"),
                                  ("shift_fast", "min"), ("mbist_fast", "min")):
@@ -814,5 +874,7 @@ elif args.command == "route-check":
     route_check(args)
 elif args.command == "compare":
     compare(args)
+elif args.command == "timing-check":
+    timing_check(args)
 else:
     report(args)

@@ -145,7 +145,25 @@ proc eco_move {name args} {
     }
     lappend ::changes $change
 }
-source eco/changes.tcl
+proc eco_flop {name args} {
+    set change [dict create name $name kind flop max_loads 8 root "" cluster ""]
+    foreach {option value} $args {
+        if {$option ni {-fix -source -register -count -max_loads -root -cluster -pins}} {
+            error "change $name: unknown option $option"
+        }
+        dict set change [string range $option 1 end] $value
+    }
+    foreach key {fix source register count pins} {
+        if {![dict exists $change $key]} {
+            error "change $name gives no -$key"
+        }
+    }
+    if {![llength [dict get $change pins]]} {
+        error "change $name names no pins: a spare register without loads changes nothing"
+    }
+    lappend ::changes $change
+}
+source $::env(ECO_CHANGES)
 
 # START CELLS
 # The ECO adds, removes and moves no cell. Every later step is held to this list.
@@ -188,6 +206,74 @@ dict for {cluster points} $clusters {
         incr y [lindex $point 1]
     }
     dict set cluster_centres $cluster [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# SPARE REGISTERS
+# The scan stage names the register of each cluster in its spare report. A layout without spare registers
+# writes no register column.
+set spare_flops {}
+set spare_report $flow_out/scan/spares.rpt
+set file [open $spare_report]
+set lines [split [string trim [read $file]] \n]
+close $file
+set header [lindex $lines 0]
+if {$header ni {"cluster x_um y_um cells area_um2" "cluster x_um y_um cells area_um2 register"}} {
+    error "cannot read the header of $spare_report: $header"
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict set scan_flops [plain [$inst getName]] $inst
+    }
+}
+foreach line [lrange $lines 1 end-1] {
+    if {[llength $header] == 5 && [regexp {^\d+ [-0-9.]+ [-0-9.]+ \d+ [0-9.]+$} $line]} continue
+    if {[llength $header] != 6 || ![regexp {^(\d+) [-0-9.]+ [-0-9.]+ \d+ [0-9.]+ (\S+)$} $line -> cluster name]} {
+        error "cannot read '$line' in $spare_report"
+    }
+    if {![dict exists $cluster_centres $cluster]} {
+        error "$spare_report names register $name in cluster $cluster, which holds no spare cells"
+    }
+    if {![dict exists $scan_flops $name]} {
+        error "spare register $name of cluster $cluster is no scan flop of the database"
+    }
+    dict set spare_flops $cluster [dict get $scan_flops $name]
+}
+if {![regexp {^clusters \d+, } [lindex $lines end]]} {
+    error "$spare_report ends without its summary line"
+}
+foreach name [dict keys $scan_flops] {
+    if {[string match u_core.u_spares.spare_q* $name] && \
+        [lsearch -exact [dict values $spare_flops] [dict get $scan_flops $name]] < 0} {
+        error "spare register $name is in no cluster of $spare_report"
+    }
+}
+
+# A spare register is free while its data input is on a tie net of its own cluster. Its output always drives
+# the next scan input of its chain, so that net is never a sign of use.
+proc flop_is_free {cluster} {
+    set net [[[dict get $::spare_flops $cluster] findITerm D] getNet]
+    expr {$net ne "NULL" && [string match spare_${cluster}_low* [$net getName]]}
+}
+
+proc free_flops {} {
+    set free {}
+    foreach cluster [dict keys $::spare_flops] {
+        if {[flop_is_free $cluster]} {
+            lappend free $cluster
+        }
+    }
+    return $free
+}
+
+proc load_pins {net} {
+    set pins [lmap bterm [$net getBTerms] {expr {"port [$bterm getName]"}}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
 }
 
 # PIN ACCESS
@@ -307,7 +393,7 @@ set changes $resolved
 set triage_reach [expr {round(300.0 * $dbu)}]
 set triage {}
 foreach change $changes {
-    if {[dict get $change kind] ne "spare" || ![llength [dict get $change iterms]]} continue
+    if {[dict get $change kind] eq "move" || ![llength [dict get $change iterms]]} continue
     set near {}
     dict for {cluster point} $cluster_centres {
         set nearest Inf
@@ -328,6 +414,9 @@ foreach change $changes {
                 dict incr kinds [string range [[$inst getMaster] getName] 7 end]
             }
         }
+        if {[dict exists $spare_flops $cluster] && [flop_is_free $cluster]} {
+            dict set kinds register 1
+        }
         set free [join [lmap {kind count} $kinds {expr {"$count $kind"}}] ", "]
         lappend lines [format "  cluster %s  %8s um  %s" $cluster [um $reach] $free]
     }
@@ -337,6 +426,7 @@ foreach change $changes {
     lappend triage "[dict get $change name] ([dict get $change fix]):" {*}$lines
 }
 set free_before [free_count]
+set free_flops_before [llength [free_flops]]
 
 # REWIRING
 # Besides the new nets, the step records the pins that each existing net gains, which get a new branch in the
@@ -345,6 +435,9 @@ set changed {}
 set new_nets {}
 set gained {}
 set report {}
+set held {}
+set register_map {}
+set flop_inputs {}
 
 proc source_net {change pin pattern origin} {
     set best {}
@@ -396,6 +489,85 @@ foreach change $changes {
         if {[loads $net] > [dict get $change max_loads]} {
             error "$name: [$net getName] has [loads $net] loads"
         }
+        continue
+    }
+
+    # Spare register: its data input leaves the tie for the source net, and the loads join the chain net at
+    # its output, which keeps every pin it had.
+    if {[dict get $change kind] eq "flop"} {
+        set free [free_flops]
+        if {[dict get $change cluster] ne ""} {
+            set free [lsearch -all -inline -exact $free [dict get $change cluster]]
+        }
+        set candidates [lmap cluster $free {
+            list $cluster [distance [centre [dict get $spare_flops $cluster]] [dict get $change centroid]]
+        }]
+        set candidates [lsort -integer -index 1 $candidates]
+        lappend report "$name ([dict get $change fix]): [llength $candidates] free spare registers, nearest first"
+        foreach candidate $candidates {
+            lassign $candidate cluster reach
+            set inst [dict get $spare_flops $cluster]
+            lassign [centre $inst] x y
+            lappend report [format "  free  cluster %s  %-44s (%s %s)  %8s um" $cluster [plain [$inst getName]] \
+                [um $x] [um $y] [um $reach]]
+        }
+        set flop ""
+        foreach candidate $candidates {
+            lassign $candidate cluster reach
+            set inst [dict get $spare_flops $cluster]
+            set blocking [blocking_nets [$inst findITerm D]]
+            if {![llength $blocking]} {
+                set flop $inst
+                break
+            }
+            lappend report "$name: [plain [$inst getName]] is passed over, [um $reach] um away, its data input lies\
+                under [join [lsort -unique $blocking] ", "]"
+        }
+        if {$flop eq ""} {
+            error "$name: no free spare register with a reachable data input is left\n[join [lsearch -all -inline \
+                $report "$name:*"] \n]"
+        }
+        set data [$flop findITerm D]
+        set output [$flop findITerm Q]
+        set chain_net [$output getNet]
+        if {$chain_net eq "NULL" || ![llength [load_pins $chain_net]]} {
+            error "$name: [plain [$flop getName]] drives no scan input, so it is on no chain"
+        }
+        set chain_loads [load_pins $chain_net]
+        lassign [centre $flop] x y
+        lappend report "$name ([dict get $change fix]): [plain [$flop getName]] ([[$flop getMaster] getName], cluster\
+            $cluster) at ([um $x] [um $y]), [um $reach] um from the pins' centroid, for register\
+            [dict get $change register]"
+        lappend report "  Q keeps [$chain_net getName], which reaches [join $chain_loads ", "]"
+
+        move_pins $change $chain_net
+        dict set changed [$chain_net getName] 1
+        foreach iterm [dict get $change iterms] {
+            lappend gained [list [$chain_net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        if {[loads $chain_net] > [dict get $change max_loads]} {
+            error "$name: [$chain_net getName] has [loads $chain_net] loads, more than [dict get $change max_loads]"
+        }
+
+        lassign [source_net $change D [dict get $change source] [centre $data]] source reach
+        set root [root_cell $source]
+        if {[dict get $change root] ne "" && ![name_matches [dict get $change root] $root]} {
+            error "$name: [$source getName] is driven from $root, not from [dict get $change root]"
+        }
+        set tie [$data getNet]
+        set before [loads $source]
+        move_pin $data $source
+        dict set changed [$source getName] 1
+        dict set changed [$tie getName] 1
+        lappend gained [list [$source getName] [$flop getName] D]
+        lappend report "  D leaves [$tie getName] for [$source getName], root [plain $root], [um $reach] um away;\
+            loads $before -> [loads $source]"
+        lappend report "  [$chain_net getName] loads [llength $chain_loads] -> [loads $chain_net]"
+
+        lappend held [list [$flop getName] Q [$chain_net getName] [concat $chain_loads \
+            [lmap iterm [dict get $change iterms] {expr {"[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"}}]]]
+        lappend register_map [list [$flop getName] [dict get $change register]]
+        lappend flop_inputs [$data getInst]
         continue
     }
 
@@ -497,9 +669,27 @@ foreach change $changes {
         puts $file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $end"
     }
 }
+foreach inst $flop_inputs {
+    puts $file "[$inst getName]/D to"
+}
 close $file
 
 # CHECKS
+# Each taken register keeps its chain link: Q on the net it had, with every load that net had.
+foreach entry $held {
+    lassign $entry inst_name pin net_name pins
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+        error "[plain $inst_name]/$pin has left its chain net $net_name"
+    }
+    set now [load_pins [$iterm getNet]]
+    foreach load $pins {
+        if {$load ni $now} {
+            error "$net_name has lost $load, which [plain $inst_name] must still reach"
+        }
+    }
+}
+
 if {[cell_list] ne $start_cells} {
     error "the rewiring changed the cells"
 }
@@ -516,8 +706,19 @@ foreach net_name [dict keys $changed] {
     }
 }
 
+set file [open $dir/held_pins.txt w]
+foreach entry $held {
+    puts $file [join [lrange $entry 0 2] " "]
+}
+close $file
+set file [open $dir/register_map.txt w]
+foreach entry $register_map {
+    puts $file [join $entry " "]
+}
+close $file
+
 # CHANGED NETS
-# Each with the length it had in 1.2, for the report of added wire, and the shapes of the pins it has now.
+# Each with the length it had at the start, for the report of added wire, and the shapes of the pins it has now.
 set file [open $dir/changed_nets.txt w]
 set shapes_file [open $dir/pin_shapes.txt w]
 set nets_report {}
@@ -558,6 +759,10 @@ foreach master [lsort [dict keys $free_before]] {
         [expr {[dict get $free_before $master] - $after}] $after]
 }
 
+set free_flops_after [llength [free_flops]]
+lappend spare_lines [format "  %-16s %4d free before, %4d used, %4d left" register $free_flops_before \
+    [expr {$free_flops_before - $free_flops_after}] $free_flops_after]
+
 set file [open $dir/rewire.rpt w]
 puts $file "CHANGES (um, die coordinates)"
 puts $file [join $report \n]
@@ -565,7 +770,7 @@ puts $file ""
 puts $file "SPARE CELLS ([dict size $cluster_centres] clusters, ties not counted)"
 puts $file [join $spare_lines \n]
 puts $file ""
-puts $file "CHANGED NETS ([dict size $changed]; loads after the change, length and layers in 1.2)"
+puts $file "CHANGED NETS ([dict size $changed]; loads after the change, length and layers at the start)"
 puts $file [join $nets_report \n]
 puts $file ""
 puts $file "TRIAGE (clusters within 300 um of a change's pins, free cells before the ECO)"
