@@ -256,3 +256,4 @@ include mk/frozen.mk
 include mk/metal_only.mk
 include mk/reset.mk
 include mk/unit_equiv.mk
+include mk/eco_trial.mk
