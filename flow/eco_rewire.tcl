@@ -495,11 +495,7 @@ foreach change $changes {
     # Spare register: its data input leaves the tie for the source net, and the loads join the chain net at
     # its output, which keeps every pin it had.
     if {[dict get $change kind] eq "flop"} {
-        set free [free_flops]
-        if {[dict get $change cluster] ne ""} {
-            set free [lsearch -all -inline -exact $free [dict get $change cluster]]
-        }
-        set candidates [lmap cluster $free {
+        set candidates [lmap cluster [free_flops] {
             list $cluster [distance [centre [dict get $spare_flops $cluster]] [dict get $change centroid]]
         }]
         set candidates [lsort -integer -index 1 $candidates]
@@ -510,6 +506,9 @@ foreach change $changes {
             lassign [centre $inst] x y
             lappend report [format "  free  cluster %s  %-44s (%s %s)  %8s um" $cluster [plain [$inst getName]] \
                 [um $x] [um $y] [um $reach]]
+        }
+        if {[dict get $change cluster] ne ""} {
+            set candidates [lsearch -all -inline -index 0 -exact $candidates [dict get $change cluster]]
         }
         set flop ""
         foreach candidate $candidates {
