@@ -13,8 +13,8 @@ ECO_TRIAL_NETS := --nets $(TRIAL)/rewire/changed_nets.txt --pins $(TRIAL)/rewire
 
 # START
 # The stages that the scripts read are copied, so that a later build of the flow cannot change them under the trial.
-ECO_TRIAL_START := final/haramosh.odb final/haramosh.def final/haramosh.v final/haramosh.gds \
-	final/haramosh.slow.spef final/haramosh.fast.spef scan/spares.rpt cts/chains.rpt
+ECO_TRIAL_START := final/haramosh.odb final/haramosh.def final/haramosh.v final/haramosh.slow.spef \
+	final/haramosh.fast.spef scan/spares.rpt cts/chains.rpt
 
 # The copy is made again when the source folder or its database changes, judged by path, size and time, so that
 # make never takes the source for a target of this checkout's flow.
@@ -28,6 +28,16 @@ $(TRIAL)/start/final/haramosh.odb: $(TRIAL)/start/source
 	rm -rf $(TRIAL)/start/final $(TRIAL)/start/scan $(TRIAL)/start/cts && mkdir -p $(TRIAL)/start/final $(TRIAL)/start/scan $(TRIAL)/start/cts
 	@for file in $(ECO_TRIAL_START); do cp $(ECO_TRIAL_FROM)/$$file $(TRIAL)/start/$$file; done
 	sha256sum $(TRIAL)/start/final/haramosh.def
+
+# The start GDS is the source folder's where it has one. Otherwise it is made from the start DEF by the flow's
+# own recipe, in a make of its own whose build folder is the copy, which takes about 20 minutes.
+START_GDS := $(TRIAL)/start/gds/haramosh.gds
+
+$(START_GDS): $(TRIAL)/start/final/haramosh.odb
+	@mkdir -p $(@D)
+	if test -s $(ECO_TRIAL_FROM)/final/haramosh.gds; then cp $(ECO_TRIAL_FROM)/final/haramosh.gds $@; else \
+	    $(MAKE) FLOW_OUT=$(TRIAL)/start -o $(TRIAL)/start/final/haramosh.odb $(TRIAL)/start/final/haramosh.gds && \
+	    mv $(TRIAL)/start/final/haramosh.gds $@; fi
 
 # REWIRING, TRIM, ROUTE AND SPLICE
 $(TRIAL)/rewire/haramosh.def: $(TRIAL)/start/final/haramosh.odb $(ECO_TRIAL_CHANGES) flow/eco_rewire.tcl $(SETTINGS)
@@ -104,11 +114,11 @@ ECO_TRIAL_LAYERS ?= Metal1 Metal2 Metal3
 ECO_TRIAL_MASKS ?= Metal1 Via1 Metal2 Via2 Metal3
 ECO_TRIAL_GDS := $(TRIAL)/final/haramosh.gds
 
-$(ECO_TRIAL_GDS): $(TRIAL)/final/haramosh.def flow/stream.py flow/eco_fill.py flow/metal_fill.py
+$(ECO_TRIAL_GDS): $(TRIAL)/final/haramosh.def $(START_GDS) flow/stream.py flow/eco_fill.py flow/metal_fill.py
 	python3 flow/stream.py --def $< --top haramosh --map $(PLATFORM)/sg13g2.map \
 	    $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	    --out $(@D)/merged.gds > $(@D)/gds.log 2>&1 || (tail $(@D)/gds.log; false)
-	python3 flow/eco_fill.py take --input $(@D)/merged.gds --release $(TRIAL)/start/final/haramosh.gds \
+	python3 flow/eco_fill.py take --input $(@D)/merged.gds --release $(START_GDS) \
 	    --layers $(ECO_TRIAL_LAYERS) --top haramosh --output $(@D)/kept.gds >> $(@D)/gds.log 2>&1 \
 	    || (tail $(@D)/gds.log; false)
 	python3 flow/metal_fill.py --input $(@D)/kept.gds --output $(@D)/metal.gds --top haramosh \
@@ -119,7 +129,7 @@ $(ECO_TRIAL_GDS): $(TRIAL)/final/haramosh.def flow/stream.py flow/eco_fill.py fl
 	rm -f $(@D)/merged.gds $(@D)/kept.gds $(@D)/metal.gds
 
 eco-trial-xor: $(ECO_TRIAL_GDS)
-	python3 scripts/gds_xor.py $(TRIAL)/start/final/haramosh.gds $< --allow $(ECO_TRIAL_MASKS) \
+	python3 scripts/gds_xor.py $(START_GDS) $< --allow $(ECO_TRIAL_MASKS) \
 	    --layer-names $(LAYER_NAMES) --threads $(THREADS) --report $(TRIAL)/final/gds_xor.rpt
 
 # FROZEN CHECK
