@@ -140,7 +140,11 @@ threads: $threads
 budget_wall_s: 240
 JOB
 
-# Scan muxes, the stitched chains and the scan-out muxes are held in functional mode.
+# Scan muxes, the stitched chains and the scan-out muxes are held in functional mode. The clock tree stage
+# copies clock gates, so a routed netlist is compared with cloned_gates: allow (EQUIV_ROUTED=1), under which
+# the copies of one gate are taken to power up alike.
+cloned=""
+[ "${EQUIV_ROUTED:-0}" = 1 ] && cloned="cloned_gates: allow"
 cat > "$work/layout/job.yaml" <<JOB
 input_paths: ['in/synth.v', 'in/layout.v']
 verilog_design1_top: 'haramosh'
@@ -150,6 +154,7 @@ registers: paired
 clock: $clocks
 control_rule: off
 constants: {scan_en: 0}
+$cloned
 report_json: 'report.json'
 log_file: 'equiv.log'
 threads: $threads

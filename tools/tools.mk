@@ -33,6 +33,9 @@ EQUIV_TOOL ?= eqcheck
 EQUIV_THREADS ?= 4
 run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
 
+# A routed netlist, whose clock gates the clock tree stage has copied.
+run_equiv_routed = EQUIV_ROUTED=1 EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
+
 # The synthesis netlist against the RTL of an earlier release. Only the rtl step runs, so the synthesis netlist
 # is also passed where a layout netlist would go.
 run_equiv_rtl = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_STEPS=rtl tools/equiv.sh $(1) $(2) $(3)
