@@ -139,7 +139,8 @@ eco-trial-frozen: $(ECO_TRIAL_GDS)
 
 # EQUIVALENCE
 # The patched RTL is synthesised in a copy of rtl/, and the changed netlist goes to the checker with each taken
-# register under the name of its RTL register, as the change list maps it.
+# register under the name of its RTL register, as the change list maps it. The checker takes it as a routed
+# netlist, whose clock gates the clock tree stage has copied.
 ECO_TRIAL_RTL_DIR := $(TRIAL)/src
 ECO_TRIAL_RTL = $(ECO_TRIAL_RTL_DIR)/rtl/haramosh_pkg.sv \
 	$(filter-out $(ECO_TRIAL_RTL_DIR)/rtl/haramosh_pkg.sv,$(sort $(wildcard $(ECO_TRIAL_RTL_DIR)/rtl/*.sv)))
@@ -161,7 +162,7 @@ $(TRIAL)/equiv_in/haramosh.v: $(TRIAL)/final/haramosh.def $(TRIAL)/synth/haramos
 	    --netlist $(TRIAL)/final/haramosh.v --out $@
 
 eco-trial-equivalence: $(TRIAL)/equiv_in/haramosh.v
-	$(call run_equiv,$<,$(TRIAL)/equiv,$(TRIAL)/synth/stages) $(ECO_TRIAL_RTL)
+	$(call run_equiv_routed,$<,$(TRIAL)/equiv,$(TRIAL)/synth/stages) $(ECO_TRIAL_RTL)
 
 # BAD CASES
 # The rewiring must refuse a change list that moves the taken register's output off its chain net, the splice a
@@ -173,7 +174,7 @@ ECO_TRIAL_BAD := $(TRIAL)/cases
 eco-trial-cases: $(TRIAL)/final/eco.rpt $(TRIAL)/final/chains.rpt $(TRIAL)/equiv_in/haramosh.v
 	@mkdir -p $(ECO_TRIAL_BAD)
 	{ cat $(ECO_TRIAL_CHANGES); \
-	  source=$$(awk '{for (i = 1; i < NF; i++) if ($$i == "-source") print $$(i + 1)}' $(ECO_TRIAL_CHANGES)); \
+	  source=$$(awk '!/^ *#/ {for (i = 1; i < NF; i++) if ($$i == "-source") {print $$(i + 1); exit}}' $(ECO_TRIAL_CHANGES)); \
 	  awk -v net=$$source '{gsub(/\\/, "", $$1); printf "eco_move output_off -fix bad -net %s -count 1 -pins {{%s} %s}\n", \
 	      net, $$1, $$2}' $(TRIAL)/rewire/held_pins.txt; } > $(ECO_TRIAL_BAD)/changes_output_off.tcl
 	! FLOW_OUT=$(TRIAL)/start ECO_OUT=$(ECO_TRIAL_BAD)/output_off ECO_CHANGES=$(ECO_TRIAL_BAD)/changes_output_off.tcl \
@@ -202,7 +203,7 @@ eco-trial-cases: $(TRIAL)/final/eco.rpt $(TRIAL)/final/chains.rpt $(TRIAL)/equiv
 	awk '/^  / && ++flops == 2 {held = $$0; next} {print} held != "" {print held; held = ""}' \
 	    $(TRIAL)/start/cts/chains.rpt > $(ECO_TRIAL_BAD)/swapped.rpt
 	! diff -q $(ECO_TRIAL_BAD)/swapped.rpt $(TRIAL)/final/chains.rpt > /dev/null
-	! EQUIV_STEPS=layout $(call run_equiv,$(TRIAL)/final/haramosh.v,$(ECO_TRIAL_BAD)/equiv,$(TRIAL)/synth/stages) $(ECO_TRIAL_RTL) \
+	! EQUIV_STEPS=layout $(call run_equiv_routed,$(TRIAL)/final/haramosh.v,$(ECO_TRIAL_BAD)/equiv,$(TRIAL)/synth/stages) $(ECO_TRIAL_RTL) \
 	    > $(ECO_TRIAL_BAD)/equiv.log 2>&1
 	grep -q "^layout: exit [1-9]" $(ECO_TRIAL_BAD)/equiv.log
 	@echo "ECO trial checks: all seven bad cases fail, as they must"
