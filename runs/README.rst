@@ -77,4 +77,12 @@ of its release commit, with the clock tree report on sign-off's extraction.
 r31 tried three inverter clk trees against the latest arrival, a tighter
 balance against the group skew and a third SRAM node against the SRAM lead,
 on the 1.4 sources; its figures are the flow's final report, and none of
-its layouts was kept.
+its layouts was kept. r32 is the RTL of release 1.5: C-2 and C-7
+fixed, the spare registers, the realignment tables on 1.4 and 1.5 and the
+unit proofs against 1.4; its bench and unit bench figures are the
+simulator's. r33 is the 1.5 layout, the layouts tried on the way (flow
+figures) and ``make signoff SIGNOFF_ARGS=--record`` of the final one at
+commit f0f6b23 (sign-off figures), with the frozen check against 1.4 and the
+views against 1.4's. r34 is a trial metal-only change that takes a spare
+register of the 1.5 layout; its figures are the ECO scripts'. r35 is the
+release run of 1.5 from an empty clone of its release commit.
