@@ -1039,10 +1039,25 @@ A leaf buffer's figure is the mean power of the 124 ungated leaf buffers of
 the same run (``clk_free_*``), which includes the switching of the clock
 pins and wire that each drives. The targets of release 1.5 are therefore
 11.07 + 0.06 = 11.13 mW for the clock network and 26.72 + 0.48 = 27.20 mW
-on the workload, both below release 1.3's 11.75 and 27.40 mW. The fix of
-C-2 adds no register. It clears the 168 justification latches of the mapper
-at the requests of slots 0 to 98 of each phase 0 frame, 99 of about 70,000
-clk cycles a superframe, which adds no measurable clock power.
+on the workload, both below release 1.3's 11.75 and 27.40 mW, before the
+fixes. The fix of C-2 adds no register. It clears the 168 justification
+latches of the mapper at the requests of slots 0 to 98 of each phase 0
+frame, 99 of about 70,000 clk cycles a superframe, which adds no measurable
+clock power. The fix of C-7 adds 75 flops to add_if: 24 in ``flight_epoch``
+on the full clk rate without a gate (24 × 6.01 uW, 0.14 mW), 24 in the
+request FIFO on ACLK (0.02 mW), 24 in the byte FIFO behind its write gate
+and 3 in ``epoch`` (together under 0.03 mW), about 0.20 mW with their leaves.
+With both, the targets are 11.20 mW and 27.40 mW, the second at the limit
+that release 1.3 sets.
+
+Sign-off measured 11.49 mW and 27.74 mW on the 1.5 layout (run r33), so the
+workload power is 0.34 mW above that limit. By the power breakdown the spare
+registers take 0.53 mW (0.11 clock tree, 0.42 clock pins) as derived, and
+add_if 0.46 mW more than in 1.4 (its clock tree 0.27, its clock pins 0.18),
+more than twice the estimate for the wider epoch, mostly in the leaves that
+the new flops took. The other units together changed by 0.03 mW. A gated
+part for the spare registers would save most of their 0.53 mW, at the price
+of an enable that every later change must turn on.
 
 Metal-only ECO
 --------------
@@ -1074,6 +1089,15 @@ the unchanged metals from the 1.2 GDS (``make eco-gds``), and the metal fill
 is redone on Metal1 to Metal3 only. ``make check-gds-xor`` compares the two
 GDS layer by layer, and the 1.3 masks are Metal2, Via1, Via2 and Metal3 (run
 r24).
+
+From release 1.5 the rewiring step also takes spare registers. A spare
+register is free while its data input is on its cluster's tie. When a
+change takes one, its data input moves to the change's source net, its
+output keeps its chain net and the change's loads join that net within the
+load limit, so the scan chain stays as it was. The change list maps the
+taken register to its RTL register for the proof, and ``make eco-trial``
+runs a trial change of this kind on a routed database in a folder of its own
+(run r34).
 
 
 Floorplan

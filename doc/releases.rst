@@ -8,18 +8,19 @@ with the one before it. The tags are not in every clone, so a release is
 named and built by its commit: ``git checkout COMMIT`` in a clean clone, then
 ``make signoff``.
 
-From release 1.4 on, the sign-off command's lock check also holds the
-top-level bench equal to that of release 1.3 with its reset checks. The
-commits of 1.0 to 1.3 carry older benches, so ``signoff lock`` fails on each
-of them (``tb/haramosh_tb.sv`` changed, run r26), and ``make signoff`` there
-ends in SIGNOFF FAIL with the lock check as its only failing check. An older
-release is therefore built and checked by ``make signoff`` in a clean clone
-of its commit, and judged by the sign-off report (``report.json`` of
-``build/signoff/full``), where every check but the lock must pass.
+The sign-off command's lock check now holds the limits alone, since release
+1.5 changes what the bus carries after a realigning marker and with it the
+top-level bench. ``signoff lock`` on clean clones of 704f595 (1.0), 77636e0
+(1.1), c4ac77f (1.2), 54a4b12 (1.3) and 787a550 (1.4), each with the locked
+files beside it, gave LOCK PASS (0 of 1 locked files missing or changed,
+run r35), so ``make signoff`` of each release commit no longer fails on the
+lock.
 
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
+1.5         (tag)    r35         full-layer revision: C-2 and C-7 fixed,
+                                 spare registers in the spare clusters
 1.4         787a550  r30         full-layer revision: 1.3 fixes in the RTL,
                                  clk trunk on routed wires, reset spacing
 1.3         54a4b12  r25         metal-only ECO of 1.2: C-3 to C-6 fixed
@@ -27,6 +28,128 @@ release     commit   signed off  change
 1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
+
+Release 1.5
+===========
+
+Release 1.5, tagged v1.5, is a full-layer revision of 1.4 (787a550). Its
+layout gave SIGNOFF PASS in ``make signoff SIGNOFF_ARGS=--record`` at
+commit f0f6b23 (run r33), and the release run builds it again from an empty
+clone of the release commit with ``make signoff SIGNOFF_ARGS=--release``.
+
+- C-2 is fixed in the RTL (run r32). Every request of a phase 0 frame
+  before slot 99 clears the mapper's justification latch to nominal, so a
+  justification holds only in the superframe whose V5 decided it. A channel
+  whose V5 a realigning marker cut off sends nominal C and S bits, which
+  count as no justification. The fix adds no register.
+- C-7 is fixed in the RTL (run r32). The add bus epoch counts to 16 instead
+  of flipping one bit, so a second realigning marker within about ten ACLK
+  edges of the first no longer fills the byte FIFO. Release 1.4 had this
+  fault too.
+- Every spare cluster holds a spare register (sg13g2_sdfrbpq_1, 70 in all),
+  kept from the RTL, clocked by an ungated clk leaf, cleared by the core
+  reset and stitched into the chains, so that a later metal-only change can
+  add state (doc/plan.rst, Spare cells). The rewiring step of a metal-only
+  change takes a spare register while its data input is on its tie, and a
+  trial change used one (run r34).
+- Hold is repaired before routing only where it fails, port A of the phase
+  memory is clocked one buffer stage later, and region taps stay within the
+  fanout limit while the balance moves roots (run r33).
+- The pad ring, pin order, outline, macro places, power grid and clk trunk
+  are those of 1.4. The frozen check found the pins, pin order and outline
+  equal to those of the 1.4 final layout (``make frozen``, run r33).
+
+What changes for the line card: after a realigning marker every channel
+sends either the justification decided for that superframe or a nominal
+one, and COUNT counts every justification that the bus carries. Markers may
+follow each other at any edge. Every mask changes.
+
+The targets of the revision, against 1.4 measured by the same scripts on its
+rebuilt layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 36 16
+
+   * - target
+     - 1.4
+     - 1.5
+     - run
+   * - C-2 repeats in the bench and the unit bench
+     - 17 to 19 channels at slot 32 (55 in the stronger 1.5 workload run)
+     - none at any slot class and frame phase, met
+     - r32
+   * - spare flops
+     - none
+     - 70, one per cluster, all on chains, met
+     - r33
+   * - chain lengths within 5%
+     - 1,412 to 1,413
+     - 1,430 to 1,431, met
+     - r33
+   * - setup in func and mbist at least +0.30 ns, slow, with the phase
+       memory loop's slack
+     - +0.527 ns
+     - +0.510 ns, met; the phase memory loop (B_DOUT[3] to A_DIN) is the
+       worst path
+     - r33
+   * - hold met at the fast corner, every mode
+     - +0.079 ns
+     - +0.074 ns in func and mbist, +0.045 ns in shift, met
+     - r33
+   * - clock network power, workload power: 1.4's plus the cost derived in
+       doc/plan.rst, never above 11.75 and 27.40 mW
+     - 11.07, 26.72 mW
+     - clock network 11.49 mW, met against 11.75 mW but 0.29 mW above the
+       derived 11.20 mW. Workload 27.74 mW, missed by 0.34 mW: the spare
+       registers take 0.53 mW as derived, add_if 0.46 mW for the wider
+       epoch of C-7 (0.20 mW derived). No attempt was made, since a gated
+       part for the spare registers, which would save most of their share,
+       needs an enable that every later change must turn on
+     - r33
+   * - balance pads at most 100, 1,500 um2
+     - 90, 1,306.4 um2
+     - 90, 1,306.4 um2, met
+     - r33
+   * - clk register skew at most 0.220, 0.105 ns
+     - 0.203, 0.100 ns
+     - 0.197, 0.101 ns, met
+     - r33
+   * - latest clk register arrival no later than 1.4, slow
+     - 2.331 ns
+     - 2.262 ns, met
+     - r33
+   * - hold cells with clock taps at most 1,838 um2 without the spare scan
+       links
+     - 1,838.0 um2
+     - 1,622.1 um2 (151 cells), spare scan links none, met
+     - r33
+   * - trunk wire on its rule, wiring equal to the balance's
+     - 25 of 25 nets
+     - 25 of 25 nets, 1,399 shapes equal, met
+     - r33
+   * - reset nets at risk after detailed routing at most 2, each with its
+       figure
+     - 2, at 0.501
+     - none (worst share 0.450), met
+     - r33
+   * - logic cells of the synthesis: the fix's own cells added, each named
+     - 42,231
+     - 43,028: the spare registers, the C-2 clear of 168 latches and the
+       C-7 epoch, named by unit and cell in r32
+     - r32
+
+The workload power target is missed and stays open (run r33). The
+latest arrival aim of 2.0 ns and the 150 ps group aim of release 1.4 are no
+targets of this revision; 1.5 reaches 2.262 ns and 160 ps (framers).
+
+What the integrator takes again: every view of ``make views`` (GDS, the two
+netlists, the three SPEF corners, the LEF abstract, the func and mbist SDC
+and the Liberty models), since every layer changes (``make views-compare``,
+run r33: every view differs from 1.4's but the SDC of shift mode). The pad list and the board
+timing stand. The tester map changes: the chains hold 1,430 or 1,431 flops
+(11,447 in all, 1.4: 11,302), and the SPI MISO flops now lead chain 6
+(doc/integration.rst). MBIST takes 4,102 cycles.
 
 Release 1.4
 ===========
@@ -318,19 +441,45 @@ the first tape-out candidate: the full RTL with eight SRAMs, the pad ring of
 Known weaknesses
 ================
 
-Of release 1.4 (runs r28 to r31):
+Of release 1.5 (runs r32 to r34):
 
-- The latest clk register arrives at 2.331 ns at the slow corner, against
-  the revision's aim of 2.0 ns; the trunk's five buffer stages take 1.20 ns.
+- The workload power is 27.74 mW, 0.34 mW above the 27.40 mW of release 1.3.
+  The spare registers take 0.53 mW on ungated leaves, and the wider epoch of
+  C-7 0.46 mW in add_if. A gated part for the spare registers would save most
+  of their share but needs an enable that every later change must turn on.
+- Hold in shift is +0.045 ns at the fast corner (1.4: +0.079 ns), since
+  hold is now repaired before routing only where it fails.
+- On sign-off's extraction the group roots lie within 28.0 ps (slow) and
+  16.1 ps (fast) of their common shift, above the 20 ps aim of DR-27 at both
+  corners (the flow's extraction: 19.0 and 9.7 ps). The framers' gate group
+  spreads its registers by 160 ps at the slow corner.
+- The bench runs take 154 s together (68 s in 1.4), since the realignment
+  runs wait for superframes in which many channels justify. They never
+  produce a negative justification; the realignment unit bench and the model
+  do. Bus resets at E+1 to E+8 and a realignment while a channel refills are
+  covered by the unit bench and the model only.
+- vt_mapper and add_if, the units that the fixes change, are judged by the
+  benches and not proved against 1.4.
+- A metal-only change that takes a spare register leaves the register in
+  the RTL's ``u_spares``, unread. Taking it out of ``u_spares`` as well made
+  the proof of the patched RTL end undecided (r34).
+- The project's equivalence script proves a routed netlist only when told to
+  accept the tree's copies of a clock gate (``EQUIV_ROUTED=1``).
+
+Of release 1.4 (runs r28 to r31), in 1.5 unless stated:
+
+- The latest clk register arrives at 2.331 ns at the slow corner (1.5:
+  2.262 ns), against the revision's aim of 2.0 ns; the trunk's five buffer stages take 1.20 ns.
   Inverter trees came 0.06 to 0.10 ns earlier and cost register skew and
   SRAM hold (r31).
 - The march engine gates spread their registers by 151 ps at the slow corner,
   just above the 150 ps aim.
-- Hold cells take 1,838 um2 (1.3: 1,671 um2): 75 hold buffers lie on
+- Hold cells take 1,838 um2 (1.3: 1,671 um2, 1.5: 1,622 um2): 75 hold buffers lie on
   captures between two domains in shift mode and 15 on scan links, against
   37 and 10 in 1.3. The SRAM ports of es2 and es3 lead their launching
   registers by up to 68 ps less than in 1.3; their inputs still meet hold.
 - Two reset nets lie at the risk threshold after routing (share 0.501).
+  (1.5: none, worst share 0.450.)
 - On sign-off's extraction every group root arrives 0.028 ns later than
   balanced at the slow corner and 0.030 ns at the fast one, and within
   25.5 ps (13.0 ps) of that common shift, above the 20 ps aim of finding
@@ -340,7 +489,7 @@ Of release 1.3, fixed in 1.4 unless stated:
 
 - C-2 is not fixed (doc/design_review.rst): a realigning marker at slot 32
   of a phase 0 frame still repeats the justification of 17 to 19 channels.
-  Still so in 1.4.
+  Still so in 1.4, fixed in 1.5.
 - The ECO leaves six stubs of 1,018 um on their nets (reset tree branches
   cut below Metal4, so that Metal4 and Metal5 keep their shapes) and the
   a221oi that computed the old ``start_bank`` without a load. The queue's
