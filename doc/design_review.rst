@@ -608,9 +608,12 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        design.
      - moderate
      - doc/plan.rst (Clock power of the spare registers) derives the cost
-       from the power breakdown of 1.4: 0.06 mW of clock network and
-       0.48 mW of workload power, targets 11.13 and 27.20 mW.
-     - sign-off power on the workload against those figures (run r33).
+       from the power breakdown of 1.4: 0.48 mW of workload power for the
+       spare registers and 0.20 mW for the wider epoch of C-7, targets
+       11.20 and 27.40 mW.
+     - sign-off power on the workload (run r33): 11.49 and 27.74 mW, so the
+       workload target is missed by 0.34 mW. The spare registers took
+       0.53 mW as derived, add_if 0.46 mW.
    * - DR-35
      - Spare cells are dont_touch, while the stitch, leaf, clock tree and
        fanout steps move a flop's scan, clock and reset pins.
