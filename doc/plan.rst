@@ -1054,10 +1054,10 @@ Sign-off measured 11.49 mW and 27.74 mW on the 1.5 layout (run r33), so the
 workload power is 0.34 mW above that limit. By the power breakdown the spare
 registers take 0.53 mW (0.11 clock tree, 0.42 clock pins) as derived, and
 add_if 0.46 mW more than in 1.4 (its clock tree 0.27, its clock pins 0.18),
-more than twice the estimate for the wider epoch, mostly in the leaves that
-the new flops took. The other units together changed by 0.03 mW. A gated
-part for the spare registers would save most of their 0.53 mW, at the price
-of an enable that every later change must turn on.
+more than twice the estimate for the wider epoch. The other units together
+changed by 0.03 mW. A gated part for the spare registers, shut in
+functional mode and open in shift, leaves them without a clock in func and
+mbist, which the constraints do not allow (run r33).
 
 Metal-only ECO
 --------------

@@ -274,11 +274,40 @@ the 20 ps aim of DR-27 is missed at both corners on this extraction, while
 the flow's own extraction shows 19.0 and 9.7 ps.
 
 
+Workload power attempts
+-----------------------
+
+After the record run, two layouts on the sources of the release commit
+b2455c7 aimed at the workload power (flow at 3 threads, then ``signoff run
+--only power``):
+
+* A gated part for the spare registers: one clock gate in ``u_spares``
+  whose enable is tied low and whose test enable is ``scan_en``, so that the
+  registers are clocked in shift only. The floorplan stage stopped: with
+  ``scan_en`` at 0 in func and mbist the gated clock is constant, and
+  "check_setup finds unconstrained or unclocked pins" named all 70 spare
+  registers. The sign-off command's constrained check does not allow an
+  unclocked register either, so a gated part needs constraints that clock
+  those registers in functional mode, which a constant gate cannot give.
+* The 32 ``flight_epoch`` flops of add_if moved behind the existing request
+  gate (``u_request_gate``), which opens only when a request is taken: setup
+  +0.49 ns, hold +0.10 ns (flow), workload power 27.729 mW against
+  27.739 mW. By instance the wider epoch's flops take 0.23 mW in the
+  release layout, and the gate saved less than the new tree took elsewhere.
+
+The spare registers already share their leaves: 64 of the 70 hang on leaves
+that also drive other registers (26 on leaves of 7 sinks), so their own
+cost is the clock pins of 70 flops at the full rate, 0.42 mW, which no leaf
+change removes. No third layout was run. The best figure stays the release
+layout's 27.74 mW, 0.34 mW above the limit, and what limits it is that an
+ungated spare register costs its clock pin power while a gated one is
+unclocked in functional mode.
+
 Not run or not checked
 ----------------------
 
-- The workload power target is missed by 0.34 mW (above). No layout was
-  tried against it.
+- The workload power target is missed by 0.34 mW (above), after two
+  layouts aimed at it; no third was run.
 - Hold in shift is +0.045 ns at the fast corner, met but with less margin
   than 1.4.
 - The group skew of the framers' gate is 0.160 ns at the slow corner,
