@@ -19,7 +19,7 @@ lock.
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
-1.5         (tag)    r35         full-layer revision: C-2 and C-7 fixed,
+1.5         b2455c7  r35         full-layer revision: C-2 and C-7 fixed,
                                  spare registers in the spare clusters
 1.4         787a550  r30         full-layer revision: 1.3 fixes in the RTL,
                                  clk trunk on routed wires, reset spacing
@@ -32,10 +32,12 @@ release     commit   signed off  change
 Release 1.5
 ===========
 
-Release 1.5, tagged v1.5, is a full-layer revision of 1.4 (787a550). Its
-layout gave SIGNOFF PASS in ``make signoff SIGNOFF_ARGS=--record`` at
-commit f0f6b23 (run r33), and the release run builds it again from an empty
-clone of the release commit with ``make signoff SIGNOFF_ARGS=--release``.
+Release 1.5 is commit b2455c7, tagged v1.5, a full-layer revision of 1.4
+(787a550). Its layout gave SIGNOFF PASS in ``make signoff
+SIGNOFF_ARGS=--record`` at commit f0f6b23 (run r33). The release run r35
+built it again from an empty clone of b2455c7, with the same DEF and GDS,
+and ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the
+project's checks passing.
 
 - C-2 is fixed in the RTL (run r32). Every request of a phase 0 frame
   before slot 99 clears the mapper's justification latch to nominal, so a

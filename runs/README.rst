@@ -85,4 +85,5 @@ figures) and ``make signoff SIGNOFF_ARGS=--record`` of the final one at
 commit f0f6b23 (sign-off figures), with the frozen check against 1.4 and the
 views against 1.4's. r34 is a trial metal-only change that takes a spare
 register of the 1.5 layout; its figures are the ECO scripts'. r35 is the
-release run of 1.5 from an empty clone of its release commit.
+release run of 1.5 from an empty clone of its release commit b2455c7, with
+the lock check of the earlier releases.

@@ -18,13 +18,13 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-This checkout holds release 1.5 (tag v1.5), a full-layer revision of
-release 1.4 (787a550): C-2 (a realigning marker repeated a justification)
-and C-7 (a second marker within ten edges filled the byte FIFO) fixed in the
-RTL, and a spare register in each of the 70 spare clusters, in the pad ring,
-outline and clk trunk of 1.4. Its release run, `make signoff
-SIGNOFF_ARGS=--release` from an empty clone of the release commit, is run
-r35.
+The current release is 1.5 (commit b2455c7, tag v1.5), a full-layer
+revision of release 1.4 (787a550): C-2 (a realigning marker repeated a
+justification) and C-7 (a second marker within ten edges filled the byte
+FIFO) fixed in the RTL, and a spare register in each of the 70 spare
+clusters, in the pad ring, outline and clk trunk of 1.4. It was released by
+run r35, `make signoff SIGNOFF_ARGS=--release` from an empty clone of that
+commit.
 
 ## Targets and results
 
@@ -71,8 +71,8 @@ skew 197/101 ps, latest register arrival 2.262 ns (2.331), balance pads 90.
 | logic cell target of 1.4 (41,297) | pending: misstated, from a netlist made without constraints (r26) |
 | hand-off views, pad list, tester map | rebuilt for 1.5 (r33) |
 | `make signoff` of 1.5 | SIGNOFF PASS (r33, f0f6b23) |
-| release run of 1.5 from an empty clone, tag v1.5 | run r35 |
-| CI within 20 minutes | closed: 12 min 29 s at commit 7cad378, 13 of 13 passed |
+| release run of 1.5 from an empty clone, tag v1.5 | closed: SIGNOFF PASS under the release bars (r35, b2455c7) |
+| CI within 20 minutes | closed: 12 min 7 s at commit b2455c7, 13 of 13 passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -102,7 +102,7 @@ unit-equivalence` proves the units that 1.5 leaves alone against 1.4, and
 `make eco-trial` runs the trial change on spare registers.
 
 A release is built from its commit in a clean clone, since the tags are
-not in every clone: `git checkout v1.5` where the tag is present (1.5), `787a550` (1.4),
+not in every clone: `git checkout b2455c7` (1.5), `787a550` (1.4),
 `54a4b12` (1.3), `c4ac77f` (1.2), `77636e0` (1.1) or `704f595` (1.0), then
 `make signoff`. The sign-off command's lock check holds the limits alone, so
 it passes on every release commit.
