@@ -48,7 +48,7 @@ typical corner on the workload.
 | netlist equal to the RTL | routed 1.5 = 1.5 RTL and its synthesis | proved |
 | mutants 26/30, 14/20 control; coverage 90% | 27/30, 17/20; 98.98% lines, 97.91% branches | 27/30, 17/20; 98.98%, 97.90% |
 | power (no bar) | 27.74 mW, clock network 11.49 mW | 26.72, 11.07 mW |
-| pins, pin order, outline of 1.4 | 0 changes (frozen check, r35) | |
+| pins, pin order, outline of 1.4 | 0 changes (frozen check, r33) | |
 
 The targets of the revision are in doc/releases.rst and runs r32 and r33:
 no justification repeated at any slot class and frame phase, 70 spare
@@ -60,7 +60,7 @@ skew 197/101 ps, latest register arrival 2.262 ns (2.331), balance pads 90.
 | item | state |
 |---|---|
 | RTL, bench, unit benches, collisions, resets across crossings | closed |
-| C-1 to C-6 | closed in 1.1 to 1.4 |
+| C-1, C-3 to C-6 | closed in 1.1 to 1.4 |
 | C-2, C-7 (realigning markers) | closed in 1.5 (r32) |
 | spare registers for metal-only changes, trial change | closed (r33, r34) |
 | units that the fixes leave alone proved against 1.4 | closed (r32) |
