@@ -220,10 +220,19 @@ check-floorplan-case:
 	    --start-def tests/cases/floorplan_bad/haramosh.def \
 	    --chains tests/cases/floorplan_bad/chains.rpt --settings tests/cases/floorplan_bad/config.tcl > /dev/null
 	@echo "check_floorplan: the bad case fails, as it must"
+	@mkdir -p $(B)/checks/bench_held
+	python3 -c 'import json; d = json.load(open("design.json")); d["bench"]["plusargs"].pop(); print(json.dumps(d))' \
+	    > $(B)/checks/bench_held/drop_run.json
+	python3 -c 'import json; d = json.load(open("design.json")); r = d["bench"]["plusargs"]; r[:] = [x.replace(" +verilator+rand+reset+2", "") if "reset_min" in x else x for x in r]; print(json.dumps(d))' \
+	    > $(B)/checks/bench_held/drop_flag.json
+	! python3 scripts/check_floorplan.py --design $(B)/checks/bench_held/drop_run.json --bench-runs signoff/bench_runs.json > /dev/null
+	! python3 scripts/check_floorplan.py --design $(B)/checks/bench_held/drop_flag.json --bench-runs signoff/bench_runs.json > /dev/null
+	@echo "check_floorplan: a bench description without one run or without the random start fails, as it must"
 
 check-floorplan: $(B)/dplace/haramosh.odb check-floorplan-case
 	python3 scripts/check_floorplan.py --def $(B)/dplace/haramosh.def --start-def $(B)/scan/haramosh.def \
-	    --chains $(B)/stitch/chains.rpt --settings $(SETTINGS) --report $(B)/reports/check_floorplan.rpt
+	    --chains $(B)/stitch/chains.rpt --settings $(SETTINGS) --design design.json --bench-runs signoff/bench_runs.json \
+	    --report $(B)/reports/check_floorplan.rpt
 
 equivalence: $(B)/dplace/haramosh.odb
 	$(call run_equiv,$(B)/dplace/haramosh.v,$(B)/equiv,$(B)/synth/stages) $(RTL)

@@ -2,6 +2,7 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -138,17 +139,62 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def held_design(path):
+    """The design description without its RTL file list, which alone may change."""
+    description = json.load(open(path))
+    if "bench" not in description or "files" not in description:
+        sys.exit(f"check_floorplan: {path} has no bench or RTL file list")
+    description.pop("files")
+    description.pop("generated", None)
+    return description
+
+
+def check_bench(design_path, reference_path, failures, lines):
+    for path in (design_path, reference_path):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: {path} is missing")
+    design, reference = held_design(design_path), held_design(reference_path)
+    runs = design["bench"].get("plusargs", [])
+    lines.append(f"bench runs {len(runs)}, held equal to {reference_path}")
+    for run in reference["bench"].get("plusargs", []):
+        failures.check(run in runs, f"bench run '{run}' of the held description is missing")
+    for run in runs:
+        failures.check(run in reference["bench"].get("plusargs", []), f"bench run '{run}' is not in the held description")
+    for key in sorted(set(design) | set(reference)):
+        failures.check(design.get(key) == reference.get(key), f"design description differs from the held one in '{key}'")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--start-def", required=True, help="DEF of the scan-inserted netlist, before repair")
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--start-def", help="DEF of the scan-inserted netlist, before repair")
+    parser.add_argument("--chains")
+    parser.add_argument("--settings")
+    parser.add_argument("--design", help="design description whose bench is held")
+    parser.add_argument("--bench-runs", help="held design description, without its RTL file list")
+    parser.add_argument("--write-held", help="write the held description of --design to this file and stop")
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.start_def, args.chains, args.settings):
-        if not os.path.isfile(path):
+    if args.write_held:
+        if not args.design:
+            sys.exit("check_floorplan: --write-held needs --design")
+        held = {"generated": f"by scripts/check_floorplan.py --write-held from {args.design}"}
+        held.update(held_design(args.design))
+        held["files"] = []
+        open(args.write_held, "w").write(json.dumps(held, indent=2) + "\n")
+        return 0
+    if bool(args.design) != bool(args.bench_runs):
+        sys.exit("check_floorplan: --design and --bench-runs go together")
+    layout = (args.def_file, args.start_def, args.chains, args.settings)
+    if not any(layout):
+        if not args.design:
+            sys.exit("check_floorplan: nothing to check")
+        failures, lines = Failures(), []
+        check_bench(args.design, args.bench_runs, failures, lines)
+        return finish(failures, lines, args.report)
+    for path in layout:
+        if not path or not os.path.isfile(path):
             sys.exit(f"check_floorplan: {path} is missing")
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -164,6 +210,8 @@ def main():
     dbu = design["dbu"]
     failures = Failures()
     lines = []
+    if args.design:
+        check_bench(args.design, args.bench_runs, failures, lines)
 
     def um(value):
         return value / dbu
