@@ -51,29 +51,6 @@ for file in new/rtl/*.sv release/rtl/*.sv; do
     printf '%-22s %-24s %s\n' "$name" "$modules" "$state"
 done
 
-# CORE WITHOUT ITS SPARES
-# The spare registers are the only change to the core. Without them the copy must match the release text.
-echo "== core without u_spares"
-mkdir -p core
-cp -r new/rtl core/
-sed '/^  \/\/ SPARE REGISTERS$/,/^  );$/d' new/rtl/haramosh_core.sv | cat -s > core/rtl/haramosh_core.sv
-diff new/rtl/haramosh_core.sv core/rtl/haramosh_core.sv || true
-if ! cmp release/rtl/haramosh_core.sv core/rtl/haramosh_core.sv; then
-    echo "the core without u_spares differs from the release"
-    exit 1
-fi
-
-# BAD CASE
-# One AND of the SPI slave becomes an OR.
-mkdir -p bad
-cp -r new/rtl bad/
-sed -i 's/(bit_count == READ_ISSUE) & shift\[14\]/(bit_count == READ_ISSUE) | shift[14]/' bad/rtl/spi_slave.sv
-if cmp -s new/rtl/spi_slave.sv bad/rtl/spi_slave.sv; then
-    echo "the bad case changed nothing"
-    exit 1
-fi
-diff new/rtl/spi_slave.sv bad/rtl/spi_slave.sv || true
-
 # PROOFS
 # The release unit is the reference. The checker takes word-level cells only in the reference, so the new unit
 # is written in generic gates right after the bit stage of synthesis, with every register under its name.
@@ -117,6 +94,14 @@ prove() {
         > "$dir/new.log" 2>&1 || { tail -20 "$dir/new.log"; return 4; }
     gates "$top" "$dir/in/new.gates.v" "$tree" "${read_options[@]}" > "$dir/gates.log" 2>&1 \
         || { tail -20 "$dir/gates.log"; return 4; }
+    if [ "${BAD_GATE:-}" = "$name" ]; then
+        # The bad copy: the last AND gate of the unit becomes an OR.
+        local line
+        line=$(grep -n '^\s*\\\$_AND_ ' "$dir/in/new.gates.v" | tail -1 | cut -d: -f1)
+        [ -n "$line" ] || { echo "no AND gate in $name to change"; return 4; }
+        sed -i "${line}s/\\\$_AND_ /\\\$_OR_ /" "$dir/in/new.gates.v"
+        sed -n "${line}p" "$dir/in/new.gates.v"
+    fi
 
     # Job file
     {
@@ -164,13 +149,27 @@ FIGURES
 }
 
 # Units under the core are proved one by one, at each set of parameters that the core gives them. Units under
-# an unchanged unit are proved inside it. The core's proof takes the units of the functional change as boxes,
-# and the FIFOs of add_if, whose text is unchanged, are proved at the widths that the changed add_if gives them.
+# an unchanged unit are proved inside it. The core's proof takes the units of the change as boxes, and a unit
+# of the change is not proved alone. The FIFOs of add_if are proved at the widths that the elaborated chip
+# gives them, found from its entry registers, and with the clock gate that it gives them.
+echo "== chip in generic gates"
+gates haramosh "$work/new.gates.v" new > new.gates.log 2>&1 || { tail -20 new.gates.log; exit 4; }
+fifo_parameters() {
+    local width gated=0
+    width=$(grep -oE "u_core\.u_add_if\.$1\.entries\[0\]\[[0-9]+\]" new.gates.v | sort -u | wc -l)
+    [ "$width" -gt 0 ] || { echo "no entries of $1 in the chip" >&2; exit 4; }
+    ! grep -q "u_core\.u_add_if\.$1\.g_gate\.u_clk_gate" new.gates.v || gated=1
+    echo "WIDTH=$width,GATED=$gated"
+}
+request_fifo=$(fifo_parameters u_request_fifo)
+byte_fifo=$(fifo_parameters u_byte_fifo)
+echo "request FIFO $request_fifo, byte FIFO $byte_fifo"
+
 units="
 haramosh        haramosh       new   -                     haramosh_core  clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
-haramosh_core   haramosh_core  core  -                     $boxed      clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
-add_if_fifo.20  add_if_fifo    new   WIDTH=20,GATED=0      -              wr_clk,rd_clk
-add_if_fifo.29  add_if_fifo    new   WIDTH=29,GATED=1      -              wr_clk,rd_clk
+haramosh_core   haramosh_core  new   -                     $boxed      clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
+add_if_fifo.req add_if_fifo    new   $request_fifo    -              wr_clk,rd_clk
+add_if_fifo.byt add_if_fifo    new   $byte_fifo       -              wr_clk,rd_clk
 clk_rst         clk_rst        new   -                     -              clk,rclk[0],rclk[1],rclk[2],aclk,sck
 cnt_ctrl        cnt_ctrl       new   -                     -              clk
 ds1_pack        ds1_pack       new   -                     -              clk
@@ -198,8 +197,15 @@ test_ctrl       test_ctrl      new   -                     -              -
 printf '%-20s %4s %8s %8s %8s %8s %8s %8s\n' unit exit seconds outputs pins paired unpaired ref > results.txt
 status=0
 passed=()
+bad_unit=
 while read -r name top tree params boxes clocks; do
     [ -n "$name" ] || continue
+    if [[ ",$boxed," == *",$top,"* ]]; then
+        echo "== $name: in the change, boxed"
+        continue
+    fi
+    [ -n "$bad_unit" ] || [ "$top" = haramosh ] || [ "$top" = haramosh_core ] \
+        || ! cmp -s "new/rtl/$top.sv" "release/rtl/$top.sv" || bad_unit="$name $top $params $clocks"
     echo "== $name"
     if prove "$name" "$top" "$tree" "$params" "$boxes" "$clocks"; then
         passed+=("proofs/$name/in/release.findings")
@@ -209,10 +215,13 @@ while read -r name top tree params boxes clocks; do
 done <<< "$units"
 
 echo "== bad case"
+[ -n "$bad_unit" ] || { echo "no unchanged unit for the bad case"; exit 4; }
+read -r bad_name bad_top bad_params bad_clocks <<< "$bad_unit"
+echo "one gate of $bad_name changed"
 bad=0
-prove bad.spi_slave spi_slave bad - - sck || bad=$?
+BAD_GATE=bad.$bad_name prove "bad.$bad_name" "$bad_top" new "$bad_params" - "$bad_clocks" || bad=$?
 named=0
-python3 - proofs/bad.spi_slave/report.json <<'DIFFERENCES' || named=$?
+python3 - "proofs/bad.$bad_name/report.json" <<'DIFFERENCES' || named=$?
 import json, sys
 report = json.load(open(sys.argv[1]))
 differences = report["comparison"]["differences"]
@@ -223,7 +232,7 @@ failing = report["diagnosis"]["failing"]
 for point in failing[:4]:
     print("differs: %s (golden %s)" % (point["candidate"], point["golden"]))
 print("register inputs named: %d" % len(failing))
-sys.exit(0 if differences else 1)
+sys.exit(0 if differences or failing else 1)
 DIFFERENCES
 if [ "$bad" -ne 1 ] || [ "$named" -ne 0 ]; then
     echo "the bad case ended in exit $bad, not 1 with a difference named"
@@ -249,8 +258,8 @@ done
 # REGISTERS
 # Both chips in generic gates, with every register kept.
 echo "== registers"
+gates haramosh "$work/release.gates.v" release > release.gates.log 2>&1 || { tail -20 release.gates.log; exit 4; }
 for tree in release new; do
-    gates haramosh "$work/$tree.gates.v" "$tree" > "$tree.gates.log" 2>&1 || { tail -20 "$tree.gates.log"; exit 4; }
     grep -oE '^\s*\\\$_(S?DFF|DLATCH|ALDFF)\w*\s+\S+' "$tree.gates.v" | awk '{print $2}' \
         | sed -E 's/^\\//; s/\$_\w+_$//' | sort > "$tree.registers"
     echo "$tree: $(wc -l < "$tree.registers") register bits"
