@@ -21,7 +21,8 @@ reading of the plan of release 1.4, a full-layer revision with the 1.3 fixes
 in the RTL and a new clk tree, added DR-26 to DR-29. A reading of the plan
 of release 1.5, a full-layer revision that fixes C-2 and adds spare
 registers, added DR-30 to DR-37, and the realignment unit bench of 1.5
-found C-7.
+found C-7. A reading of the plan of release 1.6, which recovers standard-cell
+area and draws a smaller die by the 56% rule, added DR-38 to DR-43.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -643,6 +644,83 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        class and frame phase.
      - the table of run r32: on 1.4 the phase 0 cuts at slots 1 to 178
        fail and every other single cut passes; on 1.5 all pass.
+
+   * - DR-38
+     - The RTL holds 70 spare registers and the spare step stops when its
+       grid points and that count differ. A core narrow enough for the die
+       target (at most about 1,692 um wide at 397 rows) loses the grid
+       column at x 1,710 and its 8 clusters, so the first scan stage on the
+       new outline stops with 62 clusters for 70 registers. The count also
+       feeds the scan netlist area that sizes the core (214 um² a cluster).
+     - serious
+     - Before the freeze the candidate outline is drawn from the candidate
+       netlist, its grid points are counted by the spare step's rule, the
+       count is set in the RTL and the core is sized again, once more if
+       the count moves. The freeze names the count and the outline.
+     - CI flow at the freeze commit: the spare report with one cluster per
+       grid point, every spare register in the chain report, start
+       utilisation 56.0 to 56.5%.
+   * - DR-39
+     - Port duty measured on the workload admits the phase memory (about
+       0.18 events a cycle), but the smoother takes one event every core
+       cycle, and in a burst of 84 channels both ports are busy for about
+       100 cycles while the mapper has no back-pressure. A multiplexer on
+       A_DIN lies inside the one-cycle loop (about 0.25 ns with derate) and
+       takes its +0.51 ns below the +0.30 ns target. The counters' bank swap
+       comes within 676 cycles of its 700-cycle bound, so one more access
+       per update breaks it.
+     - serious
+     - The area record gives each port's busy cycles at the worst case
+       beside the workload's. State moves only onto cycles that are free at
+       the worst case, within the new user's own latency. No state of 1.6
+       moves into an SRAM.
+     - the area record of 1.5 (run r36); the phase memory loop's slack in
+       the final timing report.
+   * - DR-40
+     - The sign-off lock compares files, while the bench's runs, seeds and
+       flags (the random start of reset_min among them) sit in the design
+       description, which an RTL file change must edit. Dropping a run or
+       that flag passes lock, design and bench.
+     - serious
+     - The floorplan check holds the design description, less its RTL file
+       list, equal to b2455c7's.
+     - ``make check-floorplan-case``: a copy without one run and a copy
+       without the random start of reset_min both fail; every CI flow run
+       holds the description.
+   * - DR-41
+     - The 1.5 scan netlist is 1,045,563 um² at 57.1%. 10% less at 56.0%
+       gives a core of 2,556,937 um² (1,703.9 um wide) and a die of about
+       5,478,000 um², above a die target of 5,450,000 um², so a design that
+       meets the area target and the 56% rule would be logged as missing
+       the die.
+     - serious
+     - The die target is the rule's die for the 1.6 netlist and the drawn
+       margins, derived in doc/plan.rst, at most 5,480,000 um².
+     - the floorplan check's die, core and start utilisation lines and the
+       arithmetic in doc/plan.rst (Area and outline).
+   * - DR-42
+     - ``make unit-equivalence`` proved against 1.4, compared the core's
+       text with the spare block stripped (which fails against b2455c7 with
+       no change at all), held the add_if FIFO widths fixed and planted its
+       bad case in a line of spi_slave that a change may remove.
+     - moderate
+     - The target proves against b2455c7, boxes the units of the change
+       list, proves the core with them as boxes, takes the FIFO widths from
+       the elaborated chip and changes one gate of a unit that the change
+       leaves alone for its bad case. The fixed byte FIFO width was 29,
+       while the design gives it 26.
+     - ``make unit-equivalence`` at exit 0 with the bad copy at exit 1,
+       with the table of proofs in the run record of the RTL.
+   * - DR-43
+     - In the frozen check an exception applies to every kept item, so
+       listing the changed pins as exceptions while keeping pin order would
+       excuse a swap of two bus data pads. The check also still built 1.4.
+     - moderate
+     - ``make frozen`` compares with b2455c7's final layout, keeps the pin
+       order alone and lists no exception. The changed pins and outline go
+       into the run record.
+     - the frozen report with the pin order item passed and no exception,
+       and the pad centres of 1.5 and 1.6 side by side.
 
 Resets at the crossings
 =======================
