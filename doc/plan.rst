@@ -1055,9 +1055,11 @@ workload power is 0.34 mW above that limit. By the power breakdown the spare
 registers take 0.53 mW (0.11 clock tree, 0.42 clock pins) as derived, and
 add_if 0.46 mW more than in 1.4 (its clock tree 0.27, its clock pins 0.18),
 more than twice the estimate for the wider epoch. The other units together
-changed by 0.03 mW. A gated part for the spare registers, shut in
-functional mode and open in shift, leaves them without a clock in func and
-mbist, which the constraints do not allow (run r33).
+changed by 0.03 mW. A gate for the spare registers whose enable is tied
+low leaves them without a clock in func and mbist, which the constraints do
+not allow (run r33). A gate whose enable comes from a register that resets
+to 0 does not have that fault, since the timer sees a clock through it in
+every mode.
 
 Metal-only ECO
 --------------

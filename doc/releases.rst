@@ -106,9 +106,10 @@ rebuilt layout:
        derived 11.20 mW. Workload 27.74 mW, missed by 0.34 mW: the spare
        registers take 0.53 mW as derived, add_if 0.46 mW for the wider
        epoch of C-7 (0.20 mW derived). Two layouts aimed at it (r33): a
-       gated part for the spare registers left them unclocked in func and
-       mbist, which the constraints forbid, and gating the epoch flops gave
-       27.73 mW. No third layout was run
+       gate with its enable tied low left the spare registers unclocked in
+       func and mbist, which the constraints forbid, and gating the epoch
+       flops gave 27.73 mW. No third layout was run. A gate enabled by a
+       reset register would stay clocked for the timer in every mode
      - r33
    * - balance pads at most 100, 1,500 um2
      - 90, 1,306.4 um2
@@ -448,8 +449,11 @@ Of release 1.5 (runs r32 to r34):
 
 - The workload power is 27.74 mW, 0.34 mW above the 27.40 mW of release 1.3.
   The spare registers take 0.53 mW on ungated leaves, and the wider epoch of
-  C-7 0.46 mW in add_if. A gated part for the spare registers leaves them
-  unclocked in functional mode, which the constraints forbid (r33).
+  C-7 0.46 mW in add_if. A gate with its enable tied low leaves the spare
+  registers unclocked in functional mode, which the constraints forbid
+  (r33). That holds only for a constant enable: a gate enabled by a
+  register that resets to 0 is clocked for the timer in every mode and shut
+  on the workload, and was not tried in 1.5.
 - Hold in shift is +0.045 ns at the fast corner (1.4: +0.079 ns), since
   hold is now repaired before routing only where it fails.
 - On sign-off's extraction the group roots lie within 28.0 ps (slow) and

@@ -300,8 +300,15 @@ that also drive other registers (26 on leaves of 7 sinks), so their own
 cost is the clock pins of 70 flops at the full rate, 0.42 mW, which no leaf
 change removes. No third layout was run. The best figure stays the release
 layout's 27.74 mW, 0.34 mW above the limit, and what limits it is that an
-ungated spare register costs its clock pin power while a gated one is
-unclocked in functional mode.
+ungated spare register costs its clock pin power.
+
+The first layout shows only that a gate whose enable is tied to a constant
+leaves its registers unclocked in func and mbist. A gate whose enable comes
+from a register (reset to 0 and on a chain) is a clock for the timer in
+every mode, and stays shut on the workload until a later change sets that
+register, so gated spare registers remain open to a further layout. The
+earlier text here gave the unclocked registers as the limit itself, which
+was wrong.
 
 Not run or not checked
 ----------------------
