@@ -924,6 +924,82 @@ Logic cells went from 44,291 to 44,149, and the start utilisation to 56.7%
 (scan netlist 1,034,210 um², run r18), within the floorplan check's 2 points.
 
 
+Area recovery in release 1.6
+----------------------------
+
+Release 1.6 takes standard-cell area out of the scan netlist without
+removing a function, so that the 56% rule gives a smaller core and die. The
+area record of 1.5 (run r36) and a synthesis of the 1.5 RTL without the
+register keep policy, which drops and joins registers that equal others or
+are constant from reset on, point at the changes below. That synthesis is a
+finder only, since the flow keeps every register by name. A register saved
+is about 64 um² of the scan netlist (sg13g2_sdfrbpq_1). The target is 10% of
+1,045,563 um², about 104,600 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 38
+
+   * - change
+     - registers of 1.5
+     - estimate (um²)
+     - hazard
+   * - The packer's write queues keep the store channel of each finished
+       word, and the store reads the word from the packer's word register.
+     - 768 word bits of the six queues
+     - 52,000
+     - A queued word must be taken before the next bit of its DS1 reaches
+       the word register (Bursts and queue depths). An assertion in
+       ds1_pack checks it in every run.
+   * - Fill and write pointer widths follow ES_DEPTH: 8 and 4 bits at 12
+       words.
+     - 84 fill and 84 pointer bits, and the fill in the events, the held
+       write and the smoother's queues and stages
+     - 15,000
+     - The fill of 0 to 192 bits and the refill target of 96 bits are
+       unchanged.
+   * - The smoother's event queues hold the store channel (4 bits), and
+       the global channel is formed after the arbiter.
+     - 144 queue bits, 72 of them constant
+     - 9,000
+     - The global channel must not add logic to the one-cycle loop of the
+       phase memory.
+   * - The fetch pipeline of each store carries the bit count instead of
+       8-bit masks, and the slip channel is formed from its store channel.
+     - 176 mask bits, 42 slip channel bits
+     - 13,000
+     - FETCH_LAT stays 5 cycles.
+   * - One march sequencer drives the BIST pins of the six stores (and of
+       the phase memory where its sequence is the same), and each memory
+       keeps its own capture, compare and result.
+     - about 400 sequencing and pattern bits
+     - 26,000
+     - One register drives six memories across the store column at
+       140 MHz in MBIST mode. The cycle count and every result per SRAM
+       stay.
+   * - Synthesis at its high effort.
+     - none
+     - 9,600
+     - About 30 s more synthesis time.
+
+None of these changes moves state into an SRAM. The area record gives the
+ports of the phase memory busy in every cycle of a burst at the smoother's
+worst case, and the counter memory's bank swap within 24 cycles of its bound
+(DR-39), so neither has cycles to carry moved state. The stores' port B
+serves the fetches with no back-pressure. No port changes its order of
+requests, so the collision table of the interface gains no row. Every
+register and field of the SPI map, every count, alarm and BIST result, the
+12-word depth and the eight SRAMs stay as they are.
+
+Candidates not taken:
+
+* Per-channel arrays in the unused SRAM words (88 words of each store, 172
+  of the phase memory), for the reasons above.
+* A smaller F hunt ring in the DS2 framers (672 registers), because the
+  ring sets the reframe time that the bench holds.
+* Narrower add bus FIFOs. Their depth of 8 follows from the bus request lead.
+
+
 Spare cells
 ===========
 
