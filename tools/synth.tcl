@@ -36,7 +36,9 @@ read_rtl -top haramosh -define SYNTHESIS=1 -ignore_assertions {*}$rtl_files
 link_design haramosh
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# High effort builds twice and keeps the smaller netlist: on the 1.5 RTL 1.1% less standard-cell area for half a
+# minute more.
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/haramosh.v
 
 # REPORTS
