@@ -40,6 +40,7 @@ r28    21f9326       final, clk trunk     +0.50     0        +0.11     161      
 r29    8978e6a       make signoff PASS    +0.527    0        +0.079    n/a       0      2.690       42,231
 r30    787a550       release PASS         +0.527    0        +0.079    n/a       0      2.690       42,231
 r31    cecf719       final, clk trees     +0.38     0        +0.11     n/a       0      2.690       42,231
+r36    b2455c7       area record          n/a       n/a      n/a       n/a       n/a    2.690       43,028
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -86,4 +87,7 @@ commit f0f6b23 (sign-off figures), with the frozen check against 1.4 and the
 views against 1.4's. r34 is a trial metal-only change that takes a spare
 register of the 1.5 layout; its figures are the ECO scripts'. r35 is the
 release run of 1.5 from an empty clone of its release commit b2455c7, with
-the lock check of the earlier releases.
+the lock check of the earlier releases. r36 is the area record of release
+1.5 on the databases of r35 (standard-cell area by class, unit and register
+group, SRAM port use on the workload run, the margins from die edge to
+core); its figures are its own scripts'.
