@@ -48,6 +48,8 @@ checks-final: $(B)/final/haramosh.odb check-em check-clock-case
 	python3 scripts/xprop_sim.py --netlist $(B)/final/haramosh.v --work $(CHECKS)/xprop_final
 	python3 scripts/check_sram_paths.py $(B)/final/haramosh.v --report $(CHECKS)/sram_paths_final.rpt
 	! python3 scripts/check_sram_paths.py tests/cases/sram_bist_mux/haramosh.v --memories u_core.u_es0.u_mem > /dev/null
+	python3 scripts/check_sram_paths.py tests/cases/sram_bist_shared/haramosh.v --memories u_core.u_es0.u_mem,u_core.u_es1.u_mem \
+	    | grep -q 'drives the BIST pins of u_core.u_es0.u_mem, u_core.u_es1.u_mem'
 	CLOCK_DB=$(B)/final/haramosh.odb CLOCK_SPEF=$(B)/final/haramosh.spef CLOCK_REPORT=$(CHECKS)/clock_final.rpt \
 	    $(call run_layout,scripts/clock_report.tcl) > $(CHECKS)/clock_final.log 2>&1
 	python3 scripts/clock_check.py $(CHECKS)/clock_final.rpt --max-clk-skew-ps $(CLOCK_SKEW_LIMIT_PS)

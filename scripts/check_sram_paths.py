@@ -10,6 +10,9 @@ from pathlib import Path
 MEMORIES = [f"u_core.u_es{store}.u_mem" for store in range(6)] + ["u_core.u_ph.u_mem", "u_core.u_cnt.u_mem"]
 FUNCTIONAL_INPUTS = ["MEN", "WEN", "REN", "ADDR", "DIN", "BM"]
 FUNCTIONAL_OUTPUTS = ["DOUT"]
+# The march drives these BIST pins, each memory from registers of its own. BIST_EN and BIST_CLK are one net for
+# every memory.
+MARCH_INPUTS = ["BIST_MEN", "BIST_WEN", "BIST_REN", "BIST_ADDR", "BIST_DIN"]
 BIST_NAME = re.compile(r"u_march|u_mbist")
 TEST_NAME = re.compile(r"u_test_ctrl\.|u_clk_rst\..*\.(u_mux|u_bypass)$")
 TEST_PORTS = {"test_mode", "scan_en"}
@@ -474,6 +477,19 @@ def check_memory(design, name):
     return result
 
 
+def march_drivers(design, name):
+    """Registers in front of the BIST pins that the march drives."""
+    _, pins = design.netlist.cells[name]
+    drivers = set()
+    for pin, net in pins.items():
+        function = pin.split("[")[0].partition("_")[2]
+        if function not in MARCH_INPUTS:
+            continue
+        _, starts = trace_back(design, net)
+        drivers |= {start for kind, start in starts if kind == "register"}
+    return drivers
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(usage=__doc__.strip().removeprefix("usage: "))
@@ -512,6 +528,17 @@ def main():
                      "logic: cells between them;")
         lines.append("captures and bist: functional and BIST registers on DOUT; depth: most logic cells, then most "
                      "cells with buffers, from DOUT to a functional capture register")
+        # A register that reaches the BIST pins of two memories would let a fault at one memory's pin fail both.
+        shared = defaultdict(set)
+        for name in expected:
+            for register in march_drivers(design, name):
+                shared[register].add(name)
+        for register, names in sorted(shared.items()):
+            if len(names) > 1:
+                results[sorted(names)[0]]["findings"].append(
+                    f"BIST register {register} drives the BIST pins of {', '.join(sorted(names))}")
+        lines.append(f"march pin registers: {len(shared)}, each in front of one memory: "
+                     f"{sum(1 for names in shared.values() if len(names) == 1)}")
         for name, result in results.items():
             if result["traced"] == 0:
                 result["findings"].append("no functional pin traced")

@@ -25,7 +25,7 @@ bash scripts/run_steps.sh \
   "equivalence=make equivalence" \
   "scan_shift=python3 scripts/scan_shift_sim.py build/flow/dplace/haramosh.v build/flow/stitch/chains.rpt --work build/checks/scan" \
   "reset_x=python3 scripts/xprop_sim.py --work build/checks/xprop_rtl && python3 scripts/xprop_sim.py --netlist build/flow/dplace/haramosh.v --work build/checks/xprop_placed" \
-  "sram_paths=python3 scripts/check_sram_paths.py build/flow/dplace/haramosh.v --report build/checks/sram_paths.rpt && ! python3 scripts/check_sram_paths.py tests/cases/sram_bist_mux/haramosh.v --memories u_core.u_es0.u_mem"
+  "sram_paths=python3 scripts/check_sram_paths.py build/flow/dplace/haramosh.v --report build/checks/sram_paths.rpt && ! python3 scripts/check_sram_paths.py tests/cases/sram_bist_mux/haramosh.v --memories u_core.u_es0.u_mem && python3 scripts/check_sram_paths.py tests/cases/sram_bist_shared/haramosh.v --memories u_core.u_es0.u_mem,u_core.u_es1.u_mem | grep -q 'drives the BIST pins of u_core.u_es0.u_mem, u_core.u_es1.u_mem'"
 steps=$?
 
 wait $sources
