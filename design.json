@@ -16,6 +16,7 @@
   "rtl/es_ctrl.sv",
   "rtl/haramosh.sv",
   "rtl/haramosh_core.sv",
+  "rtl/mbist_compare.sv",
   "rtl/mbist_ctrl.sv",
   "rtl/mbist_march.sv",
   "rtl/pad_in.sv",

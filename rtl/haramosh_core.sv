@@ -664,73 +664,168 @@ module haramosh_core
     .cycles       (mbist_cycles)
   );
 
+  // STORE MARCH
+  // The six stores run one march in lock step, so one sequencer drives all
+  // their BIST pins. Each store keeps its own capture, compare and result.
+  logic       march_a_men;
+  logic       march_a_wen;
+  logic       march_a_ren;
+  logic       march_a_din;
+  logic       march_b_men;
+  logic       march_b_wen;
+  logic       march_b_ren;
+  logic       march_b_din;
+  logic [7:0] march_addr;
+  logic       march_check;
+  logic       march_value;
+  logic       march_port_b;
+  logic       march_final;
+
+  mbist_march #(.TWO_PORT(1'b1)) u_march (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .enable         (bist_en),
+    .start          (engine_start),
+    .a_bist_men     (march_a_men),
+    .a_bist_wen     (march_a_wen),
+    .a_bist_ren     (march_a_ren),
+    .a_bist_din     (march_a_din),
+    .b_bist_men     (march_b_men),
+    .b_bist_wen     (march_b_wen),
+    .b_bist_ren     (march_b_ren),
+    .b_bist_din     (march_b_din),
+    .bist_addr      (march_addr),
+    .compare_check  (march_check),
+    .compare_value  (march_value),
+    .compare_port_b (march_port_b),
+    .compare_final  (march_final)
+  );
+
   for (genvar s = 0; s < 6; s++) begin : g_march_es
-    mbist_march #(.WIDTH(16), .TWO_PORT(1'b1)) u_march (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .enable      (bist_en),
-      .start       (engine_start),
-      .done        (engine_done[s]),
-      .fail        (engine_fail[s]),
-      .a_bist_men  (es_a_bist_men[s]),
-      .a_bist_wen  (es_a_bist_wen[s]),
-      .a_bist_ren  (es_a_bist_ren[s]),
-      .a_bist_addr (es_a_bist_addr[s]),
-      .a_bist_din  (es_a_bist_din[s]),
-      .a_dout      (es_a_dout[s]),
-      .b_bist_men  (es_b_bist_men[s]),
-      .b_bist_wen  (es_b_bist_wen[s]),
-      .b_bist_ren  (es_b_bist_ren[s]),
-      .b_bist_addr (es_b_bist_addr[s]),
-      .b_bist_din  (es_b_bist_din[s]),
-      .b_dout      (es_b_dout[s])
+    assign es_a_bist_men[s]  = march_a_men;
+    assign es_a_bist_wen[s]  = march_a_wen;
+    assign es_a_bist_ren[s]  = march_a_ren;
+    assign es_a_bist_addr[s] = march_addr;
+    assign es_a_bist_din[s]  = {16{march_a_din}};
+    assign es_b_bist_men[s]  = march_b_men;
+    assign es_b_bist_wen[s]  = march_b_wen;
+    assign es_b_bist_ren[s]  = march_b_ren;
+    assign es_b_bist_addr[s] = march_addr;
+    assign es_b_bist_din[s]  = {16{march_b_din}};
+
+    mbist_compare #(.WIDTH(16), .TWO_PORT(1'b1)) u_march_compare (
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .enable         (bist_en),
+      .start          (engine_start),
+      .compare_check  (march_check),
+      .compare_value  (march_value),
+      .compare_port_b (march_port_b),
+      .compare_final  (march_final),
+      .a_dout         (es_a_dout[s]),
+      .b_dout         (es_b_dout[s]),
+      .done           (engine_done[s]),
+      .fail           (engine_fail[s])
     );
   end
 
-  mbist_march #(.WIDTH(32), .TWO_PORT(1'b1)) u_march_ph (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .enable      (bist_en),
-    .start       (engine_start),
-    .done        (engine_done[6]),
-    .fail        (engine_fail[6]),
-    .a_bist_men  (ph_a_bist_men),
-    .a_bist_wen  (ph_a_bist_wen),
-    .a_bist_ren  (ph_a_bist_ren),
-    .a_bist_addr (ph_a_bist_addr),
-    .a_bist_din  (ph_a_bist_din),
-    .a_dout      (ph_a_dout),
-    .b_bist_men  (ph_b_bist_men),
-    .b_bist_wen  (ph_b_bist_wen),
-    .b_bist_ren  (ph_b_bist_ren),
-    .b_bist_addr (ph_b_bist_addr),
-    .b_bist_din  (ph_b_bist_din),
-    .b_dout      (ph_b_dout)
+  // PHASE MEMORY MARCH
+  logic       ph_march_a_din;
+  logic       ph_march_b_din;
+  logic [7:0] ph_march_addr;
+  logic       ph_march_check;
+  logic       ph_march_value;
+  logic       ph_march_port_b;
+  logic       ph_march_final;
+
+  mbist_march #(.TWO_PORT(1'b1)) u_march_ph (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .enable         (bist_en),
+    .start          (engine_start),
+    .a_bist_men     (ph_a_bist_men),
+    .a_bist_wen     (ph_a_bist_wen),
+    .a_bist_ren     (ph_a_bist_ren),
+    .a_bist_din     (ph_march_a_din),
+    .b_bist_men     (ph_b_bist_men),
+    .b_bist_wen     (ph_b_bist_wen),
+    .b_bist_ren     (ph_b_bist_ren),
+    .b_bist_din     (ph_march_b_din),
+    .bist_addr      (ph_march_addr),
+    .compare_check  (ph_march_check),
+    .compare_value  (ph_march_value),
+    .compare_port_b (ph_march_port_b),
+    .compare_final  (ph_march_final)
   );
 
-  // The single-port engine uses its port A side only.
-  mbist_march #(.WIDTH(32), .TWO_PORT(1'b0)) u_march_cnt (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .enable      (bist_en),
-    .start       (engine_start),
-    .done        (engine_done[7]),
-    .fail        (engine_fail[7]),
-    .a_bist_men  (cnt_bist_men),
-    .a_bist_wen  (cnt_bist_wen),
-    .a_bist_ren  (cnt_bist_ren),
-    .a_bist_addr (cnt_bist_addr),
-    .a_bist_din  (cnt_bist_din),
-    .a_dout      (cnt_dout),
-    .b_bist_men  (),
-    .b_bist_wen  (),
-    .b_bist_ren  (),
-    .b_bist_addr (),
-    .b_bist_din  (),
-    .b_dout      ('0)
+  assign ph_a_bist_addr = ph_march_addr;
+  assign ph_a_bist_din  = {32{ph_march_a_din}};
+  assign ph_b_bist_addr = ph_march_addr;
+  assign ph_b_bist_din  = {32{ph_march_b_din}};
+
+  mbist_compare #(.WIDTH(32), .TWO_PORT(1'b1)) u_march_ph_compare (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .enable         (bist_en),
+    .start          (engine_start),
+    .compare_check  (ph_march_check),
+    .compare_value  (ph_march_value),
+    .compare_port_b (ph_march_port_b),
+    .compare_final  (ph_march_final),
+    .a_dout         (ph_a_dout),
+    .b_dout         (ph_b_dout),
+    .done           (engine_done[6]),
+    .fail           (engine_fail[6])
+  );
+
+  // COUNTER MEMORY MARCH
+  // The single-port sequencer runs March C- alone and drives port A only.
+  logic       cnt_march_din;
+  logic       cnt_march_check;
+  logic       cnt_march_value;
+  logic       cnt_march_final;
+
+  mbist_march #(.TWO_PORT(1'b0)) u_march_cnt (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .enable         (bist_en),
+    .start          (engine_start),
+    .a_bist_men     (cnt_bist_men),
+    .a_bist_wen     (cnt_bist_wen),
+    .a_bist_ren     (cnt_bist_ren),
+    .a_bist_din     (cnt_march_din),
+    .b_bist_men     (),
+    .b_bist_wen     (),
+    .b_bist_ren     (),
+    .b_bist_din     (),
+    .bist_addr      (cnt_bist_addr),
+    .compare_check  (cnt_march_check),
+    .compare_value  (cnt_march_value),
+    .compare_port_b (),
+    .compare_final  (cnt_march_final)
+  );
+
+  assign cnt_bist_din = {32{cnt_march_din}};
+
+  mbist_compare #(.WIDTH(32), .TWO_PORT(1'b0)) u_march_cnt_compare (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .enable         (bist_en),
+    .start          (engine_start),
+    .compare_check  (cnt_march_check),
+    .compare_value  (cnt_march_value),
+    .compare_port_b (1'b0),
+    .compare_final  (cnt_march_final),
+    .a_dout         (cnt_dout),
+    .b_dout         ('0),
+    .done           (engine_done[7]),
+    .fail           (engine_fail[7])
   );
 
   // SPARE REGISTERS

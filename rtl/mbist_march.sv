@@ -1,31 +1,32 @@
-// March test engine for one SRAM, driving the macro's BIST pins.
+// March sequencer driving the BIST pins of one or more SRAMs in lock step.
 module mbist_march #(
-  parameter int WIDTH    = 16,
   parameter bit TWO_PORT = 1'b1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             enable,       // clock gate, high while BIST_EN is set
-  input  logic             start,
-  output logic             done,
-  output logic             fail,
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       enable,         // clock gate, high while BIST_EN is set
+  input  logic       start,
 
   // PORT A
-  output logic             a_bist_men,
-  output logic             a_bist_wen,
-  output logic             a_bist_ren,
-  output logic [7:0]       a_bist_addr,
-  output logic [WIDTH-1:0] a_bist_din,
-  input  logic [WIDTH-1:0] a_dout,
+  output logic       a_bist_men,
+  output logic       a_bist_wen,
+  output logic       a_bist_ren,
+  output logic       a_bist_din,     // one bit for the whole word
 
   // PORT B (two-port memories only)
-  output logic             b_bist_men,
-  output logic             b_bist_wen,
-  output logic             b_bist_ren,
-  output logic [7:0]       b_bist_addr,
-  output logic [WIDTH-1:0] b_bist_din,
-  input  logic [WIDTH-1:0] b_dout
+  output logic       b_bist_men,
+  output logic       b_bist_wen,
+  output logic       b_bist_ren,
+  output logic       b_bist_din,     // one bit for the whole word
+
+  output logic [7:0] bist_addr,      // both ports
+
+  // COMPARE STAGE
+  output logic       compare_check,
+  output logic       compare_value,
+  output logic       compare_port_b,
+  output logic       compare_final
 );
 
   // March C- is elements 0 to 5. The two-port memories then run MATS++ as
@@ -120,6 +121,8 @@ module mbist_march #(
   end
 
   // ISSUE REGISTERS
+  // These drive the BIST pins of every memory on the sequencer with no logic
+  // after them, so the layout may only add buffers.
   logic issue_check;
   logic issue_value;
   logic issue_port_b;
@@ -127,84 +130,49 @@ module mbist_march #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      a_bist_men   <= 1'b0;
-      a_bist_wen   <= 1'b0;
-      a_bist_ren   <= 1'b0;
-      a_bist_addr  <= '0;
-      a_bist_din   <= '0;
-      issue_check  <= 1'b0;
-      issue_value  <= 1'b0;
-      issue_port_b <= 1'b0;
-      issue_final  <= 1'b0;
+      a_bist_men  <= 1'b0;
+      a_bist_wen  <= 1'b0;
+      a_bist_ren  <= 1'b0;
+      a_bist_din  <= 1'b0;
+      bist_addr   <= '0;
+      issue_check <= 1'b0;
+      issue_value <= 1'b0;
+      issue_final <= 1'b0;
     end else begin
-      a_bist_men   <= running && !op_port_b;
-      a_bist_wen   <= running && !op_port_b && op_write;
-      a_bist_ren   <= running && !op_port_b && !op_write;
-      a_bist_addr  <= address;
-      a_bist_din   <= {WIDTH{op_value}};
-      issue_check  <= running && !op_write;
-      issue_value  <= op_value;
-      issue_port_b <= op_port_b;
-      issue_final  <= running && final_op;
+      a_bist_men  <= running && !op_port_b;
+      a_bist_wen  <= running && !op_port_b && op_write;
+      a_bist_ren  <= running && !op_port_b && !op_write;
+      a_bist_din  <= op_value;
+      bist_addr   <= address;
+      issue_check <= running && !op_write;
+      issue_value <= op_value;
+      issue_final <= running && final_op;
     end
   end
 
   // READ PIPELINE
-  logic             read_check;
-  logic             read_value;
-  logic             read_port_b;
-  logic             read_final;
-  logic             compare_check;
-  logic             compare_value;
-  logic             compare_port_b;
-  logic             compare_final;
-  logic [WIDTH-1:0] a_capture;      // datapath, no reset
-  logic [WIDTH-1:0] b_capture;      // datapath, no reset
-  logic [WIDTH-1:0] captured;
-  logic             mismatch;
+  // The compare stage lines up with the capture registers of each memory,
+  // one cycle after DOUT.
+  logic read_check;
+  logic read_value;
+  logic read_port_b;
+  logic read_final;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      read_check     <= 1'b0;
-      read_value     <= 1'b0;
-      read_port_b    <= 1'b0;
-      read_final     <= 1'b0;
-      compare_check  <= 1'b0;
-      compare_value  <= 1'b0;
-      compare_port_b <= 1'b0;
-      compare_final  <= 1'b0;
+      read_check    <= 1'b0;
+      read_value    <= 1'b0;
+      read_final    <= 1'b0;
+      compare_check <= 1'b0;
+      compare_value <= 1'b0;
+      compare_final <= 1'b0;
     end else begin
-      read_check     <= issue_check;
-      read_value     <= issue_value;
-      read_port_b    <= issue_port_b;
-      read_final     <= issue_final;
-      compare_check  <= read_check;
-      compare_value  <= read_value;
-      compare_port_b <= read_port_b;
-      compare_final  <= read_final;
-    end
-  end
-
-  // Capture every gated cycle with no logic in front, so the register
-  // can sit at the DOUT pins.
-  always_ff @(posedge gclk) begin
-    a_capture <= a_dout;
-  end
-
-  assign captured = compare_port_b ? b_capture : a_capture;
-  assign mismatch = compare_check && captured != {WIDTH{compare_value}};
-
-  // RESULT
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      done <= 1'b0;
-      fail <= 1'b0;
-    end else if (start) begin
-      done <= 1'b0;
-      fail <= 1'b0;
-    end else begin
-      done <= done || compare_final;
-      fail <= fail || mismatch;
+      read_check    <= issue_check;
+      read_value    <= issue_value;
+      read_final    <= issue_final;
+      compare_check <= read_check;
+      compare_value <= read_value;
+      compare_final <= read_final;
     end
   end
 
@@ -212,33 +180,125 @@ module mbist_march #(
   if (TWO_PORT) begin : g_port_b
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        b_bist_men  <= 1'b0;
-        b_bist_wen  <= 1'b0;
-        b_bist_ren  <= 1'b0;
-        b_bist_addr <= '0;
-        b_bist_din  <= '0;
+        b_bist_men     <= 1'b0;
+        b_bist_wen     <= 1'b0;
+        b_bist_ren     <= 1'b0;
+        b_bist_din     <= 1'b0;
+        issue_port_b   <= 1'b0;
+        read_port_b    <= 1'b0;
+        compare_port_b <= 1'b0;
       end else begin
-        b_bist_men  <= running && op_port_b;
-        b_bist_wen  <= running && op_port_b && op_write;
-        b_bist_ren  <= running && op_port_b && !op_write;
-        b_bist_addr <= address;
-        b_bist_din  <= {WIDTH{op_value}};
+        b_bist_men     <= running && op_port_b;
+        b_bist_wen     <= running && op_port_b && op_write;
+        b_bist_ren     <= running && op_port_b && !op_write;
+        b_bist_din     <= op_value;
+        issue_port_b   <= op_port_b;
+        read_port_b    <= issue_port_b;
+        compare_port_b <= read_port_b;
       end
     end
-
-    always_ff @(posedge gclk) begin
-      b_capture <= b_dout;
-    end
   end else begin : g_no_port_b
-    assign b_bist_men  = 1'b0;
-    assign b_bist_wen  = 1'b0;
-    assign b_bist_ren  = 1'b0;
-    assign b_bist_addr = '0;
-    assign b_bist_din  = '0;
-    assign b_capture   = '0;
-
-    logic unused_b_dout;
-    assign unused_b_dout = ^b_dout;
+    assign b_bist_men     = 1'b0;
+    assign b_bist_wen     = 1'b0;
+    assign b_bist_ren     = 1'b0;
+    assign b_bist_din     = 1'b0;
+    assign issue_port_b   = 1'b0;
+    assign read_port_b    = 1'b0;
+    assign compare_port_b = 1'b0;
   end
+
+`ifndef SYNTHESIS
+  // ALGORITHM CHECK
+  // Each operation at the pins is compared with the march in its usual
+  // notation (+ for an upward element, - for a downward one), numbered from
+  // the start pulse. The check is written apart from the element table, so
+  // that a change to either one is seen.
+  localparam int    WORDS    = 256;
+  localparam int    ELEMENTS = TWO_PORT ? 9 : 6;
+  localparam string MARCH [9] = '{"+w0", "+r0w1", "+r1w0", "-r0w1", "-r1w0", "+r0", "+w0", "+r0w1", "-r1w0r0"};
+
+  typedef struct packed {
+    logic       read;
+    logic       value;
+    logic       port_b;
+    logic [7:0] address;
+    logic       last;
+  } march_op_t;
+
+  function automatic march_op_t march_op(input int number);
+    march_op_t op;
+    int        remaining;
+    int        ops;
+
+    op        = '0;
+    remaining = number;
+    for (int index = 0; index < ELEMENTS; index++) begin
+      ops = (MARCH[index].len() - 1) / 2;
+      if (remaining >= 0 && remaining < WORDS * ops) begin
+        op.read    = MARCH[index][1 + 2 * (remaining % ops)] == "r";
+        op.value   = MARCH[index][2 + 2 * (remaining % ops)] == "1";
+        op.port_b  = TWO_PORT && ((index < 6) == op.read);
+        op.address = 8'((MARCH[index][0] == "-") ? WORDS - 1 - remaining / ops : remaining / ops);
+        op.last    = index == ELEMENTS - 1 && remaining == WORDS * ops - 1;
+        remaining  = -1;
+      end else begin
+        remaining -= WORDS * ops;
+      end
+    end
+    return op;
+  endfunction
+
+  // The checks start with the first reset, so a random power-up state is not judged.
+  logic armed = 1'b0;
+
+  always @(posedge clk) if (!rst_n) armed <= 1'b1;
+
+  int              number = -2;       // operation at the pins, below 0 when none is due
+  march_op_t       expected;
+  march_op_t [1:0] reads = '0;        // the two cycles from the pins to the compare stage
+  logic            pin_write;
+  logic            pin_value;
+
+  assign expected  = march_op(number);
+  assign pin_write = a_bist_wen || b_bist_wen;
+  assign pin_value = b_bist_men ? b_bist_din : a_bist_din;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      number <= -2;
+      reads  <= '0;
+    end else if (armed) begin
+      if (number >= 0) begin
+        assert (a_bist_men != b_bist_men)
+          else $error("mbist_march: operation %0d not on exactly one port", number);
+        assert ((a_bist_wen || a_bist_ren) == a_bist_men && !(a_bist_wen && a_bist_ren) &&
+                (b_bist_wen || b_bist_ren) == b_bist_men && !(b_bist_wen && b_bist_ren))
+          else $error("mbist_march: operation %0d enables no single write or read", number);
+        assert (b_bist_men == expected.port_b && pin_write == !expected.read && bist_addr == expected.address &&
+                (expected.read || pin_value == expected.value))
+          else $error("mbist_march: operation %0d is %s%0d at %0d on port %s, the march has %s%0d at %0d on port %s",
+                      number, pin_write ? "w" : "r", pin_value, bist_addr, b_bist_men ? "B" : "A",
+                      expected.read ? "r" : "w", expected.value, expected.address, expected.port_b ? "B" : "A");
+        assert (issue_final == expected.last)
+          else $error("mbist_march: last operation marked %0s at %0d", issue_final ? "early" : "late", number);
+      end else begin
+        assert (!a_bist_men && !b_bist_men)
+          else $error("mbist_march: operation outside the march");
+      end
+
+      assert (compare_check == reads[1].read && compare_final == reads[1].last &&
+              (!compare_check || (compare_value == reads[1].value && compare_port_b == reads[1].port_b)))
+        else $error("mbist_march: compare stage out of step with the reads");
+
+      reads <= {reads[0], number >= 0 ? expected : march_op_t'(0)};
+      if (start)
+        number <= -1;
+      else if (number == -1 || (number >= 0 && !expected.last))
+        number <= number + 1;
+      else
+        number <= -2;
+    end
+  end
+`endif
 
 endmodule

@@ -3,7 +3,15 @@ module march_tb;
   localparam int PERIOD      = 10;
   localparam int WORDS       = 256;
   localparam int CYCLE_LIMIT = 5000;
-  localparam int ENGINES     = 3;
+  localparam int STORES      = 6;
+  localparam int PHASE       = 6;
+  localparam int COUNTER     = 7;
+  localparam int MEMORIES    = 8;
+
+  // Cycles from BIST_EN rising to done, as this bench counts them, with the
+  // separate engines of release 1.5. Sharing the sequencer must keep them.
+  localparam int TWO_PORT_CYCLES    = 4101;
+  localparam int SINGLE_PORT_CYCLES = 2565;
 
   // FAULT CODES
   localparam int FAULT_NONE     = 0;
@@ -22,123 +30,175 @@ module march_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // ENGINE SIGNALS
-  // Engine 0 runs a 256x16 two-port store, 1 the 256x32 phase memory and
-  // 2 the 256x32 single-port counter memory.
-  logic [ENGINES-1:0] done;
-  logic [ENGINES-1:0] fail;
+  // Memories 0 to 5 are the 256x16 stores and 6 the 256x32 phase memory, all
+  // on one two-port sequencer. Memory 7 is the 256x32 single-port counter
+  // memory with a sequencer of its own.
+  logic [MEMORIES-1:0] done;
+  logic [MEMORIES-1:0] fail;
 
-  logic        es_a_men, es_a_wen, es_a_ren, es_b_men, es_b_wen, es_b_ren;
-  logic [7:0]  es_a_addr, es_b_addr;
-  logic [15:0] es_a_din, es_b_din, es_a_dout, es_b_dout;
+  // Fault and operation counts of each memory, set and read through the
+  // blocks around the models
+  int fault_kind  [MEMORIES];
+  int fault_bit   [MEMORIES];
+  int fault_value [MEMORIES];
+  int fault_word  [MEMORIES];
+  int a_writes    [MEMORIES];
+  int a_reads     [MEMORIES];
+  int b_writes    [MEMORIES];
+  int b_reads     [MEMORIES];
+  int both_ports  [MEMORIES];
+  int switch_errors [MEMORIES];
 
-  logic        ph_a_men, ph_a_wen, ph_a_ren, ph_b_men, ph_b_wen, ph_b_ren;
-  logic [7:0]  ph_a_addr, ph_b_addr;
-  logic [31:0] ph_a_din, ph_b_din, ph_a_dout, ph_b_dout;
+  // SHARED SEQUENCER
+  logic       a_men, a_wen, a_ren, a_din, b_men, b_wen, b_ren, b_din;
+  logic [7:0] addr;
+  logic       compare_check, compare_value, compare_port_b, compare_final;
 
-  logic        cnt_men, cnt_wen, cnt_ren, cnt_b_men, cnt_b_wen, cnt_b_ren;
-  logic [7:0]  cnt_addr, cnt_b_addr;
-  logic [31:0] cnt_din, cnt_b_din, cnt_dout;
-
-  // STORE MEMORY
-  mbist_march #(.WIDTH(16), .TWO_PORT(1'b1)) u_es_march (
+  mbist_march #(.TWO_PORT(1'b1)) u_march (
     .clk,
     .rst_n,
-    .scan_en     (1'b0),
-    .enable      (bist_en),
+    .scan_en        (1'b0),
+    .enable         (bist_en),
     .start,
-    .done        (done[0]),
-    .fail        (fail[0]),
-    .a_bist_men  (es_a_men),
-    .a_bist_wen  (es_a_wen),
-    .a_bist_ren  (es_a_ren),
-    .a_bist_addr (es_a_addr),
-    .a_bist_din  (es_a_din),
-    .a_dout      (es_a_dout),
-    .b_bist_men  (es_b_men),
-    .b_bist_wen  (es_b_wen),
-    .b_bist_ren  (es_b_ren),
-    .b_bist_addr (es_b_addr),
-    .b_bist_din  (es_b_din),
-    .b_dout      (es_b_dout)
+    .a_bist_men     (a_men),
+    .a_bist_wen     (a_wen),
+    .a_bist_ren     (a_ren),
+    .a_bist_din     (a_din),
+    .b_bist_men     (b_men),
+    .b_bist_wen     (b_wen),
+    .b_bist_ren     (b_ren),
+    .b_bist_din     (b_din),
+    .bist_addr      (addr),
+    .compare_check,
+    .compare_value,
+    .compare_port_b,
+    .compare_final
   );
 
-  faulty_sram_2p #(.WIDTH(16)) u_es_mem (
-    .A_CLK (clk), .A_MEN (1'b0), .A_WEN (1'b0), .A_REN (1'b0), .A_ADDR (8'd0),
-    .A_DIN ('0), .A_DLY (1'b1), .A_DOUT (es_a_dout), .A_BM ('1),
-    .A_BIST_CLK (clk), .A_BIST_EN (bist_en), .A_BIST_MEN (es_a_men), .A_BIST_WEN (es_a_wen),
-    .A_BIST_REN (es_a_ren), .A_BIST_ADDR (es_a_addr), .A_BIST_DIN (es_a_din), .A_BIST_BM ('1),
-    .B_CLK (clk), .B_MEN (1'b0), .B_WEN (1'b0), .B_REN (1'b0), .B_ADDR (8'd0),
-    .B_DIN ('0), .B_DLY (1'b1), .B_DOUT (es_b_dout), .B_BM ('1),
-    .B_BIST_CLK (clk), .B_BIST_EN (bist_en), .B_BIST_MEN (es_b_men), .B_BIST_WEN (es_b_wen),
-    .B_BIST_REN (es_b_ren), .B_BIST_ADDR (es_b_addr), .B_BIST_DIN (es_b_din), .B_BIST_BM ('1)
-  );
+  // TWO-PORT MEMORIES
+  for (genvar m = 0; m <= PHASE; m++) begin : g_two_port
+    localparam int WIDTH = (m == PHASE) ? 32 : 16;
 
-  // PHASE MEMORY
-  mbist_march #(.WIDTH(32), .TWO_PORT(1'b1)) u_ph_march (
-    .clk,
-    .rst_n,
-    .scan_en     (1'b0),
-    .enable      (bist_en),
-    .start,
-    .done        (done[1]),
-    .fail        (fail[1]),
-    .a_bist_men  (ph_a_men),
-    .a_bist_wen  (ph_a_wen),
-    .a_bist_ren  (ph_a_ren),
-    .a_bist_addr (ph_a_addr),
-    .a_bist_din  (ph_a_din),
-    .a_dout      (ph_a_dout),
-    .b_bist_men  (ph_b_men),
-    .b_bist_wen  (ph_b_wen),
-    .b_bist_ren  (ph_b_ren),
-    .b_bist_addr (ph_b_addr),
-    .b_bist_din  (ph_b_din),
-    .b_dout      (ph_b_dout)
-  );
+    logic [WIDTH-1:0] a_dout, b_dout;
 
-  faulty_sram_2p #(.WIDTH(32)) u_ph_mem (
-    .A_CLK (clk), .A_MEN (1'b0), .A_WEN (1'b0), .A_REN (1'b0), .A_ADDR (8'd0),
-    .A_DIN ('0), .A_DLY (1'b1), .A_DOUT (ph_a_dout), .A_BM ('1),
-    .A_BIST_CLK (clk), .A_BIST_EN (bist_en), .A_BIST_MEN (ph_a_men), .A_BIST_WEN (ph_a_wen),
-    .A_BIST_REN (ph_a_ren), .A_BIST_ADDR (ph_a_addr), .A_BIST_DIN (ph_a_din), .A_BIST_BM ('1),
-    .B_CLK (clk), .B_MEN (1'b0), .B_WEN (1'b0), .B_REN (1'b0), .B_ADDR (8'd0),
-    .B_DIN ('0), .B_DLY (1'b1), .B_DOUT (ph_b_dout), .B_BM ('1),
-    .B_BIST_CLK (clk), .B_BIST_EN (bist_en), .B_BIST_MEN (ph_b_men), .B_BIST_WEN (ph_b_wen),
-    .B_BIST_REN (ph_b_ren), .B_BIST_ADDR (ph_b_addr), .B_BIST_DIN (ph_b_din), .B_BIST_BM ('1)
-  );
+    faulty_sram_2p #(.WIDTH(WIDTH)) u_mem (
+      .A_CLK (clk), .A_MEN (1'b0), .A_WEN (1'b0), .A_REN (1'b0), .A_ADDR (8'd0),
+      .A_DIN ('0), .A_DLY (1'b1), .A_DOUT (a_dout), .A_BM ('1),
+      .A_BIST_CLK (clk), .A_BIST_EN (bist_en), .A_BIST_MEN (a_men), .A_BIST_WEN (a_wen),
+      .A_BIST_REN (a_ren), .A_BIST_ADDR (addr), .A_BIST_DIN ({WIDTH{a_din}}), .A_BIST_BM ('1),
+      .B_CLK (clk), .B_MEN (1'b0), .B_WEN (1'b0), .B_REN (1'b0), .B_ADDR (8'd0),
+      .B_DIN ('0), .B_DLY (1'b1), .B_DOUT (b_dout), .B_BM ('1),
+      .B_BIST_CLK (clk), .B_BIST_EN (bist_en), .B_BIST_MEN (b_men), .B_BIST_WEN (b_wen),
+      .B_BIST_REN (b_ren), .B_BIST_ADDR (addr), .B_BIST_DIN ({WIDTH{b_din}}), .B_BIST_BM ('1)
+    );
+
+    mbist_compare #(.WIDTH(WIDTH), .TWO_PORT(1'b1)) u_compare (
+      .clk,
+      .rst_n,
+      .scan_en        (1'b0),
+      .enable         (bist_en),
+      .start,
+      .compare_check,
+      .compare_value,
+      .compare_port_b,
+      .compare_final,
+      .a_dout,
+      .b_dout,
+      .done           (done[m]),
+      .fail           (fail[m])
+    );
+
+    // The fault is loaded and the counts cleared while reset is held.
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        u_mem.fault       = fault_kind[m];
+        u_mem.fault_bit   = fault_bit[m];
+        u_mem.fault_value = fault_value[m];
+        u_mem.fault_word  = fault_word[m];
+        u_mem.a_reads     = 0;
+        u_mem.a_writes    = 0;
+        u_mem.b_reads     = 0;
+        u_mem.b_writes    = 0;
+      end
+    end
+
+    assign a_writes[m]      = u_mem.a_writes;
+    assign a_reads[m]       = u_mem.a_reads;
+    assign b_writes[m]      = u_mem.b_writes;
+    assign b_reads[m]       = u_mem.b_reads;
+    assign both_ports[m]    = u_mem.both_ports;
+    assign switch_errors[m] = u_mem.switch_errors;
+  end
 
   // COUNTER MEMORY
-  mbist_march #(.WIDTH(32), .TWO_PORT(1'b0)) u_cnt_march (
+  logic        cnt_men, cnt_wen, cnt_ren, cnt_din;
+  logic [7:0]  cnt_addr;
+  logic        cnt_check, cnt_value, cnt_final;
+  logic [31:0] cnt_dout;
+
+  mbist_march #(.TWO_PORT(1'b0)) u_cnt_march (
     .clk,
     .rst_n,
-    .scan_en     (1'b0),
-    .enable      (bist_en),
+    .scan_en        (1'b0),
+    .enable         (bist_en),
     .start,
-    .done        (done[2]),
-    .fail        (fail[2]),
-    .a_bist_men  (cnt_men),
-    .a_bist_wen  (cnt_wen),
-    .a_bist_ren  (cnt_ren),
-    .a_bist_addr (cnt_addr),
-    .a_bist_din  (cnt_din),
-    .a_dout      (cnt_dout),
-    .b_bist_men  (cnt_b_men),
-    .b_bist_wen  (cnt_b_wen),
-    .b_bist_ren  (cnt_b_ren),
-    .b_bist_addr (cnt_b_addr),
-    .b_bist_din  (cnt_b_din),
-    .b_dout      ('0)
+    .a_bist_men     (cnt_men),
+    .a_bist_wen     (cnt_wen),
+    .a_bist_ren     (cnt_ren),
+    .a_bist_din     (cnt_din),
+    .b_bist_men     (),
+    .b_bist_wen     (),
+    .b_bist_ren     (),
+    .b_bist_din     (),
+    .bist_addr      (cnt_addr),
+    .compare_check  (cnt_check),
+    .compare_value  (cnt_value),
+    .compare_port_b (),
+    .compare_final  (cnt_final)
   );
 
   faulty_sram_1p #(.WIDTH(32)) u_cnt_mem (
     .A_CLK (clk), .A_MEN (1'b0), .A_WEN (1'b0), .A_REN (1'b0), .A_ADDR (8'd0),
     .A_DIN ('0), .A_DLY (1'b1), .A_DOUT (cnt_dout), .A_BM ('1),
     .A_BIST_CLK (clk), .A_BIST_EN (bist_en), .A_BIST_MEN (cnt_men), .A_BIST_WEN (cnt_wen),
-    .A_BIST_REN (cnt_ren), .A_BIST_ADDR (cnt_addr), .A_BIST_DIN (cnt_din), .A_BIST_BM ('1)
+    .A_BIST_REN (cnt_ren), .A_BIST_ADDR (cnt_addr), .A_BIST_DIN ({32{cnt_din}}), .A_BIST_BM ('1)
   );
 
-  // CASES
+  mbist_compare #(.WIDTH(32), .TWO_PORT(1'b0)) u_cnt_compare (
+    .clk,
+    .rst_n,
+    .scan_en        (1'b0),
+    .enable         (bist_en),
+    .start,
+    .compare_check  (cnt_check),
+    .compare_value  (cnt_value),
+    .compare_port_b (1'b0),
+    .compare_final  (cnt_final),
+    .a_dout         (cnt_dout),
+    .b_dout         ('0),
+    .done           (done[COUNTER]),
+    .fail           (fail[COUNTER])
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      u_cnt_mem.fault       = fault_kind[COUNTER];
+      u_cnt_mem.fault_bit   = fault_bit[COUNTER];
+      u_cnt_mem.fault_value = fault_value[COUNTER];
+      u_cnt_mem.fault_word  = fault_word[COUNTER];
+      u_cnt_mem.a_reads     = 0;
+      u_cnt_mem.a_writes    = 0;
+    end
+  end
+
+  assign a_writes[COUNTER]      = u_cnt_mem.a_writes;
+  assign a_reads[COUNTER]       = u_cnt_mem.a_reads;
+  assign b_writes[COUNTER]      = 0;
+  assign b_reads[COUNTER]       = 0;
+  assign both_ports[COUNTER]    = 0;
+  assign switch_errors[COUNTER] = u_cnt_mem.switch_errors;
+
+  // FAULT CASES
   typedef struct {
     string name;
     int    kind;
@@ -147,10 +207,9 @@ module march_tb;
     int    word;
   } fault_case_t;
 
-  fault_case_t cases [$];
-  int errors = 0;
+  fault_case_t faults [$];
 
-  task automatic add_case(string name, int kind, int bit_index, int value, int word);
+  task automatic add_fault(string name, int kind, int bit_index, int value, int word);
     fault_case_t item;
 
     item.name      = name;
@@ -158,60 +217,104 @@ module march_tb;
     item.bit_index = bit_index;
     item.value     = value;
     item.word      = word;
-    cases.push_back(item);
+    faults.push_back(item);
   endtask
 
-  task automatic build_cases();
-    add_case("clean", FAULT_NONE, 0, 0, 0);
+  task automatic build_faults();
     for (int value = 0; value < 2; value++) begin
-      add_case($sformatf("b_addr0_sa%0d", value), FAULT_B_ADDR, 0, value, 0);
-      add_case($sformatf("b_addr7_sa%0d", value), FAULT_B_ADDR, 7, value, 0);
-      add_case($sformatf("a_addr3_sa%0d", value), FAULT_A_ADDR, 3, value, 0);
-      add_case($sformatf("a_read0_sa%0d", value), FAULT_A_READ, 0, value, 0);
-      add_case($sformatf("a_read15_sa%0d", value), FAULT_A_READ, 15, value, 0);
-      add_case($sformatf("b_read0_sa%0d", value), FAULT_B_READ, 0, value, 0);
-      add_case($sformatf("b_read9_sa%0d", value), FAULT_B_READ, 9, value, 0);
-      add_case($sformatf("cell81_bit3_sa%0d", value), FAULT_CELL, 3, value, 'h81);
+      add_fault($sformatf("b_addr0_sa%0d", value), FAULT_B_ADDR, 0, value, 0);
+      add_fault($sformatf("b_addr7_sa%0d", value), FAULT_B_ADDR, 7, value, 0);
+      add_fault($sformatf("a_addr3_sa%0d", value), FAULT_A_ADDR, 3, value, 0);
+      add_fault($sformatf("a_read0_sa%0d", value), FAULT_A_READ, 0, value, 0);
+      add_fault($sformatf("a_read15_sa%0d", value), FAULT_A_READ, 15, value, 0);
+      add_fault($sformatf("b_read0_sa%0d", value), FAULT_B_READ, 0, value, 0);
+      add_fault($sformatf("b_read9_sa%0d", value), FAULT_B_READ, 9, value, 0);
+      add_fault($sformatf("cell81_bit3_sa%0d", value), FAULT_CELL, 3, value, 'h81);
     end
-    add_case("coupling_37_bit0", FAULT_COUPLING, 0, 1, 'h37);
-    add_case("coupling_fe_bit15", FAULT_COUPLING, 15, 1, 'hfe);
-    add_case("coupling_00_bit6", FAULT_COUPLING, 6, 1, 'h00);
+    add_fault("coupling_37_bit0", FAULT_COUPLING, 0, 1, 'h37);
+    add_fault("coupling_fe_bit15", FAULT_COUPLING, 15, 1, 'hfe);
+    add_fault("coupling_00_bit6", FAULT_COUPLING, 6, 1, 'h00);
   endtask
 
-  // Which engines must report the fault: port B faults do not exist in the
-  // single-port memory.
-  function automatic logic [ENGINES-1:0] expected_fail(int kind);
-    case (kind)
-      FAULT_NONE:                 return 3'b000;
-      FAULT_B_ADDR, FAULT_B_READ: return 3'b011;
-      default:                    return 3'b111;
-    endcase
+  // Port B faults do not exist in the single-port memory.
+  function automatic logic applies(int kind, int memory);
+    return memory != COUNTER || (kind != FAULT_B_ADDR && kind != FAULT_B_READ);
   endfunction
 
-  // With +no_inject every memory stays clean, so each fault case must make
-  // the bench fail. This shows that a missed fault is caught.
-  task automatic inject(fault_case_t item);
-    if ($test$plusargs("no_inject"))
-      item.kind = FAULT_NONE;
-    u_es_mem.fault        = item.kind;
-    u_es_mem.fault_bit    = item.bit_index;
-    u_es_mem.fault_value  = item.value;
-    u_es_mem.fault_word   = item.word;
-    u_ph_mem.fault        = item.kind;
-    u_ph_mem.fault_bit    = item.bit_index;
-    u_ph_mem.fault_value  = item.value;
-    u_ph_mem.fault_word   = item.word;
-    u_cnt_mem.fault       = (item.kind == FAULT_B_ADDR || item.kind == FAULT_B_READ) ? FAULT_NONE : item.kind;
-    u_cnt_mem.fault_bit   = item.bit_index;
-    u_cnt_mem.fault_value = item.value;
-    u_cnt_mem.fault_word  = item.word;
+  // RUNS
+  // Each run gives every memory a fault case, or none (-1). A fault is run in
+  // each memory alone, then in all at once, and the mixed runs put different
+  // faults into several memories together.
+  typedef struct {
+    string name;
+    int    fault [MEMORIES];
+  } run_t;
+
+  run_t runs [$];
+
+  task automatic add_run(string name, int fault [MEMORIES]);
+    run_t item;
+
+    item.name  = name;
+    item.fault = fault;
+    runs.push_back(item);
   endtask
 
-  task automatic clear_counters();
-    u_es_mem.a_reads  = 0; u_es_mem.a_writes  = 0; u_es_mem.b_reads = 0; u_es_mem.b_writes = 0;
-    u_ph_mem.a_reads  = 0; u_ph_mem.a_writes  = 0; u_ph_mem.b_reads = 0; u_ph_mem.b_writes = 0;
-    u_cnt_mem.a_reads = 0; u_cnt_mem.a_writes = 0;
+  task automatic build_runs();
+    int fault [MEMORIES];
+
+    foreach (fault[memory])
+      fault[memory] = -1;
+    add_run("clean", fault);
+
+    foreach (faults[index]) begin
+      for (int target = 0; target < MEMORIES; target++) begin
+        if (applies(faults[index].kind, target)) begin
+          foreach (fault[memory])
+            fault[memory] = (memory == target) ? index : -1;
+          add_run($sformatf("%s@%0d", faults[index].name, target), fault);
+        end
+      end
+      foreach (fault[memory])
+        fault[memory] = applies(faults[index].kind, memory) ? index : -1;
+      add_run($sformatf("%s@all", faults[index].name), fault);
+    end
+
+    // Memory m takes fault k + 7m, and every third memory stays clean.
+    foreach (faults[index]) begin
+      foreach (fault[memory]) begin
+        fault[memory] = (index + 7 * memory) % faults.size();
+        if ((index + memory) % 3 == 2 || !applies(faults[fault[memory]].kind, memory))
+          fault[memory] = -1;
+      end
+      add_run($sformatf("mixed%0d", index), fault);
+    end
   endtask
+
+  function automatic logic [MEMORIES-1:0] expected_fail(run_t item);
+    logic [MEMORIES-1:0] want;
+
+    for (int memory = 0; memory < MEMORIES; memory++)
+      want[memory] = item.fault[memory] >= 0;
+    return want;
+  endfunction
+
+  // With +no_inject every memory stays clean, so each fault run must make
+  // the bench fail. This shows that a missed fault is caught.
+  task automatic inject(run_t item);
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      if (item.fault[memory] < 0 || $test$plusargs("no_inject")) begin
+        fault_kind[memory] = FAULT_NONE;
+      end else begin
+        fault_kind[memory]  = faults[item.fault[memory]].kind;
+        fault_bit[memory]   = faults[item.fault[memory]].bit_index;
+        fault_value[memory] = faults[item.fault[memory]].value;
+        fault_word[memory]  = faults[item.fault[memory]].word;
+      end
+    end
+  endtask
+
+  int errors = 0;
 
   task automatic check(logic condition, string text);
     if (!condition) begin
@@ -222,15 +325,14 @@ module march_tb;
 
   // One run as the BIST sequencer does it: BIST_EN with idle cycles on
   // both sides, the start pulse, and the cycle count from BIST_EN to done.
-  task automatic run_case(fault_case_t item, output int cycles [ENGINES]);
-    logic [ENGINES-1:0] finished;
+  task automatic run_case(run_t item, output int cycles [MEMORIES]);
+    logic [MEMORIES-1:0] finished;
     int count;
 
-    rst_n = 1'b0;
     inject(item);
+    rst_n = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
-    clear_counters();
     repeat (2) @(posedge clk);
 
     #1 bist_en = 1'b1;
@@ -241,15 +343,15 @@ module march_tb;
 
     finished = '0;
     count = 2;
-    foreach (cycles[engine])
-      cycles[engine] = -1;
+    foreach (cycles[memory])
+      cycles[memory] = -1;
     while (finished != '1 && count < 2 * CYCLE_LIMIT) begin
       @(posedge clk);
       #1 count++;
-      for (int engine = 0; engine < ENGINES; engine++) begin
-        if (done[engine] && !finished[engine]) begin
-          finished[engine] = 1'b1;
-          cycles[engine]   = count;
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        if (done[memory] && !finished[memory]) begin
+          finished[memory] = 1'b1;
+          cycles[memory]   = count;
         end
       end
     end
@@ -261,57 +363,68 @@ module march_tb;
 
   // MAIN
   initial begin
-    int cycles [ENGINES];
-    logic [ENGINES-1:0] want;
+    int cycles [MEMORIES];
+    logic [MEMORIES-1:0] want;
     string only;
-    int runs;
-    logic skip;
+    string fault_name;
+    int selected;
+    int failing_runs;
 
-    build_cases();
+    build_faults();
+    build_runs();
     void'($value$plusargs("fault=%s", only));
-    runs = 0;
+    selected = 0;
+    failing_runs = 0;
 
-    foreach (cases[index]) begin
-      skip = only != "" && cases[index].name != only;
+    foreach (runs[index]) begin
+      fault_name = "";
+      for (int position = 0; position < runs[index].name.len(); position++)
+        if (runs[index].name[position] == "@")
+          fault_name = runs[index].name.substr(0, position - 1);
 
-      if (!skip) begin
-        runs++;
-        run_case(cases[index], cycles);
-        want = expected_fail(cases[index].kind);
+      if (only == "" || runs[index].name == only || fault_name == only) begin
+        selected++;
+        run_case(runs[index], cycles);
+        want = expected_fail(runs[index]);
 
-        for (int engine = 0; engine < ENGINES; engine++) begin
-          check(cycles[engine] > 0, $sformatf("%s: engine %0d never done", cases[index].name, engine));
-          check(cycles[engine] <= CYCLE_LIMIT,
-                $sformatf("%s: engine %0d took %0d cycles", cases[index].name, engine, cycles[engine]));
-          check(fail[engine] == want[engine],
-                $sformatf("%s: engine %0d fail = %b, expected %b", cases[index].name, engine, fail[engine], want[engine]));
+        for (int memory = 0; memory < MEMORIES; memory++) begin
+          check(cycles[memory] > 0, $sformatf("%s: memory %0d never done", runs[index].name, memory));
+          check(cycles[memory] <= CYCLE_LIMIT,
+                $sformatf("%s: memory %0d took %0d cycles", runs[index].name, memory, cycles[memory]));
+          check(cycles[memory] == ((memory == COUNTER) ? SINGLE_PORT_CYCLES : TWO_PORT_CYCLES),
+                $sformatf("%s: memory %0d done after %0d cycles, expected %0d", runs[index].name, memory,
+                          cycles[memory], (memory == COUNTER) ? SINGLE_PORT_CYCLES : TWO_PORT_CYCLES));
         end
-        $display("march_tb: %-18s fail es %b ph %b cnt %b, cycles es %0d ph %0d cnt %0d",
-                 cases[index].name, fail[0], fail[1], fail[2], cycles[0], cycles[1], cycles[2]);
+        check(fail == want, $sformatf("%s: fail = %b, expected %b", runs[index].name, fail, want));
+        if (fail != want)
+          failing_runs++;
+        $display("march_tb: fail %b (cnt, ph, es5 to es0), done after %0d and %0d cycles, %s",
+                 fail, cycles[0], cycles[COUNTER], runs[index].name);
 
-        if (cases[index].kind == FAULT_NONE) begin
-          check(u_es_mem.a_writes == 5 * WORDS && u_es_mem.b_reads == 5 * WORDS,
-                $sformatf("store: March C- made %0d port A writes, %0d port B reads",
-                          u_es_mem.a_writes, u_es_mem.b_reads));
-          check(u_es_mem.b_writes == 3 * WORDS && u_es_mem.a_reads == 3 * WORDS,
-                $sformatf("store: MATS++ made %0d port B writes, %0d port A reads",
-                          u_es_mem.b_writes, u_es_mem.a_reads));
-          check(u_ph_mem.a_writes + u_ph_mem.b_reads + u_ph_mem.b_writes + u_ph_mem.a_reads == 16 * WORDS,
-                "phase memory: not 16N operations");
-          check(u_cnt_mem.a_writes == 5 * WORDS && u_cnt_mem.a_reads == 5 * WORDS,
-                $sformatf("counter memory: %0d writes, %0d reads", u_cnt_mem.a_writes, u_cnt_mem.a_reads));
+        if (want == '0) begin
+          for (int memory = 0; memory <= PHASE; memory++) begin
+            check(a_writes[memory] == 5 * WORDS && b_reads[memory] == 5 * WORDS,
+                  $sformatf("memory %0d: March C- made %0d port A writes, %0d port B reads",
+                            memory, a_writes[memory], b_reads[memory]));
+            check(b_writes[memory] == 3 * WORDS && a_reads[memory] == 3 * WORDS,
+                  $sformatf("memory %0d: MATS++ made %0d port B writes, %0d port A reads",
+                            memory, b_writes[memory], a_reads[memory]));
+          end
+          check(a_writes[COUNTER] == 5 * WORDS && a_reads[COUNTER] == 5 * WORDS,
+                $sformatf("counter memory: %0d writes, %0d reads", a_writes[COUNTER], a_reads[COUNTER]));
         end
       end
     end
 
-    check(runs > 0, "no case selected");
-    check(u_es_mem.both_ports == 0 && u_ph_mem.both_ports == 0, "both ports enabled in one cycle");
-    check(u_es_mem.switch_errors == 0 && u_ph_mem.switch_errors == 0 && u_cnt_mem.switch_errors == 0,
-          "port enabled next to a BIST_EN edge");
+    check(selected > 0, "no run selected");
+    foreach (both_ports[memory]) begin
+      check(both_ports[memory] == 0, $sformatf("memory %0d: both ports enabled in one cycle", memory));
+      check(switch_errors[memory] == 0, $sformatf("memory %0d: port enabled next to a BIST_EN edge", memory));
+    end
 
     if (errors != 0)
-      $fatal(1, "march_tb FAILED with %0d errors", errors);
-    $display("march_tb PASSED, %0d cases", runs);
+      $fatal(1, "march_tb FAILED with %0d errors in %0d of %0d runs", errors, failing_runs, selected);
+    $display("march_tb PASSED, %0d runs", selected);
     $finish;
   end
 

@@ -74,14 +74,36 @@ must_fail "$build/smoother_wrong.log" "$build/smoother_tb/Vsmoother_tb" +vectors
 passed=$((passed + 1))
 
 # MARCH BENCH
-compile march_tb \
-  "$rtl/clk_gate.sv" "$rtl/mbist_march.sv" "$unit/faulty_sram_2p.sv" "$unit/faulty_sram_1p.sv" \
-  "$unit/march_tb.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
+# Six stores and the phase memory on one sequencer and the counter memory on
+# its own, each fault in each memory alone, in all at once and mixed with
+# other faults in other memories.
+march_models=("$unit/faulty_sram_2p.sv" "$unit/faulty_sram_1p.sv" "$unit/march_tb.sv" "$cells/sg13g2_stdcell.v"
+  "$cells/sg13g2_udp.v")
+compile march_tb "$rtl/clk_gate.sv" "$rtl/mbist_march.sv" "$rtl/mbist_compare.sv" "${march_models[@]}"
 
-"$build/march_tb/Vmarch_tb" 2>&1 | tee "$build/march.log"
+"$build/march_tb/Vmarch_tb" 2>&1 | tee "$build/march.log" | grep -v "^march_tb: .*@[0-9]"
 grep -q "march_tb PASSED" "$build/march.log"
 
 must_fail "$build/march_no_inject.log" "$build/march_tb/Vmarch_tb" +no_inject
+
+# The last MATS++ element run upwards passes on clean memories, so only the
+# sequencer's own check can stop it. A fail flag that never sets must stop
+# the compare check.
+mkdir -p "$build/march_bad"
+sed "s/ || element == 4'd8;/;/" "$rtl/mbist_march.sv" >"$build/march_bad/mbist_march.sv"
+sed "s/fail <= fail || mismatch;/fail <= fail;/" "$rtl/mbist_compare.sv" >"$build/march_bad/mbist_compare.sv"
+for file in mbist_march.sv mbist_compare.sv; do
+  if cmp -s "$rtl/$file" "$build/march_bad/$file"; then
+    echo "unit: the bad case no longer changes rtl/$file" >&2
+    exit 1
+  fi
+done
+mdir=$build/march_bad/up compile march_tb \
+  "$rtl/clk_gate.sv" "$build/march_bad/mbist_march.sv" "$rtl/mbist_compare.sv" "${march_models[@]}"
+must_fire "$build/march_bad_up.log" "mbist_march: operation" "$build/march_bad/up/Vmarch_tb" +fault=clean
+mdir=$build/march_bad/stuck compile march_tb \
+  "$rtl/clk_gate.sv" "$rtl/mbist_march.sv" "$build/march_bad/mbist_compare.sv" "${march_models[@]}"
+must_fire "$build/march_bad_stuck.log" "mbist_compare: fail is 0" "$build/march_bad/stuck/Vmarch_tb" +fault=cell81_bit3_sa1
 passed=$((passed + 1))
 
 # MAPPER READ BOUNDS
