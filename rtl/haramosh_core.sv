@@ -664,9 +664,10 @@ module haramosh_core
     .cycles       (mbist_cycles)
   );
 
-  // STORE MARCH
-  // The six stores run one march in lock step, so one sequencer drives all
-  // their BIST pins. Each store keeps its own capture, compare and result.
+  // TWO-PORT MARCH
+  // The six stores and the phase memory run one march in lock step, so one
+  // sequencer drives all their BIST pins. Each memory keeps its own capture,
+  // compare and result.
   logic       march_a_men;
   logic       march_a_wen;
   logic       march_a_ren;
@@ -731,40 +732,17 @@ module haramosh_core
     );
   end
 
-  // PHASE MEMORY MARCH
-  logic       ph_march_a_din;
-  logic       ph_march_b_din;
-  logic [7:0] ph_march_addr;
-  logic       ph_march_check;
-  logic       ph_march_value;
-  logic       ph_march_port_b;
-  logic       ph_march_final;
-
-  mbist_march #(.TWO_PORT(1'b1)) u_march_ph (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .enable         (bist_en),
-    .start          (engine_start),
-    .a_bist_men     (ph_a_bist_men),
-    .a_bist_wen     (ph_a_bist_wen),
-    .a_bist_ren     (ph_a_bist_ren),
-    .a_bist_din     (ph_march_a_din),
-    .b_bist_men     (ph_b_bist_men),
-    .b_bist_wen     (ph_b_bist_wen),
-    .b_bist_ren     (ph_b_bist_ren),
-    .b_bist_din     (ph_march_b_din),
-    .bist_addr      (ph_march_addr),
-    .compare_check  (ph_march_check),
-    .compare_value  (ph_march_value),
-    .compare_port_b (ph_march_port_b),
-    .compare_final  (ph_march_final)
-  );
-
-  assign ph_a_bist_addr = ph_march_addr;
-  assign ph_a_bist_din  = {32{ph_march_a_din}};
-  assign ph_b_bist_addr = ph_march_addr;
-  assign ph_b_bist_din  = {32{ph_march_b_din}};
+  // phase memory
+  assign ph_a_bist_men  = march_a_men;
+  assign ph_a_bist_wen  = march_a_wen;
+  assign ph_a_bist_ren  = march_a_ren;
+  assign ph_a_bist_addr = march_addr;
+  assign ph_a_bist_din  = {32{march_a_din}};
+  assign ph_b_bist_men  = march_b_men;
+  assign ph_b_bist_wen  = march_b_wen;
+  assign ph_b_bist_ren  = march_b_ren;
+  assign ph_b_bist_addr = march_addr;
+  assign ph_b_bist_din  = {32{march_b_din}};
 
   mbist_compare #(.WIDTH(32), .TWO_PORT(1'b1)) u_march_ph_compare (
     .clk            (clk),
@@ -772,10 +750,10 @@ module haramosh_core
     .scan_en        (scan_en),
     .enable         (bist_en),
     .start          (engine_start),
-    .compare_check  (ph_march_check),
-    .compare_value  (ph_march_value),
-    .compare_port_b (ph_march_port_b),
-    .compare_final  (ph_march_final),
+    .compare_check  (march_check),
+    .compare_value  (march_value),
+    .compare_port_b (march_port_b),
+    .compare_final  (march_final),
     .a_dout         (ph_a_dout),
     .b_dout         (ph_b_dout),
     .done           (engine_done[6]),
