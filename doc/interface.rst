@@ -949,7 +949,7 @@ Memory BIST
 Writing 1 to MBIST bit 0 starts a run, which is destructive. The chip first
 puts all three ports and the bus into reset and holds the counters, so that
 no functional access reaches a memory in the cycles around the BIST_EN
-edges. The eight march engines then run together at the ``clk`` rate. When
+edges. All eight memories are then tested together at the ``clk`` rate. When
 all are done, the resets and holds are released and the ports and the bus
 come back as after their own resets: the ports hunt for frame, the
 channels refill, and the bus waits for a marker. Traffic resumes within
@@ -958,10 +958,10 @@ about 5.1 ms, the time to frame the DS3 and DS2 streams and refill.
 At the end of a run MBIST done and the fail bits are set, ALARM bit 11 is
 set, and ALARM bit 12 is set too when any memory failed. Both are enabled in
 IRQ_ENABLE after reset. MBIST_CYCLES then reads 4,102, a figure measured in
-simulation on the behavioural SRAM models, within the limit of 5,000. An
-engine that does not finish ends the run at 65,535 cycles and is reported as
-failed. SPI access and the registers keep working during a run, and COUNT
-reads 0 while it lasts.
+simulation on the behavioural SRAM models, within the limit of 5,000. A
+run that does not finish ends at 65,535 cycles, and each memory whose test
+is not done is reported as failed. SPI access and the registers keep
+working during a run, and COUNT reads 0 while it lasts.
 
 
 Where requests meet

@@ -349,13 +349,13 @@ between 0 and 3,056), or about ±480 ppm.
 Memory BIST
 ===========
 
-An SPI write starts MBIST. The sequencer asserts all port resets, the bus
-reset and a hold on the smoother and the counter controller, waits 4 cycles,
-raises BIST_EN on all eight memories, and after one idle cycle starts the
-eight engines together. When all are done it waits one cycle, drops BIST_EN,
-waits one more cycle and releases the resets and holds. The functional MEN
-registers are therefore low for at least two cycles on either side of each
-BIST_EN edge.
+An SPI write starts MBIST. The BIST controller (``mbist_ctrl``) asserts all
+port resets, the bus reset and a hold on the smoother and the counter
+controller, waits 4 cycles, raises BIST_EN on all eight memories, and after
+one idle cycle starts the marches. When all memories are done it waits one
+cycle, drops BIST_EN, waits one more cycle and releases the resets and holds.
+The functional MEN registers are therefore low for at least two cycles on
+either side of each BIST_EN edge.
 
 .. list-table::
    :header-rows: 1
@@ -375,13 +375,53 @@ BIST_EN edge.
 March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0),
 and MATS++ is up(w0), up(r0,w1), down(r1,w0,r0). Each operation takes its own
 cycle, so a read never overlaps the write of a neighbouring address.
-Backgrounds are all-0 and all-1 words. The engines compare from capture
-registers on DOUT at the pins, one cycle after each read. The count from
-BIST_EN rising to done is the 4,096 operations plus the start handshake and
-the engine's read and compare pipeline. A simulation of the sequencer and the eight
-engines on the behavioural SRAM models measured 4,102 cycles, 898 cycles
-inside the 5,000-cycle limit. A stuck engine ends the run at 65,535 cycles and is reported as
-failed.
+Backgrounds are all-0 and all-1 words.
+
+The six stores and the phase memory run the same march from the same start,
+so one two-port sequencer (``u_march``, module ``mbist_march``) drives the
+BIST pins of all seven. The counter memory has a single-port sequencer of its
+own (``u_march_cnt``). A sequencer drives the pins from its issue registers
+with no logic after them. Because the backgrounds are solid words, it holds
+one data bit per port and fans it out over the word. One address register
+serves both ports, since only one port is enabled in any cycle.
+
+Each memory has a compare unit of its own (``mbist_compare``) with capture
+registers on DOUT at the pins, a compare one cycle after each read, and its
+own done and fail flags. A fault is therefore reported for the memory that
+has it and for no other. The unit bench runs every fault model in each
+memory alone, in all memories at once and mixed with other faults in other
+memories.
+
+The shared sequencer gives the largest BIST nets:
+
+=====================================  ==========================
+net                                    pins
+=====================================  ==========================
+data bit, port A or port B             128 (6 x 16 and 32)
+address bit                            14 (7 memories, 2 ports)
+MEN, WEN, REN of a port                7
+check, value, port and last read       7 compare units
+=====================================  ==========================
+
+These nets reach along the store column and over to the phase memory. They
+are timed in mode mbist at the ``clk`` period, and the layout buffers them.
+The compare stage (check, value, port and last read) is registered two
+cycles after its operation leaves the pins, at the same edge at which the
+capture registers take DOUT.
+
+The count from BIST_EN rising to done is the 4,096 operations plus the start
+handshake and the read and compare pipeline. The bench's mbist run on the
+behavioural SRAM models measured 4,102 cycles, 898 cycles inside the
+5,000-cycle limit. The unit bench requires 4,101 cycles for the two-port
+memories and 2,565 for the counter memory, counted from BIST_EN rising as
+it counts them. A run that does not finish ends at 65,535 cycles, and every
+memory that is not done is reported as failed.
+
+In simulation each sequencer checks every operation at its pins against the
+march in its usual notation and its compare stage against the reads, and
+each compare unit checks its fail flag against the words it compared. These
+checks stop the bench on a sequence fault that clean memories would hide,
+such as an element run in the wrong direction.
 
 
 Clocks
