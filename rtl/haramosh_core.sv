@@ -665,24 +665,24 @@ module haramosh_core
   );
 
   // TWO-PORT MARCH
-  // The six stores and the phase memory run one march in lock step, so one
-  // sequencer drives all their BIST pins. Each memory keeps its own capture,
-  // compare and result.
-  logic       march_a_men;
-  logic       march_a_wen;
-  logic       march_a_ren;
-  logic       march_a_din;
-  logic       march_b_men;
-  logic       march_b_wen;
-  logic       march_b_ren;
-  logic       march_b_din;
-  logic [7:0] march_addr;
+  // The six stores and the phase memory run one march in lock step from one
+  // sequencer. Each memory has its own pin registers, capture, compare and
+  // result.
+  logic [6:0]      march_a_men;
+  logic [6:0]      march_a_wen;
+  logic [6:0]      march_a_ren;
+  logic [6:0]      march_a_din;
+  logic [6:0]      march_b_men;
+  logic [6:0]      march_b_wen;
+  logic [6:0]      march_b_ren;
+  logic [6:0]      march_b_din;
+  logic [6:0][7:0] march_addr;
   logic       march_check;
   logic       march_value;
   logic       march_port_b;
   logic       march_final;
 
-  mbist_march #(.TWO_PORT(1'b1)) u_march (
+  mbist_march #(.TWO_PORT(1'b1), .MEMORIES(7)) u_march (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -704,16 +704,16 @@ module haramosh_core
   );
 
   for (genvar s = 0; s < 6; s++) begin : g_march_es
-    assign es_a_bist_men[s]  = march_a_men;
-    assign es_a_bist_wen[s]  = march_a_wen;
-    assign es_a_bist_ren[s]  = march_a_ren;
-    assign es_a_bist_addr[s] = march_addr;
-    assign es_a_bist_din[s]  = {16{march_a_din}};
-    assign es_b_bist_men[s]  = march_b_men;
-    assign es_b_bist_wen[s]  = march_b_wen;
-    assign es_b_bist_ren[s]  = march_b_ren;
-    assign es_b_bist_addr[s] = march_addr;
-    assign es_b_bist_din[s]  = {16{march_b_din}};
+    assign es_a_bist_men[s]  = march_a_men[s];
+    assign es_a_bist_wen[s]  = march_a_wen[s];
+    assign es_a_bist_ren[s]  = march_a_ren[s];
+    assign es_a_bist_addr[s] = march_addr[s];
+    assign es_a_bist_din[s]  = {16{march_a_din[s]}};
+    assign es_b_bist_men[s]  = march_b_men[s];
+    assign es_b_bist_wen[s]  = march_b_wen[s];
+    assign es_b_bist_ren[s]  = march_b_ren[s];
+    assign es_b_bist_addr[s] = march_addr[s];
+    assign es_b_bist_din[s]  = {16{march_b_din[s]}};
 
     mbist_compare #(.WIDTH(16), .TWO_PORT(1'b1)) u_march_compare (
       .clk            (clk),
@@ -733,16 +733,16 @@ module haramosh_core
   end
 
   // phase memory
-  assign ph_a_bist_men  = march_a_men;
-  assign ph_a_bist_wen  = march_a_wen;
-  assign ph_a_bist_ren  = march_a_ren;
-  assign ph_a_bist_addr = march_addr;
-  assign ph_a_bist_din  = {32{march_a_din}};
-  assign ph_b_bist_men  = march_b_men;
-  assign ph_b_bist_wen  = march_b_wen;
-  assign ph_b_bist_ren  = march_b_ren;
-  assign ph_b_bist_addr = march_addr;
-  assign ph_b_bist_din  = {32{march_b_din}};
+  assign ph_a_bist_men  = march_a_men[6];
+  assign ph_a_bist_wen  = march_a_wen[6];
+  assign ph_a_bist_ren  = march_a_ren[6];
+  assign ph_a_bist_addr = march_addr[6];
+  assign ph_a_bist_din  = {32{march_a_din[6]}};
+  assign ph_b_bist_men  = march_b_men[6];
+  assign ph_b_bist_wen  = march_b_wen[6];
+  assign ph_b_bist_ren  = march_b_ren[6];
+  assign ph_b_bist_addr = march_addr[6];
+  assign ph_b_bist_din  = {32{march_b_din[6]}};
 
   mbist_compare #(.WIDTH(32), .TWO_PORT(1'b1)) u_march_ph_compare (
     .clk            (clk),

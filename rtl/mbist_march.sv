@@ -1,6 +1,7 @@
 // March sequencer driving the BIST pins of one or more SRAMs in lock step.
 module mbist_march #(
-  parameter bit TWO_PORT = 1'b1
+  parameter bit TWO_PORT = 1'b1,
+  parameter int MEMORIES = 1
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -8,19 +9,19 @@ module mbist_march #(
   input  logic       enable,         // clock gate, high while BIST_EN is set
   input  logic       start,
 
-  // PORT A
-  output logic       a_bist_men,
-  output logic       a_bist_wen,
-  output logic       a_bist_ren,
-  output logic       a_bist_din,     // one bit for the whole word
+  // PORT A, ONE COPY PER MEMORY
+  output logic [MEMORIES-1:0]      a_bist_men,
+  output logic [MEMORIES-1:0]      a_bist_wen,
+  output logic [MEMORIES-1:0]      a_bist_ren,
+  output logic [MEMORIES-1:0]      a_bist_din,     // one bit for the whole word
 
   // PORT B (two-port memories only)
-  output logic       b_bist_men,
-  output logic       b_bist_wen,
-  output logic       b_bist_ren,
-  output logic       b_bist_din,     // one bit for the whole word
+  output logic [MEMORIES-1:0]      b_bist_men,
+  output logic [MEMORIES-1:0]      b_bist_wen,
+  output logic [MEMORIES-1:0]      b_bist_ren,
+  output logic [MEMORIES-1:0]      b_bist_din,     // one bit for the whole word
 
-  output logic [7:0] bist_addr,      // both ports
+  output logic [MEMORIES-1:0][7:0] bist_addr,      // both ports
 
   // COMPARE STAGE
   output logic       compare_check,
@@ -121,29 +122,39 @@ module mbist_march #(
   end
 
   // ISSUE REGISTERS
-  // These drive the BIST pins of every memory on the sequencer with no logic
-  // after them, so the layout may only add buffers.
+  // Every memory has its own copy of the pin registers, which stands at its
+  // BIST pins. A net that reached the pins of several memories would let a
+  // fault at one memory's pin fail them all, and would cross the store column
+  // where no buffer can stand.
   logic issue_check;
   logic issue_value;
   logic issue_port_b;
   logic issue_final;
 
+  for (genvar m = 0; m < MEMORIES; m++) begin : g_pins
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        a_bist_men[m] <= 1'b0;
+        a_bist_wen[m] <= 1'b0;
+        a_bist_ren[m] <= 1'b0;
+        a_bist_din[m] <= 1'b0;
+        bist_addr[m]  <= '0;
+      end else begin
+        a_bist_men[m] <= running && !op_port_b;
+        a_bist_wen[m] <= running && !op_port_b && op_write;
+        a_bist_ren[m] <= running && !op_port_b && !op_write;
+        a_bist_din[m] <= op_value;
+        bist_addr[m]  <= address;
+      end
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      a_bist_men  <= 1'b0;
-      a_bist_wen  <= 1'b0;
-      a_bist_ren  <= 1'b0;
-      a_bist_din  <= 1'b0;
-      bist_addr   <= '0;
       issue_check <= 1'b0;
       issue_value <= 1'b0;
       issue_final <= 1'b0;
     end else begin
-      a_bist_men  <= running && !op_port_b;
-      a_bist_wen  <= running && !op_port_b && op_write;
-      a_bist_ren  <= running && !op_port_b && !op_write;
-      a_bist_din  <= op_value;
-      bist_addr   <= address;
       issue_check <= running && !op_write;
       issue_value <= op_value;
       issue_final <= running && final_op;
@@ -178,30 +189,38 @@ module mbist_march #(
 
   // PORT B
   if (TWO_PORT) begin : g_port_b
+    for (genvar m = 0; m < MEMORIES; m++) begin : g_pins
+      always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          b_bist_men[m] <= 1'b0;
+          b_bist_wen[m] <= 1'b0;
+          b_bist_ren[m] <= 1'b0;
+          b_bist_din[m] <= 1'b0;
+        end else begin
+          b_bist_men[m] <= running && op_port_b;
+          b_bist_wen[m] <= running && op_port_b && op_write;
+          b_bist_ren[m] <= running && op_port_b && !op_write;
+          b_bist_din[m] <= op_value;
+        end
+      end
+    end
+
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        b_bist_men     <= 1'b0;
-        b_bist_wen     <= 1'b0;
-        b_bist_ren     <= 1'b0;
-        b_bist_din     <= 1'b0;
         issue_port_b   <= 1'b0;
         read_port_b    <= 1'b0;
         compare_port_b <= 1'b0;
       end else begin
-        b_bist_men     <= running && op_port_b;
-        b_bist_wen     <= running && op_port_b && op_write;
-        b_bist_ren     <= running && op_port_b && !op_write;
-        b_bist_din     <= op_value;
         issue_port_b   <= op_port_b;
         read_port_b    <= issue_port_b;
         compare_port_b <= read_port_b;
       end
     end
   end else begin : g_no_port_b
-    assign b_bist_men     = 1'b0;
-    assign b_bist_wen     = 1'b0;
-    assign b_bist_ren     = 1'b0;
-    assign b_bist_din     = 1'b0;
+    assign b_bist_men     = '0;
+    assign b_bist_wen     = '0;
+    assign b_bist_ren     = '0;
+    assign b_bist_din     = '0;
     assign issue_port_b   = 1'b0;
     assign read_port_b    = 1'b0;
     assign compare_port_b = 1'b0;
@@ -259,9 +278,38 @@ module mbist_march #(
   logic            pin_write;
   logic            pin_value;
 
+  // The copies of the first memory stand for all, and the copies must agree.
+  logic       first_a_men;
+  logic       first_a_wen;
+  logic       first_a_ren;
+  logic       first_a_din;
+  logic       first_b_men;
+  logic       first_b_wen;
+  logic       first_b_ren;
+  logic       first_b_din;
+  logic [7:0] first_addr;
+
+  assign first_a_men = a_bist_men[0];
+  assign first_a_wen = a_bist_wen[0];
+  assign first_a_ren = a_bist_ren[0];
+  assign first_a_din = a_bist_din[0];
+  assign first_b_men = b_bist_men[0];
+  assign first_b_wen = b_bist_wen[0];
+  assign first_b_ren = b_bist_ren[0];
+  assign first_b_din = b_bist_din[0];
+  assign first_addr  = bist_addr[0];
+
+  for (genvar m = 1; m < MEMORIES; m++) begin : g_copies
+    copies_agree: assert property (@(posedge clk) disable iff (!rst_n || !armed)
+      {a_bist_men[m], a_bist_wen[m], a_bist_ren[m], a_bist_din[m], b_bist_men[m], b_bist_wen[m], b_bist_ren[m],
+       b_bist_din[m], bist_addr[m]} == {first_a_men, first_a_wen, first_a_ren, first_a_din, first_b_men,
+       first_b_wen, first_b_ren, first_b_din, first_addr})
+      else $error("mbist_march: pin registers of memory %0d differ from memory 0", m);
+  end
+
   assign expected  = march_op(number);
-  assign pin_write = a_bist_wen || b_bist_wen;
-  assign pin_value = b_bist_men ? b_bist_din : a_bist_din;
+  assign pin_write = first_a_wen || first_b_wen;
+  assign pin_value = first_b_men ? first_b_din : first_a_din;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,20 +317,20 @@ module mbist_march #(
       reads  <= '0;
     end else if (armed) begin
       if (number >= 0) begin
-        assert (a_bist_men != b_bist_men)
+        assert (first_a_men != first_b_men)
           else $error("mbist_march: operation %0d not on exactly one port", number);
-        assert ((a_bist_wen || a_bist_ren) == a_bist_men && !(a_bist_wen && a_bist_ren) &&
-                (b_bist_wen || b_bist_ren) == b_bist_men && !(b_bist_wen && b_bist_ren))
+        assert ((first_a_wen || first_a_ren) == first_a_men && !(first_a_wen && first_a_ren) &&
+                (first_b_wen || first_b_ren) == first_b_men && !(first_b_wen && first_b_ren))
           else $error("mbist_march: operation %0d enables no single write or read", number);
-        assert (b_bist_men == expected.port_b && pin_write == !expected.read && bist_addr == expected.address &&
+        assert (first_b_men == expected.port_b && pin_write == !expected.read && first_addr == expected.address &&
                 (expected.read || pin_value == expected.value))
           else $error("mbist_march: operation %0d is %s%0d at %0d on port %s, the march has %s%0d at %0d on port %s",
-                      number, pin_write ? "w" : "r", pin_value, bist_addr, b_bist_men ? "B" : "A",
+                      number, pin_write ? "w" : "r", pin_value, first_addr, first_b_men ? "B" : "A",
                       expected.read ? "r" : "w", expected.value, expected.address, expected.port_b ? "B" : "A");
         assert (issue_final == expected.last)
           else $error("mbist_march: last operation marked %0s at %0d", issue_final ? "early" : "late", number);
       end else begin
-        assert (!a_bist_men && !b_bist_men)
+        assert (!first_a_men && !first_b_men)
           else $error("mbist_march: operation outside the march");
       end
 

@@ -50,11 +50,12 @@ module march_tb;
   int switch_errors [MEMORIES];
 
   // SHARED SEQUENCER
-  logic       a_men, a_wen, a_ren, a_din, b_men, b_wen, b_ren, b_din;
-  logic [7:0] addr;
+  // Each memory takes its own copy of the pin registers.
+  logic [PHASE:0]      a_men, a_wen, a_ren, a_din, b_men, b_wen, b_ren, b_din;
+  logic [PHASE:0][7:0] addr;
   logic       compare_check, compare_value, compare_port_b, compare_final;
 
-  mbist_march #(.TWO_PORT(1'b1)) u_march (
+  mbist_march #(.TWO_PORT(1'b1), .MEMORIES(PHASE + 1)) u_march (
     .clk,
     .rst_n,
     .scan_en        (1'b0),
@@ -84,12 +85,12 @@ module march_tb;
     faulty_sram_2p #(.WIDTH(WIDTH)) u_mem (
       .A_CLK (clk), .A_MEN (1'b0), .A_WEN (1'b0), .A_REN (1'b0), .A_ADDR (8'd0),
       .A_DIN ('0), .A_DLY (1'b1), .A_DOUT (a_dout), .A_BM ('1),
-      .A_BIST_CLK (clk), .A_BIST_EN (bist_en), .A_BIST_MEN (a_men), .A_BIST_WEN (a_wen),
-      .A_BIST_REN (a_ren), .A_BIST_ADDR (addr), .A_BIST_DIN ({WIDTH{a_din}}), .A_BIST_BM ('1),
+      .A_BIST_CLK (clk), .A_BIST_EN (bist_en), .A_BIST_MEN (a_men[m]), .A_BIST_WEN (a_wen[m]),
+      .A_BIST_REN (a_ren[m]), .A_BIST_ADDR (addr[m]), .A_BIST_DIN ({WIDTH{a_din[m]}}), .A_BIST_BM ('1),
       .B_CLK (clk), .B_MEN (1'b0), .B_WEN (1'b0), .B_REN (1'b0), .B_ADDR (8'd0),
       .B_DIN ('0), .B_DLY (1'b1), .B_DOUT (b_dout), .B_BM ('1),
-      .B_BIST_CLK (clk), .B_BIST_EN (bist_en), .B_BIST_MEN (b_men), .B_BIST_WEN (b_wen),
-      .B_BIST_REN (b_ren), .B_BIST_ADDR (addr), .B_BIST_DIN ({WIDTH{b_din}}), .B_BIST_BM ('1)
+      .B_BIST_CLK (clk), .B_BIST_EN (bist_en), .B_BIST_MEN (b_men[m]), .B_BIST_WEN (b_wen[m]),
+      .B_BIST_REN (b_ren[m]), .B_BIST_ADDR (addr[m]), .B_BIST_DIN ({WIDTH{b_din[m]}}), .B_BIST_BM ('1)
     );
 
     mbist_compare #(.WIDTH(WIDTH), .TWO_PORT(1'b1)) u_compare (
