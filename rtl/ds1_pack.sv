@@ -13,6 +13,11 @@ module ds1_pack (
 
   localparam int CHANNELS = 28;
 
+  // Packer index of store channel sc of store k
+  function automatic int unsigned packer_index(input int unsigned k, input logic [3:0] sc);
+    return 4 * int'(sc[3:1]) + 2 * k + int'(sc[0]);
+  endfunction
+
   // WORD REGISTERS
   logic [15:0]         word_bits [CHANNELS];
   logic [CHANNELS-1:0] word_done;
@@ -39,8 +44,8 @@ module ds1_pack (
       end
     end
 
-    // The finished word stays in the register for a whole DS1 bit time,
-    // so the push reads it in the following cycle.
+    // The finished word stays here until the next bit of its DS1, at least
+    // 83 cycles, and the store reads it from here when it takes the write.
     assign word_bits[i] = bits;
     assign word_done[i] = ds1_valid[i] & (count == 4'd15);
   end
@@ -69,16 +74,9 @@ module ds1_pack (
     end
   end
 
-  logic [15:0] push_word;
-  logic [3:0]  push_chan;
-
-  always_comb begin
-    push_word = '0;
-    for (int i = 0; i < CHANNELS; i++)
-      if (done_chan == 5'(i)) push_word = word_bits[i];
-  end
-
   // Store channel (ds2-1)*2 + (ds1-1) mod 2, store 2n + (ds1-1)/2.
+  logic [3:0] push_chan;
+
   assign push_chan = {done_chan[4:2], done_chan[0]};
 
   // WRITE QUEUES
@@ -89,12 +87,61 @@ module ds1_pack (
       .scan_en   (scan_en),
       .push      (done_valid & (done_chan[1] == 1'(k))),
       .push_chan (push_chan),
-      .push_word (push_word),
       .out_valid (wr_valid[k]),
       .out_ready (wr_ready[k]),
-      .out_chan  (wr_chan[k]),
-      .out_word  (wr_data[k])
+      .out_chan  (wr_chan[k])
     );
+
+    always_comb begin
+      wr_data[k] = '0;
+      for (int sc = 0; sc < CHANNELS / 2; sc++)
+        if (wr_chan[k] == 4'(sc)) wr_data[k] = word_bits[packer_index(k, 4'(sc))];
+    end
   end
+
+`ifndef SYNTHESIS
+  // QUEUE CHECKS
+  // The copy keeps each word as it was finished, and every take must deliver
+  // it from the word register.
+  logic [CHANNELS-1:0] queued;
+  logic [CHANNELS-1:0] taken;
+  logic [15:0]         finished [CHANNELS];
+  int unsigned         take_index [2];
+
+  always_comb begin
+    taken = '0;
+    for (int k = 0; k < 2; k++) begin
+      take_index[k] = packer_index(k, wr_chan[k]);
+      if (wr_valid[k] && wr_ready[k] && wr_chan[k] < 4'(CHANNELS / 2))
+        taken[take_index[k]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else begin
+      for (int i = 0; i < CHANNELS; i++) begin
+        word_held: assert (!(ds1_valid[i] && queued[i] && !taken[i]))
+          else $error("ds1_pack: a bit of DS1 %0d of DS2 %0d arrived while its word was queued (%m)",
+                      i % 4 + 1, i / 4 + 1);
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        if (wr_valid[k] && wr_ready[k] && wr_chan[k] < 4'(CHANNELS / 2)) begin
+          word_taken: assert (queued[take_index[k]] && wr_data[k] == finished[take_index[k]])
+            else $error("ds1_pack: store took word %h of DS1 %0d of DS2 %0d, finished as %h (%m)",
+                        wr_data[k], take_index[k] % 4 + 1, take_index[k] / 4 + 1, finished[take_index[k]]);
+        end
+      end
+
+      queued <= queued & ~taken;
+      if (done_valid) begin
+        queued[done_chan]   <= 1'b1;
+        finished[done_chan] <= word_bits[done_chan];
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1,33 +1,29 @@
-// Eight-word write queue from the DS1 packer to one elastic store.
+// Eight-entry write queue of store channels from the DS1 packer to one elastic store.
 module ds1_pack_queue (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        push,
-  input  logic [3:0]  push_chan,
-  input  logic [15:0] push_word,
-  output logic        out_valid,
-  input  logic        out_ready,
-  output logic [3:0]  out_chan,
-  output logic [15:0] out_word
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       push,
+  input  logic [3:0] push_chan,
+  output logic       out_valid,
+  input  logic       out_ready,
+  output logic [3:0] out_chan
 );
 
   localparam int DEPTH = 8;
 
-  logic [3:0]  entry_chan [DEPTH];
-  logic [15:0] entry_word [DEPTH];
-  logic [2:0]  write_ptr;
-  logic [2:0]  read_ptr;
-  logic [3:0]  count;
-  logic        pop;
+  logic [3:0] entry_chan [DEPTH];
+  logic [2:0] write_ptr;
+  logic [2:0] read_ptr;
+  logic [3:0] count;
+  logic       pop;
 
   // ENTRIES
   // Each entry is clocked only when it is written, which saves an enable
   // mux on every entry bit.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        entry_clk;
-    logic [3:0]  chan;
-    logic [15:0] word;
+    logic       entry_clk;
+    logic [3:0] chan;
 
     clk_gate u_clk_gate (
       .clk     (clk),
@@ -37,24 +33,17 @@ module ds1_pack_queue (
     );
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        chan <= '0;
-        word <= '0;
-      end else begin
-        chan <= push_chan;
-        word <= push_word;
-      end
+      if (!rst_n) chan <= '0;
+      else        chan <= push_chan;
     end
 
     assign entry_chan[i] = chan;
-    assign entry_word[i] = word;
   end
 
   // POINTERS
   assign pop       = out_valid & out_ready;
   assign out_valid = (count != 4'd0);
   assign out_chan  = entry_chan[read_ptr];
-  assign out_word  = entry_word[read_ptr];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
