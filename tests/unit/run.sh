@@ -100,6 +100,30 @@ for read in column b3_value just_latched fetch_bits bip_acc b3_acc; do
 done
 passed=$((passed + 1))
 
+# PACKER BENCH
+# The 28 DS1s of a port at the line rate and at the shortest bit spacing,
+# the store taking each word at once, at random or at the longest derived
+# wait. A store that takes each word 82 cycles after it was queued, when the
+# next bit of its DS1 may come in the same cycle, still gets it. One that waits 90
+# cycles must stop on the packer's check, and the data it then takes must
+# fail the bench.
+compile pack_tb "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$rtl/clk_gate.sv" "$rtl/ds1_pack_queue.sv" \
+  "$rtl/ds1_pack.sv" "$unit/pack_tb.sv"
+
+"$build/pack_tb/Vpack_tb" 2>&1 | tee "$build/pack.log"
+grep -q "pack_tb PASSED" "$build/pack.log"
+
+"$build/pack_tb/Vpack_tb" +case=tight_bound_spread +wait=82 >"$build/pack_take_82.log" 2>&1 \
+  || { echo "unit: pack_tb failed with takes at 82 cycles, see $build/pack_take_82.log" >&2; exit 1; }
+grep -q "pack_tb PASSED" "$build/pack_take_82.log"
+must_fire "$build/pack_take_late.log" "arrived while its word was queued" \
+  "$build/pack_tb/Vpack_tb" +case=tight_bound_spread +wait=90
+must_fail "$build/pack_take_late_data.log" \
+  "$build/pack_tb/Vpack_tb" +case=tight_bound_spread +wait=90 +verilator+error+limit+1000000
+grep -q "word [0-9a-f]*, sent [0-9a-f]*" "$build/pack_take_late_data.log" \
+  || { echo "unit: the late take failed without a wrong word, see $build/pack_take_late_data.log" >&2; exit 1; }
+passed=$((passed + 1))
+
 # STORE BENCH
 # Every start position of three channels, filled to full and drained to empty.
 # The bad case moves the overflow threshold one word down.
