@@ -75,7 +75,8 @@ Units
    * - DS1 packer
      - ``ds1_pack`` (3)
      - clk, gated
-     - 28 word registers, one 8-word write queue per store
+     - 28 word registers, one 8-entry queue of store channels per store,
+       write data read from the word register at the take
      - 3 x 1,300
    * - store controller
      - ``es_ctrl`` (6)
@@ -207,9 +208,10 @@ Bursts and queue depths
 A port completes at most one word per DS3 bit time (3.13 clk cycles),
 because the framer passes at most one DS2 bit per DS3 bit. When the 28
 channels of all three ports complete words together, 84 write events arrive
-within 88 to 94 cycles. Fetches add one event per ACLK slot (one in 7.2
-cycles) and decisions at most one per slot, so during such a burst the
-offered load is about 1.1 events a cycle for roughly 90 cycles.
+within 88 to 94 cycles. The mapper makes one request per ACLK slot (one in
+7.2 cycles, and never closer than 4 cycles), and a request carries either a
+fetch or a decision, because the V5 byte fetches no bits. During such a burst
+the offered load is therefore about 1.1 events a cycle for roughly 90 cycles.
 
 * Each store has an 8-entry queue at the smoother, and decisions have their
   own 8-entry queue. The arbiter serves decisions first and the six store
@@ -221,11 +223,85 @@ offered load is about 1.1 events a cycle for roughly 90 cycles.
 * One store receives at most 14 words in a burst, over about 44 cycles.
   Round robin gives it a grant at least every seven cycles while all queues
   are busy, so about six of its events drain meanwhile. The remainder fits
-  in its 8 smoother entries plus the 8-word packer queue. Assertions in the
+  in its 8 smoother entries plus the 8-entry packer queue. Assertions in the
   packer and smoother queues check that no push meets a full queue.
 * Counter updates have a 4-entry queue in ``cnt_ctrl``. Justifications come
   at most one per decision and decisions at most one per ACLK slot, while a
   read-modify-write takes 4 cycles, so the queue never fills.
+
+The packer queue holds only the store channel of each finished word. The
+store reads the word itself (``wr_data``) from the packer's word register of
+that channel in the cycle in which it takes the write. This saves the 768
+word registers that the queues held up to release 1.5, but a word must now
+be taken before the next bit of its DS1 shifts into the register. We derive
+below that it always is, at the worst case of the specification and not
+only on the bench's workload.
+
+A finished word stays in its register for a bounded time:
+
+* Two bits of one DS1 are at least 28 DS3 bits apart. The DS3 interleaves
+  the bits of seven DS2s and each DS2 those of its four DS1s, and overhead
+  and stuff bits only add gaps. At 44.736 MHz + 20 ppm, 28 bits last
+  87.6 cycles.
+* The framer and the demultiplexers pass every bit on two cycles after the
+  FIFO, so only the input FIFO can bring two bits closer. Its reader takes a
+  bit as soon as the synchronised write pointer shows it, and at one bit a
+  cycle it outruns RCLK, so no bit waits behind another. Only the bits
+  written while the core side is held in reset are read back to back, and
+  the framer is then still hunting.
+* The pointer shows a write 2 or 3 cycles after its RCLK edge, or one cycle
+  later when the first synchroniser flop resolves late. Two reads therefore
+  move by at most 2 cycles against each other. We allow one DS3 bit
+  (3.1 cycles) more for RCLK jitter.
+
+The next bit of a DS1 thus comes at least 87.6 − 2 − 3.1 = 82.5, that is
+83 cycles after the bit that finished a word. The word is queued in the
+cycle after that bit and can still be taken in the cycle of the next bit, so
+it may wait up to 82 cycles in the queue.
+
+For the wait in the queue we start from the last cycle before a given word
+in which its store had nothing queued at the packer, on the way or at the
+smoother, and count X cycles from there to the take:
+
+* A word takes at least 16 × 83 cycles, far longer than X, so the store has
+  received at most one word per channel since the start. At most 13 words
+  are ahead of ours, and the 14 words span at least 13 DS3 bit times less
+  the same 5.1 cycles, which rounds up to 36 whole cycles.
+* The word is taken once at most 6 of the events ahead of it are left in the
+  smoother queue. With F fetch events of the store since the start, this
+  needs 7 + F pops of the store.
+* Round robin grants the store at least once in every six store grants, and
+  the D decisions go first. One event per request gives D + F ≤ X / 7.2 + 2,
+  and since the store belongs to one STS-1 its fetches come at most every
+  third request, F ≤ X / 21.6 + 1.
+* The first event reaches the smoother queue within 3 cycles. The take
+  follows the pop that leaves room by 2 cycles (the room flag and the
+  registered ready), and we allow 3 more for an own event on the way.
+
+This gives X ≤ 3 + 6 (7 + F) + D + 2 + 3, and with the two limits F ≤ 5 and
+X ≤ 89 cycles. No word waits more than 89 − 36 = 53 cycles in the queue,
+which leaves 29 cycles to the 82 that it may wait.
+
+Simulation checks in ``ds1_pack`` stop on a bit that arrives for a channel
+whose word is still queued (``word_held``, naming the DS1 and DS2) and on a
+take that does not find the word as it was finished (``word_taken``). The
+unit bench ``tests/unit/pack_tb.sv`` drives one packer with a DS3-like
+interleave at the line rate and at 3 cycles a DS3 bit, where DS1 bits come
+as close as 83 cycles, while its store model holds each word for up to the
+derived 53 cycles. A second run holds every word for 82 cycles and passes,
+and a run that holds them for 90 cycles stops on ``word_held``. In the workload
+run of the top bench, measured with a monitor bound into each packer for
+that run only, no word is queued behind another, so only the unit bench
+fills the queue.
+
+============================================================  ======
+figure                                                        cycles
+============================================================  ======
+next bit of a DS1 after the bit that finished a word, least   83
+wait in the queue that keeps the word, longest                82
+wait in the queue, derived bound                              53
+wait in the queue, workload run of the top bench              4
+============================================================  ======
 
 Fetch and mapper pipeline
 -------------------------
