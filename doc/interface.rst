@@ -1003,6 +1003,14 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        read comes before that of the write. A read never touches the word
        being written.
      - assertion in the store controller, DS1 bit check of every run
+   * - finished word of a DS1 in the packer
+     - the store's write of that word and the next bit of the same DS1
+     - cannot occur. The store takes the word from the packer's word
+       register, and the next bit comes at least 83 clk cycles after the
+       word ends, while a word waits at most 53 clk cycles for its store
+       (see the plan, Bursts and queue depths).
+     - packer unit bench, with the store held back 82 cycles and, as a bad
+       case, 90 cycles. Assertions in ``ds1_pack`` in every run
    * - full store
      - a word written into the last free word while the read position of
        the channel lies on a word boundary
