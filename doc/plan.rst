@@ -311,6 +311,12 @@ bits each, so the reads lag a steady rate by up to 24 bits. With 12 words the
 half store leaves 24 bits of margin on each side, and 18 words would leave
 72.
 
+A channel's fill runs from 0 to 192 bits and its write pointer from 0 to 11.
+The package derives their widths from ``ES_DEPTH`` as ``FILL_W`` =
+clog2(``ES_BITS`` + 1) = 8 and ``WPTR_W`` = clog2(``ES_DEPTH``) = 4, which
+become 9 and 5 at 18 words. The fill events, the smoother's event queues and
+its stage and operand registers carry the fill at the same width.
+
 
 Smoother loop
 =============
@@ -582,6 +588,10 @@ register needs no hold path, and the start utilisation of the frozen outline
 falls from 56.7% to 56.3% (scan netlist 1,022,746 um², flow through placement).
 The gated netlist is proved equal to the 1.1 RTL at the ports with ``scan_en``
 held at 0 (``make equivalence-release``).
+
+Release 1.6 narrows four of these groups and keeps their gates. An event
+queue entry holds 18 bits (864 flops in the six queues), the event fields 108
+flops, the channel state 1,092 and the held write 234.
 
 
 Clock tree
@@ -1515,8 +1525,8 @@ and 27 of 30 are caught, while the others below survive as before.
        every flop into a shift stage, so no run that passes there can look.
      - analysis of every reader of ``cmd_addr`` and ``cmd_wdata``
    * - ``u_stage.avg_filtered`` bit 15 stuck at 0 (``smoother_update.sv``)
-     - A clear sets the average to 16 times the fill, at most 8,176 for a
-       9-bit fill, and the filter keeps it at or below that bound, so bit 15
+     - A clear sets the average to 16 times the fill, at most 4,080 for an
+       8-bit fill, and the filter keeps it at or below that bound, so bit 15
        is never 1. Every phase word is cleared by the sweep after a port
        reset before its first filter event, and the march leaves zeros.
      - the bound, and the order of sweep and events in ``es_ctrl``

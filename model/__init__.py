@@ -1,7 +1,7 @@
 ES_DEPTH = 12
 ES_BITS = ES_DEPTH * 16
 ES_HALF = ES_BITS // 2
-FILL_W = 9
+FILL_W = ES_BITS.bit_length()
 
 AVG_SHIFT = 4
 SD_BITS = 12

@@ -5,7 +5,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from model import (
-    AVG_SHIFT, CHANNELS, ES_BITS, ES_HALF, EV_CLEAR, EV_READ, EV_WRITE,
+    AVG_SHIFT, CHANNELS, ES_BITS, ES_HALF, EV_CLEAR, EV_READ, EV_WRITE, FILL_W,
     JUST_NEG, JUST_NOM, JUST_POS, SD_BITS, SD_INIT, port_of, store_of,
 )
 
@@ -124,6 +124,7 @@ class Line:
             if event is None:
                 continue
             kind, active, chan, fill = event
+            assert 0 <= fill < 1 << FILL_W, f"fill {fill} does not fit {FILL_W} bits"
             field = (1 << 19) | (kind << 17) | (active << 16) | (chan << 9) | fill
             word |= field << (20 * lane)
         if self.decision is not None:

@@ -5,8 +5,8 @@ package haramosh_pkg;
   localparam int ES_DEPTH = 12;                 // words per channel, 12 to 18
   localparam int ES_BITS  = ES_DEPTH * 16;
   localparam int ES_HALF  = ES_BITS / 2;        // refill target and centre
-  localparam int FILL_W   = 9;
-  localparam int WPTR_W   = 5;
+  localparam int FILL_W   = $clog2(ES_BITS + 1); // fill 0 to ES_BITS
+  localparam int WPTR_W   = $clog2(ES_DEPTH);   // word 0 to ES_DEPTH - 1
 
   // PIPELINES
   localparam int FETCH_LAT = 5;                 // fetch request to fetch_bits

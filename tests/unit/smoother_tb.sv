@@ -285,7 +285,7 @@ module smoother_tb;
     ev_type   = 12'($urandom);
     ev_active = 6'($urandom);
     ev_chan   = {10'($urandom), $urandom};
-    ev_fill   = {22'($urandom), $urandom};
+    ev_fill   = (6 * FILL_W)'({$urandom, $urandom});
     dec_valid = 1'b0;
     dec_chan  = 7'($urandom);
   endtask
@@ -319,7 +319,9 @@ module smoother_tb;
         ev_type[2*lane +: 2]           = field[18:17];
         ev_active[lane]                = field[16];
         ev_chan[7*lane +: 7]           = field[15:9];
-        ev_fill[FILL_W*lane +: FILL_W] = field[8:0];
+        ev_fill[FILL_W*lane +: FILL_W] = FILL_W'(field[8:0]);
+        if ((field[8:0] >> FILL_W) != 0)
+          report_error($sformatf("line fill %0d does not fit %0d bits", field[8:0], FILL_W));
         pushed[field[15:9]]++;
         pushed_total++;
       end
