@@ -213,7 +213,8 @@ offered load is about 1.1 events a cycle for roughly 90 cycles.
 
 * Each store has an 8-entry queue at the smoother, and decisions have their
   own 8-entry queue. The arbiter serves decisions first and the six store
-  queues round robin.
+  queues round robin. A store queue holds the store channel of each event,
+  and the global channel is formed from it and the store after the pick.
 * A store pushes at most one event per cycle. It accepts a packer word only
   while its queue has at least two free entries and none of its own events
   is still on the way into the queue, so a fetch event, which is pushed
@@ -590,7 +591,7 @@ The gated netlist is proved equal to the 1.1 RTL at the ports with ``scan_en``
 held at 0 (``make equivalence-release``).
 
 Release 1.6 narrows four of these groups and keeps their gates. An event
-queue entry holds 18 bits (864 flops in the six queues), the event fields 108
+queue entry holds 15 bits (720 flops in the six queues), the event fields 90
 flops, the channel state 1,092 and the held write 234.
 
 

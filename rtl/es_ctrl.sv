@@ -22,7 +22,7 @@ module es_ctrl
   output logic              ev_valid,
   output logic [1:0]        ev_type,
   output logic              ev_active,
-  output logic [6:0]        ev_chan,
+  output logic [3:0]        ev_chan,            // store channel
   output logic [FILL_W-1:0] ev_fill,
   input  logic              ev_room,
 
@@ -287,22 +287,22 @@ module es_ctrl
     end else if (sweep_push) begin
       ev_type <= EV_CLEAR;
       ev_active <= 1'b0;
-      ev_chan <= global_chan(sweep_sc);
+      ev_chan <= sweep_sc;
       ev_fill <= '0;
     end else if (f_event) begin
       ev_type <= f_under ? EV_CLEAR : EV_READ;
       ev_active <= f_run_next;
-      ev_chan <= global_chan(fetch_chan);
+      ev_chan <= fetch_chan;
       ev_fill <= f_fill_next;
     end else if (held_valid) begin
       ev_type <= held_type;
       ev_active <= held_active;
-      ev_chan <= global_chan(held_sc);
+      ev_chan <= held_sc;
       ev_fill <= held_fill;
     end else begin
       ev_type <= w_type;
       ev_active <= w_run_next;
-      ev_chan <= global_chan(wr_chan);
+      ev_chan <= wr_chan;
       ev_fill <= w_fill_next;
     end
   end

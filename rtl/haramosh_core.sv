@@ -150,7 +150,7 @@ module haramosh_core
   logic [5:0]        ev_valid;
   logic [11:0]       ev_type;
   logic [5:0]        ev_active;
-  logic [41:0]       ev_chan;
+  logic [23:0]       ev_chan;
   logic [6*FILL_W-1:0] ev_fill;
   logic [5:0]        ev_room;
   logic [5:0]        slip_valid;
@@ -186,7 +186,7 @@ module haramosh_core
       .ev_valid    (ev_valid[s]),
       .ev_type     (ev_type[2*s +: 2]),
       .ev_active   (ev_active[s]),
-      .ev_chan     (ev_chan[7*s +: 7]),
+      .ev_chan     (ev_chan[4*s +: 4]),
       .ev_fill     (ev_fill[FILL_W*s +: FILL_W]),
       .ev_room     (ev_room[s]),
       .slip_valid  (slip_valid[s]),

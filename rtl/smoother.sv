@@ -10,7 +10,7 @@ module smoother
   input  logic [5:0]          ev_valid,
   input  logic [11:0]         ev_type,
   input  logic [5:0]          ev_active,
-  input  logic [41:0]         ev_chan,
+  input  logic [23:0]         ev_chan,        // store channels
   input  logic [6*FILL_W-1:0] ev_fill,
   output logic [5:0]          ev_room,
 
@@ -37,7 +37,7 @@ module smoother
 );
 
   localparam int STORES  = 6;
-  localparam int EVENT_W = 2 + 1 + 7 + FILL_W;   // {type, active, chan, fill}
+  localparam int EVENT_W = 2 + 1 + 4 + FILL_W;   // {type, active, store channel, fill}
 
   // EVENT QUEUES
   logic [STORES-1:0]  store_ready;
@@ -50,7 +50,7 @@ module smoother
       .rst_n,
       .scan_en,
       .push      (ev_valid[s]),
-      .push_data ({ev_type[2*s +: 2], ev_active[s], ev_chan[7*s +: 7], ev_fill[FILL_W*s +: FILL_W]}),
+      .push_data ({ev_type[2*s +: 2], ev_active[s], ev_chan[4*s +: 4], ev_fill[FILL_W*s +: FILL_W]}),
       .pop       (store_pop[s]),
       .not_empty (store_ready[s]),
       .head      (store_head[s]),
@@ -133,9 +133,13 @@ module smoother
   logic [EVENT_W-1:0] chosen;
   logic [1:0]         chosen_type;
   logic               chosen_active;
-  logic [6:0]         chosen_chan;
+  logic [3:0]         chosen_sc;
   logic [FILL_W-1:0]  chosen_fill;
+  logic [6:0]         chosen_base;
+  logic               chosen_lane;
+  logic [6:0]         chosen_chan;
   logic [STORES-1:0]  head_match;
+  logic [6:0]         stage_local [3];
 
   logic               start;
   logic [6:0]         next_chan;
@@ -144,10 +148,19 @@ module smoother
 
   always_comb begin
     chosen = '0;
-    for (int s = 0; s < STORES; s++) chosen = chosen | ({EVENT_W{grant[s]}} & store_head[s]);
+    chosen_base = '0;
+    chosen_lane = 1'b0;
+    for (int s = 0; s < STORES; s++) begin
+      chosen      = chosen | ({EVENT_W{grant[s]}} & store_head[s]);
+      chosen_base = chosen_base | ({7{grant[s]}} & 7'((s / 2) * 28));
+      chosen_lane = chosen_lane | (grant[s] & 1'(s % 2));
+    end
   end
 
-  assign {chosen_type, chosen_active, chosen_chan, chosen_fill} = chosen;
+  assign {chosen_type, chosen_active, chosen_sc, chosen_fill} = chosen;
+
+  // Global channel of the picked event
+  assign chosen_chan = chosen_base + {2'b00, chosen_sc[3:1], chosen_lane, chosen_sc[0]};
 
   assign start     = pick_decision || pick_store;
   assign next_chan = pick_decision ? decision_chan : chosen_chan;
@@ -161,9 +174,18 @@ module smoother
   // The stage-1 event writes its word at the edge where this read would
   // happen, so the read is dropped and the word comes from the bypass.
   // Every queue head is compared at once to keep the arbiter out of the
-  // path to B_MEN.
+  // path to B_MEN. A head holds a store channel, so it is compared with
+  // stage_chan less the base of its port, which puts the subtraction on
+  // the stage register and not behind the queue read.
+  for (genvar p = 0; p < 3; p++) begin : g_port
+    assign stage_local[p] = stage_chan - 7'(p * 28);
+  end
+
   for (genvar s = 0; s < STORES; s++) begin : g_match
-    assign head_match[s] = store_head[s][FILL_W +: 7] == stage_chan;
+    logic [3:0] head_sc;
+
+    assign head_sc       = store_head[s][FILL_W +: 4];
+    assign head_match[s] = stage_local[s / 2] == {2'b00, head_sc[3:1], 1'(s % 2), head_sc[0]};
   end
 
   assign next_bypass = stage_valid &&
@@ -313,5 +335,16 @@ module smoother
 
   no_conflict: assert property (@(posedge clk) disable iff (!rst_n)
     (ph_a_men && ph_b_men && ph_a_addr == ph_b_addr) !== 1'b1);
+
+  // The global channel must belong to the picked store, and the bypass must
+  // be taken exactly when the read meets the stage-1 write.
+  for (genvar s = 0; s < STORES; s++) begin : g_chan_check
+    picked_chan: assert property (@(posedge clk) disable iff (!rst_n)
+      (pick_store && grant[s] && int'(chosen_chan) !=
+       (s / 2) * 28 + int'(chosen_sc) / 2 * 4 + (s % 2) * 2 + int'(chosen_sc) % 2) !== 1'b1);
+  end
+
+  bypass_same_chan: assert property (@(posedge clk) disable iff (!rst_n)
+    (start && stage_valid && next_bypass != (next_chan == stage_chan)) !== 1'b1);
 
 endmodule

@@ -19,7 +19,7 @@ CANDIDATES = [
     ("es_ctrl", "channel state", 14,
      "(w_accept && wr_chan == 4'd{i}) || (f_live && fetch_chan == 4'd{i})", 13),
     ("es_ctrl", "write pointer", 14, "w_accept && wr_chan == 4'd{i}", 4),
-    ("es_ctrl", "event", 1, "sweep_push || f_event || held_valid || w_accept", 18),
+    ("es_ctrl", "event", 1, "sweep_push || f_event || held_valid || w_accept", 15),
     ("es_ctrl", "held write", 1, "w_accept", 39),
     ("es_ctrl", "slip offer", 1, "!slip_valid && slip_pending != '0", 11),
     ("add_if_fifo", "entries", 8, "wr_en && !wr_full && wr_binary[2:0] == 3'd{i}", None),

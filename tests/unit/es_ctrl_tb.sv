@@ -26,7 +26,7 @@ module es_ctrl_tb;
   logic              ev_valid;
   logic [1:0]        ev_type;
   logic              ev_active;
-  logic [6:0]        ev_chan;
+  logic [3:0]        ev_chan;
   logic [FILL_W-1:0] ev_fill;
   logic              slip_valid;
   logic [6:0]        slip_chan;
@@ -118,7 +118,7 @@ module es_ctrl_tb;
   typedef struct packed {
     logic [1:0]        kind;
     logic              active;
-    logic [6:0]        chan;
+    logic [3:0]        chan;
     logic [FILL_W-1:0] fill;
   } event_t;
 
@@ -168,10 +168,9 @@ module es_ctrl_tb;
       check(events.size() == 1, $sformatf("%s: %0d events, one %s event expected", step, events.size(), kind_name(kind)));
       if (events.size() > 0) begin
         got = events.pop_front();
-        check(got.kind == kind && got.active == active && got.chan == channel_of(sc) && int'(got.fill) == fill,
-              $sformatf("%s: %s event, active %b, channel %0d, fill %0d; expected %s, %b, %0d, %0d", step,
-                        kind_name(got.kind), got.active, got.chan, got.fill, kind_name(kind), active,
-                        channel_of(sc), fill));
+        check(got.kind == kind && got.active == active && int'(got.chan) == sc && int'(got.fill) == fill,
+              $sformatf("%s: %s event, active %b, store channel %0d, fill %0d; expected %s, %b, %0d, %0d", step,
+                        kind_name(got.kind), got.active, got.chan, got.fill, kind_name(kind), active, sc, fill));
       end
     end else begin
       check(events.size() == 0, $sformatf("%s: %0d events, none expected", step, events.size()));
@@ -302,8 +301,8 @@ module es_ctrl_tb;
     repeat (SETTLE) @(negedge clk);
     check(events.size() == CHANNELS, $sformatf("reset: %0d clear events", events.size()));
     foreach (events[i])
-      check(events[i].kind == EV_CLEAR && events[i].chan == channel_of(i) && events[i].fill == 0 && !events[i].active,
-            $sformatf("reset: event %0d is %s for channel %0d", i, kind_name(events[i].kind), events[i].chan));
+      check(events[i].kind == EV_CLEAR && int'(events[i].chan) == i && events[i].fill == 0 && !events[i].active,
+            $sformatf("reset: event %0d is %s for store channel %0d", i, kind_name(events[i].kind), events[i].chan));
     check(slips.size() == 0, "reset: slips");
     events.delete();
     slips.delete();

@@ -21,7 +21,7 @@ module smoother_tb;
   logic [5:0]          ev_valid;
   logic [11:0]         ev_type;
   logic [5:0]          ev_active;
-  logic [41:0]         ev_chan;
+  logic [23:0]         ev_chan;
   logic [6*FILL_W-1:0] ev_fill;
   logic [5:0]          ev_room;
   logic                dec_valid;
@@ -278,13 +278,23 @@ module smoother_tb;
     hold_last = hold;
   endtask
 
+  // CHANNEL NUMBERING
+  // Vector lines name the global channel, the store port takes the store channel.
+  function automatic int store_of(logic [6:0] chan);
+    return 2 * (int'(chan) / 28) + (int'(chan) % 4) / 2;
+  endfunction
+
+  function automatic logic [3:0] store_channel_of(logic [6:0] chan);
+    return 4'((int'(chan) % 28) / 4 * 2 + int'(chan) % 2);
+  endfunction
+
   // DRIVER
   // Lanes without valid carry random fields, which the smoother must ignore.
   task automatic idle_inputs();
     ev_valid  = '0;
     ev_type   = 12'($urandom);
     ev_active = 6'($urandom);
-    ev_chan   = {10'($urandom), $urandom};
+    ev_chan   = 24'($urandom);
     ev_fill   = (6 * FILL_W)'({$urandom, $urandom});
     dec_valid = 1'b0;
     dec_chan  = 7'($urandom);
@@ -318,7 +328,9 @@ module smoother_tb;
         ev_valid[lane]                 = 1'b1;
         ev_type[2*lane +: 2]           = field[18:17];
         ev_active[lane]                = field[16];
-        ev_chan[7*lane +: 7]           = field[15:9];
+        ev_chan[4*lane +: 4]           = store_channel_of(field[15:9]);
+        if (store_of(field[15:9]) != lane)
+          report_error($sformatf("line event of channel %0d on lane %0d", field[15:9], lane));
         ev_fill[FILL_W*lane +: FILL_W] = FILL_W'(field[8:0]);
         if ((field[8:0] >> FILL_W) != 0)
           report_error($sformatf("line fill %0d does not fit %0d bits", field[8:0], FILL_W));
