@@ -450,20 +450,25 @@ module es_ctrl
   logic        s1_second;
   logic [7:0]  s1_addr_second;
   logic [3:0]  s1_offset;
-  logic [7:0]  s1_fill_mask;
+  logic [3:0]  s1_count;
   logic        s1_ais;
   logic [3:0]  s2_offset;
-  logic [7:0]  s2_fill_mask;
+  logic [3:0]  s2_count;
   logic        s2_ais;
   logic [3:0]  s3_offset;
-  logic [7:0]  s3_fill_mask;
+  logic [3:0]  s3_count;
   logic        s3_ais;
   logic [7:0]  s4_first;
-  logic [7:0]  s4_first_mask;
+  logic [6:0]  s4_first_mask;                   // bit 7 is always set
   logic [2:0]  s4_shift;
-  logic [7:0]  s4_fill_mask;
+  logic [3:0]  s4_count;
   logic        s4_ais;
   logic [15:0] capture;                         // DOUT at the pins, loaded every cycle
+  logic [7:0]  first_mask;
+  logic [7:0]  fill_mask;                       // ones after the fetched bits
+
+  assign first_mask = {1'b1, s4_first_mask};
+  assign fill_mask  = 8'hff >> s4_count;
 
   always_ff @(posedge clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
@@ -472,18 +477,18 @@ module es_ctrl
       s1_second <= 1'b0;
       s1_addr_second <= '0;
       s1_offset <= '0;
-      s1_fill_mask <= '1;
+      s1_count <= '0;
       s1_ais <= 1'b1;
       s2_offset <= '0;
-      s2_fill_mask <= '1;
+      s2_count <= '0;
       s2_ais <= 1'b1;
       s3_offset <= '0;
-      s3_fill_mask <= '1;
+      s3_count <= '0;
       s3_ais <= 1'b1;
       s4_first <= '1;
       s4_first_mask <= '1;
       s4_shift <= '0;
-      s4_fill_mask <= '1;
+      s4_count <= '0;
       s4_ais <= 1'b1;
       fetch_bits <= '1;
     end else begin
@@ -501,31 +506,31 @@ module es_ctrl
       s1_second <= f_second;
       s1_addr_second <= f_addr_second;
       s1_offset <= f_offset;
-      s1_fill_mask <= 8'hff >> fetch_count;
+      s1_count <= fetch_count;
       s1_ais <= ~f_take;
 
       s2_offset <= s1_offset;
-      s2_fill_mask <= s1_fill_mask;
+      s2_count <= s1_count;
       s2_ais <= s1_ais;
 
       s3_offset <= s2_offset;
-      s3_fill_mask <= s2_fill_mask;
+      s3_count <= s2_count;
       s3_ais <= s2_ais;
 
       // first word in capture: align it, ones after its last bit
       s4_first <= 8'({capture, 8'hff} >> (5'd16 - {1'b0, s3_offset}));
-      s4_first_mask <= (s3_offset > 4'd8) ? (8'hff << (s3_offset - 4'd8)) : 8'hff;
+      s4_first_mask <= (s3_offset > 4'd8) ? 7'(8'hff << (s3_offset - 4'd8)) : 7'h7f;
       s4_shift <= 3'(5'd16 - {1'b0, s3_offset});
-      s4_fill_mask <= s3_fill_mask;
+      s4_count <= s3_count;
       s4_ais <= s3_ais;
 
       // second word in capture
       if (s4_ais) begin
         fetch_bits <= '1;
       end else begin
-        fetch_bits <= (s4_first & s4_first_mask)
-                    | ((capture[15:8] >> s4_shift) & ~s4_first_mask)
-                    | s4_fill_mask;
+        fetch_bits <= (s4_first & first_mask)
+                    | ((capture[15:8] >> s4_shift) & ~first_mask)
+                    | fill_mask;
       end
     end
   end
