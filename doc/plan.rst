@@ -590,9 +590,9 @@ falls from 56.7% to 56.3% (scan netlist 1,022,746 um², flow through placement).
 The gated netlist is proved equal to the 1.1 RTL at the ports with ``scan_en``
 held at 0 (``make equivalence-release``).
 
-Release 1.6 narrows four of these groups and keeps their gates. An event
+Release 1.6 narrows five of these groups and keeps their gates. An event
 queue entry holds 15 bits (720 flops in the six queues), the event fields 90
-flops, the channel state 1,092 and the held write 234.
+flops, the channel state 1,092, the held write 228 and the slip offer 24.
 
 
 Clock tree

@@ -226,16 +226,18 @@ module es_ctrl
   logic [3:0]        sweep_sc;
   logic              sweep_push;
   logic              held_valid;                // write event waiting behind a fetch event
-  logic [1:0]        held_type;
+  logic              held_clear;                // else a write event
   logic              held_active;
   logic [3:0]        held_sc;
   logic [FILL_W-1:0] held_fill;
+  logic              w_clear;
   logic [1:0]        w_type;
   logic              ev_valid_next;
   logic              held_valid_next;
 
   assign sweep_push = busy & ev_room;
-  assign w_type = (w_over | w_start) ? EV_CLEAR : EV_WRITE;
+  assign w_clear = w_over | w_start;
+  assign w_type = w_clear ? EV_CLEAR : EV_WRITE;
   assign ev_valid_next = sweep_push | f_event | held_valid | w_accept;
   assign held_valid_next = (held_valid | w_accept) & f_event;
 
@@ -295,7 +297,7 @@ module es_ctrl
       ev_chan <= fetch_chan;
       ev_fill <= f_fill_next;
     end else if (held_valid) begin
-      ev_type <= held_type;
+      ev_type <= held_clear ? EV_CLEAR : EV_WRITE;
       ev_active <= held_active;
       ev_chan <= held_sc;
       ev_fill <= held_fill;
@@ -309,12 +311,12 @@ module es_ctrl
 
   always_ff @(posedge write_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
-      held_type <= EV_WRITE;
+      held_clear <= 1'b0;
       held_active <= 1'b0;
       held_sc <= '0;
       held_fill <= '0;
     end else begin
-      held_type <= w_type;
+      held_clear <= w_clear;
       held_active <= w_run_next;
       held_sc <= wr_chan;
       held_fill <= w_fill_next;
@@ -386,12 +388,14 @@ module es_ctrl
   always_ff @(posedge slip_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       slip_sc <= '0;
-      slip_chan <= '0;
     end else begin
       slip_sc <= slip_lowest;
-      slip_chan <= global_chan(slip_lowest);
     end
   end
+
+  // After a reset slip_chan names store channel 0 rather than 0, which the
+  // counter ignores because slip_valid is low.
+  assign slip_chan = global_chan(slip_sc);
 
   // SRAM PORT A
 
