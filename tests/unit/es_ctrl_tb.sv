@@ -182,6 +182,66 @@ module es_ctrl_tb;
     slips.delete();
   endtask
 
+  // Word write on the model
+  function automatic void model_write(int sc, logic [15:0] data, output bit over, output bit start);
+    over = fill_of(sc) > ES_BITS - 16;
+    if (over) begin
+      model_fill[sc] = 0;
+      model_run[sc] = 1'b0;
+      model_slips[sc]++;
+      model_read[sc] = 16 * model_word[sc];
+    end
+    model_word[sc] = (model_word[sc] + 1) % ES_DEPTH;
+    model_bits[sc][255 - model_fill[sc] -: 16] = data;
+    model_fill[sc] += 16;
+    start = !model_run[sc] && fill_of(sc) >= ES_HALF;
+    if (start)
+      model_run[sc] = 1'b1;
+  endfunction
+
+  // Fetch on the model, with the bits it must return
+  function automatic logic [7:0] model_fetch(int sc, int count, output bit under);
+    logic [7:0] want;
+
+    want = '1;
+    under = model_run[sc] && count > fill_of(sc);
+    if (under) begin
+      model_fill[sc] = 0;
+      model_run[sc] = 1'b0;
+      model_slips[sc]++;
+      model_read[sc] = 16 * model_word[sc];
+    end else if (model_run[sc]) begin
+      for (int i = 0; i < count; i++)
+        want[7 - i] = model_bits[sc][255 - i];
+      model_bits[sc] = model_bits[sc] << count;
+      model_fill[sc] -= count;
+      model_read[sc] = (model_read[sc] + count) % ES_BITS;
+    end
+    return want;
+  endfunction
+
+  // Compares the events and slips of a write beside a fetch, in order.
+  task automatic expect_events(event_t want [$], int want_slips [$]);
+    event_t got;
+
+    repeat (SETTLE) @(negedge clk);
+    check(events.size() == want.size(), $sformatf("%s: %0d events, %0d expected", step, events.size(), want.size()));
+    foreach (want[i]) begin
+      if (i < events.size()) begin
+        got = events[i];
+        check(got == want[i],
+              $sformatf("%s: event %0d is %s, active %b, store channel %0d, fill %0d; expected %s, %b, %0d, %0d",
+                        step, i, kind_name(got.kind), got.active, got.chan, got.fill, kind_name(want[i].kind),
+                        want[i].active, want[i].chan, want[i].fill));
+      end
+    end
+    slips.sort();
+    want_slips.sort();
+    check(slips == want_slips, $sformatf("%s: slips %p, expected %p", step, slips, want_slips));
+    events.delete();
+    slips.delete();
+  endtask
+
   // ACCESSES
   task automatic write_word(int sc, logic [15:0] data);
     int waited = 0;
@@ -200,19 +260,7 @@ module es_ctrl_tb;
     @(negedge clk);
     wr_valid = 1'b0;
 
-    over = fill_of(sc) > ES_BITS - 16;
-    if (over) begin
-      model_fill[sc] = 0;
-      model_run[sc] = 1'b0;
-      model_slips[sc]++;
-      model_read[sc] = 16 * model_word[sc];
-    end
-    model_word[sc] = (model_word[sc] + 1) % ES_DEPTH;
-    model_bits[sc][255 - model_fill[sc] -: 16] = data;
-    model_fill[sc] += 16;
-    start = !model_run[sc] && fill_of(sc) >= ES_HALF;
-    if (start)
-      model_run[sc] = 1'b1;
+    model_write(sc, data, over, start);
     expect_outcome(sc, 1'b1, (over || start) ? EV_CLEAR : EV_WRITE, model_run[sc], fill_of(sc), over);
   endtask
 
@@ -228,24 +276,56 @@ module es_ctrl_tb;
     @(negedge clk);
     fetch_valid = 1'b0;
 
-    want = '1;
-    under = model_run[sc] && count > fill_of(sc);
-    if (under) begin
-      model_fill[sc] = 0;
-      model_run[sc] = 1'b0;
-      model_slips[sc]++;
-      model_read[sc] = 16 * model_word[sc];
-    end else if (model_run[sc]) begin
-      for (int i = 0; i < count; i++)
-        want[7 - i] = model_bits[sc][255 - i];
-      model_bits[sc] = model_bits[sc] << count;
-      model_fill[sc] -= count;
-      model_read[sc] = (model_read[sc] + count) % ES_BITS;
-    end
+    want = model_fetch(sc, count, under);
     repeat (FETCH_LAT - 1) @(negedge clk);
     check(fetch_bits === want, $sformatf("%s: fetch of %0d bits gave %08b, expected %08b", step, count, fetch_bits,
                                          want));
     expect_outcome(sc, model_run[sc] || under, under ? EV_CLEAR : EV_READ, model_run[sc], fill_of(sc), under);
+  endtask
+
+  // A write and a fetch in one cycle. The fetch is applied first, and the
+  // write event is held behind the fetch event.
+  task automatic write_with_fetch(int write_sc, logic [15:0] data, int fetch_sc, int count);
+    int         waited = 0;
+    logic [7:0] want;
+    bit         under;
+    bit         over;
+    bit         start;
+    event_t     expected [$];
+    int         expected_slips [$];
+
+    @(negedge clk);
+    while (!wr_ready && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(wr_ready, $sformatf("%s: wr_ready low for %0d cycles", step, WAIT_LIMIT));
+    check(!busy, $sformatf("%s: store busy", step));
+    wr_valid = 1'b1;
+    wr_chan = 4'(write_sc);
+    wr_data = data;
+    fetch_valid = 1'b1;
+    fetch_chan = 4'(fetch_sc);
+    fetch_count = 4'(count);
+    @(negedge clk);
+    wr_valid = 1'b0;
+    fetch_valid = 1'b0;
+
+    want = model_fetch(fetch_sc, count, under);
+    if (model_run[fetch_sc] || under)
+      expected.push_back('{under ? EV_CLEAR : EV_READ, model_run[fetch_sc], 4'(fetch_sc), FILL_W'(fill_of(fetch_sc))});
+    if (under)
+      expected_slips.push_back(int'(channel_of(fetch_sc)));
+    model_write(write_sc, data, over, start);
+    expected.push_back('{(over || start) ? EV_CLEAR : EV_WRITE, model_run[write_sc], 4'(write_sc),
+                         FILL_W'(fill_of(write_sc))});
+    if (over)
+      expected_slips.push_back(int'(channel_of(write_sc)));
+
+    repeat (FETCH_LAT - 1) @(negedge clk);
+    check(fetch_bits === want, $sformatf("%s: fetch of %0d bits gave %08b, expected %08b", step, count, fetch_bits,
+                                         want));
+    expect_events(expected, expected_slips);
   endtask
 
   // Counts that cross word boundaries in every way
@@ -345,8 +425,44 @@ module es_ctrl_tb;
     empty_at(sc, (k + 6) % ES_DEPTH);
   endtask
 
+  // Writes beside a fetch event: one that starts its channel, one that
+  // overflows, and a write and a fetch on one channel, with and without an
+  // underflow. Each write event is held behind the fetch event.
+  task automatic held_case(int write_sc, int fetch_sc);
+    string name;
+
+    name = $sformatf("write on %0d beside a fetch on %0d", write_sc, fetch_sc);
+    reset_store();
+    step = $sformatf("%s, setup", name);
+    while (!model_run[fetch_sc])
+      write_word(fetch_sc, new_word());
+    while (fill_of(write_sc) < ES_HALF - 16)
+      write_word(write_sc, new_word());
+
+    step = $sformatf("%s, starting its channel", name);
+    write_with_fetch(write_sc, new_word(), fetch_sc, 3);
+    check(model_run[write_sc], $sformatf("%s: model did not start", step));
+
+    step = $sformatf("%s, setup for the overflow", name);
+    while (fill_of(write_sc) < ES_BITS)
+      write_word(write_sc, new_word());
+    step = $sformatf("%s, overflowing", name);
+    write_with_fetch(write_sc, new_word(), fetch_sc, 8);
+    check(model_slips[write_sc] == 1 && !model_run[write_sc], $sformatf("%s: model counted no overflow", step));
+
+    step = $sformatf("%s, both on %0d", name, fetch_sc);
+    write_with_fetch(fetch_sc, new_word(), fetch_sc, 5);
+    step = $sformatf("%s, both on %0d past empty", name, fetch_sc);
+    drain(fetch_sc, fill_of(fetch_sc) - 2);
+    write_with_fetch(fetch_sc, new_word(), fetch_sc, 5);
+    check(model_slips[fetch_sc] == 1 && fill_of(fetch_sc) == 16, $sformatf("%s: model counted no underflow", step));
+    step = $sformatf("%s, reading the kept word", name);
+    empty_at(fetch_sc, 0);
+  endtask
+
   // MAIN
   int channels [3] = '{0, 6, CHANNELS - 1};
+  localparam int HELD_CASES = 2;
 
   initial begin
     #(PERIOD * 400000);
@@ -379,10 +495,19 @@ module es_ctrl_tb;
           end
         end
 
+    for (int n = 0; n < HELD_CASES; n++) begin
+      first_error = "";
+      held_case(channels[n], channels[n + 1]);
+      if (first_error != "") begin
+        failed++;
+        $display("es_ctrl_tb: case failed, first error: %s", first_error);
+      end
+    end
+
     if (errors != 0)
-      $fatal(1, "es_ctrl_tb FAILED with %0d errors, %0d of %0d cases", errors, failed, 6 * ES_DEPTH);
-    $display("es_ctrl_tb PASSED, %0d cases on channels %0d, %0d and %0d", 6 * ES_DEPTH, channels[0], channels[1],
-             channels[2]);
+      $fatal(1, "es_ctrl_tb FAILED with %0d errors, %0d of %0d cases", errors, failed, 6 * ES_DEPTH + HELD_CASES);
+    $display("es_ctrl_tb PASSED, %0d cases on channels %0d, %0d and %0d, %0d with a write beside a fetch",
+             6 * ES_DEPTH + HELD_CASES, channels[0], channels[1], channels[2], HELD_CASES);
     $finish;
   end
 
