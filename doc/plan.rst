@@ -215,7 +215,8 @@ the offered load is therefore about 1.1 events a cycle for roughly 90 cycles.
 
 * Each store has an 8-entry queue at the smoother, and decisions have their
   own 8-entry queue. The arbiter serves decisions first and the six store
-  queues round robin.
+  queues round robin. A store queue holds the store channel of each event,
+  and the global channel is formed from it and the store after the pick.
 * A store pushes at most one event per cycle. It accepts a packer word only
   while its queue has at least two free entries and none of its own events
   is still on the way into the queue, so a fetch event, which is pushed
@@ -386,6 +387,12 @@ Row 0 of a frame carries no data byte of a VT while rows 1 to 8 carry 24
 bits each, so the reads lag a steady rate by up to 24 bits. With 12 words the
 half store leaves 24 bits of margin on each side, and 18 words would leave
 72.
+
+A channel's fill runs from 0 to 192 bits and its write pointer from 0 to 11.
+The package derives their widths from ``ES_DEPTH`` as ``FILL_W`` =
+clog2(``ES_BITS`` + 1) = 8 and ``WPTR_W`` = clog2(``ES_DEPTH``) = 4, which
+become 9 and 5 at 18 words. The fill events, the smoother's event queues and
+its stage and operand registers carry the fill at the same width.
 
 
 Smoother loop
@@ -698,6 +705,10 @@ register needs no hold path, and the start utilisation of the frozen outline
 falls from 56.7% to 56.3% (scan netlist 1,022,746 um², flow through placement).
 The gated netlist is proved equal to the 1.1 RTL at the ports with ``scan_en``
 held at 0 (``make equivalence-release``).
+
+Release 1.6 narrows five of these groups and keeps their gates. An event
+queue entry holds 15 bits (720 flops in the six queues), the event fields 90
+flops, the channel state 1,092, the held write 228 and the slip offer 24.
 
 
 Clock tree
@@ -1709,8 +1720,8 @@ and 27 of 30 are caught, while the others below survive as before.
        every flop into a shift stage, so no run that passes there can look.
      - analysis of every reader of ``cmd_addr`` and ``cmd_wdata``
    * - ``u_stage.avg_filtered`` bit 15 stuck at 0 (``smoother_update.sv``)
-     - A clear sets the average to 16 times the fill, at most 8,176 for a
-       9-bit fill, and the filter keeps it at or below that bound, so bit 15
+     - A clear sets the average to 16 times the fill, at most 4,080 for an
+       8-bit fill, and the filter keeps it at or below that bound, so bit 15
        is never 1. Every phase word is cleared by the sweep after a port
        reset before its first filter event, and the march leaves zeros.
      - the bound, and the order of sweep and events in ``es_ctrl``

@@ -22,7 +22,7 @@ module es_ctrl
   output logic              ev_valid,
   output logic [1:0]        ev_type,
   output logic              ev_active,
-  output logic [6:0]        ev_chan,
+  output logic [3:0]        ev_chan,            // store channel
   output logic [FILL_W-1:0] ev_fill,
   input  logic              ev_room,
 
@@ -226,16 +226,18 @@ module es_ctrl
   logic [3:0]        sweep_sc;
   logic              sweep_push;
   logic              held_valid;                // write event waiting behind a fetch event
-  logic [1:0]        held_type;
+  logic              held_clear;                // else a write event
   logic              held_active;
   logic [3:0]        held_sc;
   logic [FILL_W-1:0] held_fill;
+  logic              w_clear;
   logic [1:0]        w_type;
   logic              ev_valid_next;
   logic              held_valid_next;
 
   assign sweep_push = busy & ev_room;
-  assign w_type = (w_over | w_start) ? EV_CLEAR : EV_WRITE;
+  assign w_clear = w_over | w_start;
+  assign w_type = w_clear ? EV_CLEAR : EV_WRITE;
   assign ev_valid_next = sweep_push | f_event | held_valid | w_accept;
   assign held_valid_next = (held_valid | w_accept) & f_event;
 
@@ -287,34 +289,34 @@ module es_ctrl
     end else if (sweep_push) begin
       ev_type <= EV_CLEAR;
       ev_active <= 1'b0;
-      ev_chan <= global_chan(sweep_sc);
+      ev_chan <= sweep_sc;
       ev_fill <= '0;
     end else if (f_event) begin
       ev_type <= f_under ? EV_CLEAR : EV_READ;
       ev_active <= f_run_next;
-      ev_chan <= global_chan(fetch_chan);
+      ev_chan <= fetch_chan;
       ev_fill <= f_fill_next;
     end else if (held_valid) begin
-      ev_type <= held_type;
+      ev_type <= held_clear ? EV_CLEAR : EV_WRITE;
       ev_active <= held_active;
-      ev_chan <= global_chan(held_sc);
+      ev_chan <= held_sc;
       ev_fill <= held_fill;
     end else begin
       ev_type <= w_type;
       ev_active <= w_run_next;
-      ev_chan <= global_chan(wr_chan);
+      ev_chan <= wr_chan;
       ev_fill <= w_fill_next;
     end
   end
 
   always_ff @(posedge write_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
-      held_type <= EV_WRITE;
+      held_clear <= 1'b0;
       held_active <= 1'b0;
       held_sc <= '0;
       held_fill <= '0;
     end else begin
-      held_type <= w_type;
+      held_clear <= w_clear;
       held_active <= w_run_next;
       held_sc <= wr_chan;
       held_fill <= w_fill_next;
@@ -386,12 +388,14 @@ module es_ctrl
   always_ff @(posedge slip_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       slip_sc <= '0;
-      slip_chan <= '0;
     end else begin
       slip_sc <= slip_lowest;
-      slip_chan <= global_chan(slip_lowest);
     end
   end
+
+  // After a reset slip_chan names store channel 0 rather than 0, which the
+  // counter ignores because slip_valid is low.
+  assign slip_chan = global_chan(slip_sc);
 
   // SRAM PORT A
 
@@ -450,20 +454,25 @@ module es_ctrl
   logic        s1_second;
   logic [7:0]  s1_addr_second;
   logic [3:0]  s1_offset;
-  logic [7:0]  s1_fill_mask;
+  logic [3:0]  s1_count;
   logic        s1_ais;
   logic [3:0]  s2_offset;
-  logic [7:0]  s2_fill_mask;
+  logic [3:0]  s2_count;
   logic        s2_ais;
   logic [3:0]  s3_offset;
-  logic [7:0]  s3_fill_mask;
+  logic [3:0]  s3_count;
   logic        s3_ais;
   logic [7:0]  s4_first;
-  logic [7:0]  s4_first_mask;
+  logic [6:0]  s4_first_mask;                   // bit 7 is always set
   logic [2:0]  s4_shift;
-  logic [7:0]  s4_fill_mask;
+  logic [3:0]  s4_count;
   logic        s4_ais;
   logic [15:0] capture;                         // DOUT at the pins, loaded every cycle
+  logic [7:0]  first_mask;
+  logic [7:0]  fill_mask;                       // ones after the fetched bits
+
+  assign first_mask = {1'b1, s4_first_mask};
+  assign fill_mask  = 8'hff >> s4_count;
 
   always_ff @(posedge clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
@@ -472,18 +481,18 @@ module es_ctrl
       s1_second <= 1'b0;
       s1_addr_second <= '0;
       s1_offset <= '0;
-      s1_fill_mask <= '1;
+      s1_count <= '0;
       s1_ais <= 1'b1;
       s2_offset <= '0;
-      s2_fill_mask <= '1;
+      s2_count <= '0;
       s2_ais <= 1'b1;
       s3_offset <= '0;
-      s3_fill_mask <= '1;
+      s3_count <= '0;
       s3_ais <= 1'b1;
       s4_first <= '1;
       s4_first_mask <= '1;
       s4_shift <= '0;
-      s4_fill_mask <= '1;
+      s4_count <= '0;
       s4_ais <= 1'b1;
       fetch_bits <= '1;
     end else begin
@@ -501,31 +510,31 @@ module es_ctrl
       s1_second <= f_second;
       s1_addr_second <= f_addr_second;
       s1_offset <= f_offset;
-      s1_fill_mask <= 8'hff >> fetch_count;
+      s1_count <= fetch_count;
       s1_ais <= ~f_take;
 
       s2_offset <= s1_offset;
-      s2_fill_mask <= s1_fill_mask;
+      s2_count <= s1_count;
       s2_ais <= s1_ais;
 
       s3_offset <= s2_offset;
-      s3_fill_mask <= s2_fill_mask;
+      s3_count <= s2_count;
       s3_ais <= s2_ais;
 
       // first word in capture: align it, ones after its last bit
       s4_first <= 8'({capture, 8'hff} >> (5'd16 - {1'b0, s3_offset}));
-      s4_first_mask <= (s3_offset > 4'd8) ? (8'hff << (s3_offset - 4'd8)) : 8'hff;
+      s4_first_mask <= (s3_offset > 4'd8) ? 7'(8'hff << (s3_offset - 4'd8)) : 7'h7f;
       s4_shift <= 3'(5'd16 - {1'b0, s3_offset});
-      s4_fill_mask <= s3_fill_mask;
+      s4_count <= s3_count;
       s4_ais <= s3_ais;
 
       // second word in capture
       if (s4_ais) begin
         fetch_bits <= '1;
       end else begin
-        fetch_bits <= (s4_first & s4_first_mask)
-                    | ((capture[15:8] >> s4_shift) & ~s4_first_mask)
-                    | s4_fill_mask;
+        fetch_bits <= (s4_first & first_mask)
+                    | ((capture[15:8] >> s4_shift) & ~first_mask)
+                    | fill_mask;
       end
     end
   end
