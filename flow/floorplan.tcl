@@ -11,6 +11,7 @@ link_design $design
 read_constraints $sdc_func
 source $rc_script
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # DIE AND CORE
 set core_width [expr {$core_sites * $site_width}]
@@ -69,8 +70,7 @@ set pad_sides {
 }
 
 # The platform's pad LEF has no corner site, so one is made to the corner cell's size.
-set pad_width 80.0
-set corner_size 180.0
+set corner_size [expr {[[[ord::get_db] findMaster $pad_corner_master] getHeight] / double($dbu)}]
 make_fake_io_site -name pad_corner_site -width $corner_size -height $corner_size
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
     -corner_site pad_corner_site -offset $pad_ring_offset
@@ -85,6 +85,11 @@ foreach {row names} $pad_sides {
     }
     set index 0
     foreach name $names {
+        set inst [$block findInst u_pad_$name.u_io]
+        if {$inst eq "NULL"} {
+            error "pad u_pad_$name is not in the netlist"
+        }
+        set pad_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
         set location [expr {$start + round(($index + 0.5) * $pitch - $pad_width / 2)}]
         place_pad -row $row -location $location u_pad_$name.u_io
         incr index
@@ -97,14 +102,22 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# The bond pad sits outside the pad cell, over its pad pin (x 5 to 75 um).
+# The bond pad sits outside the pad cell, centred over the pad pin that spans the middle of the cell's outer edge.
 set pad_cells {}
+set pad_widths {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
         lappend pad_cells [$inst getName]
+        lappend pad_widths [[$inst getMaster] getWidth]
     }
 }
-place_bondpad -bond $bond_pad_master -offset {5.0 -70.0} $pad_cells
+if {[llength [lsort -unique $pad_widths]] != 1} {
+    error "pad cells of widths [lsort -unique $pad_widths] share one bond pad offset"
+}
+set bond_pad [[ord::get_db] findMaster $bond_pad_master]
+set bond_offset [list [expr {([lindex $pad_widths 0] - [$bond_pad getWidth]) / 2.0 / $dbu}] \
+    [expr {-[$bond_pad getHeight] / double($dbu)}]]
+place_bondpad -bond $bond_pad_master -offset $bond_offset $pad_cells
 
 # Ports are drawn on Metal5 over each pad's pad pin, since no signal may lie above Metal5. The bond pad above
 # them is part of the pad, not of the net's wiring.
@@ -156,7 +169,7 @@ proc rows_up {length} {
     expr {ceil($length / $::row_height - 1e-6) * $::row_height}
 }
 
-set store_height 136.97
+set store_height [expr {[[[$block findInst [lindex $stores 0]] getMaster] getHeight] / double($dbu)}]
 set pair_span [expr {[rows_up [expr {$store_height + $store_channel}]] + $store_height}]
 set pair_pitch [rows_up [expr {$pair_span + $store_pair_gap}]]
 foreach {upper lower} $stores pair {2 1 0} {
@@ -170,7 +183,7 @@ set phase_memory [find_macros RM_IHPSG13_2P_256x32_c2_bm_bist]
 place_in_core $phase_memory $phase_memory_x $phase_memory_y MX
 
 set counter_memory [find_macros RM_IHPSG13_1P_256x32_c2_bm_bist]
-set counter_height 118.78
+set counter_height [expr {[[[$block findInst $counter_memory] getMaster] getHeight] / double($dbu)}]
 set counter_y [expr {floor(($core_height - $core_edge_clearance - $counter_height) / $row_height) * $row_height}]
 place_in_core $counter_memory $counter_memory_x $counter_y R0
 
@@ -178,7 +191,6 @@ place_in_core $counter_memory $counter_memory_x $counter_y R0
 # Rows stop 20 um from the side edges and 10 um from the top and bottom edges; a hard blockage widens the
 # edge away from the pins to 20 um as well.
 cut_rows -halo_width_x $macro_halo -halo_width_y $pin_edge_halo
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
