@@ -59,21 +59,20 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # MACROS
-# Positions are in core coordinates. The stores form a column of three pairs, each pair facing a channel. The
-# west band in front of the column (x 0 to 380) holds the three ports, about 28% of the placed cells, at the
-# core's average row fill. The column is centred in height. The phase memory keeps its offset from the
-# column's east halo. The counter memory stands 127 um east of the column, because below Metal5 the band above
-# the column reaches the east band only through that gap, and the memory's own pins open into it. At 67 um the
-# gap overflowed in global routing.
+# Positions are in core coordinates and follow from the outline. The stores form a column of three pairs, each
+# pair facing a channel. The port band in front of the column holds the three ports, about 28% of the placed
+# cells, at the core's average row fill, so its width follows the ports and not the outline. The column stands
+# one halo east of that band and is centred in height to the nearest row. The phase memory keeps its distance
+# from the column's east edge and stands on the lowest rows clear of the core edge. The counter memory stands
+# 127 um east of the column, because below Metal5 the band above the column reaches the east band only through
+# that gap, and the memory's own pins open into it. At 67 um the gap overflowed in global routing.
 set macro_halo 20.0
 set pin_edge_halo 10.0
-set store_column_x 400.32
-set store_column_y 147.42
+set port_band_width 380.0
 set store_channel 100.0
 set store_pair_gap 40.0
-set phase_memory_x 867.36
-set phase_memory_y 22.68
-set counter_memory_x 947.52
+set phase_memory_gap 47.0              ;# from the column's east edge
+set counter_memory_gap 127.0           ;# from the column's east edge
 set core_edge_clearance 20.0
 
 # POWER GRID

@@ -165,27 +165,45 @@ set stores [find_macros RM_IHPSG13_2P_256x16_c2_bm_bist]
 if {[llength $stores] != 6} {
     error "expected 6 elastic stores, found [llength $stores]"
 }
+
 proc rows_up {length} {
     expr {ceil($length / $::row_height - 1e-6) * $::row_height}
 }
 
-set store_height [expr {[[[$block findInst [lindex $stores 0]] getMaster] getHeight] / double($dbu)}]
+proc sites_up {length} {
+    expr {ceil($length / $::site_width - 1e-6) * $::site_width}
+}
+
+set store_master [[$block findInst [lindex $stores 0]] getMaster]
+set store_width [expr {[$store_master getWidth] / double($dbu)}]
+set store_height [expr {[$store_master getHeight] / double($dbu)}]
 set pair_span [expr {[rows_up [expr {$store_height + $store_channel}]] + $store_height}]
 set pair_pitch [rows_up [expr {$pair_span + $store_pair_gap}]]
+set column_height [expr {2 * $pair_pitch + $pair_span}]
+set store_column_x [sites_up [expr {$port_band_width + $macro_halo}]]
+set store_column_y [expr {round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
+if {$store_column_y < $core_edge_clearance} {
+    error [format "the %.2f um store column does not fit a core of %.2f um" $column_height $core_height]
+}
+puts [format "store column %.2f um tall at %.2f %.2f, %.2f um below and %.2f um above it" $column_height \
+    $store_column_x $store_column_y $store_column_y [expr {$core_height - $store_column_y - $column_height}]]
 foreach {upper lower} $stores pair {2 1 0} {
     set lower_y [expr {$store_column_y + $pair * $pair_pitch}]
     set upper_y [expr {$lower_y + [rows_up [expr {$store_height + $store_channel}]]}]
     place_in_core $lower $store_column_x $lower_y MX
     place_in_core $upper $store_column_x $upper_y R0
 }
+set column_east [expr {$store_column_x + $store_width}]
 
 set phase_memory [find_macros RM_IHPSG13_2P_256x32_c2_bm_bist]
-place_in_core $phase_memory $phase_memory_x $phase_memory_y MX
+set phase_memory_x [sites_up [expr {$column_east + $phase_memory_gap}]]
+place_in_core $phase_memory $phase_memory_x [rows_up $core_edge_clearance] MX
 
 set counter_memory [find_macros RM_IHPSG13_1P_256x32_c2_bm_bist]
 set counter_height [expr {[[[$block findInst $counter_memory] getMaster] getHeight] / double($dbu)}]
+set counter_x [sites_up [expr {$column_east + $counter_memory_gap}]]
 set counter_y [expr {floor(($core_height - $core_edge_clearance - $counter_height) / $row_height) * $row_height}]
-place_in_core $counter_memory $counter_memory_x $counter_y R0
+place_in_core $counter_memory $counter_x $counter_y R0
 
 # HALOS
 # Rows stop 20 um from the side edges and 10 um from the top and bottom edges; a hard blockage widens the
