@@ -5,6 +5,23 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design haramosh
 set_thread_count $::env(THREADS)
 
+# LEF SIZES
+# Gives the SIZE of a macro or site of a LEF file as {width height} in um.
+proc lef_size {lef name} {
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set inside 0
+    foreach line $lines {
+        if {[regexp {^\s*(?:MACRO|SITE)\s+(\S+)\s*$} $line -> found]} {
+            set inside [expr {$found eq $name}]
+        } elseif {$inside && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+            return [list $width $height]
+        }
+    }
+    error "$lef gives no size for $name"
+}
+
 # LIBRARIES
 set sram_masters {
     RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -14,10 +31,9 @@ set sram_masters {
 # The technology, cell and pad LEFs are the flow platform's, which sign-off reads too; their top via rules
 # carry other names than the kit's.
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lefs [list \
-    $platform_dir/lef/sg13g2_stdcell.lef \
-    $platform_dir/lef/sg13g2_io.lef \
-    $platform_dir/lef/bondpad_70x70.lef]
+set io_lef $platform_dir/lef/sg13g2_io.lef
+set bond_pad_lef $platform_dir/lef/bondpad_70x70.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $io_lef $bond_pad_lef]
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
@@ -39,16 +55,13 @@ set max_signal_layer Metal5
 # 1,015,378 um2 beside 490,878 um2 of SRAMs, so the core needs 1,506,257 / 0.56 = 2,689,744 um2. The height is
 # 397 rows, which leaves about 147 um above and below the 1,206.71 um store column for the store controllers
 # at its ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the
-# area, rounded up to whole sites, so the core is 1,792.80 x 1,500.66 um (2,690,383 um2, 55.99%). Die margin
-# per side: seal ring 70, bond pad 70, pad cell 180 and 50 for the core ring.
+# area, rounded up to whole sites, so the core is 1,792.80 x 1,500.66 um (2,690,383 um2, 55.99%).
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set core_sites 3735                  ;# 1,792.80 um
 set core_rows 397                    ;# 1,500.66 um
 set start_utilisation 0.56
-set die_margin 370.0
-set pad_ring_offset 140.0
 set bond_pad_master bondpad_70x70
 set pad_corner_master sg13g2_Corner
 set pad_filler_masters {
@@ -85,6 +98,19 @@ set strap_pitch 100.8
 set strap_offset 25.2
 set sram_strap_width 3.0
 set sram_strap_pitch 15.12
+
+# DIE MARGIN
+# From the die edge inward each side holds the seal ring band, the bond pads, the pad cells and the gap for the
+# core ring. The pad cells and bond pads take their depth from their LEFs, and the gap holds the VDD and VSS
+# rings. The 20 um between the outer ring and the pad cells carries the straps from the pads' own rails to the
+# ring, and is kept because no smaller gap has been routed and checked.
+set seal_ring_band 70.0
+set bond_pad_depth [lindex [lef_size $bond_pad_lef $bond_pad_master] 1]
+set pad_cell_depth [lindex [lef_size $io_lef sg13g2_ioSite] 1]
+set ring_pad_clearance 20.0
+set core_ring_gap [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing + $ring_pad_clearance}]
+set pad_ring_offset [expr {$seal_ring_band + $bond_pad_depth}]
+set die_margin [expr {$pad_ring_offset + $pad_cell_depth + $core_ring_gap}]
 
 # PLACEMENT
 # Placement and repair add about 5% to the scan netlist's cell area, which takes the core from 56% to about

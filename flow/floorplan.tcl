@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
-# Rows start on the site grid of the die, so each margin is rounded up to it (370.08 and 370.44 um).
+# Rows start on the site grid of the die, so each margin is rounded up to it.
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -27,6 +27,8 @@ initialize_floorplan -site $site \
     -core_area [list $margin_x $margin_y \
         [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "die margin %.2f um: seal ring band %.2f, bond pad %.2f, pad cell %.2f, core ring gap %.2f" \
+    $die_margin $seal_ring_band $bond_pad_depth $pad_cell_depth $core_ring_gap]
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

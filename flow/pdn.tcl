@@ -3,8 +3,8 @@ load_stage scan
 global_connect
 
 # CORE GRID
-# The ring lies in the 50 um between pads and core and is fed by the pads' own rails. TopMetal1 runs upright and
-# TopMetal2 across, and both reach the ring.
+# The ring lies in the gap between the pad cells and the core and is fed by the pads' own rails. TopMetal1 runs
+# upright and TopMetal2 across, and both reach the ring.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
