@@ -22,6 +22,20 @@ proc lef_size {lef name} {
     error "$lef gives no size for $name"
 }
 
+# KIT RULES
+# Gives a rule value from the values file of the kit's DRC deck.
+set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+proc kit_rule {name} {
+    set file [open $::kit_rules]
+    set text [read $file]
+    close $file
+    if {![regexp [format {"%s"\s*:\s*([0-9.]+)} $name] $text -> value]} {
+        error "$::kit_rules gives no value for $name"
+    }
+    return $value
+}
+
 # LIBRARIES
 set sram_masters {
     RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -101,10 +115,16 @@ set sram_strap_pitch 15.12
 
 # DIE MARGIN
 # From the die edge inward each side holds the seal ring band, the bond pads, the pad cells and the gap for the
-# core ring. The pad cells and bond pads take their depth from their LEFs, and the gap holds the VDD and VSS
-# rings. The 20 um between the outer ring and the pad cells carries the straps from the pads' own rails to the
-# ring, and is kept because no smaller gap has been routed and checked.
-set seal_ring_band 70.0
+# core ring. The kit's seal ring script puts the ring's EdgeSeal boundary on the die edge, and its innermost
+# shapes end 36.4 um inside it (a 25 um boundary box, the 4.2 um Passiv ring, a 3 um gap and the 4.2 um ring of
+# Activ, metals and vias). The band adds the kit's recommended space from a bond pad to EdgeSeal (Pad.dR, 25 um)
+# rather than its minimum (Pad.d, 7.5 um), because no deck of the sign-off checks either. The pad cells and bond
+# pads take their depth from their LEFs, and the gap holds the VDD and VSS rings. The 20 um between the outer
+# ring and the pad cells carries the straps from the pads' own rails to the ring, and is kept because no smaller
+# gap has been routed and checked.
+set seal_ring_inner 36.4
+set pad_seal_space [kit_rule Pad_dR]
+set seal_ring_band [expr {$seal_ring_inner + $pad_seal_space}]
 set bond_pad_depth [lindex [lef_size $bond_pad_lef $bond_pad_master] 1]
 set pad_cell_depth [lindex [lef_size $io_lef sg13g2_ioSite] 1]
 set ring_pad_clearance 20.0

@@ -2,6 +2,8 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import json
+import math
 import os
 import re
 import sys
@@ -16,8 +18,9 @@ PORT_SIDES = {
 BUS_PADS = [f"add_data{i}" for i in range(8)] + ["add_par", "add_pl", "add_v1", "add_mark"]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 MAX_SIGNAL_LAYER = "Metal5"
-DIE_MARGIN = 740.0          # seal ring, bond pad, pad cell and core ring gap, both sides
-DIE_GRID = 3.78             # margins are rounded up to the row grid
+# The bond pads keep the kit's recommended space to the seal ring, which no deck of the sign-off checks.
+PAD_SEAL_RULE = "Pad_dR"
+IO_SITE = "sg13g2_ioSite"
 # The phase memory's read data feeds the bypass mux of its read-modify-write, not a capture register.
 PINS_WITH_LOGIC = {("RM_IHPSG13_2P_256x32_c2_bm_bist", "B_DOUT")}
 
@@ -45,7 +48,7 @@ def lef_sizes(paths):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] in ("MACRO", "SITE") and len(words) == 2:
                 name = words[1]
             elif words[0] == "SIZE" and name:
                 sizes[name] = (float(words[1]), float(words[3]))
@@ -72,6 +75,13 @@ def lef_pins(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return pins
+
+
+def kit_rule(path, name):
+    try:
+        return float(json.load(open(path))["drc_rules"][name])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"check_floorplan: no rule {name} in {path}: {error}")
 
 
 def cell_area_of(design, sizes):
@@ -152,6 +162,8 @@ def main():
             sys.exit(f"check_floorplan: {path} is missing")
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    rules_path = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2",
+                              "libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json")
     flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef", f"{kit}/sg13g2_io/lef/sg13g2_io.lef",
             f"{flow}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
@@ -172,14 +184,16 @@ def main():
         component = design["components"][name]
         x, y, orient = component["place"]
         width, height = sizes[component["master"]]
-        if orient in ("R90", "R270", "MXR90", "MYR90"):
+        if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         return (um(x), um(y), um(x) + width, um(y) + height)
 
     # SETTINGS
     needed = ["macro_halo", "pin_edge_halo", "core_edge_clearance", "start_utilisation",
               "start_utilisation_tolerance", "max_utilisation", "max_channel_density", "port_register_reach",
-              "capture_register_reach", "scan_chains", "scan_chain_tolerance", "signal_layers"]
+              "capture_register_reach", "scan_chains", "scan_chain_tolerance", "signal_layers", "site_width",
+              "row_height", "seal_ring_inner", "bond_pad_master", "ring_core_offset", "ring_width", "ring_spacing",
+              "ring_pad_clearance"]
     for key in needed:
         failures.check(key in settings, f"settings: {key} is not set")
     if failures:
@@ -199,16 +213,67 @@ def main():
     failures.check(rows, "def: no rows")
     if not rows:
         return finish(failures, lines, args.report)
-    row_height = 3.78
+    row_height = float(settings["row_height"])
     core = (um(min(r[0] for r in rows)), um(min(r[1] for r in rows)),
             um(max(r[0] + r[2] * r[3] for r in rows)), um(max(r[1] for r in rows)) + row_height)
     die = [um(value) for value in design["die"]]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     lines.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
-    for axis, grown in (("width", die_width - core_width), ("height", die_height - core_height)):
-        failures.check(DIE_MARGIN <= grown < DIE_MARGIN + DIE_GRID,
-                       f"die {axis} is core + {grown:.2f} um, not core + {DIE_MARGIN:.0f} um")
+
+    # DIE MARGIN
+    # Each side holds the seal ring band, the bond pads, the pad cells and the core ring gap, rounded up to the
+    # site grid in x and the row grid in y.
+    pad_space = kit_rule(rules_path, PAD_SEAL_RULE)
+    seal_band = float(settings["seal_ring_inner"]) + pad_space
+    ring_gap = sum(float(settings[key]) for key in ("ring_core_offset", "ring_width", "ring_width", "ring_spacing",
+                                                     "ring_pad_clearance"))
+    pad_cells = sorted(name for name, component in design["components"].items()
+                       if component["master"].startswith("sg13g2_IOPad") and component["place"])
+    bond_pads = sorted(name for name, component in design["components"].items()
+                       if component["master"] == settings["bond_pad_master"] and component["place"])
+    depths = sorted({sizes[design["components"][name]["master"]][1] for name in pad_cells})
+    bond_size = sizes.get(settings["bond_pad_master"])
+    io_site = sizes.get(IO_SITE)
+    failures.check(bond_size, f"settings: bond pad {settings['bond_pad_master']} is in no LEF")
+    failures.check(io_site, f"no LEF gives the pad site {IO_SITE}")
+    failures.check(pad_cells, "def: no pad cells placed")
+    failures.check(len(depths) <= 1, f"pad cells of depths {depths} um")
+    failures.check(len(bond_pads) == len(pad_cells), f"{len(bond_pads)} bond pads for {len(pad_cells)} pad cells")
+    if bond_size and depths:
+        margin = seal_band + bond_size[1] + depths[-1] + ring_gap
+        lines.append(f"die margin {margin:.2f} um: seal ring band {seal_band:.2f} ({settings['seal_ring_inner']} + "
+                     f"{PAD_SEAL_RULE} {pad_space:g}), bond pad {bond_size[1]:.2f}, pad cell {depths[-1]:.2f}, "
+                     f"core ring gap {ring_gap:.2f}")
+        for side, have, grid in (("west", core[0] - die[0], float(settings["site_width"])),
+                                 ("east", die[2] - core[2], float(settings["site_width"])),
+                                 ("south", core[1] - die[1], row_height),
+                                 ("north", die[3] - core[3], row_height)):
+            want = math.ceil(margin / grid) * grid
+            failures.check(abs(have - want) < 0.0025, f"die margin {side} is {have:.2f} um, not {want:.2f} um")
+
+    def inside_die(box):
+        return min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3])
+
+    def off_core(box):
+        return max(core[0] - box[2], box[0] - core[2], core[1] - box[3], box[1] - core[3])
+
+    if bond_pads:
+        nearest = min(bond_pads, key=lambda name: inside_die(box_of(name)))
+        depth = inside_die(box_of(nearest))
+        lines.append(f"bond pads {len(bond_pads)}, nearest {depth:.2f} um inside the die edge")
+        failures.check(depth >= seal_band - 1e-6,
+                       f"bond pad {unescape(nearest)} lies {depth:.2f} um inside the die edge, in the "
+                       f"{seal_band:.2f} um seal ring band")
+    # Pads stand on the IO site grid counted from the west and south rows, so an east or north pad may stand up to
+    # one site further in.
+    if pad_cells and io_site:
+        nearest = min(pad_cells, key=lambda name: off_core(box_of(name)))
+        gap = off_core(box_of(nearest))
+        lines.append(f"pad cells {len(pad_cells)}, nearest {gap:.2f} um from the core")
+        failures.check(gap >= ring_gap - io_site[0] - 1e-6,
+                       f"pad cell {unescape(nearest)} lies {gap:.2f} um from the core, inside the "
+                       f"{ring_gap:.2f} um core ring gap")
 
     # MACROS
     macros = {name: box_of(name) for name, component in design["components"].items()

@@ -11,3 +11,11 @@ set scan_chains 8
 set scan_chain_tolerance 0.05
 set signal_layers Metal2-TopMetal1
 set core_rows 332
+set site_width 0.48
+set row_height 3.78
+set seal_ring_inner 36.4
+set bond_pad_master bondpad_70x70
+set ring_core_offset 6.0
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_pad_clearance 20.0

@@ -6,11 +6,13 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2000000 2000000 ) ;
 ROW ROW_0 CoreSite 370080 370440 N DO 2604 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 370080 1626660 N DO 2604 BY 1 STEP 480 0 ;
-COMPONENTS 4 ;
+COMPONENTS 6 ;
     - u_core.u_es0.u_mem RM_IHPSG13_2P_256x16_c2_bm_bist + FIRM ( 380000 800000 ) W ;
     - u_core.u_es1.u_mem RM_IHPSG13_2P_256x16_c2_bm_bist + FIRM ( 900000 800000 ) N ;
     - u_core.u_rx.in_q sg13g2_sdfrbpq_1 + PLACED ( 1000000 945000 ) N ;
     - u_core.u_rx.meta sg13g2_dfrbpq_1 + PLACED ( 1400000 1200000 ) N ;
+    - u_pad_clk.u_io sg13g2_IOPadIn + FIXED ( 700000 1640000 ) FS ;
+    - IO_BOND_u_pad_clk.u_io bondpad_70x70 + FIXED ( 705000 1930000 ) FS ;
 END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
