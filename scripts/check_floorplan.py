@@ -193,7 +193,7 @@ def main():
               "start_utilisation_tolerance", "max_utilisation", "max_channel_density", "port_register_reach",
               "capture_register_reach", "scan_chains", "scan_chain_tolerance", "signal_layers", "site_width",
               "row_height", "seal_ring_inner", "bond_pad_master", "ring_core_offset", "ring_width", "ring_spacing",
-              "ring_pad_clearance"]
+              "ring_pad_clearance", "core_sites", "core_rows", "store_channel", "store_pair_gap"]
     for key in needed:
         failures.check(key in settings, f"settings: {key} is not set")
     if failures:
@@ -220,6 +220,10 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     lines.append(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+    sites, core_rows = core_width / float(settings["site_width"]), core_height / row_height
+    failures.check(abs(sites - int(settings["core_sites"])) < 1e-3 and abs(core_rows - int(settings["core_rows"])) < 1e-3,
+                   f"core is {sites:.2f} sites by {core_rows:.2f} rows, not the {settings['core_sites']} by "
+                   f"{settings['core_rows']} of the settings")
 
     # DIE MARGIN
     # Each side holds the seal ring band, the bond pads, the pad cells and the core ring gap, rounded up to the
@@ -339,10 +343,13 @@ def main():
     stores = sorted((box for name, box in macros.items()
                      if design["components"][name]["master"] == "RM_IHPSG13_2P_256x16_c2_bm_bist"),
                     key=lambda box: box[1])
+    # A gap wider than the midpoint between the pair gap and the channel is taken for a channel.
+    channel = float(settings["store_channel"])
+    midpoint = (channel + float(settings["store_pair_gap"])) / 2
     channels = 0
     for lower, upper in zip(stores, stores[1:]):
         gap = upper[1] - lower[3]
-        if gap < 60.0:
+        if gap < midpoint:
             continue
         channels += 1
         area = (lower[0], lower[3] + pin_halo, lower[2], upper[1] - pin_halo)
@@ -350,10 +357,11 @@ def main():
                    for _, b in cells)
         density = used / ((area[2] - area[0]) * (area[3] - area[1]))
         lines.append(f"channel at y {lower[3]:.2f} to {upper[1]:.2f}: {gap:.2f} um, density {100 * density:.1f}%")
-        failures.check(gap >= 100.0 - 1e-6, f"store channel at y {lower[3]:.2f} is {gap:.2f} um, under 100 um")
+        failures.check(gap >= channel - 1e-6, f"store channel at y {lower[3]:.2f} is {gap:.2f} um, under {channel:g} um")
         failures.check(density <= float(settings["max_channel_density"]),
                        f"store channel at y {lower[3]:.2f} is {100 * density:.1f}% full")
-    failures.check(channels == 3, f"{channels} store channels found, 3 expected")
+    failures.check(len(stores) and channels == len(stores) // 2,
+                   f"{channels} store channels found, one for each of the {len(stores) // 2} store pairs expected")
 
     # CAPTURE REGISTERS
     # A register on an SRAM output pin must sit in front of that pin, with no logic in between.

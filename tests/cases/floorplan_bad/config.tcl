@@ -19,3 +19,6 @@ set ring_core_offset 6.0
 set ring_width 10.0
 set ring_spacing 4.0
 set ring_pad_clearance 20.0
+set core_sites 2600
+set store_channel 100.0
+set store_pair_gap 40.0
