@@ -32,10 +32,11 @@ class Failures(list):
         return condition
 
 
+# Only settings at the top level count, so that a value set inside a block of the settings file is passed over.
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+([^\s;#]+)", line)
+        match = re.match(r"set\s+(\w+)\s+([^\s;#]+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -195,7 +196,8 @@ def main():
               "row_height", "seal_ring_inner", "bond_pad_master", "ring_core_offset", "ring_width", "ring_spacing",
               "ring_pad_clearance", "core_sites", "core_rows", "store_channel", "store_pair_gap"]
     for key in needed:
-        failures.check(key in settings, f"settings: {key} is not set")
+        if failures.check(key in settings, f"settings: {key} is not set"):
+            failures.check(not settings[key].startswith(("[", "$")), f"settings: {key} is not a plain value")
     if failures:
         return finish(failures, lines, args.report)
     halo = float(settings["macro_halo"])
