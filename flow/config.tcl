@@ -75,6 +75,15 @@ set site_width 0.48
 set row_height 3.78
 set core_sites 3735                  ;# 1,792.80 um
 set core_rows 397                    ;# 1,500.66 um
+# The spare grid count of a candidate outline (make spare-grid) replaces the outline by a width in um and a row
+# count, and only in a build folder of its own, because the floorplan check holds a real build to the lines above.
+if {[info exists ::env(SPARE_GRID_OUTLINE)]} {
+    if {[file normalize $flow_out] eq [file normalize build/flow]} {
+        error "a candidate outline must not be drawn in build/flow"
+    }
+    lassign $::env(SPARE_GRID_OUTLINE) candidate_width core_rows
+    set core_sites [expr {int(ceil($candidate_width / $site_width - 1e-6))}]
+}
 set start_utilisation 0.56
 set bond_pad_master bondpad_70x70
 set pad_corner_master sg13g2_Corner

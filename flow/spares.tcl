@@ -93,6 +93,12 @@ if {![dict size $spare_flops]} {
     error "the netlist holds no spare registers u_core.u_spares.spare_q"
 }
 set flop_masters [lsort -unique [lmap inst [dict values $spare_flops] {[$inst getMaster] getName}]]
+# Counted before the flop swap, a cluster takes the scan twin of its register.
+if {[info exists spare_grid_only]} {
+    set flop_masters [lsort -unique [lmap master $flop_masters {
+        expr {[dict exists $scan_swap $master] ? [dict get $scan_swap $master] : $master}
+    }]]
+}
 if {[llength $flop_masters] != 1 || ![string match sg13g2_sdf* [lindex $flop_masters 0]]} {
     error "the spare registers are $flop_masters, not one scan flop type"
 }
@@ -161,6 +167,23 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
             lappend spots [list [lindex $best 1] [lindex $best 2]]
         }
     }
+}
+# GRID COUNT
+if {[info exists spare_grid_only]} {
+    set report [open $flow_out/spare_grid.rpt w]
+    puts $report "cluster x_um y_um"
+    set index 0
+    foreach spot $spots {
+        lassign $spot row x
+        puts $report [format "%02d %.2f %.2f" $index [expr {($x - [$core xMin]) / double($dbu)}] \
+            [expr {([[$row getBBox] yMin] - [$core yMin]) / double($dbu)}]]
+        incr index
+    }
+    close $report
+    puts [format "spare grid: %d clusters on a core of %d x %d sites (%.2f x %.2f um), %d spare registers in the netlist" \
+        [llength $spots] $core_sites $core_rows [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] \
+        [dict size $spare_flops]]
+    return
 }
 if {[llength $spots] != [dict size $spare_flops]} {
     error "[llength $spots] spare clusters for [dict size $spare_flops] spare registers: the two counts must agree"

@@ -214,5 +214,24 @@ eco-trial-equivalence eco-trial-cases: EQUIV_THREADS = $(THREADS)
 eco-trial: eco-trial-layout eco-trial-chains eco-trial-scan eco-trial-xor eco-trial-equivalence eco-trial-frozen \
 	    eco-trial-cases
 
-.PHONY: eco-trial eco-trial-layout eco-trial-chains eco-trial-scan eco-trial-xor eco-trial-frozen \
+# SPARE GRID OF A CANDIDATE OUTLINE
+# The scan stage stops unless the RTL holds exactly one spare register for each spare cluster, so the cluster
+# count of a candidate outline is needed before the RTL is frozen. Each width (um, at SPARE_GRID_ROWS rows)
+# gets a floorplan of this checkout's synthesis netlist in a folder of its own, where the spare step counts its
+# clusters by its own rule and lists them in spare_grid.rpt.
+SPARE_GRID_WIDTHS ?= 1680 1690 1700 1710
+SPARE_GRID_ROWS ?= 397
+SPARE_GRID := build/spare_grid
+
+spare-grid: $(B)/synth/haramosh.v
+	@for width in $(SPARE_GRID_WIDTHS); do \
+	    out=$(SPARE_GRID)/$${width}x$(SPARE_GRID_ROWS); \
+	    rm -rf $$out && mkdir -p $$out/synth && cp $< $$out/synth/ || exit 1; \
+	    export FLOW_OUT=$$out SPARE_GRID_OUTLINE="$$width $(SPARE_GRID_ROWS)"; \
+	    $(call run_layout,flow/floorplan.tcl) > $$out/floorplan.log 2>&1 || { tail -20 $$out/floorplan.log; exit 1; }; \
+	    $(call run_layout,flow/spare_grid.tcl) > $$out/spare_grid.log 2>&1 || { tail -20 $$out/spare_grid.log; exit 1; }; \
+	    grep '^spare grid:' $$out/spare_grid.log || { echo "no spare grid count in $$out/spare_grid.log"; exit 1; }; \
+	done
+
+.PHONY: spare-grid eco-trial eco-trial-layout eco-trial-chains eco-trial-scan eco-trial-xor eco-trial-frozen \
 	eco-trial-equivalence eco-trial-cases
