@@ -14,8 +14,9 @@ set eco_top_layer Metal3
 
 # ALIGNED, ONE CYCLE LATE
 # In the 1.5 netlist the synchroniser's output u_core.u_add_if.u_aligned_sync.q has one load besides the next
-# scan input: the nand2 _064139_ of the STATUS read decode. The register of cluster 65 is the nearest to that
-# pin, 40 um away. The RTL patch leaves spare_q[65] in place, where nothing reads it, because the equivalence
-# checker found no answer in 600 s when the patch also took it out of u_spares.
+# scan input: the nand2 _064139_ of the STATUS read decode. The change takes the nearest free spare register,
+# so that it follows the spare grid of any outline (in the 1.5 layout that of cluster 65, 40 um from the pin).
+# The RTL patch leaves the taken register in place in u_spares, where nothing reads it, because the equivalence
+# checker found no answer in 600 s when the patch also took it out.
 eco_flop aligned_delay -fix trial -source u_core.u_add_if.u_aligned_sync.q -register u_core.u_regs.aligned_q \
-    -cluster 65 -count 1 -pins {_064139_ B}
+    -count 1 -pins {_064139_ B}
