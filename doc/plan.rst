@@ -864,9 +864,9 @@ tree was not traced further.
 Area and outline
 ================
 
-The SRAM areas come from the LEF outlines. The standard-cell area is the
-measured area of the scan-inserted netlist at the first placement with the
-12-word stores (run record r03).
+The core is sized by one rule: core area = (standard cells of the
+scan-inserted netlist + SRAMs) / 0.56. The SRAM areas come from the LEF
+outlines.
 
 =======================================================  ============
 item                                                     area (um²)
@@ -875,32 +875,96 @@ item                                                     area (um²)
 RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um      96,270
 RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um      49,490
 SRAMs                                                    490,880
-standard cells, 45,644 after scan insertion (measured)   1,015,380
-total                                                    1,506,260
-core at 56% utilisation                                  2,689,740
 =======================================================  ============
 
-The plan estimated 620,000 um² of standard cells. The measured cells need
-64% more, so the plan's starting core of 1,490 x 1,340 um would have started
-at 78% (run record r02). We size the core by the rule of this section instead:
-core area = (standard cells + SRAMs) / 0.56. The height is 397 rows
-(1,500.66 um), which centres the store column with about 147 um above and
-below it, and the width follows from the area rounded to whole sites, so the
-core is 1,792.80 x 1,500.66 um (2,690,383 um², 55.99%).
+The height is 397 rows (1,500.66 um). The floorplan centres the 1,206.71 um
+store column to the nearest row, which leaves 147.42 um below it and
+146.53 um above it for the store controllers at its ends and for the
+west-east routes that cannot cross the SRAMs below Metal5. The SRAMs keep
+their sizes, so the row count stays. The width follows from the area,
+rounded up to whole sites.
 
-From the die edge inward come a 70 um seal ring band, the 70 um bond pads,
-the 180 um pad cells and a 50 um gap for the core ring, 370 um a side. The
-die is therefore core + 740 um, 2,532.96 x 2,241.54 um after rounding the
-margins to the site and row grid. Each side has 16 pads of 80 um (1,280 um),
-which fit with room to spare, so the core sets the die and the pads do not.
-The RTL is frozen at commit e7cae22, and the outline above is the frozen
-outline. It comes from the scan-inserted netlist of that RTL, measured in the
-floorplan check of the current flow (``start utilisation 56.0% (scan netlist
-1015378 um2, SRAMs 490878 um2)``): core area = (1,015,378 + 490,878) / 0.56
-= 2,689,744 um², shaped to 1,792.80 x 1,500.66 um, and the die 2,532.96 x
-2,241.54 um (5,677,727 um²), which the sign-off configuration holds as a goal
-on die area. From the freeze on, an RTL change needs a reason from a report,
-a review or a failing test, named in its commit message.
+``scripts/size_outline.py`` applies the rule. It reads the floorplan check's
+start utilisation line (``--report``), a scan DEF (``--scan-def``) or the
+two areas (``--areas``), and prints the core in sites, rows and um with its
+start utilisation, the bands at the column, the die, and the two settings
+``core_sites`` and ``core_rows`` for flow/config.tcl. It stops on an input
+that it cannot parse. The outline stays a committed setting, and the
+floorplan check fails a layout whose core is not the one those settings
+give.
+
+=========================================  ============  ===================  ===========
+scan netlist (um²)                         sites x rows  core (um)            start
+=========================================  ============  ===================  ===========
+1,015,378, RTL frozen at e7cae22 (1.0)     3,735 x 397   1,792.80 x 1,500.66  55.99%
+1,045,563, release 1.5                     3,809 x 397   1,828.32 x 1,500.66  56.00%
+941,007, 10% below release 1.5             3,550 x 397   1,704.00 x 1,500.66  56.00%
+=========================================  ============  ===================  ===========
+
+The floorplan places the SRAMs from the outline. The column stands one halo
+east of the 380 um port band, at x 400.32, and is centred in height as
+above. The phase memory stands 47 um east of the column on the lowest rows
+clear of the core edge, and the counter memory 127 um east of the column
+below the top edge. A narrower core therefore narrows only the band east of
+the memories, while the port band, the column and its channels keep their
+size.
+
+Die margin
+----------
+
+From the die edge inward each side holds the seal ring band, the bond pads,
+the pad cells and the gap for the core ring.
+
+===============  ======  ===============================================================
+part             um      rule or cell
+===============  ======  ===============================================================
+seal ring band   61.4    inner edge of the kit's seal ring (36.4) plus Pad.dR (25)
+bond pad         70      bondpad_70x70, from its LEF
+pad cell         180     sg13g2_ioSite, from the IO LEF
+core ring gap    50      ring offset 6, two rings of 10 with 4 between, 20 to the pads
+margin           361.4   rounded up to 361.44 in x (sites) and 362.88 in y (rows)
+===============  ======  ===============================================================
+
+The kit's seal ring script, run at the GDS merge, puts the ring's EdgeSeal
+boundary on the die edge. Its innermost shapes end 36.4 um inside it, after
+a 25 um boundary box, the 4.2 um Passiv ring, a 3 um gap and the 4.2 um ring
+of Activ, metals and vias. We measured this on a ring from the kit's
+generator, and it matches the figure measured on the r12 GDS. The ring's
+corners are chamfered within 53.2 um of each die corner, well clear of the
+corner cells.
+
+The kit keeps Activ 4.9 um from the seal ring (Seal.b), and the values of
+its DRC deck give 7.5 um (Pad.d) and a recommended 25 um (Pad.dR) from a
+bond pad to EdgeSeal. No deck that sign-off runs checks Pad.d or Pad.dR, so
+the floorplan check holds every bond pad to the band. We take the
+recommended space. The minimum would give a band of 43.9 um.
+
+The 20 um between the outer ring and the pad cells carries the straps from
+the pads' rails to the ring. It is kept as in 1.5, because no narrower gap
+has been routed and checked. The pads stand on the 1 um IO site grid counted
+from the west and south rows, so an east or north pad may stand up to one
+site further in, and the check allows that site.
+
+Each side has 16 pads of 80 um (1,280 um), which fit with room to spare, so
+the core sets the die and the pads do not. Releases 1.0 to 1.5 used a 70 um
+seal ring band, 370 um a side, which gave a die of 2,532.96 x 2,241.54 um.
+With the 61.4 um band the same core gives 2,515.68 x 2,226.42 um.
+
+Outlines of 1.0 to 1.5
+----------------------
+
+The plan estimated 620,000 um² of standard cells. The measured cells (45,644
+after scan insertion, 1,015,380 um², run record r03) need 64% more, so the
+plan's starting core of 1,490 x 1,340 um would have started at 78% (run
+record r02), and we sized the core by the rule of this section instead.
+The RTL was frozen at commit e7cae22, and its scan-inserted netlist, measured
+in the floorplan check (``start utilisation 56.0% (scan netlist 1015378 um2,
+SRAMs 490878 um2)``), gave the outline of 1.0 to 1.5: core area =
+(1,015,378 + 490,878) / 0.56 = 2,689,744 um², shaped to 1,792.80 x
+1,500.66 um (55.99%), and the die 2,532.96 x 2,241.54 um (5,677,727 um²),
+which the sign-off configuration holds as a goal on die area. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 One such change followed. The M12 framer now confirms its frame on a second
 M-frame before it passes payload (commit 4897cdc, for the failing bench runs
@@ -1012,6 +1076,38 @@ spares add 14,987 um² to the scan netlist of 1.5, whose start utilisation is
 57.1% (scan netlist 1,045,563 um²), within the floorplan check's 2 points.
 After placement the floorplan check reads 58.9%, under its ceiling of 60%
 (CI at commit 7cad378).
+
+Cluster count of an outline
+---------------------------
+
+Grid points lie at 90 + 180·k um from the west and south core edges, inside
+the core, so the count of clusters follows the outline. The scan stage stops
+unless the RTL holds exactly as many spare registers (``SPARE_FLOPS``) as the
+grid has clusters, so the count of a candidate outline is needed before the
+RTL is frozen. ``make spare-grid SPARE_GRID_WIDTHS="1680 1700"
+SPARE_GRID_ROWS=397`` draws the floorplan of the checkout's synthesis netlist
+on each width (um) in a folder of its own under build/spare_grid, where the
+spare step counts the clusters by its own rule and lists them in
+``spare_grid.rpt`` without placing them. At the 1.5 outline it lists the 70
+places of the scan stage. On the 1.5 netlist at 397 rows:
+
+==========  =====  ========
+core (um)   sites  clusters
+==========  =====  ========
+1,680.00    3,500  62
+1,690.08    3,521  62
+1,700.16    3,542  62
+1,709.76    3,562  62
+1,710.24    3,563  70
+1,792.80    3,735  70
+==========  =====  ========
+
+The grid column at x 1,710 exists only in a core wider than 1,710 um, and
+its eight clusters go with it. A core of 3,563 sites or more keeps 70
+clusters, while a narrower one needs ``SPARE_FLOPS`` = 62. Without that
+column the farthest row site of the 1,700.16 um core lies 438.6 um from a
+cluster, in the bottom row at the east edge, against 358.1 um in the 1.5
+layout (trial of the 1.5 netlist with ``SPARE_FLOPS`` = 62).
 
 Clock power of the spare registers
 ----------------------------------
