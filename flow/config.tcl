@@ -65,11 +65,12 @@ set signal_layers Metal2-Metal5
 set max_signal_layer Metal5
 
 # FLOORPLAN
-# The core starts at 56% utilisation. After the scan stage the netlist holds 45,644 standard cells of
-# 1,015,378 um2 beside 490,878 um2 of SRAMs, so the core needs 1,506,257 / 0.56 = 2,689,744 um2. The height is
-# 397 rows, which leaves about 147 um above and below the 1,206.71 um store column for the store controllers
-# at its ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the
-# area, rounded up to whole sites, so the core is 1,792.80 x 1,500.66 um (2,690,383 um2, 55.99%).
+# The core starts at 56% utilisation of the scan netlist's standard cells and the SRAMs. The height is 397 rows,
+# which leaves 147.42 um below and 146.53 um above the 1,206.71 um store column for the store controllers at its
+# ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the area,
+# rounded up to whole sites. scripts/size_outline.py gives both settings from the floorplan check's report. The
+# outline below is that of the RTL frozen for 1.0 (1,015,378 um2 of cells beside 490,878 um2 of SRAMs, so
+# 1,792.80 x 1,500.66 um at 55.99%).
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
