@@ -5,6 +5,37 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design haramosh
 set_thread_count $::env(THREADS)
 
+# LEF SIZES
+# Gives the SIZE of a macro or site of a LEF file as {width height} in um.
+proc lef_size {lef name} {
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set inside 0
+    foreach line $lines {
+        if {[regexp {^\s*(?:MACRO|SITE)\s+(\S+)\s*$} $line -> found]} {
+            set inside [expr {$found eq $name}]
+        } elseif {$inside && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+            return [list $width $height]
+        }
+    }
+    error "$lef gives no size for $name"
+}
+
+# KIT RULES
+# Gives a rule value from the values file of the kit's DRC deck.
+set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+proc kit_rule {name} {
+    set file [open $::kit_rules]
+    set text [read $file]
+    close $file
+    if {![regexp [format {"%s"\s*:\s*([0-9.]+)} $name] $text -> value]} {
+        error "$::kit_rules gives no value for $name"
+    }
+    return $value
+}
+
 # LIBRARIES
 set sram_masters {
     RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -14,10 +45,9 @@ set sram_masters {
 # The technology, cell and pad LEFs are the flow platform's, which sign-off reads too; their top via rules
 # carry other names than the kit's.
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lefs [list \
-    $platform_dir/lef/sg13g2_stdcell.lef \
-    $platform_dir/lef/sg13g2_io.lef \
-    $platform_dir/lef/bondpad_70x70.lef]
+set io_lef $platform_dir/lef/sg13g2_io.lef
+set bond_pad_lef $platform_dir/lef/bondpad_70x70.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $io_lef $bond_pad_lef]
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
@@ -35,20 +65,27 @@ set signal_layers Metal2-Metal5
 set max_signal_layer Metal5
 
 # FLOORPLAN
-# The core starts at 56% utilisation. After the scan stage the netlist holds 45,644 standard cells of
-# 1,015,378 um2 beside 490,878 um2 of SRAMs, so the core needs 1,506,257 / 0.56 = 2,689,744 um2. The height is
-# 397 rows, which leaves about 147 um above and below the 1,206.71 um store column for the store controllers
-# at its ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the
-# area, rounded up to whole sites, so the core is 1,792.80 x 1,500.66 um (2,690,383 um2, 55.99%). Die margin
-# per side: seal ring 70, bond pad 70, pad cell 180 and 50 for the core ring.
+# The core starts at 56% utilisation of the scan netlist's standard cells and the SRAMs. The height is 397 rows,
+# which leaves 147.42 um below and 146.53 um above the 1,206.71 um store column for the store controllers at its
+# ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the area,
+# rounded up to whole sites. scripts/size_outline.py gives both settings from the floorplan check's report. The
+# outline below is that of the RTL frozen for 1.0 (1,015,378 um2 of cells beside 490,878 um2 of SRAMs, so
+# 1,792.80 x 1,500.66 um at 55.99%).
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set core_sites 3735                  ;# 1,792.80 um
 set core_rows 397                    ;# 1,500.66 um
+# The spare grid count of a candidate outline (make spare-grid) replaces the outline by a width in um and a row
+# count, and only in a build folder of its own, because the floorplan check holds a real build to the lines above.
+if {[info exists ::env(SPARE_GRID_OUTLINE)]} {
+    if {[file normalize $flow_out] eq [file normalize build/flow]} {
+        error "a candidate outline must not be drawn in build/flow"
+    }
+    lassign $::env(SPARE_GRID_OUTLINE) candidate_width core_rows
+    set core_sites [expr {int(ceil($candidate_width / $site_width - 1e-6))}]
+}
 set start_utilisation 0.56
-set die_margin 370.0
-set pad_ring_offset 140.0
 set bond_pad_master bondpad_70x70
 set pad_corner_master sg13g2_Corner
 set pad_filler_masters {
@@ -59,21 +96,20 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # MACROS
-# Positions are in core coordinates. The stores form a column of three pairs, each pair facing a channel. The
-# west band in front of the column (x 0 to 380) holds the three ports, about 28% of the placed cells, at the
-# core's average row fill. The column is centred in height. The phase memory keeps its offset from the
-# column's east halo. The counter memory stands 127 um east of the column, because below Metal5 the band above
-# the column reaches the east band only through that gap, and the memory's own pins open into it. At 67 um the
-# gap overflowed in global routing.
+# Positions are in core coordinates and follow from the outline. The stores form a column of three pairs, each
+# pair facing a channel. The port band in front of the column holds the three ports, about 28% of the placed
+# cells, at the core's average row fill, so its width follows the ports and not the outline. The column stands
+# one halo east of that band and is centred in height to the nearest row. The phase memory keeps its distance
+# from the column's east edge and stands on the lowest rows clear of the core edge. The counter memory stands
+# 127 um east of the column, because below Metal5 the band above the column reaches the east band only through
+# that gap, and the memory's own pins open into it. At 67 um the gap overflowed in global routing.
 set macro_halo 20.0
 set pin_edge_halo 10.0
-set store_column_x 400.32
-set store_column_y 147.42
+set port_band_width 380.0
 set store_channel 100.0
 set store_pair_gap 40.0
-set phase_memory_x 867.36
-set phase_memory_y 22.68
-set counter_memory_x 947.52
+set phase_memory_gap 47.0              ;# from the column's east edge
+set counter_memory_gap 127.0           ;# from the column's east edge
 set core_edge_clearance 20.0
 
 # POWER GRID
@@ -86,6 +122,25 @@ set strap_pitch 100.8
 set strap_offset 25.2
 set sram_strap_width 3.0
 set sram_strap_pitch 15.12
+
+# DIE MARGIN
+# From the die edge inward each side holds the seal ring band, the bond pads, the pad cells and the gap for the
+# core ring. The kit's seal ring script puts the ring's EdgeSeal boundary on the die edge, and its innermost
+# shapes end 36.4 um inside it (a 25 um boundary box, the 4.2 um Passiv ring, a 3 um gap and the 4.2 um ring of
+# Activ, metals and vias). The band adds the kit's recommended space from a bond pad to EdgeSeal (Pad.dR, 25 um)
+# rather than its minimum (Pad.d, 7.5 um), because no deck of the sign-off checks either. The pad cells and bond
+# pads take their depth from their LEFs, and the gap holds the VDD and VSS rings. The 20 um between the outer
+# ring and the pad cells carries the straps from the pads' own rails to the ring, and is kept because no smaller
+# gap has been routed and checked.
+set seal_ring_inner 36.4
+set pad_seal_space [kit_rule Pad_dR]
+set seal_ring_band [expr {$seal_ring_inner + $pad_seal_space}]
+set bond_pad_depth [lindex [lef_size $bond_pad_lef $bond_pad_master] 1]
+set pad_cell_depth [lindex [lef_size $io_lef sg13g2_ioSite] 1]
+set ring_pad_clearance 20.0
+set core_ring_gap [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing + $ring_pad_clearance}]
+set pad_ring_offset [expr {$seal_ring_band + $bond_pad_depth}]
+set die_margin [expr {$pad_ring_offset + $pad_cell_depth + $core_ring_gap}]
 
 # PLACEMENT
 # Placement and repair add about 5% to the scan netlist's cell area, which takes the core from 56% to about

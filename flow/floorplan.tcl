@@ -11,12 +11,13 @@ link_design $design
 read_constraints $sdc_func
 source $rc_script
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # DIE AND CORE
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
-# Rows start on the site grid of the die, so each margin is rounded up to it (370.08 and 370.44 um).
+# Rows start on the site grid of the die, so each margin is rounded up to it.
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -26,6 +27,8 @@ initialize_floorplan -site $site \
     -core_area [list $margin_x $margin_y \
         [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "die margin %.2f um: seal ring band %.2f, bond pad %.2f, pad cell %.2f, core ring gap %.2f" \
+    $die_margin $seal_ring_band $bond_pad_depth $pad_cell_depth $core_ring_gap]
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -69,8 +72,7 @@ set pad_sides {
 }
 
 # The platform's pad LEF has no corner site, so one is made to the corner cell's size.
-set pad_width 80.0
-set corner_size 180.0
+set corner_size [expr {[[[ord::get_db] findMaster $pad_corner_master] getHeight] / double($dbu)}]
 make_fake_io_site -name pad_corner_site -width $corner_size -height $corner_size
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
     -corner_site pad_corner_site -offset $pad_ring_offset
@@ -85,6 +87,11 @@ foreach {row names} $pad_sides {
     }
     set index 0
     foreach name $names {
+        set inst [$block findInst u_pad_$name.u_io]
+        if {$inst eq "NULL"} {
+            error "pad u_pad_$name is not in the netlist"
+        }
+        set pad_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
         set location [expr {$start + round(($index + 0.5) * $pitch - $pad_width / 2)}]
         place_pad -row $row -location $location u_pad_$name.u_io
         incr index
@@ -97,14 +104,22 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# The bond pad sits outside the pad cell, over its pad pin (x 5 to 75 um).
+# The bond pad sits outside the pad cell, centred over the pad pin that spans the middle of the cell's outer edge.
 set pad_cells {}
+set pad_widths {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
         lappend pad_cells [$inst getName]
+        lappend pad_widths [[$inst getMaster] getWidth]
     }
 }
-place_bondpad -bond $bond_pad_master -offset {5.0 -70.0} $pad_cells
+if {[llength [lsort -unique $pad_widths]] != 1} {
+    error "pad cells of widths [lsort -unique $pad_widths] share one bond pad offset"
+}
+set bond_pad [[ord::get_db] findMaster $bond_pad_master]
+set bond_offset [list [expr {([lindex $pad_widths 0] - [$bond_pad getWidth]) / 2.0 / $dbu}] \
+    [expr {-[$bond_pad getHeight] / double($dbu)}]]
+place_bondpad -bond $bond_pad_master -offset $bond_offset $pad_cells
 
 # Ports are drawn on Metal5 over each pad's pad pin, since no signal may lie above Metal5. The bond pad above
 # them is part of the pad, not of the net's wiring.
@@ -152,33 +167,50 @@ set stores [find_macros RM_IHPSG13_2P_256x16_c2_bm_bist]
 if {[llength $stores] != 6} {
     error "expected 6 elastic stores, found [llength $stores]"
 }
+
 proc rows_up {length} {
     expr {ceil($length / $::row_height - 1e-6) * $::row_height}
 }
 
-set store_height 136.97
+proc sites_up {length} {
+    expr {ceil($length / $::site_width - 1e-6) * $::site_width}
+}
+
+set store_master [[$block findInst [lindex $stores 0]] getMaster]
+set store_width [expr {[$store_master getWidth] / double($dbu)}]
+set store_height [expr {[$store_master getHeight] / double($dbu)}]
 set pair_span [expr {[rows_up [expr {$store_height + $store_channel}]] + $store_height}]
 set pair_pitch [rows_up [expr {$pair_span + $store_pair_gap}]]
+set column_height [expr {2 * $pair_pitch + $pair_span}]
+set store_column_x [sites_up [expr {$port_band_width + $macro_halo}]]
+set store_column_y [expr {round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
+if {$store_column_y < $core_edge_clearance} {
+    error [format "the %.2f um store column does not fit a core of %.2f um" $column_height $core_height]
+}
+puts [format "store column %.2f um tall at %.2f %.2f, %.2f um below and %.2f um above it" $column_height \
+    $store_column_x $store_column_y $store_column_y [expr {$core_height - $store_column_y - $column_height}]]
 foreach {upper lower} $stores pair {2 1 0} {
     set lower_y [expr {$store_column_y + $pair * $pair_pitch}]
     set upper_y [expr {$lower_y + [rows_up [expr {$store_height + $store_channel}]]}]
     place_in_core $lower $store_column_x $lower_y MX
     place_in_core $upper $store_column_x $upper_y R0
 }
+set column_east [expr {$store_column_x + $store_width}]
 
 set phase_memory [find_macros RM_IHPSG13_2P_256x32_c2_bm_bist]
-place_in_core $phase_memory $phase_memory_x $phase_memory_y MX
+set phase_memory_x [sites_up [expr {$column_east + $phase_memory_gap}]]
+place_in_core $phase_memory $phase_memory_x [rows_up $core_edge_clearance] MX
 
 set counter_memory [find_macros RM_IHPSG13_1P_256x32_c2_bm_bist]
-set counter_height 118.78
+set counter_height [expr {[[[$block findInst $counter_memory] getMaster] getHeight] / double($dbu)}]
+set counter_x [sites_up [expr {$column_east + $counter_memory_gap}]]
 set counter_y [expr {floor(($core_height - $core_edge_clearance - $counter_height) / $row_height) * $row_height}]
-place_in_core $counter_memory $counter_memory_x $counter_y R0
+place_in_core $counter_memory $counter_x $counter_y R0
 
 # HALOS
 # Rows stop 20 um from the side edges and 10 um from the top and bottom edges; a hard blockage widens the
 # edge away from the pins to 20 um as well.
 cut_rows -halo_width_x $macro_halo -halo_width_y $pin_edge_halo
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
