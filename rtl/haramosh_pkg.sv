@@ -30,6 +30,6 @@ package haramosh_pkg;
   localparam int SLOTS_PER_FRAME = 2430;
 
   // SPARES
-  localparam int SPARE_FLOPS = 70;              // one per spare cell cluster of the floorplan
+  localparam int SPARE_FLOPS = 62;              // one per spare cell cluster of the floorplan
 
 endpackage
