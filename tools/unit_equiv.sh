@@ -67,7 +67,7 @@ gates() {
         "set_register_policy keep" \
         "set_keep_registers" \
         "set_design_rules -same_polarity" \
-        "read_rtl -top $top -define SYNTHESIS=1 -ignore_assertions $* $(sources "$tree")" \
+        "read_rtl -top $top -define SYNTHESIS=1 -ignore_assertions -boxes_by_parameters $* $(sources "$tree")" \
         "link_design $top" \
         "synthesize -dump blast=$out -stop_after blast"
 }
@@ -86,11 +86,11 @@ prove() {
     done
 
     # References and gates
-    gatesyn ref --top "$top" -D SYNTHESIS=1 --ignore-assertions --threads "$threads" $lib_args "${options[@]}" \
-        -o "$dir/in/release.v" --findings "$dir/in/release.findings" $(sources release) \
+    gatesyn ref --top "$top" -D SYNTHESIS=1 --ignore-assertions --boxes-by-parameters --threads "$threads" $lib_args \
+        "${options[@]}" -o "$dir/in/release.v" --findings "$dir/in/release.findings" $(sources release) \
         > "$dir/release.log" 2>&1 || { tail -20 "$dir/release.log"; return 4; }
-    gatesyn ref --top "$top" -D SYNTHESIS=1 --ignore-assertions --threads "$threads" $lib_args "${options[@]}" \
-        -o "$dir/in/new.v" --findings "$dir/in/new.findings" $(sources "$tree") \
+    gatesyn ref --top "$top" -D SYNTHESIS=1 --ignore-assertions --boxes-by-parameters --threads "$threads" $lib_args \
+        "${options[@]}" -o "$dir/in/new.v" --findings "$dir/in/new.findings" $(sources "$tree") \
         > "$dir/new.log" 2>&1 || { tail -20 "$dir/new.log"; return 4; }
     gates "$top" "$dir/in/new.gates.v" "$tree" "${read_options[@]}" > "$dir/gates.log" 2>&1 \
         || { tail -20 "$dir/gates.log"; return 4; }
@@ -111,7 +111,15 @@ prove() {
         echo "verilog_design1_top: '$top'"
         echo "verilog_design2_top: '$top'"
         echo "liberty_files: [${lib_list%, }]"
-        echo "registers: paired"
+        # vt_mapper reads past the end of three of its arrays, where the RTL gives x (synthesis warning SV-276).
+        # An x of the reference lets any value pass there, which the checker takes only with free registers, so
+        # this unit alone is proved in mode replace.
+        if [ "$top" = vt_mapper ]; then
+            echo "mode: replace"
+            echo "golden_x: dont_care"
+        else
+            echo "registers: paired"
+        fi
         echo "coarse_cells: true"
         echo "fine_cells: both"
         [ "$clocks" = - ] || echo "clock: ['$(sed "s/,/', '/g" <<< "$clocks")']"
@@ -165,6 +173,18 @@ request_fifo=$(fifo_parameters u_request_fifo)
 byte_fifo=$(fifo_parameters u_byte_fifo)
 echo "request FIFO $request_fifo, byte FIFO $byte_fifo"
 
+# The smoother's queues, at the widths of their entries in the elaborated chip
+queue_width() {
+    local width pattern
+    pattern=$(sed 's/[].[]/\\&/g' <<< "$1")
+    width=$(grep -o "$pattern\.entry\[0\]\[[0-9]*\]" new.gates.v | sort -u | wc -l)
+    [ "$width" -gt 0 ] || { echo "no entries of $1 in the chip" >&2; exit 4; }
+    echo "WIDTH=$width"
+}
+event_queue=$(queue_width "u_core.u_smoother.g_store[0].u_queue")
+decision_queue=$(queue_width "u_core.u_smoother.u_decisions")
+echo "event queue $event_queue, decision queue $decision_queue"
+
 units="
 haramosh        haramosh       new   -                     haramosh_core  clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
 haramosh_core   haramosh_core  new   -                     $boxed      clk,ds3_rclk0,ds3_rclk1,ds3_rclk2,add_aclk,spi_sck
@@ -188,6 +208,12 @@ mbist_march.32  mbist_march    new   WIDTH=32,TWO_PORT=1   -              clk
 mbist_march.32s mbist_march    new   WIDTH=32,TWO_PORT=0   -              clk
 regs            regs           new   -                     -              clk
 smoother        smoother       new   -                     -              clk
+smoother_queue.ev  smoother_queue new $event_queue   -           clk
+smoother_queue.dec smoother_queue new $decision_queue -          clk
+smoother_update smoother_update new  -                     -              clk
+ds1_pack_queue  ds1_pack_queue new   -                     -              clk
+vt_mapper       vt_mapper      new   -                     -              clk
+add_if          add_if         new   -                     -              clk,aclk
 spi_slave       spi_slave      new   -                     -              sck
 sram_cnt        sram_cnt       new   -                     -              clk
 sram_es         sram_es        new   -                     -              clk
@@ -243,10 +269,11 @@ fi
 # Every module of an unchanged file must be built in a proof that passed, not only as a box.
 echo "== modules of unchanged files not built in any proof"
 missing=0
+# spare_flops has no output, so no proof can compare it, and its registers pair by name in every netlist proof.
 for file in release/rtl/*.sv; do
     cmp -s "$file" "new/rtl/${file##*/}" || continue
     for module in $(declared module "$file"); do
-        [[ ",$boxed," != *",$module,"* ]] || continue
+        [[ ",$boxed,spare_flops," != *",$module,"* ]] || continue
         if ! grep -qx "module $module" /dev/null "${passed[@]}"; then
             echo "$module"
             missing=1
