@@ -4,7 +4,9 @@
 # copy of rtl/ first. The bad case changes one gate of the first unit that the change leaves alone. The target
 # fails if any proof does not pass or the bad case is not found.
 RELEASE_1V5 := b2455c7
-UNIT_CHANGES ?= vt_mapper
+# The core is among them, since it wires the changed units with new widths and the shared march, so their boxes
+# find no partners in the release core.
+UNIT_CHANGES ?= haramosh_core,ds1_pack,ds1_pack_queue,es_ctrl,smoother,smoother_update,mbist_march,mbist_compare
 RTL_PATCH ?=
 
 unit-equivalence:
