@@ -379,10 +379,10 @@ def main():
     start = (start_cells + macro_area) / core_area
     target = float(settings["start_utilisation"])
     tolerance = float(settings["start_utilisation_tolerance"])
-    lines.append(f"start utilisation {100 * start:.1f}% (scan netlist {start_cells:.0f} um2, SRAMs {macro_area:.0f} um2)")
-    failures.check(abs(start - target) <= tolerance + 1e-9,
-                   f"start utilisation {100 * start:.1f}% is not within {100 * tolerance:.0f} points of "
-                   f"{100 * target:.0f}%: derive the outline again")
+    lines.append(f"start utilisation {100 * start:.2f}% (scan netlist {start_cells:.0f} um2, SRAMs {macro_area:.0f} um2)")
+    failures.check(target - 1e-9 <= start <= target + tolerance + 1e-9,
+                   f"start utilisation {100 * start:.2f}% is not within {100 * target:.1f} to "
+                   f"{100 * (target + tolerance):.1f}%: derive the outline again")
     utilisation = (cell_area + macro_area) / core_area
     lines.append(f"utilisation {100 * utilisation:.1f}% after placement (cells {cell_area:.0f} um2)")
     failures.check(utilisation <= float(settings["max_utilisation"]),
