@@ -68,13 +68,14 @@ set max_signal_layer Metal5
 # The core starts at 56% utilisation of the scan netlist's standard cells and the SRAMs. The height is 397 rows,
 # which leaves 147.42 um below and 146.53 um above the 1,206.71 um store column for the store controllers at its
 # ends and for the west-east routes that cannot cross the SRAMs below Metal5. The width follows from the area,
-# rounded up to whole sites. scripts/size_outline.py gives both settings from the floorplan check's report. The
-# outline below is that of the RTL frozen for 1.0 (1,015,378 um2 of cells beside 490,878 um2 of SRAMs, so
-# 1,792.80 x 1,500.66 um at 55.99%).
+# rounded to whole sites. scripts/size_outline.py gives both settings from the floorplan check's report. The
+# outline below is that of the RTL frozen for 1.6 (891,400 um2 of cells beside 490,878 um2 of SRAMs). At 56.0% it
+# would be 3,427 sites wide. It is drawn at 3,415 sites, 56.2%, so that a small change of the synthesis netlist
+# leaves the start inside the 56.0 to 56.5% that the floorplan check holds.
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_sites 3735                  ;# 1,792.80 um
+set core_sites 3415                  ;# 1,639.20 um
 set core_rows 397                    ;# 1,500.66 um
 # The spare grid count of a candidate outline (make spare-grid) replaces the outline by a width in um and a row
 # count, and only in a build folder of its own, because the floorplan check holds a real build to the lines above.
@@ -144,10 +145,10 @@ set die_margin [expr {$pad_ring_offset + $pad_cell_depth + $core_ring_gap}]
 
 # PLACEMENT
 # Placement and repair add about 5% to the scan netlist's cell area, which takes the core from 56% to about
-# 58%. The limit of 60% leaves room for about 5% more, and the start may lie 2 points off 56%. A netlist that
-# grows beyond that fails the floorplan check until the outline is derived again.
+# 58%. The limit of 60% leaves room for about 5% more. The start lies between 56.0 and 56.5%, and a netlist that
+# leaves that window fails the floorplan check until the outline is derived again.
 set place_density 0.62
-set start_utilisation_tolerance 0.02
+set start_utilisation_tolerance 0.005
 set max_utilisation 0.60
 set max_channel_density 0.70
 set port_register_reach 100.0
