@@ -1127,60 +1127,77 @@ finder only, since the flow keeps every register by name. A register saved
 is about 64 um² of the scan netlist (sg13g2_sdfrbpq_1). The target is 10% of
 1,045,563 um², about 104,600 um².
 
+Each change was measured alone on the 1.5 RTL (synthesis standard cells
+without pads and SRAMs, 868,572 um² and 11,447 registers in 1.5).
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 14 38
+   :widths: 30 12 12 46
 
    * - change
-     - registers of 1.5
-     - estimate (um²)
+     - registers
+     - um²
      - hazard
    * - The packer's write queues keep the store channel of each finished
        word, and the store reads the word from the packer's word register.
-     - 768 word bits of the six queues
-     - 52,000
+     - -768
+     - -48,846
      - A queued word must be taken before the next bit of its DS1 reaches
-       the word register (Bursts and queue depths). An assertion in
-       ds1_pack checks it in every run.
+       the word register (Bursts and queue depths). Assertions in
+       ds1_pack check it in every run.
    * - Fill and write pointer widths follow ES_DEPTH: 8 and 4 bits at 12
        words.
-     - 84 fill and 84 pointer bits, and the fill in the events, the held
-       write and the smoother's queues and stages
-     - 15,000
+     - -230
+     - -24,183
      - The fill of 0 to 192 bits and the refill target of 96 bits are
-       unchanged.
-   * - The smoother's event queues hold the store channel (4 bits), and
-       the global channel is formed after the arbiter.
-     - 144 queue bits, 72 of them constant
-     - 9,000
-     - The global channel must not add logic to the one-cycle loop of the
-       phase memory.
-   * - The fetch pipeline of each store carries the bit count instead of
-       8-bit masks, and the slip channel is formed from its store channel.
-     - 176 mask bits, 42 slip channel bits
-     - 13,000
+       unchanged. The read words keep the pointer width plus a borrow.
+   * - The store controller's events and the smoother's queues hold the
+       store channel (4 bits), and the global channel is formed after the
+       arbiter's pick.
+     - -162
+     - -11,229
+     - The global channel must add no logic to the one-cycle loop of the
+       phase memory. The bypass compare subtracts the port base instead.
+   * - The fetch pipeline carries the 4-bit count instead of 8-bit masks.
+     - -102
+     - -6,827
      - FETCH_LAT stays 5 cycles.
-   * - One march sequencer drives the BIST pins of the six stores (and of
-       the phase memory where its sequence is the same), and each memory
-       keeps its own capture, compare and result.
-     - about 400 sequencing and pattern bits
-     - 26,000
-     - One register drives six memories across the store column at
-       140 MHz in MBIST mode. The cycle count and every result per SRAM
-       stay.
+   * - The slip channel is formed from the store channel, and the held
+       write keeps one bit for its type.
+     - -48
+     - -1,841
+     - none at the ports.
+   * - One march sequencer for the six stores and the phase memory, with
+       a copy of the pin registers, a capture, a compare and a result for
+       each memory.
+     - -494
+     - -32,996
+     - The copies keep every net at the BIST pins of one memory (DR-44,
+       DR-45). The cycle count and every result per SRAM stay.
    * - Synthesis at its high effort.
-     - none
-     - 9,600
+     - 0
+     - -9,594
      - About 30 s more synthesis time.
+   * - 62 spare registers for the 62 spare grid points of the new core.
+     - -8
+     - -392
+     - DR-38. The 8 clusters that the smaller core loses take 1,713 um²
+       more out of the scan netlist.
+
+All changes together give 741,522 um² of standard cells in synthesis
+(-14.6%) with 9,635 registers, and a scan netlist of 891,400 um² (-14.7%).
 
 None of these changes moves state into an SRAM. The area record gives the
 ports of the phase memory busy in every cycle of a burst at the smoother's
 worst case, and the counter memory's bank swap within 24 cycles of its bound
-(DR-39), so neither has cycles to carry moved state. The stores' port B
-serves the fetches with no back-pressure. No port changes its order of
-requests, so the collision table of the interface gains no row. Every
+(DR-39), so neither has cycles to carry moved state. The stores' ports have
+free cycles at the worst case, but the store controller reads and writes a
+channel's fill, pointer and run state in the cycle of each fetch and write
+decision, so state in the store's unused words would add a read before each
+decision and lengthen the fetch latency that the mapper counts on. Every
 register and field of the SPI map, every count, alarm and BIST result, the
-12-word depth and the eight SRAMs stay as they are.
+12-word depth and the eight SRAMs stay as they are. The collision table
+gains one row, for the packer's word register (DR-46).
 
 Candidates not taken:
 
