@@ -1026,7 +1026,20 @@ scan netlist (um²)                         sites x rows  core (um)            s
 1,015,378, RTL frozen at e7cae22 (1.0)     3,735 x 397   1,792.80 x 1,500.66  55.99%
 1,045,563, release 1.5                     3,809 x 397   1,828.32 x 1,500.66  56.00%
 941,007, 10% below release 1.5             3,550 x 397   1,704.00 x 1,500.66  56.00%
+891,400, RTL frozen at f8cfcae (1.6)       3,415 x 397   1,639.20 x 1,500.66  56.19%
 =========================================  ============  ===================  ===========
+
+The RTL of release 1.6 is frozen at commit f8cfcae, with 62 spare
+registers. Its scan-inserted netlist is 891,400 um² beside 490,878 um² of
+SRAMs, so the rule gives 2,468,354 um², 3,427 sites at 397 rows. We draw the
+core 12 sites narrower, at 3,415 x 397 sites (1,639.20 x 1,500.66 um,
+2,459,882 um²), so that the start of 56.19% stays inside the 56.0 to 56.5%
+that the floorplan check holds when synthesis moves by a few hundred um².
+The spare step finds 62 grid points on that core (``make spare-grid``), one
+for each spare register. With the margins below the die is 2,362.08 x
+2,226.42 um (5,258,961 um²), 7.4% below the 5,677,727 um² of 1.0 to 1.5 and
+below the 5,480,000 um² that 10% less cells would give at the margins of
+1.5 (DR-41). The outline settings are in commit 98d5599.
 
 The floorplan places the SRAMs from the outline. The column stands one halo
 east of the 380 um port band, at x 400.32, and is centred in height as
