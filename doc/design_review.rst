@@ -22,7 +22,9 @@ in the RTL and a new clk tree, added DR-26 to DR-29. A reading of the plan
 of release 1.5, a full-layer revision that fixes C-2 and adds spare
 registers, added DR-30 to DR-37, and the realignment unit bench of 1.5
 found C-7. A reading of the plan of release 1.6, which recovers standard-cell
-area and draws a smaller die by the 56% rule, added DR-38 to DR-43.
+area and draws a smaller die by the 56% rule, added DR-38 to DR-43, and a
+reading of the change list of that plan against the interface added DR-44
+to DR-49.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -721,6 +723,68 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        into the run record.
      - the frozen report with the pin order item passed and no exception,
        and the pad centres of 1.5 and 1.6 side by side.
+
+   * - DR-44
+     - With one march sequencer for the stores, one net reaches the BIST
+       pins of several memories. A defect that holds one store's
+       B_BIST_ADDR[0] low pulls the shared net down, every memory then reads
+       word 0 at address 1 in March C-, and the MBIST result shows all
+       memories failed where 1.5 flagged one.
+     - moderate
+     - Each memory keeps its own registers at its BIST pins, loaded from
+       the shared sequencer, so no net reaches the BIST pins of two
+       memories.
+     - the SRAM path check on the placed and routed netlists; march unit
+       bench cases with a fault in one memory and in two at once.
+   * - DR-45
+     - A shared BIST net crosses about 314 um of SRAM and channel gap where
+       no buffer can stand, and the plan gives no budget for it at 140 MHz.
+     - moderate
+     - The registers of DR-44 stand at each memory's pins, so the long
+       path runs from the sequencer to them, register to register, and the
+       compare of each memory is timed as in 1.5.
+     - setup and hold in mbist at both corners (sign-off slack); the MBIST
+       cycle count of the bench's mbist run.
+   * - DR-46
+     - The store now reads a finished word from the packer's word register
+       when it takes it, so that read and the next bit of the same DS1 meet
+       on one register, and the collision table has no row for it.
+     - minor
+     - The interface gets the row: the next bit comes at least 83 clk
+       cycles after the word ends, and a queued word waits at most 53 clk
+       cycles at the worst case of Bursts and queue depths, so the read
+       always comes first. The bound rests on RCLK within 20 ppm and one
+       DS3 bit of jitter allowed at the input FIFO.
+     - the packer's assertion in every bench and unit bench run; packer
+       unit bench with the store held back to the bound, and a case beyond
+       the word's hold time that fires the assertion.
+   * - DR-47
+     - After the fill is narrowed to 8 bits, a read position formed as
+       16 x wptr - fill modulo 192 does not fit 8 bits (wptr 11, fill 16
+       gives 352).
+     - minor
+     - The read words are formed from the write pointer and the fill's
+       word count in the pointer's width plus a borrow bit, as in 1.5, and
+       an underflow is found as a count above the fill.
+     - store unit bench cases at wptr 11 with fills of 16 and 192, and at
+       wptr 3 with a fill of 192.
+   * - DR-48
+     - The plan's register counts were not recounted: the fetch pipeline
+       change saves 4 of 8 bits a stage, and the global channel has 96
+       constant bits over the six queues, not 72.
+     - minor
+     - The plan gives the registers and area of each change as measured
+       on the synthesis netlist of its commit.
+     - the table of the RTL run record.
+   * - DR-49
+     - Covering tests were named only for the packer change.
+     - minor
+     - Each change names its cases: a decision and a store event of the
+       same channel in consecutive cycles, both orders; a fault in one
+       memory under the shared sequencer; a fetch of each count 0, 1, 2
+       and 8, answered exactly 5 cycles later; a slip from store 5 with its
+       global channel.
+     - smoother, store and march unit benches.
 
 Resets at the crossings
 =======================

@@ -1037,7 +1037,7 @@ core 12 sites narrower, at 3,415 x 397 sites (1,639.20 x 1,500.66 um,
 that the floorplan check holds when synthesis moves by a few hundred um².
 The spare step finds 62 grid points on that core (``make spare-grid``), one
 for each spare register. With the margins below the die is 2,362.08 x
-2,226.42 um (5,258,961 um²), 7.4% below the 5,677,727 um² of 1.0 to 1.5 and
+2,226.42 um (5,258,982 um²), 7.4% below the 5,677,727 um² of 1.0 to 1.5 and
 below the 5,480,000 um² that 10% less cells would give at the margins of
 1.5 (DR-41). The outline settings are in commit 98d5599.
 
