@@ -131,8 +131,19 @@ module mbist_march #(
   logic issue_port_b;
   logic issue_final;
 
+  // Each copy has a clock gate of its own, which the layout sets beside its
+  // memory, so that no gated tree spans the store column.
+  logic [MEMORIES-1:0] pin_clk;
+
   for (genvar m = 0; m < MEMORIES; m++) begin : g_pins
-    always_ff @(posedge gclk or negedge rst_n) begin
+    clk_gate u_pin_gate (
+      .clk     (clk),
+      .en      (enable),
+      .test_en (scan_en),
+      .gclk    (pin_clk[m])
+    );
+
+    always_ff @(posedge pin_clk[m] or negedge rst_n) begin
       if (!rst_n) begin
         a_bist_men[m] <= 1'b0;
         a_bist_wen[m] <= 1'b0;
@@ -190,7 +201,7 @@ module mbist_march #(
   // PORT B
   if (TWO_PORT) begin : g_port_b
     for (genvar m = 0; m < MEMORIES; m++) begin : g_pins
-      always_ff @(posedge gclk or negedge rst_n) begin
+      always_ff @(posedge pin_clk[m] or negedge rst_n) begin
         if (!rst_n) begin
           b_bist_men[m] <= 1'b0;
           b_bist_wen[m] <= 1'b0;
