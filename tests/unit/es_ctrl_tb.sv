@@ -1,9 +1,10 @@
-module es_ctrl_tb;
+module es_ctrl_tb #(
+  parameter int STORE = 3
+);
 
   import haramosh_pkg::*;
 
   localparam int PERIOD   = 10;
-  localparam int STORE    = 3;
   localparam int CHANNELS = 14;
   localparam int SETTLE   = 6;                  // cycles for an event and a slip to show
   localparam int WAIT_LIMIT = 100;
@@ -124,16 +125,29 @@ module es_ctrl_tb;
 
   event_t events [$];
   int     slips [$];
+  int     reads [$];                            // port B addresses
 
   always @(negedge clk) begin
     if (rst_n && ev_valid)
       events.push_back('{ev_type, ev_active, ev_chan, ev_fill});
     if (rst_n && slip_valid)
       slips.push_back(int'(slip_chan));
+    if (rst_n && b_men)
+      reads.push_back(int'(b_addr));
   end
 
+  // CHANNEL NUMBERING
+  // The inverse is the numbering of the top level, so that each checks the other.
   function automatic logic [6:0] channel_of(int sc);
     return 7'((STORE / 2) * 28 + (sc / 2) * 4 + (STORE % 2) * 2 + sc % 2);
+  endfunction
+
+  function automatic int store_of(int chan);
+    return 2 * (chan / 28) + (chan % 4) / 2;
+  endfunction
+
+  function automatic int store_channel_of(int chan);
+    return (chan % 28) / 4 * 2 + chan % 2;
   endfunction
 
   function automatic string kind_name(logic [1:0] kind);
@@ -220,6 +234,18 @@ module es_ctrl_tb;
     return want;
   endfunction
 
+  // The same bits read from the memory model, for a fetch that takes them.
+  function automatic logic [7:0] stored_bits(int sc, int position, int count);
+    logic [31:0] pair;
+    int          word;
+
+    word = position / 16;
+    pair = {u_mem.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[sc * ES_DEPTH + word],
+            u_mem.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[sc * ES_DEPTH + (word + 1) % ES_DEPTH]};
+    pair = pair << (position % 16);
+    return pair[31:24] | (8'hff >> count);
+  endfunction
+
   // Compares the events and slips of a write beside a fetch, in order.
   task automatic expect_events(event_t want [$], int want_slips [$]);
     event_t got;
@@ -235,7 +261,7 @@ module es_ctrl_tb;
                         want[i].active, want[i].chan, want[i].fill));
       end
     end
-    slips.sort();
+    // Slips pending together leave lowest store channel first.
     want_slips.sort();
     check(slips == want_slips, $sformatf("%s: slips %p, expected %p", step, slips, want_slips));
     events.delete();
@@ -264,23 +290,47 @@ module es_ctrl_tb;
     expect_outcome(sc, 1'b1, (over || start) ? EV_CLEAR : EV_WRITE, model_run[sc], fill_of(sc), over);
   endtask
 
+  // The answer must show in cycle FETCH_LAT and all ones in the cycles around
+  // it. The channel and count change after the request, as they do with the
+  // fetches of the other stores, so the pipeline must carry its own count.
   task automatic fetch(int sc, int count);
     logic [7:0] want;
+    logic [7:0] stored;
+    logic [7:0] expected;
     bit         under;
+    bit         takes;
+    int         words [$];
 
     @(negedge clk);
     check(!busy, $sformatf("%s: store busy", step));
+    takes = model_run[sc] && count > 0 && count <= fill_of(sc);
+    if (takes) begin
+      words.push_back(sc * ES_DEPTH + model_read[sc] / 16);
+      if (model_read[sc] % 16 + count > 16)
+        words.push_back(sc * ES_DEPTH + (model_read[sc] / 16 + 1) % ES_DEPTH);
+      stored = stored_bits(sc, model_read[sc], count);
+    end
+    reads.delete();
     fetch_valid = 1'b1;
     fetch_chan = 4'(sc);
     fetch_count = 4'(count);
-    @(negedge clk);
-    fetch_valid = 1'b0;
 
     want = model_fetch(sc, count, under);
-    repeat (FETCH_LAT - 1) @(negedge clk);
-    check(fetch_bits === want, $sformatf("%s: fetch of %0d bits gave %08b, expected %08b", step, count, fetch_bits,
-                                         want));
-    expect_outcome(sc, model_run[sc] || under, under ? EV_CLEAR : EV_READ, model_run[sc], fill_of(sc), under);
+    if (takes)
+      check(stored == want, $sformatf("%s: the model holds %08b for %0d bits, the memory %08b", step, want, count,
+                                      stored));
+
+    for (int n = 1; n <= FETCH_LAT + 1; n++) begin
+      @(negedge clk);
+      fetch_valid = 1'b0;
+      fetch_chan = 4'($urandom_range(CHANNELS - 1));
+      fetch_count = 4'($urandom_range(8));
+      expected = (n == FETCH_LAT) ? want : 8'hff;
+      check(fetch_bits === expected, $sformatf("%s: fetch of %0d bits shows %08b in cycle %0d, expected %08b", step,
+                                               count, fetch_bits, n, expected));
+    end
+    check(reads == words, $sformatf("%s: fetch of %0d bits read addresses %p, expected %p", step, count, reads, words));
+    expect_outcome(sc, takes || under, under ? EV_CLEAR : EV_READ, model_run[sc], fill_of(sc), under);
   endtask
 
   // A write and a fetch in one cycle. The fetch is applied first, and the
@@ -312,7 +362,7 @@ module es_ctrl_tb;
     fetch_valid = 1'b0;
 
     want = model_fetch(fetch_sc, count, under);
-    if (model_run[fetch_sc] || under)
+    if ((model_run[fetch_sc] && count > 0) || under)
       expected.push_back('{under ? EV_CLEAR : EV_READ, model_run[fetch_sc], 4'(fetch_sc), FILL_W'(fill_of(fetch_sc))});
     if (under)
       expected_slips.push_back(int'(channel_of(fetch_sc)));
@@ -460,9 +510,151 @@ module es_ctrl_tb;
     empty_at(fetch_sc, 0);
   endtask
 
+  // Every count from 0 to 8, the 8-bit fetches once inside a word and twice
+  // across a boundary, and a fetch of nothing at empty, which must not slip.
+  // The first bit of each fetch is a 0, so that an answer in the wrong cycle
+  // cannot pass for all ones.
+  int latency_counts [12] = '{1, 2, 0, 8, 8, 3, 4, 5, 6, 7, 0, 8};
+
+  task automatic latency_case(int sc);
+    logic [ES_HALF-1:0] image;
+    int                 position = 0;
+
+    reset_store();
+    step = $sformatf("fetch counts on channel %0d, refill", sc);
+    fetch(sc, 0);
+    fetch(sc, 8);
+
+    for (int w = 0; w < ES_HALF / 16; w++)
+      image[ES_HALF - 1 - 16 * w -: 16] = new_word();
+    foreach (latency_counts[i]) begin
+      image[ES_HALF - 1 - position] = 1'b0;
+      position += latency_counts[i];
+    end
+    step = $sformatf("fetch counts on channel %0d, setup", sc);
+    for (int w = 0; w < ES_HALF / 16; w++)
+      write_word(sc, image[ES_HALF - 1 - 16 * w -: 16]);
+    check(model_run[sc], $sformatf("%s: model not running", step));
+
+    foreach (latency_counts[i]) begin
+      step = $sformatf("fetch %0d on channel %0d, %0d bits from bit %0d", i, sc, latency_counts[i], model_read[sc]);
+      check(model_bits[sc][255] == 1'b0, $sformatf("%s: first bit is not a 0", step));
+      fetch(sc, latency_counts[i]);
+    end
+
+    step = $sformatf("fetch counts on channel %0d, at empty", sc);
+    drain(sc, fill_of(sc));
+    fetch(sc, 0);
+    check(model_slips[sc] == 0 && model_run[sc], $sformatf("%s: model slipped on a fetch of nothing", step));
+    fetch(sc, 1);
+    check(model_slips[sc] == 1, $sformatf("%s: model counted no underflow", step));
+  endtask
+
+  // Read positions at the wrap of the write pointer: word 11 with 16 and 192
+  // bits stored and word 3 with 192. A fetch of 8 bits at the point and one
+  // to the offset are followed by a fetch of 8 across the next boundary. At
+  // word 11 with 192 bits it reads word 11 and then word 0, and at word 3
+  // both its addresses wrap below word 0. From 16 bits a write first takes
+  // the pointer from word 11 to word 0, where both addresses wrap as well.
+  int wrap_words [3] = '{11, 11, 3};
+  int wrap_bits [3]  = '{16, ES_BITS, ES_BITS};
+
+  task automatic wrap_case(int sc, int word, int bits, int offset);
+    string name;
+
+    name = $sformatf("channel %0d, write pointer %0d with %0d bits, offset %0d", sc, word, bits, offset);
+    reset_store();
+    step = $sformatf("%s, setup", name);
+    empty_at(sc, (word - bits / 16 + ES_DEPTH) % ES_DEPTH);
+    while (fill_of(sc) < bits)
+      write_word(sc, new_word());
+    check(model_word[sc] == word && fill_of(sc) == bits, $sformatf("%s: model not at the point", step));
+    check(int'(dut.wptr[sc]) == word && int'(dut.fill[sc]) == bits,
+          $sformatf("%s: store at word %0d with %0d bits", step, dut.wptr[sc], dut.fill[sc]));
+
+    step = $sformatf("%s, at the point", name);
+    fetch(sc, 8);
+    step = $sformatf("%s, to the offset", name);
+    fetch(sc, offset - 8);
+    if (fill_of(sc) < 8) begin
+      step = $sformatf("%s, write at the wrap", name);
+      write_word(sc, new_word());
+      check(int'(dut.wptr[sc]) == (word + 1) % ES_DEPTH, $sformatf("%s: store at word %0d", step, dut.wptr[sc]));
+    end
+
+    step = $sformatf("%s, across the boundary", name);
+    check(model_read[sc] % 16 + 8 > 16, $sformatf("%s: read position %0d does not cross", step, model_read[sc]));
+    fetch(sc, 8);
+    step = $sformatf("%s, drain", name);
+    drain(sc, fill_of(sc));
+  endtask
+
+  // Every store channel underflows and then overflows, and each slip names
+  // its global channel. Then an underflow and an overflow at once, either
+  // way round between the first and the last store channel.
+  task automatic slip_case();
+    string name;
+    int    chan;
+
+    reset_store();
+    for (int sc = 0; sc < CHANNELS; sc++) begin
+      chan = int'(channel_of(sc));
+      name = $sformatf("store %0d channel %0d (channel %0d)", STORE, sc, chan);
+      check(store_of(chan) == STORE && store_channel_of(chan) == sc,
+            $sformatf("%s: the top level numbers it store %0d channel %0d", name, store_of(chan),
+                      store_channel_of(chan)));
+      step = $sformatf("%s, setup", name);
+      while (!model_run[sc])
+        write_word(sc, new_word());
+      drain(sc, fill_of(sc) - 3);
+      step = $sformatf("%s, underflow", name);
+      fetch(sc, 8);
+      step = $sformatf("%s, setup for the overflow", name);
+      while (fill_of(sc) < ES_BITS)
+        write_word(sc, new_word());
+      step = $sformatf("%s, overflow", name);
+      write_word(sc, new_word());
+      check(model_slips[sc] == 2, $sformatf("%s: model counted %0d slips", step, model_slips[sc]));
+    end
+
+    for (int turn = 0; turn < 2; turn++) begin
+      int low_sc;
+      int high_sc;
+      int under_sc;
+      int over_sc;
+
+      low_sc = 0;
+      high_sc = CHANNELS - 1;
+      under_sc = turn == 0 ? low_sc : high_sc;
+      over_sc = turn == 0 ? high_sc : low_sc;
+      name = $sformatf("store %0d, underflow of channel %0d beside an overflow of channel %0d", STORE,
+                       channel_of(under_sc), channel_of(over_sc));
+      step = $sformatf("%s, setup", name);
+      while (!model_run[under_sc])
+        write_word(under_sc, new_word());
+      drain(under_sc, fill_of(under_sc) - 5);
+      while (fill_of(over_sc) < ES_BITS)
+        write_word(over_sc, new_word());
+      step = name;
+      write_with_fetch(over_sc, new_word(), under_sc, 8);
+      check(!model_run[under_sc] && !model_run[over_sc], $sformatf("%s: model did not slip both", step));
+    end
+  endtask
+
   // MAIN
   int channels [3] = '{0, 6, CHANNELS - 1};
   localparam int HELD_CASES = 2;
+  int failed = 0;
+  int cases = 0;
+
+  task automatic end_case();
+    cases++;
+    if (first_error != "") begin
+      failed++;
+      $display("es_ctrl_tb: case failed, first error: %s", first_error);
+    end
+    first_error = "";
+  endtask
 
   initial begin
     #(PERIOD * 400000);
@@ -470,8 +662,6 @@ module es_ctrl_tb;
   end
 
   initial begin
-    int failed = 0;
-
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
     reset_store();
@@ -480,34 +670,44 @@ module es_ctrl_tb;
     step = "refill";
     write_word(1, 16'h0000);
     fetch(1, 8);
+    end_case();
 
     foreach (channels[n])
       for (int k = 0; k < ES_DEPTH; k++)
         for (int overflow = 0; overflow < 2; overflow++) begin
-          first_error = "";
           if (overflow)
             overflow_case(channels[n], k);
           else
             drain_case(channels[n], k);
-          if (first_error != "") begin
-            failed++;
-            $display("es_ctrl_tb: case failed, first error: %s", first_error);
-          end
+          end_case();
         end
 
     for (int n = 0; n < HELD_CASES; n++) begin
-      first_error = "";
       held_case(channels[n], channels[n + 1]);
-      if (first_error != "") begin
-        failed++;
-        $display("es_ctrl_tb: case failed, first error: %s", first_error);
-      end
+      end_case();
     end
 
+    foreach (channels[n]) begin
+      latency_case(channels[n]);
+      end_case();
+    end
+
+    foreach (channels[n])
+      foreach (wrap_words[p])
+        for (int offset = 9; offset < 16; offset++) begin
+          wrap_case(channels[n], wrap_words[p], wrap_bits[p], offset);
+          end_case();
+        end
+
+    slip_case();
+    end_case();
+
     if (errors != 0)
-      $fatal(1, "es_ctrl_tb FAILED with %0d errors, %0d of %0d cases", errors, failed, 6 * ES_DEPTH + HELD_CASES);
-    $display("es_ctrl_tb PASSED, %0d cases on channels %0d, %0d and %0d, %0d with a write beside a fetch",
-             6 * ES_DEPTH + HELD_CASES, channels[0], channels[1], channels[2], HELD_CASES);
+      $fatal(1, "es_ctrl_tb FAILED with %0d errors, %0d of %0d cases, store %0d", errors, failed, cases, STORE);
+    $display("es_ctrl_tb PASSED, store %0d, %0d cases on channels %0d, %0d and %0d, %0d with a write beside a fetch,",
+             STORE, cases, channels[0], channels[1], channels[2], HELD_CASES,
+             " %0d of fetch counts, %0d at the wrap of the write pointer, one of slips", $size(channels),
+             $size(channels) * $size(wrap_words) * 7);
     $finish;
   end
 

@@ -147,25 +147,61 @@ grep -q "word [0-9a-f]*, sent [0-9a-f]*" "$build/pack_take_late_data.log" \
 passed=$((passed + 1))
 
 # STORE BENCH
-# Every start position of three channels, filled to full and drained to empty.
-# The bad case moves the overflow threshold one word down.
+# Every start position of three channels, filled to full and drained to empty,
+# fetches of every count, read positions at the wrap of the write pointer and
+# a slip of every channel, for the first, a middle and the last store.
+# A run takes about two seconds, so its eight builds skip the C++ optimiser.
 store_models=("$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
-compile es_ctrl_tb \
-  "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+store_quick=(-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0)
+for store in 0 3 5; do
+  mdir=$build/es_ctrl_tb_$store compile es_ctrl_tb -GSTORE="$store" "${store_quick[@]}" \
+    "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+  "$build/es_ctrl_tb_$store/Ves_ctrl_tb" 2>&1 | tee "$build/es_ctrl_$store.log"
+  grep -q "es_ctrl_tb PASSED, store $store," "$build/es_ctrl_$store.log"
+done
 
-"$build/es_ctrl_tb/Ves_ctrl_tb" 2>&1 | tee "$build/es_ctrl.log"
-grep -q "es_ctrl_tb PASSED" "$build/es_ctrl.log"
-
+# The first bad case moves the overflow threshold one word down.
 mkdir -p "$build/es_ctrl_early"
 sed -f "$root/tests/cases/es_ctrl_early_overflow/early_overflow.sed" "$rtl/es_ctrl.sv" >"$build/es_ctrl_early/es_ctrl.sv"
 if cmp -s "$rtl/es_ctrl.sv" "$build/es_ctrl_early/es_ctrl.sv"; then
   echo "unit: tests/cases/es_ctrl_early_overflow/early_overflow.sed no longer changes rtl/es_ctrl.sv" >&2
   exit 1
 fi
-mdir=$build/es_ctrl_early/obj compile es_ctrl_tb \
+mdir=$build/es_ctrl_early/obj compile es_ctrl_tb "${store_quick[@]}" \
   "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$build/es_ctrl_early/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
 must_fail "$build/es_ctrl_early.log" "$build/es_ctrl_early/obj/Ves_ctrl_tb"
+
+# The others must each stop a case of their own: the fetch count taken one
+# stage early, a fetch of no bits that reads and sends an event, a read
+# address that loses its borrow, and the last store given the port base of
+# the middle one, which a build for store 3 cannot see.
+bad_store() {
+  local name=$1
+  local store=$2
+  local expression=$3
+  mkdir -p "$build/es_ctrl_$name"
+  sed "$expression" "$rtl/es_ctrl.sv" >"$build/es_ctrl_$name/es_ctrl.sv"
+  if cmp -s "$rtl/es_ctrl.sv" "$build/es_ctrl_$name/es_ctrl.sv"; then
+    echo "unit: the bad case $name no longer changes rtl/es_ctrl.sv" >&2
+    exit 1
+  fi
+  mdir=$build/es_ctrl_$name/obj compile es_ctrl_tb -GSTORE="$store" "${store_quick[@]}" "$rtl/haramosh_pkg.sv" \
+    "$rtl/clk_gate.sv" "$build/es_ctrl_$name/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
+}
+
+bad_store count_early 3 's/s4_count <= s3_count;/s4_count <= s2_count;/'
+must_fire "$build/es_ctrl_count_early.log" "first error: fetch 0 on channel 0, 1 bits from bit 0: fetch of 1 bits shows" \
+  "$build/es_ctrl_count_early/obj/Ves_ctrl_tb"
+bad_store empty_fetch 3 "s/ & (fetch_count != 4'd0);/;/"
+must_fire "$build/es_ctrl_empty_fetch.log" "first error: fetch 2 on channel 0, 0 bits from bit 3: fetch of 0 bits read" \
+  "$build/es_ctrl_empty_fetch/obj/Ves_ctrl_tb"
+bad_store lost_borrow 3 "s/diff = {1'b0, word} - (WPTR_W + 1)'(distance)/diff = {1'b0, word - WPTR_W'(distance)}/"
+must_fire "$build/es_ctrl_lost_borrow.log" "first error: channel 0, write pointer 11 with 192 bits, offset 9, at the point" \
+  "$build/es_ctrl_lost_borrow/obj/Ves_ctrl_tb"
+bad_store port_base 5 "s|PORT_BASE = 7'((STORE / 2) \* 28)|PORT_BASE = 7'((STORE / 3) * 28)|"
+must_fire "$build/es_ctrl_port_base.log" "first error: store 5 channel 0 (channel 58), underflow: slip of channel 30" \
+  "$build/es_ctrl_port_base/obj/Ves_ctrl_tb"
 passed=$((passed + 1))
 
 # COUNTER BANK SWAP
