@@ -281,6 +281,98 @@ class Generator:
         return self.lines
 
 
+# SAME CHANNEL PAIRS
+# A decision and a store event of one channel, with the event a cycle before
+# the decision, in its cycle or a cycle after it. The order of the two is
+# free, so each pair carries the two words written and the answer for either
+# order. One line per pair, 185 bits:
+#   [31:0]     word before the pair
+#   [95:32]    decision first: second word, first word
+#   [159:96]   event first: second word, first word
+#   [163:160]  answers: event first, decision first
+#   [172:164]  event fill
+#   [175:173]  event active, type[1:0]
+#   [177:176]  timing
+#   [184:178]  channel
+
+EVENT_BEFORE, SAME_CYCLE, EVENT_AFTER = 0, 1, 2
+PAIR_CHANNELS = (5, 30, 83)
+RANDOM_PAIRS = 4
+
+
+@dataclass(frozen=True)
+class Pair:
+    chan: int
+    timing: int
+    word: int
+    event: tuple
+
+    def _run(self, steps):
+        model = Smoother()
+        model.words[self.chan] = self.word
+        for step in steps:
+            if step == "decision":
+                model.decision(self.chan, 0)
+            else:
+                model.event(*self.event)
+        return model
+
+    def outcome(self, decision_first):
+        """Both words written and the answer, with the two taken in one order."""
+        model = self._run(["decision", "event"] if decision_first else ["event", "decision"])
+        return [word for _, word in model.writes], model.answers[0][1]
+
+    def telling(self):
+        """The first word tells the order, and the second shows a stale read.
+
+        A clear replaces the whole word, so a clear taken second cannot show one.
+        """
+        first = {order: self.outcome(order)[0] for order in (True, False)}
+        if first[True][0] == first[False][0]:
+            return False
+        if self.event[0] != EV_CLEAR and first[True][1] == self._run(["event"]).words[self.chan]:
+            return False
+        return first[False][1] != self._run(["decision"]).words[self.chan]
+
+    def encode(self):
+        kind, active, chan, fill = self.event
+        assert chan == self.chan and 0 <= fill < 1 << FILL_W
+        assert self.telling()
+        (first_d, second_d), just_d = self.outcome(True)
+        (first_e, second_e), just_e = self.outcome(False)
+        word = self.word | (first_d << 32) | (second_d << 64) | (first_e << 96) | (second_e << 128)
+        word |= (just_d << 160) | (just_e << 162) | (fill << 164) | (kind << 173) | (active << 175)
+        return word | (self.timing << 176) | (self.chan << 178)
+
+
+def same_channel_pairs(seed):
+    """Directed pairs whose order changes the answer, then random ones."""
+    rng = random.Random(seed)
+    pairs = []
+    for chan in PAIR_CHANNELS:
+        # Taken first, the decision is nominal, and after the read it is
+        # positive. The write turns nominal into negative, the clear positive
+        # into nominal.
+        directed = [
+            (State(1, 4000, CENTRE + 64), (EV_READ, 1, chan, 184)),
+            (State(1, 40, CENTRE - 36), (EV_WRITE, 1, chan, 64)),
+            (State(1, 4090, CENTRE + 24), (EV_CLEAR, 1, chan, ES_HALF)),
+        ]
+        for timing in (EVENT_BEFORE, SAME_CYCLE, EVENT_AFTER):
+            for state, event in directed:
+                pairs.append(Pair(chan, timing, state.pack(), event))
+            added = 0
+            while added < RANDOM_PAIRS:
+                state = State(active=int(rng.random() < 0.8), sd=rng.randrange(SD_MODULUS),
+                              avg=rng.randrange((MAX_FILL << AVG_SHIFT) + 16))
+                kind = rng.choice([EV_WRITE, EV_READ, EV_CLEAR])
+                pair = Pair(chan, timing, state.pack(), (kind, rng.randrange(2), chan, rng.randrange(MAX_FILL + 1)))
+                if pair.telling():
+                    pairs.append(pair)
+                    added += 1
+    return pairs
+
+
 def write_vectors(folder, count, seed, corrupt=None):
     generator = Generator(seed)
     init_words = generator.random_state_words()
@@ -298,6 +390,7 @@ def write_vectors(folder, count, seed, corrupt=None):
     counts = [(chan << 1) | neg for chan, neg in model.counts]
     final = list(model.words)
     write_words = [(chan << 32) | word for _, (chan, word) in writes]
+    pairs = [pair.encode() for pair in same_channel_pairs(seed)]
 
     # A deliberately wrong expectation, used to show that the bench fails.
     if corrupt == "answer":
@@ -306,6 +399,8 @@ def write_vectors(folder, count, seed, corrupt=None):
         write_words[len(write_words) // 2] ^= 1 << 4
     elif corrupt == "final":
         final[CHANNELS - 1] ^= 1 << 16
+    elif corrupt == "pair":
+        pairs[len(pairs) // 2] ^= (1 << 64) | (1 << 128)
 
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -322,7 +417,8 @@ def write_vectors(folder, count, seed, corrupt=None):
     dump("offsets.hex", offsets, 8)
     dump("init.hex", init_words, 8)
     dump("final.hex", final, 8)
-    dump("sizes.hex", [len(lines), len(answers), len(counts), len(write_words)], 8)
+    dump("pairs.hex", pairs, 47)
+    dump("sizes.hex", [len(lines), len(answers), len(counts), len(write_words), len(pairs)], 8)
 
     justs = [just for _, just in model.answers]
     return {
@@ -333,6 +429,7 @@ def write_vectors(folder, count, seed, corrupt=None):
         "negative": justs.count(JUST_NEG),
         "nominal": justs.count(JUST_NOM),
         "blocked": model.blocked,
+        "pairs": len(pairs),
     }
 
 
@@ -341,7 +438,7 @@ def main(argv=None):
     parser.add_argument("folder")
     parser.add_argument("--vectors", type=int, default=20000, help="stimulus lines, at least")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--corrupt", choices=["answer", "write", "final"])
+    parser.add_argument("--corrupt", choices=["answer", "write", "final", "pair"])
     args = parser.parse_args(argv)
 
     summary = write_vectors(args.folder, args.vectors, args.seed, args.corrupt)

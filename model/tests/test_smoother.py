@@ -1,7 +1,10 @@
 import pytest
 
 from model import ES_BITS, EV_CLEAR, EV_READ, EV_WRITE, JUST_NEG, JUST_NOM, JUST_POS, channel_of, store_channel_of, store_of
-from model.smoother import Smoother, State, clear, decide, filter_fill, run_model, Generator, write_vectors
+from model.smoother import (
+    EVENT_AFTER, EVENT_BEFORE, PAIR_CHANNELS, SAME_CYCLE, Pair, Smoother, State, clear, decide, filter_fill,
+    run_model, same_channel_pairs, Generator, write_vectors,
+)
 
 
 # STATE WORD
@@ -151,6 +154,7 @@ def test_vector_files(tmp_path):
     assert len((tmp_path / "final.hex").read_text().split()) == 256
     offsets = [int(text, 16) for text in (tmp_path / "offsets.hex").read_text().split()]
     assert len(offsets) == 85 and offsets[-1] == sizes[3]
+    assert sizes[4] == summary["pairs"] == len((tmp_path / "pairs.hex").read_text().split())
 
 
 def test_corrupt_vectors_differ(tmp_path):
@@ -167,3 +171,39 @@ def test_replay_matches_generated_order():
     first = run_model(lines, words)
     second = run_model(lines, words)
     assert first.words == second.words and first.answers == second.answers
+
+
+# SAME CHANNEL PAIRS
+
+def test_directed_pairs_change_the_answer():
+    pairs = same_channel_pairs(1)
+    read, write, clear_pair = pairs[:3]
+    assert [pair.outcome(True)[1] for pair in (read, write, clear_pair)] == [JUST_NOM, JUST_NOM, JUST_POS]
+    assert [pair.outcome(False)[1] for pair in (read, write, clear_pair)] == [JUST_POS, JUST_NEG, JUST_NOM]
+
+
+def test_pairs_cover_every_timing_and_channel():
+    pairs = same_channel_pairs(2)
+    assert {(pair.chan, pair.timing) for pair in pairs} == {
+        (chan, timing) for chan in PAIR_CHANNELS for timing in (EVENT_BEFORE, SAME_CYCLE, EVENT_AFTER)}
+    assert all(pair.telling() for pair in pairs)
+    assert {store_of(chan) for chan in PAIR_CHANNELS} >= {0, 5}
+
+
+def test_pair_that_cannot_tell_the_order():
+    # At the centre with a fill that keeps avg, either order gives the same words.
+    pair = Pair(5, SAME_CYCLE, State(1, 100, 1536).pack(), (EV_READ, 1, 5, 96))
+    assert not pair.telling()
+
+
+def test_pair_encoding():
+    pair = same_channel_pairs(3)[-1]
+    line = pair.encode()
+    (first_d, second_d), just_d = pair.outcome(True)
+    (first_e, second_e), just_e = pair.outcome(False)
+    fields = [(0, 32, pair.word), (32, 32, first_d), (64, 32, second_d), (96, 32, first_e), (128, 32, second_e),
+              (160, 2, just_d), (162, 2, just_e), (164, 9, pair.event[3]), (173, 2, pair.event[0]),
+              (175, 1, pair.event[1]), (176, 2, pair.timing), (178, 7, pair.chan)]
+    for low, width, value in fields:
+        assert (line >> low) & ((1 << width) - 1) == value
+    assert line >> 185 == 0

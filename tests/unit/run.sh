@@ -54,16 +54,21 @@ compile() {
     || { tail -30 "${mdir:-$build/$top}.build.log" >&2; exit 1; }
 }
 
+# Builds without the C++ optimiser, for benches that run a few seconds at most
+quick=(-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0)
+
 # MODEL TESTS
 PYTHONPATH=$root python3 -m pytest -q -p no:cacheprovider "$root/model/tests" 2>&1 | tee "$build/model.log"
 passed=$((passed + 1))
 
 # SMOOTHER BENCH
-compile smoother_tb \
-  "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/smoother_queue.sv" "$rtl/smoother_update.sv" "$rtl/smoother.sv" \
-  "$rtl/sram_ph.sv" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
-  "$unit/smoother_tb.sv"
+# The model's vector lines, then pairs of a decision and a store event of one
+# channel in consecutive cycles and in one cycle, for a channel of stores 0,
+# 3 and 5.
+smoother_rtl=("$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/smoother_queue.sv" "$rtl/smoother_update.sv")
+smoother_models=("$rtl/sram_ph.sv" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
+compile smoother_tb "${smoother_rtl[@]}" "$rtl/smoother.sv" "${smoother_models[@]}" "$unit/smoother_tb.sv"
 
 python3 -m model.smoother --vectors "$lines" --seed "$seed" "$build/smoother_vectors" | tee "$build/smoother_vectors.log"
 "$build/smoother_tb/Vsmoother_tb" +vectors="$build/smoother_vectors" 2>&1 | tee "$build/smoother.log"
@@ -71,6 +76,33 @@ grep -q "smoother_tb PASSED" "$build/smoother.log"
 
 python3 -m model.smoother --vectors 2000 --seed "$seed" --corrupt answer "$build/smoother_wrong" >/dev/null
 must_fail "$build/smoother_wrong.log" "$build/smoother_tb/Vsmoother_tb" +vectors="$build/smoother_wrong"
+
+# The pairs alone must fail on a wrong second word in both orders of one
+# pair, on a bypass compare that takes the lane bit from s / 2, which only
+# the store 5 channel sees, and on a global channel with the lane and bit 0
+# of the store channel swapped. The smoother's own assertions fire on both
+# copies too, so the error limit lets the pairs report.
+python3 -m model.smoother --vectors 2000 --seed "$seed" --corrupt pair "$build/smoother_wrong_pair" >/dev/null
+must_fire "$build/smoother_wrong_pair.log" "pair 31, channel 30: .*second word" \
+  "$build/smoother_tb/Vsmoother_tb" +vectors="$build/smoother_wrong_pair" +pairs_only
+
+mkdir -p "$build/smoother_bad"
+sed "s/head_sc\[3:1\], 1'(s % 2), head_sc\[0\]}/head_sc[3:1], 1'(s \/ 2), head_sc[0]}/" "$rtl/smoother.sv" \
+  >"$build/smoother_bad/bypass_lane.sv"
+sed "s/chosen_sc\[3:1\], chosen_lane, chosen_sc\[0\]}/chosen_sc[3:1], chosen_sc[0], chosen_lane}/" "$rtl/smoother.sv" \
+  >"$build/smoother_bad/chan_lane.sv"
+for bad in bypass_lane chan_lane; do
+  if cmp -s "$rtl/smoother.sv" "$build/smoother_bad/$bad.sv"; then
+    echo "unit: the bad case $bad no longer changes rtl/smoother.sv" >&2
+    exit 1
+  fi
+  mdir=$build/smoother_bad/$bad compile smoother_tb "${quick[@]}" "${smoother_rtl[@]}" "$build/smoother_bad/$bad.sv" \
+    "${smoother_models[@]}" "$unit/smoother_tb.sv"
+done
+must_fire "$build/smoother_bypass_lane.log" "pair 49, channel 83: .*second word" \
+  "$build/smoother_bad/bypass_lane/Vsmoother_tb" +vectors="$build/smoother_vectors" +pairs_only +verilator+error+limit+1000000
+must_fire "$build/smoother_chan_lane.log" "pair 0, channel 5: .*words written: 1" \
+  "$build/smoother_bad/chan_lane/Vsmoother_tb" +vectors="$build/smoother_vectors" +pairs_only +verilator+error+limit+1000000
 passed=$((passed + 1))
 
 # MARCH BENCH
@@ -150,12 +182,10 @@ passed=$((passed + 1))
 # Every start position of three channels, filled to full and drained to empty,
 # fetches of every count, read positions at the wrap of the write pointer and
 # a slip of every channel, for the first, a middle and the last store.
-# A run takes about two seconds, so its eight builds skip the C++ optimiser.
 store_models=("$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
-store_quick=(-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0)
 for store in 0 3 5; do
-  mdir=$build/es_ctrl_tb_$store compile es_ctrl_tb -GSTORE="$store" "${store_quick[@]}" \
+  mdir=$build/es_ctrl_tb_$store compile es_ctrl_tb -GSTORE="$store" "${quick[@]}" \
     "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$rtl/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
   "$build/es_ctrl_tb_$store/Ves_ctrl_tb" 2>&1 | tee "$build/es_ctrl_$store.log"
   grep -q "es_ctrl_tb PASSED, store $store," "$build/es_ctrl_$store.log"
@@ -168,7 +198,7 @@ if cmp -s "$rtl/es_ctrl.sv" "$build/es_ctrl_early/es_ctrl.sv"; then
   echo "unit: tests/cases/es_ctrl_early_overflow/early_overflow.sed no longer changes rtl/es_ctrl.sv" >&2
   exit 1
 fi
-mdir=$build/es_ctrl_early/obj compile es_ctrl_tb "${store_quick[@]}" \
+mdir=$build/es_ctrl_early/obj compile es_ctrl_tb "${quick[@]}" \
   "$rtl/haramosh_pkg.sv" "$rtl/clk_gate.sv" "$build/es_ctrl_early/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
 must_fail "$build/es_ctrl_early.log" "$build/es_ctrl_early/obj/Ves_ctrl_tb"
 
@@ -186,7 +216,7 @@ bad_store() {
     echo "unit: the bad case $name no longer changes rtl/es_ctrl.sv" >&2
     exit 1
   fi
-  mdir=$build/es_ctrl_$name/obj compile es_ctrl_tb -GSTORE="$store" "${store_quick[@]}" "$rtl/haramosh_pkg.sv" \
+  mdir=$build/es_ctrl_$name/obj compile es_ctrl_tb -GSTORE="$store" "${quick[@]}" "$rtl/haramosh_pkg.sv" \
     "$rtl/clk_gate.sv" "$build/es_ctrl_$name/es_ctrl.sv" "$rtl/sram_es.sv" "${store_models[@]}" "$unit/es_ctrl_tb.sv"
 }
 

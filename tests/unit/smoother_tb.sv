@@ -5,6 +5,7 @@ module smoother_tb;
   localparam int MAX_LINES   = 1 << 18;
   localparam int MAX_ANSWERS = 1 << 16;
   localparam int MAX_WRITES  = 1 << 20;
+  localparam int MAX_PAIRS   = 1 << 10;
   localparam int CHANNELS    = 84;
   localparam int PERIOD      = 10;
   localparam longint ANSWER_LIMIT = 24;          // cycles from request to answer
@@ -107,12 +108,14 @@ module smoother_tb;
   logic [31:0]  offsets  [CHANNELS + 1];
   logic [31:0]  init_words  [256];
   logic [31:0]  final_words [256];
-  logic [31:0]  sizes [4];
+  logic [184:0] pairs    [MAX_PAIRS];
+  logic [31:0]  sizes [5];
 
   int line_total;
   int answer_total;
   int count_total;
   int write_total;
+  int pair_total;
   string folder;
 
   function automatic string vector_file(string name);
@@ -134,9 +137,11 @@ module smoother_tb;
     answer_total = int'(sizes[1]);
     count_total  = int'(sizes[2]);
     write_total  = int'(sizes[3]);
-    if (line_total == 0 || line_total > MAX_LINES || answer_total > MAX_ANSWERS || write_total > MAX_WRITES)
-      $fatal(1, "vector sizes out of range: %0d lines, %0d answers, %0d writes",
-             line_total, answer_total, write_total);
+    pair_total   = int'(sizes[4]);
+    if (line_total == 0 || line_total > MAX_LINES || answer_total > MAX_ANSWERS || write_total > MAX_WRITES
+        || pair_total == 0 || pair_total > MAX_PAIRS)
+      $fatal(1, "vector sizes out of range: %0d lines, %0d answers, %0d writes, %0d pairs",
+             line_total, answer_total, write_total, pair_total);
 
     $readmemh(vector_file("stimulus.hex"), stimulus, 0, line_total - 1);
     $readmemh(vector_file("answers.hex"), answers, 0, answer_total > 0 ? answer_total - 1 : 0);
@@ -145,6 +150,7 @@ module smoother_tb;
     $readmemh(vector_file("offsets.hex"), offsets);
     $readmemh(vector_file("init.hex"), init_words);
     $readmemh(vector_file("final.hex"), final_words);
+    $readmemh(vector_file("pairs.hex"), pairs, 0, pair_total - 1);
   endtask
 
   // SCOREBOARD
@@ -361,6 +367,147 @@ module smoother_tb;
     cycle++;
   endtask
 
+  // SAME CHANNEL PAIRS
+  // A decision and a store event of one channel, with the event a cycle
+  // before the decision, in its cycle or a cycle after it. The arbiter may
+  // take the two in either order, so the first word written tells the order
+  // taken and the second must be the other applied to it. They must be taken
+  // in consecutive cycles with one read of the channel before the first
+  // write, so that the second finds its state in the bypass.
+  localparam logic [1:0] EVENT_BEFORE = 2'd0;
+  localparam logic [1:0] SAME_CYCLE   = 2'd1;
+  localparam int         PAIR_CYCLES  = int'(ANSWER_LIMIT) + 6;
+
+  int decision_first = 0;
+  int event_first = 0;
+
+  function automatic string pair_name(int index, logic [6:0] chan, logic [1:0] kind, logic [1:0] timing);
+    string kind_text;
+    string timing_text;
+
+    kind_text = kind == EV_CLEAR ? "clear" : kind == EV_READ ? "read" : "write";
+    timing_text = timing == EVENT_BEFORE ? "a cycle before" :
+                  timing == SAME_CYCLE   ? "in the cycle of" : "a cycle after";
+    return $sformatf("pair %0d, channel %0d: %s event %s the decision", index, chan, kind_text, timing_text);
+  endfunction
+
+  task automatic quiet_cycles();
+    int quiet = 0;
+    int waited = 0;
+
+    while (quiet < 4) begin
+      idle_inputs();
+      #(PERIOD * 8 / 10);
+      quiet = (ph_a_men || ph_b_men || just_valid || cnt_valid) ? 0 : quiet + 1;
+      @(posedge clk);
+      #(PERIOD / 10);
+      cycle++;
+      waited++;
+      if (waited > STALL_LIMIT)
+        $fatal(1, "smoother did not go quiet before the pairs");
+    end
+  endtask
+
+  task automatic run_pair(int index);
+    logic [6:0]  chan;
+    logic [1:0]  timing;
+    logic        active;
+    logic [1:0]  kind;
+    logic [8:0]  fill;
+    logic [1:0]  answer [2];                   // decision first, event first
+    logic [31:0] second [2];
+    logic [31:0] first [2];
+    logic [31:0] start_word;
+    logic [31:0] stored;
+    int          lane;
+    int          order;
+    int          write_cycles [$];
+    logic [31:0] words [$];
+    int          read_cycles [$];
+    logic [1:0]  answers_got [$];
+    logic        counts_got [$];
+    string       name;
+
+    {chan, timing, active, kind, fill, answer[1], answer[0], second[1], first[1], second[0], first[0], start_word} =
+      pairs[index];
+    name = pair_name(index, chan, kind, timing);
+    lane = store_of(chan);
+
+    quiet_cycles();
+    u_ph.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[int'(chan)] = start_word;
+
+    for (int n = 0; n < PAIR_CYCLES; n++) begin
+      idle_inputs();
+      if (n == (timing == EVENT_BEFORE || timing == SAME_CYCLE ? 0 : 1)) begin
+        ev_valid[lane]                 = 1'b1;
+        ev_type[2*lane +: 2]           = kind;
+        ev_active[lane]                = active;
+        ev_chan[4*lane +: 4]           = store_channel_of(chan);
+        ev_fill[FILL_W*lane +: FILL_W] = FILL_W'(fill);
+      end
+      if (n == (timing == EVENT_BEFORE ? 1 : 0)) begin
+        dec_valid = 1'b1;
+        dec_chan  = chan;
+      end
+
+      #(PERIOD * 8 / 10);
+      if (ph_a_men && ph_a_wen) begin
+        if (ph_a_addr == {1'b0, chan}) begin
+          write_cycles.push_back(n);
+          words.push_back(ph_a_din);
+        end else begin
+          report_error($sformatf("%s: write to word %0d", name, ph_a_addr));
+        end
+      end
+      if (ph_b_men && ph_b_addr == {1'b0, chan})
+        read_cycles.push_back(n);
+      if (just_valid) begin
+        if (just_chan != chan)
+          report_error($sformatf("%s: answer for channel %0d", name, just_chan));
+        answers_got.push_back(just);
+      end
+      if (cnt_valid) begin
+        if (cnt_chan != chan)
+          report_error($sformatf("%s: count for channel %0d", name, cnt_chan));
+        counts_got.push_back(cnt_neg);
+      end
+      @(posedge clk);
+      #(PERIOD / 10);
+      cycle++;
+    end
+
+    if (words.size() != 2) begin
+      report_error($sformatf("%s: words written: %0d, expected 2", name, words.size()));
+      return;
+    end
+    if (words[0] == first[0]) begin
+      order = 0;
+      decision_first++;
+    end else if (words[0] == first[1]) begin
+      order = 1;
+      event_first++;
+    end else begin
+      report_error($sformatf("%s: first word %08h, expected %08h with the decision first or %08h with the event first",
+                             name, words[0], first[0], first[1]));
+      return;
+    end
+    name = {name, order == 0 ? ", decision taken first" : ", event taken first"};
+
+    if (write_cycles[1] != write_cycles[0] + 1 || read_cycles.size() != 1 || read_cycles[0] != write_cycles[0] - 1)
+      report_error($sformatf("%s: words written in cycles %0d and %0d and read in cycles %p, so no bypass",
+                             name, write_cycles[0], write_cycles[1], read_cycles));
+    if (words[1] != second[order])
+      report_error($sformatf("%s: second word %08h, expected %08h", name, words[1], second[order]));
+    stored = u_ph.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[int'(chan)];
+    if (stored !== second[order])
+      report_error($sformatf("%s: memory holds %08h", name, stored));
+    if (answers_got.size() != 1 || answers_got[0] != answer[order])
+      report_error($sformatf("%s: answers %p, expected %b", name, answers_got, answer[order]));
+    if (answer[order] == JUST_NOM ? counts_got.size() != 0
+                                  : counts_got.size() != 1 || counts_got[0] != (answer[order] == JUST_NEG))
+      report_error($sformatf("%s: counts %p for the answer %b", name, counts_got, answer[order]));
+  endtask
+
   // FINAL STATE
   task automatic check_memory();
     logic [31:0] word;
@@ -373,6 +520,8 @@ module smoother_tb;
   endtask
 
   // MAIN
+  // With +pairs_only the vector lines are skipped, so that a bad case shows
+  // the errors of the pairs alone.
   initial begin
     int line_index;
     int stall;
@@ -396,48 +545,56 @@ module smoother_tb;
     @(posedge clk);
     #(PERIOD / 10);
 
-    line_index = 0;
-    stall = 0;
-    while (line_index < line_total) begin
+    if (!$test$plusargs("pairs_only")) begin
+      line_index = 0;
+      stall = 0;
+      while (line_index < line_total) begin
+        idle_inputs();
+        if (ready_for(stimulus[line_index])) begin
+          apply(stimulus[line_index]);
+          line_index++;
+          stall = 0;
+        end else begin
+          hold = 1'b0;
+          stall++;
+          if (stall > STALL_LIMIT)
+            $fatal(1, "line %0d waited %0d cycles", line_index, stall);
+        end
+        end_of_cycle();
+      end
+
       idle_inputs();
-      if (ready_for(stimulus[line_index])) begin
-        apply(stimulus[line_index]);
-        line_index++;
-        stall = 0;
-      end else begin
-        hold = 1'b0;
+      hold = 1'b0;
+      stall = 0;
+      while (written_total != pushed_total || answers_seen != decisions_sent || stall < 4) begin
+        end_of_cycle();
         stall++;
         if (stall > STALL_LIMIT)
-          $fatal(1, "line %0d waited %0d cycles", line_index, stall);
+          $fatal(1, "pipeline did not drain: %0d of %0d written, %0d of %0d answered",
+                 written_total, pushed_total, answers_seen, decisions_sent);
       end
-      end_of_cycle();
+
+      check_memory();
+      if (answers_seen != answer_total)
+        report_error($sformatf("%0d answers seen, %0d expected", answers_seen, answer_total));
+      if (counts_seen != count_total)
+        report_error($sformatf("%0d counts seen, %0d expected", counts_seen, count_total));
+      if (written_total != write_total)
+        report_error($sformatf("%0d writes seen, %0d expected", written_total, write_total));
+      if (repeat_runs4 == 0 || gap_one == 0 || gap_two == 0)
+        report_error("channel patterns c c c c, c d c and c d e c not all seen");
+
+      $display("smoother_tb: %0d cycles, %0d lines, %0d writes, %0d answers (at most %0d cycles), %0d counts",
+               cycle, line_total, written_total, answers_seen, slowest_answer, counts_seen);
+      $display("smoother_tb: patterns c c %0d, c c c c %0d, c d c %0d, c d e c %0d",
+               repeat_pairs, repeat_runs4, gap_one, gap_two);
     end
 
-    idle_inputs();
-    hold = 1'b0;
-    stall = 0;
-    while (written_total != pushed_total || answers_seen != decisions_sent || stall < 4) begin
-      end_of_cycle();
-      stall++;
-      if (stall > STALL_LIMIT)
-        $fatal(1, "pipeline did not drain: %0d of %0d written, %0d of %0d answered",
-               written_total, pushed_total, answers_seen, decisions_sent);
-    end
+    for (int index = 0; index < pair_total; index++)
+      run_pair(index);
+    $display("smoother_tb: %0d pairs of a decision and an event of one channel, %0d taken decision first,",
+             pair_total, decision_first, " %0d event first", event_first);
 
-    check_memory();
-    if (answers_seen != answer_total)
-      report_error($sformatf("%0d answers seen, %0d expected", answers_seen, answer_total));
-    if (counts_seen != count_total)
-      report_error($sformatf("%0d counts seen, %0d expected", counts_seen, count_total));
-    if (written_total != write_total)
-      report_error($sformatf("%0d writes seen, %0d expected", written_total, write_total));
-    if (repeat_runs4 == 0 || gap_one == 0 || gap_two == 0)
-      report_error("channel patterns c c c c, c d c and c d e c not all seen");
-
-    $display("smoother_tb: %0d cycles, %0d lines, %0d writes, %0d answers (at most %0d cycles), %0d counts",
-             cycle, line_total, written_total, answers_seen, slowest_answer, counts_seen);
-    $display("smoother_tb: patterns c c %0d, c c c c %0d, c d c %0d, c d e c %0d",
-             repeat_pairs, repeat_runs4, gap_one, gap_two);
     if (errors != 0)
       $fatal(1, "smoother_tb FAILED with %0d errors", errors);
     $display("smoother_tb PASSED");
