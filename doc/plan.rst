@@ -309,7 +309,9 @@ Fetch and mapper pipeline
 
 A fetch names one store channel and a bit count k from 0 to 8. The store
 controller answers exactly ``FETCH_LAT`` = 5 cycles later, having read one
-word, or two when the k bits cross a word boundary. The mapper has no
+word, or two when the k bits cross a word boundary. A fetch of 0 bits reads
+no word, changes no fill and sends no event, and its answer is all ones.
+The mapper never issues one, but the store unit bench does. The mapper has no
 back-pressure. It counts the cycles, and its byte is ready 13 cycles after
 the request. Requests reach the mapper at least 4 cycles apart, one per ACLK
 slot on average (7.2 cycles). Consecutive slots belong to different STS-1s,
