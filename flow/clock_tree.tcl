@@ -930,17 +930,19 @@ proc edit_end {} {
 }
 
 # BALANCE
-# Each group's mean register arrival at the slow corner is held against an aim at the 60th percentile of the
+# Each group's mean register arrival at the slow corner is held against an aim at the 75th percentile of the
 # groups. A group early or late by more than the tolerance first takes another drive buffer, then another region
 # tap, and only then pads of the drive buffer's own kind behind its root. Each step is kept only for the groups
-# that it brings nearer the aim.
+# that it brings nearer the aim. In the 1.6 outline the latest groups (the DS2 framers of port 2) stay about
+# 0.08 ns later on the routed wires than on the balance's estimate, so the aim sits high and the early groups
+# take the pads. At the 60th percentile and 90 pads every pad went and the register skew was 0.239/0.120 ns.
 set balance_tolerance 0.04
-set pad_limit 90
+set pad_limit 240
 set drive_masters {early sg13g2_buf_2 late sg13g2_buf_8}
 set latencies [group_latencies]
 report_groups "groups on the routed trunk" $latencies
 set means [lsort -real [lmap {name corners} $latencies {lindex [dict get $corners slow] 0}]]
-set aim [lindex $means [expr {int(0.6 * [llength $means])}]]
+set aim [lindex $means [expr {int(0.75 * [llength $means])}]]
 puts [format "aim %.3f ns at the slow corner" $aim]
 
 proc group_error {latencies name} {
