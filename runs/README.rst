@@ -40,6 +40,10 @@ r28    21f9326       final, clk trunk     +0.50     0        +0.11     161      
 r29    8978e6a       make signoff PASS    +0.527    0        +0.079    n/a       0      2.690       42,231
 r30    787a550       release PASS         +0.527    0        +0.079    n/a       0      2.690       42,231
 r31    cecf719       final, clk trees     +0.38     0        +0.11     n/a       0      2.690       42,231
+r32    7cad378       RTL, unit proofs     n/a       n/a      n/a       n/a       n/a    n/a         43,028
+r33    f0f6b23       make signoff PASS    +0.510    0        +0.045    n/a       0      2.690       43,028
+r34    6e9b9d1       ECO trial            +0.510    0        +0.045    n/a       0      2.690       43,028
+r35    b2455c7       release PASS         +0.510    0        +0.045    n/a       0      2.690       43,028
 r36    b2455c7       area record          n/a       n/a      n/a       n/a       n/a    2.690       43,028
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 

@@ -13,10 +13,11 @@
 set eco_top_layer Metal3
 
 # ALIGNED, ONE CYCLE LATE
-# In the 1.5 netlist the synchroniser's output u_core.u_add_if.u_aligned_sync.q has one load besides the next
-# scan input: the nand2 _064139_ of the STATUS read decode. The change takes the nearest free spare register,
-# so that it follows the spare grid of any outline (in the 1.5 layout that of cluster 65, 40 um from the pin).
+# In the 1.6 netlist the synchroniser's output u_core.u_add_if.u_aligned_sync.q has one load besides the next
+# scan input: pin A of the nand2 _55678_ of the STATUS read decode (_064139_ B in 1.5). The change takes the
+# nearest free spare register, so that it follows the spare grid of any outline (in the 1.5 layout that of
+# cluster 65, 40 um from the pin).
 # The RTL patch leaves the taken register in place in u_spares, where nothing reads it, because the equivalence
 # checker found no answer in 600 s when the patch also took it out.
 eco_flop aligned_delay -fix trial -source u_core.u_add_if.u_aligned_sync.q -register u_core.u_regs.aligned_q \
-    -count 1 -pins {_064139_ B}
+    -count 1 -pins {_55678_ A}
