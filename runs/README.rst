@@ -45,6 +45,7 @@ r33    f0f6b23       make signoff PASS    +0.510    0        +0.045    n/a      
 r34    6e9b9d1       ECO trial            +0.510    0        +0.045    n/a       0      2.690       43,028
 r35    b2455c7       release PASS         +0.510    0        +0.045    n/a       0      2.690       43,028
 r36    b2455c7       area record          n/a       n/a      n/a       n/a       n/a    2.690       43,028
+r37    e155331       RTL freeze, proofs   n/a       n/a      n/a       n/a       n/a    2.460       37,038
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
