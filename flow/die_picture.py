@@ -165,7 +165,9 @@ for number, pad in enumerate(order, start=1):
     text(pad["label"], box.center().x, box.center().y, 17 if len(pad["label"]) > 9 else 20, vertical)
     text(str(number), bond.center().x, bond.center().y, 30)
 
-legend_x = core.left + 1200
+# The legend stands in the band east of the store column, above the middle of the core.
+column_right = max(box.right for name, box in macros if re.search(r"\.u_es\d\.", name))
+legend_x = (column_right + core.right) / 2 - 100
 legend_y = core.center().y + 300
 for index, (kind, meaning) in enumerate((("in", "input"), ("out", "output, 16 mA"), ("core_supply", "VDD, VSS"),
                                          ("io_supply", "IOVDD, IOVSS"), ("bond", "bond pad, 70 um"))):
