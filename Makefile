@@ -23,7 +23,7 @@ endef
 
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-rewrite early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
-.PHONY: clock-picture trunk-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report
+.PHONY: clock-picture trunk-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report bond-wires
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -135,6 +135,12 @@ die-picture:
 
 pad-table:
 	python3 scripts/pad_table.py --out doc/pad_table.rst
+
+# Bond pad centres of 1.5 and of this layout, and the wire to each lead of a 64-pad QFN of 0.5 mm pitch whose
+# lead ends stand 4.1 mm from its centre (a 9 x 9 mm body with 0.4 mm leads).
+bond-wires: $(B)/final/haramosh.def
+	python3 scripts/bond_wires.py --def $(B)/final/haramosh.def --old-def $(RELEASE_1V5_DIR)/build/flow/final/haramosh.def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --pitch 500 --lead-end 4100 --out doc/bond_wires.rst
 
 # Each bad case must fail for its own reason: a pin without a port delay, and a pad cell the table does not know.
 pad-table-case:

@@ -36,30 +36,51 @@ Die and pads
 ==========================  =============================================
 item                        size
 ==========================  =============================================
-die                         2,532.96 x 2,241.54 um (5.68 mm²)
-core                        1,792.80 x 1,500.66 um, lower left corner at
-                            (370.08, 370.44) um
-seal ring band              the outer 70 um of each side
-bond pads                   70 x 70 um, outer edge 70.00 to 70.96 um from
+die                         2,362.08 x 2,226.42 um (5.26 mm²)
+core                        1,639.20 x 1,500.66 um, lower left corner at
+                            (361.44, 362.88) um
+seal ring band              the outer 61.4 um of each side
+bond pads                   70 x 70 um, outer edge 61.40 to 62.02 um from
                             the die edge
-pad cells                   80 x 180 um, 140 to 320 um from the die edge
+pad cells                   80 x 180 um, 131.4 to 311.4 um from the die
+                            edge
 corner cells                180 x 180 um
-bond pad pitch              118 to 119 um (north, south), 100 to 101 um
+bond pad pitch              108 to 109 um (north, south), 100 to 101 um
                             (west, east)
 ==========================  =============================================
 
-The margin of 370 um a side is the 70 um seal ring band, the 70 um bond
-pads, the 180 um pad cells and a 50 um gap for the core ring. It is rounded
-up to the site and row grid, which gives 370.08 um in x and 370.44 um in y.
-Each side has 16 pads, spread evenly between the corner cells, with a filler
-between every pair. Pad positions are rounded to whole microns, which makes
-the pitch vary by 1 um. Each bond pad lies outside its pad cell, over the
-cell's pad pin.
+The margin of 361.4 um a side is the 61.4 um seal ring band, the 70 um bond
+pads, the 180 um pad cells and a 50 um gap for the core ring (doc/plan.rst,
+Die margin). It is rounded up to the site and row grid, which gives
+361.44 um in x and 362.88 um in y. Each side has 16 pads, spread evenly
+between the corner cells, with a filler between every pair. Pad positions
+are rounded to whole microns, which makes the pitch vary by 1 um, and an
+east or north pad may stand up to one site further in. Each bond pad lies
+outside its pad cell, over the cell's pad pin. Releases 1.0 to 1.5 had a
+die of 2,532.96 x 2,241.54 um with a 70 um seal ring band. Every pad keeps
+its side and its place in the order of 1.5.
 
 The seal ring is added when the GDS is merged, by the kit's seal ring
-script, around the whole die outline. Measured at the middle of the south
-side of the r12 GDS, its inner edge lies 36.4 um from the die edge, inside
-the 70 um band.
+script, around the whole die outline. Its inner edge lies 36.4 um from the
+die edge, and every bond pad stands 25 um inside it, the kit's recommended
+space from a bond pad to the seal ring.
+
+Bond wires
+----------
+
+The die now sits in the 64-pad QFN with about 85 um more space on the west
+and east sides and 8 um more on the north and south. The table gives each
+bond pad centre of 1.5 and 1.6 from the die centre and the plan length of a
+wire to the inner end of the lead at the same place on its side. It assumes
+a 9 x 9 mm body with 16 leads a side at 0.5 mm pitch, whose inner ends stand
+4.1 mm from the package centre, and a centred die. The package drawing and
+its bond diagram are not part of this project, so the figures are for
+planning. The longest wire grows from 4,208 um to 4,257 um, at the corner
+pads. With a 7 x 7 mm body at 0.4 mm pitch (lead ends 3.1 mm from the
+centre) the longest wire is 3,019 um (1.5: 2,970 um). ``make bond-wires``
+writes the table from the final DEF and that of the 1.5 release.
+
+.. include:: bond_wires.rst
 
 The pad cells abut, and the pad ring carries each of VDD, VSS, IOVDD and
 IOVSS round the die as one ring. VDD and VSS feed the core (1.2 V nominal), and
@@ -170,33 +191,33 @@ clock gate and selects the chain outputs onto ``add_data[7:0]``.
 In shift every input, scan-ins included, changes between 2 and 10 ns after
 the rising edge of ``clk``. Every timed output, scan-outs included, is valid
 12 ns after it and is strobed just before the next rising edge. The
-chains below are those of the release 1.5 chain report, written when the
-chains are restitched by clock leaf after the clock tree (run r33), 11,447
-flops in all, the 70 spare registers and the wider add bus epoch included.
-Their pads are those of release 1.0. The order of the flops is new, and the
-SPI MISO flops now lead chain 6:
+chains below are those of the release 1.6 chain report, written when the
+chains are restitched by clock leaf after the clock tree (run r38), 9,635
+flops in all, the 62 spare registers included. Their pads are those of
+release 1.0. The order of the flops is new, and the SPI MISO flops now lead
+chain 7:
 
 =====  ===================  ====================  ======  ============
 chain  scan in (pad)        scan out (pad)        length  shift cycles
 =====  ===================  ====================  ======  ============
-0      ``ds3_rdata0`` (2)   ``add_data[0]`` (45)  1,431   1,431
-1      ``ds3_rdata1`` (9)   ``add_data[1]`` (44)  1,431   1,431
-2      ``ds3_rdata2`` (15)  ``add_data[2]`` (43)  1,431   1,431
-3      ``ds3_los0`` (3)     ``add_data[3]`` (42)  1,431   1,431
-4      ``ds3_los1`` (10)    ``add_data[4]`` (36)  1,431   1,431
-5      ``ds3_los2`` (16)    ``add_data[5]`` (35)  1,431   1,431
-6      ``spi_csn`` (30)     ``add_data[6]`` (34)  1,431   1,430
-7      ``spi_mosi`` (31)    ``add_data[7]`` (33)  1,430   1,430
+0      ``ds3_rdata0`` (2)   ``add_data[0]`` (45)  1,205   1,205
+1      ``ds3_rdata1`` (9)   ``add_data[1]`` (44)  1,204   1,204
+2      ``ds3_rdata2`` (15)  ``add_data[2]`` (43)  1,205   1,205
+3      ``ds3_los0`` (3)     ``add_data[3]`` (42)  1,204   1,204
+4      ``ds3_los1`` (10)    ``add_data[4]`` (36)  1,204   1,204
+5      ``ds3_los2`` (16)    ``add_data[5]`` (35)  1,205   1,205
+6      ``spi_csn`` (30)     ``add_data[6]`` (34)  1,204   1,204
+7      ``spi_mosi`` (31)    ``add_data[7]`` (33)  1,204   1,203
 =====  ===================  ====================  ======  ============
 
 The shift cycles are the cycles from driving a bit on the scan-in to seeing
-it on the scan-out. Chain 6 starts with the 32 flops of the SPI MISO shift
+it on the scan-out. Chain 7 starts with the 32 flops of the SPI MISO shift
 register, which take the falling edge of ``clk`` in test mode. The first of
-them takes its bit in the cycle that drives it. Chain 6 therefore needs
-1,430 cycles for its 1,431 flops. A full load and unload of the longest
-chain takes 1,431 cycles, 57.2 us at 25 MHz.
+them takes its bit in the cycle that drives it. Chain 7 therefore needs
+1,203 cycles for its 1,204 flops. A full load and unload of the longest
+chain takes 1,205 cycles, 48.2 us at 25 MHz.
 
-The 70 spare registers (``u_core.u_spares.spare_q[0..69]``, one in each
+The 62 spare registers (``u_core.u_spares.spare_q[0..61]``, one in each
 spare cell cluster) lie on the chains like every other flop. Their data
 input is tied low, so a capture loads 0 into each, and nothing reads their
 outputs but the next scan input. A later metal-only change that takes one
@@ -246,10 +267,13 @@ address  register      bits    access      meaning
 
 The sequencer puts the three DS3 ports and the add bus into reset, holds the
 smoother and the counter controller, and waits 4 cycles. It then raises
-BIST_EN on all eight SRAMs and, one cycle later, starts the eight engines
-together at the ``clk`` rate. When all are done it waits one cycle, drops
-BIST_EN, waits one more cycle and releases the resets and holds. Each
-engine runs these elements on all 256 words:
+BIST_EN on all eight SRAMs and, one cycle later, starts the march
+sequencers together at the ``clk`` rate. From release 1.6 one sequencer
+drives the six stores and the phase memory, each through pin registers of
+its own, and the counter memory has its own. Every memory keeps its own
+capture, compare and result. When all are done it waits one cycle, drops
+BIST_EN, waits one more cycle and releases the resets and holds. The
+sequencers run these elements on all 256 words:
 
 * March C- (10N): up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
   up(r0)
@@ -272,11 +296,11 @@ A run takes 4,102 ``clk`` cycles from BIST_EN rising to done, which is 29.3 us
 at 140 MHz. That is the 4,096 operations of the two-port memories plus the
 start handshake and the read and compare pipeline. The figure was measured
 in the bench's run mbist, on the RTL and on the final netlist (r12 for
-release 1.0, measured again on the 1.2 RTL and its final netlist in r21 and
-on the 1.4 netlists in r29),
-with the kit's behavioural SRAM models, and is an estimate for silicon. An engine
-that does not finish ends the run at 65,535 cycles and is reported as
-failed.
+release 1.0, measured again on the 1.2 RTL and its final netlist in r21, on
+the 1.4 netlists in r29 and on the 1.6 RTL with its shared sequencer in
+r37), with the kit's behavioural SRAM models, and is an estimate for
+silicon. A memory whose compare does not finish ends the run at 65,535
+cycles and is reported as failed.
 
 An SRAM passes when MBIST reads done with its fail bit at 0. After a run in
 which every SRAM passed, MBIST reads 0x00000200. At the end of a run ALARM
