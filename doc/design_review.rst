@@ -659,9 +659,9 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        netlist, its grid points are counted by the spare step's rule, the
        count is set in the RTL and the core is sized again, once more if
        the count moves. The freeze names the count and the outline.
-     - CI flow at the freeze commit: the spare report with one cluster per
-       grid point, every spare register in the chain report, start
-       utilisation 56.0 to 56.5%.
+     - CI flow at the freeze e155331: 62 clusters for 62 spare registers,
+       every one in the chain report, start utilisation 56.20% (runs r37,
+       r38).
    * - DR-39
      - Port duty measured on the workload admits the phase memory (about
        0.18 events a cycle), but the smoother takes one event every core
@@ -677,7 +677,7 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        the worst case, within the new user's own latency. No state of 1.6
        moves into an SRAM.
      - the area record of 1.5 (run r36); the phase memory loop's slack in
-       the final timing report.
+       the final timing report (run r38).
    * - DR-40
      - The sign-off lock compares files, while the bench's runs, seeds and
        flags (the random start of reset_min among them) sit in the design
@@ -688,7 +688,7 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        list, equal to b2455c7's.
      - ``make check-floorplan-case``: a copy without one run and a copy
        without the random start of reset_min both fail; every CI flow run
-       holds the description.
+       holds the description (run r37).
    * - DR-41
      - The 1.5 scan netlist is 1,045,563 um² at 57.1%. 10% less at 56.0%
        gives a core of 2,556,937 um² (1,703.9 um wide) and a die of about
@@ -699,7 +699,8 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - The die target is the rule's die for the 1.6 netlist and the drawn
        margins, derived in doc/plan.rst, at most 5,480,000 um².
      - the floorplan check's die, core and start utilisation lines and the
-       arithmetic in doc/plan.rst (Area and outline).
+       arithmetic in doc/plan.rst (Area and outline): die 2,362.08 x
+       2,226.42 um, 5,258,982 um² (run r37).
    * - DR-42
      - ``make unit-equivalence`` proved against 1.4, compared the core's
        text with the spare block stripped (which fails against b2455c7 with
@@ -711,8 +712,9 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        the elaborated chip and changes one gate of a unit that the change
        leaves alone for its bad case. The fixed byte FIFO width was 29,
        while the design gives it 26.
-     - ``make unit-equivalence`` at exit 0 with the bad copy at exit 1,
-       with the table of proofs in the run record of the RTL.
+     - ``make unit-equivalence``: 19 proofs at exit 0, the bad copy at exit
+       1 (run r37). The core itself is in the change list, since its boxes
+       find no partners in the release core.
    * - DR-43
      - In the frozen check an exception applies to every kept item, so
        listing the changed pins as exceptions while keeping pin order would
@@ -721,8 +723,9 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - ``make frozen`` compares with b2455c7's final layout, keeps the pin
        order alone and lists no exception. The changed pins and outline go
        into the run record.
-     - the frozen report with the pin order item passed and no exception,
-       and the pad centres of 1.5 and 1.6 side by side.
+     - the frozen report with the pin order item passed and no exception
+       (run r38), and the pad centres of 1.5 and 1.6 side by side in the
+       integration notes (Bond wires).
 
    * - DR-44
      - With one march sequencer for the stores, one net reaches the BIST
@@ -734,8 +737,9 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - Each memory keeps its own registers at its BIST pins, loaded from
        the shared sequencer, so no net reaches the BIST pins of two
        memories.
-     - the SRAM path check on the placed and routed netlists; march unit
-       bench cases with a fault in one memory and in two at once.
+     - the SRAM path check on the placed (CI) and routed netlists, with a
+       case of two stores on one register that fails; march unit bench cases
+       with a fault in one memory, in all at once and in several (run r37).
    * - DR-45
      - A shared BIST net crosses about 314 um of SRAM and channel gap where
        no buffer can stand, and the plan gives no budget for it at 140 MHz.
@@ -743,8 +747,8 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - The registers of DR-44 stand at each memory's pins, so the long
        path runs from the sequencer to them, register to register, and the
        compare of each memory is timed as in 1.5.
-     - setup and hold in mbist at both corners (sign-off slack); the MBIST
-       cycle count of the bench's mbist run.
+     - setup and hold in mbist at both corners (sign-off slack, run r38);
+       4,102 cycles in the bench's mbist run (run r37).
    * - DR-46
      - The store now reads a finished word from the packer's word register
        when it takes it, so that read and the next bit of the same DS1 meet
@@ -767,7 +771,8 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        word count in the pointer's width plus a borrow bit, as in 1.5, and
        an underflow is found as a count above the fill.
      - store unit bench cases at wptr 11 with fills of 16 and 192, and at
-       wptr 3 with a fill of 192.
+       wptr 3 with a fill of 192, fetched across the next word boundary; a
+       copy whose read word loses its borrow fails them.
    * - DR-48
      - The plan's register counts were not recounted: the fetch pipeline
        change saves 4 of 8 bits a stage, and the global channel has 96
@@ -784,7 +789,10 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        memory under the shared sequencer; a fetch of each count 0, 1, 2
        and 8, answered exactly 5 cycles later; a slip from store 5 with its
        global channel.
-     - smoother, store and march unit benches.
+     - smoother bench (63 pairs, the event before, with and after the
+       decision), store bench built for stores 0, 3 and 5 (every fetch count
+       and the slips of every store channel) and march bench, each with a bad
+       copy that fails.
 
 Resets at the crossings
 =======================
