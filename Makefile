@@ -206,6 +206,12 @@ $(B)/reports/%.hold.rpt: $(B)/%/haramosh.odb scripts/hold_report.tcl $(SDC)
 	HOLD_STAGE=$* HOLD_REPORT=$@ $(call run_layout,scripts/hold_report.tcl) > $(@D)/$*.hold.log 2>&1 \
 	    || (tail -30 $(@D)/$*.hold.log; false)
 
+# Hold slack of every endpoint in shift at the fast corner, binned, with the endpoints below 0.06 ns.
+$(B)/reports/%.shift_hold.rpt: $(B)/%/haramosh.odb scripts/hold_histogram.tcl $(SDC)
+	@mkdir -p $(@D)
+	HOLD_STAGE=$* HOLD_SCENE=shift_fast HOLD_LIMIT=0.06 HOLD_REPORT=$@ $(call run_layout,scripts/hold_histogram.tcl) \
+	    > $(@D)/$*.shift_hold.log 2>&1 || (tail -30 $(@D)/$*.shift_hold.log; false)
+
 $(B)/reports/%.clock_tree.rpt: $(B)/%/haramosh.odb scripts/clock_tree_report.tcl $(SDC)
 	@mkdir -p $(@D)
 	CLOCK_TREE_STAGE=$* CLOCK_TREE_REPORT=$@ $(call run_layout,scripts/clock_tree_report.tcl) > $(@D)/$*.clock_tree.log 2>&1 \
@@ -216,7 +222,7 @@ $(B)/reports/%.clock_power.rpt: $(B)/%/haramosh.odb scripts/clock_power.tcl $(SD
 	POWER_STAGE=$* POWER_REPORT=$@ POWER_ACTIVITY=$(POWER_ACTIVITY) $(call run_layout,scripts/clock_power.tcl) \
 	    > $(@D)/$*.clock_power.log 2>&1 || (tail -30 $(@D)/$*.clock_power.log; false)
 
-hold-report: $(B)/reports/final.hold.rpt
+hold-report: $(B)/reports/final.hold.rpt $(B)/reports/final.shift_hold.rpt
 clock-tree-report: $(B)/reports/final.clock_tree.rpt $(B)/reports/final.clock_power.rpt
 
 # CHECKS
