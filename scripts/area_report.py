@@ -57,7 +57,7 @@ UNITS = [
     ("cnt_ctrl", r"u_core\.u_cnt_ctrl\."),
     ("regs", r"u_core\.u_regs\."),
     ("spi", r"u_core\.u_spi\."),
-    ("mbist engines", r"u_core\.(g_march_es\[\d+\]\.u_march|u_march_ph|u_march_cnt)\."),
+    ("mbist engines", r"u_core\.(u_march|g_march_es\[\d+\]\.u_march\w*|u_march_ph\w*|u_march_cnt\w*)\."),
     ("mbist_ctrl", r"u_core\.u_mbist\."),
     ("clk_rst", r"u_core\.u_clk_rst\."),
     ("test_ctrl", r"u_core\.u_test_ctrl\."),
