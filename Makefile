@@ -129,9 +129,12 @@ layout: gds final-picture
 # INTEGRATION NOTES
 # The die picture can be drawn from the final DEF of any build, e.g. DIE_DEF=<kept run>/flow/final/haramosh.def.
 DIE_DEF ?= $(B)/final/haramosh.def
+DIE_PICTURE ?= doc/die_pads.png
+DIE_PICTURE_WIDTH ?= 1800
 die-picture:
 	@test -s $(DIE_DEF) || (echo "no final DEF at $(DIE_DEF)"; false)
-	python3 flow/die_picture.py --def $(DIE_DEF) $(foreach lef,$(LEF_FILES),--lef $(lef)) --out doc/die_pads.png
+	python3 flow/die_picture.py --def $(DIE_DEF) $(foreach lef,$(LEF_FILES),--lef $(lef)) --out $(DIE_PICTURE) \
+	    --width $(DIE_PICTURE_WIDTH)
 
 pad-table:
 	python3 scripts/pad_table.py --out doc/pad_table.rst

@@ -102,10 +102,9 @@ which is not part of this project.
 .. figure:: die_pads.png
    :width: 100%
 
-   Die with the pads numbered and named, drawn from the final DEF of run
-   r08 by ``flow/die_picture.py`` (``make die-picture DIE_DEF=...``). The
-   final DEF of r12 gives a byte-identical picture. The seal ring is not in
-   the DEF and is not drawn.
+   Die of release 1.6 with the pads numbered and named, drawn from the
+   final DEF of run r38 by ``flow/die_picture.py`` (``make die-picture``).
+   The seal ring is not in the DEF and is not drawn.
 
 
 Pad list with board timing

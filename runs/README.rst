@@ -46,6 +46,7 @@ r34    6e9b9d1       ECO trial            +0.510    0        +0.045    n/a      
 r35    b2455c7       release PASS         +0.510    0        +0.045    n/a       0      2.690       43,028
 r36    b2455c7       area record          n/a       n/a      n/a       n/a       n/a    2.690       43,028
 r37    e155331       RTL freeze, proofs   n/a       n/a      n/a       n/a       n/a    2.460       37,038
+r38    c584522       make signoff PASS    +0.455    0        +0.065    0         0      2.460       37,038
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -95,4 +96,10 @@ release run of 1.5 from an empty clone of its release commit b2455c7, with
 the lock check of the earlier releases. r36 is the area record of release
 1.5 on the databases of r35 (standard-cell area by class, unit and register
 group, SRAM port use on the workload run, the margins from die edge to
-core); its figures are its own scripts'.
+core); its figures are its own scripts'. r37 is the RTL of release 1.6,
+the area changes one by one and the freeze at e155331 with the outline, the
+unit proofs against 1.5 and the mutants; its area figures are synthesis's
+and the floorplan check's. r38 is the 1.6 layout in the new outline, the
+clock tree layouts tried on the way (flow figures) and ``make signoff
+SIGNOFF_ARGS=--record`` at commit c584522 (sign-off figures), with the
+frozen check against 1.5, the views against 1.5's and the trial change.

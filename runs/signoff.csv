@@ -1,19 +1,19 @@
 name,figure,value
 haramosh,bench_bus_bytes_per_aclk,1
-haramosh,cell_area_um2,1.14532e+06
-haramosh,core_area_um2,2.69038e+06
-haramosh,die_area_um2,5.67773e+06
-haramosh,excepted_endpoints,1631
+haramosh,cell_area_um2,985896
+haramosh,core_area_um2,2.45988e+06
+haramosh,die_area_um2,5.25898e+06
+haramosh,excepted_endpoints,1641
 haramosh,exceptions,32
-haramosh,hold_slack_ns,0.045003
+haramosh,hold_slack_ns,0.065307
 haramosh,max_delays_ns,64.142
 haramosh,multicycles,3
 haramosh,period_ns,7.142
-haramosh,power_mw,27.7391
-haramosh,setup_slack_ns,0.510383
-haramosh,synth_cells,44976
-haramosh,timed_endpoints,111574
-haramosh,wire_length_um,3.06855e+06
+haramosh,power_mw,26.6601
+haramosh,setup_slack_ns,0.455445
+haramosh,synth_cells,38726
+haramosh,timed_endpoints,94247
+haramosh,wire_length_um,2.81042e+06
 haramosh-eco,bench_bus_bytes_per_aclk,1
 haramosh-eco,cell_area_um2,1.14987e+06
 haramosh-eco,core_area_um2,2.69038e+06
