@@ -1028,15 +1028,18 @@ scan netlist (um²)                         sites x rows  core (um)            s
 1,015,378, RTL frozen at e7cae22 (1.0)     3,735 x 397   1,792.80 x 1,500.66  55.99%
 1,045,563, release 1.5                     3,809 x 397   1,828.32 x 1,500.66  56.00%
 941,007, 10% below release 1.5             3,550 x 397   1,704.00 x 1,500.66  56.00%
-891,400, RTL frozen at f8cfcae (1.6)       3,415 x 397   1,639.20 x 1,500.66  56.19%
+891,634, RTL frozen at e155331 (1.6)       3,415 x 397   1,639.20 x 1,500.66  56.20%
 =========================================  ============  ===================  ===========
 
-The RTL of release 1.6 is frozen at commit f8cfcae, with 62 spare
-registers. Its scan-inserted netlist is 891,400 um² beside 490,878 um² of
-SRAMs, so the rule gives 2,468,354 um², 3,427 sites at 397 rows. We draw the
-core 12 sites narrower, at 3,415 x 397 sites (1,639.20 x 1,500.66 um,
+The outline of release 1.6 was drawn from the RTL of f8cfcae, with 62
+spare registers. Its scan-inserted netlist is 891,400 um² beside 490,878 um²
+of SRAMs, so the rule gives 2,468,354 um², 3,427 sites at 397 rows. We draw
+the core 12 sites narrower, at 3,415 x 397 sites (1,639.20 x 1,500.66 um,
 2,459,882 um²), so that the start of 56.19% stays inside the 56.0 to 56.5%
 that the floorplan check holds when synthesis moves by a few hundred um².
+The RTL is frozen at e155331, which gives each memory's BIST pin registers
+a clock gate of their own after the first layout's clock tree report. Its
+scan netlist is 891,634 um² and starts at 56.20%.
 The spare step finds 62 grid points on that core (``make spare-grid``), one
 for each spare register. With the margins below the die is 2,362.08 x
 2,226.42 um (5,258,982 um²), 7.4% below the 5,677,727 um² of 1.0 to 1.5 and
@@ -1242,8 +1245,9 @@ most eight to a tie cell (Liberty's fanout limit), and their outputs are
 open.
 
 From release 1.5 each cluster also holds a spare register, so that a later
-metal-only change can add state. The RTL keeps 70 registers
-(``u_core.u_spares.spare_q[0..69]``, data input 0, output unread) that
+metal-only change can add state. The RTL keeps one register for each grid
+point, 62 in the core of 1.6 (``u_core.u_spares.spare_q[0..61]``, 70 in
+1.5), data input 0, output unread, that
 synthesis keeps by their attribute, so every equivalence step still pairs
 each register by name. The scan stage sets ``spare_q[k]`` down in cluster k
 after the flop swap, as the same scan flop as the design's registers

@@ -2,23 +2,30 @@
 Releases
 ========
 
-Every release keeps the pad ring, pin order, outline, macro places and power
-grid of release 1.0, and the sign-off command's frozen check compares each
-with the one before it. The tags are not in every clone, so a release is
-named and built by its commit: ``git checkout COMMIT`` in a clean clone, then
-``make signoff``.
+Releases 1.0 to 1.5 keep the pad ring, pin order, outline, macro places and
+power grid of release 1.0, and the sign-off command's frozen check compares
+each with the one before it. Release 1.6 draws a smaller outline, with the
+pad sides and pad order of 1.5, and the frozen check holds the pin order
+alone. The tags are not in every clone, so a release is named and built by
+its commit: ``git checkout COMMIT`` in a clean clone, then ``make
+signoff``.
 
-The sign-off command's lock check now holds the limits alone, since release
-1.5 changes what the bus carries after a realigning marker and with it the
-top-level bench. ``signoff lock`` on clean clones of 704f595 (1.0), 77636e0
-(1.1), c4ac77f (1.2), 54a4b12 (1.3) and 787a550 (1.4), each with the locked
-files beside it, gave LOCK PASS (0 of 1 locked files missing or changed,
-run r35), so ``make signoff`` of each release commit no longer fails on the
-lock.
+The sign-off command's lock holds the limits and, from release 1.6 on, the
+top-level bench of release 1.5 (tb/haramosh_tb.sv, tb/haramosh_tb_pkg.sv,
+tb/bus_monitor.sv, tb/ds3_source.sv and tb/spi_host.sv as at b2455c7) with
+a pending list of the one row ``*``, so an area saving cannot come from a
+weaker bench. The lock compares files alone, so the floorplan check holds
+the bench's runs, seeds and flags in the design description equal to
+b2455c7's, with only the RTL file list free (DR-40). ``signoff lock`` on a
+clean clone of b2455c7 gives LOCK PASS (0 of 6 locked files missing or
+changed). A clean clone of 1.0 to 1.4 now fails the lock, because its bench
+differs from the locked one (on 787a550: tb/bus_monitor.sv and
+tb/haramosh_tb.sv, run r37).
 
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
+1.6         v1.6     r39         area recovery, a die drawn by the 56% rule
 1.5         b2455c7  r35         full-layer revision: C-2 and C-7 fixed,
                                  spare registers in the spare clusters
 1.4         787a550  r30         full-layer revision: 1.3 fixes in the RTL,
@@ -28,6 +35,127 @@ release     commit   signed off  change
 1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
+
+Release 1.6
+===========
+
+Release 1.6 is the commit tagged v1.6, a full-layer revision of 1.5
+(b2455c7) that takes standard-cell area out without removing a function
+and draws a smaller die by the specification's 56% start utilisation. Its
+layout gave SIGNOFF PASS in ``make signoff SIGNOFF_ARGS=--record`` at
+commit c584522 (run r38). The release run r39 built it again from an empty
+clone of the release commit.
+
+- The scan netlist is 891,634 um², 14.7% below 1.5's 1,045,563 um², with
+  9,635 registers against 11,447 (run r37, doc/plan.rst, Area recovery in
+  release 1.6). The packer's write queues keep the store channel of each
+  finished word and the store reads the word from the packer's word
+  register. Fill and write pointer widths follow the 12-word depth. The
+  smoother's queues hold the store channel. The fetch pipeline carries the
+  count. One march sequencer drives the six stores and the phase memory,
+  each through pin registers and a clock gate of its own, with its own
+  capture, compare and result. Synthesis runs at its high effort.
+- The core is 1,639.20 x 1,500.66 um (56.20% at the start) and the die
+  2,362.08 x 2,226.42 um, 5,258,982 um² (-7.4%). The seal ring band is
+  61.4 um, the kit's seal ring and its recommended space to a bond pad, and
+  the flow derives pad positions, macro places, power grid, clk trunk, spare
+  grid and scan order from the outline.
+- 62 spare clusters, one per grid point of the 180 um pitch that the new
+  core holds, each with its spare register (DR-38).
+- The clk groups are balanced at the 75th percentile with up to 240 pads
+  (run r38).
+
+What changes for the line card: nothing at the ports. Every register, field,
+count, alarm and BIST result, the 12-word depth and the eight SRAMs are those
+of 1.5, and MBIST takes 4,102 cycles. The die and every pad position move,
+so the bond diagram changes (doc/integration.rst, Bond wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 30 12
+
+   * - target
+     - 1.5
+     - 1.6
+     - run
+   * - standard-cell area of the scan netlist at least 10% less
+     - 1,045,563 um²
+     - 891,634 um², -14.7%, met
+     - r37
+   * - registers fewer, each group's change named
+     - 11,447
+     - 9,635, met
+     - r37
+   * - die area the rule's die, at most 5,480,000 um²
+     - 5,677,727 um²
+     - 5,258,982 um², met
+     - r38
+   * - start utilisation 56.0 to 56.5%
+     - 57.1%
+     - 56.20%, met
+     - r38
+   * - every target of the specification
+     - SIGNOFF PASS
+     - SIGNOFF PASS, met
+     - r38
+   * - setup in func and mbist, slow, at least +0.30 ns
+     - +0.510 ns
+     - +0.455 ns, the phase memory loop, met
+     - r38
+   * - hold at the fast corner, every mode
+     - +0.045 ns (shift)
+     - +0.065 ns (shift), met
+     - r38
+   * - workload power at most 27.40 mW, clock network at most 11.49 mW
+     - 27.74, 11.49 mW
+     - 26.66, 11.15 mW, met
+     - r38
+   * - hold cells with clock taps at most 1,838 um²
+     - 1,622 um²
+     - 1,292 um², met
+     - r38
+   * - clk register skew at most 0.220/0.105 ns, latest at most 2.331 ns
+     - 0.197/0.101, 2.262 ns
+     - 0.195/0.093, 2.284 ns, met
+     - r38
+   * - trunk wire on its rule, equal to the balance's
+     - 25 of 25
+     - 25 of 25, met
+     - r38
+   * - reset nets at risk after detailed routing at most 2
+     - 0
+     - 1 (0.504), met
+     - r38
+   * - static IR drop, DC electromigration
+     - 0.27%, 0.68
+     - 0.28%, 0.57, met
+     - r38
+   * - MBIST cycles at most 5,000 (an estimate)
+     - 4,102
+     - 4,102, met
+     - r37
+   * - eight chains within 5%
+     - 1,430 to 1,431
+     - 1,204 to 1,205, met
+     - r38
+   * - spare clusters, one per grid point, each with its register
+     - 70
+     - 62, met
+     - r38
+   * - pad order and sides, frozen check against b2455c7, no exception
+     - n/a
+     - 0 changes, met
+     - r38
+   * - CI at most 20 minutes
+     - 12 min 7 s
+     - measured on the release commit (README)
+     - CI
+
+What the integrator takes again: every view of ``make views`` (all differ
+from 1.5's but the shift SDC), the new die and pad centres with the bond wire
+table, and the tester map, whose chains now hold 1,204 or 1,205 flops with
+the SPI MISO flops leading chain 7 (doc/integration.rst). The pad list and
+the board timing stand.
 
 Release 1.5
 ===========
@@ -445,9 +573,38 @@ the first tape-out candidate: the full RTL with eight SRAMs, the pad ring of
 Known weaknesses
 ================
 
-Of release 1.5 (runs r32 to r34):
+Of release 1.6 (runs r37 and r38):
 
-- The workload power is 27.74 mW, 0.34 mW above the 27.40 mW of release 1.3.
+- The bench runs never make a negative justification; the smoother unit
+  bench and the model do (model/tests/test_smoother.py). Bus resets at E+1
+  to E+8 and a realignment while a channel refills are covered by the
+  realignment unit bench (tests/unit/realign_tb.sv) and the model
+  (model/tests/test_realign.py) only. The bench is locked, so these stay
+  open.
+- The sign-off mutants are drawn in the RTL without assertions, so the
+  assertions added in the rewritten units (packer, smoother, march) catch
+  faults in the unit benches and the simulator's bench runs only. The draw
+  at the freeze caught 26 of 30 (the bar) and 17 of 20. Its survivor in a
+  rewritten unit, the bypass compare of store 4 inverted, passes the locked
+  bench and fails the simulator's workload run on an assertion.
+  ``avg_filtered[15]`` of the smoother update is 0 in every run now that the
+  fill is 8 bits, so that mutant cannot be caught.
+- The bench runs take 194 s together against the advised 40 s.
+- The core's proof against 1.5 with the changed units as boxes ends
+  undecided, since their pins changed, and vt_mapper is proved with free
+  registers, since the RTL reads x past three of its arrays (run r37).
+- The packer's bound (83 cycles of hold against 53 of waiting) rests on
+  RCLK within 20 ppm and one DS3 bit of jitter at the input FIFO. The bench
+  never queues one word behind another.
+- One trunk tap (``clk_trunk_1_1_1``) drives no load after the balance moved
+  its roots, so a buffer switches into a stub.
+- Hold in shift is +0.065 ns on sign-off's extraction, and one endpoint lies
+  below +0.06 ns on the flow's (run r38).
+
+Of release 1.5 (runs r32 to r34), in 1.6 unless stated:
+
+- The workload power is 27.74 mW, 0.34 mW above the 27.40 mW of release 1.3
+  (in 1.6 26.66 mW, met without a gate for the spare registers).
   The spare registers take 0.53 mW on ungated leaves, and the wider epoch of
   C-7 0.46 mW in add_if. A gate with its enable tied low leaves the spare
   registers unclocked in functional mode, which the constraints forbid
@@ -455,16 +612,14 @@ Of release 1.5 (runs r32 to r34):
   register that resets to 0 is clocked for the timer in every mode and shut
   on the workload, and was not tried in 1.5.
 - Hold in shift is +0.045 ns at the fast corner (1.4: +0.079 ns), since
-  hold is now repaired before routing only where it fails.
+  hold is now repaired before routing only where it fails (in 1.6
+  +0.065 ns).
 - On sign-off's extraction the group roots lie within 28.0 ps (slow) and
   16.1 ps (fast) of their common shift, above the 20 ps aim of DR-27 at both
   corners (the flow's extraction: 19.0 and 9.7 ps). The framers' gate group
   spreads its registers by 160 ps at the slow corner.
 - The bench runs take 154 s together (68 s in 1.4), since the realignment
-  runs wait for superframes in which many channels justify. They never
-  produce a negative justification; the realignment unit bench and the model
-  do. Bus resets at E+1 to E+8 and a realignment while a channel refills are
-  covered by the unit bench and the model only.
+  runs wait for superframes in which many channels justify.
 - vt_mapper and add_if, the units that the fixes change, are judged by the
   benches and not proved against 1.4.
 - A metal-only change that takes a spare register leaves the register in

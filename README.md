@@ -8,7 +8,7 @@ STS-1 SPEs on a byte-wide add telecom bus. A phase smoother sets each
 tributary's justification once per 500 us superframe. The core runs at
 140 MHz from one clock, with eight SRAMs.
 
-[![Routed chip](doc/layout_small.png)](doc/layout.png)
+[![Die: SRAMs, pad ring and core](doc/layout_small.png)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst) (ports, registers, resets,
@@ -18,61 +18,60 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.5 (commit b2455c7, tag v1.5), a full-layer
-revision of release 1.4 (787a550): C-2 (a realigning marker repeated a
-justification) and C-7 (a second marker within ten edges filled the byte
-FIFO) fixed in the RTL, and a spare register in each of the 70 spare
-clusters, in the pad ring, outline and clk trunk of 1.4. It was released by
-run r35, `make signoff SIGNOFF_ARGS=--release` from an empty clone of that
-commit.
+The current release is 1.6 (tag v1.6), a full-layer revision of release
+1.5 (b2455c7) that takes 14.7% of the standard-cell area out without
+removing a function and draws a die of 2,362.08 x 2,226.42 um by the 56%
+start utilisation rule, 7.4% smaller, with the pad sides and order of 1.5.
+It was built again from an empty clone of its release commit by run r39.
+The picture above is the die; the link gives the routed chip.
 
 ## Targets and results
 
-Figures of 1.5 from run r33, `make signoff SIGNOFF_ARGS=--record` at commit
-f0f6b23, which gave **SIGNOFF PASS** with the project's checks passing.
-1.4's are from runs r29 and r30. Timing is sign-off's on its own
+Figures of 1.6 from run r38, `make signoff SIGNOFF_ARGS=--record` at commit
+c584522, which gave **SIGNOFF PASS** with the project's checks passing.
+1.5's are from runs r33 and r36. Timing is sign-off's on its own
 extraction, setup at the slow and hold at the fast corner, power at the
 typical corner on the workload.
 
-| target (specification) | 1.5 | 1.4 |
+| target (specification) | 1.6 | 1.5 |
 |---|---|---|
-| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.510, hold +0.045 ns | +0.527, +0.079 |
-| scan shift at 25 MHz | setup +3.30 ns | +3.24 |
+| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.455, hold +0.065 ns | +0.510, +0.045 |
+| scan shift at 25 MHz | setup +3.10 ns | +3.30 |
 | board timing (10 ns DS3, 25 ns marker and SPI, 12 ns out into 10 pF) | met in every mode and corner | met |
-| about 31,000 cells (limit 62,000) | 43,028 logic cells | 42,231 |
+| about 31,000 cells (limit 62,000) | 37,038 logic cells | 43,028 |
 | eight SRAMs, MBIST within 5,000 cycles | 4,102 cycles (behavioural models, an estimate) | 4,102 |
-| eight chains within 5% | 1,430 to 1,431 | 1,412 to 1,413 |
-| static IR drop 3% per rail | 0.27% | 0.25% |
-| DC electromigration | 0.68 of the derated limit | 0.83 |
+| eight chains within 5% | 1,204 to 1,205 | 1,430 to 1,431 |
+| start utilisation 56% | 56.20%, die 5,258,982 um2 | 57.1%, 5,677,727 um2 |
+| static IR drop 3% per rail | 0.28% | 0.27% |
+| DC electromigration | 0.57 of the derated limit | 0.68 |
 | DRC (no waiver), LVS | clean | clean |
-| netlist equal to the RTL | routed 1.5 = 1.5 RTL and its synthesis | proved |
-| mutants 26/30, 14/20 control; coverage 90% | 27/30, 17/20; 98.98% lines, 97.91% branches | 27/30, 17/20; 98.98%, 97.90% |
-| power (no bar) | 27.74 mW, clock network 11.49 mW | 26.72, 11.07 mW |
-| pins, pin order, outline of 1.4 | 0 changes (frozen check, r33) | |
+| netlist equal to the RTL | routed 1.6 = 1.6 RTL and its synthesis | proved |
+| mutants 26/30, 14/20 control; coverage 90% | 26/30, 17/20; 99.02% lines, 97.67% branches | 27/30, 17/20; 98.98%, 97.91% |
+| power (no bar) | 26.66 mW, clock network 11.15 mW | 27.74, 11.49 mW |
+| pad order of 1.5 | 0 changes (frozen check, r38) | |
 
-The targets of the revision are in doc/releases.rst and runs r32 and r33:
-no justification repeated at any slot class and frame phase, 70 spare
-registers on the chains, hold cells 1,622 um2 (1,838 in 1.4), register
-skew 197/101 ps, latest register arrival 2.262 ns (2.331), balance pads 90.
+The targets of the revision are in doc/releases.rst and runs r37 and r38:
+scan netlist 891,634 um2 (1.5: 1,045,563), 9,635 registers (11,447), 62
+spare clusters each with its register, register skew 195/93 ps, latest
+register arrival 2.284 ns, hold cells 1,292 um2.
 
 ## Closed and open
 
 | item | state |
 |---|---|
 | RTL, bench, unit benches, collisions, resets across crossings | closed |
-| C-1, C-3 to C-6 | closed in 1.1 to 1.4 |
-| C-2, C-7 (realigning markers) | closed in 1.5 (r32) |
-| spare registers for metal-only changes, trial change | closed (r33, r34) |
-| units that the fixes leave alone proved against 1.4 | closed (r32) |
-| 1.5 clock targets, hold cells, reset nets, setup | closed (r33) |
-| workload power at most 1.3's 27.40 mW | open: 27.74 mW, the spare registers 0.53 mW (r33) |
-| root spread 20 ps on sign-off's extraction (DR-27) | open: 28.0 ps slow, 16.1 ps fast (r33) |
-| 1.4 aims: latest clk arrival 2.0 ns, group skew 150 ps | open: 2.262 ns, 160 ps (r33) |
+| C-1 to C-7 | closed in 1.1 to 1.5 |
+| area recovery, 10% less scan netlist area | closed: 14.7% (r37) |
+| outline by the 56% rule, margins at their rules | closed: 56.20% (r37, r38) |
+| units that 1.6 leaves alone proved against 1.5 | closed, the core and vt_mapper as listed (r37) |
+| 1.6 clock, hold, power, IR and EM targets | closed (r38) |
+| workload power at most 27.40 mW | closed: 26.66 mW (r38) |
 | logic cell target of 1.4 (41,297) | pending: misstated, from a netlist made without constraints (r26) |
-| hand-off views, pad list, tester map | rebuilt for 1.5 (r33) |
-| `make signoff` of 1.5 | SIGNOFF PASS (r33, f0f6b23) |
-| release run of 1.5 from an empty clone, tag v1.5 | closed: SIGNOFF PASS under the release bars (r35, b2455c7) |
-| CI within 20 minutes | closed: 12 min 7 s at commit b2455c7, 13 of 13 passed |
+| negative justifications, bus resets at E+1 to E+8 in the bench runs | open: unit bench and model only, the bench is locked |
+| hand-off views, pad list, bond wires, tester map | rebuilt for 1.6 (r38) |
+| `make signoff` of 1.6 | SIGNOFF PASS (r38, c584522) |
+| release run of 1.6 from an empty clone, tag v1.6 | r39 |
+| CI within 20 minutes | 12 min 7 s at b2455c7; 1.6 in doc/releases.rst |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -96,16 +95,18 @@ project's own checks on the routed netlist: scan shift, reset unknowns, SRAM
 paths, clock skew, electromigration and the GDS comparison's bad case.
 `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars. `make frozen` checks the
-pins and outline against the layout of release 1.4, `make views-compare
+pin order against the layout of release 1.5, `make views-compare
 OLD_VIEWS=DIR` sets the views against an earlier release's, `make
-unit-equivalence` proves the units that 1.5 leaves alone against 1.4, and
-`make eco-trial` runs the trial change on spare registers.
+unit-equivalence` proves the units that 1.6 leaves alone against 1.5, `make
+spare-grid` counts the spare grid points of candidate outlines, and `make
+eco-trial` runs the trial change on spare registers.
 
 A release is built from its commit in a clean clone, since the tags are
-not in every clone: `git checkout b2455c7` (1.5), `787a550` (1.4),
+not in every clone: the commit of 1.6 in doc/releases.rst, `b2455c7` (1.5), `787a550` (1.4),
 `54a4b12` (1.3), `c4ac77f` (1.2), `77636e0` (1.1) or `704f595` (1.0), then
-`make signoff`. The sign-off command's lock check holds the limits alone, so
-it passes on every release commit.
+`make signoff`. The sign-off command's lock holds the limits and the
+top-level bench of 1.5, so it passes on 1.5 and 1.6 and fails on 1.0 to 1.4,
+whose bench differs (doc/releases.rst).
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, layout, simulation and equivalence tools named
