@@ -6,22 +6,19 @@ Haramosh-VTM is a flat IHP SG13G2 chip with one ring of 64 pads: 32 signal
 pads and 8 each of VDD, VSS, IOVDD and IOVSS. The core runs on ``clk`` at
 140 MHz, beside three DS3 line clocks, the add bus clock and the SPI clock.
 The host reaches configuration, status and memory BIST through the SPI port.
-Every flop is on one of eight scan chains, and each of the eight SRAMs has
-its own march engine. What the pins and registers do is specified in
+Every flop is on one of eight scan chains, and each of the eight SRAMs is
+tested by a march through its BIST port, with its own compare and result. What the pins and registers do is specified in
 *Haramosh-VTM interface*. These notes give what a board, package and test
 engineer need on top of that.
 
-Releases 1.1 to 1.4 keep the pad ring, pin order, outline, macro places and
-power grid of release 1.0, and 1.3 keeps every base layer of 1.2
-(doc/releases.rst). The figures of the die, the pads and the views come from
-the 1.0 layout of run r12, a ``make signoff`` of commit 20cdf2e from a clean
-checkout, and hold for 1.4, whose pins, pin order and outline the sign-off
-command's frozen check found equal to 1.2's (run r29), as it found 1.2's
-equal to 1.1's (run r21) and 1.1's equal to 1.0's (run r19). Timing, scan
-and MBIST figures are those of the 1.4 layout (run r29, commit 8978e6a),
-which sign-off passed, and which the release run r30 built again from an
-empty clone of the release commit 787a550 (tag v1.4), with the same GDS and
-views, and passed under the release bars::
+Release 1.6 draws a smaller die with the pad sides and pad order of 1.5,
+which the sign-off command's frozen check found unchanged against the final
+layout of b2455c7 (run r38). The figures of the die, the pads, the chains,
+the timing and the views are those of the 1.6 layout (run r38, ``make
+signoff`` at commit c584522), which sign-off passed, and which the release
+run r39 built again from an empty clone of the release commit 9236315 (tag
+v1.6), with the same DEF, GDS and views, and passed under the release
+bars::
 
     SIGNOFF PASS haramosh: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS haramosh: 31 passed; not applicable: frozen, rebuilt, levels
@@ -153,7 +150,8 @@ either reset.
 
 In run r21 every output met its budget in every mode and corner, with the
 pads timed by each corner's own pad view, and sign-off's slack check met
-every port budget of the 1.4 layout again in run r29:
+every port budget again on the 1.4 layout in run r29 (the margins below)
+and on the 1.6 layout in run r38:
 
 =============  =====================================  ========================================
 mode           least setup margin                     least output hold margin
@@ -319,13 +317,13 @@ every COUNT register reads 0. Traffic resumes within about 5.1 ms.
 Test results on the final netlist
 ---------------------------------
 
-* Scan. ``make checks-final`` runs ``scripts/scan_shift_sim.py`` on the r29
+* Scan. ``make checks-final`` runs ``scripts/scan_shift_sim.py`` on the r38
   final netlist with its chain report. The simulation shifts a
   pseudo-random pattern through all eight chains at 25 MHz. It compared 300
   to 302 bits at each scan-out with no mismatch, found every flop in its
   place, and ended ``SCAN SHIFT PASS``. It covers shift only.
 * MBIST. Sign-off's gate-level simulation (gatesim) runs the bench's run
-  mbist on the r29 synthesis and final netlists, four times each, with three
+  mbist on the r38 synthesis and final netlists, four times each, with three
   random seeds and with all state starting at 1. All eight passed and read
   ``MBIST took 4102 cycles``. The run starts MBIST twice, once in traffic and
   once while the first run releases its resets. It then checks that MBIST
@@ -334,7 +332,8 @@ Test results on the final netlist
   functional, with no back-annotated delays, and the SRAMs are the kit's
   behavioural models.
   No run on the chip netlist injects a memory fault. The unit bench of the
-  march engine does that on the RTL, with faulty SRAM models.
+  march sequencer and compare units does that on the RTL, with faulty SRAM
+  models.
 
 
 Views
@@ -346,9 +345,9 @@ Each view is read back once by a tool that uses it, and the target fails when
 a view does not read cleanly or differs from the database. Five bad inputs in
 ``tests/cases/views_*`` must each fail their read-back on every run. The
 figures below come from ``make views`` at commit 704f595 on the r13 layout
-(release 1.0). ``make signoff`` built and read back the views of 1.4 in run
-r29, and ``make views-compare`` found every one of them changed against
-1.3's but the SDC of shift mode, so the integrator must take them again.
+(release 1.0). ``make signoff`` built and read back the views of 1.6 in run
+r38, and ``make views-compare`` found every one of them changed against
+1.5's but the SDC of shift mode, so the integrator must take them again.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ tb/haramosh_tb.sv, run r37).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
-1.6         v1.6     r39         area recovery, a die drawn by the 56% rule
+1.6         9236315  r39         area recovery, a die drawn by the 56% rule
 1.5         b2455c7  r35         full-layer revision: C-2 and C-7 fixed,
                                  spare registers in the spare clusters
 1.4         787a550  r30         full-layer revision: 1.3 fixes in the RTL,
@@ -39,12 +39,14 @@ release     commit   signed off  change
 Release 1.6
 ===========
 
-Release 1.6 is the commit tagged v1.6, a full-layer revision of 1.5
+Release 1.6 is commit 9236315, tagged v1.6, a full-layer revision of 1.5
 (b2455c7) that takes standard-cell area out without removing a function
 and draws a smaller die by the specification's 56% start utilisation. Its
 layout gave SIGNOFF PASS in ``make signoff SIGNOFF_ARGS=--record`` at
 commit c584522 (run r38). The release run r39 built it again from an empty
-clone of the release commit.
+clone of 9236315, with the same DEF and GDS, and ``make signoff
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the project's checks
+passing.
 
 - The scan netlist is 891,634 um², 14.7% below 1.5's 1,045,563 um², with
   9,635 registers against 11,447 (run r37, doc/plan.rst, Area recovery in
@@ -148,7 +150,7 @@ so the bond diagram changes (doc/integration.rst, Bond wires).
      - r38
    * - CI at most 20 minutes
      - 12 min 7 s
-     - measured on the release commit (README)
+     - 13 min 25 s at 9236315, 13 of 13, met
      - CI
 
 What the integrator takes again: every view of ``make views`` (all differ

@@ -47,6 +47,7 @@ r35    b2455c7       release PASS         +0.510    0        +0.045    n/a      
 r36    b2455c7       area record          n/a       n/a      n/a       n/a       n/a    2.690       43,028
 r37    e155331       RTL freeze, proofs   n/a       n/a      n/a       n/a       n/a    2.460       37,038
 r38    c584522       make signoff PASS    +0.455    0        +0.065    0         0      2.460       37,038
+r39    9236315       release PASS         +0.455    0        +0.065    0         0      2.460       37,038
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -102,4 +103,6 @@ unit proofs against 1.5 and the mutants; its area figures are synthesis's
 and the floorplan check's. r38 is the 1.6 layout in the new outline, the
 clock tree layouts tried on the way (flow figures) and ``make signoff
 SIGNOFF_ARGS=--record`` at commit c584522 (sign-off figures), with the
-frozen check against 1.5, the views against 1.5's and the trial change.
+frozen check against 1.5, the views against 1.5's and the trial change. r39
+is the release run of 1.6 from an empty clone of its release commit
+9236315.

@@ -114,6 +114,33 @@ Targets against 1.5
      - n/a
      - pin order 0 changes (``make frozen``), met
 
+Slack by mode and corner (sign-off, ns; 1.5 from run r33 where recorded):
+
+=======  ======================  ======================  ======================
+mode     slow setup / hold       typical setup / hold    fast setup / hold
+=======  ======================  ======================  ======================
+func     +0.455 / +0.327         +2.923 / +0.186         +4.064 / +0.092
+shift    +3.104 / +0.281         +6.439 / +0.129         +8.178 / +0.065
+mbist    +0.455 / +0.327         +2.923 / +0.186         +4.064 / +0.092
+=======  ======================  ======================  ======================
+
+1.5 had +0.510 setup in func and mbist, +3.30 in shift, and +0.074 and
++0.045 ns of hold at the fast corner.
+
+Scan netlist by class (``scripts/area_report.py``), um²:
+
+=================  =========  =======
+class              1.5        1.6
+=================  =========  =======
+scan flops         722,510    607,931
+clock gates        9,500      9,809
+logic              281,555    245,733
+synthesis buffers  16,937     14,815
+ties               73         73
+spare clusters     14,987     13,274
+all                1,045,563  891,634
+=================  =========  =======
+
 Other figures, 1.5 against 1.6: routed standard cells 1,145,316 against
 985,896 um², utilisation 61.2 against 60.0%, wire 3,068,550 against
 2,810,421 um, synthesis cells 44,976 against 38,726, timed endpoints

@@ -18,11 +18,12 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.6 (tag v1.6), a full-layer revision of release
+The current release is 1.6 (commit 9236315, tag v1.6), a full-layer revision of release
 1.5 (b2455c7) that takes 14.7% of the standard-cell area out without
 removing a function and draws a die of 2,362.08 x 2,226.42 um by the 56%
 start utilisation rule, 7.4% smaller, with the pad sides and order of 1.5.
-It was built again from an empty clone of its release commit by run r39.
+It was released by run r39, `make signoff SIGNOFF_ARGS=--release` from an
+empty clone of that commit, with SIGNOFF PASS.
 The picture above is the die; the link gives the routed chip.
 
 ## Targets and results
@@ -70,8 +71,8 @@ register arrival 2.284 ns, hold cells 1,292 um2.
 | negative justifications, bus resets at E+1 to E+8 in the bench runs | open: unit bench and model only, the bench is locked |
 | hand-off views, pad list, bond wires, tester map | rebuilt for 1.6 (r38) |
 | `make signoff` of 1.6 | SIGNOFF PASS (r38, c584522) |
-| release run of 1.6 from an empty clone, tag v1.6 | r39 |
-| CI within 20 minutes | 12 min 7 s at b2455c7; 1.6 in doc/releases.rst |
+| release run of 1.6 from an empty clone, tag v1.6 | closed: SIGNOFF PASS under the release bars (r39, 9236315) |
+| CI within 20 minutes | closed: 13 min 25 s at 9236315, 13 of 13 passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -102,7 +103,7 @@ spare-grid` counts the spare grid points of candidate outlines, and `make
 eco-trial` runs the trial change on spare registers.
 
 A release is built from its commit in a clean clone, since the tags are
-not in every clone: the commit of 1.6 in doc/releases.rst, `b2455c7` (1.5), `787a550` (1.4),
+not in every clone: `git checkout 9236315` (1.6), `b2455c7` (1.5), `787a550` (1.4),
 `54a4b12` (1.3), `c4ac77f` (1.2), `77636e0` (1.1) or `704f595` (1.0), then
 `make signoff`. The sign-off command's lock holds the limits and the
 top-level bench of 1.5, so it passes on 1.5 and 1.6 and fails on 1.0 to 1.4,
