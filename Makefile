@@ -24,6 +24,7 @@ endef
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-rewrite early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
 .PHONY: clock-picture trunk-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report bond-wires
+.PHONY: check-area-case
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -243,6 +244,20 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py --design $(B)/checks/bench_held/drop_run.json --bench-runs signoff/bench_runs.json > /dev/null
 	! python3 scripts/check_floorplan.py --design $(B)/checks/bench_held/drop_flag.json --bench-runs signoff/bench_runs.json > /dev/null
 	@echo "check_floorplan: a bench description without one run or without the random start fails, as it must"
+
+# The area report gives a cell that drives no load a row of its own, and stops on any other cell without a unit.
+AREA_CASE := $(B)/checks/area
+check-area-case:
+	@mkdir -p $(AREA_CASE)
+	python3 scripts/area_report.py --synthesis tests/cases/area_unloaded_tap/synthesis.v \
+	    --scan tests/cases/area_unloaded_tap/scan.def --routed tests/cases/area_unloaded_tap/routed.def \
+	    --out $(AREA_CASE)/unloaded_tap.rpt > /dev/null
+	grep -q "^unloaded clk_trunk_0_1 .* 23.6 " $(AREA_CASE)/unloaded_tap.rpt
+	! python3 scripts/area_report.py --synthesis tests/cases/area_unloaded_tap/synthesis.v \
+	    --scan tests/cases/area_unloaded_tap/scan.def --routed tests/cases/area_no_unit/routed.def \
+	    --out $(AREA_CASE)/no_unit.rpt > $(AREA_CASE)/no_unit.log
+	grep -q "FAIL: rebuffer5 (sg13g2_buf_1) has no unit" $(AREA_CASE)/no_unit.log
+	@echo "area_report: the unloaded tap gets its own row and the cell without a unit fails, as it must"
 
 check-floorplan: $(B)/dplace/haramosh.odb check-floorplan-case
 	python3 scripts/check_floorplan.py --def $(B)/dplace/haramosh.def --start-def $(B)/scan/haramosh.def \

@@ -70,6 +70,7 @@ UNITS = [
 ]
 UNIT_RULES = [(unit, re.compile("^" + pattern)) for unit, pattern in UNITS]
 UNIT_ORDER = [unit for unit, _ in UNITS] + ["unattributed"]
+UNLOADED = "unloaded "
 
 FLOP_SUFFIX = re.compile(r"\$_(DFFE?)_([NP]+[01]?P?)_$")
 
@@ -219,12 +220,14 @@ class Netlist:
         self.inputs = defaultdict(list)          # instance -> (net, pin) on its inputs
         self.loads = {}                          # net -> [(instance, pin)]
         self.driver = {}                         # net -> instance
+        self.port_nets = set()                   # nets on a port of the top
         for name, use, pins in nets:
             if use in ("POWER", "GROUND"):
                 continue
             loads = []
             for inst, pin in pins:
                 if inst == "PIN":
+                    self.port_nets.add(name)
                     continue
                 if inst not in components:
                     fail(f"net {name} names {inst}, which is no component")
@@ -269,6 +272,10 @@ class Netlist:
                     clock_nets.add(source)
                     pending.append(source)
         return clock_nets
+
+    def unloaded(self, inst):
+        """A cell whose outputs reach no input pin and no port, or that has no output at all."""
+        return not any(self.loads[net] or net in self.port_nets for net in self.drives.get(inst, ()))
 
     def endpoint_unit(self, inst):
         master = self.master[inst]
@@ -329,6 +336,9 @@ def classify(name, master, synthesis, netlist):
         if any(net in netlist.clock_nets for net in netlist.drives.get(name, ())):
             return "clock tree buffers", False
         if CLOCK_NAME.search(name):
+            # A trunk tap whose roots the clock balance moved away stays in place on the tree with no load.
+            if netlist.unloaded(name) and any(net in netlist.clock_nets for net, _ in netlist.inputs[name]):
+                return "clock tree buffers", False
             fail(f"{name} ({master}) is named as a clock buffer but drives no clock net")
     fail(f"{name} ({master}) is in no class: it is not in the synthesis netlist and matches no layout name")
 
@@ -429,17 +439,21 @@ def unit_table(title, components, classes, masters, share_of):
         for unit, fraction in share_of(name).items():
             table[unit][column] += fraction * area_of(masters, master)
     heads = columns + [rest]
-    lines = [title, f"{'unit':16s} " + " ".join(f"{head[:12]:>12s}" for head in heads)
+    unloaded = sorted(unit for unit in table if unit.startswith(UNLOADED))
+    rows = [unit for unit in UNIT_ORDER if unit in table] + unloaded
+    width = max([16] + [len(unit) for unit in rows])
+    lines = [title, f"{'unit':{width}s} " + " ".join(f"{head[:12]:>12s}" for head in heads)
              + f" {'total':>12s} {'share':>7s}"]
     grand = sum(sum(row.values()) for row in table.values())
-    for unit in UNIT_ORDER:
-        if unit not in table:
-            continue
+    for unit in rows:
         row = table[unit]
-        lines.append(f"{unit:16s} " + " ".join(f"{row[head]:12.1f}" for head in heads)
+        lines.append(f"{unit:{width}s} " + " ".join(f"{row[head]:12.1f}" for head in heads)
                      + f" {sum(row.values()):12.1f} {100 * sum(row.values()) / grand:6.2f}%")
-    lines.append(f"{'all':16s} " + " ".join(f"{sum(table[u][head] for u in table):12.1f}" for head in heads)
+    lines.append(f"{'all':{width}s} " + " ".join(f"{sum(table[u][head] for u in table):12.1f}" for head in heads)
                  + f" {grand:12.1f} {100.0:6.2f}%")
+    if unloaded:
+        area = sum(sum(table[unit].values()) for unit in unloaded)
+        lines.append(f"cells that drive no load, in rows of their own: {len(unloaded)}, {area:.1f} um2")
     return lines, table
 
 
@@ -508,28 +522,39 @@ def main():
 
     # UNITS
     # A cell with a unit in its name belongs to it. Any other cell belongs to the units of the registers, clock
-    # gates, macros and output pads that its outputs reach first, in equal shares.
+    # gates, macros and output pads that its outputs reach first, in equal shares. A cell that drives no load has
+    # nothing to reach, so it gets a row of its own under its name. Every other cell must find a unit.
     forward = scan.reach()
     backward = reach_backward(scan)
 
-    def shares(name, reached):
+    def fan_out_shares(name, netlist, reached):
         unit = unit_of(name)
         if unit is not None:
             return {unit: 1.0}
         units = reached.get(name, frozenset())
+        if units:
+            return {unit: 1.0 / len(units) for unit in units}
+        if netlist.unloaded(name):
+            return {f"{UNLOADED}{name}": 1.0}
+        fail(f"{name} ({netlist.master[name]}) has no unit: its name matches none, and its outputs drive loads "
+             f"that reach no register, clock gate, macro or pad")
+
+    def fan_in_shares(name):
+        unit = unit_of(name)
+        if unit is not None:
+            return {unit: 1.0}
+        units = backward.get(name, frozenset())
         if not units:
             return {"unattributed": 1.0}
         return {unit: 1.0 / len(units) for unit in units}
 
-    scan_shares = {name: shares(name, forward) for name in components}
+    scan_shares = {name: fan_out_shares(name, scan, forward) for name in components if not classes[name][1]}
     lines, _ = unit_table("UNITS, scan netlist, by fan-out", components, classes, masters,
-                                   lambda name: scan_shares[name])
-    report += lines
-    unattributed = sum(area_of(masters, components[name]) for name, share in scan_shares.items()
-                       if "unattributed" in share and not classes[name][1])
-    report += [f"unattributed by fan-out: {unattributed:.1f} um2", ""]
+                          lambda name: scan_shares[name])
+    report += lines + [""]
+    # Ties and other cells without inputs have no fan-in, so they stay unattributed in this table.
     lines, _ = unit_table("UNITS, scan netlist, by fan-in (for comparison)", components, classes, masters,
-                          lambda name: shares(name, backward))
+                          fan_in_shares)
     report += lines + [""]
 
     # REGISTER GROUPS
@@ -547,8 +572,8 @@ def main():
         # Cells of the scan netlist keep its attribution, so the stitched chains do not move logic between units.
         stage_forward = netlist.reach()
 
-        def stage_share(name, netlist_shares=scan_shares, reached=stage_forward):
-            return netlist_shares[name] if name in netlist_shares else shares(name, reached)
+        def stage_share(name, netlist=netlist, reached=stage_forward):
+            return scan_shares[name] if name in scan_shares else fan_out_shares(name, netlist, reached)
 
         lines, _ = unit_table(f"UNITS, {label}, by fan-out", stage_components, stage_classes, masters, stage_share)
         report += lines + [""]
