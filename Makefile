@@ -231,19 +231,22 @@ clock-tree-report: $(B)/reports/final.clock_tree.rpt $(B)/reports/final.clock_po
 
 # CHECKS
 # The bad case must fail the floorplan check, or the check itself is broken.
+HELD_CASE := $(B)/checks/bench_held
 check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/haramosh.def \
 	    --start-def tests/cases/floorplan_bad/haramosh.def \
 	    --chains tests/cases/floorplan_bad/chains.rpt --settings tests/cases/floorplan_bad/config.tcl > /dev/null
 	@echo "check_floorplan: the bad case fails, as it must"
-	@mkdir -p $(B)/checks/bench_held
-	python3 -c 'import json; d = json.load(open("design.json")); d["bench"]["plusargs"].pop(); print(json.dumps(d))' \
-	    > $(B)/checks/bench_held/drop_run.json
-	python3 -c 'import json; d = json.load(open("design.json")); r = d["bench"]["plusargs"]; r[:] = [x.replace(" +verilator+rand+reset+2", "") if "reset_min" in x else x for x in r]; print(json.dumps(d))' \
-	    > $(B)/checks/bench_held/drop_flag.json
-	! python3 scripts/check_floorplan.py --design $(B)/checks/bench_held/drop_run.json --bench-runs signoff/bench_runs.json > /dev/null
-	! python3 scripts/check_floorplan.py --design $(B)/checks/bench_held/drop_flag.json --bench-runs signoff/bench_runs.json > /dev/null
-	@echo "check_floorplan: a bench description without one run or without the random start fails, as it must"
+	python3 tests/cases/bench_held/make_copies.py design.json $(HELD_CASE)
+	for copy in drop_run extra_run drop_test first_test drop_flag add_flag change_seed; do \
+	    ! python3 scripts/check_floorplan.py --design $(HELD_CASE)/$$copy.json --bench-runs signoff/bench_runs.json \
+	        > $(HELD_CASE)/$$copy.log || exit 1; \
+	    grep -q "^FAIL bench" $(HELD_CASE)/$$copy.log || exit 1; \
+	done
+	python3 scripts/check_floorplan.py --design $(HELD_CASE)/add_test.json --bench-runs signoff/bench_runs.json \
+	    > $(HELD_CASE)/add_test.log
+	grep -q "added tests: .*5 +loop" $(HELD_CASE)/add_test.log
+	@echo "check_floorplan: every bench copy that drops or changes a held run fails, and the added test passes"
 
 # The area report gives a cell that drives no load a row of its own, and stops on any other cell without a unit.
 AREA_CASE := $(B)/checks/area

@@ -159,18 +159,51 @@ def held_design(path):
     return description
 
 
+def split_run(run, label, failures):
+    """The test names of a bench run and its other plusargs, sorted."""
+    words = run.split()
+    tests = [word for word in words if word.startswith("+test=")]
+    flags = sorted(word for word in words if not word.startswith("+test="))
+    failures.check(len(tests) <= 1, f"{label} '{run}' has more than one +test=")
+    failures.check(all(word.startswith("+") and len(word) > 1 for word in words),
+                   f"{label} '{run}' has a word that is not a plusarg")
+    names = tests[0][len("+test="):].split(",") if tests else []
+    failures.check(all(re.fullmatch(r"\w+", name) for name in names), f"{label} '{run}' has an unparsed test list")
+    return names, flags
+
+
 def check_bench(design_path, reference_path, failures, lines):
+    """Every held run must stay in its place with its flags and seeds. Test names may be added after the held ones,
+    because the bench runs a list in order, so an earlier insertion would change the state each held test starts
+    from."""
     for path in (design_path, reference_path):
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: {path} is missing")
     design, reference = held_design(design_path), held_design(reference_path)
     runs = design["bench"].get("plusargs", [])
-    lines.append(f"bench runs {len(runs)}, held equal to {reference_path}")
-    for run in reference["bench"].get("plusargs", []):
-        failures.check(run in runs, f"bench run '{run}' of the held description is missing")
-    for run in runs:
-        failures.check(run in reference["bench"].get("plusargs", []), f"bench run '{run}' is not in the held description")
-    for key in sorted(set(design) | set(reference)):
+    held = reference["bench"].get("plusargs", [])
+    failures.check(len(runs) == len(held), f"bench has {len(runs)} runs, the held description {len(held)}")
+    added = []
+    for number, run in enumerate(held, 1):
+        if number > len(runs):
+            failures.check(False, f"bench run {number} '{run}' of the held description is missing")
+            continue
+        held_names, held_flags = split_run(run, f"held bench run {number}", failures)
+        names, flags = split_run(runs[number - 1], f"bench run {number}", failures)
+        failures.check(names[:len(held_names)] == held_names,
+                       f"bench run {number} '{runs[number - 1]}' does not start its tests with those of '{run}'")
+        failures.check(flags == held_flags,
+                       f"bench run {number} '{runs[number - 1]}' differs from '{run}' in its flags or seeds")
+        added += [f"{number} +{name}" for name in names[len(held_names):]]
+    for number, run in enumerate(runs[len(held):], len(held) + 1):
+        failures.check(False, f"bench run {number} '{run}' is not in the held description")
+    lines.append(f"bench runs {len(runs)}, held to {reference_path}; added tests: {', '.join(added) or 'none'}")
+    bench, held_bench = dict(design["bench"]), dict(reference["bench"])
+    bench.pop("plusargs", None)
+    held_bench.pop("plusargs", None)
+    for key in sorted(set(bench) | set(held_bench)):
+        failures.check(bench.get(key) == held_bench.get(key), f"bench differs from the held one in '{key}'")
+    for key in sorted((set(design) | set(reference)) - {"bench"}):
         failures.check(design.get(key) == reference.get(key), f"design description differs from the held one in '{key}'")
 
 
@@ -183,13 +216,14 @@ def main():
     parser.add_argument("--design", help="design description whose bench is held")
     parser.add_argument("--bench-runs", help="held design description, without its RTL file list")
     parser.add_argument("--write-held", help="write the held description of --design to this file and stop")
+    parser.add_argument("--source", help="where --design came from, for the held description's generated key")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     if args.write_held:
         if not args.design:
             sys.exit("check_floorplan: --write-held needs --design")
-        held = {"generated": f"by scripts/check_floorplan.py --write-held from {args.design}"}
+        held = {"generated": f"by scripts/check_floorplan.py --write-held from {args.source or args.design}"}
         held.update(held_design(args.design))
         held["files"] = []
         open(args.write_held, "w").write(json.dumps(held, indent=2) + "\n")
