@@ -685,10 +685,14 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        that flag passes lock, design and bench.
      - serious
      - The floorplan check holds the design description, less its RTL file
-       list, equal to b2455c7's.
+       list, equal to b2455c7's. From release 1.7 on it holds each of
+       release 1.6's twelve runs with its test names, seeds and flags, and
+       allows test names added after the held ones.
      - ``make check-floorplan-case``: a copy without one run and a copy
        without the random start of reset_min both fail; every CI flow run
-       holds the description (run r37).
+       holds the description (run r37). In 1.7 copies that drop a run, add
+       a thirteenth, drop or move a test name, drop or add a flag or change
+       a seed each fail, and a copy with a test name added passes (run r40).
    * - DR-41
      - The 1.5 scan netlist is 1,045,563 um² at 57.1%. 10% less at 56.0%
        gives a core of 2,556,937 um² (1,703.9 um wide) and a die of about

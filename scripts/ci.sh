@@ -20,6 +20,7 @@ bash scripts/run_steps.sh \
   "ds2_framing=python3 scripts/bench_sim.py --work build/checks/ds2 +test=ds2_random" \
   "ds2_mimic=python3 scripts/bench_sim.py --work build/checks/ds2_mimic +test=ds2_mimic" \
   "pad_table=make check-pad-table" \
+  "area_case=make check-area-case" \
   "collide_case=make check-collide-case" \
   "flow=make flow-ci" \
   "equivalence=make equivalence" \
