@@ -94,14 +94,14 @@
    "+test=resets",
    "+test=reset_min +verilator+rand+reset+2",
    "+test=los",
-   "+test=marker,realign,realign_twice +seed=1",
+   "+test=marker,realign,realign_twice,loop +seed=1",
    "+test=mbist",
-   "+test=spi,realign,realign_twice +seed=3 +second_edge=7",
+   "+test=spi,realign,realign_twice,loop +seed=3 +second_edge=7",
    "+test=collide",
    "+test=cross_bus +verilator+rand+reset+2",
    "+test=cross_ds3 +verilator+rand+reset+2",
    "+test=cross_spi +verilator+rand+reset+2",
-   "+test=reframe,realign,realign_twice +seed=2 +third_edge=6"
+   "+test=reframe,realign,realign_twice,loop +seed=2 +third_edge=6"
   ]
  },
  "spec": "doc/plan.rst",
