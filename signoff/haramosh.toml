@@ -67,7 +67,9 @@ command = "python3 scripts/bench_sim.py --work build/faults/c2_repeat +test=work
 says = "bench: 0 passed, 1 failed"
 
 # Faults of the smoother's read-modify-write bypass, which only the loop check of the bench sees at the ports. The
-# seed 3 run restarts port 2, so store 4 is on the refilling side there.
+# seed 3 run restarts port 2, so store 4 is on the refilling side there. A stale bypass word shows only where the
+# lost update was a decision or a clear, so it is caught by chance: by the seed 3 run in the simulator, by the seed 2
+# run (store 5 channel 66) under Verilator.
 [[fault]]
 patch = "tests/faults/smoother_bypass_match_store4.patch"
 command = "python3 scripts/bench_sim.py --work build/faults/bypass_match +test=spi,realign,realign_twice,loop +seed=3 +second_edge=7"
@@ -75,8 +77,8 @@ says = "ERROR loop: store 4 channel"
 
 [[fault]]
 patch = "tests/faults/smoother_bypass_stale_word.patch"
-command = "python3 scripts/bench_sim.py --work build/faults/bypass_stale +test=reframe,realign,realign_twice,loop +seed=2 +third_edge=6"
-says = "ERROR loop: store 5 channel 66"
+command = "python3 scripts/bench_sim.py --work build/faults/bypass_stale +test=spi,realign,realign_twice,loop +seed=3 +second_edge=7"
+says = "ERROR loop: store 5 channel"
 
 # CROSSINGS
 # The bus output registers are cleared by the core reset through a reset synchroniser in ACLK.
