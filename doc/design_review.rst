@@ -24,7 +24,8 @@ registers, added DR-30 to DR-37, and the realignment unit bench of 1.5
 found C-7. A reading of the plan of release 1.6, which recovers standard-cell
 area and draws a smaller die by the 56% rule, added DR-38 to DR-43, and a
 reading of the change list of that plan against the interface added DR-44
-to DR-49.
+to DR-49. A reading of the plan of release 1.7, a bench revision of 1.6
+that drives the smoother's loop in both directions, added DR-50 to DR-54.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -797,6 +798,76 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        decision), store bench built for stores 0, 3 and 5 (every fetch count
        and the slips of every store channel) and march bench, each with a bad
        copy that fails.
+   * - DR-50
+     - The plan set the mutant bar at 28 of 30. Of the four survivors at
+       the 1.6 freeze, three (``avg_filtered[15]`` stuck at 0, bit 3 of the
+       request FIFO's synchronised read pointer, ``scan_select``) are out of
+       reach within the interface's rules, and the draw keeps
+       ``avg_filtered[15]`` because the phase memory's free output could set
+       bit 15. With the design and the draw unchanged a correct bench
+       reaches at most 27.
+     - serious
+     - The bar is 27 of 30 and 17 of 20. The 27th is ``head_match[4]``
+       inverted, caught by the loop check inside the twelve runs. The three
+       others keep their written reasons (Mutants that no run can catch).
+     - sign-off mutants in ``make signoff`` (runs r41 and r42), survivors
+       with their causes in run r41; a second draw with seed 2 (run r40).
+   * - DR-51
+     - The plan named a realigning marker as a source of negative
+       justifications. A marker only postpones reads, so it raises the mean
+       fill by 0 to about 21 bits, raise_fill only raises it, and rate
+       offsets at 100 ppm need about 58 superframes from ``SD_INIT``. Only a
+       restart below the centre gives one, at least 7 superframes after a
+       restart 20 bits below, at a row that the DS2 hunt spreads by about 20
+       rows, on a payload that gate simulation reseeds.
+     - serious
+     - The loop test restarts one port after the others are lifted by two
+       markers, takes each channel's restart slot from the bus, derives its
+       due superframe from it, and takes its payload seed from ``+seed``.
+       It runs inside the three seeded realign runs.
+     - loop test of the seeded realign runs: the restarted port's named
+       channels justify negatively in superframes 6 to 8, the raised ports'
+       positively, COUNT equal to the bus and every DS1 locked; cycles of
+       each run in run r40.
+   * - DR-52
+     - In the ECO branch the new loop runs would fail on the 1.6 RTL. If
+       tb/ took the new bench, the main configuration would fail its bench
+       on the frozen RTL, and if tb/ stayed at 1.6 the new fault entries
+       would be judged by 1.6's bench, which passes the store 4 compare
+       fault at the ports.
+     - serious
+     - The ECO branch would keep tb/, the design description and the main
+       configuration at 1.6 and put the new bench on the ECO's own
+       configuration. The checks found no fault in the 1.6 RTL, so that
+       branch was not taken: tb/, the design description and the main
+       configuration carry the new bench, and 1.7 is the 1.6 layout.
+     - every bench run and fault entry on the 1.6 RTL (run r40); ``make
+       signoff`` of 1.7 on the unchanged layout (run r41).
+   * - DR-53
+     - The plan said that clean clones of 1.0 to 1.5 fail the tightened
+       die-area goal. The lock compares the limits file itself, and every
+       release's file holds 5,677,800 um², so 1.0 to 1.6 all fail the lock
+       from a clean clone, and the README's rebuild recipe ends in SIGNOFF
+       FAIL.
+     - moderate
+     - The README and doc/releases.rst say that the lock passes from commit
+       67f2328 on, that every earlier release fails it from a clean clone,
+       and that 1.6's die meets the new goal in 1.7's run on the unchanged
+       layout. The recipe says so.
+     - ``signoff lock`` on 67f2328 (LOCK PASS) and on a clean clone of
+       9236315 (LOCK FAIL on the limits file); die-area goal in run r41.
+   * - DR-54
+     - A planted fault of the bypass judged by the simulator's bench run
+       fails on the assertions ``bypass_same_chan`` and ``no_conflict``
+       whatever the port checks do, so the fault entry passes even with
+       1.6's bench.
+     - moderate
+     - Each bypass fault patch also deletes those assertions (and the phase
+       memory wrapper's own ``no_conflict``), and its expected text names the
+       loop check's failure line for a channel of the store concerned.
+     - fault entries ``smoother_bypass_match_store4`` and
+       ``smoother_bypass_stale_word`` failing the seed 3 run with ``ERROR
+       loop: store 4 channel`` and ``ERROR loop: store 5 channel`` (run r40).
 
 Resets at the crossings
 =======================

@@ -1720,6 +1720,86 @@ Two of the checks aim at mutants that a clean line lets through:
   place when the hunt finds F, which otherwise costs only one or two extra
   M-frames, well inside the 2 ms of *Haramosh-VTM interface*.
 
+Loop runs
+---------
+
+Every fill step of the other runs raises the fill. A realigning marker only
+postpones reads, because the requests of the new alignment start at slot 4,
+so it lifts the mean fill by 0 to about 21 bits. A bus reset in raise_fill
+lifts it by 28 to 49 bits. Rate offsets alone are slow: from the residue
+``SD_INIT`` = 2048 after a clear, a channel at −100 ppm drifts by
+0.077 bits a superframe, and its residue falls by 16 times its offset each
+superframe, so the first negative justification comes after about 58
+superframes (29 ms). A negative justification in a short run therefore
+needs a channel that restarts below the centre while others stay above it.
+
+The three seeded realign runs end with a loop test. It restarts every port,
+so that the bench knows each channel's fill from its first data byte, and
+then resets one port (port 0, 1 and 2 for seeds 1, 2 and 3) in a phase 0
+frame after the V5 bytes. While that port hunts and refills, two
+realigning markers at slot 270 of the phase 1 and phase 2 frames lift every
+other store by about 43 bits (2 × 193 × 270 / 2430). In the seed 2 run the
+second marker is replaced by a bus reset asserted just before edge E+8 of
+the first. Both markers come while every channel of the restarted port
+still refills, which is the interface's collision row for a realignment
+during a refill.
+
+A restarted channel starts at 96 bits with its residue at 2048, and its
+mean fill then lies below the centre by an amount set by the row in which
+reading restarts. The writes bring 193 bits a frame at an even rate, row 0
+reads no data and rows 1 to 8 read 24 bits each, so a restart early in row 1
+reads ahead of the writes for the rest of the frame. Words of 16 bits and
+the byte reads add their own granularity. The reset slots (1150, or 944
+for seed 2) put every restart of the port in row 1 of the frame after the
+markers. The DS2 hunt spreads the restarts over about 20 rows in general,
+and gate simulation reseeds ``$urandom``, so the bench takes each channel's
+restart slot from the bus (its first byte that is not AIS) and computes its
+offset with the loop equations of Smoother loop over the read pattern of
+its VT. A channel whose offset makes its first justification due by
+superframe 9 is named, and the run lasts until every named channel has
+justified, or four superframes past the latest due one.
+
+=====================================  ===============  ==============
+figure, each run                       restarted port   raised ports
+=====================================  ===============  ==============
+offset at the restart, bits            about −25        about +43 less
+                                                        the row offset
+first justification due, superframe    6 (2048 / 400)   4
+first justification seen, superframe   6 to 8           5 to 9
+justifications in the run              1 negative       1 positive
+next one due                           after about 10   7 to 8 later
+superframes after the restart          8 to 10          8 to 10
+=====================================  ===============  ==============
+
+The loop allows one justification of each channel in the run, and none on a
+channel whose offset gives no due superframe within it. A restarted
+channel's next negative justification comes only after its residue falls
+through 4096 again, about 10 superframes later, and each one raises its
+fill by one bit.
+
+The loop check judges every decision of a tracked channel. From the DS1
+bits that the source has handed to the multiplexers, the source index of
+each bit delivered on the bus and the word boundaries after the refill, the
+bench keeps an interval of filter values that the chip's filter must lie
+in, moved by every write and fetch as the filter equation moves the chip's.
+Its width covers a word write up to one bit behind the source, the fetch
+lead of up to one more bit, a write and a fetch in either order, the
+truncation of avg >> 4, the bytes dropped at a realignment, and one bit of
+margin on each side. It was 5.3 bits wide on average and 7.8 at most over
+the three runs. The residue then lies in an interval that each decision
+moves by 16 times the filter's offset from the centre. A positive
+justification must be possible (the interval reaches 4096), a negative one
+likewise (it reaches below 0), and a nominal superframe must leave a
+residue inside. Any other outcome fails with a line of the form
+``loop: store S channel C (port P DS2 D DS1 T) superframe N: ...``.
+COUNT over the loop test must equal the justifications decoded from the
+bus, channel by channel, and every DS1 must stay locked.
+
+The phase memory's read-modify-write bypass cannot be seen at the ports. A
+fault in it corrupts the filter or residue of the channel concerned, and the
+loop check fails on it. The planted faults of the bypass remove the
+smoother's assertions, so that only this check can catch them.
+
 M12 framer unit bench
 ---------------------
 

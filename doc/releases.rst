@@ -10,17 +10,17 @@ alone. The tags are not in every clone, so a release is named and built by
 its commit: ``git checkout COMMIT`` in a clean clone, then ``make
 signoff``.
 
-The sign-off command's lock holds the limits and, from release 1.6 on, the
-top-level bench of release 1.5 (tb/haramosh_tb.sv, tb/haramosh_tb_pkg.sv,
-tb/bus_monitor.sv, tb/ds3_source.sv and tb/spi_host.sv as at b2455c7) with
-a pending list of the one row ``*``, so an area saving cannot come from a
-weaker bench. The lock compares files alone, so the floorplan check holds
-the bench's runs, seeds and flags in the design description equal to
-b2455c7's, with only the RTL file list free (DR-40). ``signoff lock`` on a
-clean clone of b2455c7 gives LOCK PASS (0 of 6 locked files missing or
-changed). A clean clone of 1.0 to 1.4 now fails the lock, because its bench
-differs from the locked one (on 787a550: tb/bus_monitor.sv and
-tb/haramosh_tb.sv, run r37).
+The sign-off command's lock holds the limits file alone. From commit 67f2328
+of release 1.7 on, the limits hold the die-area goal at 5,259,000 um², the
+outline of 1.6, where the limits file of every earlier release holds
+5,677,800 um². The lock compares the file itself, so a clean clone of any
+release from 1.0 to 1.6 fails the lock and its ``make signoff`` ends in
+SIGNOFF FAIL, while every commit from 67f2328 on passes it (DR-53).
+``signoff lock`` on a clean clone of 9236315 gives LOCK FAIL on
+signoff/haramosh.limits.toml. The 1.6 die of 5,258,982 um² meets the new
+goal in 1.7's run on the unchanged layout. The floorplan check holds each of
+the bench's twelve runs of release 1.6 with its test names, seeds and flags,
+and allows test names added to a run (DR-40).
 
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
