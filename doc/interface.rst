@@ -675,7 +675,11 @@ After a reset of its port, after loss of signal and after loss of frame, a
 channel refills. While refilling it sends all ones with nominal
 justification, and nothing is counted for it. When 96 bits have been
 written (about 62 us of DS1 data) reading starts, and the smoother starts
-from that fill, so the loop begins at the centre without an error.
+from that fill, so the loop begins at the centre without an error. The mean
+fill then depends on the row in which reading restarts, since row 0 reads no
+data. A restart early in row 1 leaves it about 25 bits below the centre, and
+the loop takes that out with negative justifications, the first about six
+superframes after the restart (*Haramosh-VTM plan*, Loop runs).
 
 A slip is recorded, and counted, in two cases:
 
@@ -1148,7 +1152,12 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        next frame, bus resets at E+1 to E+8 and a realignment while a
        channel refills. Runs workload, realign and realign_twice: markers
        at slot 32 of a phase 0 frame, at one slot of each other class and
-       twice in one superframe, three seeds
+       twice in one superframe, three seeds. The loop test of the three
+       seeded realign runs: two markers at slot 270 while every channel of
+       the restarted port refills (all ones, nominal C bits), and in the
+       seed 2 run a bus reset asserted just before E+8 of a marker, after
+       which the first frame has phase 0. The other edges E+1 to E+7 stay
+       in the unit bench, to keep the bench runs short
    * - add bus byte FIFO
      - a realigning marker while bytes of an earlier alignment are still in
        flight, at any of E+1 to E+7 or later

@@ -60,23 +60,27 @@ simulator (42.3, 43.3 and 34.5 s).
 Checks seen to fail
 -------------------
 
-==================================================  ==========================================================
-bad case                                            failing line
-==================================================  ==========================================================
-``head_match[4]`` inverted, assertions removed      ``ERROR loop: store 4 channel 76 (port 2 DS2 6 DS1 1)
-(fault smoother_bypass_match_store4, seed 3)        superframe 3: positive justification, residue 869 to
-                                                    1131`` (Verilator); channel 72 in the simulator
-bypass word from the memory output, assertions      ``ERROR loop: store 5 channel 82 ... superframe 8:
-removed (fault smoother_bypass_stale_word, seed 3)  negative justification, residue 3404 to 3836``
-                                                    (simulator); under Verilator the seed 2 run fails on
-                                                    store 5 channel 66 in superframe 11
-C bits while refilling, expectation inverted        ``loop: store 2 channel 40 ...: C1 C2 = 10 while
-                                                    refilling``
-first frame after the bus reset before E+8          ``bus reset before E+8: frame 1 after the reset has
-                                                    phase 0``
-refill level of 96 bits changed                     ``no restart point fits a refill of 96 bits``
-named channels                                      ``no positive justification by superframe 4, due in 4``
-==================================================  ==========================================================
+* ``head_match[4]`` inverted, assertions removed (fault
+  smoother_bypass_match_store4, seed 3 run)::
+
+      ERROR loop: store 4 channel 76 (port 2 DS2 6 DS1 1) superframe 3: positive justification, residue 869 to 1131
+
+  under Verilator, and channel 72 in the simulator.
+* Bypass word taken from the memory output, assertions removed (fault
+  smoother_bypass_stale_word, seed 3 run), in the simulator::
+
+      ERROR loop: store 5 channel 82 (port 2 DS2 7 DS1 3) superframe 8: negative justification, residue 3404 to 3836
+
+  Under Verilator the seed 2 run fails on store 5 channel 66 in superframe
+  11 instead.
+* C bits while refilling, with the expectation inverted in a copy:
+  ``loop: store 2 channel 40 ...: C1 C2 = 10 while refilling``.
+* First frame after the bus reset before E+8, expectation inverted: ``bus
+  reset before E+8: frame 1 after the reset has phase 0``.
+* Refill level changed in a copy: ``no restart point fits a refill of 96
+  bits``.
+* Named channels, due superframe shortened: ``no positive justification by
+  superframe 4, due in 4``.
 
 The head_match fault is caught in all three runs under Verilator. The stale
 word shows only where the lost update was a decision's or a clear's, so its
@@ -106,23 +110,23 @@ command takes ``FIGURE cycles`` as bench_cycles. Wall times from the
 sign-off bench under Verilator: 1.6 from run r38 on a quiet machine, 1.7
 with the planted faults running beside it (so slower per cycle):
 
-=============================================  ===============  ===============  ===================
-run                                            1.6 s / ms       1.7 s / ms       1.7 clk cycles
-=============================================  ===============  ===============  ===================
-workload                                       14.8 / 5.109     14.5 / 4.148     580,735
-resets                                         6.1 / 2.069      6.8 / 2.069      289,742
-reset_min                                      1.1 / 0.383      1.2 / 0.383      53,662
-los                                            9.2 / 2.952      11.0 / 2.952     413,344
-marker, realign, realign_twice, loop, seed 1   26.7 / 9.125     53.5 / 14.939    2,091,714
-mbist                                          4.6 / 1.635      5.4 / 1.635      228,992
-spi, realign, realign_twice, loop, seed 3      24.7 / 8.228     49.1 / 14.042    1,966,183
-collide                                        5.9 / 1.942      5.8 / 1.678      234,910
-cross_bus                                      1.2 / 0.397      1.5 / 0.397      55,612
-cross_ds3                                      2.0 / 0.676      2.5 / 0.676      94,593
-cross_spi                                      1.6 / 0.525      1.7 / 0.525      73,456
-reframe, realign, realign_twice, loop, seed 2  24.9 / 8.182     57.7 / 15.363    2,151,143
-all                                            123 / 41.22      210 / 58.81      8,233,886
-=============================================  ===============  ===============  ===================
+=============================================  =============  ==============  ============  ===========
+run                                            1.6 s / ms     1.7 s / ms      ACLK cycles   clk cycles
+=============================================  =============  ==============  ============  ===========
+workload                                       14.8 / 5.109   14.5 / 4.148    80,630        580,735
+resets                                         6.1 / 2.069    6.8 / 2.069     40,228        289,742
+reset_min                                      1.1 / 0.383    1.2 / 0.383     7,450         53,662
+los                                            9.2 / 2.952    11.0 / 2.952    57,389        413,344
+marker, realign, realign_twice, loop, seed 1   26.7 / 9.125   53.5 / 14.939   290,416       2,091,714
+mbist                                          4.6 / 1.635    5.4 / 1.635     31,793        228,992
+spi, realign, realign_twice, loop, seed 3      24.7 / 8.228   49.1 / 14.042   272,987       1,966,183
+collide                                        5.9 / 1.942    5.8 / 1.678     32,615        234,910
+cross_bus                                      1.2 / 0.397    1.5 / 0.397     7,721         55,612
+cross_ds3                                      2.0 / 0.676    2.5 / 0.676     13,133        94,593
+cross_spi                                      1.6 / 0.525    1.7 / 0.525     10,199        73,456
+reframe, realign, realign_twice, loop, seed 2  24.9 / 8.182   57.7 / 15.363   298,667       2,151,143
+all                                            123 / 41.22    210 / 58.81     1,143,228     8,234,086
+=============================================  =============  ==============  ============  ===========
 
 The build took 128 s apart from the runs. The workload takes its fill step
 at the first slot 268 of a phase 2 frame and brackets one superframe from
@@ -144,7 +148,7 @@ ALARM before its 260 us of regular markers, so that the check judges them
 Not run or not checked
 ----------------------
 
-* The second draw of the mutants is recorded in run r41.
+* The second draw of the mutants (seed 2) is recorded in run r41.
 * The time that ``E+8`` is reached assumes a write latency of four ``clk``
   cycles after the 48th SCK edge. It was not checked against the reset
   inside the chip.

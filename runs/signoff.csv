@@ -1,5 +1,6 @@
 name,figure,value
 haramosh,bench_bus_bytes_per_aclk,1
+haramosh,bench_cycles,580735
 haramosh,cell_area_um2,985896
 haramosh,core_area_um2,2.45988e+06
 haramosh,die_area_um2,5.25898e+06
@@ -9,7 +10,7 @@ haramosh,hold_slack_ns,0.065307
 haramosh,max_delays_ns,64.142
 haramosh,multicycles,3
 haramosh,period_ns,7.142
-haramosh,power_mw,26.6601
+haramosh,power_mw,26.4413
 haramosh,setup_slack_ns,0.455445
 haramosh,synth_cells,38726
 haramosh,timed_endpoints,94247
