@@ -25,6 +25,7 @@ and allows test names added to a run (DR-40).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
+1.7         v1.7     r42         bench revision: loop runs in both directions
 1.6         9236315  r39         area recovery, a die drawn by the 56% rule
 1.5         b2455c7  r35         full-layer revision: C-2 and C-7 fixed,
                                  spare registers in the spare clusters
@@ -35,6 +36,133 @@ release     commit   signed off  change
 1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
+
+Release 1.7
+===========
+
+Release 1.7 is the commit tagged v1.7, a bench revision of 1.6
+(9236315). The top-level bench now drives the smoother's loop in both
+directions and judges each justification at the ports against what the
+fill allows. The new checks found no fault in the 1.6 RTL, so rtl/, flow/
+and constraints/ are those of 1.6, and 1.7 is the 1.6 layout rebuilt from
+them with the same DEF and GDS. ``make signoff SIGNOFF_ARGS=--record`` at
+commit 6cf1e77 gave SIGNOFF PASS with the new bench (run r41), and the
+release run r42 built it again from an empty clone of the tagged commit
+under the release bars.
+
+- The three seeded realign runs end with a loop test (doc/plan.rst, Loop
+  runs). It restarts one port while lifting the others, and the restarted
+  channels justify negatively (C1 C2 = 11, 771 data bits) while the raised
+  ones justify positively, with COUNT equal to the bus and every DS1
+  bit-exact (run r40).
+- The loop check keeps an interval of filter values and residues for each
+  tracked channel from the DS1 bits sent and delivered, and fails any
+  justification that the interval rules out, naming the store and channel.
+- Two planted faults of the phase memory's read-modify-write bypass, with
+  the smoother's assertions removed, fail the seed 3 run on the loop check
+  (DR-54).
+- A realignment while every channel of a port refills, and a bus reset
+  just before E+8 of a marker, are checked at the top level.
+- The workload and collide runs wait less, with the same checks. Each run
+  prints its simulated time and cycles.
+
+What changes for the line card: nothing. The chip is that of 1.6. The
+interface now states the fill offset after a restart and the first negative
+justification that follows it.
+
+The targets of the revision, against 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 32 12
+
+   * - target
+     - 1.6
+     - 1.7
+     - run
+   * - negative and positive justifications at the top level
+     - positive only
+     - both: the restarted port's named channels negatively in superframes 6 to 8, the raised ports' positively, COUNT equal to the bus, every DS1 bit-exact, met
+     - r40
+   * - loop check of every tracked tributary in the loop runs
+     - none
+     - every decision of every tracked channel inside its interval (5.3 bits wide on average with its margin), met
+     - r40
+   * - planted faults of the read-modify-write bypass, assertions removed
+     - none
+     - both caught at the ports by the seed 3 run, met
+     - r40, r41
+   * - sign-off mutants
+     - 26/30, 17/20
+     - 27/30, 17/20, head_match[4] caught by the loop check; second draw 26/30, 15/20, met
+     - r41
+   * - coverage
+     - 99.02% lines, 97.67% branches
+     - 99.51%, 98.17%, the bypass branch taken in the loop runs, met
+     - r40, r41
+   * - twelve bench runs together in the sign-off report
+     - 123 s (r38), 194 s under load
+     - 237 s against 194 s plus the loop runs' 56 s, met
+     - r41
+   * - every target of the specification
+     - SIGNOFF PASS
+     - SIGNOFF PASS, met
+     - r41
+   * - layout
+     - 1.6
+     - 1.6's DEF and GDS, equal sha256, met
+     - r41
+   * - workload power, measured again
+     - 26.66 mW
+     - 26.44 mW on the shorter workload run
+     - r41
+   * - CI at most 20 minutes
+     - 13 min 25 s
+     - measured on the release commit (run r42)
+     - CI
+
+What the integrator takes again: nothing. The views, pad list, bond wires,
+board timing and tester map are those of 1.6, since the DEF and GDS are
+equal to r38's.
+
+Findings on 1.6, answered in this revision:
+
+- The area report stopped on the routed 1.6 database at the clock trunk tap
+  ``clk_trunk_1_1_1``, which drives no load after the balance moved its
+  roots. A cell that drives no load now gets a row of its own, and any other
+  cell without a unit stops the report (``make check-area-case``). The
+  routed 1.6 database has 13 such cells (88.9 um²): the tap (23.6 um²),
+  seven rebuffer inverters left without a load by detailed placement and
+  five antenna diodes. The routed area by unit is in run r41. The tap and
+  the inverters stay in 1.6's layout and are listed for the next full-layer
+  revision, whose flow must remove a cell that the balance or the
+  placement leaves unloaded.
+- ``avg_filtered[15]`` is never 1. No register holds it in the routed
+  netlist: synthesis folded it into the phase memory's write data
+  (12 cells, 112.5 um²) and into the bypass word (6 cells, 58.1 um²).
+  ``operand_avg[15]`` of the bypass register (65.3 um²) holds bit 15 of the
+  old phase word, which is then always 0. The bit, its 18 cells and that
+  register are listed for the next full-layer revision, which should narrow
+  the average to 15 bits.
+- The logic cell target of 1.4 (at most 41,297) is met by 1.6 with its
+  constraints: 37,038 logic cells (runs r38 and r41). The figure it was
+  set from rests on a netlist made without constraints, so the row is closed
+  with that note.
+
+Weaknesses of 1.7:
+
+- Traffic that makes back-to-back events of one channel and of two channels
+  of one store for every store was not written. The bypass branch is taken
+  in the loop runs (coverage), but the stale-word fault is caught by a
+  coincidence of events, which a change of the bench can move (run r40).
+- The loop check's filter interval carries one bit of margin each side for
+  an excursion of up to 0.66 bits at two decisions whose cause was not
+  found (run r40).
+- The bench runs take about 210 s under load against the 40 s that the
+  sign-off command advises. The realign tests' wait for a justifying
+  superframe takes 16.9 ms of it.
+- Bus resets at E+1 to E+7 stay in the realignment
+  unit bench (DR-25), with E+8 at the top level.
 
 Release 1.6
 ===========

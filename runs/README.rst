@@ -48,6 +48,8 @@ r36    b2455c7       area record          n/a       n/a      n/a       n/a      
 r37    e155331       RTL freeze, proofs   n/a       n/a      n/a       n/a       n/a    2.460       37,038
 r38    c584522       make signoff PASS    +0.455    0        +0.065    0         0      2.460       37,038
 r39    9236315       release PASS         +0.455    0        +0.065    0         0      2.460       37,038
+r40    d7ba025       bench, loop runs     n/a       n/a      n/a       n/a       n/a    2.460       37,038
+r41    6cf1e77       make signoff PASS    +0.455    0        +0.065    0         0      2.460       37,038
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -106,3 +108,9 @@ SIGNOFF_ARGS=--record`` at commit c584522 (sign-off figures), with the
 frozen check against 1.5, the views against 1.5's and the trial change. r39
 is the release run of 1.6 from an empty clone of its release commit
 9236315.
+r40 is the bench of release 1.7 on the unchanged 1.6 RTL: the loop runs,
+the loop check, the planted faults of the bypass, coverage and the bench
+time. r41 is ``make signoff SIGNOFF_ARGS=--record`` of 1.7 at commit 6cf1e77
+on a DEF and GDS equal to r38's, with the mutants, the second draw, the
+routed area by unit and bit 15 of the average. r42 is the release run of 1.7
+from an empty clone of its release commit.

@@ -153,3 +153,5 @@ Not run or not checked
   cycles after the 48th SCK edge. It was not checked against the reset
   inside the chip.
 * A third restart point (ones before a control bit) is not considered.
+* The failure line for a channel with no restart point names its first
+  data bit as ``ais_unit data bit``.

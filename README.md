@@ -18,61 +18,60 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.6 (commit 9236315, tag v1.6), a full-layer revision of release
-1.5 (b2455c7) that takes 14.7% of the standard-cell area out without
-removing a function and draws a die of 2,362.08 x 2,226.42 um by the 56%
-start utilisation rule, 7.4% smaller, with the pad sides and order of 1.5.
-It was released by run r39, `make signoff SIGNOFF_ARGS=--release` from an
-empty clone of that commit, with SIGNOFF PASS.
+The current release is 1.7 (tag v1.7), a bench revision of release 1.6
+(9236315). Its top-level bench drives the smoother's loop in
+both directions and judges every justification against what the fill
+allows. The new checks found no fault in the 1.6 RTL, so 1.7 is the 1.6
+layout, rebuilt with the same DEF and GDS, a die of 2,362.08 x 2,226.42 um.
+It is released by run r42, `make signoff SIGNOFF_ARGS=--release` from an
+empty clone of its commit.
 The picture above is the die; the link gives the routed chip.
 
 ## Targets and results
 
-Figures of 1.6 from run r38, `make signoff SIGNOFF_ARGS=--record` at commit
-c584522, which gave **SIGNOFF PASS** with the project's checks passing.
-1.5's are from runs r33 and r36. Timing is sign-off's on its own
+Figures of 1.7 from run r41, `make signoff SIGNOFF_ARGS=--record` at commit
+6cf1e77, which gave **SIGNOFF PASS** with the project's checks passing, on
+a DEF and GDS equal to 1.6's (r38). Timing is sign-off's on its own
 extraction, setup at the slow and hold at the fast corner, power at the
 typical corner on the workload.
 
-| target (specification) | 1.6 | 1.5 |
+| target (specification) | 1.7 | 1.6 |
 |---|---|---|
-| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.455, hold +0.065 ns | +0.510, +0.045 |
-| scan shift at 25 MHz | setup +3.10 ns | +3.30 |
+| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.455, hold +0.065 ns | same layout |
+| scan shift at 25 MHz | setup +3.10 ns | +3.10 |
 | board timing (10 ns DS3, 25 ns marker and SPI, 12 ns out into 10 pF) | met in every mode and corner | met |
-| about 31,000 cells (limit 62,000) | 37,038 logic cells | 43,028 |
+| about 31,000 cells (limit 62,000) | 37,038 logic cells | 37,038 |
 | eight SRAMs, MBIST within 5,000 cycles | 4,102 cycles (behavioural models, an estimate) | 4,102 |
-| eight chains within 5% | 1,204 to 1,205 | 1,430 to 1,431 |
-| start utilisation 56% | 56.20%, die 5,258,982 um2 | 57.1%, 5,677,727 um2 |
-| static IR drop 3% per rail | 0.28% | 0.27% |
-| DC electromigration | 0.57 of the derated limit | 0.68 |
+| die area at most 5,259,000 um2 | 5,258,982 um2, 56.20% at the start | the same |
+| static IR drop 3% per rail, DC electromigration | 0.28%, 0.57 of the derated limit | 0.28%, 0.57 |
 | DRC (no waiver), LVS | clean | clean |
 | netlist equal to the RTL | routed 1.6 = 1.6 RTL and its synthesis | proved |
-| mutants 26/30, 14/20 control; coverage 90% | 26/30, 17/20; 99.02% lines, 97.67% branches | 27/30, 17/20; 98.98%, 97.91% |
-| power (no bar) | 26.66 mW, clock network 11.15 mW | 27.74, 11.49 mW |
-| pad order of 1.5 | 0 changes (frozen check, r38) | |
+| mutants 26/30, 14/20 control; coverage 90% | 27/30, 17/20; 99.51% lines, 98.17% branches | 26/30, 17/20; 99.02%, 97.67% |
+| power (no bar) | 26.44 mW on the shorter workload, clock network 11.14 mW | 26.66, 11.15 mW |
 
-The targets of the revision are in doc/releases.rst and runs r37 and r38:
-scan netlist 891,634 um2 (1.5: 1,045,563), 9,635 registers (11,447), 62
-spare clusters each with its register, register skew 195/93 ps, latest
-register arrival 2.284 ns, hold cells 1,292 um2.
+The targets of the revision are in doc/releases.rst and runs r40 and r41:
+negative and positive justifications on named tributaries in the three
+loop runs, counted on the bus and by SPI with every DS1 bit-exact, the loop
+check on every tracked channel, both planted bypass faults caught at the
+ports, the twelve runs 237 s in the report (target 250 s) and a second
+mutant draw of 26/30 and 15/20.
 
 ## Closed and open
 
 | item | state |
 |---|---|
-| RTL, bench, unit benches, collisions, resets across crossings | closed |
+| RTL, unit benches, collisions, resets across crossings | closed |
 | C-1 to C-7 | closed in 1.1 to 1.5 |
-| area recovery, 10% less scan netlist area | closed: 14.7% (r37) |
-| outline by the 56% rule, margins at their rules | closed: 56.20% (r37, r38) |
-| units that 1.6 leaves alone proved against 1.5 | closed, the core and vt_mapper as listed (r37) |
-| 1.6 clock, hold, power, IR and EM targets | closed (r38) |
-| workload power at most 27.40 mW | closed: 26.66 mW (r38) |
-| logic cell target of 1.4 (41,297) | pending: misstated, from a netlist made without constraints (r26) |
-| negative justifications, bus resets at E+1 to E+8 in the bench runs | open: unit bench and model only, the bench is locked |
-| hand-off views, pad list, bond wires, tester map | rebuilt for 1.6 (r38) |
-| `make signoff` of 1.6 | SIGNOFF PASS (r38, c584522) |
-| release run of 1.6 from an empty clone, tag v1.6 | closed: SIGNOFF PASS under the release bars (r39, 9236315) |
-| CI within 20 minutes | closed: 13 min 25 s at 9236315, 13 of 13 passed |
+| negative justifications at the top level, loop check | closed: three loop runs (r40, r41) |
+| bypass faults caught at the ports, mutants at least 27/30 | closed: both faults, 27/30 and 17/20 (r41) |
+| back-to-back events built for every store | open: bypass branch taken by the workload's events, the stale-word fault caught by a coincidence (r40) |
+| bus resets at E+1 to E+8 | E+8 in the seed 2 run, the others in the realignment unit bench |
+| bench time | closed: 237 s against 194 s plus the loop runs' 56 s (r41) |
+| logic cell target of 1.4 (41,297) | closed: 37,038 with constraints (r38, r41); the figure was set from a netlist made without them |
+| unloaded trunk tap and inverters, bit 15 of the average | open: kept in the 1.6 layout, listed for the next full-layer revision (r41) |
+| `make signoff` of 1.7 | SIGNOFF PASS (r41, 6cf1e77) |
+| release run of 1.7 from an empty clone, tag v1.7 | run r42 |
+| CI within 20 minutes | measured on the release commit |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -85,7 +84,7 @@ The test command, which CI runs from an empty `build/` in a fresh checkout, is
 CI runs two lists side by side. One holds the sign-off command on the
 sources (lock, design, bench, coverage, mutants). The other runs the model's
 tests, the unit benches, the bench runs and the DS2 framing runs in the
-four-state simulator, the pad table and bench bad cases, the flow through
+four-state simulator, the pad table, area report and bench bad cases, the flow through
 detailed placement with the floorplan check and early sign-off, the
 equivalence of the placed netlist, and the project's netlist checks (scan
 shift, reset unknowns, SRAM paths).
@@ -103,11 +102,13 @@ spare-grid` counts the spare grid points of candidate outlines, and `make
 eco-trial` runs the trial change on spare registers.
 
 A release is built from its commit in a clean clone, since the tags are
-not in every clone: `git checkout 9236315` (1.6), `b2455c7` (1.5), `787a550` (1.4),
-`54a4b12` (1.3), `c4ac77f` (1.2), `77636e0` (1.1) or `704f595` (1.0), then
-`make signoff`. The sign-off command's lock holds the limits and the
-top-level bench of 1.5, so it passes on 1.5 and 1.6 and fails on 1.0 to 1.4,
-whose bench differs (doc/releases.rst).
+not in every clone: `git checkout COMMIT`, then `make signoff`. The
+sign-off command's lock holds the limits file alone, and the limits hold
+the die-area goal at 1.6's outline from commit 67f2328 on. A clean clone of
+1.6 (9236315) or of an earlier release (b2455c7, 787a550, 54a4b12,
+c4ac77f, 77636e0, 704f595) therefore fails the lock, and its `make signoff`
+ends in SIGNOFF FAIL (doc/releases.rst). The 1.6 layout meets the new goal
+in run r41.
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, layout, simulation and equivalence tools named
