@@ -1769,6 +1769,7 @@ first justification seen, superframe   6 to 8           5 to 9
 justifications in the run              1 negative       1 positive
 next one due                           after about 10   7 to 8 later
 superframes after the restart          8 to 10          8 to 10
+simulated time of the loop test        5.8 to 7.2 ms    (same runs)
 =====================================  ===============  ==============
 
 The loop allows one justification of each channel in the run, and none on a

@@ -25,7 +25,7 @@ and allows test names added to a run (DR-40).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
-1.7         v1.7     r42         bench revision: loop runs in both directions
+1.7         3d7944c  r42         bench revision: loop runs in both directions
 1.6         9236315  r39         area recovery, a die drawn by the 56% rule
 1.5         b2455c7  r35         full-layer revision: C-2 and C-7 fixed,
                                  spare registers in the spare clusters
@@ -40,15 +40,16 @@ release     commit   signed off  change
 Release 1.7
 ===========
 
-Release 1.7 is the commit tagged v1.7, a bench revision of 1.6
+Release 1.7 is commit 3d7944c, tagged v1.7, a bench revision of 1.6
 (9236315). The top-level bench now drives the smoother's loop in both
 directions and judges each justification at the ports against what the
 fill allows. The new checks found no fault in the 1.6 RTL, so rtl/, flow/
 and constraints/ are those of 1.6, and 1.7 is the 1.6 layout rebuilt from
 them with the same DEF and GDS. ``make signoff SIGNOFF_ARGS=--record`` at
 commit 6cf1e77 gave SIGNOFF PASS with the new bench (run r41), and the
-release run r42 built it again from an empty clone of the tagged commit
-under the release bars.
+release run r42 built it again from an empty clone of 3d7944c, with the
+same DEF, GDS and views, and ``make signoff SIGNOFF_ARGS=--release`` gave
+SIGNOFF PASS with the project's checks passing.
 
 - The three seeded realign runs end with a loop test (doc/plan.rst, Loop
   runs). It restarts one port while lifting the others, and the restarted
@@ -118,7 +119,7 @@ The targets of the revision, against 1.6:
      - r41
    * - CI at most 20 minutes
      - 13 min 25 s
-     - measured on the release commit (run r42)
+     - 14 min 14 s at 3d7944c, every step passed, met
      - CI
 
 What the integrator takes again: nothing. The views, pad list, bond wires,

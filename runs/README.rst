@@ -50,6 +50,7 @@ r38    c584522       make signoff PASS    +0.455    0        +0.065    0        
 r39    9236315       release PASS         +0.455    0        +0.065    0         0      2.460       37,038
 r40    d7ba025       bench, loop runs     n/a       n/a      n/a       n/a       n/a    2.460       37,038
 r41    6cf1e77       make signoff PASS    +0.455    0        +0.065    0         0      2.460       37,038
+r42    3d7944c       release PASS         +0.455    0        +0.065    0         0      2.460       37,038
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).

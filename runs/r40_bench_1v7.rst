@@ -85,8 +85,11 @@ Checks seen to fail
 The head_match fault is caught in all three runs under Verilator. The stale
 word shows only where the lost update was a decision's or a clear's, so its
 catch rests on a coincidence of events in the run, and a change of the
-bench can move it. The COUNT comparison's negative field was not seen to
-fail on its own.
+bench can move it. With the negative count of the counter unit left out in
+a copy (``KIND_NEG`` does nothing), the seed 1 run fails in the simulator on
+every restarted channel with lines such as::
+
+    ERROR loop: COUNT of channel 0 (port 0 DS2 1 DS1 1) is 0 slips, 0 negative, 0 positive; monitor saw 1 negative, 0 positive, slips expected 0
 
 Coverage
 --------

@@ -18,13 +18,13 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.7 (tag v1.7), a bench revision of release 1.6
-(9236315). Its top-level bench drives the smoother's loop in
+The current release is 1.7 (commit 3d7944c, tag v1.7), a bench revision of
+release 1.6 (9236315). Its top-level bench drives the smoother's loop in
 both directions and judges every justification against what the fill
 allows. The new checks found no fault in the 1.6 RTL, so 1.7 is the 1.6
 layout, rebuilt with the same DEF and GDS, a die of 2,362.08 x 2,226.42 um.
-It is released by run r42, `make signoff SIGNOFF_ARGS=--release` from an
-empty clone of its commit.
+It was released by run r42, `make signoff SIGNOFF_ARGS=--release` from an
+empty clone of that commit, with SIGNOFF PASS.
 The picture above is the die; the link gives the routed chip.
 
 ## Targets and results
@@ -70,8 +70,8 @@ mutant draw of 26/30 and 15/20.
 | logic cell target of 1.4 (41,297) | closed: 37,038 with constraints (r38, r41); the figure was set from a netlist made without them |
 | unloaded trunk tap and inverters, bit 15 of the average | open: kept in the 1.6 layout, listed for the next full-layer revision (r41) |
 | `make signoff` of 1.7 | SIGNOFF PASS (r41, 6cf1e77) |
-| release run of 1.7 from an empty clone, tag v1.7 | run r42 |
-| CI within 20 minutes | measured on the release commit |
+| release run of 1.7 from an empty clone, tag v1.7 | closed: SIGNOFF PASS under the release bars (r42, 3d7944c) |
+| CI within 20 minutes | closed: 14 min 14 s at 3d7944c, every step passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
