@@ -3,6 +3,7 @@ module ds2_demux (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       ds3_oof,
   input  logic       in_valid,
   input  logic       in_data,
   output logic [3:0] ds1_valid,
@@ -19,9 +20,11 @@ module ds2_demux (
   // CLOCK GATE
   logic gclk;
 
+  // The gate also opens while the DS3 is out of frame, so that the state is
+  // cleared although no DS2 bits come.
   clk_gate u_clk_gate (
     .clk     (clk),
-    .en      (in_valid),
+    .en      (in_valid | ds3_oof),
     .test_en (scan_en),
     .gclk    (gclk)
   );
@@ -131,6 +134,32 @@ module ds2_demux (
   // BIT PROCESSING
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      bit_count  <= '0;
+      third      <= 2'd2;
+      half       <= 1'b0;
+      subframe   <= '0;
+      hunting    <= 1'b1;
+      tracking   <= 1'b0;
+      m_found    <= 1'b0;
+      in_frame   <= 1'b0;
+      hunt_count <= '0;
+      hunt_alive <= '0;
+      hunt_last  <= '0;
+      hunt_pass  <= '0;
+      m_history  <= 2'b11;
+      m_count    <= '0;
+      m_bad      <= 1'b0;
+      f_errors   <= '0;
+      c_clean    <= 1'b0;
+      c_first    <= 1'b0;
+      c_second   <= 1'b0;
+      stuff      <= 1'b0;
+      out_valid  <= 1'b0;
+      out_lane   <= '0;
+      out_data   <= 1'b0;
+    end else if (ds3_oof) begin
+      // The stream has lost every bit of the DS3 outage, so the frame and any
+      // candidate under check are void. Hold the reset state until the DS3 is back.
       bit_count  <= '0;
       third      <= 2'd2;
       half       <= 1'b0;

@@ -121,6 +121,7 @@ module haramosh_core
         .clk       (clk),
         .rst_n     (port_rst_n[p]),
         .scan_en   (scan_en),
+        .ds3_oof   (ds3_oof[p]),
         .in_valid  (ds2_valid[m]),
         .in_data   (ds2_data[m]),
         .ds1_valid (ds1_valid[4*m +: 4]),
