@@ -1080,9 +1080,13 @@ corner cells.
 
 The kit keeps Activ 4.9 um from the seal ring (Seal.b), and the values of
 its DRC deck give 7.5 um (Pad.d) and a recommended 25 um (Pad.dR) from a
-bond pad to EdgeSeal. No deck that sign-off runs checks Pad.d or Pad.dR, so
-the floorplan check holds every bond pad to the band. We take the
-recommended space. The minimum would give a band of 43.9 um.
+bond pad to EdgeSeal. We take the recommended space. The minimum would give
+a band of 43.9 um. Both rules are among the kit's extra DRC rules, which
+the main sign-off configuration leaves out. They measure from the pad's
+passivation opening, which lies inside the bond pad, to the seal ring's
+Activ, so a bond pad on the band meets Pad.dR. The floorplan check holds
+every bond pad to the band, and the extra-rule configuration checks both
+rules on the final GDS.
 
 The 20 um between the outer ring and the pad cells carries the straps from
 the pads' rails to the ring. It is kept as in 1.5, because no narrower gap

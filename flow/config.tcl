@@ -129,8 +129,10 @@ set sram_strap_pitch 15.12
 # core ring. The kit's seal ring script puts the ring's EdgeSeal boundary on the die edge, and its innermost
 # shapes end 36.4 um inside it (a 25 um boundary box, the 4.2 um Passiv ring, a 3 um gap and the 4.2 um ring of
 # Activ, metals and vias). The band adds the kit's recommended space from a bond pad to EdgeSeal (Pad.dR, 25 um)
-# rather than its minimum (Pad.d, 7.5 um), because no deck of the sign-off checks either. The pad cells and bond
-# pads take their depth from their LEFs, and the gap holds the VDD and VSS rings. The 20 um between the outer
+# rather than its minimum (Pad.d, 7.5 um). Both rules belong to the kit's extra DRC rules, which the main sign-off
+# configuration leaves out and the extra-rule configuration runs on the final GDS. They measure from the pad's
+# passivation opening, inside the bond pad, to the ring's Activ. The pad cells and bond pads take their depth
+# from their LEFs, and the gap holds the VDD and VSS rings. The 20 um between the outer
 # ring and the pad cells carries the straps from the pads' own rails to the ring, and is kept because no smaller
 # gap has been routed and checked.
 set seal_ring_inner 36.4
