@@ -157,32 +157,6 @@ module ds2_demux (
       out_valid  <= 1'b0;
       out_lane   <= '0;
       out_data   <= 1'b0;
-    end else if (ds3_oof) begin
-      // The stream has lost every bit of the DS3 outage, so the frame and any
-      // candidate under check are void. Hold the reset state until the DS3 is back.
-      bit_count  <= '0;
-      third      <= 2'd2;
-      half       <= 1'b0;
-      subframe   <= '0;
-      hunting    <= 1'b1;
-      tracking   <= 1'b0;
-      m_found    <= 1'b0;
-      in_frame   <= 1'b0;
-      hunt_count <= '0;
-      hunt_alive <= '0;
-      hunt_last  <= '0;
-      hunt_pass  <= '0;
-      m_history  <= 2'b11;
-      m_count    <= '0;
-      m_bad      <= 1'b0;
-      f_errors   <= '0;
-      c_clean    <= 1'b0;
-      c_first    <= 1'b0;
-      c_second   <= 1'b0;
-      stuff      <= 1'b0;
-      out_valid  <= 1'b0;
-      out_lane   <= '0;
-      out_data   <= 1'b0;
     end else begin
       // frame position
       if (take) begin
@@ -270,6 +244,22 @@ module ds2_demux (
       out_valid <= in_frame & ~lost & ~at_overhead & ~stuff_slot;
       out_lane  <= lane;
       out_data  <= in_data ^ lane[0];
+
+      // DS3 out of frame
+      // The stream has lost every bit of the outage, so the frame and any
+      // candidate under check are void. The registers that decide the frame
+      // take their reset values. The others run on the held input and are
+      // written again before they are read: the ring in its first pass, the
+      // frame counters and checks at the take, the C bits in each subframe.
+      if (ds3_oof) begin
+        hunting    <= 1'b1;
+        tracking   <= 1'b0;
+        m_found    <= 1'b0;
+        in_frame   <= 1'b0;
+        hunt_count <= '0;
+        hunt_pass  <= '0;
+        out_valid  <= 1'b0;
+      end
     end
   end
 
