@@ -496,7 +496,8 @@ row     byte   value
 ======  =====  ==========================================================
 
 The B3 accumulators start at 0, so the first SPE after a bus reset carries
-B3 = 0x00.
+B3 = 0x00. The first B3 after a realigning marker covers a cut SPE and is
+not defined.
 
 VT1.5
 -----
@@ -540,7 +541,8 @@ label 010 (asynchronous) and RDI 0. BIP-2 bit 7 is even parity over bits 7, 5,
 3 and 1, and bit 6 over bits 6, 4, 2 and 0, of each byte of the previous VT
 SPE as sent: bytes b = 1 to 26 of the four phases (104 bytes), from V5 of
 phase 0 to the last data byte of phase 3. The first V5 after a bus reset
-carries BIP-2 = 00.
+carries BIP-2 = 00. The first BIP-2 after a realigning marker covers a cut
+VT SPE and is not defined.
 
 Data bits are taken from the channel's DS1 stream in the order received and
 placed in the order sent, the first in bit 7 of a data byte. I is a data bit.
@@ -885,7 +887,9 @@ Resets
    * - ``rst_n`` low
      - all logic: registers to their reset values, counters to 0,
        the SPI request path. The LOS synchronisers are not reset.
-     - 1 us, all clocks running, ``spi_csn`` high while it rises
+     - 1 us, all clocks running except the RCLK of a port whose
+       ``ds3_losN`` is high, which may be stopped, and ``spi_csn`` high
+       while it rises
      - all ports hunt for frame, all channels refill, the bus is idle
        until the first marker
    * - CONTROL port_reset[n]
@@ -905,9 +909,11 @@ Resets
      - each output holds its value until the next ``add_aclk`` edge, goes
        idle at that edge and stays idle until the first marker after the
        release (see Where requests meet for the edge that meets the reset).
-       STATUS aligned is 0. The stores keep filling, so a reset longer than
-       about 70 us makes running channels slip, and again every 124 us
-       (see Elastic stores).
+       STATUS aligned is 0. The bits already fetched for the bytes that the
+       reset drops, at most one byte of each channel, are lost and count no
+       slip. The stores keep filling, so a reset longer than about 70 us
+       makes running channels slip, and again every 124 us (see Elastic
+       stores).
    * - ``spi_csn`` high
      - the SPI bit counter, shift register and MISO register
      - 100 ns
@@ -1111,10 +1117,10 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
      - run spi: frames back to back at 20 MHz
    * - SPI frame
      - ``rst_n`` low during a frame, with ``spi_csn`` low as it rises
-     - the bit counter sees only ``spi_csn``, so the frame goes on. A write
-       whose 48th edge follows the rise is issued with all 48 bits, those
-       shifted in during the reset included.
-     - run collide: a J1_TRACE write across a 1 us reset
+     - not allowed, since ``spi_csn`` must be high while ``rst_n`` rises
+       (see SPI port). The outcome is not defined.
+     - none. Run collide still writes J1_TRACE across a 1 us reset and
+       expects the write to be issued.
    * - SPI port, registers, counters
      - frames while CONTROL resets or an MBIST run hold the ports or the bus
      - served as usual, because only ``rst_n`` resets them. STATUS shows the
