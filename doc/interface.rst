@@ -276,9 +276,12 @@ DS2 in frame.
 No payload bits are passed before the DS2 is in frame, and STATUS and ALARM
 show the in-frame state only.
 
-A DS2 sees data only while its DS3 is in frame. While the DS3 is out of
-frame it keeps its state, its status bit included, and carries on from there
-when the DS3 is back.
+A DS2 sees data only while its DS3 is in frame, and the bits of a DS3
+outage are lost to it, so its frame does not outlast one. While the DS3 is
+out of frame each of its seven DS2s is out of frame, from the cycle after
+the DS3 goes out, with its F ring and candidate check cleared. It hunts
+afresh on the first bits after the DS3 is back in frame, and nothing from
+before the loss counts towards the new frame.
 
 The C bits are not part of the framing pattern. We use them because payload
 that copies F at one position does not copy them as well. The C bits of a true
@@ -421,7 +424,8 @@ goes on sending the bits its store holds, about 96 when the loss comes in
 steady state, so for about 60 us. Its store then runs dry, which counts a
 slip and sets ALARM bit 10, and the channel carries AIS with nominal
 justification while it refills. Data returns 96 bits (about 62 us) after the
-frame does. Up to 15 bits that a DS1 had received towards its next store
+frame does. After a DS3 loss of frame that is the DS2's frame, which its
+hunt finds once the DS3 is back (see M12 framing). Up to 15 bits that a DS1 had received towards its next store
 word when the frame was lost are sent ahead of the first bits after the
 frame returns.
 
@@ -776,7 +780,8 @@ bits    field           meaning
 2:0     los             ``ds3_losN`` after its synchroniser, also while
                         port n or the chip is in reset
 5:3     ds3_oof         DS3 port n out of frame
-26:6    ds2_oof         bit 6 + 7·port + (ds2 − 1): that DS2 out of frame
+26:6    ds2_oof         bit 6 + 7·port + (ds2 − 1): that DS2 out of frame,
+                        also while its DS3 is out of frame
 27      aligned         the bus has seen a marker since its last reset
 28      mbist_busy      MBIST is running
 29      mbist_done      MBIST has finished since it was last started
@@ -793,7 +798,8 @@ bits    event
 ======  ==============================================================
 2:0     ``ds3_losN`` rose
 5:3     DS3 port n went out of frame
-8:6     any of the seven DS2s of port n went out of frame
+8:6     any of the seven DS2s of port n went out of frame, also when
+        DS3 port n went out of frame
 9       marker error, a marker out of place or missing
 10      a slip was counted on any channel
 11      MBIST finished
@@ -803,7 +809,9 @@ bits    event
 Bits 2 to 8 are set on the rising edge of their status. A status that is
 already high when ``rst_n`` is released does not set its bit until it falls
 and rises again. A port reset takes the port's framers out of frame, so it
-sets that port's DS3 and DS2 out-of-frame bits when they were in frame. LOS
+sets that port's DS3 and DS2 out-of-frame bits when they were in frame. A
+DS3 that goes out of frame sets bit 3 + n, and bit 6 + n when any of its
+DS2s was in frame. LOS
 is not reset with the port, so a LOS that is high when any reset ends sets
 no bit, and a LOS that rises during a port reset or an MBIST run sets bit n
 when it rises. ``irq_n`` is low

@@ -547,7 +547,8 @@ demultiplexer on its bit strobe, each packer word register on its channel's
 bit, each march engine while BIST_EN is set and each configuration register
 on its write. A gate enable is a register output or simple logic of register
 outputs. The framer's gate also opens while LOS is high, so the framer drops
-out of frame even when RCLK has stopped.
+out of frame even when RCLK has stopped. A demultiplexer's gate also opens
+while its DS3 is out of frame, so that it leaves frame with its DS3.
 
 Release 1.2 adds 138 gates for 3,753 flops that ran on the free clock and
 hold their value under an enable in most cycles. The 1.1 synthesis netlist
