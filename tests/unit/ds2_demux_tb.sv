@@ -30,6 +30,7 @@ module ds2_demux_tb;
     .clk,
     .rst_n,
     .scan_en   (1'b0),
+    .ds3_oof   (1'b0),
     .in_valid,
     .in_data,
     .ds1_valid,
