@@ -297,6 +297,34 @@ must_fail "$build/ds2_late_expect.log" \
   "$build/ds2_demux_tb/Vds2_demux_tb" +stream="$build/ds2_late_expect/random"
 passed=$((passed + 1))
 
+# HOLD BENCH
+# Three streams cut by DS3 losses of frame in every state of the frame search,
+# some of one or two cycles, with the framer held by ds3_oof and a twin held
+# in reset, in Verilator and in four states. After each release the two must
+# agree on every cycle and go in frame at the bits of a fresh framer in the
+# model.
+holds=$build/ds2_holds
+python3 -m model.m12_holds --seed "$framer_seed" "$holds" | tee "$build/ds2_holds.log"
+compile ds2_hold_tb "${framer_sources[@]}" "$rtl/ds2_demux.sv" "$unit/ds2_hold_tb.sv"
+printf '%s\n' +define+FUNCTIONAL "${framer_sources[@]}" "$rtl/ds2_demux.sv" "$unit/ds2_hold_tb.sv" >"$build/ds2_hold.f"
+
+failed=()
+for stream in hold_random hold_mimic hold_c_errors; do
+  log=$build/ds2_$stream.log
+  "$build/ds2_hold_tb/Vds2_hold_tb" +stream="$holds/$stream" 2>&1 | tee "$log" || true
+  grep -q "ds2_hold_tb PASSED" "$log" || failed+=("$stream")
+
+  log=$build/ds2_${stream}_four_state.log
+  "$root/tools/sim.sh" ds2_hold_tb "$build/ds2_hold.f" +stream="$holds/$stream" >"$log" 2>&1 || true
+  grep "ds2_hold_tb PASSED\|ds2_hold_tb FAILED" "$log" | sed 's/^/four states: /' || true
+  grep -q "ds2_hold_tb PASSED" "$log" || failed+=("$stream in four states")
+done
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "unit: ds2_hold_tb failed on ${failed[*]}" >&2
+  exit 1
+fi
+passed=$((passed + 1))
+
 # RESET BENCHES
 # The add bus outputs and the LOS status and alarm across every reset, each
 # bench from zeros and from two random starts. Every run goes before the
