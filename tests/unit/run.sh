@@ -323,6 +323,25 @@ if [ ${#failed[@]} -ne 0 ]; then
   echo "unit: ds2_hold_tb failed on ${failed[*]}" >&2
   exit 1
 fi
+
+# A framer that ignores ds3_oof must go in frame where the twin does not, and
+# so must one that keeps its candidate check through the hold. The second
+# shows only where the bits dropped match the hold's cycles, since the frame
+# counters run on. Both run in four states only.
+for bad in ignored tracking_kept; do
+  mkdir -p "$build/ds2_hold_$bad"
+  sed -f "$root/tests/cases/ds2_hold_$bad/$bad.sed" "$rtl/ds2_demux.sv" >"$build/ds2_hold_$bad/ds2_demux.sv"
+  if cmp -s "$rtl/ds2_demux.sv" "$build/ds2_hold_$bad/ds2_demux.sv"; then
+    echo "unit: tests/cases/ds2_hold_$bad/$bad.sed no longer changes rtl/ds2_demux.sv" >&2
+    exit 1
+  fi
+  printf '%s\n' +define+FUNCTIONAL "${framer_sources[@]}" "$build/ds2_hold_$bad/ds2_demux.sv" "$unit/ds2_hold_tb.sv" \
+    >"$build/ds2_hold_$bad/files.f"
+  must_fail "$build/ds2_hold_$bad.log" \
+    "$root/tools/sim.sh" ds2_hold_tb "$build/ds2_hold_$bad/files.f" +stream="$holds/hold_random"
+  grep -q "oof 0 ds1_valid .*, the twin 1" "$build/ds2_hold_$bad.log" \
+    || { echo "unit: the bad case $bad failed without a frame that the twin lacks, see $build/ds2_hold_$bad.log" >&2; exit 1; }
+done
 passed=$((passed + 1))
 
 # RESET BENCHES

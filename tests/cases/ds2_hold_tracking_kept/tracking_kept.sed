@@ -1,0 +1,1 @@
+/if (ds3_oof) begin/,/^      end$/{/tracking   <= 1'b0;/d;}
