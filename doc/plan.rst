@@ -1869,6 +1869,31 @@ the false frame in another. CI's unit step runs this mutant and a set of
 expectations one bit late as bad cases. The bench, its streams and its bad
 cases add about 20 s to that step.
 
+DS3 losses of frame
+~~~~~~~~~~~~~~~~~~~
+
+A second bench, ``ds2_hold_tb``, holds one demultiplexer with ``ds3_oof``
+and a twin with ``rst_n`` at the same cycles, with no DS2 bits during a hold,
+as in the chip, and with the bits of the outage dropped from the stream.
+During a hold the first must be out of frame and pass no bit from the next
+edge on. After the release the two must agree on every cycle in ``oof`` and
+``ds1_valid``, and in ``ds1_data`` where it is taken, and go in frame at the
+bits of a fresh framer in the model. ``model/m12_holds.py`` writes three
+streams (``hold_random``, ``hold_mimic`` and ``hold_c_errors``) with 29 holds
+over 250,686 bits, 16 of them one or two cycles long. The holds fall while
+hunting, while a candidate is checked before and after its M3 is found, in
+the slow confirmation and in frame. Some drop whole subframes so that a
+stale candidate keeps sitting on true F and M bits.
+
+The bench fails when the demultiplexer ignores ``ds3_oof``, when its gate
+does not open for it, and when any of ``hunting``, ``tracking``,
+``in_frame``, ``hunt_count`` or ``hunt_pass`` is left set, on scratch copies
+of the RTL. Leaving ``out_valid`` or ``m_found`` set changes no output, so
+no bench can catch it. ``ds1_valid`` needs ``tick``, which stays 0 until
+the first bit after the release rewrites ``out_valid``. Every use of
+``m_found`` waits for a take, which clears it. CI runs the first case and
+the kept ``tracking`` as bad cases in the four-state simulator.
+
 Faults in the changed units
 ---------------------------
 
