@@ -93,7 +93,7 @@
    "+test=workload",
    "+test=resets",
    "+test=reset_min +verilator+rand+reset+2",
-   "+test=los",
+   "+test=los,ds3_loss",
    "+test=marker,realign,realign_twice,loop +seed=1",
    "+test=mbist",
    "+test=spi,realign,realign_twice,loop +seed=3 +second_edge=7",
