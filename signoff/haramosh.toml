@@ -80,6 +80,13 @@ patch = "tests/faults/smoother_bypass_stale_word.patch"
 command = "python3 scripts/bench_sim.py --work build/faults/bypass_stale +test=spi,realign,realign_twice,loop +seed=3 +second_edge=7"
 says = "ERROR loop: store 5 channel"
 
+# A DS2 that keeps its frame through a DS3 loss passes bits of a wrong position once the DS3 is back. The STATUS and
+# ALARM checks of the test fail as well, so the string is one of the loss check.
+[[fault]]
+patch = "tests/faults/ds2_kept_over_ds3_loss.patch"
+command = "python3 scripts/bench_sim.py --work build/faults/ds3_loss +test=ds3_loss"
+says = "match no position of its own DS1"
+
 # CROSSINGS
 # The bus output registers are cleared by the core reset through a reset synchroniser in ACLK.
 [[crossing]]
