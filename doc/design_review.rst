@@ -26,6 +26,8 @@ area and draws a smaller die by the 56% rule, added DR-38 to DR-43, and a
 reading of the change list of that plan against the interface added DR-44
 to DR-49. A reading of the plan of release 1.7, a bench revision of 1.6
 that drives the smoother's loop in both directions, added DR-50 to DR-54.
+A bench case of a DS3 loss in traffic found C-8 in release 1.7, which
+release 1.8 fixes.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -254,6 +256,21 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
      - realign unit bench: second marker at E+1 to E+7 and markers at E+3
        and E+6. Bench runs realign_twice at E+3, E+3 and E+6, and E+7 (run
        r32).
+   * - C-8
+     - After a DS3 loss of signal or frame, the DS2 demultiplexers of the
+       port, frozen while the DS3 hunted, went on in frame at a position
+       shifted by the bits of the hunt, and passed bits of other DS1s and
+       overhead bits to their DS1s until their own checks dropped them 53
+       to 181 us later. After the refill the stores sent those bits on the
+       bus as data, and some channels counted a second slip.
+     - serious
+     - Fixed in release 1.8. The DS3's out-of-frame flag reaches its seven
+       demultiplexers, which clear the registers that decide the frame
+       while it is high and hunt afresh when the DS3 is back (run r43).
+     - bench run los, test ds3_loss: LOS of 150 us with RCLK running and a
+       frame loss from F-bit errors, every DS1 bit of both ports. Hold unit
+       bench against a twin held in reset. Sign-off fault
+       ds2_kept_over_ds3_loss. Failing on 1.7 in run r44.
    * - C-3
      - With LOS 0 high, a port reset or an MBIST run made STATUS los read 0,
        and its release set ALARM bit 0 again without a new LOS edge. The LOS

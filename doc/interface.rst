@@ -1038,6 +1038,18 @@ pin. Bench run collide places these edges just after chosen ``clk`` and
        130 us of a 260 us bus reset, ``irq_n`` again 12 words after the
        first overflow. Store unit bench: full and empty from every word
        boundary
+   * - DS2 demultiplexer
+     - a loss of frame of its DS3 while the DS2 hunts, checks a candidate
+       or is in frame
+     - the DS2 is out of frame from the next cycle, and its F ring and
+       candidate check are cleared for as long as the DS3 is out of frame.
+       It hunts on the bits after the DS3 is back, so each running channel
+       of the port slips once, carries AIS while it refills and then its
+       own bits in order.
+     - run los, test ds3_loss: LOS of 150 us with RCLK running and a loss
+       of frame from two F-bit errors, every DS1 bit of both ports checked.
+       Hold unit bench of the demultiplexer against a twin held in reset
+       (see the plan, M12 framer unit bench)
    * - slips of one store
      - several channels slip before the counter takes them
      - the lowest store channel goes first. Stores are served round robin.

@@ -1806,6 +1806,27 @@ fault in it corrupts the filter or residue of the channel concerned, and the
 loop check fails on it. The planted faults of the bypass remove the
 smoother's assertions, so that only this check can catch them.
 
+DS3 losses in traffic
+---------------------
+
+The los run ends with test ds3_loss. With every channel locked it raises
+``ds3_los2`` for 150 us with RCLK2 running and the line clean, and at the
+same time sends two F-bit errors on port 0, which takes that DS3 out of
+frame while its line goes on. Port 1 runs on. STATUS must show both DS3s
+and their fourteen DS2s out of frame 20 us later. After the return each
+channel of ports 0 and 2 counts exactly one slip and port 1 none, ALARM
+reads 0x56c, and STATUS shows every framer in frame.
+
+From the loss on, the monitor judges every DS1 bit of the 56 channels by
+a single loss check. A channel may go once from its locked data to all
+ones. The bits after the AIS may first continue the old position for at
+most 15 bits (the rest of a store word begun before the loss) and must then
+fit exactly one later position of the channel's own DS1 and no earlier one,
+and stay in order from there. Anything else fails with a line of the form
+``loss: channel C (port P DS2 D DS1 T): N bits after the AIS (...) match
+no position of its own DS1``, or names a jump back, an ambiguous position or a
+bit that differs from the source before the AIS or after the return.
+
 M12 framer unit bench
 ---------------------
 
@@ -1932,6 +1953,10 @@ fail with it:
    * - store_overflow_no_slip
      - an overflow of a running channel counts no slip
      - bench run collide
+   * - ds2_kept_over_ds3_loss
+     - ``ds3_oof`` neither opens the demultiplexer's gate nor clears its
+       frame
+     - bench run los, test ds3_loss
 
 A confirmation that ignores M1 M2 M3 was tried first and dropped from the
 list: a wrong M check drops the candidate in the same cycle, and the drop
