@@ -51,6 +51,8 @@ r39    9236315       release PASS         +0.455    0        +0.065    0        
 r40    d7ba025       bench, loop runs     n/a       n/a      n/a       n/a       n/a    2.460       37,038
 r41    6cf1e77       make signoff PASS    +0.455    0        +0.065    0         0      2.460       37,038
 r42    3d7944c       release PASS         +0.455    0        +0.065    0         0      2.460       37,038
+r43    f6c02b9       layout, extra DRC    +0.398    0        +0.046    188       0      2.460       37,213
+r44    c0908d3       make signoff, clock  +0.398    0        +0.046    188       0      2.460       37,213
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -115,3 +117,9 @@ time. r41 is ``make signoff SIGNOFF_ARGS=--record`` of 1.7 at commit 6cf1e77
 on a DEF and GDS equal to r38's, with the mutants, the second draw, the
 routed area by unit and bit 15 of the average. r42 is the release run of 1.7
 from an empty clone of its release commit.
+r43 is the 1.8 layout with the DS2 fix, its timing and layout groups run
+apart, the kit's extra DRC rules on its GDS and the unit proofs against 1.7;
+its overflow is the global route's, which detailed routing cleared. r44 is
+``make signoff SIGNOFF_ARGS=--record`` of 1.8 at commit c0908d3: SIGNOFF
+PASS, then the project's clock check failed on 362.8 ps of clk register
+skew.

@@ -18,43 +18,47 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.7 (commit 3d7944c, tag v1.7), a bench revision of
-release 1.6 (9236315). Its top-level bench drives the smoother's loop in
-both directions and judges every justification against what the fill
-allows. The new checks found no fault in the 1.6 RTL, so 1.7 is the 1.6
-layout, rebuilt with the same DEF and GDS, a die of 2,362.08 x 2,226.42 um.
-It was released by run r42, `make signoff SIGNOFF_ARGS=--release` from an
-empty clone of that commit, with SIGNOFF PASS.
-The picture above is the die; the link gives the routed chip.
+The current release is 1.7 (commit 3d7944c, tag v1.7), signed off by run
+r42 on the 1.6 layout. This checkout holds revision 1.8, which is not
+released. After a DS3 loss of signal or frame, the DS2 demultiplexers of
+1.7 went on in frame at a stale position and sent foreign bits to the DS1s
+of the port. In 1.8 each demultiplexer clears its frame while its DS3 is
+out of frame and hunts afresh when the DS3 is back. The chip was laid out
+again in the 1.6 outline and pad ring, a die of 2,362.08 x 2,226.42 um, and
+`make signoff` gave SIGNOFF PASS, but the project's clock check fails on
+the new clock tree (362.8 ps of clk register skew against 250 ps), so 1.8
+is not signed off. The picture above is the die; the link gives the routed
+1.8 chip.
 
 ## Targets and results
 
-Figures of 1.7 from run r41, `make signoff SIGNOFF_ARGS=--record` at commit
-6cf1e77, which gave **SIGNOFF PASS** with the project's checks passing, on
-a DEF and GDS equal to 1.6's (r38). Timing is sign-off's on its own
-extraction, setup at the slow and hold at the fast corner, power at the
-typical corner on the workload.
+Figures of 1.8 from run r44, `make signoff SIGNOFF_ARGS=--record` at commit
+c0908d3, which gave **SIGNOFF PASS** with 30 passed and then failed the
+project's clock check, and from run r43 on the same layout. Timing is
+sign-off's on its own extraction, setup at the slow and hold at the fast
+corner, power at the typical corner on the workload. The 1.7 column is the
+release (runs r41 and r42).
 
-| target (specification) | 1.7 | 1.6 |
+| target (specification) | 1.8 | 1.7 |
 |---|---|---|
-| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.455, hold +0.065 ns | same layout |
-| scan shift at 25 MHz | setup +3.10 ns | +3.10 |
+| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.398, hold +0.046 ns | +0.455, +0.065 ns |
+| scan shift at 25 MHz | setup +3.27 ns | +3.10 |
 | board timing (10 ns DS3, 25 ns marker and SPI, 12 ns out into 10 pF) | met in every mode and corner | met |
-| about 31,000 cells (limit 62,000) | 37,038 logic cells | 37,038 |
+| clk register skew at most 250 ps (release) | **362.8 ps slow, 219.1 ps fast: missed** | met |
+| about 31,000 cells (limit 62,000) | 37,213 logic cells | 37,038 |
 | eight SRAMs, MBIST within 5,000 cycles | 4,102 cycles (behavioural models, an estimate) | 4,102 |
-| die area at most 5,259,000 um2 | 5,258,982 um2, 56.20% at the start | the same |
-| static IR drop 3% per rail, DC electromigration | 0.28%, 0.57 of the derated limit | 0.28%, 0.57 |
-| DRC (no waiver), LVS | clean | clean |
-| netlist equal to the RTL | routed 1.6 = 1.6 RTL and its synthesis | proved |
-| mutants 26/30, 14/20 control; coverage 90% | 27/30, 17/20; 99.51% lines, 98.17% branches | 26/30, 17/20; 99.02%, 97.67% |
-| power (no bar) | 26.44 mW on the shorter workload, clock network 11.14 mW | 26.66, 11.15 mW |
+| die area at most 5,259,000 um2 | 5,258,982 um2, 56.26% at the start | 5,258,982 um2, 56.20% |
+| static IR drop 3% per rail, DC electromigration | 0.27%, 0.88 of the derated limit (a Metal1 rail piece, y 1,856 um) | 0.28%, 0.57 of the derated limit |
+| DRC (no waiver), LVS | clean: the kit's deck with density in sign-off, and its extra rules on the 1.8 GDS (r43), which add only the 951 Pad.fR markers of the kit's bond pad against its I/O cell, not counted | clean; extra rules not run |
+| netlist equal to the RTL | routed 1.8 = 1.8 RTL and its synthesis | proved |
+| mutants 26/30, 14/20 control; coverage 90% | 26/30, 17/20; 99.51% lines, 98.18% branches | 27/30, 17/20; 99.51%, 98.17% |
+| power (no bar) | 29.81 mW, clock network 12.65 mW | 26.44 mW, 11.14 mW |
 
-The targets of the revision are in doc/releases.rst and runs r40 and r41:
-negative and positive justifications on named tributaries in the three
-loop runs, counted on the bus and by SPI with every DS1 bit-exact, the loop
-check on every tracked channel, both planted bypass faults caught at the
-ports, the twelve runs 237 s in the report (target 250 s) and a second
-mutant draw of 26/30 and 15/20.
+The targets of the revision are in doc/releases.rst and runs r43 and r44:
+the DS3-loss test failing on 1.7 and passing on 1.8 with every DS1 bit
+judged, the hold unit bench against a twin held in reset, the planted
+fault caught (faults 14 of 14), and the kit's extra DRC rules on the new
+GDS.
 
 ## Closed and open
 
@@ -62,16 +66,18 @@ mutant draw of 26/30 and 15/20.
 |---|---|
 | RTL, unit benches, collisions, resets across crossings | closed |
 | C-1 to C-7 | closed in 1.1 to 1.5 |
-| negative justifications at the top level, loop check | closed: three loop runs (r40, r41) |
-| bypass faults caught at the ports, mutants at least 27/30 | closed: both faults, 27/30 and 17/20 (r41) |
+| DS2 frame across a DS3 loss (C-8) | fixed in the 1.8 RTL: test ds3_loss and the hold unit bench (r44); not released |
+| clk register skew of the 1.8 layout | open: 362.8 ps against 250 ps, a crowded trunk quarter (signoff/pending, r44) |
+| workload power of 1.8 | open: 29.81 mW, the demultiplexer gates open while a DS3 hunts (r44) |
+| kit's extra DRC rules | run on the 1.8 GDS: 951 Pad.fR markers only (r43); to run again on the layout that is released |
+| Pad.d1R inside the kit's I/O cells | open: 8.14 um against the recommended 11.2 um by our own measurement; the command black-boxes the kit's cells (r43) |
+| negative justifications at the top level, loop check | closed: three loop runs (r40, r44) |
 | back-to-back events built for every store | open: bypass branch taken by the workload's events, the stale-word fault caught by a coincidence (r40) |
 | bus resets at E+1 to E+8 | E+8 in the seed 2 run, the others in the realignment unit bench |
-| bench time | closed: 237 s against 194 s plus the loop runs' 56 s (r41) |
-| logic cell target of 1.4 (41,297) | closed: 37,038 with constraints (r38, r41); the figure was set from a netlist made without them |
-| unloaded trunk tap and inverters, bit 15 of the average | open: kept in the 1.6 layout, listed for the next full-layer revision (r41) |
-| `make signoff` of 1.7 | SIGNOFF PASS (r41, 6cf1e77) |
-| release run of 1.7 from an empty clone, tag v1.7 | closed: SIGNOFF PASS under the release bars (r42, 3d7944c) |
-| CI within 20 minutes | closed: 14 min 14 s at 3d7944c, every step passed |
+| unloaded trunk tap and antenna diodes, bit 15 of the average | open: in the 1.8 layout, listed for a later revision (r43) |
+| `make signoff` of 1.8 | SIGNOFF PASS, then the project's clock check failed (r44, c0908d3) |
+| release run of 1.8, tag v1.8 | not made: 1.8 is not signed off |
+| CI within 20 minutes | closed: 18 min 10 s at a9c73b3 beside a sign-off run, every step passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
@@ -97,9 +103,13 @@ paths, clock skew, electromigration and the GDS comparison's bad case.
 `SIGNOFF_ARGS=--release` applies the release bars. `make frozen` checks the
 pin order against the layout of release 1.5, `make views-compare
 OLD_VIEWS=DIR` sets the views against an earlier release's, `make
-unit-equivalence` proves the units that 1.6 leaves alone against 1.5, `make
+unit-equivalence` proves the units that 1.8 leaves alone against 1.7, `make
 spare-grid` counts the spare grid points of candidate outlines, and `make
-eco-trial` runs the trial change on spare registers.
+eco-trial` runs the trial change on spare registers. The trial change names
+a pin of the 1.6 netlist, so it runs at commit c584522 and not on 1.8, and
+`make frozen` last ran there too (run r38). The extra DRC rules run with
+`signoff run signoff/extra_drc.toml --only drc` on a built layout, outside
+`make signoff`, in over half an hour.
 
 A release is built from its commit in a clean clone, since the tags are
 not in every clone: `git checkout COMMIT`, then `make signoff`. The
@@ -108,7 +118,7 @@ the die-area goal at 1.6's outline from commit 67f2328 on. A clean clone of
 1.6 (9236315) or of an earlier release (b2455c7, 787a550, 54a4b12,
 c4ac77f, 77636e0, 704f595) therefore fails the lock, and its `make signoff`
 ends in SIGNOFF FAIL (doc/releases.rst). The 1.6 layout meets the new goal
-in run r41.
+in run r41, and the 1.8 layout keeps its outline.
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, layout, simulation and equivalence tools named
