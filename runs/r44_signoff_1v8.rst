@@ -35,9 +35,15 @@ the groups below them stay late: the compare of es2 and DS2 1 of port 0 at
 2.457 ns, against an aim of 2.176 ns. In 1.6 the same quarter fitted and
 the taps spread over 1.548 to 1.682 ns. The roots per cell node of 1.6
 were not compared, since its database is not at hand.
-A fix needs the trunk to share a crowded quarter's roots among its cell
-nodes by position rather than by order of distance, and a new layout, which
-did not fit in this revision. ``signoff/pending`` lists the miss.
+A trial on a copy of this build let each cell node drive eight regions
+instead of seven (``cell_regions`` in the clock tree script) and ran the
+clock tree stage alone. Every cell node of the quarter then kept its own
+roots (2_1 took 22), and at the end of that stage, on the flow's estimate,
+the clk registers lay within 2.058 to 2.244 ns at the slow corner, against
+2.036 to 2.379 ns in this layout. The trial was not routed and is not in
+the flow. A fix, whether that one or a trunk that shares a crowded
+quarter's roots by position, needs a new layout, which did not fit in this
+revision. ``signoff/pending`` lists the miss.
 
 Bench and faults
 ----------------
