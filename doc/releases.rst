@@ -138,10 +138,10 @@ Open and weaknesses of 1.8:
   seven regions of eight roots. In the upper left quarter three of them are
   full, so cell node ``clk_trunk_2_1`` takes their overflow, its regions
   reach 760 um up the store column, and its taps arrive at 1.73 to 1.88 ns
-  against 1.55 to 1.74 ns elsewhere (run r44). A clock tree trial with
-  eight regions a cell node narrowed the registers' spread from 0.343 to
-  0.186 ns on the flow's estimate, unrouted. 1.8 needs such a change and a
-  new layout before it can be released.
+  against 1.55 to 1.74 ns elsewhere (run r44). A trial with eight regions
+  a cell node, routed on a copy of the build, brought the skew to 255.2 ps,
+  still above 250 ps. 1.8 needs a change of the trunk and a new layout
+  before it can be released.
 - The workload power rose by 3.37 mW. The demultiplexers' gates are open
   24.6% of the workload run's cycles, since the gate opens in every cycle
   while the DS3 is out of frame, the start-up hunt included. One cycle of

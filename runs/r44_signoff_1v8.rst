@@ -40,10 +40,13 @@ instead of seven (``cell_regions`` in the clock tree script) and ran the
 clock tree stage alone. Every cell node of the quarter then kept its own
 roots (2_1 took 22), and at the end of that stage, on the flow's estimate,
 the clk registers lay within 2.058 to 2.244 ns at the slow corner, against
-2.036 to 2.379 ns in this layout. The trial was not routed and is not in
-the flow. A fix, whether that one or a trunk that shares a crowded
-quarter's roots by position, needs a new layout, which did not fit in this
-revision. ``signoff/pending`` lists the miss.
+2.036 to 2.379 ns in this layout. Routed on through the final stage, the
+trial gave the project's clock check 255.2 ps at the slow corner and
+129.2 ps at the fast one, still above 250 ps, with the flow's setup at
++0.37 ns and hold at +0.10 ns. It is not in the flow. A fix, that change
+with more of the balance or a trunk that shares a crowded quarter's roots
+by position, needs a new layout, which did not fit in this revision.
+``signoff/pending`` lists the miss.
 
 Bench and faults
 ----------------
