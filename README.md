@@ -77,7 +77,7 @@ GDS.
 | unloaded trunk tap and antenna diodes, bit 15 of the average | open: in the 1.8 layout, listed for a later revision (r43) |
 | `make signoff` of 1.8 | SIGNOFF PASS, then the project's clock check failed (r44, c0908d3) |
 | release run of 1.8, tag v1.8 | not made: 1.8 is not signed off |
-| CI within 20 minutes | closed: 18 min 10 s at a9c73b3 beside a sign-off run, every step passed |
+| CI within 20 minutes | closed: 14 min 31 s at 9768d41, every step passed |
 
 The known weaknesses are listed in doc/releases.rst.
 
