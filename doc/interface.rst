@@ -423,11 +423,14 @@ candidate, passes no bits to its DS1s. The stores are not told. Each channel
 goes on sending the bits its store holds, about 96 when the loss comes in
 steady state, so for about 60 us. Its store then runs dry, which counts a
 slip and sets ALARM bit 10, and the channel carries AIS with nominal
-justification while it refills. Data returns 96 bits (about 62 us) after the
-frame does. After a DS3 loss of frame that is the DS2's frame, which its
-hunt finds once the DS3 is back (see M12 framing). Up to 15 bits that a DS1 had received towards its next store
-word when the frame was lost are sent ahead of the first bits after the
-frame returns.
+justification while it refills. After a loss in steady state, data returns
+96 bits (about 62 us) after the frame does. After a DS3 loss of frame that
+is the DS2's frame, which its hunt finds once the DS3 is back (see M12
+framing). Up to 15 bits that a DS1 had received towards its next store word
+when the frame was lost are sent ahead of the first bits after the frame
+returns. A loss of frame while a channel refills leaves the bits already
+written in its store. They are sent ahead of the first bits after the frame
+returns, and data returns when 96 bits have been written in all.
 
 Loss of signal
 --------------
