@@ -386,33 +386,57 @@ foreach point [arm_points $centre_x $centre_y $quarter_dx $quarter_dy] quarter {
     }
 }
 
-# Roots go out in the order of their distance to the nearest cell node, each to the nearest node with room.
+# Each root goes to the nearest cell node with room. The roots that would lose the most by going to their second
+# choice go first, so that a full node passes on the roots that lie nearest another node, and no region of a
+# crowded quarter is sent to a far node, whose long branch would bring its roots the clock late.
 proc distance {x0 y0 x1 y1} {
     expr {abs($x0 - $x1) + abs($y0 - $y1)}
 }
+set root_capacity [expr {$cell_regions * $cts_cluster_size}]
 set cell_roots {}
-set ordered {}
-foreach sink $region_sinks {
-    set nearest [tcl::mathfunc::min {*}[lmap node $cell_nodes {distance {*}[lrange $node 1 2] {*}[lrange $sink 1 2]}]]
-    lappend ordered [list $nearest $sink]
+foreach node $cell_nodes {
+    dict set cell_roots [lindex $node 0] {}
 }
-foreach item [lsort -integer -index 0 $ordered] {
-    set sink [lindex $item 1]
-    set choices [lsort -integer -index 0 [lmap node $cell_nodes {
+set waiting {}
+foreach sink $region_sinks {
+    lappend waiting [list $sink [lsort -integer -index 0 [lmap node $cell_nodes {
         list [distance {*}[lrange $node 1 2] {*}[lrange $sink 1 2]] [lindex $node 0]
-    }]]
-    set placed 0
-    foreach choice $choices {
-        set name [lindex $choice 1]
-        set count [expr {[dict exists $cell_roots $name] ? [llength [dict get $cell_roots $name]] : 0}]
-        if {$count < $cell_regions * $cts_cluster_size} {
-            dict lappend cell_roots $name $sink
-            set placed 1
-            break
+    }]]]
+}
+proc open_choices {choices} {
+    lmap choice $choices {
+        expr {[llength [dict get $::cell_roots [lindex $choice 1]]] < $::root_capacity ? $choice : [continue]}
+    }
+}
+while {[llength $waiting]} {
+    # The regrets hold until a node fills, so the roots are ordered once for each node that fills.
+    set ranked {}
+    foreach item $waiting {
+        set choices [open_choices [lindex $item 1]]
+        if {![llength $choices]} {
+            error "no cell node of the trunk has room for another root"
+        }
+        set regret [expr {[llength $choices] > 1 ? [lindex $choices 1 0] - [lindex $choices 0 0] : 1 << 40}]
+        lappend ranked [list $regret {*}$item]
+    }
+    set waiting {}
+    set filled 0
+    foreach item [lsort -integer -decreasing -index 0 $ranked] {
+        lassign $item regret sink choices
+        if {$filled} {
+            lappend waiting [list $sink $choices]
+            continue
+        }
+        set name [lindex [open_choices $choices] 0 1]
+        dict lappend cell_roots $name $sink
+        if {[llength [dict get $cell_roots $name]] >= $root_capacity} {
+            set filled 1
         }
     }
-    if {!$placed} {
-        error "no cell node of the trunk has room for another root"
+}
+foreach name [dict keys $cell_roots] {
+    if {![llength [dict get $cell_roots $name]]} {
+        dict unset cell_roots $name
     }
 }
 
