@@ -743,23 +743,29 @@ are tapped so that in shift mode every domain is clocked with clk. Release
   core-side pin, a centre node at the medians of the group roots, four
   quarter nodes and sixteen cell nodes symmetric about it at the mean offsets
   of their parts, and region taps of at most eight roots below the cell
-  nodes (99 buffers, 77 regions). Its 25 nets carry ``clk_trunk_rule``
+  nodes. A cell node drives at most seven regions, keeping a place for a
+  mux tap. Each group root goes to the nearest cell node with room, the
+  roots that would lose most at their second choice first, so that a full
+  cell node passes on the roots that lie nearest another node (1.8: 118
+  buffers, 96 regions, the farthest region tap 2,738 um of trunk from the
+  pad, run r45). Its nets carry ``clk_trunk_rule``
   (double width and spacing) on Metal4 and Metal5, are routed before any
   other net, and are held as special wiring in every later route. The final
   stage proves their wiring equal to the wiring that the balance used.
 * The SRAM ports hang on two ``sg13g2_buf_16`` SRAM nodes beside the root
   buffer, one for each side of the SRAM column, with each port's tap at its
   clock pins, so that the ports lead the registers that launch into them by
-  0.36 to 0.44 ns at the fast corner. Port A of the phase memory keeps its
-  three-buffer delay in front of A_CLK alone (0.30 ns at the slow corner
-  after A_BIST_CLK), which the read-modify-write loop needs. Each test clock
+  0.36 to 0.44 ns at the fast corner. Port A of the phase memory keeps a
+  delay of four buffers in front of A_CLK alone, which the
+  read-modify-write loop needs. Each test clock
   mux takes a tap on a cell node or higher.
 * The groups are balanced on the trunk's own extraction, taken in the tree
   stage while nothing else is routed, and on the global route below the
   region taps. A group off the aim by more than 40 ps takes another drive
   buffer, then another region tap within 400 um, and only then pads behind
-  its root, at most 90. In shift mode a muxed tree that arrives late takes
-  its tap higher up the trunk, and an early one gets pads at the mux.
+  its root, at most 240, the earliest groups first. In shift mode a muxed
+  tree that arrives late takes its tap higher up the trunk, and an early
+  one gets pads at the mux.
 
 Figures of the 1.4 layout (r28, commit a0a6966, ``make final
 clock-tree-report hold-report``, extracted wires scaled per corner, derates

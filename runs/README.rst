@@ -53,6 +53,8 @@ r41    6cf1e77       make signoff PASS    +0.455    0        +0.065    0        
 r42    3d7944c       release PASS         +0.455    0        +0.065    0         0      2.460       37,038
 r43    f6c02b9       layout, extra DRC    +0.398    0        +0.046    188       0      2.460       37,213
 r44    c0908d3       make signoff, clock  +0.398    0        +0.046    188       0      2.460       37,213
+r45    6f8b321       layout, trunk        +0.409    0        +0.057    223       0      2.460       37,213
+r46    6f8b321       make signoff PASS    +0.409    0        +0.057    223       0      2.460       37,213
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -122,4 +124,8 @@ apart, the kit's extra DRC rules on its GDS and the unit proofs against 1.7;
 its overflow is the global route's, which detailed routing cleared. r44 is
 ``make signoff SIGNOFF_ARGS=--record`` of 1.8 at commit c0908d3: SIGNOFF
 PASS, then the project's clock check failed on 362.8 ps of clk register
-skew.
+skew. r45 is the 1.8 layout again, with the clk trunk's roots given to its
+cell nodes by regret, the trials on the way and the kit's extra DRC rules
+on its GDS. r46 is ``make signoff SIGNOFF_ARGS=--record`` of that layout at
+commit 6f8b321: SIGNOFF PASS with the project's checks passing, the clk
+register skew 184.5 ps.

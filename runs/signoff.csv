@@ -1,20 +1,20 @@
 name,figure,value
 haramosh,bench_bus_bytes_per_aclk,1
 haramosh,bench_cycles,580735
-haramosh,cell_area_um2,997419
+haramosh,cell_area_um2,996929
 haramosh,core_area_um2,2.45988e+06
 haramosh,die_area_um2,5.25898e+06
-haramosh,excepted_endpoints,1679
+haramosh,excepted_endpoints,1671
 haramosh,exceptions,32
-haramosh,hold_slack_ns,0.045776
+haramosh,hold_slack_ns,0.05699
 haramosh,max_delays_ns,64.142
 haramosh,multicycles,3
 haramosh,period_ns,7.142
-haramosh,power_mw,29.8079
-haramosh,setup_slack_ns,0.397811
+haramosh,power_mw,29.6713
+haramosh,setup_slack_ns,0.408889
 haramosh,synth_cells,38768
 haramosh,timed_endpoints,94793
-haramosh,wire_length_um,2.84686e+06
+haramosh,wire_length_um,2.83979e+06
 haramosh-eco,bench_bus_bytes_per_aclk,1
 haramosh-eco,cell_area_um2,1.14987e+06
 haramosh-eco,core_area_um2,2.69038e+06
