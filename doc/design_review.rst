@@ -26,8 +26,8 @@ area and draws a smaller die by the 56% rule, added DR-38 to DR-43, and a
 reading of the change list of that plan against the interface added DR-44
 to DR-49. A reading of the plan of release 1.7, a bench revision of 1.6
 that drives the smoother's loop in both directions, added DR-50 to DR-54.
-A bench case of a DS3 loss in traffic found C-8 in release 1.7, which the
-RTL of revision 1.8 fixes.
+A bench case of a DS3 loss in traffic found C-8 in release 1.7, which
+release 1.8 fixes.
 
 A bench run is a run of the top-level testbench, and a unit bench tests one
 unit on its own. Sign-off figures come from run record r04 on the routed
@@ -264,10 +264,10 @@ chip, with the constraints of commit 1280b58 for slack and port budgets.
        to 181 us later. After the refill the stores sent those bits on the
        bus as data, and some channels counted a second slip.
      - serious
-     - Fixed in the RTL of revision 1.8, not yet released. The DS3's
-       out-of-frame flag reaches its seven demultiplexers, which clear the
-       registers that decide the frame while it is high and hunt afresh
-       when the DS3 is back (runs r43 and r44).
+     - Fixed in release 1.8. The DS3's out-of-frame flag reaches its seven
+       demultiplexers, which clear the registers that decide the frame
+       while it is high and hunt afresh when the DS3 is back (RTL in runs
+       r43 and r44, the released layout in runs r45 to r47).
      - bench run los, test ds3_loss: LOS of 150 us with RCLK running and a
        frame loss from F-bit errors, every DS1 bit of both ports. Hold unit
        bench against a twin held in reset. Sign-off fault

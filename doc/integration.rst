@@ -11,20 +11,18 @@ tested by a march through its BIST port, with its own compare and result. What t
 *Haramosh-VTM interface*. These notes give what a board, package and test
 engineer need on top of that.
 
-Release 1.6 draws a smaller die with the pad sides and pad order of 1.5,
-which the sign-off command's frozen check found unchanged against the final
-layout of b2455c7 (run r38). The figures of the die, the pads, the chains,
-the timing and the views are those of the 1.6 layout (run r38, ``make
-signoff`` at commit c584522), which sign-off passed, and which the release
-run r39 built again from an empty clone of the release commit 9236315 (tag
-v1.6), with the same DEF, GDS and views, and passed under the release
-bars::
+Release 1.8 is a full-layer revision of 1.7 in the outline, pad sides and
+pad order of release 1.6, which the sign-off command's frozen check found
+unchanged against the final layout of b2455c7 (run r38). The figures of
+the die and the pads are those of 1.6, which 1.8 keeps. The chains, the
+timing and the views are those of the 1.8 layout (run r45, ``make
+signoff`` at commit 6f8b321 in run r46), which sign-off passed::
 
     SIGNOFF PASS haramosh: 30 passed; not applicable: frozen, rebuilt, levels, record
-    SIGNOFF PASS haramosh: 31 passed; not applicable: frozen, rebuilt, levels
 
 The project's own checks on the routed netlist (scan shift, reset unknowns,
-SRAM paths, clock skew and electromigration) passed in both runs.
+SRAM paths, clock skew and electromigration) passed. The release run r47
+builds it again from an empty clone of the release commit (tag v1.8).
 
 
 Die and pads
@@ -150,8 +148,8 @@ either reset.
 
 In run r21 every output met its budget in every mode and corner, with the
 pads timed by each corner's own pad view, and sign-off's slack check met
-every port budget again on the 1.4 layout in run r29 (the margins below)
-and on the 1.6 layout in run r38:
+every port budget again on the 1.4 layout in run r29 (the margins below),
+on the 1.6 layout in run r38 and on the 1.8 layout in run r46:
 
 =============  =====================================  ========================================
 mode           least setup margin                     least output hold margin
@@ -188,11 +186,11 @@ clock gate and selects the chain outputs onto ``add_data[7:0]``.
 In shift every input, scan-ins included, changes between 2 and 10 ns after
 the rising edge of ``clk``. Every timed output, scan-outs included, is valid
 12 ns after it and is strobed just before the next rising edge. The
-chains below are those of the release 1.6 chain report, written when the
-chains are restitched by clock leaf after the clock tree (run r38), 9,635
+chains below are those of the release 1.8 chain report, written when the
+chains are restitched by clock leaf after the clock tree (run r45), 9,635
 flops in all, the 62 spare registers included. Their pads are those of
-release 1.0. The order of the flops is new, and the SPI MISO flops now lead
-chain 7:
+release 1.0 and their lengths those of 1.6. The order of the flops follows
+the new clock tree, and the SPI MISO flops lead chain 7:
 
 =====  ===================  ====================  ======  ============
 chain  scan in (pad)        scan out (pad)        length  shift cycles
@@ -317,13 +315,13 @@ every COUNT register reads 0. Traffic resumes within about 5.1 ms.
 Test results on the final netlist
 ---------------------------------
 
-* Scan. ``make checks-final`` runs ``scripts/scan_shift_sim.py`` on the r38
+* Scan. ``make checks-final`` runs ``scripts/scan_shift_sim.py`` on the r46
   final netlist with its chain report. The simulation shifts a
   pseudo-random pattern through all eight chains at 25 MHz. It compared 300
-  to 302 bits at each scan-out with no mismatch, found every flop in its
+  or 301 bits at each scan-out with no mismatch, found every flop in its
   place, and ended ``SCAN SHIFT PASS``. It covers shift only.
 * MBIST. Sign-off's gate-level simulation (gatesim) runs the bench's run
-  mbist on the r38 synthesis and final netlists, four times each, with three
+  mbist on the r46 synthesis and final netlists, four times each, with three
   random seeds and with all state starting at 1. All eight passed and read
   ``MBIST took 4102 cycles``. The run starts MBIST twice, once in traffic and
   once while the first run releases its resets. It then checks that MBIST
@@ -345,9 +343,10 @@ Each view is read back once by a tool that uses it, and the target fails when
 a view does not read cleanly or differs from the database. Five bad inputs in
 ``tests/cases/views_*`` must each fail their read-back on every run. The
 figures below come from ``make views`` at commit 704f595 on the r13 layout
-(release 1.0). ``make signoff`` built and read back the views of 1.6 in run
-r38, and ``make views-compare`` found every one of them changed against
-1.5's but the SDC of shift mode, so the integrator must take them again.
+(release 1.0). ``make signoff`` built and read back the views of 1.8 in run
+r46. The layout is new, so the integrator must take them all again.
+``make views-compare`` was not run against 1.7's views, whose build is not
+at hand.
 
 .. list-table::
    :header-rows: 1

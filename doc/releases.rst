@@ -25,6 +25,8 @@ and allows test names added to a run (DR-40).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
+1.8         v1.8     r47         full-layer revision: C-8 fixed, the clk
+                                 trunk's roots placed by regret
 1.7         3d7944c  r42         bench revision: loop runs in both directions
 1.6         9236315  r39         area recovery, a die drawn by the 56% rule
 1.5         b2455c7  r35         full-layer revision: C-2 and C-7 fixed,
@@ -37,32 +39,37 @@ release     commit   signed off  change
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
 
-Revision 1.8, not released
-==========================
+Release 1.8
+===========
 
-Revision 1.8 is a full-layer revision of 1.7 (3d7944c) that fixes C-8
-(doc/design_review.rst). After a DS3 loss of signal or frame, the DS2
+Release 1.8 is the commit tagged v1.8, a full-layer revision of 1.7
+(3d7944c) that fixes C-8 (doc/design_review.rst). After a DS3 loss of
+signal or frame, the DS2
 demultiplexers of the port went on in frame at a position shifted by the
 bits of the DS3 hunt and sent foreign bits to their DS1s. Each
 demultiplexer now takes its DS3's out-of-frame flag, and while it is high
 the registers that decide the frame take their reset values, so the DS2
 hunts afresh on the bits after the DS3 is back. The chip was laid out again
-in the 1.6 outline, pad ring, macro places and power grid (run r43).
-``make signoff SIGNOFF_ARGS=--record`` at commit c0908d3 gave SIGNOFF PASS
-with 30 passed (run r44), but the project's clock check then failed: the
-clk register skew is 362.8 ps at the slow corner against the 250 ps that a
-release allows. 1.8 is therefore not signed off and not released, and
-``signoff/pending`` holds the miss. Release 1.7 stays the current release.
+in the 1.6 outline, pad ring, macro places and power grid, with the clk
+trunk's group roots given to its cell nodes in the order of their regret
+(run r45). ``make signoff SIGNOFF_ARGS=--record`` at commit 6f8b321 gave
+SIGNOFF PASS with 30 passed and the project's checks passing (run r46).
+It is released by run r47, ``make signoff SIGNOFF_ARGS=--release`` from an
+empty clone of the tagged commit.
 
 - Bench run los ends with test ds3_loss: a LOS of 150 us with RCLK running
   on one port and a loss of frame from F-bit errors on another, with every
   DS1 bit of both ports judged by a single loss check (doc/plan.rst, DS3
-  losses in traffic). It fails on the 1.7 RTL and passes on 1.8.
+  losses in traffic). It fails on the 1.7 RTL and passes on 1.8 (r44).
 - A hold unit bench compares a demultiplexer held by ``ds3_oof`` with a
   twin held in reset, over 29 holds in every state of the frame search.
 - A planted fault, ds2_kept_over_ds3_loss, undoes the fix and fails test
-  ds3_loss. Faults are 14 of 14 (r44).
-- The kit's extra DRC rules ran on the 1.8 GDS (run r43) and found only
+  ds3_loss. Faults are 14 of 14 (r46).
+- Each group root of the clk trunk goes to the nearest cell node with room,
+  the roots that would lose most at their second choice first. A full cell
+  node then passes on the roots nearest another node, and no region of a
+  crowded quarter hangs on a far node (doc/plan.rst, Clock tree).
+- The kit's extra DRC rules ran on the released GDS (run r45) and found only
   the 951 Pad.fR markers where the kit's bond pad meets its I/O cell, as on
   1.2 and 1.3. Pad.d, Pad.dR and Pad.d1R gave none.
 - ``make unit-equivalence`` proves every unit but the demultiplexer and the
@@ -74,97 +81,108 @@ own bits in order. The seven STATUS ds2_oof bits of the port read 1 while
 its DS3 is out of frame, and ALARM bit 6 + n is set with bit 3 + n when a
 DS2 of the port was in frame. The interface also settles the first B3 and
 BIP-2 after a realigning marker (not defined), the bits of a byte dropped by
-a bus reset (lost, no slip), ``rst_n`` during an SPI frame (not allowed)
-and the RCLK of a port with LOS high during ``rst_n`` (may be stopped).
+a bus reset (lost, no slip), ``rst_n`` during an SPI frame (not allowed),
+the RCLK of a port with LOS high during ``rst_n`` (may be stopped) and the
+data that returns after a loss of frame while a channel refills.
 
-The figures, against 1.7:
+The targets of the revision, against 1.7:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 32 12
 
-   * - figure
+   * - target
      - 1.7
      - 1.8
      - run
+   * - DS2 frame across a DS3 loss (C-8), every DS1 bit judged
+     - fails test ds3_loss
+     - passes, met
+     - r44, r46
+   * - planted fault of the fix caught
+     - none
+     - ds2_kept_over_ds3_loss caught, faults 14 of 14, met
+     - r46
    * - every target of the specification
      - SIGNOFF PASS
-     - SIGNOFF PASS
-     - r44
+     - SIGNOFF PASS, met
+     - r46
    * - clk register skew at most 250 ps (the project's clock check)
      - passed
-     - 362.8 ps slow, 219.1 ps fast, failed
-     - r44
+     - 184.5 ps slow, 104.1 ps fast, met
+     - r46
    * - setup in func and mbist, slow / hold, fast
      - +0.455 / +0.065 ns
-     - +0.398 / +0.046 ns
-     - r44
+     - +0.409 / +0.057 ns (hold in shift; +0.093 in func and mbist)
+     - r46
    * - logic cells, start utilisation
      - 37,038, 56.20%
      - 37,213, 56.26%
-     - r43
+     - r43, r45
    * - die
      - 5,258,982 um²
      - the same outline
-     - r43
+     - r45
    * - mutants
      - 27/30, 17/20
      - 26/30, 17/20 (a new draw on the changed RTL)
-     - r44
+     - r44, r46
    * - coverage
      - 99.51% lines, 98.17% branches
      - 99.51%, 98.18%
-     - r44
+     - r46
    * - workload power
      - 26.44 mW, clock network 11.14 mW
-     - 29.81 mW, clock network 12.65 mW
-     - r44
+     - 29.67 mW, clock network 12.51 mW
+     - r46
    * - hold cells with clock taps
      - 1,292 um²
-     - 1,706 um²
-     - r43
-   * - kit's extra DRC rules on the GDS
+     - 1,546 um²
+     - r45
+   * - kit's extra DRC rules on the released GDS
      - not run on 1.6 or 1.7
-     - 951 Pad.fR markers, not counted, none else
-     - r43
+     - 951 Pad.fR markers, not counted, none else, met
+     - r45
+   * - CI at most 20 minutes
+     - 14 min 14 s
+     - measured on the release commit
+     - CI
 
-What the integrator would take again: the GDS, LEF, netlists, parasitics
-and timing views, since the layout is new. The pad list, pad positions,
-bond wires and board timing are those of 1.6.
+What the integrator takes again: the GDS, LEF, netlists, parasitics and
+timing views, since the layout is new. The pad list, pad positions, bond
+wires and board timing are those of 1.6.
 
-Open and weaknesses of 1.8:
+Weaknesses of 1.8:
 
-- The clk register skew of 362.8 ps. The trunk's cell nodes take at most
-  seven regions of eight roots. In the upper left quarter three of them are
-  full, so cell node ``clk_trunk_2_1`` takes their overflow, its regions
-  reach 760 um up the store column, and its taps arrive at 1.73 to 1.88 ns
-  against 1.55 to 1.74 ns elsewhere (run r44). A trial with eight regions
-  a cell node, routed on a copy of the build, brought the skew to 255.2 ps,
-  still above 250 ps. 1.8 needs a change of the trunk and a new layout
-  before it can be released.
-- The workload power rose by 3.37 mW. The demultiplexers' gates are open
-  24.6% of the workload run's cycles, since the gate opens in every cycle
-  while the DS3 is out of frame, the start-up hunt included. One cycle of
-  clear would do, because no DS2 bit comes while the DS3 is out of frame.
+- The workload power rose by 3.23 mW against 1.7. The demultiplexers'
+  gates are open 24.6% of the workload run's cycles, since the gate opens
+  in every cycle while the DS3 is out of frame, the start-up hunt included.
+  One cycle of clear would do, because no DS2 bit comes while the DS3 is
+  out of frame (run r44).
 - The command runs the kit's DRC with the kit's cells as black boxes, so
   Pad.d1R never sees the Activ inside the I/O cells. Measured on the full
-  GDS, each pad opening lies 8.14 um from Activ of its I/O cell or filler,
-  under the recommended 11.2 um, where the kit's bond pad abuts its I/O
-  cell. Meeting it would take the pads past Pad.dR or a larger die (r43).
+  GDS of r43, whose pad ring 1.8 keeps, each pad opening lies 8.14 um from
+  Activ of its I/O cell or filler, under the recommended 11.2 um, where the
+  kit's bond pad abuts its I/O cell. Meeting it would take the pads past
+  Pad.dR or a larger die.
 - The loss check cannot tell ones of the AIS from ones of the data at its
   two ends, a rest of one to four bits after the AIS matches almost any
   bits, and the forward jump has no upper bound. Port 0 returns through the
   source's shortcut acquire, with its M12 frames restarted, not through a
   free DS3 hunt on continuing DS2 streams (run r44).
-- Mutant 0 of the new draw, the DS3 clear loading 2 into the F ring's
-  counter, survives the top-level runs, since it only moves the DS2 hunt
-  after a DS3 loss within the interface's bounds. The hold unit bench
-  fails on it on all three streams (run r44).
-- The routed hold repair takes 135 buffers against 70 in 1.6, most on
-  shift-mode captures between domains, for a reason not found (run r43).
-- One trunk tap (``clk_trunk_1_0_1``) and four antenna diodes drive no
-  load, and bit 15 of the smoother's average is still computed. The
-  revision takes no other work, so they stay listed for a later one.
+- Mutant 0 of the draw, the DS3 clear loading 2 into the F ring's counter,
+  survives the top-level runs, since it only moves the DS2 hunt after a DS3
+  loss within the interface's bounds. The hold unit bench fails on it on
+  all three streams (runs r44, r46).
+- The routed hold repair takes 109 buffers against 70 in 1.6, 80 of them on
+  shift-mode captures, for a reason not found (run r45).
+- Four antenna diodes drive no load, and bit 15 of the smoother's average
+  is still computed. The revision takes no other work, so they stay listed
+  for a later one.
+- The clk trunk's cell nodes drive three to seven regions, and nine of the
+  sixteen are full. The balance pads the early groups up to its limit of
+  240, which it reached, and a trial without the limit (430 pads) gave
+  165.7 ps of register skew against 184.5 ps (run r45).
 - The weaknesses of 1.7 below stand.
 
 Release 1.7

@@ -18,66 +18,64 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.7 (commit 3d7944c, tag v1.7), signed off by run
-r42 on the 1.6 layout. This checkout holds revision 1.8, which is not
-released. After a DS3 loss of signal or frame, the DS2 demultiplexers of
-1.7 went on in frame at a stale position and sent foreign bits to the DS1s
-of the port. In 1.8 each demultiplexer clears its frame while its DS3 is
-out of frame and hunts afresh when the DS3 is back. The chip was laid out
-again in the 1.6 outline and pad ring, a die of 2,362.08 x 2,226.42 um, and
-`make signoff` gave SIGNOFF PASS, but the project's clock check fails on
-the new clock tree (362.8 ps of clk register skew against 250 ps), so 1.8
-is not signed off. The picture above is the die; the link gives the routed
-1.8 chip.
+The current release is 1.8 (tag v1.8), a full-layer revision of release
+1.7 (3d7944c). After a DS3 loss of signal or frame, the DS2
+demultiplexers of 1.7 went on in frame at a stale position and sent
+foreign bits to the DS1s of the port. In 1.8 each demultiplexer clears its
+frame while its DS3 is out of frame and hunts afresh when the DS3 is back.
+The chip was laid out again in the 1.6 outline and pad ring, a die of
+2,362.08 x 2,226.42 um. It is released by run r47, `make signoff
+SIGNOFF_ARGS=--release` from an empty clone of its commit. The picture
+above is the die; the link gives the routed chip.
 
 ## Targets and results
 
-Figures of 1.8 from run r44, `make signoff SIGNOFF_ARGS=--record` at commit
-c0908d3, which gave **SIGNOFF PASS** with 30 passed and then failed the
-project's clock check, and from run r43 on the same layout. Timing is
-sign-off's on its own extraction, setup at the slow and hold at the fast
-corner, power at the typical corner on the workload. The 1.7 column is the
+Figures of 1.8 from run r46, `make signoff SIGNOFF_ARGS=--record` at commit
+6f8b321, which gave **SIGNOFF PASS** with 30 passed and the project's
+checks passing, and from run r45 on the same layout. Timing is sign-off's
+on its own extraction, setup at the slow and hold at the fast corner, power
+at the typical corner on the workload. The 1.7 column is the previous
 release (runs r41 and r42).
 
 | target (specification) | 1.8 | 1.7 |
 |---|---|---|
-| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.398, hold +0.046 ns | +0.455, +0.065 ns |
-| scan shift at 25 MHz | setup +3.27 ns | +3.10 |
+| 140 MHz in func and mbist, 5% OCV, 215/50 ps uncertainty | setup +0.409, hold +0.093 ns (+0.057 in shift) | +0.455, +0.065 ns |
+| scan shift at 25 MHz | setup +3.63 ns | +3.10 |
 | board timing (10 ns DS3, 25 ns marker and SPI, 12 ns out into 10 pF) | met in every mode and corner | met |
-| clk register skew at most 250 ps (release) | **362.8 ps slow, 219.1 ps fast: missed** | met |
+| clk register skew at most 250 ps (release) | 184.5 ps slow, 104.1 ps fast | met |
 | about 31,000 cells (limit 62,000) | 37,213 logic cells | 37,038 |
 | eight SRAMs, MBIST within 5,000 cycles | 4,102 cycles (behavioural models, an estimate) | 4,102 |
 | die area at most 5,259,000 um2 | 5,258,982 um2, 56.26% at the start | 5,258,982 um2, 56.20% |
-| static IR drop 3% per rail, DC electromigration | 0.27%, 0.88 of the derated limit (a Metal1 rail piece, y 1,856 um) | 0.28%, 0.57 of the derated limit |
-| DRC (no waiver), LVS | clean: the kit's deck with density in sign-off, and its extra rules on the 1.8 GDS (r43), which add only the 951 Pad.fR markers of the kit's bond pad against its I/O cell, not counted | clean; extra rules not run |
+| static IR drop 3% per rail, DC electromigration | 0.27%, 0.90 of the derated limit | 0.28%, 0.57 of the derated limit |
+| DRC (no waiver), LVS | clean: the kit's deck with density in sign-off, and its extra rules on the released GDS (r45), which add only the 951 Pad.fR markers of the kit's bond pad against its I/O cell, not counted | clean; extra rules not run |
 | netlist equal to the RTL | routed 1.8 = 1.8 RTL and its synthesis | proved |
 | mutants 26/30, 14/20 control; coverage 90% | 26/30, 17/20; 99.51% lines, 98.18% branches | 27/30, 17/20; 99.51%, 98.17% |
-| power (no bar) | 29.81 mW, clock network 12.65 mW | 26.44 mW, 11.14 mW |
+| power (no bar) | 29.67 mW, clock network 12.51 mW | 26.44 mW, 11.14 mW |
 
-The targets of the revision are in doc/releases.rst and runs r43 and r44:
+The targets of the revision are in doc/releases.rst and runs r43 to r46:
 the DS3-loss test failing on 1.7 and passing on 1.8 with every DS1 bit
 judged, the hold unit bench against a twin held in reset, the planted
-fault caught (faults 14 of 14), and the kit's extra DRC rules on the new
-GDS.
+fault caught (faults 14 of 14), the clk register skew within 250 ps, and
+the kit's extra DRC rules on the released GDS.
 
 ## Closed and open
 
 | item | state |
 |---|---|
 | RTL, unit benches, collisions, resets across crossings | closed |
-| C-1 to C-7 | closed in 1.1 to 1.5 |
-| DS2 frame across a DS3 loss (C-8) | fixed in the 1.8 RTL: test ds3_loss and the hold unit bench (r44); not released |
-| clk register skew of the 1.8 layout | open: 362.8 ps against 250 ps, a crowded trunk quarter (signoff/pending, r44) |
-| workload power of 1.8 | open: 29.81 mW, the demultiplexer gates open while a DS3 hunts (r44) |
-| kit's extra DRC rules | run on the 1.8 GDS: 951 Pad.fR markers only (r43); to run again on the layout that is released |
+| C-1 to C-8 | closed in 1.1 to 1.5 and 1.8 |
+| DS2 frame across a DS3 loss (C-8) | closed: test ds3_loss and the hold unit bench (r44, r46) |
+| clk register skew | closed: 184.5 ps slow, 104.1 ps fast, the trunk's roots placed by regret (r45, r46) |
+| kit's extra DRC rules | closed: run on the released GDS, 951 Pad.fR markers only (r45) |
+| workload power of 1.8 | open: 29.67 mW, the demultiplexer gates open while a DS3 hunts (r46) |
 | Pad.d1R inside the kit's I/O cells | open: 8.14 um against the recommended 11.2 um by our own measurement; the command black-boxes the kit's cells (r43) |
-| negative justifications at the top level, loop check | closed: three loop runs (r40, r44) |
+| negative justifications at the top level, loop check | closed: three loop runs (r40, r46) |
 | back-to-back events built for every store | open: bypass branch taken by the workload's events, the stale-word fault caught by a coincidence (r40) |
 | bus resets at E+1 to E+8 | E+8 in the seed 2 run, the others in the realignment unit bench |
-| unloaded trunk tap and antenna diodes, bit 15 of the average | open: in the 1.8 layout, listed for a later revision (r43) |
-| `make signoff` of 1.8 | SIGNOFF PASS, then the project's clock check failed (r44, c0908d3) |
-| release run of 1.8, tag v1.8 | not made: 1.8 is not signed off |
-| CI within 20 minutes | closed: 14 min 31 s at 9768d41, every step passed |
+| unloaded antenna diodes, bit 15 of the average | open: four diodes in the 1.8 layout, listed for a later revision; no unloaded trunk tap is left (r45) |
+| `make signoff` of 1.8 | SIGNOFF PASS with the project's checks (r46, 6f8b321) |
+| release run of 1.8 from an empty clone, tag v1.8 | run r47 |
+| CI within 20 minutes | measured on the release commit |
 
 The known weaknesses are listed in doc/releases.rst.
 
