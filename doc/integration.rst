@@ -16,13 +16,16 @@ pad order of release 1.6, which the sign-off command's frozen check found
 unchanged against the final layout of b2455c7 (run r38). The figures of
 the die and the pads are those of 1.6, which 1.8 keeps. The chains, the
 timing and the views are those of the 1.8 layout (run r45, ``make
-signoff`` at commit 6f8b321 in run r46), which sign-off passed::
+signoff`` at commit 6f8b321 in run r46), which sign-off passed, and which
+the release run r47 built again from an empty clone of the release commit
+c33f0a6 (tag v1.8), with the same DEF, GDS and views, and passed under the
+release bars::
 
     SIGNOFF PASS haramosh: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS haramosh: 31 passed; not applicable: frozen, rebuilt, levels
 
 The project's own checks on the routed netlist (scan shift, reset unknowns,
-SRAM paths, clock skew and electromigration) passed. The release run r47
-builds it again from an empty clone of the release commit (tag v1.8).
+SRAM paths, clock skew and electromigration) passed in both runs.
 
 
 Die and pads

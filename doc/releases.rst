@@ -25,7 +25,7 @@ and allows test names added to a run (DR-40).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
-1.8         v1.8     r47         full-layer revision: C-8 fixed, the clk
+1.8         c33f0a6  r47         full-layer revision: C-8 fixed, the clk
                                  trunk's roots placed by regret
 1.7         3d7944c  r42         bench revision: loop runs in both directions
 1.6         9236315  r39         area recovery, a die drawn by the 56% rule
@@ -42,7 +42,7 @@ release     commit   signed off  change
 Release 1.8
 ===========
 
-Release 1.8 is the commit tagged v1.8, a full-layer revision of 1.7
+Release 1.8 is commit c33f0a6, tagged v1.8, a full-layer revision of 1.7
 (3d7944c) that fixes C-8 (doc/design_review.rst). After a DS3 loss of
 signal or frame, the DS2
 demultiplexers of the port went on in frame at a position shifted by the
@@ -54,8 +54,9 @@ in the 1.6 outline, pad ring, macro places and power grid, with the clk
 trunk's group roots given to its cell nodes in the order of their regret
 (run r45). ``make signoff SIGNOFF_ARGS=--record`` at commit 6f8b321 gave
 SIGNOFF PASS with 30 passed and the project's checks passing (run r46).
-It is released by run r47, ``make signoff SIGNOFF_ARGS=--release`` from an
-empty clone of the tagged commit.
+The release run r47 built it again from an empty clone of c33f0a6, with
+the same DEF, GDS and views, and ``make signoff SIGNOFF_ARGS=--release``
+gave SIGNOFF PASS with the project's checks passing.
 
 - Bench run los ends with test ds3_loss: a LOS of 150 us with RCLK running
   on one port and a loss of frame from F-bit errors on another, with every

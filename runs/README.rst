@@ -55,6 +55,7 @@ r43    f6c02b9       layout, extra DRC    +0.398    0        +0.046    188      
 r44    c0908d3       make signoff, clock  +0.398    0        +0.046    188       0      2.460       37,213
 r45    6f8b321       layout, trunk        +0.409    0        +0.057    223       0      2.460       37,213
 r46    6f8b321       make signoff PASS    +0.409    0        +0.057    223       0      2.460       37,213
+r47    c33f0a6       release PASS         +0.409    0        +0.057    223       0      2.460       37,213
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -128,4 +129,5 @@ skew. r45 is the 1.8 layout again, with the clk trunk's roots given to its
 cell nodes by regret, the trials on the way and the kit's extra DRC rules
 on its GDS. r46 is ``make signoff SIGNOFF_ARGS=--record`` of that layout at
 commit 6f8b321: SIGNOFF PASS with the project's checks passing, the clk
-register skew 184.5 ps.
+register skew 184.5 ps. r47 is the release run of 1.8 from an empty clone of its
+release commit.

@@ -18,14 +18,15 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.8 (tag v1.8), a full-layer revision of release
-1.7 (3d7944c). After a DS3 loss of signal or frame, the DS2
+The current release is 1.8 (commit c33f0a6, tag v1.8), a full-layer
+revision of release 1.7 (3d7944c). After a DS3 loss of signal or frame, the DS2
 demultiplexers of 1.7 went on in frame at a stale position and sent
 foreign bits to the DS1s of the port. In 1.8 each demultiplexer clears its
 frame while its DS3 is out of frame and hunts afresh when the DS3 is back.
 The chip was laid out again in the 1.6 outline and pad ring, a die of
-2,362.08 x 2,226.42 um. It is released by run r47, `make signoff
-SIGNOFF_ARGS=--release` from an empty clone of its commit. The picture
+2,362.08 x 2,226.42 um. It is signed off by the release run r47, `make
+signoff SIGNOFF_ARGS=--release` from an empty clone of its commit, which
+rebuilt the DEF, GDS and views of r46 byte for byte. The picture
 above is the die; the link gives the routed chip.
 
 ## Targets and results
@@ -74,7 +75,7 @@ the kit's extra DRC rules on the released GDS.
 | bus resets at E+1 to E+8 | E+8 in the seed 2 run, the others in the realignment unit bench |
 | unloaded antenna diodes, bit 15 of the average | open: four diodes in the 1.8 layout, listed for a later revision; no unloaded trunk tap is left (r45) |
 | `make signoff` of 1.8 | SIGNOFF PASS with the project's checks (r46, 6f8b321) |
-| release run of 1.8 from an empty clone, tag v1.8 | run r47 |
+| release run of 1.8 from an empty clone, tag v1.8 | closed: SIGNOFF PASS with 31 passed and the project's checks, the same DEF, GDS and views (r47, c33f0a6) |
 | CI within 20 minutes | measured on the release commit |
 
 The known weaknesses are listed in doc/releases.rst.
