@@ -146,7 +146,8 @@ The targets of the revision, against 1.7:
      - r45
    * - CI at most 20 minutes
      - 14 min 14 s
-     - measured on the release commit
+     - 18 min 20 s at dba42c4 alone, every step passed, met; 20 min 4 s at
+       c33f0a6 beside the release run
      - CI
 
 What the integrator takes again: the GDS, LEF, netlists, parasitics and

@@ -76,7 +76,7 @@ the kit's extra DRC rules on the released GDS.
 | unloaded antenna diodes, bit 15 of the average | open: four diodes in the 1.8 layout, listed for a later revision; no unloaded trunk tap is left (r45) |
 | `make signoff` of 1.8 | SIGNOFF PASS with the project's checks (r46, 6f8b321) |
 | release run of 1.8 from an empty clone, tag v1.8 | closed: SIGNOFF PASS with 31 passed and the project's checks, the same DEF, GDS and views (r47, c33f0a6) |
-| CI within 20 minutes | measured on the release commit |
+| CI within 20 minutes | closed: 18 min 20 s at dba42c4 alone, every step passed; 20 min 4 s at c33f0a6 beside the release run's 10 threads. The sign-off sources step, which holds the mutants, takes 921 s of it |
 
 The known weaknesses are listed in doc/releases.rst.
 
