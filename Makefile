@@ -24,7 +24,7 @@ endef
 .PHONY: all ci flow-ci check-floorplan-case synth floorplan scan pdn place stitch fanout dplace picture reports fanout-report check-floorplan equivalence equivalence-rewrite early clean FORCE
 .PHONY: cts groute droute eco route final gds layout final-picture check-collide-case
 .PHONY: clock-picture trunk-picture die-picture pad-table pad-table-case check-pad-table hold-report clock-tree-report bond-wires
-.PHONY: check-area-case
+.PHONY: check-area-case check-wide-space-case
 all: dplace picture reports check-floorplan
 ci: check-floorplan equivalence early check-pad-table
 
@@ -160,6 +160,23 @@ pad-table-case:
 
 check-pad-table: pad-table-case
 	python3 scripts/pad_table.py --check
+
+# TOPMETAL2 SPACE BESIDE WIDE LINES
+# Sign-off runs signoff/rules/tm2_wide_space.drc on the GDS as one of the project's own decks. Its cases must each
+# give the markers that the rule asks for, and a missing GDS must fail.
+WIDE_SPACE_OUT := build/checks/tm2_wide_space
+wide_space_deck = klayout -b -r signoff/rules/tm2_wide_space.drc -rd input=$(abspath $(1)) -rd top_cell=tm2_cases \
+	-rd report=$(abspath $(2))
+
+check-wide-space-case:
+	@mkdir -p $(WIDE_SPACE_OUT)
+	python3 tests/cases/tm2_wide_space/cases.py make $(WIDE_SPACE_OUT)/cases.gds
+	$(call wide_space_deck,$(WIDE_SPACE_OUT)/cases.gds,$(WIDE_SPACE_OUT)/cases.lyrdb) > $(WIDE_SPACE_OUT)/cases.log 2>&1
+	python3 tests/cases/tm2_wide_space/cases.py check $(WIDE_SPACE_OUT)/cases.lyrdb
+	rm -f $(WIDE_SPACE_OUT)/missing.lyrdb
+	! $(call wide_space_deck,$(WIDE_SPACE_OUT)/missing.gds,$(WIDE_SPACE_OUT)/missing.lyrdb) > $(WIDE_SPACE_OUT)/missing.log 2>&1
+	test ! -e $(WIDE_SPACE_OUT)/missing.lyrdb
+	@echo "tm2_wide_space: every case gives its markers and a missing GDS fails, as they must"
 
 # BENCH CASE
 # Bench run collide must fail on a register file in which an ALARM clear wins over an event in the same cycle.

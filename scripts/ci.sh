@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Checks run on every landing, in two lists side by side. The first holds the sign-off groups that need only
 # sources. The second holds the model, unit benches, the bench runs in four states with the bound checkers and
-# the DS2 framing runs, the bench's bad case, the flow through placement with its own checks and early sign-off,
-# the equivalence of the placed netlist, and the project's own netlist checks (scan shift, unknowns after reset,
-# SRAM paths with their bad case). The equivalence against an earlier commit needs the history, so it runs in
-# make signoff only.
+# the DS2 framing runs, the bench's bad case, the cases of the TopMetal2 spacing deck, the flow through placement
+# with its own checks and early sign-off, the equivalence of the placed netlist, and the project's own netlist
+# checks (scan shift, unknowns after reset, SRAM paths with their bad case). The equivalence against an earlier
+# commit needs the history, so it runs in make signoff only.
 set -u
 cd "$(dirname "$0")/.."
 export THREADS="${THREADS:-8}"
@@ -22,6 +22,7 @@ bash scripts/run_steps.sh \
   "pad_table=make check-pad-table" \
   "area_case=make check-area-case" \
   "collide_case=make check-collide-case" \
+  "wide_space_case=make check-wide-space-case" \
   "flow=make flow-ci" \
   "equivalence=make equivalence" \
   "scan_shift=python3 scripts/scan_shift_sim.py build/flow/dplace/haramosh.v build/flow/stitch/chains.rpt --work build/checks/scan" \

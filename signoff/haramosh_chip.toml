@@ -31,8 +31,11 @@ model = ["views/bondpad_70x70.v"]
 
 # DECKS
 # The kit's extra rules run on one core and take hours at this size; the standard deck and density run in full.
+# The project's own deck holds the kit's recommended TopMetal2 rule TM2.bR, since sign-off's run of the kit's
+# deck passes layouts of this chip that break it; its cases are make check-wide-space-case.
 [decks]
 extra_rules = false
+own = ["signoff/rules/tm2_wide_space.drc"]
 
 # MODES
 [[mode]]
