@@ -114,9 +114,11 @@ set counter_memory_gap 127.0           ;# from the column's east edge
 set core_edge_clearance 20.0
 
 # POWER GRID
+# The VDD and VSS rings are 10 um wide and run side by side along each core edge, so they keep the 5 um that the
+# kit's recommended rule TM2.bR asks between TopMetal2 lines wider than 5 um over a run of more than 50 um.
 set rail_width 0.44
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_core_offset 6.0
 set strap_width 6.0
 set strap_pitch 100.8
@@ -132,15 +134,16 @@ set sram_strap_pitch 15.12
 # rather than its minimum (Pad.d, 7.5 um). Both rules belong to the kit's extra DRC rules, which the main sign-off
 # configuration leaves out and the extra-rule configuration runs on the final GDS. They measure from the pad's
 # passivation opening, inside the bond pad, to the ring's Activ. The pad cells and bond pads take their depth
-# from their LEFs, and the gap holds the VDD and VSS rings. The 20 um between the outer
-# ring and the pad cells carries the straps from the pads' own rails to the ring, and is kept because no smaller
-# gap has been routed and checked.
+# from their LEFs, and the gap holds the VDD and VSS rings. The 19 um between the outer ring and the pad cells
+# carries the straps from the pads' own rails to the ring and makes the gap for the core ring 50 um. The inner
+# ring stands 6 um off the core and 4.2 um from the easternmost TopMetal1 strap; 5 um off the core, the grid
+# generator leaves that strap out.
 set seal_ring_inner 36.4
 set pad_seal_space [kit_rule Pad_dR]
 set seal_ring_band [expr {$seal_ring_inner + $pad_seal_space}]
 set bond_pad_depth [lindex [lef_size $bond_pad_lef $bond_pad_master] 1]
 set pad_cell_depth [lindex [lef_size $io_lef sg13g2_ioSite] 1]
-set ring_pad_clearance 20.0
+set ring_pad_clearance 19.0
 set core_ring_gap [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing + $ring_pad_clearance}]
 set pad_ring_offset [expr {$seal_ring_band + $bond_pad_depth}]
 set die_margin [expr {$pad_ring_offset + $pad_cell_depth + $core_ring_gap}]
