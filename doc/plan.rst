@@ -1073,7 +1073,7 @@ part             um      rule or cell
 seal ring band   61.4    inner edge of the kit's seal ring (36.4) plus Pad.dR (25)
 bond pad         70      bondpad_70x70, from its LEF
 pad cell         180     sg13g2_ioSite, from the IO LEF
-core ring gap    50      ring offset 6, two rings of 10 with 4 between, 20 to the pads
+core ring gap    50      ring offset 6, two rings of 10 with 5 between, 19 to the pads
 margin           361.4   rounded up to 361.44 in x (sites) and 362.88 in y (rows)
 ===============  ======  ===============================================================
 
@@ -1095,9 +1095,18 @@ Activ, so a bond pad on the band meets Pad.dR. The floorplan check holds
 every bond pad to the band, and the extra-rule configuration checks both
 rules on the final GDS.
 
-The 20 um between the outer ring and the pad cells carries the straps from
-the pads' rails to the ring. It is kept as in 1.5, because no narrower gap
-has been routed and checked. The pads stand on the 1 um IO site grid counted
+The VDD and VSS rings run side by side on TopMetal2 along the south and
+north core edges, over the core's whole width. The kit's recommended rule
+TM2.bR keeps TopMetal2 lines 5 um apart where one of them is wider than
+5 um and they run side by side for more than 50 um, so the rings stand 5 um
+apart. The project's own deck in sign-off checks that rule on the final
+GDS (``signoff/rules/tm2_wide_space.drc``), since sign-off's run of the
+kit's deck does not report it on this chip (run r48).
+
+The 19 um between the outer ring and the pad cells carries the straps from
+the pads' rails to the ring. It was 20 um up to release 1.8, when the rings
+stood 4 um apart; the inner ring keeps its place 6 um off the core, where
+it stands 4.2 um from the easternmost TopMetal1 strap. The pads stand on the 1 um IO site grid counted
 from the west and south rows, so an east or north pad may stand up to one
 site further in, and the check allows that site.
 

@@ -56,6 +56,8 @@ r44    c0908d3       make signoff, clock  +0.398    0        +0.046    188      
 r45    6f8b321       layout, trunk        +0.409    0        +0.057    223       0      2.460       37,213
 r46    6f8b321       make signoff PASS    +0.409    0        +0.057    223       0      2.460       37,213
 r47    c33f0a6       release PASS         +0.409    0        +0.057    223       0      2.460       37,213
+r48    e2b8b24       layout, TM2.bR       +0.409    0        +0.057    223       0      2.460       37,213
+r49    e2b8b24       make signoff PASS    +0.409    0        +0.057    223       0      2.460       37,213
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -130,4 +132,9 @@ cell nodes by regret, the trials on the way and the kit's extra DRC rules
 on its GDS. r46 is ``make signoff SIGNOFF_ARGS=--record`` of that layout at
 commit 6f8b321: SIGNOFF PASS with the project's checks passing, the clk
 register skew 184.5 ps. r47 is the release run of 1.8 from an empty clone of its
-release commit.
+release commit. r48 measures the kit's recommended rule TM2.bR on the 1.8
+layout with the project's own deck, tries two ways to part the core rings,
+and lays out 1.9, a metal-only revision whose cells and signal wires are
+those of 1.8; its figures are those of r49. r49 is ``make signoff
+SIGNOFF_ARGS=--record`` of that layout at commit e2b8b24: SIGNOFF PASS with
+the project's checks passing and no TM2.bR marker.

@@ -11,7 +11,7 @@ haramosh,max_delays_ns,64.142
 haramosh,multicycles,3
 haramosh,period_ns,7.142
 haramosh,power_mw,29.6713
-haramosh,setup_slack_ns,0.408889
+haramosh,setup_slack_ns,0.4089
 haramosh,synth_cells,38768
 haramosh,timed_endpoints,94793
 haramosh,wire_length_um,2.83979e+06
