@@ -11,21 +11,24 @@ tested by a march through its BIST port, with its own compare and result. What t
 *Haramosh-VTM interface*. These notes give what a board, package and test
 engineer need on top of that.
 
-Release 1.8 is a full-layer revision of 1.7 in the outline, pad sides and
-pad order of release 1.6, which the sign-off command's frozen check found
-unchanged against the final layout of b2455c7 (run r38). The figures of
-the die and the pads are those of 1.6, which 1.8 keeps. The chains, the
-timing and the views are those of the 1.8 layout (run r45, ``make
-signoff`` at commit 6f8b321 in run r46), which sign-off passed, and which
-the release run r47 built again from an empty clone of the release commit
-c33f0a6 (tag v1.8), with the same DEF, GDS and views, and passed under the
-release bars::
+Release 1.9 is a metal-only revision of release 1.8: its core rings stand
+5 um apart on TopMetal2, and every cell and signal wire is that of 1.8
+(doc/releases.rst, Release 1.9). Release 1.8 is a full-layer revision of
+1.7 in the outline, pad sides and pad order of release 1.6, which the
+sign-off command's frozen check found unchanged against the final layout of
+b2455c7 (run r38). The figures of the die and the pads are those of 1.6,
+which 1.8 and 1.9 keep. The chains and the timing are those of the 1.8
+layout (run r45), which 1.9 keeps, and the views are those of the 1.9
+layout (run r48, ``make signoff`` at commit e2b8b24 in run r49), which
+sign-off passed::
 
     SIGNOFF PASS haramosh: 30 passed; not applicable: frozen, rebuilt, levels, record
-    SIGNOFF PASS haramosh: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release run r50 builds it again from an empty clone of the release
+commit (tag v1.9) under the release bars.
 
 The project's own checks on the routed netlist (scan shift, reset unknowns,
-SRAM paths, clock skew and electromigration) passed in both runs.
+SRAM paths, clock skew and electromigration) passed in run r49.
 
 
 Die and pads
@@ -152,7 +155,8 @@ either reset.
 In run r21 every output met its budget in every mode and corner, with the
 pads timed by each corner's own pad view, and sign-off's slack check met
 every port budget again on the 1.4 layout in run r29 (the margins below),
-on the 1.6 layout in run r38 and on the 1.8 layout in run r46:
+on the 1.6 layout in run r38, on the 1.8 layout in run r46 and on the 1.9
+layout in run r49:
 
 =============  =====================================  ========================================
 mode           least setup margin                     least output hold margin
@@ -346,10 +350,10 @@ Each view is read back once by a tool that uses it, and the target fails when
 a view does not read cleanly or differs from the database. Five bad inputs in
 ``tests/cases/views_*`` must each fail their read-back on every run. The
 figures below come from ``make views`` at commit 704f595 on the r13 layout
-(release 1.0). ``make signoff`` built and read back the views of 1.8 in run
-r46. The layout is new, so the integrator must take them all again.
-``make views-compare`` was not run against 1.7's views, whose build is not
-at hand.
+(release 1.0). ``make signoff`` built and read back the views of 1.9 in run
+r49. Against 1.8's views (``make views-compare``, run r49) the netlists
+and constraints are equal, and the GDS, LEF, parasitics and timing models
+differ, so the integrator takes those four again.
 
 .. list-table::
    :header-rows: 1

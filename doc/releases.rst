@@ -25,6 +25,8 @@ and allows test names added to a run (DR-40).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
+1.9         v1.9     r50         metal-only revision of 1.8: the core
+                                 rings 5 um apart (TM2.bR)
 1.8         c33f0a6  r47         full-layer revision: C-8 fixed, the clk
                                  trunk's roots placed by regret
 1.7         3d7944c  r42         bench revision: loop runs in both directions
@@ -38,6 +40,94 @@ release     commit   signed off  change
 1.1         77636e0  r19         M12 framer, store fill (R3-2, C-1)
 1.0         704f595  r14         first tape-out candidate
 ==========  =======  ==========  ==========================================
+
+Release 1.9
+===========
+
+Release 1.9 is the commit tagged v1.9, a metal-only revision of 1.8
+(c33f0a6). The VDD and VSS core rings of 1.8 are 10 um wide and run 4 um
+apart, and on TopMetal2, along the south and north core edges, they run
+side by side over the core's whole width. That breaks the kit's recommended rule TM2.bR,
+which keeps TopMetal2 lines 5 um apart where one of them is wider than
+5 um and they run side by side for more than 50 um, at both gaps. In 1.9
+the rings stand 5 um apart, the inner ring 6 um off the core as before and
+the outer ring 19 um from the pad cells instead of 20 um (doc/plan.rst, Die
+margin). The RTL, constraints and synthesis are those of 1.8, and every
+cell and signal wire of the final DEF is that of 1.8 byte for byte; the
+GDS differs from 1.8's only on metal, via and fill layers (run r48). ``make
+signoff SIGNOFF_ARGS=--record`` at commit e2b8b24 gave SIGNOFF PASS with
+30 passed and the project's checks passing (run r49). The release run r50
+builds it again from an empty clone of its commit with ``make signoff
+SIGNOFF_ARGS=--release``.
+
+- Sign-off's run of the kit's deck passed 1.8 with both gaps in its GDS,
+  and so does the kit's deck run alone on its TopMetal2 table. The
+  project's own deck for the rule, ``signoff/rules/tm2_wide_space.drc``,
+  runs inside sign-off and names both on 1.8 (``own/tm2_wide_space/TM2.bR``,
+  2 markers at (1181.04, 344.88) and (1181.04, 1881.54)) and none on 1.9.
+- ``make check-wide-space-case`` holds the deck to nine cases, in CI.
+- The kit's extra DRC rules on the 1.9 GDS give only the 951 Pad.fR
+  markers of the kit's bond pad against its I/O cell, as on 1.8 (r49).
+
+What changes for the line card: nothing. The pads, pin order, bond wires,
+netlists, constraints and board timing are those of 1.8.
+
+The targets of the revision, against 1.8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 32 12
+
+   * - target
+     - 1.8
+     - 1.9
+     - run
+   * - TM2.bR markers of the project's deck on the GDS
+     - 2, the core ring gaps
+     - none, met
+     - r48, r49
+   * - cells and signal wires kept
+     - n/a
+     - COMPONENTS and NETS of the DEF byte-equal to 1.8's; every base
+       layer of the GDS equal, met
+     - r48
+   * - every target of the specification
+     - SIGNOFF PASS
+     - SIGNOFF PASS, met
+     - r49
+   * - clk register skew at most 250 ps (the project's clock check)
+     - 184.5 ps slow, 104.1 ps fast
+     - the same, met
+     - r49
+   * - setup in func and mbist, slow / hold, fast
+     - +0.409 / +0.057 ns (hold in shift)
+     - the same (setup 0.01 ps less), met
+     - r49
+   * - static IR drop, electromigration
+     - 0.27%, 0.90
+     - 0.27%, 0.895
+     - r49
+   * - workload power
+     - 29.67 mW
+     - 29.67 mW
+     - r49
+   * - kit's extra DRC rules on the released GDS
+     - 951 Pad.fR markers, not counted, none else
+     - the same, met
+     - r45, r49
+
+What the integrator takes again: the GDS, the LEF (its supply pins and
+blockages on TopMetal1 and TopMetal2), the parasitics (35 nets near the
+ring, under 1 fF each) and the timing models. The netlists and constraints
+equal 1.8's (``make views-compare``, run r49).
+
+Weaknesses of 1.9:
+
+- Those of 1.8 below stand, but the TM2.bR markers, which 1.9 mends.
+- The grid generator leaves out a strap that would stand too near a ring
+  without a message: a trial with the inner ring 5 um off the core lost the
+  easternmost TopMetal1 strap (run r48). No check of the project counts the
+  straps.
 
 Release 1.8
 ===========
@@ -156,6 +246,12 @@ wires and board timing are those of 1.6.
 
 Weaknesses of 1.8:
 
+- haramosh:drc:rule/TM2.bR: 2 of 'Min. space beside a line wider than
+  5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1181.04, 344.88)
+  in haramosh, (1181.04, 1881.54) in haramosh. These are the gaps between
+  the VDD and VSS core rings, 4 um apart on TopMetal2 along the south and
+  north core edges. Sign-off passed 1.8 with them (run r46); the project's
+  own deck finds both (run r48), and release 1.9 mends them.
 - The workload power rose by 3.23 mW against 1.7. The demultiplexers'
   gates are open 24.6% of the workload run's cycles, since the gate opens
   in every cycle while the DS3 is out of frame, the start-up hunt included.
