@@ -24,11 +24,14 @@ sign-off passed::
 
     SIGNOFF PASS haramosh: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The release run r50 builds it again from an empty clone of the release
-commit (tag v1.9) under the release bars.
+The release run r50 built it again from an empty clone of the release
+commit 99bef21 (tag v1.9), with the same DEF, GDS and views, and passed
+under the release bars::
+
+    SIGNOFF PASS haramosh: 31 passed; not applicable: frozen, rebuilt, levels
 
 The project's own checks on the routed netlist (scan shift, reset unknowns,
-SRAM paths, clock skew and electromigration) passed in run r49.
+SRAM paths, clock skew and electromigration) passed in runs r49 and r50.
 
 
 Die and pads

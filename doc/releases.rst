@@ -25,7 +25,7 @@ and allows test names added to a run (DR-40).
 ==========  =======  ==========  ==========================================
 release     commit   signed off  change
 ==========  =======  ==========  ==========================================
-1.9         v1.9     r50         metal-only revision of 1.8: the core
+1.9         99bef21  r50         metal-only revision of 1.8: the core
                                  rings 5 um apart (TM2.bR)
 1.8         c33f0a6  r47         full-layer revision: C-8 fixed, the clk
                                  trunk's roots placed by regret
@@ -44,7 +44,7 @@ release     commit   signed off  change
 Release 1.9
 ===========
 
-Release 1.9 is the commit tagged v1.9, a metal-only revision of 1.8
+Release 1.9 is commit 99bef21, tagged v1.9, a metal-only revision of 1.8
 (c33f0a6). The VDD and VSS core rings of 1.8 are 10 um wide and run 4 um
 apart, and on TopMetal2, along the south and north core edges, they run
 side by side over the core's whole width. That breaks the kit's recommended rule TM2.bR,
@@ -57,8 +57,9 @@ cell and signal wire of the final DEF is that of 1.8 byte for byte; the
 GDS differs from 1.8's only on metal, via and fill layers (run r48). ``make
 signoff SIGNOFF_ARGS=--record`` at commit e2b8b24 gave SIGNOFF PASS with
 30 passed and the project's checks passing (run r49). The release run r50
-builds it again from an empty clone of its commit with ``make signoff
-SIGNOFF_ARGS=--release``.
+built it again from an empty clone of 99bef21, with the same DEF, GDS and
+views, and ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with
+the project's checks passing.
 
 - Sign-off's run of the kit's deck passed 1.8 with both gaps in its GDS,
   and so does the kit's deck run alone on its TopMetal2 table. The
@@ -115,6 +116,10 @@ The targets of the revision, against 1.8:
      - 951 Pad.fR markers, not counted, none else
      - the same, met
      - r45, r49
+   * - CI at most 20 minutes
+     - 18 min 20 s alone
+     - 12 min 36 s at 99bef21 beside the release run, every step passed, met
+     - CI
 
 What the integrator takes again: the GDS, the LEF (its supply pins and
 blockages on TopMetal1 and TopMetal2), the parasitics (35 nets near the

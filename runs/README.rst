@@ -58,6 +58,7 @@ r46    6f8b321       make signoff PASS    +0.409    0        +0.057    223      
 r47    c33f0a6       release PASS         +0.409    0        +0.057    223       0      2.460       37,213
 r48    e2b8b24       layout, TM2.bR       +0.409    0        +0.057    223       0      2.460       37,213
 r49    e2b8b24       make signoff PASS    +0.409    0        +0.057    223       0      2.460       37,213
+r50    99bef21       release PASS         +0.409    0        +0.057    223       0      2.460       37,213
 =====  ============  ===================  ========  =======  ========  ========  =====  ==========  ===========
 
 r01 compares the store depths (its figure is the chosen ES_DEPTH of 12).
@@ -137,4 +138,5 @@ layout with the project's own deck, tries two ways to part the core rings,
 and lays out 1.9, a metal-only revision whose cells and signal wires are
 those of 1.8; its figures are those of r49. r49 is ``make signoff
 SIGNOFF_ARGS=--record`` of that layout at commit e2b8b24: SIGNOFF PASS with
-the project's checks passing and no TM2.bR marker.
+the project's checks passing and no TM2.bR marker. r50 is the release run of
+1.9 from an empty clone of its release commit.

@@ -18,7 +18,7 @@ the releases, their changes and the known weaknesses in
 [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/README.rst).
 
-The current release is 1.9 (tag v1.9), a metal-only revision of release
+The current release is 1.9 (commit 99bef21, tag v1.9), a metal-only revision of release
 1.8 (c33f0a6). The VDD and VSS core rings of 1.8 ran 4 um apart on
 TopMetal2 along the south and north core edges, against the 5 um that the
 kit's recommended rule TM2.bR asks beside lines wider than 5 um over a run
@@ -27,8 +27,9 @@ nearer the pads. Every cell and signal wire is that of 1.8, and only
 metal, via and fill layers differ, at the rings. The project's own deck
 for the rule runs inside sign-off, since sign-off's run of the kit's deck
 passed 1.8. The die is 2,362.08 x 2,226.42 um in the 1.6 outline and pad
-ring. It is released by run r50, `make signoff SIGNOFF_ARGS=--release`
-from an empty clone of its commit. The picture above is the die; the link
+ring. It is signed off by the release run r50, `make signoff
+SIGNOFF_ARGS=--release` from an empty clone of its commit, which rebuilt
+the DEF, GDS and views of r49 byte for byte. The picture above is the die; the link
 gives the routed chip, whose picture equals 1.8's at its scale.
 
 ## Targets and results
@@ -77,9 +78,9 @@ every base layer of the GDS equal to 1.8's.
 | bus resets at E+1 to E+8 | E+8 in the seed 2 run, the others in the realignment unit bench |
 | unloaded antenna diodes, bit 15 of the average | open: four diodes in the 1.8 and 1.9 layouts, listed for a later revision; no unloaded trunk tap is left (r45) |
 | `make signoff` of 1.9 | SIGNOFF PASS with the project's checks (r49, e2b8b24) |
-| release run of 1.9 from an empty clone, tag v1.9 | run r50 |
+| release run of 1.9 from an empty clone, tag v1.9 | closed: SIGNOFF PASS with 31 passed and the project's checks, the same DEF, GDS and views (r50, 99bef21) |
 | release run of 1.8 from an empty clone, tag v1.8 | closed: SIGNOFF PASS with 31 passed and the project's checks, the same DEF, GDS and views (r47, c33f0a6) |
-| CI within 20 minutes | closed: 18 min 20 s at dba42c4 alone, every step passed; 20 min 4 s at c33f0a6 beside the release run's 10 threads. The sign-off sources step, which holds the mutants, takes 921 s of it |
+| CI within 20 minutes | closed: 12 min 36 s at 99bef21 beside the release run's 10 threads, every step passed. The sign-off sources step, which holds the mutants, takes 597 s of it |
 
 The known weaknesses are listed in doc/releases.rst.
 
