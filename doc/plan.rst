@@ -1106,9 +1106,10 @@ kit's deck does not report it on this chip (run r48).
 The 19 um between the outer ring and the pad cells carries the straps from
 the pads' rails to the ring. It was 20 um up to release 1.8, when the rings
 stood 4 um apart; the inner ring keeps its place 6 um off the core, where
-it stands 4.2 um from the easternmost TopMetal1 strap. The pads stand on the 1 um IO site grid counted
-from the west and south rows, so an east or north pad may stand up to one
-site further in, and the check allows that site.
+it stands 4.2 um from the easternmost TopMetal1 strap. The pads stand on
+the 1 um IO site grid counted from the west and south rows, so an east or
+north pad may stand up to one site further in, and the check allows that
+site.
 
 Each side has 16 pads of 80 um (1,280 um), which fit with room to spare, so
 the core sets the die and the pads do not. Releases 1.0 to 1.5 used a 70 um
